@@ -1,0 +1,473 @@
+graupel-seq interface
+=====================
+
+This document specifies what is seen at the ports and registers of ``graupel_seq``.
+You can verify the block from it alone. Where two requests can meet on one
+address or resource, the outcome is stated, or the order is stated to be free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - own
+     - 137.5 MHz core clock from the chip PLL
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+   * - ``laneN_clk`` (N = 0..3)
+     - in
+     - own
+     - 100 MHz clock forwarded by the pixel die with lane N, center-aligned to
+       the data on both edges
+   * - ``laneN_rst_n``
+     - in
+     - async
+     - reset of lane N's clock domain, active low
+   * - ``laneN_data[7:0]``
+     - in
+     - ``laneN_clk``, both edges
+     - lane data byte; the byte sampled at the rising edge is bits 7:0 of the
+       lane word, the byte at the following falling edge bits 15:8
+   * - ``laneN_frame``
+     - in
+     - ``laneN_clk``, both edges
+     - framing flag; rising-edge sample ``V`` (word valid), falling-edge sample
+       ``H`` (header)
+   * - ``laneN_grant[3:0]``
+     - out
+     - ``laneN_clk`` rise
+     - grant code (bits 2:0) and grant sequence bit (bit 3)
+   * - ``out_data[63:0]``
+     - out
+     - ``core_clk``
+     - output stream data, driven from a register
+   * - ``out_valid``
+     - out
+     - ``core_clk``
+     - output word valid
+   * - ``out_last``
+     - out
+     - ``core_clk``
+     - last word of a packet
+   * - ``out_ready``
+     - in
+     - ``core_clk``
+     - the CSI-2 transmitter accepts the word; a word moves when ``out_valid``
+       and ``out_ready`` are both high at a rising edge
+   * - ``tg_frame_start``
+     - in
+     - ``core_clk``
+     - one-cycle pulse at the start of each frame
+   * - ``tg_us_tick``
+     - in
+     - ``core_clk``
+     - microsecond tick, see `Timebase`_
+   * - ``ring_clk``
+     - in
+     - own
+     - 25 MHz configuration ring clock
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low
+   * - ``ring_in``, ``ring_shift``, ``ring_update``
+     - in
+     - ``ring_clk``
+     - ring data in, shift enable, update strobe
+   * - ``ring_out``
+     - out
+     - ``ring_clk``
+     - ring data out (last bit of the chain)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in/out
+     - per chain
+     - scan chains; ``scan_out`` is low until the chains are stitched
+
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 fF. All
+ports are on the edges that the plan gives.
+
+Lane link
+---------
+
+Lane words
+~~~~~~~~~~
+
+Each ``laneN_clk`` cycle carries one lane word of 16 data bits and two flags.
+The rising-edge byte is the low byte. A word is valid when ``V`` is 1. Words
+with ``V`` = 0 are idle and are not written into the lane FIFO. ``H`` = 1 marks
+the first word (the header) of a burst. ``H`` is ignored when ``V`` is 0.
+
+Bursts
+~~~~~~
+
+A burst is a header word, a payload and a CRC word. Bursts may follow each other
+without idle words. The CRC is CRC-16 with polynomial 0x1021 and initial value
+0xFFFF, not reflected and with no final inversion, computed over the header and
+payload words, each word taken from bit 15 down to bit 0. The burst is good
+when the CRC word equals that value.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Bits 15:14
+     - Type
+     - Fields
+     - Payload
+   * - ``00``
+     - row segment
+     - bits 9:0 row number (0 to 719), bits 13:10 zero
+     - 200 words, the lane's 320 pixels of 10 bits, pixel p in bits 10p+9 to
+       10p of the segment, word i holding segment bits 16i+15 to 16i
+   * - ``01``
+     - events
+     - bits 6:0 event count n (1 to 64), bits 13:7 zero
+     - 2n words, each event as two words, bits 15:0 first
+   * - ``10``
+     - request
+     - bits 9:0 number of events the lane holds (1 to 1023)
+     - none
+   * - ``11``
+     - pause acknowledge
+     - bits 13:0 zero
+     - none
+
+A header that arrives before the expected CRC word ends the burst in progress as
+bad, and starts a new burst. A burst whose header has reserved bits set, or whose
+type the grant does not allow, is bad. A bad burst is counted in the CRC error
+counter. A bad row segment is still written and carries the CRC error flag in
+its row packet. A bad event burst writes nothing (see `Windows and banks`_).
+A bad request or pause acknowledge is ignored.
+
+Lane 0 carries pixel columns 0 to 319, lane k columns 320k to 320k+319.
+
+Events
+~~~~~~
+
+.. list-table:: Event word (32 bits, as sent on the lane)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:22
+     - row (0 to 719)
+   * - 21:11
+     - column (0 to 1279)
+   * - 10
+     - polarity
+   * - 9:0
+     - offset, the low 10 bits of the event's time in microseconds
+
+An event with row 1023 is not valid on the lane. The block treats it as bad
+data: the burst is counted as a CRC error and discarded.
+
+Grants
+~~~~~~
+
+.. list-table:: Grant code, ``laneN_grant[2:0]``
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Code
+     - Meaning
+   * - ``000``
+     - idle: no burst is allowed but requests and pause acknowledges
+   * - ``001``
+     - row: send one row segment
+   * - ``010``
+     - pause: send no event burst and no request; answer with one pause
+       acknowledge after the burst in progress ends
+   * - ``1ss``
+     - events: send one event burst of at most ``8 << ss`` events (8, 16, 32
+       or 64)
+   * - ``011``
+     - never sent
+
+``laneN_grant[3]`` inverts with every new grant, so two equal grants in a row are
+seen as two. Each grant is used once. The pixel die may send only what the newest
+grant allows, and must start a granted burst within 200 ns of the grant reaching
+its pins. A request and a pause acknowledge need no grant, but are not sent during
+a burst. The die sends a request when it holds events and no request of its own is
+outstanding. A request is outstanding until the next event or pause grant.
+A row grant does not answer a request.
+
+After a pause, the block sends ``idle`` once the lane has acknowledged the pause
+and its credit has returned. The die then sends a new request. A row grant during
+a pause leaves the pause in force: the die sends the row segment and resumes
+events only after an ``idle`` or event grant.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+Row slots start every ``row_time`` core cycles (register ``ROW_TIME``, default
+1591, which gives 720 rows at 120 frames/s). At the start of each row slot every
+enabled lane receives a row grant. The row slot of a lane ends when the CRC word
+of its row segment has been decoded.
+
+An event grant of size class s is issued only when the burst, started 200 ns after
+the grant and sent at one word per lane cycle, ends before the next row slot
+starts, with 300 ns to spare for the grant path. The scheduler gives the largest
+size class that fits in the time to the next row slot and in the lane's credit,
+and never more events than requested rounded up to a size class.
+
+A request is uncontended when it is decoded while its lane has no row slot in
+progress, the next row slot leaves time for an 8-event burst, and the lane's credit
+is at least 8 events. For every uncontended request the block issues an event grant
+at the lane's pins at most 160 ns after the request's CRC word left the die's
+pins. Requests from several lanes in one cycle are served in lane order, lane 0
+first, one grant per core cycle.
+
+Credit and pause
+~~~~~~~~~~~~~~~~
+
+A lane's credit is the number of events that are sure to find room. It counts
+the free entries of the write buffer and of every bank that the granted burst's
+events can reach and that may be written, less the events granted but not yet
+written, less room for two time-high words for every window the burst can reach.
+A bank whose previous window has not been drained may not be written, so a burst
+that can reach the next window while its bank is undrained is limited to the
+write buffer's free entries. A burst that the die starts within its grant can
+therefore always be stored.
+
+When a lane has a request outstanding and its credit is below 8 events, the
+block sends pause. Pause is held until the lane's pause acknowledge is decoded
+and its credit is at least 8 again. A lane is never left without an event grant
+for more than 900 us while it has a request outstanding, because its held events
+would then be stamped one 1,024 us epoch late. The die discards the events that
+it still holds at that point. The block marks such a lane in the next window
+trailer's discard field.
+
+Timebase
+--------
+
+``tg_us_tick`` is high for one core cycle every microsecond. In the microsecond
+in which the pixel die's 10-bit offset returns to 0, it is high for two cycles
+in a row. The block keeps a 24-bit microsecond counter. It counts on each tick,
+and on a two-cycle tick sets its low 10 bits to 0, so its low bits equal the
+die's offset. After a core reset the counter is not aligned, and no event grant
+is issued until the first two-cycle tick has been seen.
+
+``tg_frame_start`` increments the 16-bit frame counter. Windows do not restart
+at a frame start.
+
+Windows and banks
+-----------------
+
+The event aligner extends each event's 10-bit offset to a 24-bit time with the
+counter's upper 14 bits, one epoch earlier when the offset is greater than the
+counter's low 10 bits. Window w covers times ``w * window_us`` to
+``(w + 1) * window_us - 1`` (register ``WINDOW_US``, default 10). Window w uses
+bank ``w mod 2`` of each lane.
+
+A window closes for writing ``close_us`` microseconds after its end (register
+``CLOSE_US``, default 3), or earlier, with the over-occupancy flag, when the bank
+of any lane is full. An event whose window is already closed is written into the
+oldest open window and counted as late there. An event is never dropped by the
+block once its burst is granted, and a lane's events leave the block in the
+order in which they arrived on that lane.
+
+A bank entry is an event, with bits 9:0 holding the low 10 bits of its time, or a
+time-high word, with row 1023, bits 21:14 zero and bits 13:0 holding the upper 14
+bits of the time. A time-high word is written before the first event of a window
+in each bank, and before any event whose upper bits differ from those of the last
+time-high word in that bank. Entries of a burst are committed when its CRC word
+is good. A bad burst removes its entries, including its time-high words; the next
+event in that bank is then preceded by a new time-high word.
+
+The two ports of a bank are never active in the same cycle. Port A only writes
+and port B only reads.
+
+Output stream
+-------------
+
+Packets
+~~~~~~~
+
+The stream carries row packets and event packets. A packet ends with
+``out_last``. Packets are never interleaved. When a row packet and an event
+packet are both waiting at a packet boundary, the row packet is sent first. Row
+packets come at most once per row slot, so event packets cannot be held off
+for longer than one row packet.
+
+.. list-table:: Row packet header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type ``0001``
+   * - 59:44
+     - frame number
+   * - 41:32
+     - row number
+   * - 3:0
+     - CRC error flag of lane 3 to lane 0
+   * - others
+     - zero
+
+A row packet is the header and 200 data words. Data word j holds bits 64j+63 to
+64j of the row's 12,800 pixel bits, pixel p in bits 10p+9 to 10p. A row packet is
+only sent once all four lanes' segments of that row have ended. A row whose
+buffer is still being read when its first segment arrives is dropped and counted.
+
+.. list-table:: Event packet header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type ``0010``
+   * - 59:44
+     - window number (low 16 bits)
+   * - 43:28
+     - frame number, valid when bit 1 is set
+   * - 1
+     - a frame started in this window
+   * - 0
+     - over-occupancy: the window closed early
+   * - others
+     - zero
+
+An event packet is the header, then the window's entries two to a word (the
+earlier entry in bits 31:0), then the trailer. An odd count is padded with the
+pad entry ``0xFFFC_0000`` (row 1023, bits 21:14 all ones). Entries are events and
+time-high words in the format of the banks, in timestamp order across all four
+lanes, with a time-high word first and whenever the upper 14 bits change.
+Events of equal time leave in lane order.
+
+.. list-table:: Trailer
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - type ``0011``
+   * - 59:44
+     - number of events in the window
+   * - 43:32
+     - late events written into this window
+   * - 31:16
+     - bursts with a CRC error since the previous trailer
+   * - 15:8
+     - zero
+   * - 7:4
+     - lanes that discarded events (held past 900 us) since the previous trailer
+   * - 0
+     - over-occupancy, as in the header
+
+Configuration ring
+------------------
+
+The ring is a 32-bit shift chain on ``ring_clk``. While ``ring_shift`` is high,
+the chain shifts by one bit each cycle from ``ring_in`` toward ``ring_out``
+(bit 31 enters first and bit 0 leaves first). A cycle with ``ring_update`` high
+and ``ring_shift`` low copies the chain into the shadow register and loads the
+status word into the chain. ``ring_update`` and ``ring_shift`` together are
+treated as a shift alone.
+
+.. list-table:: Shadow register (reset values apply after ``ring_rst_n``)
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Reset
+     - Function
+   * - 10:0
+     - ``ROW_TIME``
+     - 1591
+     - row slot length in core cycles (600 to 2047)
+   * - 18:11
+     - ``WINDOW_US``
+     - 10
+     - window length in microseconds (4 to 255)
+   * - 22:19
+     - ``CLOSE_US``
+     - 3
+     - close delay in microseconds (1 to 15)
+   * - 26:23
+     - ``LANE_ENABLE``
+     - ``1111``
+     - lanes that receive grants
+   * - 31:27
+     - reserved
+     - 0
+     - read as written
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Function
+   * - 7:0
+     - bursts with a CRC error, saturating at 255
+   * - 15:8
+     - rows dropped, saturating
+   * - 23:16
+     - late events, saturating
+   * - 31:24
+     - windows closed early, saturating
+
+Status counters are cleared by a core reset and otherwise never cleared.
+
+The shadow register reaches the core through a toggle that is synchronized into
+``core_clk``. The core applies a new configuration only at the next row slot
+start and the next window start after it arrives, so a slot or window in use is
+never changed. A ring update that meets a window in use therefore takes effect
+with the next window.
+
+Resets
+------
+
+Each reset port resets only its own clock domain. The others go on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Every core register returns to reset, including the status counters,
+       banks' pointers and the timebase (not aligned). Every lane's grant goes to
+       ``idle`` and its FIFO write side is cleared, through each lane's
+       synchronized copy of the core reset. While in reset, ``out_valid`` is 0.
+       After release the core requests one fresh copy of the shadow register
+       and uses the reset values until it arrives.
+   * - ``laneN_rst_n``
+     - Lane N's capture, FIFO and grant register are reset; ``laneN_grant`` is
+       ``0000``. The core drops lane N's uncommitted burst, its FIFO read side and
+       its request, keeps its windows' close state, and takes lane N as closed
+       for every window that closes before or during the reset. Other lanes go
+       on. No grant is sent and no word is accepted on lane N until its reset
+       has been released for two lane cycles.
+   * - ``ring_rst_n``
+     - The chain and the shadow register return to their reset values. The
+       core keeps its configuration. The core's toggle detector is held while the
+       synchronized ring reset is asserted and re-armed from the synchronized
+       toggle, so no partial or stale word is applied.
+
+A word that arrives in the first lane cycle after a lane reset is released is
+captured normally. The first ``out_ready`` after a core reset is honoured.
+
+Scan
+----
+
+In test mode the reset synchronizers are bypassed and each reset port resets its
+domain directly. ``scan_en`` enables every clock gate. Nine chains are stitched
+after placement: one for each lane domain, one for the ring domain and four of
+balanced length for the core domain.
