@@ -116,7 +116,7 @@ Bursts
 ~~~~~~
 
 A burst is a header word, a payload and a CRC word. Bursts may follow each other
-without idle words. The CRC is CRC-16 with polynomial 0x1021 and initial value
+without idle words, and a burst has no idle words inside it. The CRC is CRC-16 with polynomial 0x1021 and initial value
 0xFFFF, not reflected and with no final inversion, computed over the header and
 payload words, each word taken from bit 15 down to bit 0. The burst is good
 when the CRC word equals that value.
@@ -173,7 +173,7 @@ Events
    * - 9:0
      - offset, the low 10 bits of the event's time in microseconds
 
-An event with row 1023 is not valid on the lane. The block treats it as bad
+Each lane sends its events in time order. An event with row 1023 is not valid on the lane. The block treats it as bad
 data: the burst is counted as a CRC error and discarded.
 
 Grants
@@ -204,7 +204,10 @@ grant allows, and must start a granted burst within 200 ns of the grant reaching
 its pins. A request and a pause acknowledge need no grant, but are not sent during
 a burst. The die sends a request when it holds events and no request of its own is
 outstanding. A request is outstanding until the next event or pause grant.
-A row grant does not answer a request.
+A row grant does not answer a request. After an event grant the die sends the
+granted burst before any new request, and the block issues no other event grant
+to that lane until the burst's CRC word has been decoded. A lane that is not
+enabled in ``LANE_ENABLE`` receives no grant at all.
 
 After a pause, the block sends ``idle`` once the lane has acknowledged the pause
 and its credit has returned. The die then sends a new request. A row grant during
@@ -226,8 +229,9 @@ size class that fits in the time to the next row slot and in the lane's credit,
 and never more events than requested rounded up to a size class.
 
 A request is uncontended when it is decoded while its lane has no row slot in
-progress, the next row slot leaves time for an 8-event burst, and the lane's credit
-is at least 8 events. For every uncontended request the block issues an event grant
+progress, the next row slot leaves time for an 8-event burst, the lane's credit
+is at least 8 events, and the timebase has been aligned since the last core
+reset. For every uncontended request the block issues an event grant
 at the lane's pins at most 160 ns after the request's CRC word left the die's
 pins. Requests from several lanes in one cycle are served in lane order, lane 0
 first, one grant per core cycle.
@@ -247,9 +251,10 @@ therefore always be stored.
 When a lane has a request outstanding and its credit is below 8 events, the
 block sends pause. Pause is held until the lane's pause acknowledge is decoded
 and its credit is at least 8 again. A lane is never left without an event grant
-for more than 900 us while it has a request outstanding, because its held events
-would then be stamped one 1,024 us epoch late. The die discards the events that
-it still holds at that point. The block marks such a lane in the next window
+for more than 900 us while it has a request outstanding or is paused, because its held events
+would then be stamped one 1,024 us epoch late. The die counts the 900 us from
+its request, through any pause. At that point it discards the events that it still
+holds and treats its request as ended, and the block drops the request too. The block marks such a lane in the next window
 trailer's discard field.
 
 Timebase
@@ -261,6 +266,9 @@ in a row. The block keeps a 24-bit microsecond counter. It counts on each tick,
 and on a two-cycle tick sets its low 10 bits to 0, so its low bits equal the
 die's offset. After a core reset the counter is not aligned, and no event grant
 is issued until the first two-cycle tick has been seen.
+
+The tick must lie within 50 ns of the die's own microsecond boundary, because
+a later tick would date fresh events one epoch early.
 
 ``tg_frame_start`` increments the 16-bit frame counter. Windows do not restart
 at a frame start.
@@ -322,7 +330,9 @@ for longer than one row packet.
 
 A row packet is the header and 200 data words. Data word j holds bits 64j+63 to
 64j of the row's 12,800 pixel bits, pixel p in bits 10p+9 to 10p. A row packet is
-only sent once all four lanes' segments of that row have ended. A row whose
+sent once all four lanes' segments of that row have ended. A lane in reset, or
+a segment of a newer row arriving on any lane, ends the row, and every lane whose
+segment is missing is flagged in bits 3:0. A row whose
 buffer is still being read when its first segment arrives is dropped and counted.
 
 .. list-table:: Event packet header
@@ -453,16 +463,18 @@ Each reset port resets only its own clock domain. The others go on.
        ``0000``. The core drops lane N's uncommitted burst, its FIFO read side and
        its request, keeps its windows' close state, and takes lane N as closed
        for every window that closes before or during the reset. Other lanes go
-       on. No grant is sent and no word is accepted on lane N until its reset
-       has been released for two lane cycles.
+       on. The lane's internal reset is released two lane cycles after the
+       port, and no grant is sent and no word accepted before then. While
+       ``laneN_grant`` is ``0000`` the die must forget any outstanding request
+       and unused grant. The first grant after a reset has bit 3 set.
    * - ``ring_rst_n``
      - The chain and the shadow register return to their reset values. The
        core keeps its configuration. The core's toggle detector is held while the
        synchronized ring reset is asserted and re-armed from the synchronized
        toggle, so no partial or stale word is applied.
 
-A word that arrives in the first lane cycle after a lane reset is released is
-captured normally. The first ``out_ready`` after a core reset is honoured.
+A word that arrives in the first lane cycle after the lane's internal reset is
+released is captured normally. The first ``out_ready`` after a core reset is honoured.
 
 Scan
 ----

@@ -219,7 +219,6 @@ module graupel_seq
     .time_aligned        (time_aligned),
     .us_tick             (us_tick),
     .row_end             (row_end),
-    .event_valid         (event_valid),
     .burst_end           (burst_end),
     .request_valid       (request_valid),
     .request_count       (request_count),
