@@ -384,8 +384,9 @@ Configuration ring
 ------------------
 
 The ring is a 32-bit shift chain on ``ring_clk``. While ``ring_shift`` is high,
-the chain shifts by one bit each cycle from ``ring_in`` toward ``ring_out``
-(bit 31 enters first and bit 0 leaves first). A cycle with ``ring_update`` high
+the chain shifts by one bit each cycle: ``ring_in`` enters bit 31, every bit
+moves one place toward bit 0, and bit 0 drives ``ring_out``. You therefore send a
+word bit 0 first, and read the status bit 0 first. A cycle with ``ring_update`` high
 and ``ring_shift`` low copies the chain into the shadow register and loads the
 status word into the chain. ``ring_update`` and ``ring_shift`` together are
 treated as a shift alone.
@@ -416,7 +417,7 @@ treated as a shift alone.
    * - 31:27
      - reserved
      - 0
-     - read as written
+     - not stored
 
 .. list-table:: Status word
    :header-rows: 1
