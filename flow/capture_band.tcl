@@ -1,0 +1,55 @@
+# Capture flops in a band under their lane's pins
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+
+# lane_capture instances from synthesis
+set prefixes {}
+set channel [open $::env(SYNTH_MODULE_LIST)]
+while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] path module
+    if {[string match lane_capture* $module]} { lappend prefixes $path. }
+}
+close $channel
+
+# Sort the module's cells by lane: a flop by the lane port behind its data
+# pin, the clock inverter by the lane of its module's flops.
+set lane_of_prefix {}
+set members {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set prefix ""
+    foreach candidate $prefixes {
+        if {[string first $candidate $name] == 0} { set prefix $candidate }
+    }
+    if {$prefix eq ""} continue
+    dict lappend members $prefix $inst
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+    foreach bterm [[$d getNet] getBTerms] {
+        if {[regexp {^lane(\d)_} [$bterm getName] -> lane]} { dict set lane_of_prefix $prefix $lane }
+    }
+}
+
+# One inclusive region a lane: 60 um wide over its data and frame pins and
+# nine rows deep from the core's north edge, so every capture flop lies
+# within 50 um of its pin. Other cells may share the band.
+lassign [plan::die] die_x0 die_y0 die_x1 die_y1
+lassign [plan::core] core_x0 core_y0 core_x1 core_y1
+set west -30.0
+set east 30.0
+set depth [expr {9 * 3.78}]
+dict for {prefix lane} $lane_of_prefix {
+    set centre [expr {$die_x0 + [dict get $plan::lane_centre $lane] * ($die_x1 - $die_x0)}]
+    set region [odb::dbRegion_create $block lane${lane}_capture]
+    odb::dbBox_create $region [plan::um [expr {$centre + $west}]] [plan::um [expr {$core_y1 - $depth}]] \
+        [plan::um [expr {$centre + $east}]] [plan::um $core_y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region lane${lane}_capture]
+    foreach inst [dict get $members $prefix] {
+        $group addInst $inst
+    }
+    puts [format "capture: lane %d, %d cells in %.1f .. %.1f um, %.1f um deep" $lane \
+        [llength [dict get $members $prefix]] [expr {$centre + $west}] [expr {$centre + $east}] $depth]
+}

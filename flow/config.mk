@@ -1,0 +1,54 @@
+# graupel_seq in ORFS
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = graupel_seq
+export DESIGN_NICKNAME = graupel_seq
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints come from the synthesis step
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_MODULE_LIST = $(PROJECT_DIR)/build/flow/synth/reports/kept_modules.tsv
+
+# corners, with the SRAMs' views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+    $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+# floorplan: outline derived from the synthesized area, keep-out and pins
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# macros, then scan flops before the grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# rows and grid
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/floorplan_saved.tcl
+
+# placement: chains stitched after a first rough placement, then timing driven
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_band.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.50
+export MACRO_PLACE_HALO = 2 2
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_nudge.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_saved.tcl
