@@ -96,14 +96,15 @@ foreach clock $chain_clock bit {0 1 2 3 4 5 6 7 8} {
 }
 
 # reset ports
-set reset_clock [dict create \
-    core_rst_n  core_clk \
-    lane0_rst_n lane0_clk \
-    lane1_rst_n lane1_clk \
-    lane2_rst_n lane2_clk \
-    lane3_rst_n lane3_clk \
-    ring_rst_n  ring_clk]
-dict for {port clock} $reset_clock {
+set reset_clock {
+    core_rst_n  core_clk
+    lane0_rst_n lane0_clk
+    lane1_rst_n lane1_clk
+    lane2_rst_n lane2_clk
+    lane3_rst_n lane3_clk
+    ring_rst_n  ring_clk
+}
+foreach {port clock} $reset_clock {
     # Reset is asserted asynchronously and released through the domain's reset
     # synchronizer, so the pin only needs a bound of one period of that clock.
     set_max_delay -ignore_clock_latency [dict get $period $clock] -from [get_ports $port]

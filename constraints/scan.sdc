@@ -73,3 +73,23 @@ foreach clock $chain_clock bit {0 1 2 3 4 5 6 7 8} {
     set_output_delay {*}$reference -max 10.0 [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$reference -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
+
+# clock crossings: lane k and core
+foreach lane {0 1 2 3} {
+    foreach {from to} [list core_clk lane${lane}_clk lane${lane}_clk core_clk] {
+        # The clocks stay asynchronous in shift; bound what still crosses to
+        # one shift period.
+        set_max_delay -ignore_clock_latency 40.0 -from [get_clocks $from] -to [get_clocks $to]
+        # A two-flop synchronizer needs no hold check across the crossing.
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+}
+
+# clock crossings: ring and core
+foreach {from to} {ring_clk core_clk core_clk ring_clk} {
+    # The clocks stay asynchronous in shift; bound what still crosses to one
+    # shift period.
+    set_max_delay -ignore_clock_latency 40.0 -from [get_clocks $from] -to [get_clocks $to]
+    # A two-flop synchronizer needs no hold check across the crossing.
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
