@@ -278,14 +278,22 @@ Windows and banks
 
 The event aligner extends each event's 10-bit offset to a 24-bit time with the
 counter's upper 14 bits, one epoch earlier when the offset is greater than the
-counter's low 10 bits. Window w covers times ``w * window_us`` to
-``(w + 1) * window_us - 1`` (register ``WINDOW_US``, default 10). Window w uses
-bank ``w mod 2`` of each lane.
+counter's low 10 bits. Windows are numbered from 0 after each core reset, and
+window w uses bank ``w mod 2`` of each lane. Window 0 starts at the counter value
+at which the timebase is first aligned. Window w+1 starts at the first
+microsecond at which window w has lasted ``window_us`` (register ``WINDOW_US``,
+default 10, taken at the start of window w) and window w-1 has been drained. At
+sustained load every window lasts exactly ``window_us``. When the output is held
+back, a window goes on until the bank that the next window needs is free, so no
+event has to wait for an undrained bank at a window start. An event belongs to
+the newest window whose start time is not later than its own time. The start
+time of each window is carried in its packet header.
 
-A window closes for writing ``close_us`` microseconds after its end (register
-``CLOSE_US``, default 3), or earlier, with the over-occupancy flag, when the bank
-of any lane is full. An event whose window is already closed is written into the
-oldest open window and counted as late there. An event is never dropped by the
+Window w closes for writing ``close_us`` microseconds after window w+1 starts
+(register ``CLOSE_US``, default 3), or earlier, with the over-occupancy flag, when
+the bank of any lane cannot take another event. An event whose window is already
+closed is written into the oldest open window and counted as late there. Late
+events of a bad burst are removed with it and not counted. An event is never dropped by the
 block once its burst is granted, and a lane's events leave the block in the
 order in which they arrived on that lane.
 
@@ -346,6 +354,8 @@ buffer is still being read when its first segment arrives is dropped and counted
      - window number (low 16 bits)
    * - 43:28
      - frame number, valid when bit 1 is set
+   * - 27:4
+     - the window's start time in microseconds
    * - 1
      - a frame started in this window
    * - 0

@@ -71,8 +71,12 @@ Burst decoder (``burst_decoder``, one per lane)
    * - ``crc_error``
      - pulse for each bad burst of any type
 
-An event burst whose header the grant does not allow is followed through its
-count, gives no ``event_valid`` and ends with ``crc_error``.
+An event burst that arrives while an event grant is unused uses that grant even
+when its header is bad (reserved bits, a count of 0 or above the limit). It then
+gives no ``event_valid`` and ends with ``burst_end``, ``burst_good`` = 0 and
+``crc_error``, so the lane can be granted again at once. An event burst with no
+unused event grant is followed through its count and ends with ``crc_error``
+alone.
 
 Slot scheduler (``slot_scheduler``)
 -----------------------------------

@@ -79,6 +79,7 @@ module burst_decoder
   logic        in_burst;
   logic [1:0]  burst_type;
   logic        burst_kept;
+  logic        burst_used;
   logic        burst_bad;
   logic        expect_crc;
   logic [7:0]  remaining;
@@ -106,6 +107,7 @@ module burst_decoder
   logic [6:0] event_count;
   logic       row_in_progress;
   logic       header_kept;
+  logic       header_used;
   logic       header_fault;
   logic [7:0] header_length;
 
@@ -117,16 +119,19 @@ module burst_decoder
   // one segment never meets row_start of the next in the same cycle.
   always_comb begin
     header_kept = 1'b0;
+    header_used = 1'b0;
     header_fault = 1'b0;
     header_length = '0;
     case (header_type)
       BURST_ROW: begin
         header_kept = grant_allows_row & ~row_in_progress;
+        header_used = header_kept;
         header_fault = ~header_kept | (word_data[13:10] != '0);
         header_length = ROW_PAYLOAD_WORDS;
       end
       BURST_EVENTS: begin
         header_kept = grant_allows_events & (word_data[13:7] == '0) & (event_count != '0) & (event_count <= grant_event_limit);
+        header_used = grant_allows_events;
         header_fault = ~header_kept;
         header_length = {event_count, 1'b0};
       end
@@ -160,6 +165,7 @@ module burst_decoder
       in_burst <= 1'b0;
       burst_type <= BURST_ROW;
       burst_kept <= 1'b0;
+      burst_used <= 1'b0;
       burst_bad <= 1'b0;
       expect_crc <= 1'b0;
       remaining <= '0;
@@ -167,6 +173,7 @@ module burst_decoder
       in_burst <= 1'b1;
       burst_type <= header_type;
       burst_kept <= header_kept;
+      burst_used <= header_used;
       burst_bad <= header_fault;
       expect_crc <= header_length == '0;
       remaining <= header_length;
@@ -257,12 +264,12 @@ module burst_decoder
       pause_ack <= 1'b0;
       crc_error <= 1'b0;
     end else begin
-      burst_granted_start <= header_seen & header_kept;
+      burst_granted_start <= header_seen & header_used;
       row_start <= row_accepted;
       row_word_valid <= row_word_complete & burst_kept;
       row_end <= burst_ends & burst_kept & row_burst;
       event_valid <= event_complete & burst_kept & ~time_high_row;
-      burst_end <= burst_ends & burst_kept & events_burst;
+      burst_end <= burst_ends & burst_used & events_burst;
       burst_good <= crc_seen & burst_passed;
       request_valid <= crc_seen & burst_passed & (burst_type == BURST_REQUEST);
       pause_ack <= crc_seen & burst_passed & (burst_type == BURST_PAUSE_ACK);

@@ -1,0 +1,86 @@
+// graupel-seq bench state
+
+package graupel_bench;
+  import graupel_model::*;
+
+  scoreboard board;
+
+  // time bases
+  real core_period_ns = 7.2727;
+  longint die_us = 0;
+  longint core_cycle = 0;
+  bit core_in_reset = 1;
+  real core_release_ns = 0;
+  real aligned_ns = -1;
+
+  // row slots as seen at the grant pins
+  int slot_index = -1;
+  int slot_row = 0;
+  real slot_start_ns = 0;
+  real next_slot_ns = 0;
+  int row_time = ROW_TIME_RESET;
+  real row_time_changed_ns = -1.0e9;
+  bit frame_pending = 0;
+  int frame_count = 0;
+
+  // configuration the core should hold
+  config_t core_config;
+
+  // output side
+  real ready_stall_end_ns = -1.0e9;
+
+  // held events of each die
+  event_t held[LANES][$];
+
+  // die directives
+  typedef enum int {
+    CORRUPT_NONE,
+    CORRUPT_CRC,
+    CORRUPT_PAYLOAD,
+    CORRUPT_TRUNCATE,
+    CORRUPT_ROW_1023,
+    CORRUPT_REQUEST,
+    CORRUPT_RESERVED,
+    CORRUPT_ROW_SEGMENT,
+    CORRUPT_OVER_LIMIT
+  } corruption_t;
+
+  corruption_t corrupt_next[LANES];
+  bit hold_requests[LANES];
+  bit request_now[LANES];
+  real lane_release_ns[LANES];
+
+  // grant statistics
+  real largest_uncontended_ns = 0;
+  int uncontended_requests = 0;
+  real largest_contended_ns = 0;
+  int contended_requests = 0;
+  int equal_grant_pairs = 0;
+  int pause_grants = 0;
+  int event_grants = 0;
+
+  // own generator, so that runs repeat on any simulator
+  int unsigned random_state = 32'h9E37_79B9;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime / 1.0ns;
+  endfunction
+
+  function automatic void fail(string message);
+    board.now_ns = now_ns();
+    board.error(message);
+  endfunction
+
+  // block window of a die time, where the offset is known
+  function automatic longint current_block_time();
+    return (die_us + board.time_offset) & 64'hFF_FFFF;
+  endfunction
+
+endpackage

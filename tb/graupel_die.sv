@@ -1,0 +1,447 @@
+// pixel-die lane model
+
+module graupel_die
+  import graupel_model::*;
+  import graupel_bench::*;
+#(
+  parameter int LANE = 0,
+  parameter real PHASE_NS = 0.0
+) (
+  output logic       lane_clk,
+  output logic [7:0] lane_data,
+  output logic       lane_frame,
+  input  logic [3:0] lane_grant,
+  input  logic       lane_rst_n,
+  input  logic       core_rst_n,
+  input  logic       enable
+);
+
+  typedef enum int {BURST_NONE, BURST_ROW_SEGMENT, BURST_EVENT, BURST_REQUEST_WORDS, BURST_ACK}
+    burst_kind_t;
+
+  // transmit state
+  logic [17:0] current_word;
+  logic [17:0] next_word;
+  logic [15:0] transmit[$];
+  burst_kind_t burst_kind;
+  bit burst_first;
+  bit burst_bad;
+  event_t burst_events[$];
+  logic [15:0] burst_payload[$];
+  int burst_slot;
+  real burst_end_ns;
+  int burst_end_count;
+
+  // grant state
+  logic [3:0] last_grant;
+  bit grant_seen;
+  real grant_change_ns;
+  bit pending_row;
+  int pending_events;
+  bit paused;
+  bit pause_ack_due;
+  bit request_outstanding;
+  int request_count;
+  real request_crc_ns;
+  bit request_uncontended;
+  real wait_start_us;
+  bit waiting;
+  real request_retry_ns;
+
+  // figures of this lane
+  int bursts_sent;
+  int events_sent;
+  int rows_sent;
+
+  initial begin
+    grant_change_ns = 0;
+    forever begin
+      @(lane_grant);
+      grant_change_ns = now_ns();
+    end
+  end
+
+  initial begin
+    lane_clk = 0;
+    lane_data = '0;
+    lane_frame = 0;
+    current_word = '0;
+    next_word = '0;
+    burst_kind = BURST_NONE;
+    last_grant = '0;
+    grant_seen = 0;
+    pending_row = 0;
+    pending_events = 0;
+    paused = 0;
+    pause_ack_due = 0;
+    request_outstanding = 0;
+    waiting = 0;
+    request_retry_ns = 0;
+    bursts_sent = 0;
+    events_sent = 0;
+    rows_sent = 0;
+    burst_end_ns = -1.0e9;
+    burst_end_count = 0;
+    #(PHASE_NS * 1.0ns);
+    fork
+      forever begin
+        lane_clk = 1;
+        #5ns;
+        lane_clk = 0;
+        #5ns;
+      end
+    join_none
+    forever begin
+      @(posedge lane_clk);
+      sample_grant();
+      check_discard();
+      #2.5ns;
+      lane_data = current_word[15:8];
+      lane_frame = current_word[17];
+      #5ns;
+      next_word = choose_word();
+      lane_data = next_word[7:0];
+      lane_frame = next_word[16];
+      current_word = next_word;
+    end
+  end
+
+  // forget the link state when the lane or the core is reset
+  function automatic void drop_link(string reason);
+    if (burst_kind != BURST_NONE) begin
+      $display("[%0.0f ns] lane %0d: %s cuts a burst in progress", now_ns(), LANE, reason);
+      if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
+        board.cut_bursts++;
+      if (burst_kind == BURST_ROW_SEGMENT)
+        board.row_cut(burst_slot, LANE);
+    end
+    transmit = {};
+    burst_kind = BURST_NONE;
+    pending_row = 0;
+    pending_events = 0;
+    paused = 0;
+    pause_ack_due = 0;
+    request_outstanding = 0;
+  endfunction
+
+  always @(negedge lane_rst_n) begin
+    drop_link("lane reset");
+    if (now_ns() - burst_end_ns < 600.0)
+      board.mark_optional(LANE, burst_end_count);
+  end
+
+  always @(negedge core_rst_n)
+    drop_link("core reset");
+
+  // grants are taken at the die's rising edge
+  function automatic void sample_grant();
+    logic [3:0] grant;
+    logic [2:0] code;
+    grant = lane_grant;
+    if (!enable || !lane_rst_n || !core_rst_n || core_in_reset) begin
+      last_grant = grant;
+      grant_seen = 0;
+      return;
+    end
+    if (!grant_seen) begin
+      last_grant = grant;
+      grant_seen = 1;
+      return;
+    end
+    if (grant == last_grant)
+      return;
+    code = grant[2:0];
+    if (grant[3] == last_grant[3] && code != GRANT_IDLE)
+      fail($sformatf("lane %0d: grant %b follows %b without a new sequence bit", LANE, grant,
+                     last_grant));
+    if (code == last_grant[2:0])
+      equal_grant_pairs++;
+    last_grant = grant;
+
+    case (code)
+      GRANT_IDLE: begin
+        paused = 0;
+        pending_row = 0;
+        pending_events = 0;
+      end
+      GRANT_ROW: begin
+        if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
+          fail($sformatf("lane %0d: row grant while a burst is in progress", LANE));
+        pending_row = 1;
+        pending_events = 0;
+      end
+      GRANT_PAUSE: begin
+        pause_grants++;
+        $display("[%0.0f ns] lane %0d: pause", now_ns(), LANE);
+        take_request_answer(0);
+        paused = 1;
+        pause_ack_due = 1;
+        pending_events = 0;
+        pending_row = 0;
+      end
+      3'b011: fail($sformatf("lane %0d: grant code 011 is never sent", LANE));
+      default: begin
+        if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
+          fail($sformatf("lane %0d: event grant while a burst is in progress", LANE));
+        if (!request_outstanding)
+          fail($sformatf("lane %0d: event grant without a request", LANE));
+        else if (grant_event_limit(code) > size_class_roundup(request_count))
+          fail($sformatf("lane %0d: grant of %0d events for a request of %0d", LANE,
+                         grant_event_limit(code), request_count));
+        event_grants++;
+        take_request_answer(1);
+        paused = 0;
+        waiting = 0;
+        pending_events = grant_event_limit(code);
+        pending_row = 0;
+      end
+    endcase
+  endfunction
+
+  // turnaround from the request's CRC word at the pins to the grant at the pins
+  function automatic void take_request_answer(bit event_grant);
+    real turnaround;
+    if (!request_outstanding)
+      return;
+    request_outstanding = 0;
+    turnaround = grant_change_ns - request_crc_ns;
+    if (request_uncontended && event_grant) begin
+      uncontended_requests++;
+      if (turnaround > largest_uncontended_ns)
+        largest_uncontended_ns = turnaround;
+      if (turnaround > 160.0)
+        fail($sformatf("lane %0d: uncontended request granted after %0.1f ns", LANE, turnaround));
+    end else begin
+      contended_requests++;
+      if (turnaround > largest_contended_ns)
+        largest_contended_ns = turnaround;
+      if (request_uncontended)
+        $display("[%0.0f ns] lane %0d: uncontended request answered by pause", now_ns(), LANE);
+    end
+  endfunction
+
+  // events held past 900 us without an event grant are discarded
+  function automatic void check_discard();
+    if (held[LANE].size() == 0 || !waiting)
+      return;
+    if (real'(die_us) - wait_start_us < 900.0)
+      return;
+    $display("[%0.0f ns] lane %0d: discards %0d events held for 900 us", now_ns(), LANE,
+             held[LANE].size());
+    board.die_discard_times[LANE].push_back(now_ns());
+    held[LANE] = {};
+    wait_start_us = real'(die_us);
+  endfunction
+
+  // uncontended as the specification defines it, judged from the pins
+  function automatic bit judge_uncontended();
+    real now;
+    int recent;
+    now = now_ns();
+    if (aligned_ns < 0 || now - aligned_ns < 2000.0)
+      return 0;
+    if (slot_index < 0 || burst_slot != slot_index || rows_sent == 0)
+      return 0;
+    if (next_slot_ns - now < 1100.0 || now - slot_start_ns < 300.0)
+      return 0;
+    if (now - row_time_changed_ns < 30000.0)
+      return 0;
+    if (paused || now - ready_stall_end_ns < 30000.0)
+      return 0;
+    if (now - lane_release_ns[LANE] < 3000.0)
+      return 0;
+    recent = 0;
+    foreach (board.expected[LANE][i])
+      if (board.expected[LANE][i].die_time >= die_us - 13)
+        recent++;
+    if (recent > 160)
+      return 0;
+    if (board.offset_known) begin
+      longint block_now;
+      int window_length;
+      block_now = current_block_time();
+      window_length = board.window_us;
+      if (block_now % window_length >= window_length - 2 &&
+          (!board.have_window || ((block_now / window_length - 1) & 16'hFFFF) != board.last_window))
+        return 0;
+      if (block_now % window_length < 1)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // start a burst: header, payload and CRC word
+  function automatic void start_burst(burst_kind_t kind, logic [15:0] words[$], bit bad);
+    transmit = words;
+    burst_kind = kind;
+    burst_bad = bad;
+    burst_first = 1;
+    bursts_sent++;
+  endfunction
+
+  function automatic void start_row_segment();
+    logic [15:0] words[$];
+    bit bad;
+    burst_payload = {};
+    for (int i = 0; i < ROW_SEGMENT_WORDS; i++)
+      burst_payload.push_back(16'(next_random()));
+    burst_slot = slot_index;
+    row_burst(slot_row, burst_payload, words);
+    bad = 0;
+    if (corrupt_next[LANE] == CORRUPT_ROW_SEGMENT) begin
+      words[words.size() - 1] ^= 16'h0100;
+      bad = 1;
+      corrupt_next[LANE] = CORRUPT_NONE;
+      board.bad_bursts++;
+      $display("[%0.0f ns] lane %0d: row %0d sent with a bad CRC", now_ns(), LANE, slot_row);
+    end
+    start_burst(BURST_ROW_SEGMENT, words, bad);
+  endfunction
+
+  function automatic void start_event_burst(int limit);
+    logic [31:0] event_words[$];
+    logic [15:0] words[$];
+    int count;
+    bit bad;
+    corruption_t corruption;
+
+    corruption = corrupt_next[LANE];
+    count = (held[LANE].size() < limit) ? held[LANE].size() : limit;
+    if (corruption == CORRUPT_OVER_LIMIT && held[LANE].size() > limit && limit < 64)
+      count = limit + 1;
+    else if (corruption == CORRUPT_OVER_LIMIT || corruption == CORRUPT_REQUEST ||
+             corruption == CORRUPT_ROW_SEGMENT)
+      corruption = CORRUPT_NONE;
+    if (corruption == CORRUPT_TRUNCATE && held[LANE].size() <= count)
+      corruption = CORRUPT_NONE;
+
+    burst_events = {};
+    for (int i = 0; i < count; i++) begin
+      event_t e;
+      e = held[LANE].pop_front();
+      if (corruption == CORRUPT_ROW_1023 && i == count / 2)
+        e.word[31:22] = TIME_HIGH_ROW;
+      burst_events.push_back(e);
+      event_words.push_back(e.word);
+    end
+    event_burst(event_words, words);
+
+    bad = 1;
+    case (corruption)
+      CORRUPT_CRC: words[words.size() - 1] ^= 16'h8000;
+      CORRUPT_PAYLOAD: words[1] ^= 16'h0004;
+      CORRUPT_RESERVED: begin
+        words[0][10] = 1'b1;
+        words[words.size() - 1] = crc16(words[0:words.size() - 2]);
+      end
+      CORRUPT_TRUNCATE: words = words[0:words.size() / 2];
+      CORRUPT_ROW_1023, CORRUPT_OVER_LIMIT: ;
+      default: bad = 0;
+    endcase
+    if (bad) begin
+      $display("[%0.0f ns] lane %0d: bad event burst (%s) of %0d events", now_ns(), LANE,
+               corruption.name(), count);
+      corrupt_next[LANE] = CORRUPT_NONE;
+      board.bad_bursts++;
+    end
+    events_sent += count;
+    start_burst(BURST_EVENT, words, bad);
+  endfunction
+
+  function automatic void start_request();
+    logic [15:0] words[$];
+    bit bad;
+    request_count = (held[LANE].size() > 1023) ? 1023 : held[LANE].size();
+    request_burst(request_count, words);
+    bad = 0;
+    if (corrupt_next[LANE] == CORRUPT_REQUEST) begin
+      words[1] ^= 16'h0001;
+      bad = 1;
+      corrupt_next[LANE] = CORRUPT_NONE;
+      board.bad_bursts++;
+      $display("[%0.0f ns] lane %0d: request sent with a bad CRC", now_ns(), LANE);
+    end
+    request_outstanding = !bad;
+    if (bad)
+      request_retry_ns = now_ns() + 1000.0;
+    if (!waiting) begin
+      waiting = 1;
+      wait_start_us = real'(die_us);
+    end
+    start_burst(BURST_REQUEST_WORDS, words, bad);
+  endfunction
+
+  function automatic void start_pause_ack();
+    logic [15:0] words[$];
+    pause_ack_burst(words);
+    start_burst(BURST_ACK, words, 0);
+  endfunction
+
+  // a burst's last word has gone out
+  function automatic void finish_burst();
+    case (burst_kind)
+      BURST_ROW_SEGMENT: begin
+        board.row_segment(burst_slot, LANE, burst_payload, burst_bad);
+        rows_sent++;
+      end
+      BURST_EVENT: begin
+        if (!burst_bad)
+          board.events_committed(LANE, burst_events);
+        burst_end_ns = now_ns();
+        burst_end_count = burst_bad ? 0 : burst_events.size();
+      end
+      BURST_REQUEST_WORDS: begin
+        request_crc_ns = now_ns();
+        request_uncontended = judge_uncontended();
+      end
+      default: ;
+    endcase
+    burst_kind = BURST_NONE;
+  endfunction
+
+  function automatic bit sending_events(int words_left);
+    return burst_kind == BURST_EVENT && transmit.size() > words_left;
+  endfunction
+
+  // next lane word {H, V, data}
+  function automatic logic [17:0] choose_word();
+    logic [15:0] word;
+    bit header;
+    if (!enable || !lane_rst_n || !core_rst_n || core_in_reset || now_ns() - core_release_ns < 500.0)
+      return '0;
+
+    // the lane takes words once its reset has been released for two lane cycles
+    if (now_ns() - lane_release_ns[LANE] < 20.0)
+      return '0;
+
+    if (transmit.size() == 0) begin
+      if (pending_row) begin
+        pending_row = 0;
+        start_row_segment();
+      end else if (pause_ack_due) begin
+        pause_ack_due = 0;
+        start_pause_ack();
+      end else if (pending_events > 0 && !paused) begin
+        int limit;
+        limit = pending_events;
+        pending_events = 0;
+        if (held[LANE].size() > 0)
+          start_event_burst(limit);
+      end else if (!paused && !request_outstanding && held[LANE].size() > 0 &&
+                   (!hold_requests[LANE] || request_now[LANE]) && now_ns() >= request_retry_ns) begin
+        request_now[LANE] = 0;
+        start_request();
+      end
+    end
+    if (transmit.size() == 0)
+      return '0;
+
+    header = burst_first;
+    burst_first = 0;
+    word = transmit.pop_front();
+    if (transmit.size() == 0)
+      finish_burst();
+    return {header, 1'b1, word};
+  endfunction
+
+endmodule

@@ -1,0 +1,999 @@
+// graupel-seq top-level testbench
+
+module graupel_tb;
+  import graupel_model::*;
+  import graupel_bench::*;
+
+  // ports
+  logic        core_clk;
+  logic        core_rst_n;
+  logic [3:0]  lane_clk;
+  logic [3:0]  lane_rst_n;
+  logic [7:0]  lane_data [4];
+  logic [3:0]  lane_frame;
+  logic [3:0]  lane_grant [4];
+  logic [63:0] out_data;
+  logic        out_valid;
+  logic        out_last;
+  logic        out_ready;
+  logic        tg_frame_start;
+  logic        tg_us_tick;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        ring_in;
+  logic        ring_shift;
+  logic        ring_update;
+  logic        ring_out;
+  logic [8:0]  scan_out;
+  logic        die_enable;
+
+  graupel_seq dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .lane0_clk      (lane_clk[0]),
+    .lane0_rst_n    (lane_rst_n[0]),
+    .lane0_data     (lane_data[0]),
+    .lane0_frame    (lane_frame[0]),
+    .lane0_grant    (lane_grant[0]),
+    .lane1_clk      (lane_clk[1]),
+    .lane1_rst_n    (lane_rst_n[1]),
+    .lane1_data     (lane_data[1]),
+    .lane1_frame    (lane_frame[1]),
+    .lane1_grant    (lane_grant[1]),
+    .lane2_clk      (lane_clk[2]),
+    .lane2_rst_n    (lane_rst_n[2]),
+    .lane2_data     (lane_data[2]),
+    .lane2_frame    (lane_frame[2]),
+    .lane2_grant    (lane_grant[2]),
+    .lane3_clk      (lane_clk[3]),
+    .lane3_rst_n    (lane_rst_n[3]),
+    .lane3_data     (lane_data[3]),
+    .lane3_frame    (lane_frame[3]),
+    .lane3_grant    (lane_grant[3]),
+    .out_data       (out_data),
+    .out_valid      (out_valid),
+    .out_last       (out_last),
+    .out_ready      (out_ready),
+    .tg_frame_start (tg_frame_start),
+    .tg_us_tick     (tg_us_tick),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .ring_shift     (ring_shift),
+    .ring_update    (ring_update),
+    .ring_out       (ring_out),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (9'd0),
+    .scan_out       (scan_out)
+  );
+
+  // pixel dies, each lane clock at its own phase
+  graupel_die #(.LANE(0), .PHASE_NS(1.3)) u_die0 (
+    .lane_clk (lane_clk[0]), .lane_data (lane_data[0]), .lane_frame (lane_frame[0]),
+    .lane_grant (lane_grant[0]), .lane_rst_n (lane_rst_n[0]), .core_rst_n (core_rst_n),
+    .enable (die_enable));
+  graupel_die #(.LANE(1), .PHASE_NS(3.9)) u_die1 (
+    .lane_clk (lane_clk[1]), .lane_data (lane_data[1]), .lane_frame (lane_frame[1]),
+    .lane_grant (lane_grant[1]), .lane_rst_n (lane_rst_n[1]), .core_rst_n (core_rst_n),
+    .enable (die_enable));
+  graupel_die #(.LANE(2), .PHASE_NS(6.2)) u_die2 (
+    .lane_clk (lane_clk[2]), .lane_data (lane_data[2]), .lane_frame (lane_frame[2]),
+    .lane_grant (lane_grant[2]), .lane_rst_n (lane_rst_n[2]), .core_rst_n (core_rst_n),
+    .enable (die_enable));
+  graupel_die #(.LANE(3), .PHASE_NS(8.7)) u_die3 (
+    .lane_clk (lane_clk[3]), .lane_data (lane_data[3]), .lane_frame (lane_frame[3]),
+    .lane_grant (lane_grant[3]), .lane_rst_n (lane_rst_n[3]), .core_rst_n (core_rst_n),
+    .enable (die_enable));
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int event_rate;
+  int lane_weight [4];
+  int ready_low_per_mille;
+  bit ready_force_low;
+  int rows_per_frame;
+  int fast_tick_cycles;
+  bit generate_events;
+  real watchdog_ns;
+  real generation_start_ns;
+  longint generation_start_us;
+  longint generation_stop_us;
+
+  // clocks
+  initial begin
+    core_clk = 0;
+    forever begin
+      #(period_ns * 0.5ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    #2.1ns;
+    forever begin
+      #20ns;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // timing generator: 137.5 cycles to the microsecond, two cycles where the offset wraps
+  int tick_countdown;
+  bit second_tick;
+  bit long_microsecond;
+  int cycles_since_tick;
+
+  initial begin
+    tg_us_tick = 0;
+    tg_frame_start = 0;
+    tick_countdown = 137;
+    second_tick = 0;
+    long_microsecond = 0;
+    cycles_since_tick = 0;
+  end
+
+  always @(posedge core_clk) begin
+    bit tick;
+    tick = 0;
+    cycles_since_tick++;
+    if (second_tick) begin
+      tick = 1;
+      second_tick = 0;
+      if (!core_in_reset && aligned_ns < 0) begin
+        aligned_ns = now_ns();
+        board.align_die_time = die_us;
+        $display("[%0.0f ns] timebase aligned at die time %0d", now_ns(), die_us);
+      end
+    end else if (--tick_countdown <= 0) begin
+      tick = 1;
+      die_us++;
+      cycles_since_tick = 0;
+      if (fast_tick_cycles > 0) begin
+        tick_countdown = fast_tick_cycles;
+      end else begin
+        long_microsecond = !long_microsecond;
+        tick_countdown = long_microsecond ? 138 : 137;
+      end
+      if (die_us % 1024 == 0)
+        second_tick = 1;
+    end
+    tg_us_tick <= tick;
+    tg_frame_start <= frame_pulse_due();
+  end
+
+  // frame start a little before the slot that starts the frame, away from any tick
+  function automatic bit frame_pulse_due();
+    real lead_ns;
+    if (rows_per_frame <= 0 || slot_index < 0 || frame_pending || core_in_reset)
+      return 0;
+    if ((slot_row + 1) % rows_per_frame != 0)
+      return 0;
+    lead_ns = next_slot_ns - now_ns();
+    if (lead_ns > 150.0 * period_ns || lead_ns < 40.0 * period_ns)
+      return 0;
+    if (cycles_since_tick < 4 || cycles_since_tick > 120 || second_tick)
+      return 0;
+    frame_pending = 1;
+    frame_count++;
+    board.frame_started(die_us);
+    $display("[%0.0f ns] frame start %0d", now_ns(), frame_count);
+    return 1;
+  endfunction
+
+  // events at a rate per 1,000 core cycles, spread over the lanes by weight
+  int rate_accumulator;
+
+  always @(posedge core_clk) begin
+    if (generate_events && !core_in_reset) begin
+      rate_accumulator += event_rate;
+      while (rate_accumulator >= 1000) begin
+        rate_accumulator -= 1000;
+        add_event(pick_lane());
+      end
+    end
+  end
+
+  function automatic int pick_lane();
+    int total;
+    int draw;
+    total = lane_weight[0] + lane_weight[1] + lane_weight[2] + lane_weight[3];
+    draw = (next_random() % total);
+    for (int k = 0; k < 4; k++) begin
+      if (draw < lane_weight[k])
+        return k;
+      draw -= lane_weight[k];
+    end
+    return 3;
+  endfunction
+
+  function automatic void add_event(int lane);
+    event_t e;
+    e.die_time = die_us;
+    e.lane = lane;
+    e.optional = 0;
+    e.word = make_event(next_random() % 720, 320 * lane + next_random() % 320, next_random() % 2,
+                        die_us);
+    held[lane].push_back(e);
+  endfunction
+
+  // row slots, from the first row grant seen at any lane's pins
+  int previous_row_time;
+  bit skip_slot_check;
+
+  function automatic void row_grant_seen(int lane);
+    real now;
+    real interval;
+    now = now_ns();
+    if (core_in_reset || !die_enable)
+      return;
+    if (slot_index >= 0 && now - slot_start_ns < 300.0 * period_ns)
+      return;
+    if (slot_index >= 0 && !skip_slot_check) begin
+      interval = (now - slot_start_ns) / period_ns;
+      if ((interval - row_time > 4.0 || row_time - interval > 4.0) &&
+          !(now - row_time_changed_ns < 3.0 * row_time * period_ns &&
+            interval - previous_row_time <= 4.0 && previous_row_time - interval <= 4.0))
+        fail($sformatf("row slot after %0.1f cycles, expected %0d", interval, row_time));
+    end
+    skip_slot_check = 0;
+    slot_index++;
+    if (frame_pending || slot_index == 0)
+      slot_row = 0;
+    else
+      slot_row = (slot_row + 1) % 720;
+    frame_pending = 0;
+    slot_start_ns = now;
+    next_slot_ns = now + row_time * period_ns;
+    board.now_ns = now;
+    board.row_slot(slot_index, frame_count, slot_row);
+  endfunction
+
+  for (genvar k = 0; k < 4; k++) begin : g_slot_watch
+    logic [3:0] seen;
+    initial seen = '0;
+    always @(lane_grant[k]) begin
+      if (lane_grant[k][2:0] == GRANT_ROW && lane_grant[k] != seen && lane_rst_n[k])
+        row_grant_seen(k);
+      seen = lane_grant[k];
+    end
+  end
+
+  // output sink and monitor
+  int ready_low_run;
+  bit monitor_on;
+  real row_packet_ns[$];
+
+  always @(posedge core_clk) begin
+    bit ready;
+    ready = ((next_random() % 1000) >= ready_low_per_mille) && !ready_force_low;
+    if (!ready)
+      ready_low_run++;
+    else begin
+      if (ready_low_run > 16)
+        ready_stall_end_ns = now_ns();
+      ready_low_run = 0;
+    end
+    out_ready <= ready;
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n && monitor_on && out_valid === 1'b1 && now_ns() - core_reset_ns > 3 * period_ns)
+      fail("out_valid is high during core reset");
+    if (monitor_on && core_rst_n && out_valid === 1'b1 && out_ready) begin
+      board.now_ns = now_ns();
+      if (board.output_idle() && out_data[63:60] == PACKET_ROW)
+        row_packet_ns.push_back(now_ns());
+      board.output_word(out_data, out_last);
+    end
+  end
+
+  // configuration ring, driven on the falling edge
+  task automatic ring_access(logic [31:0] word, output logic [31:0] shifted_out);
+    @(negedge ring_clk);
+    for (int i = 0; i < 32; i++) begin
+      shifted_out[i] = ring_out;
+      ring_shift = 1;
+      ring_in = word[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 0;
+    ring_in = 0;
+    ring_update = 1;
+    @(negedge ring_clk);
+    ring_update = 0;
+  endtask
+
+  task automatic write_config(config_t c);
+    logic [31:0] previous;
+    $display("[%0.0f ns] ring: row_time %0d window_us %0d close_us %0d", now_ns(), c.row_time,
+             c.window_us, c.close_us);
+    ring_access(config_word(c), previous);
+    if (c.row_time != core_config.row_time) begin
+      previous_row_time = core_config.row_time;
+      row_time = c.row_time;
+      row_time_changed_ns = now_ns();
+    end
+    if (c.window_us != core_config.window_us)
+      board.window_length_changed(c.window_us);
+    core_config = c;
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [31:0] ignored;
+    ring_access(config_word(core_config), ignored);
+    repeat (8) @(posedge ring_clk);
+    ring_access(config_word(core_config), status);
+  endtask
+
+  // resets
+  real core_reset_ns;
+
+  task automatic core_reset_pulse(real length_ns);
+    $display("[%0.0f ns] core reset", now_ns());
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    core_reset_ns = now_ns();
+    aligned_ns = -1;
+    board.now_ns = now_ns();
+    board.core_reset();
+    frame_count = 0;
+    frame_pending = 0;
+    skip_slot_check = 1;
+    #(length_ns * 1ns);
+    // release just after a rising edge; out_ready is high in the first cycle after it
+    @(posedge core_clk);
+    #(0.1ns);
+    ready_force_low = 0;
+    out_ready = 1;
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_ns = now_ns();
+    previous_row_time = ROW_TIME_RESET;
+    row_time_changed_ns = now_ns();
+    $display("[%0.0f ns] core reset released", now_ns());
+  endtask
+
+  task automatic lane_reset_pulse(int lane, real length_ns);
+    $display("[%0.0f ns] lane %0d reset", now_ns(), lane);
+    lane_rst_n[lane] = 0;
+    #(length_ns * 1ns);
+    @(posedge lane_clk[lane]);
+    #(0.5ns);
+    lane_rst_n[lane] = 1;
+    lane_release_ns[lane] = now_ns();
+  endtask
+
+  task automatic ring_reset_pulse(real length_ns);
+    $display("[%0.0f ns] ring reset", now_ns());
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    #(length_ns * 1ns);
+    @(posedge ring_clk);
+    #(1ns);
+    ring_rst_n = 1;
+  endtask
+
+  // waiting on block time
+  task automatic wait_us(real us);
+    #(us * 1000.0 * 1ns);
+  endtask
+
+  task automatic wait_die_time(longint target);
+    while (die_us < target)
+      @(posedge core_clk);
+  endtask
+
+  // block time of the next window boundary, once the offset is learned
+  function automatic longint next_window_start();
+    longint block_now;
+    block_now = current_block_time();
+    return (block_now / core_config.window_us + 1) * core_config.window_us;
+  endfunction
+
+  task automatic wait_block_time(longint target);
+    while (current_block_time() < target)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_offset_known();
+    while (!board.offset_known)
+      @(posedge core_clk);
+  endtask
+
+  // skip idle microseconds quickly; no events flow meanwhile
+  task automatic fast_forward_to(longint target_die_us);
+    int saved_rate;
+    saved_rate = event_rate;
+    event_rate = 0;
+    wait_us(20);
+    $display("[%0.0f ns] fast ticks from die time %0d to %0d", now_ns(), die_us, target_die_us);
+    fast_tick_cycles = 20;
+    wait_die_time(target_die_us);
+    fast_tick_cycles = 0;
+    tick_countdown = 137;
+    event_rate = saved_rate;
+  endtask
+
+  // drain everything and finish
+  task automatic drain_and_check();
+    real limit_ns;
+    logic [31:0] status;
+    logic [31:0] expected_status;
+    int rows_missing;
+
+    $display("[%0.0f ns] stop events, drain", now_ns());
+    generation_stop_us = die_us;
+    generate_events = 0;
+    ready_force_low = 0;
+    ready_low_per_mille = 0;
+    foreach (hold_requests[k])
+      hold_requests[k] = 0;
+    limit_ns = now_ns() + 150000.0;
+    while ((held[0].size() + held[1].size() + held[2].size() + held[3].size() > 0) &&
+           now_ns() < limit_ns)
+      wait_us(1);
+    wait_us(core_config.window_us + core_config.close_us + 2);
+    while ((board.events_pending() > 0 || !board.output_idle()) && now_ns() < limit_ns)
+      wait_us(1);
+    wait_us(4);
+
+    while (!board.output_idle() && now_ns() < limit_ns + 10000.0)
+      @(posedge core_clk);
+    foreach (held[k])
+      if (held[k].size() > 0)
+        fail($sformatf("lane %0d still holds %0d events at the end", k, held[k].size()));
+    board.now_ns = now_ns();
+    board.final_checks();
+
+    read_status(status);
+    rows_missing = board.rows_dropped + board.complete_rows_pending();
+    expected_status = status_word(0, rows_missing, board.late_total, board.early_closes);
+    $display("status %h: crc %0d, rows dropped %0d, late %0d, early closes %0d", status,
+             status[7:0], status[15:8], status[23:16], status[31:24]);
+    if (status[7:0] < saturate8(board.bad_bursts) ||
+        status[7:0] > saturate8(board.bad_bursts + board.cut_bursts))
+      fail($sformatf("status counts %0d bad bursts, %0d were sent bad", status[7:0],
+                     board.bad_bursts));
+    if (status[15:8] < saturate8(board.rows_dropped) ||
+        status[15:8] > saturate8(rows_missing + board.rows_incomplete))
+      fail($sformatf("status counts %0d dropped rows, %0d complete rows did not come out",
+                     status[15:8], rows_missing));
+    if (status[31:16] != expected_status[31:16])
+      fail($sformatf("status late/early fields %h, trailers give %h", status[31:16],
+                     expected_status[31:16]));
+  endtask
+
+  task automatic finish_run();
+    $display("events sent %0d, received %0d; rows received %0d, dropped %0d; windows %0d",
+             board.events_sent, board.events_received, board.rows_received,
+             board.rows_dropped, board.windows_seen);
+    $display("grants: %0d events, %0d pauses, %0d equal pairs; requests %0d uncontended (largest %0.1f ns), %0d contended (largest %0.1f ns)",
+             event_grants, pause_grants, equal_grant_pairs, uncontended_requests,
+             largest_uncontended_ns, contended_requests, largest_contended_ns);
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", board.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // directed helpers
+  task automatic hold_lane_across_boundary(int lane, real hold_after_ns);
+    longint boundary;
+    boundary = next_window_start();
+    wait_block_time(boundary - 1);
+    wait_us(0.5);
+    hold_requests[lane] = 1;
+    wait_block_time(boundary);
+    #(hold_after_ns * 1ns);
+    request_now[lane] = 1;
+    hold_requests[lane] = 0;
+    $display("[%0.0f ns] lane %0d held its events across the window start at %0d", now_ns(),
+             lane, boundary);
+  endtask
+
+  task automatic wait_quiet_point();
+    longint block_now;
+    forever begin
+      @(posedge core_clk);
+      block_now = current_block_time();
+      if (now_ns() - slot_start_ns > 3000.0 && next_slot_ns - now_ns() > 4000.0 &&
+          block_now % core_config.window_us >= 2 &&
+          block_now % core_config.window_us < core_config.window_us - 3)
+        break;
+    end
+  endtask
+
+  // sustained workload: rows at 1591 and one event every two core cycles
+  task automatic test_workload();
+    event_rate = 500;
+    ready_low_per_mille = 15;
+    rows_per_frame = 4;
+    watchdog_ns = 400000.0;
+    wait_die_time(1024 + 10);
+    generation_start_us = die_us;
+    generation_start_ns = now_ns();
+    wait_die_time(1024 + 140);
+  endtask
+
+  // storm: out_ready low while events keep coming
+  task automatic test_storm();
+    event_rate = 500;
+    ready_low_per_mille = 10;
+    rows_per_frame = 6;
+    watchdog_ns = 400000.0;
+    wait_die_time(1024 + 20);
+    $display("[%0.0f ns] storm: out_ready low, events at one per cycle", now_ns());
+    ready_force_low = 1;
+    event_rate = 1000;
+    wait_us(60);
+    // the open window's bank fills while the closed one drains
+    $display("[%0.0f ns] storm: out_ready back, events still at one per cycle", now_ns());
+    ready_force_low = 0;
+    wait_us(20);
+    event_rate = 300;
+    wait_us(20);
+  endtask
+
+  // CRC errors of every kind
+  task automatic test_crc();
+    corruption_t kinds[8];
+    longint close_time;
+    kinds = '{CORRUPT_CRC, CORRUPT_PAYLOAD, CORRUPT_TRUNCATE, CORRUPT_ROW_1023,
+              CORRUPT_REQUEST, CORRUPT_RESERVED, CORRUPT_ROW_SEGMENT, CORRUPT_OVER_LIMIT};
+    event_rate = 400;
+    ready_low_per_mille = 10;
+    rows_per_frame = 5;
+    watchdog_ns = 400000.0;
+    // the first burst of lane 2 carries events from both sides of the epoch change
+    corrupt_next[2] = CORRUPT_CRC;
+    wait_die_time(1024 + 12);
+    for (int i = 0; i < 8; i++) begin
+      corrupt_next[i % 4] = kinds[i];
+      wait_us(6);
+    end
+    corrupt_next[2] = CORRUPT_CRC;
+    wait_us(6);
+
+    // a bad burst across a window close
+    wait_offset_known();
+    close_time = next_window_start() + core_config.close_us;
+    hold_requests[1] = 1;
+    wait_block_time(close_time - 1);
+    wait_us(0.55);
+    corrupt_next[1] = CORRUPT_CRC;
+    request_now[1] = 1;
+    hold_requests[1] = 0;
+    $display("[%0.0f ns] lane 1 sends a bad burst into the close at block time %0d", now_ns(),
+             close_time);
+    wait_us(20);
+    corrupt_next[3] = CORRUPT_TRUNCATE;
+    wait_us(15);
+  endtask
+
+  // out_ready stalled past 1.1 ms: pause, then discards after 900 us
+  task automatic test_stall();
+    event_rate = 60;
+    ready_low_per_mille = 0;
+    rows_per_frame = 0;
+    watchdog_ns = 900000.0;
+    wait_die_time(1024 + 15);
+    $display("[%0.0f ns] stall: out_ready low", now_ns());
+    ready_force_low = 1;
+    wait_us(40);
+    fast_tick_cycles = 20;
+    $display("[%0.0f ns] fast ticks while stalled", now_ns());
+    wait_die_time(1024 + 1010);
+    fast_tick_cycles = 0;
+    tick_countdown = 137;
+    wait_die_time(1024 + 15 + 1110);
+    $display("[%0.0f ns] stall ends", now_ns());
+    ready_force_low = 0;
+    wait_us(30);
+  endtask
+
+  // events across a 1,024 us epoch boundary
+  task automatic test_epoch();
+    event_rate = 400;
+    ready_low_per_mille = 10;
+    rows_per_frame = 4;
+    watchdog_ns = 500000.0;
+    wait_die_time(1024 + 40);
+    fast_forward_to(2048 - 14);
+    wait_die_time(2048 - 2);
+    hold_requests[2] = 1;
+    wait_die_time(2048 + 1);
+    request_now[2] = 1;
+    hold_requests[2] = 0;
+    $display("[%0.0f ns] lane 2 held its events across the epoch change", now_ns());
+    wait_die_time(2048 + 30);
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic test_resets();
+    config_t c;
+    event_rate = 400;
+    ready_low_per_mille = 10;
+    rows_per_frame = 4;
+    watchdog_ns = 600000.0;
+    c = core_config;
+    c.row_time = 1500;
+    write_config(c);
+    wait_die_time(1024 + 14);
+
+    // lane 1 reset while a window closes
+    wait_offset_known();
+    wait_block_time(next_window_start() + core_config.close_us);
+    lane_reset_pulse(1, 300.0);
+    wait_us(5);
+
+    // lane 2 reset cutting off an event burst
+    hold_requests[2] = 1;
+    wait_us(3);
+    request_now[2] = 1;
+    hold_requests[2] = 0;
+    for (int cycle = 0; cycle < 700 && !u_die2.sending_events(16); cycle++)
+      @(posedge core_clk);
+    lane_reset_pulse(2, 100.0);
+    wait_us(6);
+    lane_reset_pulse(0, 150.0);
+    wait_us(6);
+    lane_reset_pulse(3, 150.0);
+    wait_us(6);
+
+    // ring reset after an odd number of updates, then an access at once
+    ring_reset_pulse(200.0);
+    c.row_time = 1400;
+    write_config(c);
+    wait_us(30);
+    c.row_time = 1450;
+    write_config(c);
+    wait_us(25);
+
+    // ring reset after an even number of updates
+    ring_reset_pulse(200.0);
+    c.row_time = 1500;
+    write_config(c);
+    wait_us(30);
+
+    // core reset shortly before the offset wraps
+    fast_forward_to(2048 - 16);
+    wait_us(4);
+    core_reset_pulse(300.0);
+    wait_die_time(2048 + 25);
+  endtask
+
+  // configuration changes during traffic
+  task automatic test_reconfig();
+    config_t c;
+    int late_before;
+    event_rate = 250;
+    ready_low_per_mille = 10;
+    rows_per_frame = 5;
+    watchdog_ns = 500000.0;
+    c = core_config;
+    wait_die_time(1024 + 14);
+    c.row_time = 1300;
+    write_config(c);
+    wait_us(20);
+
+    // window length 10 to 20, arriving in a window that ends on a multiple of 20
+    wait_offset_known();
+    while (current_block_time() % 20 != 12)
+      @(posedge core_clk);
+    c.window_us = 20;
+    write_config(c);
+    hold_lane_across_boundary(3, 1500.0);
+    wait_us(45);
+    hold_lane_across_boundary(3, 1500.0);
+    wait_us(25);
+    board.window_change_settled();
+    late_before = late_since(30000.0);
+    if (late_before != 0)
+      fail($sformatf("%0d late events with close_us 3", late_before));
+
+    // close delay 3 to 1 and window length back to 10
+    while (current_block_time() % 20 != 5)
+      @(posedge core_clk);
+    c.window_us = 10;
+    c.close_us = 1;
+    write_config(c);
+    wait_us(20);
+    hold_lane_across_boundary(3, 1500.0);
+    wait_us(12);
+    hold_lane_across_boundary(3, 1500.0);
+    wait_us(15);
+    board.window_change_settled();
+    reconfig_late_before = late_before;
+  endtask
+
+  // random traffic, stalls and errors
+  task automatic test_random();
+    corruption_t kinds[7];
+    kinds = '{CORRUPT_CRC, CORRUPT_PAYLOAD, CORRUPT_TRUNCATE, CORRUPT_ROW_1023,
+              CORRUPT_REQUEST, CORRUPT_RESERVED, CORRUPT_ROW_SEGMENT};
+    event_rate = 250 + random_below(400);
+    ready_low_per_mille = random_below(60);
+    rows_per_frame = 2 + random_below(5);
+    watchdog_ns = 400000.0;
+    $display("random: rate %0d, ready low %0d per mille, %0d rows a frame", event_rate,
+             ready_low_per_mille, rows_per_frame);
+    wait_die_time(1024 + 10);
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int k = 0; k < 4; k++)
+        lane_weight[k] = 1 + random_below(4);
+      if (random_below(3) == 0)
+        corrupt_next[random_below(4)] = kinds[random_below(7)];
+      if (random_below(3) == 0) begin
+        ready_force_low = 1;
+        wait_us(2 + random_below(6));
+        ready_force_low = 0;
+      end
+      wait_us(8 + random_below(6));
+    end
+  endtask
+
+  // directed cases around slots, windows and grants
+  task automatic test_directed();
+    real target;
+    longint block_now;
+    event_rate = 450;
+    ready_low_per_mille = 5;
+    rows_per_frame = 3;
+    watchdog_ns = 500000.0;
+    wait_die_time(1024 + 12);
+    wait_offset_known();
+
+    // a request just before a row slot is contended
+    hold_requests[1] = 1;
+    while (next_slot_ns - now_ns() > 350.0 || next_slot_ns - now_ns() < 250.0)
+      @(posedge core_clk);
+    request_now[1] = 1;
+    hold_requests[1] = 0;
+    $display("[%0.0f ns] lane 1 requests %0.0f ns before a row slot", now_ns(),
+             next_slot_ns - now_ns());
+    wait_us(5);
+
+    // four requests at once
+    foreach (hold_requests[k])
+      hold_requests[k] = 1;
+    wait_us(1);
+    wait_quiet_point();
+    foreach (request_now[k])
+      request_now[k] = 1;
+    foreach (hold_requests[k])
+      hold_requests[k] = 0;
+    $display("[%0.0f ns] four lanes request together", now_ns());
+    wait_us(3);
+
+    // old events of lane 0 reach the aligner around the close of their window
+    for (int k = 0; k < 6; k++) begin
+      longint boundary;
+      boundary = next_window_start();
+      wait_block_time(boundary - 1);
+      wait_us(0.5);
+      hold_requests[0] = 1;
+      wait_block_time(boundary + core_config.close_us - 1);
+      #((700.0 + 80.0 * k) * 1ns);
+      request_now[0] = 1;
+      hold_requests[0] = 0;
+      $display("[%0.0f ns] lane 0 releases events held since block time %0d", now_ns(),
+               boundary - 1);
+    end
+
+    // out_ready low from 13 to 18 us of a window with a row slot near the next boundary
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      block_now = current_block_time();
+      wait_block_time((block_now / core_config.window_us + 1) * core_config.window_us + 3);
+      target = next_slot_ns - now_ns();
+      if (target > 6000.0 && target < 7600.0) begin
+        $display("[%0.0f ns] out_ready low for 5 us, row slot due in %0.0f ns", now_ns(), target);
+        ready_force_low = 1;
+        wait_us(5);
+        ready_force_low = 0;
+        break;
+      end
+    end
+    wait_us(20);
+  endtask
+
+  // run
+  int reconfig_late_before;
+
+  function automatic int random_below(int limit);
+    return next_random() % limit;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.2727;
+    board = new();
+    board.free_window_phase = $test$plusargs("free_window_phase");
+    core_period_ns = period_ns;
+    random_state = 32'h9E37_79B9 ^ seed;
+    core_config = reset_config();
+    event_rate = 0;
+    foreach (lane_weight[k])
+      lane_weight[k] = 1;
+    ready_low_per_mille = 0;
+    ready_force_low = 0;
+    rows_per_frame = 0;
+    fast_tick_cycles = 0;
+    generate_events = 0;
+    watchdog_ns = 400000.0;
+    monitor_on = 0;
+    die_enable = 0;
+    skip_slot_check = 0;
+    previous_row_time = ROW_TIME_RESET;
+    die_us = 1024 - 5;
+    foreach (corrupt_next[k]) begin
+      corrupt_next[k] = CORRUPT_NONE;
+      hold_requests[k] = 0;
+      request_now[k] = 0;
+      lane_release_ns[k] = 0;
+    end
+    $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
+
+    // every reset at its active level, then released
+    core_rst_n = 0;
+    lane_rst_n = '0;
+    ring_rst_n = 0;
+    ring_in = 0;
+    ring_shift = 0;
+    ring_update = 0;
+    out_ready = 0;
+    core_in_reset = 1;
+    #200ns;
+    lane_rst_n = '1;
+    ring_rst_n = 1;
+    @(posedge core_clk);
+    #(0.1ns);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_ns = now_ns();
+    core_reset_ns = 0;
+    monitor_on = 1;
+    #100ns;
+    die_enable = 1;
+
+    // events start before the first alignment, so the first bursts span an epoch change
+    #1900ns;
+    generate_events = 1;
+    generation_start_ns = now_ns();
+    generation_start_us = die_us;
+
+    case (test_name)
+      "workload": test_workload();
+      "storm": test_storm();
+      "crc": test_crc();
+      "stall": test_stall();
+      "epoch": test_epoch();
+      "resets": test_resets();
+      "reconfig": test_reconfig();
+      "random": test_random();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain_and_check();
+    judge_run();
+    finish_run();
+  end
+
+  // watchdog on simulated time
+  initial begin
+    #1us;
+    while (now_ns() < watchdog_ns)
+      #1us;
+    fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, now_ns()));
+    finish_run();
+  end
+
+  // checks and figures of each run
+  task automatic judge_run();
+    case (test_name)
+      "workload": begin
+        if (steady_late() != 0)
+          fail($sformatf("%0d late events at sustained load", steady_late()));
+        if (pause_grants != 0)
+          fail($sformatf("%0d pauses at sustained load", pause_grants));
+        if (frame_count < 2)
+          fail($sformatf("only %0d frame starts", frame_count));
+        if (board.rows_dropped != 0 || board.complete_rows_pending() != 0)
+          fail("rows dropped at sustained load");
+        if (equal_grant_pairs == 0)
+          fail("no two equal grants in a row");
+        report_figures();
+      end
+      "storm": begin
+        if (pause_grants == 0)
+          fail("the storm caused no pause");
+        $display("storm: %0d pauses, %0d windows closed early", pause_grants, board.early_closes);
+      end
+      "reconfig": begin
+        if (late_since(30000.0) <= reconfig_late_before)
+          fail("close_us 1 made no held event late");
+      end
+      "directed": begin
+        if (equal_grant_pairs == 0)
+          fail("no two equal grants in a row");
+        if (contended_requests == 0)
+          fail("no contended request");
+      end
+      default: ;
+    endcase
+  endtask
+
+  // late events in windows that came out after a time, so after the start-up backlog
+  function automatic int late_since(real start_ns);
+    int late;
+    late = 0;
+    foreach (board.window_late_count[w])
+      if (board.window_first_header_ns[w] > start_ns)
+        late += board.window_late_count[w];
+    return late;
+  endfunction
+
+  function automatic int steady_late();
+    return late_since(generation_start_ns + 20000.0);
+  endfunction
+
+  task automatic report_figures();
+    longint first_window;
+    longint last_window_end;
+    longint window_count;
+    longint events;
+    real cycles;
+    real row_sum;
+    int row_count;
+    int window_length;
+
+    // whole windows inside the steady part of the run
+    window_length = core_config.window_us;
+    first_window = ((generation_start_us + board.time_offset) & 64'hFF_FFFF) / window_length + 1;
+    last_window_end = ((generation_stop_us + board.time_offset) & 64'hFF_FFFF) / window_length;
+    window_count = last_window_end - first_window;
+    if (window_count % 2 == 1)
+      window_count--;
+    events = 0;
+    for (longint w = first_window; w < first_window + window_count; w++)
+      if (board.time_window_events.exists(w))
+        events += board.time_window_events[w];
+    cycles = real'(window_count) * window_length * 137.5;
+    if (window_count < 2)
+      fail("too few whole windows to measure throughput");
+    else
+      $display("FIGURE events_per_kcycle %0.1f", 1000.0 * events / cycles);
+
+    // rows from the steady part only
+    row_sum = 0;
+    row_count = 0;
+    for (int i = 1; i < row_packet_ns.size(); i++)
+      if (row_packet_ns[i - 1] > generation_start_ns) begin
+        row_sum += row_packet_ns[i] - row_packet_ns[i - 1];
+        row_count++;
+      end
+    if (row_count < 4)
+      fail("too few row packets to measure the row period");
+    else
+      $display("FIGURE row_cycles %0.1f", row_sum / row_count / period_ns);
+
+    if (uncontended_requests == 0)
+      fail("no uncontended request was measured");
+    else
+      $display("FIGURE grant_turnaround_ns %0.1f", largest_uncontended_ns);
+  endtask
+endmodule
