@@ -84,13 +84,16 @@ set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max 16.0 [get_ports ring_out]
 set_output_delay {*}$ring -min 0.0 [get_ports ring_out]
 
-# scan chain ports, half the period of the chain's clock
+# Scan chain ports, half the period of the chain's clock. A lane chain
+# starts on a falling-edge capture flop, so its scan input counts from the
+# falling edge.
 set chain_clock {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk core_clk core_clk core_clk core_clk}
 foreach clock $chain_clock bit {0 1 2 3 4 5 6 7 8} {
     set reference [at_mean_arrival $clock]
     set half [expr {0.5 * [dict get $period $clock]}]
-    set_input_delay {*}$reference -max $half [get_ports "scan_in\[$bit\]"]
-    set_input_delay {*}$reference -min 0.0 [get_ports "scan_in\[$bit\]"]
+    set edge [expr {$bit < 4 ? "-clock_fall" : ""}]
+    set_input_delay {*}$reference {*}$edge -max $half [get_ports "scan_in\[$bit\]"]
+    set_input_delay {*}$reference {*}$edge -min 0.0 [get_ports "scan_in\[$bit\]"]
     set_output_delay {*}$reference -max $half [get_ports "scan_out\[$bit\]"]
     set_output_delay {*}$reference -min 0.0 [get_ports "scan_out\[$bit\]"]
 }

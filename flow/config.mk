@@ -11,7 +11,7 @@ export PLATFORM = ihp-sg13g2
 # netlist and constraints come from the synthesis step
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export SYNTH_MODULE_LIST = $(PROJECT_DIR)/build/flow/synth/reports/kept_modules.tsv
+export SYNTH_MODULE_LIST ?= $(PROJECT_DIR)/build/flow/synth/reports/kept_modules.tsv
 
 # corners, with the SRAMs' views
 export CORNERS = slow fast

@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 DESIGN_TOP := graupel_seq
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
 FLOW_RESULTS := $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_REPORTS := $(abspath $(FLOW_BUILD))/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_LOGS := $(abspath $(FLOW_BUILD))/logs/ihp-sg13g2/$(DESIGN_TOP)/base
@@ -14,7 +14,7 @@ FUNC_SDC := constraints/func.sdc
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # sources: the "files" list of design.json, else rtl/*.sv
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,7 +26,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 SYNTH_REPORTS := $(FLOW_BUILD)/synth/reports
 FLOW_SETTINGS := flow/config.mk flow/plan.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad place-picture
+.PHONY: synth floorplan place place-timing place-picture check-floorplan check-floorplan-bad
 
 # synthesis, then the flow's netlist and database from it
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -86,3 +86,18 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan
 	CHECK_CHAINS=$(FLOW_REPORTS)/3_scan_chains.tsv \
 		openroad -exit -no_splash -no_init scripts/check_floorplan
 	@echo "check-floorplan-bad: the check failed on the bad layout, as it must"
+
+# placed timing at the slow corner, by clock
+place-timing: $(FLOW_RESULTS)/3_place.odb scripts/report_timing.tcl
+	REPORT_DB=$(FLOW_RESULTS)/3_place.odb REPORT_SDC=$(FUNC_SDC) REPORT_LIBS="$(SYNTH_LIB_FILES)" \
+	REPORT_RC=$(PLATFORM_DIR)/setRC.tcl REPORT_OUT=$(FLOW_REPORTS)/place_timing \
+		$(PNR_SHELL) scripts/report_timing.tcl
+	cat $(FLOW_REPORTS)/place_timing/summary.txt
+
+# picture of the placed design
+PLACE_PICTURE ?= $(FLOW_REPORTS)/place.png
+place-picture: $(FLOW_RESULTS)/3_place.odb scripts/place_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(abspath $(PLACE_PICTURE)) \
+	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+		openroad -exit -no_splash -gui scripts/place_picture.tcl

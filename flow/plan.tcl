@@ -33,8 +33,9 @@ namespace eval plan {
     # each with an optional _ or [ before the digit.
     variable bank_pattern {lane(?:_|\\?\[)?(\d).*(?:bank|window|win)(?:_|\\?\[)?(\d)}
 
-    # Row buffer index from names such as u_rowbuf0 or g_row_buffer[1].
-    variable row_pattern {row_?buf[a-z]*(?:_|\\?\[)?(\d)}
+    # Row buffer index from names such as u_rowbuf0, g_row_buffer[1] or
+    # u_row_buffer_control.g_buffer[1].u_row_buffer.u_macro.
+    variable row_pattern {buf[a-z]*(?:_|\\?\[)?(\d)}
 
     proc dbu {} {
         return [[ord::get_db_block] getDbUnitsPerMicron]

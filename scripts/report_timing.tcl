@@ -47,7 +47,12 @@ foreach name [dict keys $worst] {
 }
 close $channel
 
-# the worst paths in full
-report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 3 > $out/worst_paths.txt
+# the worst paths of each clock in full
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    report_checks -path_delay max -path_group $name -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout cap slew} -digits 3 > $out/worst_paths_$name.txt
+}
+report_checks -path_delay max -path_group asynchronous -group_path_count 5 -digits 3 > $out/worst_paths_asynchronous.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/worst_hold.txt
 report_design_area
