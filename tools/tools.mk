@@ -33,7 +33,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(FLOW_NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	SYNTH_MODULE_LIST=$(abspath $(SYNTH_REPORTS))/kept_modules.tsv \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Keep make from synthesizing again inside ORFS.
 ORFS_KEEP_SYNTH = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# The place and route tool alone, for scripts on the flow's databases.
+PNR_SHELL = $(PNR_EXE) -exit -no_init -threads $(FLOW_NUM_CORES)
