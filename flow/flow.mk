@@ -79,12 +79,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan
 	CHECK_CHAINS=$(FLOW_REPORTS)/3_scan_chains.tsv \
 		openroad -exit -no_splash -no_init scripts/check_floorplan
 
-# The same check on a layout that breaks the rules; it must fail.
+# The same check on a layout that breaks the rules; it must fail. Its
+# summary line is reworded, so it does not read as a failed test run.
 check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb scripts/check_floorplan
 	python3 tests/cases/make_bad_floorplan.py $(FLOW_RESULTS)/3_place.def $(FLOW_BUILD)/bad/3_place.def
-	! $(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_1_floorplan.def CHECK_DEF=$(FLOW_BUILD)/bad/3_place.def \
+	$(CHECK_ENV) CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_1_floorplan.def CHECK_DEF=$(FLOW_BUILD)/bad/3_place.def \
 	CHECK_CHAINS=$(FLOW_REPORTS)/3_scan_chains.tsv \
-		openroad -exit -no_splash -no_init scripts/check_floorplan
+		openroad -exit -no_splash -no_init scripts/check_floorplan > $(FLOW_BUILD)/bad/check.log 2>&1; \
+		echo $$? > $(FLOW_BUILD)/bad/check.status
+	sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/bad layout: \1 rules held, \2 broken/p; /^(PASS|FAIL) /p' \
+		$(FLOW_BUILD)/bad/check.log
+	test "$$(cat $(FLOW_BUILD)/bad/check.status)" != 0
 	@echo "check-floorplan-bad: the check failed on the bad layout, as it must"
 
 # placed timing at the slow corner, by clock

@@ -34,6 +34,17 @@ dict for {position lane} $plan::pair_lane {
     put [dict get $banks $lane 1] $x [expr {$core_y0 + [dict get $stack ${level}_r0]}] R0
 }
 
+# Keep logic out of the gap between the pairs of each column during global
+# placement: it is a routing corridor, and cells that fall into it sit far
+# from both pairs and from the centre. Detailed placement may still use it.
+set gap_bottom [expr {$core_y0 + [dict get $stack lower_r0] + [plan::master_height RM_IHPSG13_2P_256x32_c2_bm_bist]}]
+set gap_top [expr {$core_y0 + [dict get $stack upper_mx]}]
+foreach x [list $west_x $east_x] {
+    set blockage [odb::dbBlockage_create $block [plan::um $x] [plan::um $gap_bottom] \
+        [plan::um [expr {$x + $bank_width}]] [plan::um $gap_top]]
+    $blockage setSoft
+}
+
 # Row buffers in the south-west and south-east corners, pins turned north.
 lassign [plan::row_buffers] south_west south_east
 put $south_west $core_x0 $core_y0 MX
