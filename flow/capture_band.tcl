@@ -14,10 +14,18 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # Sort the module's cells by lane: a flop by the lane port behind its data
-# pin, the clock inverter by the lane of its module's flops.
+# pin, the clock inverter by the lane of its module's flops. The grant
+# register, whose outputs drive the grant pins, joins its lane too.
 set lane_of_prefix {}
 set members {}
+set grants {}
 foreach inst [$block getInsts] {
+    set q [$inst findITerm Q]
+    if {$q ne "NULL" && [$q getNet] ne "NULL"} {
+        foreach bterm [[$q getNet] getBTerms] {
+            if {[regexp {^lane(\d)_grant} [$bterm getName] -> lane]} { dict lappend grants $lane $inst }
+        }
+    }
     set name [string map {\\ ""} [$inst getName]]
     set prefix ""
     foreach candidate $prefixes {
@@ -32,14 +40,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# One inclusive region a lane: 60 um wide over its data and frame pins and
-# nine rows deep from the core's north edge, so every capture flop lies
+# One inclusive region a lane: 60 um wide over its pins and ten rows deep
+# from the core's north edge, so every capture flop and grant flop lies
 # within 50 um of its pin. Other cells may share the band.
 lassign [plan::die] die_x0 die_y0 die_x1 die_y1
 lassign [plan::core] core_x0 core_y0 core_x1 core_y1
 set west -30.0
 set east 30.0
-set depth [expr {9 * 3.78}]
+set depth [expr {10 * 3.78}]
 dict for {prefix lane} $lane_of_prefix {
     set centre [expr {$die_x0 + [dict get $plan::lane_centre $lane] * ($die_x1 - $die_x0)}]
     set region [odb::dbRegion_create $block lane${lane}_capture]
@@ -47,9 +55,11 @@ dict for {prefix lane} $lane_of_prefix {
         [plan::um [expr {$centre + $east}]] [plan::um $core_y1]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region lane${lane}_capture]
-    foreach inst [dict get $members $prefix] {
+    set cells [dict get $members $prefix]
+    if {[dict exists $grants $lane]} { lappend cells {*}[dict get $grants $lane] }
+    foreach inst $cells {
         $group addInst $inst
     }
     puts [format "capture: lane %d, %d cells in %.1f .. %.1f um, %.1f um deep" $lane \
-        [llength [dict get $members $prefix]] [expr {$centre + $west}] [expr {$centre + $east}] $depth]
+        [llength $cells] [expr {$centre + $west}] [expr {$centre + $east}] $depth]
 }

@@ -1,29 +1,43 @@
 # Capture flops pulled back to their pins
 
-# Global placement keeps the capture flops inside their band, but a flop at
-# the head of a scan chain is drawn towards the chain's port across the die.
-# Move each capture flop that lies over 30 um from its data pin to just under
-# that pin; detailed placement then legalizes it within the band.
+# Global placement keeps the capture and grant flops inside their band, but
+# a flop at the head of a scan chain is drawn towards the chain's port across
+# the die. Move each that lies over 30 um from its pin (the data pin it
+# samples or the grant pin it drives) to just under that pin; detailed
+# placement then legalizes it within the band.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
+
+# The port of a net, or of the net one port buffer away.
+proc port_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] { return $bterm }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+        set other [$cell findITerm [expr {[$iterm isOutputSignal] ? "A" : "X"}]]
+        foreach bterm [[$other getNet] getBTerms] { return $bterm }
+    }
+    return ""
+}
+
+# the data pin a flop samples, else the pin it drives
+proc pin_of {inst} {
+    foreach name {D Q} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} continue
+        set port [port_of [$iterm getNet]]
+        if {$port ne ""} { return $port }
+    }
+    return ""
+}
 foreach region [$block getRegions] {
     if {![string match lane*_capture [$region getName]]} continue
     set box [lindex [$region getBoundaries] 0]
     foreach group [$region getGroups] {
         foreach inst [$group getInsts] {
-            set d [$inst findITerm D]
-            if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
-            set pin ""
-            foreach iterm [[$d getNet] getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set driver [$iterm getInst]
-                set input [$driver findITerm A]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    foreach bterm [[$input getNet] getBTerms] { set pin $bterm }
-                }
-            }
-            foreach bterm [[$d getNet] getBTerms] { set pin $bterm }
+            set pin [pin_of $inst]
             if {$pin eq ""} continue
             set pin_box [[lindex [$pin getBPins] 0] getBBox]
             set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]

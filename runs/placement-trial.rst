@@ -91,6 +91,21 @@ end on ``u_window_sequencer.elapsed_previous`` (from ``u_timebase.us_time``)
 and on the SRAM read capture ``u_bank_control.read_word``, which has 0.58 ns
 at placement as the plan expects.
 
+Grant registers under their pins
+--------------------------------
+
+The first runs left the grant registers of lanes 1 and 2 60 to 100 um from
+their pins, against the plan's 50 um band. They now join their lane's
+capture region and the pull-back step, and the check has a rule for them:
+the next run had them at 30.8 um at most, the capture flops at 38.1 um.
+That run's ``core_clk`` read -1.079 ns, -48.1 ns over 78 endpoints, 63 of
+them ``u_merge.merge_data``. There the merge's window bit
+(``bank = window_number[0]``) picks, in the same cycle as the compare, one
+of each lane's two bank heads; the select leaves the centre, reaches the
+four lanes' head registers at the channel mouths 500 to 700 um away, and the
+chosen heads come back through the compare to ``merge_data``. Placement
+alone cannot shorten that loop.
+
 Faults met while bringing the flow up
 -------------------------------------
 
