@@ -11,6 +11,9 @@ export PLATFORM = ihp-sg13g2
 # netlist and constraints come from the synthesis step
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# Port budgets follow the clock tree, so the stages after it source the
+# constraints again; ORFS no longer sets SDC_FILE by then.
+export FUNC_SDC_FILE = $(SDC_FILE)
 export SYNTH_MODULE_LIST ?= $(PROJECT_DIR)/build/flow/synth/reports/kept_modules.tsv
 
 # corners, with the SRAMs' views
