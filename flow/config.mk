@@ -37,8 +37,10 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
-# macros, then scan flops before the grid
+# Macros, then scan flops before the grid. The halo stays small: the bank
+# read capture registers belong in the channels, right at the pins.
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_replace.tcl
 
 # rows and grid
@@ -50,7 +52,6 @@ export POST_PDN_TCL = $(FLOW_DIR)/floorplan_saved.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_band.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.50
-export MACRO_PLACE_HALO = 2 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_nudge.tcl
