@@ -106,6 +106,38 @@ four lanes' head registers at the channel mouths 500 to 700 um away, and the
 chosen heads come back through the compare to ``merge_data``. Placement
 alone cannot shorten that loop.
 
+Latest run
+----------
+
+The RTL of 16:30 (22,708 cells, 7,080 registers, 492,664 um2 of cells) gave
+a die of 2,150.30 x 1,343.94 um at 52.30 % utilization, a gap between pairs
+of 20.93 um, 30,034 placed cells and 1,605,338 um2 of area (56 %). Every
+rule of the check passed (14 of 14). Global placement ended at an overflow
+of 0.096 with the routing estimate's top 1 % at 0.89; detailed placement
+moved cells 2.1 um on average and 217 um at most.
+
+==========  =======================================
+Clock       WNS, TNS (failing endpoints)
+==========  =======================================
+core_clk    -1.393 ns, -133.8 ns (170)
+lane0_clk   +0.692 ns, 0
+lane1_clk   +0.695 ns, 0
+lane2_clk   +0.700 ns, 0
+lane3_clk   +0.696 ns, 0
+ring_clk    +6.469 ns, 0
+==========  =======================================
+
+All 170 misses now end in the lane writers and bank controls of
+``u_event_store`` (``u_writer.stage``, ``write_data``, ``late_pending``,
+``write_address``, ``u_bank_control.time_high`` and ``fill``). The worst
+starts at ``g_lane[0].u_writer.open_window[2]`` and runs through 33 gates,
+four of them small cells driving 0.13 to 0.17 pF of wire, to
+``u_writer.write_data[29]``: the window compare, the bank choice and the
+data select follow each other in one cycle, and the bank choice reaches the
+two banks of the lane, which sit 237 um apart across their channel. A trial
+``repair_timing`` met every clock again, with +0.51 ns left on the SRAM read
+capture ``u_row_reader.captured_data``.
+
 Faults met while bringing the flow up
 -------------------------------------
 
