@@ -2,9 +2,9 @@ include = "signoff/graupel_seq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+synth = "build/flow/synth/graupel_seq.v"
+def = "build/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 
 [[mode]]
 name = "func"
