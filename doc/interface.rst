@@ -290,7 +290,7 @@ the newest window whose start time is not later than its own time. The start
 time of each window is carried in its packet header.
 
 Window w closes for writing ``close_us`` microseconds after window w+1 starts
-(register ``CLOSE_US``, default 3), or earlier, with the over-occupancy flag, when
+(register ``CLOSE_US``, default 3, taken at the start of window w), or earlier, with the over-occupancy flag, when
 the bank of any lane cannot take another event. An event whose window is already
 closed is written into the oldest open window and counted as late there. Late
 events of a bad burst are removed with it and not counted. An event is never dropped by the
@@ -362,6 +362,9 @@ buffer is still being read when its first segment arrives is dropped and counted
      - over-occupancy: the window closed early
    * - others
      - zero
+
+A window's event packet is never sent before the next window has started, so
+that a frame start inside its time span still reaches its header.
 
 An event packet is the header, then the window's entries two to a word (the
 earlier entry in bits 31:0), then the trailer. An odd count is padded with the

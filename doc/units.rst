@@ -90,8 +90,9 @@ Slot scheduler (``slot_scheduler``)
    * - ``lane_credit[7:0]``
      - from the event store: events that a burst granted now can store, after
        the entries already inside the event store and the time-high reserve.
-       The scheduler also subtracts the limit of an event grant whose burst has
-       not ended.
+       An event shows in it two cycles after its ``event_valid``. The scheduler
+       issues one event grant per lane at a time and the next no earlier than
+       the cycle after ``burst_end``, so it subtracts nothing itself.
    * - ``lane_discard``
      - pulse when a lane has had a request outstanding for 900 us without an
        event grant

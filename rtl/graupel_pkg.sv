@@ -3,7 +3,7 @@
 package graupel_pkg;
 
   // sizing
-  parameter int WB_DEPTH = 8;
+  parameter int WB_DEPTH = 16;
   parameter int LANES = 4;
   parameter int ROW_WORDS_PER_LANE = 50;
 

@@ -79,8 +79,10 @@ module slot_lane
   assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
   assign row_wanted = row_pending & (spacing == '0);
   assign events_wanted = lane_free & ~paused & request_open & time_aligned & burst_fit[0];
-  assign pause_wanted = lane_free & ~paused & request_open & time_aligned & ~credit_fit[0];
-  assign resume_wanted = lane_free & paused & pause_acked & credit_fit[0];
+  // Pause and resume grants keep clear of the next slot start too, so that the
+  // grant spacing never delays a row grant.
+  assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
+  assign resume_wanted = lane_free & paused & pause_acked & time_fit[0] & credit_fit[0];
   assign grant_wanted = row_wanted | events_wanted | pause_wanted | resume_wanted;
 
   always_comb begin
