@@ -318,7 +318,11 @@ The stream carries row packets and event packets. A packet ends with
 ``out_last``. Packets are never interleaved. When a row packet and an event
 packet are both waiting at a packet boundary, the row packet is sent first. Row
 packets come at most once per row slot, so event packets cannot be held off
-for longer than one row packet.
+for longer than one row packet. A row packet counts as waiting once its header
+is offered to the output, a few cycles after its row is complete. After the
+output has been held back, two complete rows can be waiting at once, and the
+second may then follow an event packet: the order of that row packet and that
+event packet is free.
 
 .. list-table:: Row packet header
    :header-rows: 1

@@ -26,8 +26,14 @@ package graupel_bench;
   // configuration the core should hold
   config_t core_config;
 
+  // lanes left out of LANE_ENABLE, as seen at the grant pins
+  real lane_off_from_ns[LANES];
+  real lane_off_until_ns[LANES];
+  real enable_changed_ns = -1.0e9;
+
   // output side
   real ready_stall_end_ns = -1.0e9;
+  bit ready_stalled = 0;
 
   // held events of each die
   event_t held[LANES][$];
@@ -49,6 +55,7 @@ package graupel_bench;
   bit hold_requests[LANES];
   bit request_now[LANES];
   real lane_release_ns[LANES];
+  real lane_reset_ns[LANES];
 
   // grant statistics
   real largest_uncontended_ns = 0;
@@ -58,6 +65,7 @@ package graupel_bench;
   int equal_grant_pairs = 0;
   int pause_grants = 0;
   int event_grants = 0;
+  real smallest_slot_spare_ns = 1.0e9;
 
   // own generator, so that runs repeat on any simulator
   int unsigned random_state = 32'h9E37_79B9;
@@ -78,9 +86,23 @@ package graupel_bench;
     board.error(message);
   endfunction
 
-  // block window of a die time, where the offset is known
+  // block time of the die time, once the offset is known
   function automatic longint current_block_time();
     return (die_us + board.time_offset) & 64'hFF_FFFF;
+  endfunction
+
+  // start of the open window, from the newest header and the window length in force
+  function automatic longint current_window_start();
+    longint start;
+    longint block_now;
+    block_now = current_block_time();
+    if (board.window_start.size() > 0)
+      start = board.window_start[board.window_start.size() - 1];
+    else
+      start = board.block_time(board.align_die_time);
+    while (start + core_config.window_us <= block_now)
+      start += core_config.window_us;
+    return start;
   endfunction
 
 endpackage

@@ -47,6 +47,7 @@ module graupel_die
   real wait_start_us;
   bit waiting;
   real request_retry_ns;
+  bit after_lane_reset;
 
   // figures of this lane
   int bursts_sent;
@@ -77,6 +78,7 @@ module graupel_die
     request_outstanding = 0;
     waiting = 0;
     request_retry_ns = 0;
+    after_lane_reset = 0;
     bursts_sent = 0;
     events_sent = 0;
     rows_sent = 0;
@@ -112,8 +114,6 @@ module graupel_die
       $display("[%0.0f ns] lane %0d: %s cuts a burst in progress", now_ns(), LANE, reason);
       if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
         board.cut_bursts++;
-      if (burst_kind == BURST_ROW_SEGMENT)
-        board.row_cut(burst_slot, LANE);
     end
     transmit = {};
     burst_kind = BURST_NONE;
@@ -125,19 +125,40 @@ module graupel_die
   endfunction
 
   always @(negedge lane_rst_n) begin
-    drop_link("lane reset");
-    if (now_ns() - burst_end_ns < 600.0)
-      board.mark_optional(LANE, burst_end_count);
+    if (board != null) begin
+      drop_link("lane reset");
+      if (now_ns() - burst_end_ns < 600.0)
+        board.mark_optional(LANE, burst_end_count);
+      board.now_ns = now_ns();
+      board.lane_reset(LANE);
+      after_lane_reset = 1;
+    end
   end
 
   always @(negedge core_rst_n)
-    drop_link("core reset");
+    if (board != null) begin
+      drop_link("core reset");
+      after_lane_reset = 0;
+    end
 
   // grants are taken at the die's rising edge
   function automatic void sample_grant();
     logic [3:0] grant;
     logic [2:0] code;
     grant = lane_grant;
+
+    // a lane in reset shows 0000 until two lane cycles after the release
+    if (enable && core_rst_n && !core_in_reset &&
+        (!lane_rst_n || now_ns() - lane_release_ns[LANE] < 15.0)) begin
+      if (!lane_rst_n && now_ns() - lane_reset_ns[LANE] > 1.0 && grant !== 4'b0000)
+        fail($sformatf("lane %0d: grant %b during lane reset", LANE, grant));
+      else if (lane_rst_n && grant !== 4'b0000)
+        fail($sformatf("lane %0d: grant %b %0.1f ns after the lane reset ends", LANE, grant,
+                       now_ns() - lane_release_ns[LANE]));
+      last_grant = 4'b0000;
+      grant_seen = after_lane_reset;
+      return;
+    end
     if (!enable || !lane_rst_n || !core_rst_n || core_in_reset) begin
       last_grant = grant;
       grant_seen = 0;
@@ -151,12 +172,28 @@ module graupel_die
     if (grant == last_grant)
       return;
     code = grant[2:0];
-    if (grant[3] == last_grant[3] && code != GRANT_IDLE)
+    if (now_ns() > lane_off_from_ns[LANE] && now_ns() < lane_off_until_ns[LANE])
+      fail($sformatf("lane %0d: grant %b while the lane is not enabled", LANE, grant));
+    if (after_lane_reset && code != GRANT_IDLE && !grant[3])
+      fail($sformatf("lane %0d: first grant %b after a lane reset has bit 3 clear", LANE, grant));
+    else if (grant[3] == last_grant[3] && code != GRANT_IDLE)
       fail($sformatf("lane %0d: grant %b follows %b without a new sequence bit", LANE, grant,
                      last_grant));
+    after_lane_reset = 0;
     if (code == last_grant[2:0])
       equal_grant_pairs++;
     last_grant = grant;
+
+    // 0000 makes the die forget its request and any unused grant
+    if (grant == 4'b0000) begin
+      if (request_outstanding)
+        $display("[%0.0f ns] lane %0d: grant 0000 ends the outstanding request", now_ns(), LANE);
+      request_outstanding = 0;
+      pending_row = 0;
+      pending_events = 0;
+      paused = 0;
+      return;
+    end
 
     case (code)
       GRANT_IDLE: begin
@@ -183,11 +220,19 @@ module graupel_die
       default: begin
         if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
           fail($sformatf("lane %0d: event grant while a burst is in progress", LANE));
+        else if (pending_events > 0)
+          fail($sformatf("lane %0d: second event grant before the granted burst was sent", LANE));
+        else if (now_ns() - burst_end_ns < 40.0)
+          fail($sformatf("lane %0d: event grant %0.1f ns after the burst's CRC word left the die",
+                         LANE, now_ns() - burst_end_ns));
         if (!request_outstanding)
           fail($sformatf("lane %0d: event grant without a request", LANE));
         else if (grant_event_limit(code) > size_class_roundup(request_count))
           fail($sformatf("lane %0d: grant of %0d events for a request of %0d", LANE,
                          grant_event_limit(code), request_count));
+        if (aligned_ns < 0)
+          fail($sformatf("lane %0d: event grant before the timebase has aligned", LANE));
+        check_burst_fits(grant_event_limit(code));
         event_grants++;
         take_request_answer(1);
         paused = 0;
@@ -196,6 +241,20 @@ module graupel_die
         pending_row = 0;
       end
     endcase
+  endfunction
+
+  // a granted burst started 200 ns late must end 300 ns before the next row slot; 100 ns is
+  // allowed for the grant path, which both the grant and the slot start pass through
+  function automatic void check_burst_fits(int limit);
+    real spare;
+    if (slot_index < 0 || now_ns() - row_time_changed_ns < 3.0 * row_time * core_period_ns)
+      return;
+    spare = next_slot_ns - (now_ns() + 200.0 + (2 * limit + 2) * 10.0);
+    if (spare < smallest_slot_spare_ns)
+      smallest_slot_spare_ns = spare;
+    if (spare < 200.0)
+      fail($sformatf("lane %0d: grant of %0d events ends %0.0f ns before the next row slot", LANE,
+                     limit, spare));
   endfunction
 
   // turnaround from the request's CRC word at the pins to the grant at the pins
@@ -230,6 +289,7 @@ module graupel_die
              held[LANE].size());
     board.die_discard_times[LANE].push_back(now_ns());
     held[LANE] = {};
+    request_outstanding = 0;
     wait_start_us = real'(die_us);
   endfunction
 
@@ -244,9 +304,9 @@ module graupel_die
       return 0;
     if (next_slot_ns - now < 1100.0 || now - slot_start_ns < 300.0)
       return 0;
-    if (now - row_time_changed_ns < 30000.0)
+    if (now - row_time_changed_ns < 30000.0 || now - enable_changed_ns < 30000.0)
       return 0;
-    if (paused || now - ready_stall_end_ns < 30000.0)
+    if (paused || ready_stalled || now - ready_stall_end_ns < 30000.0)
       return 0;
     if (now - lane_release_ns[LANE] < 3000.0)
       return 0;
@@ -256,15 +316,16 @@ module graupel_die
         recent++;
     if (recent > 160)
       return 0;
-    if (board.offset_known) begin
-      longint block_now;
-      int window_length;
-      block_now = current_block_time();
-      window_length = board.window_us;
-      if (block_now % window_length >= window_length - 2 &&
-          (!board.have_window || ((block_now / window_length - 1) & 16'hFFFF) != board.last_window))
+    if (board.offset_known && board.align_die_time >= 0) begin
+      longint position;
+      longint start;
+      start = current_window_start();
+      position = current_block_time() - start;
+      if (position >= core_config.window_us - 2 &&
+          (!board.have_window || board.window_start[board.window_start.size() - 1] <
+                                 start - core_config.window_us))
         return 0;
-      if (block_now % window_length < 1)
+      if (position < 1)
         return 0;
     end
     return 1;
@@ -286,6 +347,8 @@ module graupel_die
     for (int i = 0; i < ROW_SEGMENT_WORDS; i++)
       burst_payload.push_back(16'(next_random()));
     burst_slot = slot_index;
+    board.now_ns = now_ns();
+    board.row_segment_started(burst_slot);
     row_burst(slot_row, burst_payload, words);
     bad = 0;
     if (corrupt_next[LANE] == CORRUPT_ROW_SEGMENT) begin
@@ -381,6 +444,7 @@ module graupel_die
   function automatic void finish_burst();
     case (burst_kind)
       BURST_ROW_SEGMENT: begin
+        board.now_ns = now_ns();
         board.row_segment(burst_slot, LANE, burst_payload, burst_bad);
         rows_sent++;
       end

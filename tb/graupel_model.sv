@@ -250,11 +250,6 @@ package graupel_model;
     end
   endfunction
 
-  // window of a time under a window length
-  function automatic longint window_of(longint time_us, int window_us);
-    return time_us / window_us;
-  endfunction
-
   // row record kept by the scoreboard
   class row_record;
     int slot;
@@ -263,35 +258,57 @@ package graupel_model;
     logic [15:0] segments[LANES][$];
     bit sent[LANES];
     bit bad[LANES];
-    bit cut[LANES];
+    bit missing[LANES];
+    bit loose[LANES];
+    real end_ns[LANES];
     real start_ns;
+    real passed_ns;
+    real passed_decision_ns;
+    int passed_window;
 
     function new(int slot, int frame, int row, real start_ns);
       this.slot = slot;
       this.frame = frame;
       this.row = row;
       this.start_ns = start_ns;
+      passed_ns = -1.0;
+      passed_window = 0;
       foreach (sent[k]) begin
         sent[k] = 0;
         bad[k] = 0;
-        cut[k] = 0;
+        missing[k] = 0;
+        loose[k] = 0;
+        end_ns[k] = 0;
       end
     endfunction
 
-    // a segment cut by a lane reset ends the segment, with its content undefined
+    // a segment ends with its CRC word, or without one when its lane is reset or a newer row starts
     function bit complete();
       foreach (sent[k])
-        if (!sent[k] && !cut[k])
+        if (!sent[k] && !missing[k])
           return 0;
       return 1;
     endfunction
 
-    function bit any_cut();
-      return cut[0] || cut[1] || cut[2] || cut[3];
+    function real complete_ns();
+      real latest;
+      latest = 0;
+      foreach (end_ns[k])
+        if (end_ns[k] > latest)
+          latest = end_ns[k];
+      return latest;
     endfunction
 
+    // a flag is clear only for a segment that ended with a good CRC
     function logic [3:0] crc_flags();
-      return {bad[3], bad[2], bad[1], bad[0]};
+      logic [3:0] flags;
+      foreach (sent[k])
+        flags[k] = missing[k] || !sent[k] || bad[k];
+      return flags;
+    endfunction
+
+    function bit lane_checked(int lane);
+      return sent[lane] && !missing[lane] && !loose[lane];
     endfunction
 
     function logic [63:0] data_word(int index);
@@ -314,6 +331,7 @@ package graupel_model;
     bit offset_known;
     longint time_offset;
     longint align_die_time;
+    bit first_start_checked;
     logic [31:0] deferred_words[$];
     longint deferred_differences[$];
     longint deferred_die_times[$];
@@ -322,25 +340,33 @@ package graupel_model;
     int window_us;
     int window_us_previous;
     bit window_change_open;
-    bit strict_windows;
+    bit exact_windows;
     bit have_window;
-    int last_window;
     int windows_seen;
+
+    // windows since the core reset: start time, newest in-window event, trailer time
+    longint window_start[$];
+    longint window_newest[$];
+    longint window_trailer_die[$];
+    bit frame_flag_seen[$];
+    int frame_number_seen[$];
 
     // frame starts since the core reset, in die time
     longint frame_start_times[$];
 
     // output parser
     int packet_kind;
+    int previous_kind;
     logic [63:0] packet_words[$];
     real packet_start_ns;
+    real decision_ns;
+    longint die_now;
 
     // rows
     row_record rows[$];
     int rows_received;
     int rows_dropped;
     int rows_incomplete;
-    real row_header_times[$];
 
     // counters since the core reset
     int bad_bursts;
@@ -348,16 +374,13 @@ package graupel_model;
     int trailer_crc_sum;
     int early_closes;
     int late_total;
-    longint window_event_count[longint];
-    longint time_window_events[longint];
     int window_late_count[longint];
-    bit free_window_phase;
     real window_first_header_ns[longint];
+    int time_events[longint];
 
     // discards
     real die_discard_times[LANES][$];
     real flagged_discard_times[LANES][$];
-
 
     function new();
       errors = 0;
@@ -366,13 +389,15 @@ package graupel_model;
       window_us = WINDOW_US_RESET;
       window_us_previous = WINDOW_US_RESET;
       window_change_open = 0;
-      strict_windows = 1;
-      free_window_phase = 0;
+      exact_windows = 0;
+      decision_ns = 0;
+      die_now = 0;
       events_sent = 0;
       events_received = 0;
       rows_received = 0;
       rows_dropped = 0;
       rows_incomplete = 0;
+      windows_seen = 0;
       clear_after_reset();
     endfunction
 
@@ -388,11 +413,18 @@ package graupel_model;
       offset_known = 0;
       time_offset = 0;
       align_die_time = -1;
+      first_start_checked = 0;
       deferred_words = {};
       deferred_differences = {};
       deferred_die_times = {};
       have_window = 0;
+      window_start = {};
+      window_newest = {};
+      window_trailer_die = {};
+      frame_flag_seen = {};
+      frame_number_seen = {};
       packet_kind = 0;
+      previous_kind = 0;
       packet_words = {};
       frame_start_times = {};
       bad_bursts = 0;
@@ -441,7 +473,6 @@ package graupel_model;
 
     function void window_change_settled();
       window_change_open = 0;
-      have_window = 0;
     endfunction
 
     // rows, by slot
@@ -452,10 +483,29 @@ package graupel_model;
       return null;
     endfunction
 
-    function void row_slot(int slot, int frame, int row);
+    // lanes in reset at the slot start get no segment in; lanes near a release may or may not
+    function void row_slot(int slot, int frame, int row, logic [3:0] in_reset, logic [3:0] unsure);
       row_record record;
       record = new(slot, frame, row, now_ns);
+      foreach (record.missing[k]) begin
+        record.loose[k] = unsure[k];
+        if (in_reset[k] && !unsure[k]) begin
+          record.missing[k] = 1;
+          record.end_ns[k] = now_ns;
+        end
+      end
       rows.push_back(record);
+    endfunction
+
+    // the first segment of a newer row ends every older row
+    function void row_segment_started(int slot);
+      foreach (rows[i])
+        if (rows[i].slot < slot)
+          foreach (rows[i].missing[k])
+            if (!rows[i].sent[k] && !rows[i].missing[k]) begin
+              rows[i].missing[k] = 1;
+              rows[i].end_ns[k] = now_ns;
+            end
     endfunction
 
     function void row_segment(int slot, int lane, logic [15:0] payload[$], bit bad);
@@ -465,16 +515,21 @@ package graupel_model;
         error($sformatf("lane %0d sent a row segment for unknown slot %0d", lane, slot));
         return;
       end
+      if (record.missing[lane])
+        record.loose[lane] = 1;
       record.segments[lane] = payload;
       record.sent[lane] = 1;
       record.bad[lane] = bad;
+      record.end_ns[lane] = now_ns;
     endfunction
 
-    function void row_cut(int slot, int lane);
-      row_record record;
-      record = find_row(slot);
-      if (record != null)
-        record.cut[lane] = 1;
+    // a lane reset ends the lane's segment of every open row, the one being sent included
+    function void lane_reset(int lane);
+      foreach (rows[i])
+        if (!rows[i].sent[lane] && !rows[i].missing[lane]) begin
+          rows[i].missing[lane] = 1;
+          rows[i].end_ns[lane] = now_ns;
+        end
     endfunction
 
     // output words, one call per transfer
@@ -483,7 +538,10 @@ package graupel_model;
         packet_start_ns = now_ns;
         case (data[63:60])
           PACKET_ROW: packet_kind = 1;
-          PACKET_EVENTS: packet_kind = 2;
+          PACKET_EVENTS: begin
+            packet_kind = 2;
+            rows_waiting(int'(data[59:44]));
+          end
           default: begin
             error($sformatf("packet starts with unknown type %h (word %h)", data[63:60], data));
             packet_kind = 0;
@@ -503,8 +561,28 @@ package graupel_model;
           check_row_packet();
         else if (packet_kind == 2)
           check_event_packet();
+        previous_kind = packet_kind;
         packet_words = {};
         packet_kind = 0;
+      end
+    endfunction
+
+    // rows whose segments had all ended well before the packer chose an event packet; right
+    // after a row packet the event packet may go first, as it is never held off for two
+    function void rows_waiting(int window);
+      if (previous_kind == 1)
+        return;
+      foreach (rows[i]) begin
+        bit sure;
+        sure = rows[i].complete();
+        foreach (rows[i].loose[k])
+          if (rows[i].loose[k])
+            sure = 0;
+        if (sure && rows[i].passed_ns < 0 && rows[i].complete_ns() < decision_ns - 1000.0) begin
+          rows[i].passed_ns = now_ns;
+          rows[i].passed_decision_ns = decision_ns;
+          rows[i].passed_window = window;
+        end
       end
     endfunction
 
@@ -520,11 +598,11 @@ package graupel_model;
       row_record record;
       int index;
       int mismatches;
+      logic [3:0] flags;
 
       header = packet_words[0];
       row = int'(header[41:32]);
       frame = int'(header[59:44]);
-      row_header_times.push_back(packet_start_ns);
       rows_received++;
       if (header[43:42] != 0 || header[31:4] != 0)
         error($sformatf("row header %h has reserved bits set", header));
@@ -549,13 +627,19 @@ package graupel_model;
 
       if (frame != (record.frame & 16'hFFFF) && frame != (frame_start_times.size() & 16'hFFFF))
         error($sformatf("row %0d header frame %0d, expected %0d", row, frame, record.frame));
+      flags = record.crc_flags();
       for (int k = 0; k < LANES; k++)
-        if (!record.cut[k] && header[k] != record.bad[k])
+        if (!record.loose[k] && header[k] != flags[k])
           error($sformatf("row %0d CRC flags %b, expected %b", row, header[3:0],
                           record.crc_flags()));
+      if (record.passed_ns >= 0) begin
+        error($sformatf("row %0d was complete at %0.0f ns, window %0d was picked at %0.0f ns %s",
+                        row, record.complete_ns(), record.passed_window, record.passed_decision_ns,
+                        "and went out first"));
+      end
       mismatches = 0;
       for (int j = 0; j < ROW_PACKET_WORDS; j++)
-        if (!record.cut[j / 50] && packet_words[j + 1] !== record.data_word(j)) begin
+        if (record.lane_checked(j / 50) && packet_words[j + 1] !== record.data_word(j)) begin
           if (mismatches == 0)
             error($sformatf("row %0d data word %0d is %h, expected %h", row, j,
                             packet_words[j + 1], record.data_word(j)));
@@ -580,23 +664,24 @@ package graupel_model;
       longint upper;
       bit have_upper;
       int window;
+      int index;
+      longint start;
+      longint newest;
       int late;
+      int older;
       int count;
       logic [31:0] expected_entries[$];
       logic [63:0] expected_words[$];
       int lane_entries[LANES];
-      int lane_time_highs[LANES];
       longint lane_upper[LANES];
       bit lane_started[LANES];
-      bit frame_flag;
-      int frame_number;
-      bit window_ok;
 
       header = packet_words[0];
       last_word = packet_words[packet_words.size() - 1];
       window = int'(header[59:44]);
+      start = longint'(header[27:4]);
 
-      if (header[27:2] != 0)
+      if (header[3:2] != 0)
         error($sformatf("event header %h has reserved bits set", header));
       if (!header[1] && header[43:28] != 0)
         error($sformatf("event header %h carries a frame number without its flag", header));
@@ -612,12 +697,15 @@ package graupel_model;
         error($sformatf("window %0d: over-occupancy is %b in the header and %b in the trailer",
                         window, header[0], last_word[0]));
 
-      // window sequence
-      if (have_window && strict_windows && !window_change_open &&
-          window != ((last_window + 1) & 16'hFFFF))
-        error($sformatf("window %0d follows window %0d", window, last_window));
-      if (have_window && !window_change_open && ((window - last_window) & 16'hFFFF) > 16'h8000)
-        error($sformatf("window %0d goes back after window %0d", window, last_window));
+      // windows count from 0 after each core reset
+      index = window_start.size();
+      if (window != (index & 16'hFFFF))
+        error($sformatf("window %0d comes out where window %0d is due", window, index & 16'hFFFF));
+      window_start.push_back(start);
+      window_trailer_die.push_back(die_now);
+      frame_flag_seen.push_back(header[1]);
+      frame_number_seen.push_back(int'(header[43:28]));
+      check_window_start(index);
 
       // unpack entries; a pad may only fill the last half word
       for (int i = 1; i < packet_words.size() - 1; i++) begin
@@ -710,25 +798,27 @@ package graupel_model;
           end
       end
 
-      // window membership and late events
+      // events older than the window's start are late, the rest must end before the next start
       late = int'(last_word[43:32]);
       if (int'(last_word[59:44]) != count)
         error($sformatf("window %0d trailer counts %0d events, packet holds %0d",
                         window, last_word[59:44], count));
-      window_ok = check_membership(event_times, window, late, window_us);
-      if (!window_ok && window_change_open)
-        window_ok = check_membership(event_times, window, late, window_us_previous);
-      if (!window_ok) begin
-        error($sformatf("window %0d: event times do not fit the window with %0d late",
-                        window, late));
-        begin
-          int histogram[longint];
-          foreach (event_times[i]) histogram[event_times[i]]++;
-          foreach (histogram[t]) $display("  time %0d: %0d events", t, histogram[t]);
-        end
-        for (int i = 0; i < count && i < 4; i++)
+      older = 0;
+      newest = -1;
+      foreach (event_times[i]) begin
+        if (((event_times[i] - start) & 64'hFF_FFFF) >= 64'h80_0000)
+          older++;
+        else if (newest < 0 || event_times[i] > newest)
+          newest = event_times[i];
+        time_events[event_times[i]]++;
+      end
+      window_newest.push_back(newest);
+      if (older != late) begin
+        error($sformatf("window %0d starts at %0d us with %0d older events, the trailer has %0d late",
+                        window, start, older, late));
+        for (int i = 0; i < count && i < 3; i++)
           $display("  event %h time %0d", event_words[i], event_times[i]);
-        if (count > 4)
+        if (count > 3)
           $display("  last event %h time %0d", event_words[count - 1], event_times[count - 1]);
       end
 
@@ -768,25 +858,6 @@ package graupel_model;
                           window, fullest));
       end
 
-      // frame start flag
-      if (offset_known && !window_change_open && !free_window_phase) begin
-        frame_flag = 0;
-        frame_number = 0;
-        foreach (frame_start_times[i]) begin
-          longint start_window;
-          start_window = window_of(block_time(frame_start_times[i]), window_us);
-          if ((start_window & 16'hFFFF) == window) begin
-            frame_flag = 1;
-            frame_number = i + 1;
-          end
-        end
-        if (header[1] != frame_flag)
-          error($sformatf("window %0d frame flag %b, expected %b", window, header[1], frame_flag));
-        else if (frame_flag && int'(header[43:28]) != (frame_number & 16'hFFFF))
-          error($sformatf("window %0d frame number %0d, expected %0d", window, header[43:28],
-                          frame_number));
-      end
-
       // trailer counters and discards
       trailer_crc_sum += int'(last_word[31:16]);
       late_total += late;
@@ -794,20 +865,96 @@ package graupel_model;
         if (last_word[4 + k])
           flagged_discard_times[k].push_back(now_ns);
 
-      window_event_count[window] = count;
-      window_late_count[window] = late;
-      foreach (event_times[i])
-        time_window_events[window_of(event_times[i], window_us)]++;
-      window_first_header_ns[window] = packet_start_ns;
-      last_window = window;
+      window_late_count[windows_seen] = late;
+      window_first_header_ns[windows_seen] = packet_start_ns;
       have_window = 1;
       windows_seen++;
+    endfunction
+
+    // start time of a window against the one before, and what waited for it
+    function void check_window_start(int index);
+      longint start;
+      longint previous;
+      longint length;
+      longint shortest;
+      longint longest;
+      longint latest;
+
+      start = window_start[index];
+      if (index == 0) begin
+        if (start[9:0] != 0)
+          error($sformatf("window 0 starts at %0d us, not where the timebase aligns", start));
+        return;
+      end
+      previous = window_start[index - 1];
+      length = (start - previous) & 64'hFF_FFFF;
+      shortest = window_us;
+      longest = window_us;
+      if (window_change_open) begin
+        if (window_us_previous < shortest)
+          shortest = window_us_previous;
+        if (window_us_previous > longest)
+          longest = window_us_previous;
+      end
+      if (length < shortest || length > 64'h80_0000)
+        error($sformatf("window %0d lasted %0d us, shorter than %0d", index - 1, length, shortest));
+      if (exact_windows && length != longest) begin
+        error($sformatf("window %0d lasted %0d us at sustained load, not %0d", index - 1, length,
+                        longest));
+      end
+
+      // longer only while the bank of window index - 2 was still draining
+      latest = previous + longest;
+      if (index >= 2 && offset_known) begin
+        longint drained;
+        drained = block_time(window_trailer_die[index - 2]) + 1;
+        if (drained > latest)
+          latest = drained;
+      end
+      if (offset_known && start > latest)
+        error($sformatf("window %0d starts at %0d us, later than %0d", index, start, latest));
+
+      // no event of window index - 1 may lie at or after this start
+      if (window_newest[index - 1] >= start)
+        error($sformatf("window %0d holds an event of time %0d, window %0d starts at %0d", index - 1,
+                        window_newest[index - 1], index, start));
+      check_frame_flag(index - 1, start);
+    endfunction
+
+    // the frame flag of a window once its end is known
+    function void check_frame_flag(int index, longint end_time);
+      bit flag;
+      int number;
+      if (!offset_known)
+        return;
+      flag = 0;
+      number = 0;
+      foreach (frame_start_times[i]) begin
+        longint time_us;
+        time_us = block_time(frame_start_times[i]);
+        if (time_us >= window_start[index] && time_us < end_time) begin
+          flag = 1;
+          number = i + 1;
+        end
+      end
+      if (frame_flag_seen[index] != flag)
+        error($sformatf("window %0d frame flag %b, expected %b", index, frame_flag_seen[index],
+                        flag));
+      else if (flag && frame_number_seen[index] != (number & 16'hFFFF))
+        error($sformatf("window %0d frame number %0d, expected %0d", index, frame_number_seen[index],
+                        number));
     endfunction
 
     // block time of each event, once the die-to-block offset is known
     function void check_deferred();
       if (!offset_known)
         return;
+      if (!first_start_checked && window_start.size() > 0 && align_die_time >= 0) begin
+        first_start_checked = 1;
+        if (window_start[0] != block_time(align_die_time))
+          error($sformatf("window 0 starts at %0d us, the timebase aligned at %0d", window_start[0],
+                          block_time(align_die_time)));
+      end
       foreach (deferred_words[i])
         if (deferred_differences[i] != time_offset)
           error($sformatf("lane %0d event %h: time %0d, expected %0d (wrong epoch)",
@@ -817,52 +964,6 @@ package graupel_model;
       deferred_words = {};
       deferred_differences = {};
       deferred_die_times = {};
-    endfunction
-
-    // the first 'late' events precede the window; the rest lie inside it
-    function bit check_membership(longint times[$], int window, int late, int length_us);
-      longint inner_window;
-      if (late > times.size())
-        return 0;
-      if (free_window_phase) begin
-        for (int i = late; i < times.size(); i++)
-          if (times[i] - times[late] >= length_us)
-            return 0;
-        for (int i = 0; i < late; i++)
-          if (late < times.size() && times[i] >= times[late])
-            return 0;
-        return 1;
-      end
-      inner_window = -1;
-      for (int i = late; i < times.size(); i++) begin
-        longint w;
-        w = window_of(times[i], length_us);
-        if (inner_window < 0)
-          inner_window = w;
-        else if (w != inner_window)
-          return 0;
-      end
-      if (free_window_phase) begin
-        for (int i = late; i < times.size(); i++)
-          if (times[i] - times[late] >= length_us)
-            return 0;
-        for (int i = 0; i < late; i++)
-          if (late < times.size() && times[i] >= times[late])
-            return 0;
-        return 1;
-      end
-      if (inner_window >= 0 && !window_change_open && (inner_window & 16'hFFFF) != window)
-        return 0;
-      for (int i = 0; i < late; i++) begin
-        longint w;
-        w = window_of(times[i], length_us);
-        if (inner_window >= 0 && w >= inner_window)
-          return 0;
-        if (inner_window < 0 && !window_change_open &&
-            (((window - w) & 16'hFFFF) == 0 || ((window - w) & 16'hFFFF) > 16'h8000))
-          return 0;
-      end
-      return 1;
     endfunction
 
     // nothing lost once the stream has drained

@@ -229,6 +229,8 @@ module graupel_tb;
   function automatic void row_grant_seen(int lane);
     real now;
     real interval;
+    logic [3:0] in_reset;
+    logic [3:0] unsure;
     now = now_ns();
     if (core_in_reset || !die_enable)
       return;
@@ -250,8 +252,13 @@ module graupel_tb;
     frame_pending = 0;
     slot_start_ns = now;
     next_slot_ns = now + row_time * period_ns;
+    for (int k = 0; k < 4; k++) begin
+      in_reset[k] = !lane_rst_n[k];
+      unsure[k] = (!lane_rst_n[k] && now - lane_reset_ns[k] < 300.0) ||
+                  (lane_rst_n[k] && now - lane_release_ns[k] < 300.0);
+    end
     board.now_ns = now;
-    board.row_slot(slot_index, frame_count, slot_row);
+    board.row_slot(slot_index, frame_count, slot_row, in_reset, unsure);
   endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_slot_watch
@@ -279,18 +286,43 @@ module graupel_tb;
         ready_stall_end_ns = now_ns();
       ready_low_run = 0;
     end
+    ready_stalled = ready_low_run > 16;
     out_ready <= ready;
   end
 
+  // the packer may pick a packet while the last words of the one before sit in its skid buffer
+  real valid_rise_ns;
+  bit valid_before;
+  bit moved_before;
+  real transfer_ns[$];
+  int packet_kinds[$];
+
   always @(negedge core_clk) begin
+    bit moved;
     if (!core_rst_n && monitor_on && out_valid === 1'b1 && now_ns() - core_reset_ns > 3 * period_ns)
       fail("out_valid is high during core reset");
-    if (monitor_on && core_rst_n && out_valid === 1'b1 && out_ready) begin
+    if (out_valid === 1'b1 && (!valid_before || moved_before))
+      valid_rise_ns = now_ns();
+    moved = monitor_on && core_rst_n && out_valid === 1'b1 && out_ready;
+    if (moved) begin
       board.now_ns = now_ns();
-      if (board.output_idle() && out_data[63:60] == PACKET_ROW)
-        row_packet_ns.push_back(now_ns());
+      board.die_now = die_us;
+      if (board.output_idle()) begin
+        board.decision_ns = valid_rise_ns;
+        if (transfer_ns.size() >= 5 &&
+            valid_rise_ns - transfer_ns[transfer_ns.size() - 1] < 2.5 * period_ns)
+          board.decision_ns = transfer_ns[transfer_ns.size() - 5];
+        packet_kinds.push_back(int'(out_data[63:60]));
+        if (out_data[63:60] == PACKET_ROW)
+          row_packet_ns.push_back(now_ns());
+      end
       board.output_word(out_data, out_last);
+      transfer_ns.push_back(now_ns());
+      if (transfer_ns.size() > 8)
+        void'(transfer_ns.pop_front());
     end
+    valid_before = out_valid === 1'b1;
+    moved_before = moved;
   end
 
   // configuration ring, driven on the falling edge
@@ -311,8 +343,8 @@ module graupel_tb;
 
   task automatic write_config(config_t c);
     logic [31:0] previous;
-    $display("[%0.0f ns] ring: row_time %0d window_us %0d close_us %0d", now_ns(), c.row_time,
-             c.window_us, c.close_us);
+    $display("[%0.0f ns] ring: row_time %0d window_us %0d close_us %0d lanes %b", now_ns(),
+             c.row_time, c.window_us, c.close_us, c.lane_enable);
     ring_access(config_word(c), previous);
     if (c.row_time != core_config.row_time) begin
       previous_row_time = core_config.row_time;
@@ -363,6 +395,7 @@ module graupel_tb;
   task automatic lane_reset_pulse(int lane, real length_ns);
     $display("[%0.0f ns] lane %0d reset", now_ns(), lane);
     lane_rst_n[lane] = 0;
+    lane_reset_ns[lane] = now_ns();
     #(length_ns * 1ns);
     @(posedge lane_clk[lane]);
     #(0.5ns);
@@ -390,11 +423,9 @@ module graupel_tb;
       @(posedge core_clk);
   endtask
 
-  // block time of the next window boundary, once the offset is learned
+  // predicted start of the next window, once the offset is learned
   function automatic longint next_window_start();
-    longint block_now;
-    block_now = current_block_time();
-    return (block_now / core_config.window_us + 1) * core_config.window_us;
+    return current_window_start() + core_config.window_us;
   endfunction
 
   task automatic wait_block_time(longint target);
@@ -403,7 +434,7 @@ module graupel_tb;
   endtask
 
   task automatic wait_offset_known();
-    while (!board.offset_known)
+    while (!board.offset_known || board.align_die_time < 0)
       @(posedge core_clk);
   endtask
 
@@ -477,6 +508,8 @@ module graupel_tb;
     $display("grants: %0d events, %0d pauses, %0d equal pairs; requests %0d uncontended (largest %0.1f ns), %0d contended (largest %0.1f ns)",
              event_grants, pause_grants, equal_grant_pairs, uncontended_requests,
              largest_uncontended_ns, contended_requests, largest_contended_ns);
+    $display("smallest spare between a granted burst and the next row slot: %0.0f ns",
+             smallest_slot_spare_ns);
     if (board.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -502,23 +535,28 @@ module graupel_tb;
   endtask
 
   task automatic wait_quiet_point();
-    longint block_now;
+    longint position;
     forever begin
       @(posedge core_clk);
-      block_now = current_block_time();
+      position = current_block_time() - current_window_start();
       if (now_ns() - slot_start_ns > 3000.0 && next_slot_ns - now_ns() > 4000.0 &&
-          block_now % core_config.window_us >= 2 &&
-          block_now % core_config.window_us < core_config.window_us - 3)
+          position >= 2 && position < core_config.window_us - 3)
         break;
     end
   endtask
 
+  task automatic wait_window_position(longint position);
+    while (current_block_time() - current_window_start() != position)
+      @(posedge core_clk);
+  endtask
+
   // sustained workload: rows at 1591 and one event every two core cycles
   task automatic test_workload();
-    event_rate = 500;
+    event_rate = 505;
     ready_low_per_mille = 15;
     rows_per_frame = 4;
     watchdog_ns = 400000.0;
+    board.exact_windows = 1;
     wait_die_time(1024 + 10);
     generation_start_us = die_us;
     generation_start_ns = now_ns();
@@ -589,7 +627,12 @@ module graupel_tb;
     wait_die_time(1024 + 15);
     $display("[%0.0f ns] stall: out_ready low", now_ns());
     ready_force_low = 1;
+
+    // fill the open window's banks first, because a stalled window stretches and the lanes
+    // would otherwise pause too late to reach the 900 us limit
+    event_rate = 400;
     wait_us(40);
+    event_rate = 60;
     fast_tick_cycles = 20;
     $display("[%0.0f ns] fast ticks while stalled", now_ns());
     wait_die_time(1024 + 1010);
@@ -686,10 +729,9 @@ module graupel_tb;
     write_config(c);
     wait_us(20);
 
-    // window length 10 to 20, arriving in a window that ends on a multiple of 20
+    // window length 10 to 20, arriving early in a window
     wait_offset_known();
-    while (current_block_time() % 20 != 12)
-      @(posedge core_clk);
+    wait_window_position(2);
     c.window_us = 20;
     write_config(c);
     hold_lane_across_boundary(3, 1500.0);
@@ -702,8 +744,7 @@ module graupel_tb;
       fail($sformatf("%0d late events with close_us 3", late_before));
 
     // close delay 3 to 1 and window length back to 10
-    while (current_block_time() % 20 != 5)
-      @(posedge core_clk);
+    wait_window_position(5);
     c.window_us = 10;
     c.close_us = 1;
     write_config(c);
@@ -714,6 +755,25 @@ module graupel_tb;
     wait_us(15);
     board.window_change_settled();
     reconfig_late_before = late_before;
+
+    // lane 2 out of LANE_ENABLE for four row slots, holding its requests meanwhile
+    hold_requests[2] = 1;
+    while (u_die2.request_outstanding || u_die2.pending_events > 0 || u_die2.sending_events(0))
+      @(posedge core_clk);
+    c.lane_enable = 4'b1011;
+    write_config(c);
+    enable_changed_ns = now_ns();
+    lane_off_from_ns[2] = now_ns() + row_time * period_ns + 1000.0 * (c.window_us + 1);
+    wait_us(4.0 * row_time * period_ns / 1000.0);
+    lane_off_until_ns[2] = now_ns();
+    $display("[%0.0f ns] lane 2 enabled again", now_ns());
+    c.lane_enable = 4'b1111;
+    write_config(c);
+    enable_changed_ns = now_ns();
+    wait_us(2.0 * row_time * period_ns / 1000.0);
+    request_now[2] = 1;
+    hold_requests[2] = 0;
+    wait_us(10);
   endtask
 
   // random traffic, stalls and errors
@@ -745,7 +805,6 @@ module graupel_tb;
   // directed cases around slots, windows and grants
   task automatic test_directed();
     real target;
-    longint block_now;
     event_rate = 450;
     ready_low_per_mille = 5;
     rows_per_frame = 3;
@@ -792,8 +851,7 @@ module graupel_tb;
 
     // out_ready low from 13 to 18 us of a window with a row slot near the next boundary
     for (int attempt = 0; attempt < 20; attempt++) begin
-      block_now = current_block_time();
-      wait_block_time((block_now / core_config.window_us + 1) * core_config.window_us + 3);
+      wait_block_time(next_window_start() + 3);
       target = next_slot_ns - now_ns();
       if (target > 6000.0 && target < 7600.0) begin
         $display("[%0.0f ns] out_ready low for 5 us, row slot due in %0.0f ns", now_ns(), target);
@@ -804,6 +862,34 @@ module graupel_tb;
       end
     end
     wait_us(20);
+    test_row_priority();
+    wait_us(10);
+  endtask
+
+  // out_ready low inside an event packet until a row and the next window are both ready
+  task automatic test_row_priority();
+    int first_packet;
+    real release_ns;
+    while (!(board.packet_kind == 2 && board.packet_words.size() >= 10))
+      @(posedge core_clk);
+    ready_force_low = 1;
+    $display("[%0.0f ns] out_ready low inside the packet of window %0d", now_ns(),
+             board.packet_words[0][59:44]);
+    wait_us(13.5);
+    ready_force_low = 0;
+    release_ns = now_ns();
+    first_packet = packet_kinds.size();
+    while (packet_kinds.size() < first_packet + 2 && now_ns() - release_ns < 20000.0)
+      @(posedge core_clk);
+    if (packet_kinds.size() < first_packet + 2) begin
+      fail("fewer than two packets after the row priority stall");
+    end else begin
+      $display("[%0.0f ns] packets after the stall: %0d %0d", now_ns(), packet_kinds[first_packet],
+               packet_kinds[first_packet + 1]);
+      if (packet_kinds[first_packet] != PACKET_ROW ||
+          packet_kinds[first_packet + 1] != PACKET_EVENTS)
+        fail("the row packet did not go ahead of the waiting event packet");
+    end
   endtask
 
   // run
@@ -821,7 +907,6 @@ module graupel_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.2727;
     board = new();
-    board.free_window_phase = $test$plusargs("free_window_phase");
     core_period_ns = period_ns;
     random_state = 32'h9E37_79B9 ^ seed;
     core_config = reset_config();
@@ -835,6 +920,13 @@ module graupel_tb;
     generate_events = 0;
     watchdog_ns = 400000.0;
     monitor_on = 0;
+    valid_before = 0;
+    moved_before = 0;
+    valid_rise_ns = 0;
+    rate_accumulator = 0;
+    ready_low_run = 0;
+    ready_stalled = 0;
+    enable_changed_ns = -1.0e9;
     die_enable = 0;
     skip_slot_check = 0;
     previous_row_time = ROW_TIME_RESET;
@@ -844,6 +936,9 @@ module graupel_tb;
       hold_requests[k] = 0;
       request_now[k] = 0;
       lane_release_ns[k] = 0;
+      lane_reset_ns[k] = 0;
+      lane_off_from_ns[k] = 1.0e18;
+      lane_off_until_ns[k] = 0;
     end
     $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
 
@@ -952,44 +1047,49 @@ module graupel_tb;
   endfunction
 
   task automatic report_figures();
-    longint first_window;
-    longint last_window_end;
-    longint window_count;
+    int first;
+    int last;
     longint events;
-    real cycles;
-    real row_sum;
+    longint span_us;
+    real first_row_ns;
+    real last_row_ns;
     int row_count;
-    int window_length;
 
-    // whole windows inside the steady part of the run
-    window_length = core_config.window_us;
-    first_window = ((generation_start_us + board.time_offset) & 64'hFF_FFFF) / window_length + 1;
-    last_window_end = ((generation_stop_us + board.time_offset) & 64'hFF_FFFF) / window_length;
-    window_count = last_window_end - first_window;
-    if (window_count % 2 == 1)
-      window_count--;
-    events = 0;
-    for (longint w = first_window; w < first_window + window_count; w++)
-      if (board.time_window_events.exists(w))
-        events += board.time_window_events[w];
-    cycles = real'(window_count) * window_length * 137.5;
-    if (window_count < 2)
+    // whole windows inside the generation period, by their header start times
+    first = -1;
+    last = -1;
+    foreach (board.window_start[w]) begin
+      if (first < 0 && board.window_start[w] >= board.block_time(generation_start_us))
+        first = w;
+      if (board.window_start[w] <= board.block_time(generation_stop_us))
+        last = w;
+    end
+    if (first < 0 || last - first < 2) begin
       fail("too few whole windows to measure throughput");
-    else
-      $display("FIGURE events_per_kcycle %0.1f", 1000.0 * events / cycles);
+    end else begin
+      events = 0;
+      foreach (board.time_events[t])
+        if (t >= board.window_start[first] && t < board.window_start[last])
+          events += board.time_events[t];
+      span_us = board.window_start[last] - board.window_start[first];
+      $display("throughput: %0d events in windows %0d to %0d (%0d us)", events, first, last - 1,
+               span_us);
+      $display("FIGURE events_per_kcycle %0.1f", 1000.0 * events / (span_us * 137.5));
+    end
 
-    // rows from the steady part only
-    row_sum = 0;
+    // mean spacing of the row packets that start after generation starts
     row_count = 0;
-    for (int i = 1; i < row_packet_ns.size(); i++)
-      if (row_packet_ns[i - 1] > generation_start_ns) begin
-        row_sum += row_packet_ns[i] - row_packet_ns[i - 1];
+    foreach (row_packet_ns[i])
+      if (row_packet_ns[i] > generation_start_ns) begin
+        if (row_count == 0)
+          first_row_ns = row_packet_ns[i];
+        last_row_ns = row_packet_ns[i];
         row_count++;
       end
-    if (row_count < 4)
+    if (row_count < 5)
       fail("too few row packets to measure the row period");
     else
-      $display("FIGURE row_cycles %0.1f", row_sum / row_count / period_ns);
+      $display("FIGURE row_cycles %0.1f", (last_row_ns - first_row_ns) / (row_count - 1) / period_ns);
 
     if (uncontended_requests == 0)
       fail("no uncontended request was measured");
