@@ -35,7 +35,7 @@ set_thread_count $::env(SYNTH_THREADS)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $reports/stages
 
 # results
 write_netlist -flat -paths $netlist
