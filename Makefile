@@ -23,10 +23,25 @@ lint:
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
 # checks on every landing
-ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early
+ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+# Project checks that the sign-off command does not make, each a make
+# target of its own under scripts/.
+SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check
+
+# Full sign-off: the flow from a clean build to GDS, ECO included, the
+# hand-off views, the sign-off command and the project's own checks. The
+# checks run even when the command fails, and any failure fails the target.
+signoff:
+	rm -rf build/flow build/stamps build/handoff build/equivalence
+	$(MAKE) gds handoff
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/graupel_seq || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early

@@ -56,3 +56,29 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/capture_nudge.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_saved.tcl
+
+# Clock tree: one tree a clock, leaves of at most 8 sinks, as the library's
+# fanout limit binds clock nets too. Its skew bound leaves room under the
+# 0.6 ns target for the SRAM pins and the routed wires.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 250
+export CTS_MAX_SKEW = 0.3
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+    -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -apply_ndr root_only
+
+# Repair after the tree in the hook, once the constraints are read again.
+# Hold into the SRAMs needs a margin of 0.1 ns.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# detailed route, fill cells without decap, which breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# shift mode, for its own hold repair after the tree and in the ECO
+export SCAN_SDC_FILE = $(PROJECT_DIR)/constraints/scan.sdc

@@ -26,7 +26,13 @@ if {abs($utilization - $plan::utilization) > 0.002} {
 # TopMetal1 and TopMetal2 straps cross it.
 lassign [plan::keepout] x0 y0 x1 y1
 set keepout [list [plan::um $x0] [plan::um $y0] [plan::um $x1] [plan::um $y1]]
-odb::dbBlockage_create $block {*}$keepout
+
+# Keep cells one routing cell (7.2 um) clear of the keep-out as well. A pin
+# in a routing cell that the obstruction mostly covers has no capacity to
+# leave it by, and global routing ends in overflow there.
+set clear 8.0
+odb::dbBlockage_create $block [plan::um [expr {$x0 - $clear}]] [plan::um [expr {$y0 - $clear}]] \
+    [plan::um [expr {$x1 + $clear}]] [plan::um $y1]
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [$tech findLayer $name] {*}$keepout
 }

@@ -1,4 +1,4 @@
-# Synthesis to placement
+# Synthesis to GDS
 
 include tools/tools.mk
 
@@ -7,8 +7,10 @@ FLOW_BUILD ?= build/flow
 FLOW_RESULTS := $(abspath $(FLOW_BUILD))/results/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_REPORTS := $(abspath $(FLOW_BUILD))/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_LOGS := $(abspath $(FLOW_BUILD))/logs/ihp-sg13g2/$(DESIGN_TOP)/base
-FLOW_NUM_CORES := 4
+FLOW_NUM_CORES := 6
 FUNC_SDC := constraints/func.sdc
+SCAN_SDC := constraints/scan.sdc
+STAMPS := build/stamps
 
 # the platform's barred cells, less the clock gate that the RTL instantiates
 FLOW_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -21,17 +23,36 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SYNTH_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+FLOW_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 SYNTH_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 SYNTH_REPORTS := $(FLOW_BUILD)/synth/reports
 FLOW_SETTINGS := flow/config.mk flow/plan.tcl
 
-.PHONY: synth floorplan place place-timing place-picture check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route eco final gds clock-report handoff equivalence \
+	place-timing place-picture layout-picture check-floorplan check-floorplan-bad FORCE
+
+# Stamps: each stage depends on the sha256 of its inputs, kept in
+# $(STAMPS)/NAME.sha and rewritten only when that sum changes. A stage's
+# inputs are its scripts and settings and the database of the stage before.
+FORCE:
+
+$(STAMPS)/%.sha: FORCE
+	@flow/stamp $@ $(filter-out FORCE,$^)
 
 # synthesis, then the flow's netlist and database from it
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(SYNTHESIZE)
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
@@ -44,33 +65,98 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 # keep-out and pins; macros and scan flops; rows; grid.
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/outline.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/tracks.tcl $(FLOW_SETTINGS)
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl \
+	$(FLOW_SETTINGS) | $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_1_floorplan
 
-$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/scan_replace.tcl
+$(STAMPS)/macros.sha: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/scan_replace.tcl
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_2_floorplan_macro
 
-$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+$(STAMPS)/tapcell.sha: $(FLOW_RESULTS)/2_2_floorplan_macro.odb flow/tapcell.tcl
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/tapcell.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_3_floorplan_tapcell
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/floorplan_saved.tcl
+$(STAMPS)/grid.sha: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/floorplan_saved.tcl
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/grid.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement stages: rough placement and scan stitching, then pins, timing
 # driven placement, repair and legalization.
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl flow/scan_stitch.tcl
+$(STAMPS)/rough_place.sha: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl flow/scan_stitch.tcl
+
+$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/rough_place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_1_place_gp_skip_io
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/capture_nudge.tcl flow/placement_saved.tcl
+$(STAMPS)/place.sha: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/capture_nudge.tcl flow/placement_saved.tcl
+
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc
 
+# Clock trees and the repair after them, then hold repair of the shift
+# paths under the scan constraints.
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_hold.tcl \
+	$(FUNC_SDC) $(SCAN_SDC) flow/config.mk
+
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-4_1_cts
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scan_hold.tcl) RUN_LOG_NAME_STEM=4_2_scan_hold
+	cp $(FLOW_RESULTS)/4_2_scan_hold.odb $@
+
+# Global route, with timing repair on its wires; it must end without
+# overflow, or detailed routing is not started.
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_layers.tcl flow/config.mk
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-5_1_grt
+
+# detailed route, antenna repair and fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(STAMPS)/route.sha: $(FLOW_RESULTS)/5_1_grt.odb flow/config.mk
+
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO on the routed database: the last setup, hold and shift-hold repairs
+# on extracted wires, routed again where cells changed.
+eco: $(FLOW_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk
+
+$(FLOW_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+		EXTRACT_DB=$(FLOW_RESULTS)/5_route.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_route.spef
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_SPEF=$(FLOW_RESULTS)/5_route.spef
+
+# Final database, DEF, netlist and parasitics from the ECO's result, then
+# the GDS.
+final: $(FLOW_RESULTS)/6_final.def
+gds: $(FLOW_RESULTS)/6_final.gds
+
+$(STAMPS)/final.sha: $(FLOW_RESULTS)/6_1_fill.odb
+
+$(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sha
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-6_final.sdc do-6_report
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(ORFS) $(ORFS_KEEP_SYNTH) do-gds
+
 # floorplan and scan rules on the placed design
-CHECK_ENV = CHECK_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" \
 	CHECK_CONFIG=flow/config.mk \
 	CHECK_MODULES=$(SYNTH_REPORTS)/kept_modules.tsv
 
@@ -99,10 +185,58 @@ place-timing: $(FLOW_RESULTS)/3_place.odb scripts/report_timing.tcl
 		$(PNR_SHELL) scripts/report_timing.tcl
 	cat $(FLOW_REPORTS)/place_timing/summary.txt
 
-# picture of the placed design
+# Clock figures on the final layout, one session a corner: core_clk
+# insertion and skew, and each lane's capture spread and data less clock.
+clock-report: $(FLOW_RESULTS)/6_final.def
+	for corner in slow fast; do \
+		libraries="$(SYNTH_LIB_FILES)"; \
+		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
+		REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(FUNC_SDC) REPORT_LIBS="$$libraries" \
+		REPORT_RC=$(PLATFORM_DIR)/setRC.tcl REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		REPORT_MODULES=$(SYNTH_REPORTS)/kept_modules.tsv REPORT_OUT=$(FLOW_REPORTS)/clocks_$$corner.txt \
+			$(PNR_SHELL) flow/clock_report.tcl > $(FLOW_LOGS)/clocks_$$corner.log 2>&1 || exit 1; \
+		grep -E "^core_clk (sinks|ear|lat)|capture spread" $(FLOW_REPORTS)/clocks_$$corner.txt | sed "s/^/$$corner: /"; \
+	done
+
+# pictures of the placed and the routed design
 PLACE_PICTURE ?= $(FLOW_REPORTS)/place.png
+LAYOUT_PICTURE ?= $(FLOW_REPORTS)/layout.png
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(FLOW_LEFS)" openroad -exit -no_splash -gui
+
 place-picture: $(FLOW_RESULTS)/3_place.odb scripts/place_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(abspath $(PLACE_PICTURE)) \
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
-		openroad -exit -no_splash -gui scripts/place_picture.tcl
+	PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(abspath $(PLACE_PICTURE)) $(PICTURE) scripts/place_picture.tcl
+
+layout-picture: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) $(PICTURE) flow/layout_picture.tcl
+
+# Hand-off views: GDS, abstract, Liberty at three corners, netlist, SPEF
+# and the constraints of both modes.
+HANDOFF_DIR := build/handoff
+
+handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl $(FUNC_SDC) $(SCAN_SDC)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
+	for corner in slow typical fast; do \
+		case $$corner in slow) libraries="$(SYNTH_LIB_FILES)";; typical) libraries="$(TYPICAL_LIB_FILES)";; \
+			fast) libraries="$(FAST_LIB_FILES)";; esac; \
+		HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libraries" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+		HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc HANDOFF_MODES="func $(abspath $(FUNC_SDC)) scan $(abspath $(SCAN_SDC))" \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(HANDOFF_DIR) \
+			$(PNR_SHELL) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/work/$$corner.log; exit 1; }; \
+		grep '^handoff:' $(HANDOFF_DIR)/work/$$corner.log; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/graupel_seq.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/graupel_seq.v
+	cd $(HANDOFF_DIR) && for view in graupel_seq.gds graupel_seq.lef graupel_seq.v graupel_seq_func.sdc graupel_seq_scan.sdc \
+		graupel_seq_slow.lib graupel_seq_typical.lib graupel_seq_fast.lib \
+		graupel_seq_slow.spef graupel_seq_typical.spef graupel_seq_fast.spef; do \
+		test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+	ls -l $(HANDOFF_DIR)
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DB = $(FLOW_RESULTS)/3_place.odb
+
+equivalence: $(FLOW_RESULTS)/3_place.odb tools/equivalence.tcl
+	$(EQUIVALENCE)

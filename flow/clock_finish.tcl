@@ -1,0 +1,144 @@
+# Capture branches, SRAM clock pins and repair after the tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# centre of instances, in database units
+proc centre_of {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# Add a one-input clock cell between two nets, near a point.
+proc clock_cell {master_name name input output location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set out_pin [expr {[string match sg13g2_inv_* $master_name] ? "Y" : "X"}]
+    [$inst findITerm A] connect $input
+    [$inst findITerm $out_pin] connect $output
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# split instances by x into a western and an eastern half
+proc halves {insts} {
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $insts]
+    set middle [expr {([llength $sorted] + 1) / 2}]
+    return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Capture branch of each lane: a root buffer on the lane clock port's net,
+# then two buffers for the rising flops and two inverters for the falling
+# ones, the instantiated inverter and a copy of it. Every driver keeps to
+# the fanout limit of 8, and both edges pass exactly two cells.
+dict for {lane plan} $::capture_lanes {
+    set port_net [$block findNet [dict get $plan port_net]]
+    set rising [lmap name [dict get $plan rising] { $block findInst $name }]
+    set falling [lmap name [dict get $plan falling] { $block findInst $name }]
+    set inverter [$block findInst [dict get $plan inverter]]
+    set branch [clock_net lane${lane}_capture_clk]
+    clock_cell sg13g2_buf_4 lane${lane}_capture_root $port_net $branch [centre_of [concat $rising $falling]]
+
+    set index 0
+    foreach group [halves $rising] {
+        set net [clock_net lane${lane}_capture_rise_${index}_clk]
+        clock_cell sg13g2_buf_2 lane${lane}_capture_rise_$index $branch $net [centre_of $group]
+        foreach inst $group {
+            [$inst findITerm CLK] connect $net
+        }
+        incr index
+    }
+
+    lassign [halves $falling] west east
+    [$inverter findITerm A] connect $branch
+    set net [clock_net lane${lane}_capture_fall_1_clk]
+    clock_cell [[$inverter getMaster] getName] lane${lane}_capture_fall_1 $branch $net [centre_of $east]
+    foreach inst $east {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+    }
+    $inverter setLocation {*}[centre_of $west]
+    puts [format "clock: lane %d capture branch, %d rising and %d falling flops" $lane \
+        [llength $rising] [llength $falling]]
+}
+
+# Leaf nets of the core_clk tree and their loads.
+set leaves {}
+foreach name $::core_sinks {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { puts "clock: sink $name is gone"; continue }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    dict set leaves [$net getName] [list [centre_of [list $driver]] [expr {[llength [$net getITerms]] - 1}]]
+}
+
+# Hang each SRAM clock pin on the nearest leaf net that has room under the
+# fanout limit, so the SRAMs are clocked with the registers around them.
+set limit 8
+foreach held $::held_sram_pins {
+    lassign $held inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {name leaf} $leaves {
+        lassign $leaf location loads
+        if {$loads >= $limit} continue
+        set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no leaf of core_clk has room for $inst_name/$pin_name"
+    }
+    $iterm connect [$block findNet $best]
+    dict set leaves $best [list [lindex [dict get $leaves $best] 0] [expr {[lindex [dict get $leaves $best] 1] + 1}]]
+    puts [format "clock: %s/%s on %s, %.1f um away" $inst_name $pin_name $best [expr {$best_distance / double($dbu)}]]
+}
+
+# legalize the new clock cells
+detailed_placement
+
+# Port budgets count from the mean clock arrival, which exists only now:
+# read the constraints again with the tree in place.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+# setup and hold repair at both corners, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
