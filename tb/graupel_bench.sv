@@ -48,7 +48,8 @@ package graupel_bench;
     CORRUPT_REQUEST,
     CORRUPT_RESERVED,
     CORRUPT_ROW_SEGMENT,
-    CORRUPT_OVER_LIMIT
+    CORRUPT_OVER_LIMIT,
+    CORRUPT_ACK_RESERVED
   } corruption_t;
 
   corruption_t corrupt_next[LANES];
@@ -56,6 +57,8 @@ package graupel_bench;
   bit request_now[LANES];
   real lane_release_ns[LANES];
   real lane_reset_ns[LANES];
+  real row_start_delay_ns[LANES];
+  bit lane_clock_stopped[LANES];
 
   // grant statistics
   real largest_uncontended_ns = 0;

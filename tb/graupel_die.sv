@@ -40,6 +40,8 @@ module graupel_die
   int pending_events;
   bit paused;
   bit pause_ack_due;
+  bit pause_answered;
+  real pause_ack_ns;
   bit request_outstanding;
   int request_count;
   real request_crc_ns;
@@ -75,6 +77,8 @@ module graupel_die
     pending_events = 0;
     paused = 0;
     pause_ack_due = 0;
+    pause_answered = 0;
+    pause_ack_ns = 0;
     request_outstanding = 0;
     waiting = 0;
     request_retry_ns = 0;
@@ -87,10 +91,16 @@ module graupel_die
     #(PHASE_NS * 1.0ns);
     fork
       forever begin
-        lane_clk = 1;
-        #5ns;
-        lane_clk = 0;
-        #5ns;
+        // skip whole periods while stopped, so the phase is kept
+        if (lane_clock_stopped[LANE]) begin
+          lane_clk = 0;
+          #10ns;
+        end else begin
+          lane_clk = 1;
+          #5ns;
+          lane_clk = 0;
+          #5ns;
+        end
       end
     join_none
     forever begin
@@ -139,6 +149,7 @@ module graupel_die
     if (board != null) begin
       drop_link("core reset");
       after_lane_reset = 0;
+      grant_seen = 0;
     end
 
   // grants are taken at the die's rising edge
@@ -195,6 +206,9 @@ module graupel_die
       return;
     end
 
+    if (paused && !pause_answered && (code == GRANT_IDLE || code[2]))
+      fail($sformatf("lane %0d: grant %b ends a pause that has no valid acknowledge", LANE, grant));
+
     case (code)
       GRANT_IDLE: begin
         paused = 0;
@@ -213,6 +227,8 @@ module graupel_die
         take_request_answer(0);
         paused = 1;
         pause_ack_due = 1;
+        pause_answered = 0;
+        pause_ack_ns = now_ns();
         pending_events = 0;
         pending_row = 0;
       end
@@ -437,6 +453,17 @@ module graupel_die
   function automatic void start_pause_ack();
     logic [15:0] words[$];
     pause_ack_burst(words);
+    if (corrupt_next[LANE] == CORRUPT_ACK_RESERVED) begin
+      words[0][5] = 1'b1;
+      words[1] = crc16(words[0:0]);
+      corrupt_next[LANE] = CORRUPT_NONE;
+      board.bad_bursts++;
+      pause_ack_due = 1;
+      pause_ack_ns = now_ns() + 5000.0;
+      $display("[%0.0f ns] lane %0d: pause acknowledge with a reserved bit set", now_ns(), LANE);
+      start_burst(BURST_ACK, words, 1);
+      return;
+    end
     start_burst(BURST_ACK, words, 0);
   endfunction
 
@@ -458,6 +485,9 @@ module graupel_die
         request_crc_ns = now_ns();
         request_uncontended = judge_uncontended();
       end
+      BURST_ACK:
+        if (!burst_bad)
+          pause_answered = 1;
       default: ;
     endcase
     burst_kind = BURST_NONE;
@@ -480,9 +510,12 @@ module graupel_die
 
     if (transmit.size() == 0) begin
       if (pending_row) begin
+        // start the segment late when told to, still inside the 200 ns allowed
+        if (now_ns() - grant_change_ns < row_start_delay_ns[LANE])
+          return '0;
         pending_row = 0;
         start_row_segment();
-      end else if (pause_ack_due) begin
+      end else if (pause_ack_due && now_ns() >= pause_ack_ns) begin
         pause_ack_due = 0;
         start_pause_ack();
       end else if (pending_events > 0 && !paused) begin

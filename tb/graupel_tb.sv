@@ -366,10 +366,12 @@ module graupel_tb;
   // resets
   real core_reset_ns;
 
-  task automatic core_reset_pulse(real length_ns);
-    $display("[%0.0f ns] core reset", now_ns());
+  task automatic core_reset_pulse(real length_ns, logic [3:0] stop_clocks = 4'b0000);
+    $display("[%0.0f ns] core reset, lane clocks %b stopped", now_ns(), stop_clocks);
     @(negedge core_clk);
     core_rst_n = 0;
+    foreach (lane_clock_stopped[k])
+      lane_clock_stopped[k] = stop_clocks[k];
     core_in_reset = 1;
     core_reset_ns = now_ns();
     aligned_ns = -1;
@@ -379,6 +381,12 @@ module graupel_tb;
     frame_pending = 0;
     skip_slot_check = 1;
     #(length_ns * 1ns);
+
+    // check the grants went idle, also where the lane clock is stopped
+    for (int k = 0; k < 4; k++)
+      if (lane_grant[k][2:0] !== GRANT_IDLE)
+        fail($sformatf("lane %0d: grant %b during a core reset", k, lane_grant[k]));
+
     // release just after a rising edge; out_ready is high in the first cycle after it
     @(posedge core_clk);
     #(0.1ns);
@@ -390,6 +398,14 @@ module graupel_tb;
     previous_row_time = ROW_TIME_RESET;
     row_time_changed_ns = now_ns();
     $display("[%0.0f ns] core reset released", now_ns());
+
+    // restart the stopped lane clocks after the release
+    if (stop_clocks != 4'b0000) begin
+      #100ns;
+      foreach (lane_clock_stopped[k])
+        lane_clock_stopped[k] = 0;
+      $display("[%0.0f ns] lane clocks run again", now_ns());
+    end
   endtask
 
   task automatic lane_reset_pulse(int lane, real length_ns);
@@ -577,6 +593,7 @@ module graupel_tb;
     // the open window's bank fills while the closed one drains
     $display("[%0.0f ns] storm: out_ready back, events still at one per cycle", now_ns());
     ready_force_low = 0;
+    corrupt_next[2] = CORRUPT_ACK_RESERVED;
     wait_us(20);
     event_rate = 300;
     wait_us(20);
@@ -708,10 +725,18 @@ module graupel_tb;
     write_config(c);
     wait_us(30);
 
-    // core reset shortly before the offset wraps
+    // core reset shortly before the offset wraps, lanes 2 and 3 stopping their clocks in it
     fast_forward_to(2048 - 16);
     wait_us(4);
-    core_reset_pulse(300.0);
+    hold_requests[2] = 1;
+    core_reset_pulse(300.0, 4'b1100);
+
+    // lane 2 reset after the timebase aligns, before lane 2 has sent an event
+    wait_die_time(2048 + 3);
+    lane_reset_pulse(2, 100.0);
+    wait_us(1);
+    request_now[2] = 1;
+    hold_requests[2] = 0;
     wait_die_time(2048 + 25);
   endtask
 
@@ -834,6 +859,14 @@ module graupel_tb;
     $display("[%0.0f ns] four lanes request together", now_ns());
     wait_us(3);
 
+    // lanes 0 and 1 start their row segments 150 ns after lanes 2 and 3, for three slots
+    $display("[%0.0f ns] lanes 0 and 1 start row segments 150 ns late", now_ns());
+    row_start_delay_ns[0] = 150.0;
+    row_start_delay_ns[1] = 150.0;
+    wait_us(3.0 * row_time * period_ns / 1000.0);
+    row_start_delay_ns[0] = 0;
+    row_start_delay_ns[1] = 0;
+
     // old events of lane 0 reach the aligner around the close of their window
     for (int k = 0; k < 6; k++) begin
       longint boundary;
@@ -939,6 +972,8 @@ module graupel_tb;
       lane_reset_ns[k] = 0;
       lane_off_from_ns[k] = 1.0e18;
       lane_off_until_ns[k] = 0;
+      row_start_delay_ns[k] = 0;
+      lane_clock_stopped[k] = 0;
     end
     $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
 
