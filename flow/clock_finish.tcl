@@ -80,6 +80,29 @@ dict for {lane plan} $::capture_lanes {
         [llength $rising] [llength $falling]]
 }
 
+# The tree builder clocks the FIFO entry gates early and may leave them on
+# the lane clock port's net, which then drives more than the fanout limit
+# of 8. Move every load but the two roots behind a buffer of its own.
+set limit 8
+dict for {lane plan} $::capture_lanes {
+    set port_net [$block findNet [dict get $plan port_net]]
+    set loads [$port_net getITerms]
+    if {[llength $loads] <= $limit} continue
+    set moved {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "lane${lane}_capture_root" || [string match clkbuf_0_* [$inst getName]]} continue
+        lappend moved $iterm
+    }
+    set net [clock_net lane${lane}_gate_clk]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    clock_cell sg13g2_buf_4 lane${lane}_gate_root $port_net $net [centre_of [lmap iterm $moved { $iterm getInst }]]
+    puts [format "clock: lane %d, %d loads of the port's net moved behind a buffer" $lane [llength $moved]]
+}
+
 # Leaf nets of the core_clk tree and their loads.
 set leaves {}
 foreach name $::core_sinks {
@@ -97,7 +120,6 @@ foreach name $::core_sinks {
 
 # Hang each SRAM clock pin on the nearest leaf net that has room under the
 # fanout limit, so the SRAMs are clocked with the registers around them.
-set limit 8
 foreach held $::held_sram_pins {
     lassign $held inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]

@@ -35,8 +35,11 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+# The shift constraints are read over the functional ones, so only hold is
+# worth reporting in this session; sign-off times each mode alone.
 read_sdc $::env(SCAN_SDC_FILE)
-report_slack "shift mode, before repair"
+puts "eco: shift mode hold, before repair"
+report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 read_sdc $::env(FUNC_SDC_FILE)
 detailed_placement
