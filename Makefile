@@ -26,7 +26,7 @@ lint:
 ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence
 
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
