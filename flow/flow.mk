@@ -213,7 +213,7 @@ layout-picture: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
 # and the constraints of both modes.
 HANDOFF_DIR := build/handoff
 
-handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl $(FUNC_SDC) $(SCAN_SDC)
+handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SCAN_SDC)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/work
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
@@ -221,11 +221,18 @@ handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl $(FUNC_SDC) $(SCAN_SDC)
 		case $$corner in slow) libraries="$(SYNTH_LIB_FILES)";; typical) libraries="$(TYPICAL_LIB_FILES)";; \
 			fast) libraries="$(FAST_LIB_FILES)";; esac; \
 		HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libraries" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-		HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc HANDOFF_MODES="func $(abspath $(FUNC_SDC)) scan $(abspath $(SCAN_SDC))" \
+		HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc \
 		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(HANDOFF_DIR) \
 			$(PNR_SHELL) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_DIR)/work/$$corner.log; exit 1; }; \
 		grep '^handoff:' $(HANDOFF_DIR)/work/$$corner.log; \
+	done
+	for mode in func scan; do \
+		HANDOFF_LIBS="$(SYNTH_LIB_FILES)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+		HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/graupel_seq_$$mode.sdc \
+			$(PNR_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$$mode.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/work/$$mode.log; exit 1; }; \
+		grep '^handoff:' $(HANDOFF_DIR)/work/$$mode.log; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/graupel_seq.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/graupel_seq.v

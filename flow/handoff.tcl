@@ -2,8 +2,7 @@
 
 # Inputs from the environment: HANDOFF_CORNER, HANDOFF_LIBS, HANDOFF_DB,
 # HANDOFF_SDC (the functional constraints without driving cells, which the
-# timing model would count into every arc), HANDOFF_MODES (mode and SDC
-# pairs, written out in the slow session only), RCX_RULES and HANDOFF_DIR.
+# timing model would count into every arc), RCX_RULES and HANDOFF_DIR.
 # Each corner runs in a session of its own, because with several corners
 # loaded the fast model takes the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
@@ -28,13 +27,8 @@ puts "handoff: $dir/graupel_seq_$corner.lib"
 report_worst_slack -max
 report_worst_slack -min
 
-# Abstract and constraints, once: each mode's SDC as the tree leaves it,
-# with the port delays resolved against the clock arrivals.
+# abstract, once
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $dir/graupel_seq.lef
-    foreach {mode sdc} $::env(HANDOFF_MODES) {
-        read_sdc $sdc
-        write_sdc -no_timestamp $dir/graupel_seq_$mode.sdc
-        puts "handoff: $dir/graupel_seq_$mode.sdc"
-    }
+    puts "handoff: $dir/graupel_seq.lef"
 }
