@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run of the flow that decided something. Slacks are at the slow corner
+for setup and the fast corner for hold; from the clock trees on they are on
+propagated clocks, and the rows from 16:54 are sign-off's on extracted
+parasitics. Area is the standard cell area without fill. Overflow counts
+tracks over the kept global routing capacity; DRC counts the router's
+markers after detailed routing.
+
+===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
+Run                  RTL cells    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow        DRC    Cell area um2  Record
+===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
+placement, first     22,220       placement      -1.396    -7.507    -         -               -      -              placement-trial.rst
+placement, grants    -            placement      -1.079    -48.1     -         -               -      -              placement-trial.rst
+placement, 16:30     22,708       placement      -1.393    -133.8    -         -               -      -              placement-trial.rst
+clock trees, 16:41   22,609       clock trees    +0.768    0         +0.100    -               -      -              clock-tree.rst
+global route, 16:45  22,609       global route   -         -         -         2 (GRT-0116)    -      -              global-route.rst
+flow, 16:49          22,460       final DEF      +0.78     0         -         0, first route  0      -              global-route.rst
+flow, 16:54          26,419       GDS            +0.488    0         +0.101    not kept        0      874,844        first-layout.rst
+flow, 17:19          26,419       GDS            +0.494    0         +0.109    424 (free)      0      875,265        first-layout.rst
+flow, 17:36          26,419       GDS            +0.412    0         +0.119    0, then 1       0      877,950        first-layout.rst
+===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
+
+The placement rows use ideal clocks, the clock tree row placement
+estimates, and the 16:49 row the flow's own report after the ECO. The
+layout of 17:36 is at 59.27 % utilization of a 3.139 mm2 die.
+``equivalence.rst`` records the equivalence check of the placed netlist.
