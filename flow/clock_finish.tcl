@@ -1,7 +1,6 @@
 # Capture branches, SRAM clock pins and repair after the tree
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # centre of instances, in database units

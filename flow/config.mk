@@ -59,7 +59,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_saved.tcl
 
 # Clock tree: one tree a clock, leaves of at most 8 sinks, as the library's
 # fanout limit binds clock nets too. Its skew bound leaves room under the
-# 0.6 ns target for the SRAM pins and the routed wires.
+# 0.6 ns target for the SRAM pins and the routed wires. Tree cells may
+# stand 250 um apart: at 160 um the repeaters on the trunks from the west
+# pin gave core_clk 2.7 ns of insertion before routing. The flags repeat
+# the cluster size and distance, since CTS_ARGS replaces them.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 250
