@@ -11,6 +11,7 @@ CONFIG := signoff/graupel_seq.toml
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 include tb/bench.mk
 -include model/model.mk
 
@@ -30,7 +31,7 @@ signoff-ci:
 
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
-SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check
+SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count
 
 # Full sign-off: the flow from a clean build to GDS, ECO included, the
 # hand-off views, the sign-off command and the project's own checks. The
