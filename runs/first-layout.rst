@@ -91,10 +91,19 @@ shift constraints, nearly all of them padding that the repair puts on ends
 that meet the 0.1 ns margin narrowly. Detailed routing of the 5,391 nets
 that they touched began at 661 markers and ended at 0.
 
+Decks
+-----
+
+``signoff run ... --only drc,lvs`` on the same layout passed LVS (11 of 11
+items in 881 s, the SRAMs compared at their pins as the kit's black boxes).
+DRC, with the kit's extra rules that a block under release rules would
+leave out, had not finished after 55 minutes and was stopped, so it has no
+result yet.
+
 Not checked
 -----------
 
-KLayout DRC and LVS, power and IR drop, the bench and gate simulation,
+DRC, power and IR drop, the bench and gate simulation,
 crossings, equivalence by sign-off and the project's own lane timing,
 skew, scan flush and reset scripts were not run on this layout. The
 parasitics of the three hand-off SPEF files are the same, since the kit's
