@@ -3,11 +3,14 @@ graupel-seq design review
 
 This table holds each fault that the reviews of the plan showed with a failing
 case (R1 to R16 from the first review, S1 to S5 from the review of the revised
-plan), with its severity, its fix and the test or run that covers it.
+plan), with its severity, its fix and the test or run that covers it now. Rows
+W1 to W4 are weaknesses found since, in verification. Test runs are named as
+the testbench names them (``+test=...``), the protocol models by their file
+names in ``model/``, and the project's checks by their make targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 33 8 28 26
 
    * - ID
      - Failing case
@@ -23,8 +26,10 @@ plan), with its severity, its fix and the test or run that covers it.
      - ``CLOSE_US`` defaults to 3 us, derived from the row segment, the grant
        path and the shortest burst (2.89 us). An event that still arrives late
        is counted in the trailer.
-     - ``workload`` (no late events at sustained load), directed case
-       ``event_across_row_slot``
+     - ``workload`` (events held across row slots in every slot, no late event
+       after the start-up backlog), ``directed`` (lane 0's old events reaching
+       the aligner around six window closes), ``reconfig`` (late events only
+       after ``CLOSE_US`` drops to 1)
    * - R2
      - Windows restarted at every frame start leave a 3.33 us last window. Its
        bank is reopened while the previous window is still draining, and all
@@ -32,15 +37,19 @@ plan), with its severity, its fix and the test or run that covers it.
      - serious
      - Windows run on from the timebase across frame starts. The header of the
        window in which a frame starts carries the frame number.
-     - ``workload``, crossing at least two frame starts with no pause
+     - ``workload`` (at least two frame starts, no pause, every window exactly
+       ``WINDOW_US`` long), window sequence check of every run
    * - R3
      - A 33-bit write-buffer entry has no room for its time-high mark in a 32-bit
        bank entry, so the merge cannot tell a time-high word from an event.
      - serious
      - Time-high words carry row 1023, which no event uses, and bank entries
        stay 32 bits. Since S1 the time-high words are made at the write
-       buffer's output.
-     - ``epoch``, ``window_pipeline`` model
+       buffer's output, and the 57-bit buffer entry carries the full 24-bit
+       time.
+     - ``epoch``, ``crc`` (bad first burst across the epoch change), entry
+       check of every run, ``window_pipeline`` model (time extension and
+       time-high words)
    * - R4
      - A close does not wait for entries still in the write buffer. An event
        assigned in cycle c to a window that closes in c + 1 is written in c + 2
@@ -48,21 +57,26 @@ plan), with its severity, its fix and the test or run that covers it.
      - serious
      - The close passes a marker through each write buffer, and the merge starts
        only when every marker has reached the buffer's output.
-     - ``window_pipeline`` model, the assertion in every run that no bank has
-       both ports active in one cycle, directed case ``event_in_closing_cycle``
+     - ``window_pipeline`` model (bank reused before it is drained, both ports
+       active on one bank), ``directed`` (old events around six window closes).
+       Covered in part: no run places an event in the closing cycle itself,
+       and the RTL assertion on the two bank ports is not enabled in the
+       project's testbench build (not checked under the sign-off command).
    * - R5
      - A level grant code cannot be told from a new grant of the same size, so
        the die misses the second grant, or reuses the first and overruns into a
        row slot.
      - serious
      - Grant bit 3 inverts with every new grant, and each grant is used once.
-     - ``lane_link`` model, directed case ``equal_grants_back_to_back``
+     - ``lane_link`` model, grants check of every run (sequence bit on every
+       new grant), ``workload`` and ``directed`` (each requires two equal
+       grants in a row)
    * - R6
      - The turnaround budget assumed a two-word request while the plan allowed a
        payload word, which adds 20 ns.
      - minor
      - A request is a header word that carries the count, and its CRC word.
-     - ``workload``, turnaround of every uncontended request
+     - ``workload`` (largest uncontended turnaround 92.5 ns), in part, see W1
    * - R7
      - Pause cannot stop a burst that is already granted. With a bank draining
        late, a 200-event burst meets 16 free entries and about 130 events are
@@ -70,9 +84,11 @@ plan), with its severity, its fix and the test or run that covers it.
      - serious
      - Event grants are credit based and never larger than the space that is
        sure to be free. Pause follows when the credit falls below 8 events.
-       ``WB_DEPTH`` stays within 4 to 16.
-     - ``storm`` with ``out_ready`` held low, ``lane_link`` model (no stored
-       event is overwritten)
+       ``WB_DEPTH`` is 16.
+     - ``storm`` (a pause must occur, nothing lost), ``stall``, ``lane_link``
+       model (no granted event finds no room). The credit itself is not
+       visible at the pins, so whether a grant is the largest that fits is not
+       checked.
    * - R8
      - A CRC error at the end of a burst cannot recall the events already
        written, and the merge may already have sent them.
@@ -80,7 +96,8 @@ plan), with its severity, its fix and the test or run that covers it.
      - Each bank has a committed pointer that advances on a good CRC. The merge
        reads only committed entries and waits for all bursts into the window.
        A bad CRC rolls back and is counted.
-     - ``crc_errors``, with a bad burst that spans a window close
+     - ``crc`` (a bad 64-event burst into a window close, and seven other
+       kinds of bad burst), ``window_pipeline`` model
    * - R9
      - A pause longer than 1,024 us stamps the held events one epoch late, with
        no flag.
@@ -88,7 +105,9 @@ plan), with its severity, its fix and the test or run that covers it.
      - A 900 us hold timer per lane runs through pause. Events that still find
        no space are discarded by the die, and the lane is marked in the next
        trailer.
-     - ``long_stall``, which checks each output time against its window
+     - ``stall`` (``out_ready`` low for 1,110 us, lanes discard after 900 us,
+       every output time checked against its window), discards check of every
+       run
    * - R10
      - A ring reset alone or a core reset alone applies a stale or partial
        configuration, depending on the parity of earlier updates.
@@ -96,53 +115,62 @@ plan), with its severity, its fix and the test or run that covers it.
      - The core's toggle detector is held while the synchronized ring reset is
        asserted and is re-armed from the toggle. After a core reset the core
        fetches a fresh copy.
-     - ``resets`` (ring reset after an odd and after an even number of updates,
-       core reset alone, each in mid-traffic), ``ring_reconfig``
+     - ``resets`` (ring reset after an odd and after an even number of
+       updates, each with a ring access right after it, core reset in
+       mid-traffic), ``reconfig``, ``reset-check``. Covered in part: the
+       fresh-copy request after a core reset survives as a mutant (W2).
    * - R11
      - The FIFOs of lanes 2 and 3 do not fit within 50 um of their pins east of
        the keep-out (about 35,000 um2 needed, 22,000 um2 available).
      - serious
      - Only the capture flops and the grant register sit in the pin band. The
        FIFOs sit directly behind them.
-     - floorplan check script (distance of each capture flop to its pin)
+     - floorplan check in CI (capture and grant flop reach, at most 50 um),
+       38.1 um for capture flops and 30.8 um for grant registers in the run
+       record *Placement trial*
    * - R12
      - The ``out_*`` budget left out the launch clock latency. At 3.0 ns of
        insertion a bare register reaches the pin 0.03 ns late.
      - serious
-     - Each ``out_*`` is driven straight from a register at the pins, clocked
-       at the early end of the skew window.
-     - sign-off setup on ``out_*`` at the slow corner, core clock skew script
-       (offset of the launch registers)
+     - Each ``out_*`` is driven straight from a register at the pins. The
+       planned early clock for those registers was not needed, since the tree
+       reached 2.340 ns of insertion.
+     - sign-off setup in both modes at the slow corner, +0.412 ns worst over
+       every path (run record *First layouts to GDS*), ``core-skew``
    * - R13
      - With scan capture flops (0.32 ns setup) the DDR window is -1.0 to
        +0.75 ns, not plus or minus 1.0 ns, and the planned tree sits at its
        edge.
      - serious
-     - The capture flops get a separate branch of about 0.4 ns, aimed at
-       -0.3 ns.
-     - lane timing report, bit by bit at both corners, and sign-off slack on the
-       lane inputs
+     - The capture flops get a branch of their own, two cells deep on both
+       edges.
+     - ``lane-timing`` (hand-off lane timing report: spread 0.118 to 0.142 ns,
+       data less clock -0.327 to -0.039 ns over both corners), sign-off slack
+       on the lane inputs
    * - R14
      - A request decoded just before a row slot waits behind the 2.02 us row
        segment, so the largest turnaround would read about 2.1 us.
      - serious
      - A request that meets a row slot is contended by definition, and the
        testbench reports it apart.
-     - ``workload`` (every request classified, largest uncontended turnaround
-       reported), directed case ``request_before_row_slot``
+     - ``directed`` (a request 250 to 350 ns before a row slot, at least one
+       contended request required), every run prints the largest contended
+       turnaround apart
    * - R15
      - Counting clock-gate pins in the 0.6 ns skew makes it unreachable under the
        fanout limit of 8.
      - minor
      - Skew is measured over register and SRAM clock pins.
-     - core clock skew script
+     - ``core-skew`` (0.387 ns skew, 2.340 ns insertion on the layout of
+       17:36)
    * - R16
      - The east stack leaves about 13 um under the keep-out at the estimated
        outline.
      - minor
-     - No change now. The margin is checked when the outline is fixed, and comes
-       from the 40 um gap between the pairs if needed.
-     - floorplan check script (east stack margin)
+     - The floorplan script takes any shortfall out of the 40 um gap between
+       the pairs. The gap was 17.9 um in the placement trial and is back at
+       40 um with 26.29 um to spare at 26,419 cells.
+     - floorplan check in CI (east stack clearance of 80 um)
    * - S1
      - Counting write-buffer space as credit can deadlock the merge behind a full
        bank. Four events already assigned to the full bank's window wait in the
@@ -152,8 +180,9 @@ plan), with its severity, its fix and the test or run that covers it.
      - Windows are assigned and time-high words inserted at the write buffer's
        output. A full bank closes its window there at once, and the queued
        events wait for the next drained bank.
-     - ``window_pipeline`` model, ``storm``, random seeds, directed case
-       ``full_bank_with_queued_events``
+     - ``window_pipeline`` model, ``storm`` (the open window's bank fills while
+       the closed one drains with entries in the write buffers), ``random``
+       with seeds 1 and 2
    * - S2
      - After a core reset the timebase is never realigned with the die's
        offsets, so events are extended with the wrong upper bits and land in the
@@ -161,20 +190,24 @@ plan), with its severity, its fix and the test or run that covers it.
      - serious
      - The timing generator holds ``tg_us_tick`` high for two cycles in the
        microsecond in which the die's offset wraps, and the timebase sets its
-       low 10 bits to 0 there. No event grant is issued before that mark.
-     - ``epoch``, ``resets`` (core reset alone), directed case
-       ``request_before_alignment``
+       low 10 bits to 0 there. No event grant or pause is issued before that
+       mark.
+     - ``epoch``, ``resets`` (core reset 14 us before a wrap, then a lane 2
+       reset after the timebase aligns again), grants check of every run (no
+       event grant before alignment), ``lane_link`` model
    * - S3
      - A grant can admit events for the next window while its bank is still
        undrained. With ``out_ready`` low from 13 to 18 us and a row slot near
        the 20 us boundary, a burst granted just before the boundary brings
        events of window 2 while bank 0 still holds window 0.
      - serious
-     - While the next window's bank is undrained, a grant whose burst could
-       reach that window is limited to the write buffer's free entries less the
-       time-high reserve.
-     - directed case ``stall_across_window_boundary``, ``window_pipeline``
-       model, ``long_stall``
+     - Changed since the review. A window now lasts until the bank that the
+       next window needs has been drained, and the next window starts at the
+       first tick after that. No event waits for an undrained bank, and the
+       grant guard of the first fix was removed.
+     - ``directed`` (``out_ready`` low for 5 us with a row slot near the next
+       window start), ``stall``, window sequence check of every run,
+       ``window_pipeline`` model (time held until the bank is drained)
    * - S4
      - Resetting one lane can stop the merge for all lanes. The reset flushes
        the lane's close marker, or cuts off a burst whose commit then never
@@ -183,13 +216,57 @@ plan), with its severity, its fix and the test or run that covers it.
      - A lane reset rolls back the uncommitted burst, keeps the close state, and
        counts the lane as closed for every window that closes before or during
        the reset.
-     - ``resets`` (lane reset in mid-burst and across a close),
-       ``window_pipeline`` model
+     - ``resets`` (lane 1 reset as a window closes, lane 2 reset inside an
+       event burst), ``window_pipeline`` model
    * - S5
      - A CRC rollback removes a time-high word that the aligner does not write
        again, so the bank's next events are read with the wrong upper bits.
      - serious
-     - After a bad burst a time-high word is forced ahead of the lane's next
-       event in each rolled-back bank, with an entry reserved for it.
-     - ``crc_errors`` (bad burst across a change of the upper bits and across a
-       window start), ``window_pipeline`` model
+     - A rollback clears the bank's last time-high word, so the lane's next
+       event in that bank gets a new one. The credit's time-high reserve holds
+       its entry.
+     - ``crc`` (bad first burst across the epoch change, where the upper bits
+       change, and a bad burst into a window close), ``window_pipeline``
+       model
+   * - W1
+     - The testbench classes a request as uncontended by what it sees at the
+       pins, with conditions stricter than the specification's definition (time
+       to the row slots, distance from alignment, resets, stalls and
+       reconfiguration, events still inside the block, position in the window).
+       The 160 ns bound is therefore asserted on fewer requests than the
+       definition covers: 181 of the 1,543 requests in the ``workload`` run
+       under the sign-off command.
+     - minor
+     - Open. The credit and the internal slot state that the definition uses
+       are not visible at the pins. Every other request is still timed and its
+       largest turnaround printed.
+     - ``workload``, in part
+   * - W2
+     - 27 of the 30 mutants that the sign-off command draws are caught. The
+       mutants that survive change ``us_tick``, the lane 3 read-pointer
+       synchronizer or the reset value of lane 2's aligner ``burst_open``,
+       none of which shows at the ports while the clocks run through every
+       reset, or the ring's fresh-copy request in ``config_apply``, which only
+       a core reset shorter than 1 ns would expose.
+     - minor
+     - Open. A run that stops the clocks through a reset, or a sub-nanosecond
+       core reset, would be needed to catch them.
+     - not covered
+   * - W3
+     - The shadow register and the core's configuration registers sit behind
+       clock gates. A simulation that holds reset from time 0 sees no reset
+       edge and leaves them unknown until the first enabled clock.
+     - minor
+     - Their clock gates are also enabled while reset is asserted, so the clock
+       loads the reset values. In silicon the asynchronous reset does this
+       alone.
+     - ``reset-check`` (four-state, all resets from power-up), ``resets``
+   * - W4
+     - After a long stall two complete row packets can be waiting, and the
+       second may follow an event packet instead of the first row packet.
+     - minor
+     - Accepted. The interface specification states the order of that row
+       packet and that event packet as free, and that an event packet is held
+       off for no more than one row packet.
+     - ``directed`` (after a 13.5 us stall the waiting row packet must go
+       first). Back-to-back rows after a stall are not checked.

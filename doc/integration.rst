@@ -1,7 +1,7 @@
 graupel-seq integration notes
 =============================
 
-``graupel_seq`` is a hard block of about 2,200 x 1,375 um in IHP SG13G2. It
+``graupel_seq`` is a hard block of 2,241.02 x 1,400.64 um in IHP SG13G2. It
 receives the pixel die's four lanes on its north edge, sends rows and events to
 the CSI-2 transmitter on its south edge, and takes the timing generator, the
 configuration ring, its core clock and the test ports on its west edge. These
@@ -10,8 +10,10 @@ the pixel die and the timing generator must guarantee. The ports, registers and
 packet formats are specified in the *graupel-seq interface* specification, and
 the floorplan and clocking in the *graupel-seq plan*.
 
-No layout run has been made yet. Sizes, latencies and timing figures below that
-do not come from the requirements are estimates and are marked so.
+The block has been laid out to GDS. Figures measured on the layout of 17:36
+(run record *First layouts to GDS*) name that layout. Figures that rest on the
+SRAMs' Liberty models and abstract views, and the margins derived in these
+notes, are estimates and are marked so.
 
 Ports and pin timing
 --------------------
@@ -53,10 +55,12 @@ on each output. All figures below are at the block's pins.
      - 10 ns in and out at 40 ns in scan shift
 
 The ``core_clk`` port budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. The block's ``core_clk`` insertion is at most
-3.0 ns at the slow corner. When you time the transmitter and the timing
-generator against the block, use the Liberty model, which carries the real
-latency, and deliver ``core_clk`` to those registers with a matching delay.
+registers, not from the clock pin. The block's ``core_clk`` insertion delay is
+2.340 ns at the slow corner and 0.976 ns at the fast corner, against a limit of
+3.0 ns, and the mean arrival is 2.082 ns at the typical corner (layout of
+17:36). When you time the transmitter and the timing generator against the
+block, use the Liberty model, which carries the real latency, and deliver
+``core_clk`` to those registers with a matching delay.
 
 The lane and grant figures include nothing of the bond path. Any wire between
 the bond field and the block's pins, and the skew inside the die, must fit
@@ -105,7 +109,8 @@ this order:
 
 #. ``ring_rst_n``, then shift in the configuration and update the ring.
 #. ``core_rst_n``. The core fetches a copy of the shadow register and waits for
-   the first two-cycle ``tg_us_tick`` before it issues an event grant.
+   the first two-cycle ``tg_us_tick`` before it issues an event grant or a
+   pause.
 #. ``lane0_rst_n`` .. ``lane3_rst_n``, together with the die's side of each lane.
 
 Any other order works, but the core then runs on the reset values until the
@@ -121,7 +126,8 @@ configuration arrives.
      - ``out_valid`` is 0 while the reset is asserted, and all lane grants go
        to ``0000``. Status counters are cleared. After release the core
        fetches the configuration again, and issues no event grant until the
-       next two-cycle tick, which can be up to 1,024 us away.
+       next two-cycle tick, which can be up to 1,024 us away. Window 0 starts
+       at that tick, so window numbers start again from 0.
    * - ``laneN_rst_n``
      - ``laneN_grant`` is ``0000``. The lane's unfinished burst and its request
        are dropped. Other lanes and the output stream go on. No word is accepted
@@ -155,6 +161,8 @@ rules. The full rules are in the *graupel-seq interface* specification, section
 * Send each lane's events in time order, and never an event with row 1023.
 * Discard the events still held when 900 us have passed since the first request
   that was not answered by an event grant, pause included.
+* Never send an event burst with a bad header. It still uses the grant, and its
+  events are lost.
 
 This is the same discipline as the column managers' pause in the Pix2PGP core
 ASIC integration guide (section "Pause (Back-Pressure)") and its checklist item
@@ -168,14 +176,45 @@ shortest event delay makes fresh events look one epoch old, and a tick that
 leads eats the 0.1 us margin of the window close. ``tg_frame_start`` is a
 one-cycle pulse at each frame start.
 
+Windows and event packets
+-------------------------
+
+Events leave the block in exposure windows, one event packet per window, with
+the formats of the *graupel-seq interface* specification, section "Output
+stream". Windows are numbered from 0 after each core reset, and each packet
+header carries the window's start time in microseconds (bits 27:4). Window 0
+starts where the timebase first aligns. Each later window starts at the first
+microsecond tick at which the one before has lasted ``WINDOW_US`` and the window
+before that has been drained. At sustained load every window therefore lasts
+exactly ``WINDOW_US``. While you hold ``out_ready`` low, a window goes on until
+its successor's banks are free, so use the start times in the headers rather
+than the window numbers to place events in time.
+
+Window w closes ``CLOSE_US`` after window w + 1 starts, or earlier with the
+over-occupancy flag when a lane's bank is full. A window's packet is never sent
+before the next window has started, so a frame start inside its time span still
+reaches its header. Late events are counted in the trailer of the window they
+were written into. Those of a burst that fails its CRC are removed with the
+burst and not counted.
+
+Each lane's write buffer holds 16 entries (``WB_DEPTH``). With the banks it sets
+how long an event storm is absorbed before the block pauses a lane, about 5 us
+at the lane's peak rate (estimate). Throughput does not depend on it.
+
+After a long ``out_ready`` stall two complete rows can be waiting, and the
+second row packet may follow an event packet. The specification leaves that
+order free, so the transmitter must not rely on back-to-back rows.
+
 Configuration ring
 ------------------
 
 The ring is a 32-bit chain on ``ring_clk``. The register fields and status bits
 are in the *graupel-seq interface* specification, section "Configuration ring".
 
-To write the configuration, shift 32 bits with ``ring_shift`` high, bit 31
-first, then give one cycle with ``ring_update`` high and ``ring_shift`` low. To
+To write the configuration, shift 32 bits with ``ring_shift`` high, bit 0
+first, then give one cycle with ``ring_update`` high and ``ring_shift`` low.
+``ring_in`` enters bit 31 of the chain and every shift moves the chain one place
+toward bit 0, so the first bit sent ends in bit 0. To
 read the status, make an update and shift the next 32 bits out, bit 0 first.
 Each update also copies the chain into the shadow register. The chain must
 therefore hold the wanted configuration at each update, including one made only
@@ -209,70 +248,95 @@ Capture is not a timed mode. In functional operation tie ``test_mode`` and
 Hand-off views
 --------------
 
-The Makefile builds the views from the signed-off database into
-``build/handoff/``.
+``make handoff`` writes the views of the final routed database into
+``build/handoff/``, and ``make lane-timing`` adds the lane timing report there.
+Run ``make lane-timing`` after ``make handoff``, because the hand-off target
+clears the folder first. ``make signoff`` runs both in that order, from a clean
+build. The views of the layout of 17:36 have been built. That layout is not yet
+signed off (see `What is estimated`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
+   * - ``graupel_seq.gds``
      - the block's layout, merged with the SRAM and standard-cell layouts
-   * - LEF
-     - outline, pins, obstructions on Metal1 to Metal5 over the whole block,
-       ``VDD`` and ``VSS`` pins on TopMetal2
-   * - Liberty
+   * - ``graupel_seq.lef``
+     - abstract: outline (2,241.02 x 1,400.64 um), signal pins, obstructions
+       over the whole block on Metal1 to Metal5 and TopMetal1, ``VDD`` and
+       ``VSS`` pins on TopMetal2
+   * - ``graupel_seq_slow.lib``, ``graupel_seq_typical.lib``,
+       ``graupel_seq_fast.lib``
      - timing model of the block at the slow (1.08 V, 125 C), typical
-       (1.20 V, 25 C) and fast (1.32 V) corners
-   * - netlist
-     - final Verilog netlist with scan stitched
-   * - SPEF
-     - parasitics extracted from the routed layout, maximum and minimum RC
-   * - SDC
-     - constraints for ``func`` and for ``scan``
-   * - lane timing report
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, from the routed layout
+       with its extracted parasitics and the functional constraints
+   * - ``graupel_seq.v``
+     - final Verilog netlist with the scan chains stitched
+   * - ``graupel_seq_slow.spef``, ``graupel_seq_typical.spef``,
+       ``graupel_seq_fast.spef``
+     - parasitics extracted from the routed layout, one file a corner. The
+       kit's extraction rules hold one model, so the three carry the same
+       resistance and capacitance.
+   * - ``graupel_seq_func.sdc``, ``graupel_seq_scan.sdc``
+     - constraints for ``func`` and for ``scan``, each written from a session of
+       its own, with the port delays resolved against the clock arrivals of the
+       tree
+   * - ``lane_timing.rst``
      - per lane and per bit, the clock arrival spread over the capture flops and
        the data minus clock delay, at both corners
 
 The fast corner pairs the standard cells at -40 C with the SRAM models at
--55 C, the nearest pair that the PDK provides.
+-55 C, the nearest pair that the PDK provides. The timing models include the
+SRAMs from their Liberty models, so arcs through the macros are estimates.
+
+On the layout of 17:36 the lane timing report reads a capture clock spread of
+0.118 to 0.142 ns at the slow corner and 0.049 to 0.059 ns at the fast corner,
+against 0.5 ns, and data less clock between -0.327 and -0.039 ns over both
+corners, against plus or minus 1.0 ns. Sign-off's timing on that layout met
+setup with +0.412 ns at the slow corner and hold with +0.119 ns at the fast
+corner.
 
 Power grid
 ----------
 
 The block's supply pins are its horizontal TopMetal2 straps, ``VDD`` and
-``VSS``. Connect the chip grid to them along their length. Inside, TopMetal1
-straps run vertically, Metal5 straps horizontally over the logic and the SRAMs,
-and Metal1 rails along the rows. The SRAMs' ``VDDARRAY!`` is joined to ``VDD``
-inside the block.
+``VSS`` (2.2 um wide at 75.6 um pitch). Connect the chip grid to them along
+their length. Inside, TopMetal1 straps run vertically, Metal5 straps
+horizontally over the logic and the SRAMs, and Metal1 rails along the rows. The
+SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block.
 
-The block's static drop stays within 3% on ``VDD`` and on ``VSS``, measured from
-its TopMetal2 pins at the sustained workload. The drop of the chip grid up to
-those pins adds to it. Give your grid a share of the chip's budget of its own.
+The block's static drop must stay within 3% on ``VDD`` and on ``VSS``, measured
+from its TopMetal2 pins at the sustained workload. The drop of the chip grid up
+to those pins adds to it. Give your grid a share of the chip's budget of its
+own. The block's power and static IR drop have not been checked yet.
 
 Keep-out
 --------
 
 The TSV field for the pixel die's analog supplies sits over the block's north
-edge from 55% to 80% of its width from the west edge (x 1,210 to 1,760 um) and
-20% of its height deep (y 1,100 to 1,375 um). The block has no cells, no Metal1
-to Metal5 shapes and no Metal5 straps there. Only the block's TopMetal1 and
-TopMetal2 straps cross it. Place the TSV field there, and route no chip signals
-over the block.
+edge from 55% to 80% of its width from the west edge (x 1,232.56 to 1,792.82 um)
+and 20% of its height deep (y 1,120.51 to 1,400.64 um), in the block's
+coordinates with the origin at its south-west corner. The block has no cells,
+no Metal1 to Metal5 shapes and no Metal5 straps there. Only the block's
+TopMetal1 and TopMetal2 straps cross it. Place the TSV field there, and route no
+chip signals over the block.
 
 What is estimated
 -----------------
 
-Until the block passes sign-off, these are estimates:
+The outline, the pins and the keep-out are as built and are frozen at RTL
+freeze. The block is not yet signed off. On the layout of 17:36 the layout and
+timing checks passed and LVS passed with the SRAMs compared at their pins, but
+DRC with the kit's extra rules did not finish, and power, static IR drop, gate
+simulation and the crossings check were not run on it (run record *First
+layouts to GDS*). Until it passes, these are estimates:
 
-* the outline, which is fixed after the first synthesis and frozen at RTL
-  freeze, and with it the coordinates in these notes
-* the cell count (about 31,000) and the cell area (about 0.62 mm2)
-* the ``core_clk`` insertion and the latency in the Liberty model
-* the grant output delay and the lane capture figures, until the lane timing
-  report has been produced
+* timing through the SRAMs, in the slacks and in the Liberty models, which
+  rests on the SRAMs' Liberty models and abstract views
+* the static drop, which has not been analysed
+* the storm absorption of about 5 us per lane
 * the tick alignment of about 50 ns and the reset hold of four cycles, which are
   margins derived in the plan and in these notes
 

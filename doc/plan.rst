@@ -7,14 +7,17 @@ rows from event bursts, stamps each event with a 24-bit microsecond time,
 collects events into exposure windows, merges each closed window in timestamp
 order and sends rows and events to the chip's CSI-2 transmitter on one 64-bit
 valid/ready stream. It is built flat in IHP SG13G2 as a single level at
-137.5 MHz, with about 31,000 cells and ten SRAM macros.
+137.5 MHz, with 26,409 standard cells and ten SRAM macros.
 
 This plan is the specification of the implementation, with its units, floorplan,
 clocking and budgets. What is seen at the ports and registers is specified in
 the *graupel-seq interface* specification, and the signals between units in
-*graupel-seq unit interfaces*. No synthesis or layout run has been made yet.
-Sizes, delays and margins in this document are therefore estimates unless they
-are taken from the requirements or from the PDK models.
+*graupel-seq unit interfaces*. The design has been synthesized, laid out to GDS
+and simulated. A figure measured on it names the run that gave it, either a run
+record in ``runs/`` (cited by its title) or a testbench run. Every other size,
+delay and margin is an estimate and is marked so. The SRAMs are timed from the
+kit's Liberty models and placed and routed from their abstract views, so slacks
+and delays on paths into and out of the macros are estimates as well.
 
 Data flow
 ---------
@@ -32,9 +35,10 @@ scheduler, the merge, the row path and the output packer are shared.
 ``==>`` marks a clock-domain crossing. A row segment goes from the decoder,
 packed into 64-bit words, into the row buffer of its row and leaves as a row
 packet during the next row slot. An event goes from the decoder to its lane's
-aligner slice, which extends its time, and through the lane's write buffer into
-the bank of its window. Once a window is closed and all its entries are
-committed, the merge drains the window's banks in timestamp order, and the
+aligner slice, which extends its time and tags it with its window, and through
+the lane's write buffer into a bank. The bank is chosen, and time-high words are
+made, at the write buffer's output. Once a window is closed and all its entries
+are committed, the merge drains the window's banks in timestamp order, and the
 packer sends the result as an event packet.
 
 Clocks, resets and modes
@@ -126,13 +130,15 @@ Units and pipeline
    * - event aligner
      - 4 slices
      - core
-     - 24-bit time extension and window tag
+     - 24-bit time extension, window tag, burst verdicts and close markers
+       into the write buffer
      - 300 each
    * - write buffer
      - 4
      - core
-     - ``WB_DEPTH`` entries in front of the bank write port, with window
-       assignment, time-high insertion and the close marker at its output
+     - ``WB_DEPTH`` entries of 57 bits in front of the bank write port, with
+       the bank choice, late events, time-high insertion and the credit at its
+       output
      - 1,600 each at depth 8
    * - bank control
      - 8
@@ -174,16 +180,22 @@ Units and pipeline
      -
      - 1,500
 
-The sum is about 29,700 cells before synthesis adds buffers, and about 31,000
-with them. ``WB_DEPTH`` (4 to 16, planned 8) is the one sizing parameter. One
-entry more or less changes the total by about 450 cells (estimate). It is set
-after the first synthesis, within that range, to come nearest 31,000 cells and
-to meet the window boundary case under `Write buffer depth and storms`_.
-Throughput does not depend on it.
+The estimates add up to about 29,700 cells at depth 8 before synthesis adds
+buffers, and about 31,000 with them. ``WB_DEPTH`` (4 to 16, planned 8) is the
+one sizing parameter, and throughput does not depend on it. Synthesis counted
+about 22,700 cells at depth 8 (run record *Placement trial*) and 26,419 at
+depth 16 (26,409 standard cells and the ten SRAMs, run record *First layouts
+to GDS*), so one entry per lane adds about 116 cells, not the 450 first
+estimated. ``WB_DEPTH`` is therefore 16 (``graupel_pkg``), the largest
+allowed, which comes nearest the planned 31,000 cells and absorbs the longest
+storm. The per-unit figures above remain estimates, since synthesis flattens
+the design.
 
-A write-buffer entry holds the 32-bit event, the upper 14 bits of its time and
-its window tag. The bank entry stays 32 bits, because the time-high words are
-made at the buffer's output.
+A write-buffer entry is 57 bits wide. It can carry an event (its 22 field bits,
+its full 24-bit time, a 3-bit window tag and an expired flag), the burst's
+verdict, and a close marker with its window number. Windows are checked, and
+time-high words inserted, only at the buffer's output (case S1 of the design
+review), so the entry must carry the whole time. The bank entry stays 32 bits.
 
 Lane link
 ---------
@@ -224,6 +236,13 @@ as a code that is stable from one cycle before a toggle until the next toggle.
 Grants to one lane are at least 8 core cycles apart, which covers the lane
 side's toggle synchronizer.
 
+An event header that arrives while an event grant is unused uses that grant,
+even when the header is bad (reserved bits set, a count of 0 or above the
+limit). The decoder then passes no event and ends the burst at once with
+``burst_end`` and ``burst_good`` = 0, so the scheduler can grant the lane
+again. An event burst without an unused grant is followed through its count
+and only counted as a CRC error.
+
 Scheduler, credit and pause
 ---------------------------
 
@@ -231,26 +250,45 @@ Row slots start every ``ROW_TIME`` core cycles (1591 by default). At each start
 the scheduler gives each enabled lane a row grant. A lane's row slot ends when
 the CRC word of its row segment has been decoded. Event grants fill the time
 between row slots. Requests that are decoded in the same cycle are served in
-lane order, one grant per core cycle.
+lane order, one grant per core cycle. A row grant voids an event grant that the
+lane has not used yet.
 
-An event grant must pass four guards, derived under `Sizes and margins`_:
+An event grant must pass three guards, derived under `Sizes and margins`_:
 
 #. The burst, started 200 ns after the grant and sent at one word per lane
-   cycle, ends at least 300 ns before the next row slot. The scheduler gives the
-   largest size class that fits, and no larger than the request rounded up to a
-   class.
+   cycle, ends at least 300 ns before the next row slot. In core cycles before
+   the slot start this is 97, 119, 163 or 251 for 8, 16, 32 or 64 events. The
+   scheduler gives the largest size class that fits, and no larger than the
+   request rounded up to a class.
 #. The grant is no larger than the lane's credit.
 #. The timebase has been aligned since the last core reset.
-#. While the next window's bank is undrained, a burst that could reach the next
-   window is limited to the write buffer's free entries less the time-high
-   reserve.
 
-A lane's credit is the number of events that are sure to find room. The event
-store computes it as the free entries of the write buffer and of each writable
-bank the burst can reach, less the entries already inside the store, less two
-time-high words for each window the burst can reach. The scheduler also takes
-off the limit of an event grant whose burst has not ended. A burst that the die
-starts within its grant can therefore always be stored.
+The scheduler issues one event grant per lane at a time. The next one, or any
+grant other than a row grant, waits until the decoder has ended the granted
+burst with ``burst_end``. Pause grants and the ``idle`` grant that ends a pause
+keep the same distance from the next slot start as the smallest event grant
+(97 cycles), so that the 8-cycle grant spacing never delays a row grant. No pause
+is sent before the timebase is aligned.
+
+A lane's credit is the number of events that a burst granted now is sure to
+store. The lane's bank writer computes it as::
+
+   credit = room + (WB_DEPTH + 1) - 3 - held
+
+Room is the free entries, less two for time-high words, of the bank of the
+newest window that the burst can reach (the current window, or a newer one
+after an early close), or 0 while that bank still holds an undrained window.
+The write buffer and the writer's stage register hold ``WB_DEPTH`` + 1 entries
+between them. Three of those are held back for the granted burst's verdict and
+for the last event and verdict of the burst before it, which can arrive after
+the credit behind the next grant was summed. Held is the number of entries
+already in the write buffer and the stage, plus the one being pushed. The sum
+is taken over two cycles to keep the bank fill and the window compares out of
+the adder, so an event shows in the credit two cycles after its
+``event_valid``. Because only one event grant is open per lane, the scheduler
+subtracts nothing itself. An event that finds an older window's bank full moves
+on to the next window, whose room the credit counted, so a burst that the die
+starts within its grant can always be stored.
 
 When a lane has a request outstanding and its credit is below 8 events, which is
 the smallest burst, the scheduler sends pause. Pause is held until the lane's
@@ -262,9 +300,9 @@ follow the column managers' pause in the Pix2PGP core ASIC integration guide
 Each lane has a hold timer in microseconds. It starts at the first request that
 has not yet been answered by an event grant, keeps running through any pause and
 the requests after it, and stops at the next event grant. At 900 us the
-scheduler pulses ``lane_discard`` and the lane is marked in the next window
-trailer. The die discards the events it still
-holds at that point.
+scheduler pulses ``lane_discard``, drops the request, and the lane is marked in
+the next window trailer. The die discards the events it still holds at that
+point.
 
 Windows, banks and merge
 ------------------------
@@ -273,48 +311,73 @@ The timebase counts ``tg_us_tick`` into a 24-bit microsecond counter. The timing
 generator holds the tick high for two cycles in the microsecond in which the
 die's 10-bit offset wraps, and the timebase then sets the counter's low 10 bits
 to 0. Until the first such mark after a core reset, the counter is not aligned
-and no event grant is issued.
+and no event grant or pause is issued.
+
+Windows are numbered from 0 after each core reset and alternate between the two
+banks of each lane (window w uses bank w mod 2). They run on from the timebase
+without restarting at a frame start. Window 0 starts where the timebase is first
+aligned. Window w + 1 starts at the first microsecond tick at which window w has
+lasted ``WINDOW_US`` microseconds (default 10) and window w - 1 has been
+drained. At sustained load every window lasts exactly ``WINDOW_US``. When the
+output is held back, a window goes on until the bank that the next window needs
+is free, so no event ever waits for an undrained bank at a window start (case
+S3 of the design review). The sequencer counts the microseconds since each
+window start on the tick, so no 24-bit subtraction sits in the close path. The
+header carries the window's start time in bits 27:4 and, for the window in which
+a frame starts, the frame number. ``WINDOW_US`` and ``CLOSE_US`` are taken at
+the start of each window.
 
 The aligner extends each event's offset with the counter's upper 14 bits, one
-epoch earlier when the offset is greater than the counter's low 10 bits, and
-tags it with its window. Windows are ``WINDOW_US`` microseconds long (default
-10), run on from the timebase without restarting at a frame start, and
-alternate between the two banks of each lane. The header of the window in which
-a frame starts carries the frame number.
+epoch earlier when the offset is greater than the counter's low 10 bits. An
+event belongs to the newest window whose start time is not later than its own
+time. The aligner tags it with the current or the previous window by comparing
+its age with the microseconds elapsed since each of their starts, and marks it
+expired when it is older than the previous window.
 
-Window assignment and time-high insertion happen at the write buffer's output.
-There, the event is written into the bank of its window if that window is still
-open for the lane. A time-high word (row 1023, upper 14 bits in bits 13:0) goes
-ahead of the first event of each window in each bank and ahead of any event
-whose upper bits differ from the last time-high word in that bank. An event
-whose window has closed goes into the oldest open window and is counted as late.
+At the write buffer's output the bank writer writes the event into the bank of
+its window if that window is still open for the lane. An event whose window has
+closed, or which is marked expired, goes into the lane's oldest open window and
+is counted as late there. Late events are counted only when their burst commits,
+so the late events of a bad burst are removed with it and not counted. A
+time-high word (row 1023, upper 14 bits in bits 13:0) goes ahead of the first
+event of each window in each bank and ahead of any event whose upper bits differ
+from the last time-high word in that bank. The writer chooses the step in one
+cycle and carries it out in the next, to keep the window compares out of the
+write and pop logic.
 
-A window closes for writing ``CLOSE_US`` microseconds after its nominal end
-(default 3). The close enters each write buffer as a marker behind the entries
-already in it. Entries ahead of the marker still go into the closing window. A
-window also closes early, with the over-occupancy flag, when an event at a write
-buffer's output finds its bank full. That close takes effect at once at that
-output. The events queued behind it in that lane wait until the next window's
-bank has been drained.
+Window w closes for writing ``CLOSE_US`` microseconds (default 3) after window
+w + 1 starts. The close enters each write buffer as a marker behind the entries
+already in it, or takes effect at once in a lane that has nothing in flight.
+Entries ahead of the marker still go into the closing window. A window's packet
+is never sent before the next window has started, so that a frame start up to
+then still reaches its header.
+
+A window also closes early, with the over-occupancy flag, when an event at a
+write buffer's output finds its bank full. That close takes effect at once for
+that lane. The event stays at the output and goes late into the next window,
+once that window's bank may be written. The early close reaches the other lanes
+after 3 to 4 microsecond ticks, so that every burst granted before it has
+arrived.
 
 Each bank control keeps a write pointer and a committed pointer. The committed
 pointer advances when the burst's CRC word checks. A bad burst returns the write
 pointer to the committed one, which removes its events and its time-high words,
-and is counted. The bank control then forces a time-high word ahead of the
-lane's next event in each bank it rolled back, and keeps one entry reserved for
-it until it is written.
+and is counted. A rollback that removes entries also clears the bank's last
+time-high word, so the lane's next event in that bank gets a new one. The
+time-high reserve in the credit covers it.
 
-The merge starts on a window when the marker of each lane has reached the write
-buffer's output, or the lane's close took effect there, and all bursts into the
-window have been committed. A bank is written again only after the merge has
-drained it. Port A of a bank only writes and port B only reads, and the two are
-never active in the same cycle, because a bank is either open for writing or
-closed for draining. The macro's same-address case therefore cannot occur.
+The merge starts on a window when the next window has started, every lane has
+closed the window (its marker has reached the write buffer's output, or its
+close took effect there) and no burst into the window is left uncommitted. A
+bank is written again only after the merge has drained it. Port A of a bank only
+writes and port B only reads, and the two are never active in the same cycle,
+because a bank is either open for writing or closed for draining. The macro's
+same-address case therefore cannot occur.
 
 The merge drains one window at a time. Each lane's bank read data is captured in
 the bank pair's channel and moved to a prefetch FIFO per lane in the center. The
-prefetch FIFO covers the read round trip (about four cycles, estimate) and lets
-one lane win in consecutive cycles. A lane's head logic takes in the bank's
+prefetch FIFO has five entries, the read round trip of four cycles plus one, and
+lets one lane win in consecutive cycles. A lane's head logic takes in the bank's
 time-high words and keeps the head's full 24-bit time. The merge compares the
 four heads modulo 2^24, pops the oldest in one cycle with ties going to the
 lower lane, and emits the time-high words of the merged stream. A drained window
@@ -341,7 +404,10 @@ Output stream
 
 ``out_data[63:0]``, ``out_valid``, ``out_last`` and ``out_ready`` carry row and
 event packets, never interleaved. At a packet boundary a waiting row packet goes
-first. A row packet is a header and 200 data words. An event packet is a header,
+first. A row packet counts as waiting once its header is offered to the output,
+a few cycles after its row is complete. After a long ``out_ready`` stall two
+complete rows can be waiting, and the second may follow an event packet. The
+interface specification states that order as free. A row packet is a header and 200 data words. An event packet is a header,
 the window's entries packed two to a word, padding for an odd count, and the
 trailer. Each ``out_*`` output is driven straight from a register.
 ``out_ready`` enters only a skid register, which keeps it out of the merge's
@@ -413,7 +479,8 @@ Each crossing path gets ``set_max_delay -ignore_clock_latency`` of at most the
 period of the faster clock in that mode (7.27 ns in ``func``) and
 ``set_false_path -hold``. ``tg_frame_start`` and ``tg_us_tick`` are synchronous
 to ``core_clk`` and are timed as inputs. The synchronizers of a lane all sit in
-its lane receiver.
+its lane receiver. The sign-off configuration lists every crossing with its
+scheme and reason for the command's crossings check.
 
 Resets of one domain
 --------------------
@@ -424,8 +491,9 @@ In short:
 
 * ``core_rst_n`` clears all core registers, status counters included, forces
   all lane grants to idle and clears the FIFO write sides. ``out_valid``
-  is 0 during the reset. After release the timebase waits for its alignment mark
-  and the core fetches a fresh copy of the configuration.
+  is 0 during the reset. After release the timebase waits for its alignment mark,
+  windows are numbered from 0 again, and the core fetches a fresh copy of the
+  configuration.
 * ``laneN_rst_n`` clears lane N's front end and drives ``laneN_grant`` to
   ``0000``. The core side drops the lane's uncommitted burst, FIFO read side and
   request, and counts the lane as closed for the windows that close meanwhile.
@@ -444,53 +512,71 @@ Outline
 
 The outline is a rectangle of aspect 1.6:1 with the long side north, sized for
 52% utilization. Utilization is cell and macro area over the core area, keep-out
-included.
+included. The plan sized it from estimates. The floorplan hook sizes it from the
+synthesized cell area, repairs timing once, and then sizes it again from the
+repaired area, because that first repair added 9% of cell area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Item
-     - Area
-   * - cells, about 6,000 scan flops at 69 um2 and 25,000 other cells at about
-       8 um2 (estimate)
+     - Plan (estimate)
+     - As built
+   * - standard cells
      - 0.62 mm2
-   * - eight 2P 256x32 banks, 702.8 x 137.0 um
+     - 0.661 mm2 after the floorplan's first repair (0.606 mm2 from synthesis)
+   * - eight 2P 256x32 banks, 702.83 x 136.97 um
      - 0.770 mm2
-   * - two 1P 256x64 row buffers, 784.5 x 118.8 um
+     - 0.770 mm2
+   * - two 1P 256x64 row buffers, 784.48 x 118.78 um
+     - 0.186 mm2
      - 0.186 mm2
    * - total placed area
      - 1.576 mm2
-   * - core at 52%
-     - 3.03 mm2
+     - 1.617 mm2
+   * - core
+     - 2,200 x 1,375 um, 3.025 mm2
+     - 2,231.04 x 1,387.26 um, 3.095 mm2
+   * - utilization at the floorplan
+     - 52.1%
+     - 52.25%
+   * - die
+     - a few micrometres larger than the core
+     - 2,241.02 x 1,400.64 um, 3.139 mm2
 
-At 1.6:1 that is 2,202 x 1,376 um, rounded to a core of 2,200 x 1,375 um
-(3.025 mm2, 52.1%). The outline is fixed from the first synthesis and frozen at
-RTL freeze. All coordinates below are in the core, with the origin at its
-south-west corner. The die adds a margin of a few micrometres around the core,
-and the keep-out shares are taken of the die.
+The as-built figures are from the floorplan of the 26,419-cell netlist (run
+record *First layouts to GDS*). The outline is frozen at RTL freeze. All
+coordinates below are die coordinates in micrometres, with the origin at the
+die's south-west corner. The core starts at x 4.80 and y 7.56, and the keep-out
+shares are taken of the die.
 
 Keep-out
 ~~~~~~~~
 
-The TSV field of the pixel die's analog supplies occupies 55% to 80% of the
-width and the top 20% of the height, which is x 1,210 to 1,760 um and y 1,100 to
-1,375 um (550 x 275 um, 0.151 mm2). It holds no cells, no Metal1 to Metal5
-shapes and no Metal5 straps. Only TopMetal1 and TopMetal2 straps cross it.
+The TSV field of the pixel die's analog supplies occupies 55% to 80% of the die
+width and the top 20% of its height. On the built die that is x 1,232.56 to
+1,792.82 and y 1,120.51 to 1,400.64 (560.26 x 280.13 um). It holds no cells, no
+Metal1 to Metal5 shapes and no Metal5 straps. Only TopMetal1 and TopMetal2
+straps cross it. A placement blockage covers it, and cells keep 8 um clear of
+its edge, because global routing overflowed along that edge when they stood
+closer.
 
 Macros
 ~~~~~~
 
 Macros pin on their long bottom edge on Metal2 and are placed unrotated, R0 or
-MX. Each lane's two banks form a pair with their pin edges facing across a 100
-um channel, the R0 bank above and the MX bank below. Lanes 0 and 1 stack in a
-west column and lanes 2 and 3 in an east column, each inset 60 um from its core
-edge to leave a routing corridor. The upper pair of each column belongs to the
-outer lane (0 or 3), and the inner lanes 1 and 2 take the lower pairs and run
-down the sides of the center column. The two row buffers sit at the south-west
-and south-east corners, MX, with their pins facing north into a 100 um channel.
+MX. Each lane's two banks form a pair with their pin edges facing across a
+100 um channel, the window 1 bank (R0) above and the window 0 bank (MX) below.
+Lanes 0 and 1 stack in a west column and lanes 2 and 3 in an east column, each
+inset 60 um from its core edge to leave a routing corridor. The upper pair of
+each column belongs to the outer lane (0 or 3), and the inner lanes 1 and 2
+take the lower pairs and run down the sides of the center column. The two row
+buffers sit at the south-west and south-east corners of the core, MX, with
+their pins facing north into a 100 um channel. Stack positions are rounded to
+0.01 um, because macros off the manufacturing grid get no Metal4 to Metal5 vias.
 
-.. list-table::
+.. list-table:: Macro stack as built
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -499,127 +585,168 @@ and south-east corners, MX, with their pins facing north into a 100 um channel.
      - y to (um)
      - Height (um)
    * - row buffer (MX)
-     - 0
-     - 118.8
-     - 118.8
+     - 7.56
+     - 126.34
+     - 118.78
    * - row buffer channel
-     - 118.8
-     - 218.8
+     - 126.34
+     - 226.34
      - 100
    * - lower pair, MX bank
-     - 218.8
-     - 355.8
-     - 137.0
+     - 226.34
+     - 363.31
+     - 136.97
    * - lower pair channel
-     - 355.8
-     - 455.8
+     - 363.31
+     - 463.31
      - 100
    * - lower pair, R0 bank
-     - 455.8
-     - 592.8
-     - 137.0
+     - 463.31
+     - 600.28
+     - 136.97
    * - gap between pairs
-     - 592.8
-     - 632.8
+     - 600.28
+     - 640.28
      - 40
    * - upper pair, MX bank
-     - 632.8
-     - 769.8
-     - 137.0
+     - 640.28
+     - 777.25
+     - 136.97
    * - upper pair channel
-     - 769.8
-     - 869.8
+     - 777.25
+     - 877.25
      - 100
    * - upper pair, R0 bank
-     - 869.8
-     - 1,006.8
-     - 137.0
+     - 877.25
+     - 1,014.22
+     - 136.97
 
-The banks span x 60 to 762.8 um in the west column and x 1,437.2 to 2,140 um in
-the east column. The row buffers span x 60 to 844.5 um and x 1,355.5 to 2,140
-um, which leaves 511 um between them for the packer and the ``out_*`` pins. The
-center column between the bank columns is 674 um wide, about 650 um after macro
-halos, and holds the scheduler, the merge and the row buffer control.
+The banks span x 64.80 to 767.63 in the west column and x 1,472.64 to 2,175.47
+in the east column. The row buffers span x 4.80 to 789.28 and x 1,451.36 to
+2,235.84, which leaves 662 um between them for the packer and the ``out_*``
+pins. The center column between the bank columns is 705 um wide and holds the
+scheduler, the merge and the row buffer control. During global placement a soft
+blockage keeps logic out of the gap between the pairs of each column, which is
+a routing corridor, because cells placed there sit far from both pairs and
+from the center.
 
-The east stack is 1,006.8 um tall and must stay at least 80 um below the
-keep-out, so that lanes 2 and 3 can pass south of it. That leaves
-1,100 - 80 - 1,006.8 = 13.2 um to spare. You must check this margin again when
-the outline is fixed after the first synthesis. If it is gone, the margin comes
-out of the 40 um gap between the pairs first.
+The east stack must stay at least 80 um below the keep-out, so that lanes 2
+and 3 can pass south of it. The stack is 1,006.66 um tall, so the margin moves
+with the outline, and the floorplan script takes any shortfall out of the 40 um
+gap between the pairs. In the placement trial (22,220 cells) the gap was cut to
+17.9 um, and at 22,708 cells to 20.9 um (run record *Placement trial*). At
+26,419 cells the east column's top is at y 1,014.22, the full 40 um gap is kept,
+and 26.29 um remain beyond the 80 um clearance (floorplan of the 26,419-cell
+netlist). The floorplan check holds the clearance on every run.
 
 Lane slices
 ~~~~~~~~~~~
 
 Each lane slice is placed along the line from its pins to the center-side mouth
-of its bank pair's channel. Only the 18 capture flops and the grant register sit
-in a band within 50 um of the lane pins. The FIFO sits directly behind them,
-east of the keep-out for lanes 2 and 3 (440 x 275 um there for both lanes'
-FIFOs). Decoder, aligner slice, write buffer and the two bank controls sit at
-the mouth of the channel. The bank read capture registers sit in the channel
-within 100 um of their ``B_DOUT`` pins. Only the prefetch data, the row words
-and a few scheduler signals cross to the center column.
+of its bank pair's channel. The 18 capture flops, their clock inverter and the
+grant register sit in an inclusive region under the lane's pins, 60 um wide and
+ten rows (37.8 um) deep from the core's north edge, which other cells may share.
+A capture or grant flop that global placement leaves more than 30 um from its
+pin (one at the head of a scan chain is drawn towards the chain's port) is moved
+back under the pin before legalization. The floorplan check allows at most
+50 um. In the placement trial the farthest capture flop was 38.1 um and the
+farthest grant register 30.8 um from its pin (run record *Placement trial*).
+
+The FIFO sits directly behind the band, east of the keep-out for lanes 2 and 3.
+Decoder, aligner slice, write buffer and the two bank controls sit at the mouth
+of the channel. The bank read capture registers sit in the channel close to
+their ``B_DOUT`` pins, and the macro halo is kept at 2 um for them. Only the
+prefetch data, the row words and a few scheduler signals cross to the center
+column.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 52 36
+   :widths: 12 48 40
 
    * - Edge
      - Ports
      - Place
    * - north
-     - lanes 0 and 1 (clock, data, frame, reset, grant, 15 pins each)
-     - west of the keep-out, lane 0 further west
+     - lanes 0 and 1 (clock, data, frame, reset, grant, 15 pins each, Metal2,
+       3.84 um apart)
+     - west of the keep-out, centred at 17% and 42% of the die width
+       (x 381 and 941)
    * - north
      - lanes 2 and 3
-     - east of the keep-out (x 1,760 to 2,200 um), lane 3 further east
+     - east of the keep-out, centred at 86% and 94.5% (x 1,927 and 2,118)
    * - south
      - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_ready``
-     - between the row buffers
+       (Metal2, 4.8 um apart)
+     - centred on the core, between the row buffers
    * - west
-     - ``tg_frame_start``, ``tg_us_tick``, ring ports, ``core_clk``,
-       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
-       ``scan_out[8:0]``
-     - centred on the gap between the west pairs
+     - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``, ``test_mode``, ring
+       ports, ``tg_us_tick``, ``tg_frame_start``, ``core_rst_n``,
+       ``core_clk`` (Metal3, 4.2 um apart, in that order from the south)
+     - centred on the gap between the west pairs (y 620.28)
 
-Each lane's clock pin sits in the middle of its data and frame pins. The east
-edge has no pins.
+Each lane's clock pin sits in the middle of its data pins, with frame and reset
+beside the data and the grant bits on the outside. The east edge has no pins.
+
+Routing
+~~~~~~~
+
+Signals route on Metal1 to Metal5. Global routing keeps 0.4 of the Metal2
+capacity and 0.3 of the Metal3 capacity in hand, which cleared the east corridor
+and the mouth of the south-west channel (run record *Global route*).
 
 Power grid
 ----------
 
-Metal1 rails follow the rows and join the grid above through via stacks. Metal5
-straps run horizontally over logic and over each SRAM, where they join the
-macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. ``VDDARRAY!`` is tied
-to ``VDD``. TopMetal1 straps run vertically and TopMetal2 straps horizontally
-over the whole block, keep-out included, and the TopMetal2 straps are the
+Metal1 rails follow the rows and join TopMetal1 through via stacks. Metal5
+straps (1.0 um) run horizontally over the logic in pairs every 20 rows (75.6 um
+pitch). Each strap lies midway between two rails, because a strap on a rail
+blocks the rails' via stacks and leaves rails near it unconnected. Over each
+SRAM, Metal5 straps (2.0 um at 18 um pitch) join the macros' Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins. ``VDDARRAY!`` is tied to ``VDD``. TopMetal1
+straps run vertically and TopMetal2 straps horizontally (2.2 um at 75.6 um
+pitch) over the whole block, keep-out included, and the TopMetal2 straps are the
 block's supply pins. Metal5 straps stop at the keep-out. Signals route on Metal1
-to Metal5. The Metal5 strap pitch must therefore leave tracks for the lane
-crossings and the aligner-to-bank paths.
+to Metal5, so the Metal5 strap pitch leaves tracks for the lane crossings and
+the aligner-to-bank paths.
 
 The static drop, at the power of the sustained workload, must stay within 3% on
 ``VDD`` and on ``VSS``, measured from the TopMetal2 pins. The drop of the chip's
-grid up to those pins adds to it.
+grid up to those pins adds to it. Sign-off's grid check passed on the layout of
+17:36, but its power and static IR drop checks have not been run yet (run
+record *First layouts to GDS*).
 
 Clock structure
 ---------------
 
-``core_clk`` enters on the west edge and is built as one tree from a root in the
-center column, with the SRAM clock pins on the register tree. At the slow corner
-the skew over all register and SRAM clock pins is at most 0.6 ns and the
-insertion delay at most 3.0 ns. Clock-gate pins are left out of the skew because
-the fanout limit of 8 makes a 0.6 ns skew over them unreachable. SRAM clock pins
-may sit up to 0.3 ns early to help the read path, within that skew. The
-``out_*`` launch registers are clocked at the early end, at most 0.2 ns before
-the mean arrival, because the sign-off also holds port registers near the mean.
+``core_clk`` enters on the west edge and is built as one tree. Its trunk runs
+along the middle of the die to the first branch in the center column, at
+(1,364, 677). The tree builder clusters at most 8 sinks to a leaf, because the
+library's fanout limit of 8 binds clock nets too, and places tree buffers up to
+250 um apart. At 160 um the repeaters on the trunks from the west pin gave
+2.62 to 2.69 ns of insertion before routing, against 1.89 to 1.95 ns at 250 um
+(run record *Clock trees*). The SRAM clock pins are taken off the net before
+the tree is built and then hung on the nearest leaf with room under the fanout
+limit, so the SRAMs are clocked with the registers around them. The ``out_*``
+launch registers hang on ordinary leaves and need no early clock, since every
+``out_*`` path meets setup.
 
-Each lane clock is a local tree at its pins. The 18 capture flops are on a
-separate short branch of about 0.4 ns, the rising flops directly and the falling
-flops through the instantiated inverter, with buffers behind the inverter
-because of the fanout limit. The FIFO write side and the grant register hang on
-a second branch.
+At the slow corner the skew over all register and SRAM clock pins must be at
+most 0.6 ns and the insertion delay at most 3.0 ns. Clock-gate pins are left
+out of the skew because the fanout limit of 8 makes a 0.6 ns skew over them
+unreachable. The port budgets count from the mean clock arrival, so the repair
+after the tree reads the constraints again once the tree exists.
+
+Each lane clock has a local tree at its pins. The 18 capture flops get a branch
+of their own, two cell levels deep on both edges: a root buffer on the lane
+clock port's net, then two ``buf_2`` for the nine rising flops and, for the nine
+falling flops, the instantiated inverter and one copy of it, with at most five
+flops to a driver. The FIFO write side and the grant register hang on the lane's
+ordinary tree. The tree builder clocks the eight FIFO entry gates early and can
+leave them on the port's net, so when a lane clock port's net has more than
+eight loads, every load but the two roots is moved behind a buffer of its own.
 
 .. list-table:: Lane clock targets, both corners
    :header-rows: 1
@@ -636,10 +763,39 @@ a second branch.
    * - design aim
      - about -0.3 ns
 
-``ring_clk`` is a small tree at the west edge. Clock gates are
-``sg13g2_slgcp_1`` cells behind a wrapper, with ``scan_en`` on the test enable.
-They gate the write buffers, the prefetch FIFOs, the row staging and the shadow
-register.
+.. list-table:: Clock figures of the layout of 17:36 (run record *First layouts to GDS* and the lane timing report)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - ``core_clk`` insertion delay
+     - 2.340 ns
+     - 0.976 ns
+   * - ``core_clk`` skew, register and SRAM clock pins
+     - 0.387 ns
+     - 0.142 ns
+   * - lane capture spread, per lane
+     - 0.118 to 0.142 ns
+     - 0.049 to 0.059 ns
+   * - data less clock, every bit
+     - -0.327 to -0.090 ns
+     - -0.136 to -0.039 ns
+
+The rising capture flops are clocked about 0.13 ns after the falling ones at the
+slow corner, since a ``buf_2`` is slower than the inverter. Every bit lies
+inside the working window, within 0.33 ns of zero.
+
+``ring_clk`` is a small tree at the west edge (1.02 ns of insertion before
+routing, run record *Clock trees*). Clock gates are ``sg13g2_slgcp_1`` cells
+behind a wrapper, with ``scan_en`` on the test enable. They gate the lane FIFO
+entries, the write buffers, the prefetch FIFOs, the row staging and the row
+reader, the shadow register, the core's configuration registers and both status
+copies. The gates of the shadow register and of the core's configuration
+registers are also enabled while their reset is asserted. A simulation that
+holds the reset from time 0 never sees a reset edge, and the clock then loads
+the reset values. In silicon the asynchronous reset does this alone.
 
 Timing budgets
 --------------
@@ -653,9 +809,10 @@ the lane clock pin.
 SRAM read
    The 2P 256x32 macro's clock to ``B_DOUT`` is 5.15 to 5.5 ns at the slow
    corner. With the 5% derate that leaves 7.27 - 0.22 - 5.78 - 0.15 (setup) =
-   1.1 ns for the wire and the skew, 1.4 ns with the SRAM clock 0.3 ns early.
-   The data therefore goes straight into a capture register in the channel, with
-   no logic in front of it.
+   1.1 ns for the wire and the skew. The data therefore goes straight into a
+   capture register in the channel, with no logic in front of it. The SRAM
+   clock pins sit on ordinary leaves, and no early clock was needed. These
+   delays come from the kit's Liberty models of the macros.
 
 SRAM inputs
    The hold time on ``A_DIN`` and ``A_ADDR`` is up to about 1.05 ns at the slow
@@ -667,9 +824,10 @@ DDR capture
    loses 0.3 ns of uncertainty, 0.32 ns of scan-flop setup and about 0.13 ns for
    derates and the growth of setup with input slew (estimate), which leaves data
    minus clock at most +0.75 ns. The hold side is bounded by the
-   specification's -1.0 ns. A capture flop
-   within 50 um of its pin has about 0.1 ns of data path. With the 0.4 ns
-   branch it sits at about -0.3 ns, and nearer zero at the fast corner.
+   specification's -1.0 ns. A capture flop within 50 um of its pin has about
+   0.1 ns of data path. With the planned 0.4 ns branch it would sit at about
+   -0.3 ns. The branch as built is 0.23 to 0.44 ns at the slow corner, and the
+   bits sit at -0.09 to -0.33 ns (lane timing report).
 
 Grant out
    Because the die needs the grant 5.5 ns before the next rising edge, clock
@@ -707,7 +865,8 @@ Grant turnaround
 
    The limit is 160 ns, counted from the request's CRC word, which leaves about
    49 ns. When four lanes request in one cycle, lane 3 waits three more cycles
-   (22 ns).
+   (22 ns). The testbench's ``workload`` run measured at most 92.5 ns over the
+   requests that it classes as uncontended.
 
 Merge
    Four registered 24-bit heads are compared pairwise modulo 2^24 (six
@@ -727,6 +886,40 @@ Other ports
    The timing generator inputs have 7.27 - 0.22 - 2.9 = 4.15 ns and are
    registered near the west pins. The ring ports have 40 - 1.2 - 16 = 22.8 ns,
    and the scan ports 40 - 1.2 - 10 = 28.8 ns.
+
+The layout of 17:36 meets these budgets in both modes at the slow, typical and
+fast corners, on extracted parasitics with 5% derates (sign-off, run record
+*First layouts to GDS*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - ``func``
+     - slow, 1.08 V, 125 C
+     - +0.412
+     - +0.324
+   * - ``func``
+     - fast, 1.32 V, -40 C
+     - +1.109
+     - +0.119
+   * - ``scan``
+     - slow
+     - +6.609
+     - +0.324
+   * - ``scan``
+     - fast
+     - +7.910
+     - +0.119
+
+No path fails, so TNS is 0 everywhere. Paths into and out of the SRAMs are
+timed from the kit's Liberty models, and their slacks are estimates. The fast
+corner pairs the standard cells at -40 C with the SRAM models at -55 C, the
+nearest pair that the PDK provides.
 
 Sizes and margins
 -----------------
@@ -757,7 +950,8 @@ Bank occupancy per window
 A 10 us window at one event per two cycles holds 10 us x 68.75 M/s = 687 events,
 about 172 per lane. A window of at most 255 us sees at most one change of the
 upper 14 bits, and each bank therefore adds at most two time-high words. That is
-about 174 of 256 entries (68%). A lane can take about 1.47 times its share
+about 174 of 256 entries (68%). A window stretched by a long stall can see more
+changes, but a time-high word is only written where it and its event both fit. A lane can take about 1.47 times its share
 before its bank fills and the window closes early.
 
 Close delay
@@ -793,21 +987,24 @@ starts.
      - 2.89
 
 Because the die sends each lane's events in time order, the oldest event leads
-its burst. A close 3 us after the window's end leaves about 0.1 us. That margin
-also has to cover any offset between ``tg_us_tick`` and the die's microsecond.
+its burst. A close 3 us after the next window's start leaves about 0.1 us. That
+margin also has to cover any offset between ``tg_us_tick`` and the die's
+microsecond. The testbench's ``workload`` run holds events across row slots in
+every slot and sees no late event after the start-up backlog.
 
 Drain time
 ~~~~~~~~~~
 
-Window w closes 3 us after its end, and its banks are needed again when window w
-+ 2 starts, 10 us after its end. That leaves 7 us, 962 cycles. The merge pops
-one entry per cycle. A full-load window (687 events and up to about ten
-time-high words, header and trailer) drains in about 700 cycles, 5.1 us. A row
-packet waiting at the start adds 201 cycles, and a 64-event burst still in
-flight at the close delays the start by up to 1.3 us until it commits. When both
-meet, the drain can end up to about 0.9 us after window w + 2 starts (estimate).
-Events of window w + 2 then wait in the write buffers and the die, as the fourth
-grant guard requires, and none is lost.
+Window w closes 3 us after window w + 1 starts, and its banks are needed again
+when window w + 2 starts, 10 us after window w + 1 started. That leaves 7 us,
+962 cycles. The merge pops one entry per cycle. A full-load window (687 events
+and up to about ten time-high words, header and trailer) drains in about 700
+cycles, 5.1 us. A row packet waiting at the start adds 201 cycles, and a
+64-event burst still in flight at the close delays the start by up to 1.3 us
+until it commits. When both meet, the drain can end up to about 0.9 us late
+(estimate). Window w + 1 then lasts until the first tick after the drain ends,
+and window w + 2 starts there. No event waits and none is lost. In the
+testbench's ``workload`` run every window lasted exactly ``WINDOW_US``.
 
 ``CLOSE_US`` must stay well below ``WINDOW_US`` for the same reason. The
 defaults leave 7 us of the 10 us window for the drain.
@@ -820,46 +1017,57 @@ Row slot
    10 ns and 300 ns for the grant path, counted from the cycle in which the
    scheduler issues it. The 300 ns cover the grant's path to the die (about
    40 ns) and the burst's last words through capture, FIFO and decoder (about
-   55 ns), with about 200 ns for delays inside the die (estimate).
+   55 ns), with about 200 ns for delays inside the die (estimate). The slot
+   timer adds three cycles for its compare register, the grant code register
+   and the toggle, which all come before the grant.
 
    .. list-table::
       :header-rows: 1
-      :widths: 25 25 25 25
+      :widths: 20 20 20 20 20
 
       * - Class (events)
         - Burst (ns)
         - Needed (ns)
-        - Core cycles before the next slot
+        - Cycles, rounded up
+        - Guard (cycles)
       * - 8
         - 180
         - 680
         - 94
+        - 97
       * - 16
         - 340
         - 840
         - 116
+        - 119
       * - 32
         - 660
         - 1,160
         - 160
+        - 163
       * - 64
         - 1,300
         - 1,800
         - 248
+        - 251
 
-Next window
-   The last event of a burst can be made up to 40 + 200 ns plus the burst's
-   length after the grant, that is 0.42, 0.58, 0.90 or 1.54 us for the four
-   classes. With the counter at c, a burst of up to 32 events can reach a window
-   that starts at c + 1 at the latest, and a 64-event burst one that starts at
-   c + 2. Only these grants are limited while the next window's bank is
-   undrained.
+   Pause and ``idle`` grants keep the 97-cycle guard too. A pause or idle grant
+   issued just before a slot start delayed the row grant by the 8-cycle grant
+   spacing (a slot of 1,595 cycles in a ``storm`` run at depth 4). The
+   testbench checks that every granted burst ends at least 200 ns before the
+   next row slot at the pins, and the smallest margin in its ``workload`` run
+   was 311 ns.
 
 Timebase
-   No event grant is issued between a core reset and the first two-cycle tick.
+   No event grant or pause is issued between a core reset and the first
+   two-cycle tick.
 
 Hold limit
    See `Hold limit`_.
+
+The plan first had a fourth guard, which limited a grant whose burst could reach
+a next window with an undrained bank. Windows now stretch until that bank is
+drained, so the guard is gone.
 
 Credit and pause threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -867,24 +1075,25 @@ Credit and pause threshold
 The smallest grant is 8 events. A lane whose credit is below 8 can get no grant
 at all. The scheduler therefore sends pause instead of leaving the request
 waiting, and lifts it only when the credit is back to 8. The reserve of two
-time-high words per window covers the word at the window's start and one change
-of the upper bits.
+time-high words in the bank covers the word at the window's start and one change
+of the upper bits, or the word that follows a rollback.
 
 Write buffer depth and storms
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write buffer adds its free entries to the credit. A lane at its peak of one
-event per two lane words fills 256 bank entries in about 5.1 us, and 8 write
-buffer entries add only 0.16 us to that. The banks set how long a storm is
-absorbed before pause and ``WB_DEPTH`` changes it by a few percent.
+The write buffer and the writer's stage add ``WB_DEPTH`` + 1 - 3 entries to the
+credit, 14 at depth 16. A lane at its peak of one event per two lane words fills
+256 bank entries in about 5.1 us, and 14 entries add only about 0.28 us to that.
+The banks set how long a storm is absorbed before pause, and ``WB_DEPTH``
+changes it by a few percent.
 
-``WB_DEPTH`` matters most at a window boundary when the next bank is still
-draining. A burst that can reach that window can also reach the current one, so
-it is limited to the write buffer's free entries less four time-high words. At
-depth 8 that is 4 events, below the smallest grant, and a lane that requests in
-the last microsecond before such a boundary is paused until the drain ends. From
-depth 12 on, an 8-event burst still fits. Choose the depth from this case and
-from the cell count.
+The case that was to set the depth, a burst near a window boundary while the
+next window's bank is still draining, no longer arises, because the next window
+does not start until its bank is free. What remains is an early close that
+opens a window whose bank is still undrained. The credit is then the buffer
+alone, 14 entries less those it holds, so an 8-event burst still fits into an
+empty buffer from depth 10 on. At depth 8 the lane would be paused until the
+drain ends. Depth 16 meets this and comes nearest the planned cell count.
 
 Lane FIFO depth
 ~~~~~~~~~~~~~~~
@@ -918,78 +1127,129 @@ die's microsecond by more than the shortest event delay, about 90 ns
 Scan
 ----
 
-The design has full scan. Nine chains are stitched after placement:
+The design has full scan. Nine chains are stitched after a first rough
+placement:
 
-.. list-table::
+.. list-table:: Chains of the 26,419-cell netlist
    :header-rows: 1
    :widths: 30 30 40
 
    * - Chain
      - Clock
-     - Flops (estimate)
+     - Flops
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``
-     - about 200 each
+     - 180 each
    * - 4
      - ``ring_clk``
-     - about 100
+     - 100
    * - 5 to 8
      - ``core_clk``
-     - about 1,300 each, balanced
+     - 2,048 each
 
 In each lane chain the nine falling-edge capture flops come first, ahead of the
 rising-edge flops, so the chain needs no lockup latch. In the opposite order a
-bit would pass through two flops in one shift cycle. ``scan_en`` enables all
-clock gates. The SRAMs are not in the chains.
+bit would pass through two flops in one shift cycle. A lane chain's scan input
+is therefore timed from the falling edge. ``scan_en`` enables all clock gates.
+The SRAMs are not in the chains. Shift-mode hold is repaired in a pass under the
+shift constraints after the clock tree and again in the ECO, because the
+functional constraints hold ``scan_en`` at 0 and never time those paths.
 
 Verification
 ------------
 
-The specification and a transaction-level reference model come first. The lane
-link and the window pipeline are checked as Murphi models before their RTL
-(``make model``, outside CI). ``lane_link`` follows the messages of the lane
-link and the slot scheduler, with grants, requests, pause and acknowledge, CRC
-errors, resets and credit, at the smallest sizes at which two lanes' requests
-collide. ``window_pipeline`` follows the aligner, write buffer, bank control and
-merge cycle by cycle at the smallest depths at which a close, a full bank, a
-rollback and a reset can meet. Both check ownership of each bank, data, order
-and deadlock. Each counterexample becomes a directed case.
+The specification and a transaction-level reference model came first. The
+self-checking testbench is written from the interface specification,
+independently of the RTL, and drives the block only through its ports. Its ten
+runs are ``workload``, ``storm``, ``crc``, ``stall``, ``epoch``, ``resets``,
+``reconfig``, ``directed`` and ``random`` with seeds 1 and 2, each described in
+the README in ``tb/``. The ``workload`` run offers 0.505 events per core cycle
+with rows at ``ROW_TIME`` 1591 and prints the figures that the locked limits
+bind as goals:
 
-The self-checking testbench is written from the interface specification,
-independently of the RTL, and its README describes each run. Its runs are the
-sustained workload, a storm with ``out_ready`` held low, CRC errors, a
-long stall, an epoch crossing, each reset alone in mid-traffic with an access in
-the first cycle after it, ring reconfiguration, random seeds and directed cases.
-The workload runs rows at ``ROW_TIME`` 1591 with one event per two core cycles
-and prints these figures, which the locked limits bind as goals:
-
-.. list-table::
+.. list-table:: Figures of the ``workload`` run under the sign-off command
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - Figure
      - Goal
+     - Measured
    * - ``events_per_kcycle``
      - 500 or more
+     - 505.0
    * - ``row_cycles``
      - 1591.4 or fewer
+     - 1590.8
    * - ``grant_turnaround_ns``
-     - 160 or less, largest over every uncontended request
+     - 160 or less, over every uncontended request
+     - 92.5
 
-The sign-off command ``signoff`` is a required tool. It runs the testbench on
-the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in
-both modes at the slow and fast corners, electrical rules, placement, routing,
-antennas, the power grid and static IR drop, DRC and LVS. The project's
-scripts measure what it does not:
+The testbench classes a request as uncontended by what it sees at the pins, with
+conditions stricter than the interface specification's definition. The
+turnaround bound is therefore asserted on fewer requests than the definition
+covers (181 of the 1,543 requests of that run).
 
-* the per-lane skew report, bit by bit at both corners (spread and data minus
-  clock for each capture flop)
-* ``core_clk`` skew over register and SRAM clock pins and insertion delay
-* a scan shift simulation through all nine chains
-* a four-state simulation in which no control output is unknown after reset
-* the floorplan and scan rule check (utilization, keep-out, pin edges, macro
-  orientation, capture flop distance to its pin, east stack margin, chains,
-  routing layers)
+All ten runs pass under the sign-off command, with 90% line and branch coverage.
+Of the 30 mutants that the command draws, the testbench catches 27. The
+survivors change reset behaviour that the ports do not show while the clocks
+run through every reset (``us_tick``, the lane 3 read-pointer synchronizer, the
+reset value of lane 2's aligner ``burst_open``) or the ring's fresh-copy request
+in ``config_apply``, which only a core reset shorter than 1 ns would expose.
+The review table lists them with the other open weaknesses.
 
-A target that is not yet met is listed with its figure in the sign-off pending
-list until it is.
+Two Murphi models in ``model/`` check the protocols (``make model``, outside
+CI). Their results are in the README in ``model/``.
+
+* ``lane_link`` follows the messages of two lanes with the slot scheduler:
+  requests, event, row and pause grants with their sequence bit, the die's
+  bursts through a two-word lane FIFO, pause and acknowledge, bad bursts, a
+  lane reset, row slots and the timebase alignment, and core resets where they
+  are enabled, with a store of two events per lane. Any message that a state does not expect is an
+  error, such as a burst without its grant, a burst out of order, a stale burst
+  that meets a new grant, a request while paused, a granted event that finds no
+  room, an event stored before alignment or a lane FIFO overflow. Two liveness
+  properties require that every lane gets an event grant again and that row
+  slots go on. Size classes and times are left out, and each die holds at
+  most one event.
+* ``window_pipeline`` follows the aligner, the write buffers (depth 2), the
+  bank controls (3 entries) and the merge of two lanes cycle by cycle, over
+  eight microsecond ticks, four windows and two values of the upper time bits,
+  with good and bad bursts of two events, close markers, early closes and
+  rollback, and a lane reset where it is enabled. It checks write buffer overflow, bank overrun, a bank
+  reused before it is drained, port A and port B active on one bank, time
+  extension, time-high words, and events lost, repeated or out of order, and
+  that the merge always runs again. Time stops at a window boundary until the
+  bank that the next window needs has been drained, which stands for the
+  window stretch. The merge's time comparison is not modelled, because none of
+  these checks depends on it. The model's credit takes the smallest room of
+  the banks a burst can reach.
+
+The sign-off command ``signoff`` runs the testbench on the RTL and the netlists,
+coverage, mutants, equivalence, crossings, timing in both modes at the slow and
+fast corners, electrical rules, placement, routing, antennas, the power grid and
+static IR drop, DRC and LVS. On the layout of 17:36 the layout and timing checks
+and LVS passed. DRC with the kit's extra rules did not finish, and power and IR
+drop, gate simulation and crossings had not been run on that layout (run record
+*First layouts to GDS*). The project's own checks measure what the command does
+not, and the README in ``scripts/`` describes them:
+
+* ``lane-timing``, the per-lane skew report, bit by bit at both corners
+  (spread and data minus clock for each capture flop)
+* ``core-skew``, ``core_clk`` skew over register and SRAM clock pins and the
+  insertion delay
+* ``scan-flush``, a scan shift simulation through all nine chains of the final
+  netlist
+* ``reset-check``, a four-state simulation in which no control output is
+  unknown after any reset
+* ``cell-count``, the synthesized cells against the plan and the utilization at
+  the floorplan
+* the floorplan and scan rule check (utilization, keep-out, pin edges, lane
+  clock pins, macro orientation, capture and grant flop distance to the pin,
+  east stack margin, chains, scan enable fanout, routing layers), which runs
+  in CI
+
+Each of the first five also runs on a bad input that it must reject. On the
+layout of 17:36, ``lane-timing``, ``core-skew``, ``scan-flush`` (9 of 9 chains)
+and ``reset-check`` pass, and ``cell-count`` reads 26,409 standard cells, 14.8%
+under the plan's 31,000, at 52.25% utilization. A target that is not yet met is
+listed with its figure in the sign-off pending list until it is.
