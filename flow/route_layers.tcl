@@ -15,3 +15,26 @@ set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Keep Metal1 wires 0.5 um off every SRAM edge. The SRAMs' layout carries
+# Metal1 right up to their boundary while their abstract keeps it inside, so
+# a wire along an edge passes the router's own check and breaks M1.e (0.22 um
+# beside a wide line) in the layout.
+set block [ord::get_db_block]
+set metal1 [[$block getTech] findLayer Metal1]
+set margin [expr {int(0.5 * [$block getDbUnitsPerMicron])}]
+set guarded 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    odb::dbObstruction_create $block $metal1 $x0 $y0 $x1 [$box yMin]
+    odb::dbObstruction_create $block $metal1 $x0 [$box yMax] $x1 $y1
+    odb::dbObstruction_create $block $metal1 $x0 $y0 [$box xMin] $y1
+    odb::dbObstruction_create $block $metal1 [$box xMax] $y0 $x1 $y1
+    incr guarded
+}
+puts "route_layers: Metal1 kept 0.5 um off the edges of $guarded macros"
