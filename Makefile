@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/graupel_seq.toml
 
-.PHONY: all ci lint signoff signoff-ci signoff-early model clean
+.PHONY: all ci lint signoff signoff-ci signoff-early handoff-views model clean
 
 all: place
 
@@ -43,6 +43,12 @@ signoff:
 	signoff run $(CONFIG) --out build/signoff/graupel_seq || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
+
+# every hand-off view, the lane timing report last because the view step
+# empties build/handoff first
+handoff-views:
+	$(MAKE) handoff
+	$(MAKE) lane-timing
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early

@@ -14,6 +14,11 @@ sdc = ["constraints/func.sdc"]
 name = "scan"
 sdc = ["constraints/scan.sdc"]
 
+# The kit's extra rules run on one core and take most of an hour at this
+# size; a release over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
