@@ -4,7 +4,8 @@ graupel-seq design review
 This table holds each fault that the reviews of the plan showed with a failing
 case (R1 to R16 from the first review, S1 to S5 from the review of the revised
 plan), with its severity, its fix and the test or run that covers it now. Rows
-W1 to W4 are weaknesses found since, in verification. Test runs are named as
+W1 to W4 are weaknesses found since, in verification, and rows M1 to M6 the
+counterexamples of the protocol models. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -270,3 +271,55 @@ names in ``model/``, and the project's checks by their make targets.
        off for no more than one row packet.
      - ``directed`` (after a 13.5 us stall the waiting row packet must go
        first). Back-to-back rows after a stall are not checked.
+   * - M1
+     - A core reset meets a burst in progress. The die's burst then arrives
+       with no grant, or a row segment granted before the reset arrives after
+       the first row grant that follows it and is taken as its answer.
+     - minor
+     - A burst without an unused grant ends as a CRC error, and words without
+       a header are dropped. The interface now states that the die abandons a
+       burst in progress when its grant goes to ``0000``. A row segment whose
+       header arrives after the new row grant is still taken.
+     - ``resets`` (core reset in mid-traffic), in part. No directed case
+       places the reset inside a burst.
+   * - M2
+     - A core reset while a request is outstanding and the grant already reads
+       ``0000`` (idle with bit 3 clear). The forced ``0000`` shows no change,
+       so the die keeps waiting for an answer that the core has lost, until
+       its 900 us limit.
+     - serious
+     - Open. Proposed fix: after a core reset the block sends every enabled
+       lane an idle grant once it can take events, and every idle grant ends
+       the die's outstanding request.
+     - not covered: the testbench's die forgets its request at a core reset,
+       which is not visible at the pins
+   * - M3
+     - A request sent just before the die sees a pause is kept by the block
+       through the pause. After the idle grant the die sends a second request,
+       and the block answers the stale one first.
+     - minor
+     - Open. Proposed fix: a request that meets a held pause is ignored, since
+       the die requests again after the idle grant.
+     - not covered
+   * - M4
+     - A pause issued in answer to a request overwrites an event grant that
+       the die has not used yet, and the burst then arrives with no grant.
+     - serious
+     - The scheduler issues no grant but a row grant while an event grant is
+       unused or its burst is in progress.
+     - ``lane_link.m`` (fault 4), testbench grant checks (no second event grant
+       before the granted burst)
+   * - M5
+     - Credit counts the bank of a window that time then leaves behind, so the
+       burst's events need an undrained bank and the write buffer overflows.
+     - serious
+     - A window does not start before the bank it needs has been drained, so a
+       granted burst always finds its bank or waits in credit that covers it.
+     - ``window_pipeline.m`` (fault 3), ``storm`` and ``stall`` with the write
+       buffer's overflow assertion
+   * - M6
+     - An event stamped one tick earlier than the event before it, on the same
+       lane, goes into the older window and leaves first.
+     - minor
+     - The interface requires each lane to send its events in time order.
+     - ``window_pipeline.m`` (fault 7); the testbench's die sends in order

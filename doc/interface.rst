@@ -297,6 +297,10 @@ events of a bad burst are removed with it and not counted. An event is never dro
 block once its burst is granted, and a lane's events leave the block in the
 order in which they arrived on that lane.
 
+When ``CLOSE_US`` is close to ``WINDOW_US`` or above it, windows last longer than
+``WINDOW_US``, because window w+2 cannot start before window w has been closed
+and drained.
+
 A bank entry is an event, with bits 9:0 holding the low 10 bits of its time, or a
 time-high word, with row 1023, bits 21:14 zero and bits 13:0 holding the upper 14
 bits of the time. A time-high word is written before the first event of a window
@@ -484,7 +488,7 @@ Each reset port resets only its own clock domain. The others go on.
        on. The lane's internal reset is released two lane cycles after the
        port, and no grant is sent and no word accepted before then. While
        ``laneN_grant`` is ``0000`` the die must forget any outstanding request
-       and unused grant. The first grant after a reset has bit 3 set.
+       and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
    * - ``ring_rst_n``
      - The chain and the shadow register return to their reset values. The
        core keeps its configuration. The core's toggle detector is held while the

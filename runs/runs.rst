@@ -6,7 +6,8 @@ for setup and the fast corner for hold; from the clock trees on they are on
 propagated clocks, and the rows from 16:54 are sign-off's on extracted
 parasitics. Area is the standard cell area without fill. Overflow counts
 tracks over the kept global routing capacity; DRC counts the router's
-markers after detailed routing.
+markers after detailed routing, and in the sign-off rows the DRC deck's
+markers.
 
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 Run                  RTL cells    Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow        DRC    Cell area um2  Record
@@ -20,6 +21,8 @@ flow, 16:49          22,460       final DEF      +0.78     0         -         0
 flow, 16:54          26,419       GDS            +0.488    0         +0.101    not kept        0      874,844        first-layout.rst
 flow, 17:19          26,419       GDS            +0.494    0         +0.109    424 (free)      0      875,265        first-layout.rst
 flow, 17:36          26,419       GDS            +0.412    0         +0.119    0, then 1       0      877,950        first-layout.rst
+sign-off, 18:45      26,419       sign-off       +0.412    0         +0.119    0, then 1       4      877,950        signoff-first.rst
+sign-off, 19:22      26,419       sign-off       +0.453    0         +0.121    0               0      874,123        signoff-pass.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement

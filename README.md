@@ -1,0 +1,104 @@
+# graupel-seq
+
+graupel-seq is the frame-and-event readout sequencer of a stacked event-vision
+sensor. It receives four source-synchronous DDR lanes from the pixel die,
+checks each burst's CRC-16, grants rows their fixed shutter slot and event
+bursts the gaps, stamps every event with a 24-bit time, stores it in one of
+eight two-port banks by exposure window, merges each closed window in
+timestamp order at one event per cycle, and sends rows and events to the
+CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
+`graupel_seq`, in IHP SG13G2 at 137.5 MHz, with ten SRAM macros.
+
+![Routed layout](runs/layout.png)
+
+## Status
+
+The block is signed off: the sign-off command gave SIGNOFF PASS on every
+check, in both modes (`func` and `scan`) at the slow and fast corners, in its
+run of 19:22 ([runs/signoff-pass.rst](runs/signoff-pass.rst)), and the
+project's own checks passed on the same layout. Every figure below comes from
+that run or from the checks and testbench run on commit `ea5b4ed`.
+
+The RTL is frozen at `a4cd482`, the last commit that changed it. The outline
+that the 52% utilization rule gives is a die of 2,241.02 x 1,400.64 um
+(3.139 mm2), from the flow run of 17:36
+([runs/first-layout.rst](runs/first-layout.rst)). After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
+
+What is open:
+
+- The protocol models found two faults that the design does not yet handle
+  (rows M2 and M3 of [doc/design_review.rst](doc/design_review.rst)): after a
+  core reset a lane whose grant already read `0000` keeps waiting for its lost
+  request until its 900 us limit, and a request that meets a pause is answered
+  after the pause ends. Both have a proposed RTL fix and no test yet.
+- The testbench tests the 160 ns turnaround on the requests that it can
+  classify as uncontended from the pins, 181 of 1,543 in the workload run,
+  fewer than the specification's definition covers (row W1).
+- Three mutants of the sign-off draw survive (27 of 30 caught, row W2).
+- The kit's extra DRC rules and the density rules were not run; the SRAMs are
+  black boxes to DRC and LVS; SRAM timing rests on the kit's Liberty views.
+- The locked `cells = 62000` states twice the planned 31,000 cells, which the
+  sign-off command reads as a ceiling of 93,000. It is listed in
+  `signoff/pending` under `cells_limit`; the design has 26,409 cells.
+
+## Targets and results
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.453 ns (`func`), +6.613 ns (`scan`) | sign-off, 19:22 |
+| hold slack, every mode and corner | >= 0 | +0.121 ns (fast corner) | sign-off, 19:22 |
+| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.394 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.344 ns | `core-skew` |
+| lane capture clock spread, both corners | <= 0.5 ns | 0.121 to 0.141 ns (slow), 0.050 to 0.059 ns (fast) | `lane-timing` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.328 to -0.089 ns (slow), -0.136 to -0.038 ns (fast) | `lane-timing` |
+| grant turnaround, uncontended | <= 160 ns | 92.5 ns (largest of 181) | testbench `workload` |
+| events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | testbench `workload` |
+| core cycles between row packets | <= 1591.4 | 1590.8 | testbench `workload` |
+| static IR drop per rail | <= 3% | 0.077% | sign-off, 19:22 |
+| utilization at the floorplan | 52% | 52.25% | `cell-count` |
+| cells | about 31,000 | 26,409 (`WB_DEPTH` 16, the largest allowed) | `cell-count` |
+| DRC, LVS, antennas, router markers | none | none | sign-off, 19:22 |
+| line and branch coverage | >= 90% | 99.8% and 99.3% | sign-off, 19:22 |
+| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 90% | sign-off, 19:22 |
+| power, workload run, typical corner | none | 38.1 mW | sign-off, 19:22 |
+
+The targets marked with the project's checks (`core-skew`, `lane-timing`,
+`cell-count`) are measured by scripts in [scripts/](scripts/README.rst), which
+the sign-off command does not replace; `make signoff` runs them after it.
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off and
+judges every check listed above, plus the synthesis, place-and-route,
+simulation and equivalence tools that [tools/README.rst](tools/README.rst)
+names with their versions, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator
+and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder with
+room for about 5 GB before you start.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout |
+| `make bench` | the ten testbench runs alone |
+| `make place`, `make gds` | the flow to placement or to the final layout |
+| `make handoff-views` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes and the lane timing report in `build/handoff/` |
+| `make signoff` | the flow from a clean build to GDS, the sign-off command in full, and the project's own checks |
+| `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
+
+The design is flat, with one level, so flat timing across a hierarchy does not
+apply.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking
+  and the derivation of the main sizes and margins
+- [doc/interface.rst](doc/interface.rst): ports, lane link, packets,
+  registers and resets, as you verify them
+- [doc/units.rst](doc/units.rst): the contracts between units
+- [doc/design_review.rst](doc/design_review.rst): the review findings, their
+  fixes and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [runs/](runs/): run records and the table of runs
+- [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
+  [model/README.rst](model/README.rst): the testbench, the project's own
+  checks and the protocol models
