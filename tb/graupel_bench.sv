@@ -60,6 +60,9 @@ package graupel_bench;
   real row_start_delay_ns[LANES];
   bit lane_clock_stopped[LANES];
 
+  // idle grant owed to each lane since the last core reset
+  bit reset_idle_due[LANES];
+
   // grant statistics
   real largest_uncontended_ns = 0;
   int uncontended_requests = 0;
@@ -68,6 +71,7 @@ package graupel_bench;
   int equal_grant_pairs = 0;
   int pause_grants = 0;
   int event_grants = 0;
+  int pause_requests_checked = 0;
   real smallest_slot_spare_ns = 1.0e9;
 
   // own generator, so that runs repeat on any simulator

@@ -12,7 +12,6 @@ module graupel_die
   output logic       lane_frame,
   input  logic [3:0] lane_grant,
   input  logic       lane_rst_n,
-  input  logic       core_rst_n,
   input  logic       enable
 );
 
@@ -51,6 +50,12 @@ module graupel_die
   real request_retry_ns;
   bit after_lane_reset;
 
+  // grant order after a pause
+  bit request_due_after_pause;
+  bit after_pause;
+  bit pause_follows_request;
+  real last_event_grant_ns;
+
   // figures of this lane
   int bursts_sent;
   int events_sent;
@@ -83,6 +88,10 @@ module graupel_die
     waiting = 0;
     request_retry_ns = 0;
     after_lane_reset = 0;
+    request_due_after_pause = 0;
+    after_pause = 0;
+    pause_follows_request = 0;
+    last_event_grant_ns = -1.0e9;
     bursts_sent = 0;
     events_sent = 0;
     rows_sent = 0;
@@ -118,7 +127,7 @@ module graupel_die
     end
   end
 
-  // forget the link state when the lane or the core is reset
+  // forget the link state on a lane reset or a 0000 grant
   function automatic void drop_link(string reason);
     if (burst_kind != BURST_NONE) begin
       $display("[%0.0f ns] lane %0d: %s cuts a burst in progress", now_ns(), LANE, reason);
@@ -142,15 +151,9 @@ module graupel_die
       board.now_ns = now_ns();
       board.lane_reset(LANE);
       after_lane_reset = 1;
+      request_due_after_pause = 0;
     end
   end
-
-  always @(negedge core_rst_n)
-    if (board != null) begin
-      drop_link("core reset");
-      after_lane_reset = 0;
-      grant_seen = 0;
-    end
 
   // grants are taken at the die's rising edge
   function automatic void sample_grant();
@@ -159,18 +162,19 @@ module graupel_die
     grant = lane_grant;
 
     // a lane in reset shows 0000 until two lane cycles after the release
-    if (enable && core_rst_n && !core_in_reset &&
-        (!lane_rst_n || now_ns() - lane_release_ns[LANE] < 15.0)) begin
-      if (!lane_rst_n && now_ns() - lane_reset_ns[LANE] > 1.0 && grant !== 4'b0000)
-        fail($sformatf("lane %0d: grant %b during lane reset", LANE, grant));
-      else if (lane_rst_n && grant !== 4'b0000)
-        fail($sformatf("lane %0d: grant %b %0.1f ns after the lane reset ends", LANE, grant,
-                       now_ns() - lane_release_ns[LANE]));
+    if (enable && (!lane_rst_n || now_ns() - lane_release_ns[LANE] < 15.0)) begin
+      if (!core_in_reset) begin
+        if (!lane_rst_n && now_ns() - lane_reset_ns[LANE] > 1.0 && grant !== 4'b0000)
+          fail($sformatf("lane %0d: grant %b during lane reset", LANE, grant));
+        else if (lane_rst_n && grant !== 4'b0000)
+          fail($sformatf("lane %0d: grant %b %0.1f ns after the lane reset ends", LANE, grant,
+                         now_ns() - lane_release_ns[LANE]));
+      end
       last_grant = 4'b0000;
       grant_seen = after_lane_reset;
       return;
     end
-    if (!enable || !lane_rst_n || !core_rst_n || core_in_reset) begin
+    if (!enable || !lane_rst_n) begin
       last_grant = grant;
       grant_seen = 0;
       return;
@@ -191,18 +195,17 @@ module graupel_die
       fail($sformatf("lane %0d: grant %b follows %b without a new sequence bit", LANE, grant,
                      last_grant));
     after_lane_reset = 0;
-    if (code == last_grant[2:0])
+    if (code == last_grant[2:0] && !core_in_reset)
       equal_grant_pairs++;
     last_grant = grant;
 
-    // 0000 makes the die forget its request and any unused grant
+    // 0000 ends the request, any unused grant and a burst in progress; a core reset
+    // shows at the pins only this way
     if (grant == 4'b0000) begin
       if (request_outstanding)
         $display("[%0.0f ns] lane %0d: grant 0000 ends the outstanding request", now_ns(), LANE);
-      request_outstanding = 0;
-      pending_row = 0;
-      pending_events = 0;
-      paused = 0;
+      drop_link("grant 0000");
+      take_reset_idle();
       return;
     end
 
@@ -211,6 +214,10 @@ module graupel_die
 
     case (code)
       GRANT_IDLE: begin
+        // a request still on the wire reaches the block after the idle, so it stays
+        if (burst_kind != BURST_REQUEST_WORDS)
+          request_outstanding = 0;
+        take_reset_idle();
         paused = 0;
         pending_row = 0;
         pending_events = 0;
@@ -224,6 +231,13 @@ module graupel_die
       GRANT_PAUSE: begin
         pause_grants++;
         $display("[%0.0f ns] lane %0d: pause", now_ns(), LANE);
+        if (reset_idle_due[LANE])
+          fail($sformatf("lane %0d: pause before the idle grant that follows a core reset", LANE));
+        reset_idle_due[LANE] = 0;
+        request_due_after_pause = 1;
+        after_pause = 1;
+        pause_follows_request = burst_kind == BURST_REQUEST_WORDS ||
+                                (request_outstanding && now_ns() - request_crc_ns < 300.0);
         take_request_answer(0);
         paused = 1;
         pause_ack_due = 1;
@@ -248,6 +262,23 @@ module graupel_die
                          grant_event_limit(code), request_count));
         if (aligned_ns < 0)
           fail($sformatf("lane %0d: event grant before the timebase has aligned", LANE));
+        if (reset_idle_due[LANE])
+          fail($sformatf("lane %0d: event grant before the idle grant that follows a core reset",
+                         LANE));
+        // the block needs 40 ns to decode a request, as for a burst
+        if (request_due_after_pause)
+          fail($sformatf("lane %0d: event grant after a pause, before the die's next request",
+                         LANE));
+        else if (after_pause && grant_change_ns - request_crc_ns < 40.0)
+          fail($sformatf("lane %0d: event grant %0.1f ns after the request that followed a pause",
+                         LANE, grant_change_ns - request_crc_ns));
+        else if (pause_follows_request)
+          pause_requests_checked++;
+        reset_idle_due[LANE] = 0;
+        request_due_after_pause = 0;
+        after_pause = 0;
+        pause_follows_request = 0;
+        last_event_grant_ns = now_ns();
         check_burst_fits(grant_event_limit(code));
         event_grants++;
         take_request_answer(1);
@@ -257,6 +288,17 @@ module graupel_die
         pending_row = 0;
       end
     endcase
+  endfunction
+
+  // the first idle grant after a core reset comes once the timebase is aligned and ends a
+  // pause, so requests sent before it are not answered
+  function automatic void take_reset_idle();
+    if (!reset_idle_due[LANE] || core_in_reset || aligned_ns < 0)
+      return;
+    reset_idle_due[LANE] = 0;
+    request_due_after_pause = burst_kind != BURST_REQUEST_WORDS;
+    after_pause = 1;
+    $display("[%0.0f ns] lane %0d: idle grant after the core reset", now_ns(), LANE);
   endfunction
 
   // a granted burst started 200 ns late must end 300 ns before the next row slot; 100 ns is
@@ -483,6 +525,8 @@ module graupel_die
       end
       BURST_REQUEST_WORDS: begin
         request_crc_ns = now_ns();
+        if (!paused)
+          request_due_after_pause = 0;
         request_uncontended = judge_uncontended();
       end
       BURST_ACK:
@@ -493,6 +537,10 @@ module graupel_die
     burst_kind = BURST_NONE;
   endfunction
 
+  function automatic bit request_waiting();
+    return request_outstanding && burst_kind == BURST_NONE;
+  endfunction
+
   function automatic bit sending_events(int words_left);
     return burst_kind == BURST_EVENT && transmit.size() > words_left;
   endfunction
@@ -501,7 +549,7 @@ module graupel_die
   function automatic logic [17:0] choose_word();
     logic [15:0] word;
     bit header;
-    if (!enable || !lane_rst_n || !core_rst_n || core_in_reset || now_ns() - core_release_ns < 500.0)
+    if (!enable || !lane_rst_n)
       return '0;
 
     // the lane takes words once its reset has been released for two lane cycles

@@ -71,19 +71,19 @@ module graupel_tb;
   // pixel dies, each lane clock at its own phase
   graupel_die #(.LANE(0), .PHASE_NS(1.3)) u_die0 (
     .lane_clk (lane_clk[0]), .lane_data (lane_data[0]), .lane_frame (lane_frame[0]),
-    .lane_grant (lane_grant[0]), .lane_rst_n (lane_rst_n[0]), .core_rst_n (core_rst_n),
+    .lane_grant (lane_grant[0]), .lane_rst_n (lane_rst_n[0]),
     .enable (die_enable));
   graupel_die #(.LANE(1), .PHASE_NS(3.9)) u_die1 (
     .lane_clk (lane_clk[1]), .lane_data (lane_data[1]), .lane_frame (lane_frame[1]),
-    .lane_grant (lane_grant[1]), .lane_rst_n (lane_rst_n[1]), .core_rst_n (core_rst_n),
+    .lane_grant (lane_grant[1]), .lane_rst_n (lane_rst_n[1]),
     .enable (die_enable));
   graupel_die #(.LANE(2), .PHASE_NS(6.2)) u_die2 (
     .lane_clk (lane_clk[2]), .lane_data (lane_data[2]), .lane_frame (lane_frame[2]),
-    .lane_grant (lane_grant[2]), .lane_rst_n (lane_rst_n[2]), .core_rst_n (core_rst_n),
+    .lane_grant (lane_grant[2]), .lane_rst_n (lane_rst_n[2]),
     .enable (die_enable));
   graupel_die #(.LANE(3), .PHASE_NS(8.7)) u_die3 (
     .lane_clk (lane_clk[3]), .lane_data (lane_data[3]), .lane_frame (lane_frame[3]),
-    .lane_grant (lane_grant[3]), .lane_rst_n (lane_rst_n[3]), .core_rst_n (core_rst_n),
+    .lane_grant (lane_grant[3]), .lane_rst_n (lane_rst_n[3]),
     .enable (die_enable));
 
   // run settings
@@ -370,8 +370,10 @@ module graupel_tb;
     $display("[%0.0f ns] core reset, lane clocks %b stopped", now_ns(), stop_clocks);
     @(negedge core_clk);
     core_rst_n = 0;
-    foreach (lane_clock_stopped[k])
+    foreach (lane_clock_stopped[k]) begin
       lane_clock_stopped[k] = stop_clocks[k];
+      reset_idle_due[k] = 1;
+    end
     core_in_reset = 1;
     core_reset_ns = now_ns();
     aligned_ns = -1;
@@ -586,6 +588,9 @@ module graupel_tb;
     rows_per_frame = 6;
     watchdog_ns = 400000.0;
     wait_die_time(1024 + 20);
+    fork
+      request_late_after_pause();
+    join_none
     $display("[%0.0f ns] storm: out_ready low, events at one per cycle", now_ns());
     ready_force_low = 1;
     event_rate = 1000;
@@ -597,6 +602,24 @@ module graupel_tb;
     wait_us(20);
     event_rate = 300;
     wait_us(20);
+  endtask
+
+  // lane 1 requests 1 us after the idle that ends a pause answering its request, so that a
+  // request kept through the pause would be granted first
+  bit late_request_done;
+
+  task automatic request_late_after_pause();
+    while (!(u_die1.paused && u_die1.pause_follows_request))
+      @(posedge core_clk);
+    hold_requests[1] = 1;
+    $display("[%0.0f ns] lane 1 paused right after its request", now_ns());
+    while (u_die1.paused)
+      @(posedge core_clk);
+    wait_us(1);
+    request_now[1] = 1;
+    hold_requests[1] = 0;
+    late_request_done = 1;
+    $display("[%0.0f ns] lane 1 requests 1 us after its pause ended", now_ns());
   endtask
 
   // CRC errors of every kind
@@ -728,8 +751,10 @@ module graupel_tb;
     // core reset shortly before the offset wraps, lanes 2 and 3 stopping their clocks in it
     fast_forward_to(2048 - 16);
     wait_us(4);
+    hold_requests[1] = 1;
     hold_requests[2] = 1;
     core_reset_pulse(300.0, 4'b1100);
+    core_reset_on_quiet_grant();
 
     // lane 2 reset after the timebase aligns, before lane 2 has sent an event
     wait_die_time(2048 + 3);
@@ -738,6 +763,49 @@ module graupel_tb;
     request_now[2] = 1;
     hold_requests[2] = 0;
     wait_die_time(2048 + 25);
+  endtask
+
+  // core reset while lane 1 waits for an answer and its grant already reads 0000
+  task automatic core_reset_on_quiet_grant();
+    real limit_ns;
+
+    // reset lane 1 after its row segment, so its next request meets grant 0000
+    wait_us(3);
+    lane_reset_pulse(1, 150.0);
+    request_now[1] = 1;
+    hold_requests[1] = 0;
+    limit_ns = now_ns() + 2000.0;
+    while (!u_die1.request_waiting() && now_ns() < limit_ns)
+      @(posedge core_clk);
+    #200ns;
+    if (!u_die1.request_waiting() || lane_grant[1] !== 4'b0000) begin
+      fail($sformatf("lane 1: no request waiting on grant 0000 before the core reset (grant %b)",
+                     lane_grant[1]));
+      return;
+    end
+
+    // reset the core again, which the die cannot see
+    $display("[%0.0f ns] lane 1 request waits on grant 0000", now_ns());
+    core_reset_pulse(300.0);
+    fork
+      expect_lane1_event_grant(50.0);
+    join_none
+  endtask
+
+  // lane 1 must have its events granted soon after the timebase aligns
+  task automatic expect_lane1_event_grant(real limit_us);
+    real deadline_ns;
+    while (aligned_ns < 0)
+      @(posedge core_clk);
+    deadline_ns = aligned_ns + limit_us * 1000.0;
+    while (u_die1.last_event_grant_ns < aligned_ns && now_ns() < deadline_ns)
+      @(posedge core_clk);
+    if (u_die1.last_event_grant_ns < aligned_ns)
+      fail($sformatf("lane 1: no event grant within %0.0f us after the timebase aligned",
+                     limit_us));
+    else
+      $display("[%0.0f ns] lane 1: event grant %0.0f ns after the timebase aligned", now_ns(),
+               u_die1.last_event_grant_ns - aligned_ns);
   endtask
 
   // configuration changes during traffic
@@ -959,6 +1027,7 @@ module graupel_tb;
     rate_accumulator = 0;
     ready_low_run = 0;
     ready_stalled = 0;
+    late_request_done = 0;
     enable_changed_ns = -1.0e9;
     die_enable = 0;
     skip_slot_check = 0;
@@ -974,6 +1043,7 @@ module graupel_tb;
       lane_off_until_ns[k] = 0;
       row_start_delay_ns[k] = 0;
       lane_clock_stopped[k] = 0;
+      reset_idle_due[k] = 1;
     end
     $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
 
@@ -1051,7 +1121,12 @@ module graupel_tb;
       "storm": begin
         if (pause_grants == 0)
           fail("the storm caused no pause");
-        $display("storm: %0d pauses, %0d windows closed early", pause_grants, board.early_closes);
+        if (!late_request_done)
+          fail("lane 1 had no pause that answered a request just sent");
+        if (pause_requests_checked == 0)
+          fail("no pause answered a request just sent and was followed by an event grant");
+        $display("storm: %0d pauses, %0d windows closed early, %0d pauses after a fresh request",
+                 pause_grants, board.early_closes, pause_requests_checked);
       end
       "reconfig": begin
         if (late_since(30000.0) <= reconfig_late_before)
