@@ -210,9 +210,18 @@ to that lane until the burst's CRC word has been decoded. A lane that is not
 enabled in ``LANE_ENABLE`` receives no grant at all.
 
 After a pause, the block sends ``idle`` once the lane has acknowledged the pause
-and its credit has returned. The die then sends a new request. A row grant during
-a pause leaves the pause in force: the die sends the row segment and resumes
-events only after an ``idle`` or event grant.
+and its credit has returned. Every ``idle`` grant ends the die's outstanding
+request, and a die that still holds events then sends a new request. A request
+that arrives while the lane is paused is ignored, because the die requests again
+after the ``idle``. A row grant during a pause leaves the pause in force: the die
+sends the row segment and resumes events only after an ``idle`` or event grant.
+
+A core reset can lose a request whose die sees no change at its pins, since a
+grant that already read ``0000`` stays ``0000``. After a core reset the block
+therefore treats every lane as paused and acknowledged: the lane receives row
+grants only, its requests are ignored, and once the timebase is aligned and the
+lane has credit it receives one ``idle`` grant, which makes the die request
+again.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -486,9 +495,9 @@ Each reset port resets only its own clock domain. The others go on.
        its request, keeps its windows' close state, and takes lane N as closed
        for every window that closes before or during the reset. Other lanes go
        on. The lane's internal reset is released two lane cycles after the
-       port, and no grant is sent and no word accepted before then. While
-       ``laneN_grant`` is ``0000`` the die must forget any outstanding request
-       and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
+       port, and no grant is sent and no word accepted before then. When
+       ``laneN_grant`` changes to ``0000`` the die must forget any outstanding
+       request and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
    * - ``ring_rst_n``
      - The chain and the shadow register return to their reset values. The
        core keeps its configuration. The core's toggle detector is held while the

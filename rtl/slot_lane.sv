@@ -82,7 +82,7 @@ module slot_lane
   // Pause and resume grants keep clear of the next slot start too, so that the
   // grant spacing never delays a row grant.
   assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
-  assign resume_wanted = lane_free & paused & pause_acked & time_fit[0] & credit_fit[0];
+  assign resume_wanted = lane_free & paused & pause_acked & time_aligned & time_fit[0] & credit_fit[0];
   assign grant_wanted = row_wanted | events_wanted | pause_wanted | resume_wanted;
 
   always_comb begin
@@ -203,9 +203,9 @@ module slot_lane
     end else begin
       if (lane_flush) begin
         request_pending <= 1'b0;
-      end else if (issue_events | issue_pause) begin
+      end else if (issue_events | issue_pause | issue_idle) begin
         request_pending <= 1'b0;
-      end else if (request_valid) begin
+      end else if (request_valid & ~paused) begin
         request_pending <= 1'b1;
       end else if (hold_expired) begin
         request_pending <= 1'b0;
@@ -217,10 +217,13 @@ module slot_lane
   end
 
   // pause until acknowledged and credit is back
+  // A core reset leaves every lane paused and acknowledged, so that its first
+  // grant after the rows is an idle grant: the die may still hold a request
+  // that the reset has lost, and only a new grant tells it to send again.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      paused <= 1'b0;
-      pause_acked <= 1'b0;
+      paused <= 1'b1;
+      pause_acked <= 1'b1;
     end else begin
       if (lane_flush) begin
         paused <= 1'b0;
