@@ -288,19 +288,25 @@ names in ``model/``, and the project's checks by their make targets.
        so the die keeps waiting for an answer that the core has lost, until
        its 900 us limit.
      - serious
-     - Open. Proposed fix: after a core reset the block sends every enabled
-       lane an idle grant once it can take events, and every idle grant ends
-       the die's outstanding request.
-     - not covered: the testbench's die forgets its request at a core reset,
-       which is not visible at the pins
+     - After a core reset every lane is paused and acknowledged: it receives
+       row grants only, its requests are ignored, and once the timebase is
+       aligned and it has credit it receives one idle grant. Every idle grant
+       ends the die's outstanding request.
+     - ``resets`` (a second core reset while lane 1's request waits on a grant
+       of ``0000``; lane 1 is granted within 50 us of alignment, and failed on
+       the RTL before the fix), the check in every run that the first grant
+       after a core reset, rows aside, is an idle grant
    * - M3
      - A request sent just before the die sees a pause is kept by the block
        through the pause. After the idle grant the die sends a second request,
        and the block answers the stale one first.
      - minor
-     - Open. Proposed fix: a request that meets a held pause is ignored, since
-       the die requests again after the idle grant.
-     - not covered
+     - A request that arrives while the lane is paused is ignored, since the
+       die requests again after the idle grant.
+     - ``lane_link.m`` (fault 6). The ``storm`` case of a request sent just
+       before a pause, and its check that the first event grant answers the
+       later request, pass but did not show the fault at the pins on the RTL
+       before the fix.
    * - M4
      - A pause issued in answer to a request overwrites an event grant that
        the die has not used yet, and the burst then arrives with no grant.

@@ -293,7 +293,13 @@ starts within its grant can always be stored.
 When a lane has a request outstanding and its credit is below 8 events, which is
 the smallest burst, the scheduler sends pause. Pause is held until the lane's
 pause acknowledge is decoded and the credit is 8 or more again. The scheduler
-then sends idle, and the die sends a new request. Pause and its acknowledge
+then sends idle. Every idle grant ends the die's request, and the die sends a
+new one. A request that arrives during a pause is ignored for the same reason.
+A core reset leaves every lane in this paused and acknowledged state, so that
+each lane's first grant after the reset, rows aside, is an idle grant that makes
+the die request again; without it, a die whose grant already read ``0000`` saw
+no sign of the reset and waited for a lost request (counterexample M2 of the
+review table). Pause and its acknowledge
 follow the column managers' pause in the Pix2PGP core ASIC integration guide
 (section "Pause (Back-Pressure)").
 

@@ -23,6 +23,7 @@ flow, 17:19          26,419       GDS            +0.494    0         +0.109    4
 flow, 17:36          26,419       GDS            +0.412    0         +0.119    0, then 1       0      877,950        first-layout.rst
 sign-off, 18:45      26,419       sign-off       +0.412    0         +0.119    0, then 1       4      877,950        signoff-first.rst
 sign-off, 19:22      26,419       sign-off       +0.453    0         +0.121    0               0      874,123        signoff-pass.rst
+sign-off, 20:01      26,387       sign-off       +0.619    0         +0.112    0               0      877,742        signoff-final.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement

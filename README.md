@@ -15,53 +15,56 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 
 The block is signed off: the sign-off command gave SIGNOFF PASS on every
 check, in both modes (`func` and `scan`) at the slow and fast corners, in its
-run of 19:22 ([runs/signoff-pass.rst](runs/signoff-pass.rst)), and the
+run of 20:01 ([runs/signoff-final.rst](runs/signoff-final.rst)), and the
 project's own checks passed on the same layout. Every figure below comes from
-that run or from the checks and testbench run on commit `ea5b4ed`.
+that run, or from the checks and testbench runs on commit `5d8f091`.
 
-The RTL is frozen at `a4cd482`, the last commit that changed it. The outline
-that the 52% utilization rule gives is a die of 2,241.02 x 1,400.64 um
+The RTL was frozen at `a4cd482`. One change has been made since, in
+`5d8f091`, for the protocol models' counterexamples M2 and M3 (a core reset
+could lose a lane's request; the `resets` run failed on the frozen RTL). The
+outline that the 52% utilization rule gives is a die of 2,241.02 x 1,400.64 um
 (3.139 mm2), from the flow run of 17:36
-([runs/first-layout.rst](runs/first-layout.rst)). After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+([runs/first-layout.rst](runs/first-layout.rst)) and unchanged since. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 What is open:
 
-- The protocol models found two faults that the design does not yet handle
-  (rows M2 and M3 of [doc/design_review.rst](doc/design_review.rst)): after a
-  core reset a lane whose grant already read `0000` keeps waiting for its lost
-  request until its 900 us limit, and a request that meets a pause is answered
-  after the pause ends. Both have a proposed RTL fix and no test yet.
 - The testbench tests the 160 ns turnaround on the requests that it can
-  classify as uncontended from the pins, 181 of 1,543 in the workload run,
-  fewer than the specification's definition covers (row W1).
-- Three mutants of the sign-off draw survive (27 of 30 caught, row W2).
+  classify as uncontended from the pins, 181 of 1,540 in the workload run,
+  fewer than the specification's definition covers (row W1 of
+  [doc/design_review.rst](doc/design_review.rst)).
+- Three mutants of the sign-off draw survive (27 of 30 caught, row W2), and
+  the testbench case for counterexample M3 does not show that fault at the
+  pins; only the lane link model does.
+- A core reset that meets a burst in progress is covered only in part (row M1).
+- `core_clk` insertion delay is met with 22 ps to spare.
 - The kit's extra DRC rules and the density rules were not run; the SRAMs are
   black boxes to DRC and LVS; SRAM timing rests on the kit's Liberty views.
 - The locked `cells = 62000` states twice the planned 31,000 cells, which the
   sign-off command reads as a ceiling of 93,000. It is listed in
-  `signoff/pending` under `cells_limit`; the design has 26,409 cells.
+  `signoff/pending` under `cells_limit`; the design has 26,387 cells.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.453 ns (`func`), +6.613 ns (`scan`) | sign-off, 19:22 |
-| hold slack, every mode and corner | >= 0 | +0.121 ns (fast corner) | sign-off, 19:22 |
-| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.394 ns | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.344 ns | `core-skew` |
-| lane capture clock spread, both corners | <= 0.5 ns | 0.121 to 0.141 ns (slow), 0.050 to 0.059 ns (fast) | `lane-timing` |
-| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.328 to -0.089 ns (slow), -0.136 to -0.038 ns (fast) | `lane-timing` |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.619 ns (`func`), +6.505 ns (`scan`) | sign-off, 20:01 |
+| hold slack, every mode and corner | >= 0 | +0.112 ns (fast corner) | sign-off, 20:01 |
+| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.311 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.978 ns | `core-skew` |
+| lane capture clock spread, both corners | <= 0.5 ns | 0.128 to 0.134 ns (slow), 0.053 to 0.055 ns (fast) | `lane-timing` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.290 to -0.081 ns (slow), -0.121 to -0.033 ns (fast) | `lane-timing` |
 | grant turnaround, uncontended | <= 160 ns | 92.5 ns (largest of 181) | testbench `workload` |
 | events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | testbench `workload` |
 | core cycles between row packets | <= 1591.4 | 1590.8 | testbench `workload` |
-| static IR drop per rail | <= 3% | 0.077% | sign-off, 19:22 |
-| utilization at the floorplan | 52% | 52.25% | `cell-count` |
-| cells | about 31,000 | 26,409 (`WB_DEPTH` 16, the largest allowed) | `cell-count` |
-| DRC, LVS, antennas, router markers | none | none | sign-off, 19:22 |
-| line and branch coverage | >= 90% | 99.8% and 99.3% | sign-off, 19:22 |
-| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 90% | sign-off, 19:22 |
-| power, workload run, typical corner | none | 38.1 mW | sign-off, 19:22 |
+| static IR drop per rail | <= 3% | 0.20% | sign-off, 20:01 |
+| utilization at the floorplan | 52% | 52.26% | `cell-count` |
+| cells | about 31,000 | 26,387 (`WB_DEPTH` 16, the largest allowed) | `cell-count` |
+| DRC, LVS, antennas, router markers | none | none | sign-off, 20:01 |
+| line and branch coverage | >= 90% | 99.8% and 99.3% | sign-off, 20:01 |
+| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 90% | sign-off, 20:01 |
+| power, workload run, typical corner | none | 38.8 mW | sign-off, 20:01 |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`) are measured by scripts in [scripts/](scripts/README.rst), which
