@@ -30,3 +30,12 @@ The placement rows use ideal clocks, the clock tree row placement
 estimates, and the 16:49 row the flow's own report after the ECO. The
 layout of 17:36 is at 59.27 % utilization of a 3.139 mm2 die.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
+
+Generated files
+---------------
+
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/graupel_seq.toml --record``) and holds the figures of the third full
+run. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
+``placement.png`` by ``make place-picture`` from the placed DEF of the
+placement trial.
