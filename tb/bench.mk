@@ -31,7 +31,7 @@ BENCH_RUNS := \
 
 PERIOD_NS ?= 7.2727
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -j $(BENCH_THREADS) --top graupel_tb
 
 .PHONY: bench bench-build
