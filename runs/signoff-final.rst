@@ -46,6 +46,11 @@ The insertion delay now lies 22 ps inside its 3.0 ns target, against 0.66 ns
 in the second run. It rose with the new synthesis and placement; the tree's
 paths were not analysed yet. It is met, but with little margin.
 
+A ``make signoff`` from a clean clone of commit ``054d1ad`` then rebuilt
+everything from the committed files and gave SIGNOFF PASS with 30 checks,
+record among them (every main figure within 2% of ``runs/signoff.csv``), and
+all five project checks passed, in 21 minutes.
+
 Not checked
 -----------
 

@@ -17,7 +17,11 @@ The block is signed off: the sign-off command gave SIGNOFF PASS on every
 check, in both modes (`func` and `scan`) at the slow and fast corners, in its
 run of 20:01 ([runs/signoff-final.rst](runs/signoff-final.rst)), and the
 project's own checks passed on the same layout. Every figure below comes from
-that run, or from the checks and testbench runs on commit `5d8f091`.
+that run, or from the checks and testbench runs on commit `5d8f091`. `make
+signoff` from a clean clone of commit `054d1ad` rebuilt the flow to GDS and the
+hand-off views and gave SIGNOFF PASS again (30 checks, the record check among
+them, within 2% of `runs/signoff.csv`), with every project check passing, in
+21 minutes on 15 cores.
 
 The RTL was frozen at `a4cd482`. One change has been made since, in
 `5d8f091`, for the protocol models' counterexamples M2 and M3 (a core reset
