@@ -24,6 +24,22 @@ define SYNTHESIZE
 	grep -E "FLOW-040|FLOW-046" $(dir $(SYNTH_NETLIST))synth.log || true
 endef
 
+# The same synthesis with every module kept, for the cell count by unit
+# (tools/synth_units.tcl).
+define SYNTHESIZE_UNITS
+	mkdir -p $(dir $(UNITS_NETLIST))
+	SYNTH_TOP=$(DESIGN_TOP) \
+	SYNTH_NETLIST=$(UNITS_NETLIST) \
+	SYNTH_REPORTS=$(dir $(UNITS_NETLIST))reports \
+	SYNTH_LIBS="$(SYNTH_LIB_FILES)" \
+	SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) \
+	SYNTH_SOURCES="$(RTL_FILES)" \
+	SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
+	SYNTH_THREADS=$(FLOW_NUM_CORES) \
+	$(SYNTH_EXE) tools/synth_units.tcl > $(dir $(UNITS_NETLIST))synth.log 2>&1 || (tail -20 $(dir $(UNITS_NETLIST))synth.log; exit 1)
+endef
+
 # ORFS with laypnr in place of openroad and the synthesized netlist in
 # place of its own synthesis. The platform's DONT_USE_CELLS is replaced on
 # the command line, because it bars the instantiated clock gates.
