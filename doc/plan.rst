@@ -7,7 +7,7 @@ rows from event bursts, stamps each event with a 24-bit microsecond time,
 collects events into exposure windows, merges each closed window in timestamp
 order and sends rows and events to the chip's CSI-2 transmitter on one 64-bit
 valid/ready stream. It is built flat in IHP SG13G2 as a single level at
-137.5 MHz, with 26,409 standard cells and ten SRAM macros.
+137.5 MHz, with 26,387 standard cells and ten SRAM macros.
 
 This plan is the specification of the implementation, with its units, floorplan,
 clocking and budgets. What is seen at the ports and registers is specified in
@@ -99,97 +99,139 @@ Scan capture is not a timed mode.
 Units and pipeline
 ------------------
 
+The design is planned at 26,400 standard cells and ten SRAM macros, which is
+what it synthesizes to at ``WB_DEPTH`` 16. The cells of each unit below come
+from the cell count (``make cell-count``) on commit ``5d8f091``, which
+synthesizes the RTL a second time with every module kept, so that each cell
+belongs to one unit. Kept borders stop logic from being shared between units,
+so that run has 27,848 cells where the flat netlist that is laid out has
+26,387.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 7 9 52 14
+   :widths: 18 7 9 50 8 8
 
    * - Unit
      - Copies
      - Domain
      - Function
-     - Cells (estimate)
+     - Cells each
+     - Cells
    * - lane receiver
      - 4
      - lane k
      - DDR capture (9 rising and 9 falling flops), 16-bit word assembly, storage
        and write side of the 8 x 18-bit lane FIFO, grant register, the lane's
        synchronizers
-     - 700 each
+     - 402
+     - 1,610
    * - burst decoder
      - 4
      - core
      - FIFO read side, burst framing, CRC-16 check, row words packed to 64
        bits, events assembled from two words
-     - 1,100 each
+     - 662
+     - 2,648
    * - slot scheduler
      - 1
      - core
      - row slot timer, grant state per lane, request queue, grant guards,
        pause and acknowledge, 900 us hold timers
-     - 1,400
+     - 775
+     - 775
    * - event aligner
-     - 4 slices
+     - 4
      - core
      - 24-bit time extension, window tag, burst verdicts and close markers
        into the write buffer
-     - 300 each
+     - 143
+     - 573
    * - write buffer
      - 4
      - core
-     - ``WB_DEPTH`` entries of 57 bits in front of the bank write port, with
-       the bank choice, late events, time-high insertion and the credit at its
-       output
-     - 1,600 each at depth 8
+     - ``WB_DEPTH`` (16) entries of 57 bits in front of the bank write port
+     - 1,915
+     - 7,663
+   * - bank writer
+     - 4
+     - core
+     - bank choice, late events, time-high insertion and the credit at the
+       write buffer's output
+     - 775
+     - 3,102
    * - bank control
      - 8
      - core
      - write, committed and read pointers, occupancy, credit, window state
-     - 250 each
+     - 223
+     - 1,788
    * - event merge
      - 1
      - core
      - read capture and prefetch per lane, four heads, compare and pop,
        time-high words of the merged stream, trailer
-     - 4,500
+     - 4,474
+     - 4,474
+   * - window sequencer
+     - 1
+     - core
+     - window starts and closes, bank drain order
+     - 1,247
+     - 1,247
    * - row buffer control
      - 1
      - core
      - staging and write arbiter for four lanes, ping-pong between the two row
        buffers, read for the packer
-     - 1,200
+     - 2,048
+     - 2,048
    * - output packer
      - 1
      - core
      - row and event packets, two entries per word, padding, skid buffer on
        ``out_ready``
-     - 1,800
+     - 850
+     - 850
    * - timebase
      - 1
      - core
-     - 24-bit microsecond counter and its alignment, frame counter, window
-       sequencer
-     - 500
+     - 24-bit microsecond counter and its alignment, frame counter
+     - 155
+     - 155
    * - configuration ring
      - 1
      - ring, core
      - shift chain, shadow register, status capture, both crossings
-     - 2,000
-   * - resets, clock gates, status counters
+     - 368
+     - 368
+   * - status counters
+     - 1
+     - core
+     - event and CRC error counts
+     - 127
+     - 127
+   * - resets, clock gates, glue
      -
      - all
      -
-     - 1,500
+     -
+     - 420
 
-The estimates add up to about 29,700 cells at depth 8 before synthesis adds
-buffers, and about 31,000 with them. ``WB_DEPTH`` (4 to 16, planned 8) is the
-one sizing parameter, and throughput does not depend on it. Synthesis counted
-about 22,700 cells at depth 8 (run record *Placement trial*) and 26,419 at
-depth 16 (26,409 standard cells and the ten SRAMs, run record *First layouts
-to GDS*), so one entry per lane adds about 116 cells, not the 450 first
-estimated. ``WB_DEPTH`` is therefore 16 (``graupel_pkg``), the largest
-allowed, which comes nearest the planned 31,000 cells and absorbs the longest
-storm. The per-unit figures above remain estimates, since synthesis flattens
-the design.
+The first estimate was 31,000 cells, with 29,700 for the units at
+``WB_DEPTH`` 8 and the rest for buffers. It was high because the control
+units were estimated as if their wide registers needed much decoding logic.
+Most of them are load and shift stages, which synthesis maps to flops with an
+enable and few gates. The configuration ring was estimated at 2,000 cells and
+needs 368, the output packer 1,800 and needs 850, the four burst decoders
+1,100 each and need 662, the slot scheduler 1,400 and needs 775, and resets,
+clock gates and counters 1,500 and need 547. The write buffers go the other
+way: an entry costs about 120 cells, so the four buffers and their bank
+writers take 10,765 cells at depth 16.
+
+``WB_DEPTH`` (4 to 16) is the one sizing parameter, and throughput does not depend on it. It is 16 (``graupel_pkg``),
+the largest allowed, which absorbs the longest storm. The design is neither
+padded nor cut to reach the first estimate. The sign-off command's size check
+allows 1.5 times the specification's 31,000 cells, and the design is within it.
 
 A write-buffer entry is 57 bits wide. It can carry an event (its 22 field bits,
 its full 24-bit time, a 3-bit window tag and an expired flag), the burst's
@@ -1256,6 +1298,7 @@ not, and the README in ``scripts/`` describes them:
 
 Each of the first five also runs on a bad input that it must reject. On the
 layout of 17:36, ``lane-timing``, ``core-skew``, ``scan-flush`` (9 of 9 chains)
-and ``reset-check`` pass, and ``cell-count`` reads 26,409 standard cells, 14.8%
-under the plan's 31,000, at 52.25% utilization. A target that is not yet met is
+and ``reset-check`` pass. On commit ``5d8f091`` ``cell-count`` reads 26,387
+standard cells, 14.9% under the specification's 31,000 and well under its
+ceiling of 46,500, at 52.26% utilization. A target that is not yet met is
 listed with its figure in the sign-off pending list until it is.

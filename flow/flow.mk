@@ -36,7 +36,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 SYNTH_REPORTS := $(FLOW_BUILD)/synth/reports
 FLOW_SETTINGS := flow/config.mk flow/plan.tcl
 
-.PHONY: synth floorplan place cts grt route eco final gds clock-report handoff equivalence \
+.PHONY: synth synth-units floorplan place cts grt route eco final gds clock-report handoff equivalence \
 	place-timing place-picture layout-picture check-floorplan check-floorplan-bad FORCE
 
 # Stamps: each stage depends on the sha256 of its inputs, kept in
@@ -60,6 +60,14 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-1_synth
+
+# the same sources with every module kept, for the cell count by unit
+UNITS_NETLIST := $(FLOW_BUILD)/synth-units/$(DESIGN_TOP).v
+
+synth-units: $(UNITS_NETLIST)
+
+$(UNITS_NETLIST): $(STAMPS)/synth.sha tools/synth_units.tcl
+	$(SYNTHESIZE_UNITS)
 
 # Floorplan stages, each rerun when its own scripts change: outline,
 # keep-out and pins; macros and scan flops; rows; grid.

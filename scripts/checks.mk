@@ -127,8 +127,9 @@ reset-check-bad:
 # synthesized cell count and utilization at the floorplan
 CELL_ENV = CELLS_NETLIST=$(SYNTH_NETLIST) CELLS_DEF=$(FLOW_RESULTS)/2_1_floorplan.def CELLS_LEFS="$(FLOW_LEFS)"
 
-cell-count:
+cell-count: synth-units
 	$(CELL_ENV) CELLS_LIMITS=$(CHECK_LIMITS) tclsh scripts/cell_count.tcl
+	python3 scripts/unit_cells.py $(UNITS_NETLIST) $(DESIGN_TOP)
 
 # the same against a ceiling below the design; it must fail
 cell-count-bad:
@@ -138,3 +139,7 @@ cell-count-bad:
 	grep -E 'ceiling|^(PASS|FAIL)' $(CHECKS_DIR)/cell_count/bad.log
 	test "$$(cat $(CHECKS_DIR)/cell_count/bad.status)" != 0 && grep -q 'over the ceiling' $(CHECKS_DIR)/cell_count/bad.log
 	@echo "cell-count-bad: the count failed against the low ceiling, as it must"
+	python3 scripts/unit_cells.py $(CHECK_CASES)/units_one_module.v $(DESIGN_TOP) \
+		> $(CHECKS_DIR)/cell_count/units_bad.log 2>&1; test $$? != 0
+	grep -q '^FAIL unit-cells: no cells in lane receiver' $(CHECKS_DIR)/cell_count/units_bad.log
+	@echo "cell-count-bad: the count by unit failed on a netlist without units, as it must"

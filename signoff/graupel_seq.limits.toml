@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 31,000 cells; the ceiling is twice that
-cells = 62000
+# planned size, about 31,000 cells; the size check allows 1.5 times it
+cells = 31000
 
 [limits]
 ir_drop_pct = 3
@@ -112,3 +112,10 @@ max = 1591.4
 [[goal]]
 figure = "bench_grant_turnaround_ns"
 max = 160
+
+# outline at RTL freeze: 2,241.02 x 1,400.64 um, aspect 1.6:1 at 52%
+# starting utilization, held within half a percent
+[[goal]]
+figure = "die_area_um2"
+min = 3123000
+max = 3155000
