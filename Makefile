@@ -12,6 +12,7 @@ all: place
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/views.mk
 include tb/bench.mk
 -include model/model.mk
 
@@ -31,7 +32,7 @@ signoff-ci:
 
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
-SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count
+SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing
 
 # Full sign-off: the flow from a clean build to GDS, ECO included, the
 # hand-off views, the sign-off command and the project's own checks. The
@@ -44,11 +45,9 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
 
-# every hand-off view, the lane timing report last because the view step
-# empties build/handoff first
+# every hand-off view, with the lane timing report and the manifest
 handoff-views:
 	$(MAKE) handoff
-	$(MAKE) lane-timing
 
 signoff-early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early

@@ -217,9 +217,13 @@ place-picture: $(FLOW_RESULTS)/3_place.odb scripts/place_picture.tcl
 layout-picture: $(FLOW_RESULTS)/6_final.def flow/layout_picture.tcl
 	PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(LAYOUT_PICTURE)) $(PICTURE) flow/layout_picture.tcl
 
-# Hand-off views: GDS, abstract, Liberty at three corners, netlist, SPEF
-# and the constraints of both modes.
-HANDOFF_DIR := build/handoff
+# Hand-off views: GDS, abstract, Liberty at three corners, netlist, SPEF,
+# the constraints of both modes and the lane timing report. Each text view
+# is marked with the commit and the flow run, and a manifest lists them all.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS := graupel_seq.gds graupel_seq.lef graupel_seq.v graupel_seq_func.sdc graupel_seq_scan.sdc \
+	graupel_seq_slow.lib graupel_seq_typical.lib graupel_seq_fast.lib \
+	graupel_seq_slow.spef graupel_seq_typical.spef graupel_seq_fast.spef lane_timing.rst
 
 handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SCAN_SDC)
 	rm -rf $(HANDOFF_DIR)
@@ -244,10 +248,11 @@ handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUN
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/graupel_seq.gds
 	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/graupel_seq.v
-	cd $(HANDOFF_DIR) && for view in graupel_seq.gds graupel_seq.lef graupel_seq.v graupel_seq_func.sdc graupel_seq_scan.sdc \
-		graupel_seq_slow.lib graupel_seq_typical.lib graupel_seq_fast.lib \
-		graupel_seq_slow.spef graupel_seq_typical.spef graupel_seq_fast.spef; do \
+	$(MAKE) --no-print-directory lane-timing CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		CHECKS_DIR=$(HANDOFF_DIR)/work LANE_REPORT=$(HANDOFF_DIR)/lane_timing.rst
+	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
+	python3 scripts/stamp_views.py $(HANDOFF_DIR) $(FLOW_RESULTS)/6_final.odb $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_DIR)
 
 # equivalence of the placed netlist with the RTL
