@@ -33,7 +33,10 @@ dict for {lane share} $plan::lane_centre {
 
 # Output stream on the south edge, centred in the gap between the row buffers.
 set names {out_ready out_valid out_last}
-for {set bit 0} {$bit < 64} {incr bit} { lappend names out_data\[$bit\] }
+for {set bit 0} {$bit < 64} {incr bit} {
+    if {$bit == 32} { lappend names core_clk }
+    lappend names out_data\[$bit\]
+}
 place_row $names south [expr {($core_x0 + $core_x1) / 2.0}] $plan::pin_pitch_south
 
 # West edge, centred on the gap between the two west pairs, from the south:
@@ -41,6 +44,6 @@ place_row $names south [expr {($core_x0 + $core_x1) / 2.0}] $plan::pin_pitch_sou
 set names {}
 for {set bit 0} {$bit < 9} {incr bit} { lappend names scan_in\[$bit\] scan_out\[$bit\] }
 lappend names scan_en test_mode ring_out ring_update ring_shift ring_in ring_rst_n ring_clk
-lappend names tg_us_tick tg_frame_start core_rst_n core_clk
+lappend names tg_us_tick tg_frame_start core_rst_n
 set gap_centre [expr {$core_y0 + [dict get [plan::stack] gap_centre]}]
 place_row $names west $gap_centre $plan::pin_pitch_west
