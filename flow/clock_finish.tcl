@@ -81,8 +81,20 @@ dict for {lane plan} $::capture_lanes {
 
 # The tree builder clocks the FIFO entry gates early and may leave them on
 # the lane clock port's net, which then drives more than the fanout limit
-# of 8. Move every load but the two roots behind a buffer of its own.
+# of 8. Move every load but the two roots behind buffers of their own, at
+# most 8 loads to a buffer, split west and east.
 set limit 8
+
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} { return [list $loads] }
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$middle - 1}]] $limit] \
+        [split_loads [lrange $sorted $middle end] $limit]]
+}
+
 dict for {lane plan} $::capture_lanes {
     set port_net [$block findNet [dict get $plan port_net]]
     set loads [$port_net getITerms]
@@ -93,13 +105,18 @@ dict for {lane plan} $::capture_lanes {
         if {[$inst getName] eq "lane${lane}_capture_root" || [string match clkbuf_0_* [$inst getName]]} continue
         lappend moved $iterm
     }
-    set net [clock_net lane${lane}_gate_clk]
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $net
+    set index 0
+    foreach group [split_loads $moved $limit] {
+        set suffix [expr {$index ? "_$index" : ""}]
+        set net [clock_net lane${lane}_gate_clk$suffix]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        clock_cell sg13g2_buf_4 lane${lane}_gate_root$suffix $port_net $net [centre_of [lmap iterm $group { $iterm getInst }]]
+        incr index
     }
-    clock_cell sg13g2_buf_4 lane${lane}_gate_root $port_net $net [centre_of [lmap iterm $moved { $iterm getInst }]]
-    puts [format "clock: lane %d, %d loads of the port's net moved behind a buffer" $lane [llength $moved]]
+    puts [format "clock: lane %d, %d loads of the port's net moved behind %d buffers" $lane [llength $moved] $index]
 }
 
 # Leaf nets of the core_clk tree and their loads.
@@ -117,8 +134,25 @@ foreach name $::core_sinks {
     dict set leaves [$net getName] [list [centre_of [list $driver]] [expr {[llength [$net getITerms]] - 1}]]
 }
 
-# Hang each SRAM clock pin on the nearest leaf net that has room under the
-# fanout limit, so the SRAMs are clocked with the registers around them.
+# Nets one level above the leaves: each feeds leaf buffers, at whose places
+# it can take another load.
+set feed_loads {}
+set feed_points {}
+dict for {name leaf} $leaves {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set feed [$input getNet]
+        dict set feed_loads [$feed getName] [expr {[llength [$feed getITerms]] - 1}]
+        dict lappend feed_points [$feed getName] [lindex $leaf 0]
+    }
+}
+
+# Hang each SRAM clock pin on the nearest of those nets that has room under
+# the fanout limit. The SRAM is then clocked one cell ahead of the registers
+# around it, which its read path into the capture registers needs; the plan
+# allows up to 0.3 ns early.
 foreach held $::held_sram_pins {
     lassign $held inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -127,21 +161,23 @@ foreach held $::held_sram_pins {
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 0
-    dict for {name leaf} $leaves {
-        lassign $leaf location loads
-        if {$loads >= $limit} continue
-        set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $name
-            set best_distance $distance
+    dict for {name points} $feed_points {
+        if {[dict get $feed_loads $name] >= $limit} continue
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
-        error "clock: no leaf of core_clk has room for $inst_name/$pin_name"
+        error "clock: no net above the leaves of core_clk has room for $inst_name/$pin_name"
     }
     $iterm connect [$block findNet $best]
-    dict set leaves $best [list [lindex [dict get $leaves $best] 0] [expr {[lindex [dict get $leaves $best] 1] + 1}]]
-    puts [format "clock: %s/%s on %s, %.1f um away" $inst_name $pin_name $best [expr {$best_distance / double($dbu)}]]
+    dict set feed_loads $best [expr {[dict get $feed_loads $best] + 1}]
+    puts [format "clock: %s/%s on %s, %.1f um from its nearest leaf buffer" $inst_name $pin_name $best \
+        [expr {$best_distance / double($dbu)}]]
 }
 
 # legalize the new clock cells
