@@ -109,17 +109,18 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 		do-3_place do-3_place.sdc
 
-# Clock trees and the repair after them, then hold repair of the shift
-# paths under the scan constraints.
+# Clock trees and the repair after them, hold repair of the shift paths
+# under the scan constraints, then the spare cells.
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_hold.tcl \
-	$(FUNC_SDC) $(SCAN_SDC) flow/config.mk
+	flow/spare_cells.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-4_1_cts
 	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scan_hold.tcl) RUN_LOG_NAME_STEM=4_2_scan_hold
-	cp $(FLOW_RESULTS)/4_2_scan_hold.odb $@
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=4_3_spare_cells
+	cp $(FLOW_RESULTS)/4_3_spare_cells.odb $@
 
 # Global route, with timing repair on its wires; it must end without
 # overflow, or detailed routing is not started.
