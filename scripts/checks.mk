@@ -143,3 +143,16 @@ cell-count-bad:
 		> $(CHECKS_DIR)/cell_count/units_bad.log 2>&1; test $$? != 0
 	grep -q '^FAIL unit-cells: no cells in lane receiver' $(CHECKS_DIR)/cell_count/units_bad.log
 	@echo "cell-count-bad: the count by unit failed on a netlist without units, as it must"
+
+# core_clk latency by stage at the latest and earliest clock pins, slow
+# corner; a report for the clock tree's records, not a check
+PATHS_DIR := $(CHECKS_DIR)/clock_paths
+
+clock-paths:
+	$(need_timing_db)
+	mkdir -p $(PATHS_DIR)
+	$(CHECK_TIMING_ENV) TIMING_LIBS="$(SYNTH_LIB_FILES)" CLOCK_PATHS=1 \
+		timeout 900 $(CHECK_TIMING_SHELL) scripts/clock_paths.tcl > $(PATHS_DIR)/session.log 2>&1 \
+		|| { tail -5 $(PATHS_DIR)/session.log; echo "FAIL clock-paths: timing session"; exit 1; }
+	grep '^paths:' $(PATHS_DIR)/session.log > $(PATHS_DIR)/paths.txt
+	grep -E '^paths: (register|sram)|sum' $(PATHS_DIR)/paths.txt
