@@ -726,13 +726,14 @@ Pins
      - lanes 2 and 3
      - east of the keep-out, centred at 86% and 94.5% (x 1,927 and 2,118)
    * - south
-     - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_ready``
-       (Metal2, 4.8 um apart)
+     - ``out_data[63:0]``, ``out_valid``, ``out_last``, ``out_ready``, and
+       ``core_clk`` between ``out_data[31]`` and ``out_data[32]`` (Metal2,
+       4.8 um apart)
      - centred on the core, between the row buffers
    * - west
      - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``, ``test_mode``, ring
-       ports, ``tg_us_tick``, ``tg_frame_start``, ``core_rst_n``,
-       ``core_clk`` (Metal3, 4.2 um apart, in that order from the south)
+       ports, ``tg_us_tick``, ``tg_frame_start``, ``core_rst_n`` (Metal3,
+       4.2 um apart, in that order from the south)
      - centred on the gap between the west pairs (y 620.28)
 
 Each lane's clock pin sits in the middle of its data pins, with frame and reset
@@ -744,6 +745,25 @@ Routing
 Signals route on Metal1 to Metal5. Global routing keeps 0.4 of the Metal2
 capacity and 0.3 of the Metal3 capacity in hand, which cleared the east corridor
 and the mouth of the south-west channel (run record *Global route*).
+
+Spare cells
+~~~~~~~~~~~
+
+A later metal-only change needs spare cells in the layout. After the clock
+tree, ``flow/spare_cells.tcl`` places a group of six cells at each point of a
+16 by 10 grid over the core that lies at least 20 um from every macro and
+from the keep-out: ``inv_2``, ``buf_2``, ``nand2_1``, ``nor2_1``, ``mux2_1``
+and the scan flop ``sdfrbpq_1``, with a ``tiehi`` and a ``tielo`` cell for
+their inputs. The flop's reset input is tied high and every other input low.
+68 grid points are free, so the layout holds 408 spare cells in 68 groups,
+1.5% of the synthesized cells. They cover the center column between the
+banks from the south edge up (4 columns by 7 rows) and the lane bands under
+the north edge (3 rows across the width, keep-out aside). The channels between
+the SRAMs are narrower than the clearance and get none. Each cell is named
+``spare_r<row>_c<column>_<kind>`` (for example ``spare_r3_c07_nand2``), so an
+ECO script finds them with ``get_cells spare_*``. They are marked do-not-touch,
+so no repair removes or resizes them, they are on no scan chain, and they are
+not in the synthesized netlist, so the cell count leaves them out.
 
 Power grid
 ----------
@@ -769,17 +789,31 @@ record *First layouts to GDS*).
 Clock structure
 ---------------
 
-``core_clk`` enters on the west edge and is built as one tree. Its trunk runs
-along the middle of the die to the first branch in the center column, at
-(1,364, 677). The tree builder clusters at most 8 sinks to a leaf, because the
-library's fanout limit of 8 binds clock nets too, and places tree buffers up to
-250 um apart. At 160 um the repeaters on the trunks from the west pin gave
+``core_clk`` enters in the middle of the south edge, below the center
+column, and is built as one tree from there. The requirements fix the edges
+of the timing inputs and the ring, not that of the core clock, and a pin in
+the middle keeps the trunk to the farthest bank column to about 2,500 um.
+From the west edge it was about 2,950 um, and the tree builder balanced every
+register against that trunk. The tree builder clusters at most 8 sinks to a
+leaf, because the library's fanout limit of 8 binds clock nets too, and places
+tree buffers up to 250 um apart. At 160 um the repeaters on the trunks gave
 2.62 to 2.69 ns of insertion before routing, against 1.89 to 1.95 ns at 250 um
-(run record *Clock trees*). The SRAM clock pins are taken off the net before
-the tree is built and then hung on the nearest leaf with room under the fanout
-limit, so the SRAMs are clocked with the registers around them. The ``out_*``
-launch registers hang on ordinary leaves and need no early clock, since every
-``out_*`` path meets setup.
+(run record *Clock trees*).
+
+The latest clock pins are the write-buffer registers of the east column, which
+sit behind their entry's clock gate. A gate's registers spread over every bit
+slice of the buffer, so the tree builder gives each gate a tree of its own,
+about 0.9 ns deep, and balances every other register against the deepest of
+them. The insertion delay is therefore set by the trunk to the farthest clock
+gate plus that gated tree (run record *Core clock insertion delay*).
+
+The SRAM clock pins are taken off the net before the tree is built and then
+hung one level above the leaves, on the net that feeds the leaf buffers nearest
+to each SRAM and has room under the fanout limit. Each SRAM is then clocked one
+cell ahead of the registers around it, which gives its read path into the
+capture registers about 0.1 ns. The ``out_*`` launch registers hang on
+ordinary leaves and need no early clock, since every ``out_*`` path meets
+setup.
 
 At the slow corner the skew over all register and SRAM clock pins must be at
 most 0.6 ns and the insertion delay at most 3.0 ns. Clock-gate pins are left
