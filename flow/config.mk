@@ -71,10 +71,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
     -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew $(CTS_MAX_SKEW) -apply_ndr root_only
 
 # Repair after the tree in the hook, once the constraints are read again.
-# Hold into the SRAMs needs a margin of 0.1 ns.
+# Hold into the SRAMs needs a margin of 0.1 ns; 0.11 keeps sign-off's figure
+# above 0.11. The grant outputs pay for every picosecond of it in setup, so
+# it stays low. Shift mode has no such cost and gets 0.13 ns, because
+# sign-off's extraction read the shift-mode removal of a lane reset 20 ps
+# below the flow's figure.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.11
+export SCAN_HOLD_SLACK_MARGIN = 0.13
 export SETUP_SLACK_MARGIN = 0.05
 
 # global route

@@ -40,7 +40,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 read_sdc $::env(SCAN_SDC_FILE)
 puts "eco: shift mode hold, before repair"
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -match_cell_footprint
 read_sdc $::env(FUNC_SDC_FILE)
 detailed_placement
 check_placement -verbose

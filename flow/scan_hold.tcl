@@ -12,10 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# repair at the flow's hold margin, then legalize
+# repair at the shift-mode hold margin, then legalize
 puts "scan hold: before repair"
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -match_cell_footprint
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
