@@ -26,8 +26,8 @@ VIEWS = ["graupel_seq.gds", "graupel_seq.lef", "graupel_seq.v",
 # keep-out spans 55% to 80% of the die width on the north edge.
 PIN_PLACES = [
     (re.compile(r"lane\d_(clk|rst_n|frame|data\[\d\]|grant\[\d\])"), "north", "Metal2"),
-    (re.compile(r"out_(data\[\d+\]|valid|last|ready)"), "south", "Metal2"),
-    (re.compile(r"scan_(in|out)\[\d\]|scan_en|test_mode|ring_\w+|tg_\w+|core_rst_n|core_clk"), "west", "Metal3"),
+    (re.compile(r"out_(data\[\d+\]|valid|last|ready)|core_clk"), "south", "Metal2"),
+    (re.compile(r"scan_(in|out)\[\d\]|scan_en|test_mode|ring_\w+|tg_\w+|core_rst_n"), "west", "Metal3"),
 ]
 KEEPOUT_SHARE = (0.55, 0.80)
 SUPPLY_LAYER = "TopMetal2"
