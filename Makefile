@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/graupel_seq.toml
 
-.PHONY: all ci lint signoff signoff-ci signoff-early handoff-views model clean
+.PHONY: all ci lint signoff release signoff-ci signoff-early handoff-views model clean
 
 all: place
 
@@ -37,13 +37,19 @@ SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check
 # Full sign-off: the flow from a clean build to GDS, ECO included, the
 # hand-off views, the sign-off command and the project's own checks. The
 # checks run even when the command fails, and any failure fails the target.
+SIGNOFF_FLAGS ?= -j 8
+
 signoff:
 	rm -rf build/flow build/stamps build/handoff build/equivalence
 	$(MAKE) gds handoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/graupel_seq || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
 	exit $$status
+
+# the same under the release bars, with nothing left open
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="-j 8 --release"
 
 # every hand-off view, with the lane timing report and the manifest
 handoff-views:
