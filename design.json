@@ -125,7 +125,8 @@
    "+test=reconfig",
    "+test=directed",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=powerup"
   ]
  },
  "spec": "doc/interface.rst",

@@ -150,8 +150,10 @@ when the CRC word equals that value.
 A header that arrives before the expected CRC word ends the burst in progress as
 bad, and starts a new burst. A burst whose header has reserved bits set, or whose
 type the grant does not allow, is bad. A bad burst is counted in the CRC error
-counter. A bad row segment is still written and carries the CRC error flag in
-its row packet. A bad event burst writes nothing (see `Windows and banks`_).
+counter. A bad row segment that answers an unused row grant is still written
+and carries the CRC error flag in its row packet. A row segment without an
+unused row grant, such as a second one sent for a single grant, is bad and is
+not written. A bad event burst writes nothing (see `Windows and banks`_).
 A bad request or pause acknowledge is ignored.
 
 Lane 0 carries pixel columns 0 to 319, lane k columns 320k to 320k+319.
@@ -221,7 +223,9 @@ grant that already read ``0000`` stays ``0000``. After a core reset the block
 therefore treats every lane as paused and acknowledged: the lane receives row
 grants only, its requests are ignored, and once the timebase is aligned and the
 lane has credit it receives one ``idle`` grant, which makes the die request
-again.
+again. A lane reset ends that pause too, so a lane that is in reset when the
+core leaves reset, or is reset before its ``idle`` grant, receives none, and
+its first request after its own reset is answered as usual.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -487,6 +491,11 @@ Each reset port resets only its own clock domain. The others go on.
        banks' pointers and the timebase (not aligned). Every lane's grant goes to
        ``idle`` and its FIFO write side is cleared, through each lane's
        synchronized copy of the core reset. While in reset, ``out_valid`` is 0.
+       Every row and window in progress is given up. No packet of a row or
+       window begun before the reset is sent after it, a packet that is being
+       sent stops without ``out_last``, and the first word after the release
+       is a packet header. The die abandons its burst when its grant goes to
+       ``0000``, and the cut burst is not counted as a CRC error.
        After release the core requests one fresh copy of the shadow register
        and uses the reset values until it arrives.
    * - ``laneN_rst_n``
@@ -498,6 +507,10 @@ Each reset port resets only its own clock domain. The others go on.
        port, and no grant is sent and no word accepted before then. When
        ``laneN_grant`` changes to ``0000`` the die must forget any outstanding
        request and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
+       A lane reset also ends a pause, the one that follows a core reset
+       included. A lane that is in reset when the core leaves reset, or is
+       reset later, therefore receives no ``idle`` grant for that core reset,
+       and its first request is answered as usual.
    * - ``ring_rst_n``
      - The chain and the shadow register return to their reset values. The
        core keeps its configuration. The core's toggle detector is held while the
@@ -506,6 +519,21 @@ Each reset port resets only its own clock domain. The others go on.
 
 A word that arrives in the first lane cycle after the lane's internal reset is
 released is captured normally. The first ``out_ready`` after a core reset is honoured.
+
+Power-up
+~~~~~~~~
+
+You can assert every reset while every clock is stopped, as when the PLL has not
+yet locked. The resets act asynchronously, so every ``laneN_grant`` reads
+``0000`` and ``out_valid`` is 0 before the first clock edge. Start the clocks
+with the resets still asserted, and release each reset while its clock runs,
+because each release passes through a two-flop synchronizer. The order of the
+releases is free. A core that leaves reset before the ring is loaded uses the
+reset values until the ring has been loaded.
+
+``ring_clk`` may stop between ring accesses. A core reset while it is stopped
+acts as usual, but the fresh copy of the shadow register arrives only once
+``ring_clk`` runs again, and until then the core uses the reset values.
 
 Scan
 ----

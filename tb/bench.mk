@@ -27,7 +27,8 @@ BENCH_RUNS := \
   "+test=reconfig" \
   "+test=directed" \
   "+test=random +seed=1" \
-  "+test=random +seed=2"
+  "+test=random +seed=2" \
+  "+test=powerup"
 
 PERIOD_NS ?= 7.2727
 

@@ -29,11 +29,6 @@ package graupel_bench;
   // lanes left out of LANE_ENABLE, as seen at the grant pins
   real lane_off_from_ns[LANES];
   real lane_off_until_ns[LANES];
-  real enable_changed_ns = -1.0e9;
-
-  // output side
-  real ready_stall_end_ns = -1.0e9;
-  bit ready_stalled = 0;
 
   // held events of each die
   event_t held[LANES][$];
@@ -55,6 +50,7 @@ package graupel_bench;
   corruption_t corrupt_next[LANES];
   bit hold_requests[LANES];
   bit request_now[LANES];
+  bit repeat_row[LANES];
   real lane_release_ns[LANES];
   real lane_reset_ns[LANES];
   real row_start_delay_ns[LANES];
@@ -64,10 +60,6 @@ package graupel_bench;
   bit reset_idle_due[LANES];
 
   // grant statistics
-  real largest_uncontended_ns = 0;
-  int uncontended_requests = 0;
-  real largest_contended_ns = 0;
-  int contended_requests = 0;
   int equal_grant_pairs = 0;
   int pause_grants = 0;
   int event_grants = 0;
@@ -88,6 +80,86 @@ package graupel_bench;
     return $realtime / 1.0ns;
   endfunction
 
+  // Delays of the block between its pins and the events that the definition of an
+  // uncontended request uses, with a margin over the RTL's pipeline: capture, FIFO
+  // pointer synchronizer and decoder for a request, grant register and toggle
+  // synchronizer for a grant, slot timer and lane order for a row grant.
+  localparam real DECODE_MIN_NS = 40.0;
+  localparam real DECODE_MAX_NS = 51.0;
+  localparam real ISSUE_MIN_NS = 25.0;
+  localparam real ISSUE_MAX_NS = 40.0;
+  localparam real SLOT_MIN_NS = 33.0;
+  localparam real SLOT_MAX_NS = 46.0;
+  localparam real TICK_LAG_NS = 60.0;
+  localparam int GUARD_CYCLES = 97;
+  localparam real TURNAROUND_LIMIT_NS = 160.0;
+
+  // every good request a die sent, and what answered it
+  typedef enum int {ANSWER_NONE, ANSWER_EVENTS, ANSWER_PAUSE, ANSWER_IDLE, ANSWER_CUT, ANSWER_DISCARD}
+    answer_t;
+
+  typedef struct {
+    int      lane;
+    real     sent_ns;
+    real     answer_ns;
+    answer_t answer;
+  } request_t;
+
+  request_t requests[$];
+  int open_request[LANES] = '{-1, -1, -1, -1};
+
+  // row slots by their first row grant at the pins; per lane the row grant and the end of
+  // the lane's segment (CRC word, or cut by a reset)
+  typedef struct {
+    real pin_ns;
+    real row_grant_ns[LANES];
+    real row_end_ns[LANES];
+  } slot_t;
+
+  slot_t slots[$];
+
+  // pauses at the grant pins; a bound marked exact is a reset port, else a grant
+  typedef struct {
+    real from_ns;
+    bit  from_exact;
+    real until_ns;
+    bit  until_exact;
+  } pause_t;
+
+  pause_t pauses[LANES][$];
+
+  // resets, alignments, enable changes, bad event bursts and microsecond ticks
+  real core_reset_log[$];
+  real core_release_log[$];
+  real lane_reset_log[LANES][$];
+  real align_log[$];
+  real enable_change_log[$];
+  logic [3:0] enable_value_log[$];
+  real bad_burst_ns[LANES][$];
+  int bad_burst_events[LANES][$];
+  real tick_ns[longint];
+  int shortest_window_us = WINDOW_US_RESET;
+
+  // results of the turnaround check
+  int requests_total = 0;
+  int requests_uncontended = 0;
+  int requests_timed = 0;
+  real largest_timed_ns = 0;
+  real smallest_timed_ns = 1.0e9;
+  int requests_contended = 0;
+  int requests_undecided = 0;
+  int requests_paused = 0;
+  int requests_reset = 0;
+  int requests_other = 0;
+  int contended_by_row = 0;
+  int contended_by_guard = 0;
+  int contended_by_alignment = 0;
+  int undecided_by_guard = 0;
+  int undecided_by_credit = 0;
+  int undecided_by_pause = 0;
+  int undecided_by_other = 0;
+  real largest_contended_ns = 0;
+
   function automatic void fail(string message);
     board.now_ns = now_ns();
     board.error(message);
@@ -96,6 +168,57 @@ package graupel_bench;
   // block time of the die time, once the offset is known
   function automatic longint current_block_time();
     return (die_us + board.time_offset) & 64'hFF_FFFF;
+  endfunction
+
+  // log a request when its words start, and its answer
+  function automatic void request_started(int lane);
+    request_t r;
+    r.lane = lane;
+    r.sent_ns = -1.0;
+    r.answer_ns = -1.0;
+    r.answer = ANSWER_NONE;
+    requests.push_back(r);
+    open_request[lane] = requests.size() - 1;
+  endfunction
+
+  function automatic void request_sent(int lane);
+    if (open_request[lane] >= 0)
+      requests[open_request[lane]].sent_ns = now_ns();
+  endfunction
+
+  function automatic void request_answered(int lane, answer_t answer, real at_ns);
+    if (open_request[lane] < 0)
+      return;
+    requests[open_request[lane]].answer = answer;
+    requests[open_request[lane]].answer_ns = at_ns;
+    open_request[lane] = -1;
+  endfunction
+
+  // pause bounds
+  function automatic void pause_begins(int lane, real at_ns, bit exact);
+    pause_t p;
+    p.from_ns = at_ns;
+    p.from_exact = exact;
+    p.until_ns = 1.0e18;
+    p.until_exact = 0;
+    pauses[lane].push_back(p);
+  endfunction
+
+  function automatic void pause_ends(int lane, real at_ns, bit exact);
+    int last;
+    last = pauses[lane].size() - 1;
+    if (last < 0 || pauses[lane][last].until_ns < 1.0e17)
+      return;
+    pauses[lane][last].until_ns = at_ns;
+    pauses[lane][last].until_exact = exact;
+  endfunction
+
+  // a reset ends the row slot of every lane whose segment had not ended
+  function automatic void rows_cut(int lane, real at_ns);
+    if (slots.size() == 0)
+      return;
+    if (slots[slots.size() - 1].row_end_ns[lane] < 0)
+      slots[slots.size() - 1].row_end_ns[lane] = at_ns;
   endfunction
 
   // start of the open window, from the newest header and the window length in force
@@ -110,6 +233,420 @@ package graupel_bench;
     while (start + core_config.window_us <= block_now)
       start += core_config.window_us;
     return start;
+  endfunction
+
+  // three-valued results of the uncontended conditions
+  localparam int NO = 0;
+  localparam int YES = 1;
+  localparam int MAYBE = 2;
+
+  function automatic int combine(int a, int b);
+    if (a == b)
+      return a;
+    return MAYBE;
+  endfunction
+
+  function automatic int core_resets_before(real at_ns);
+    int count;
+    count = 0;
+    foreach (core_reset_log[i])
+      if (core_reset_log[i] <= at_ns)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit core_reset_between(real from_ns, real until_ns);
+    foreach (core_reset_log[i])
+      if (core_reset_log[i] > from_ns && core_reset_log[i] < until_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // a reset that meets the request on its way in or before it could be answered
+  function automatic bit reset_meets(request_t r);
+    real until_ns;
+    until_ns = r.sent_ns + DECODE_MAX_NS + TURNAROUND_LIMIT_NS;
+    foreach (core_reset_log[i]) begin
+      real released;
+      released = (i < core_release_log.size()) ? core_release_log[i] : 1.0e18;
+      if (core_reset_log[i] <= until_ns && released + 100.0 >= r.sent_ns - 30.0)
+        return 1;
+    end
+    foreach (lane_reset_log[r.lane][i])
+      if (lane_reset_log[r.lane][i] >= r.sent_ns - 30.0 && lane_reset_log[r.lane][i] <= until_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // row slot at a decode time, all slot starts shifted back from their pins by one amount:
+  // 1 allows a grant, 0 in the lane's row slot, 2 too close to the next slot start
+  function automatic int slot_allows(request_t r, real at_ns, real shift_ns);
+    int last;
+    real next_ns;
+    real period_ns;
+    last = -1;
+    foreach (slots[i])
+      if (slots[i].pin_ns - shift_ns <= at_ns)
+        last = i;
+    if (last < 0) begin
+      if (slots.size() == 0)
+        return 2;
+      next_ns = slots[0].pin_ns - shift_ns;
+    end else begin
+      // the lane's row slot lasts until its segment has ended ahead of the request
+      if (slots[last].row_grant_ns[r.lane] >= 0 &&
+          !(slots[last].row_end_ns[r.lane] >= 0 && slots[last].row_end_ns[r.lane] <= r.sent_ns))
+        return 0;
+
+      // next slot start, predicted from the last period where a core reset intervenes
+      if (last + 1 < slots.size() && !core_reset_between(slots[last].pin_ns, slots[last + 1].pin_ns)) begin
+        next_ns = slots[last + 1].pin_ns - shift_ns;
+      end else begin
+        period_ns = ROW_TIME_RESET * core_period_ns;
+        if (last > 0 && !core_reset_between(slots[last - 1].pin_ns, slots[last].pin_ns))
+          period_ns = $rtoi((slots[last].pin_ns - slots[last - 1].pin_ns) / core_period_ns + 0.5) *
+                      core_period_ns;
+        next_ns = slots[last].pin_ns - shift_ns + period_ns;
+      end
+    end
+    return (next_ns - at_ns >= GUARD_CYCLES * core_period_ns) ? 1 : 2;
+  endfunction
+
+  // paused at the decode, from the pause and idle grants and the resets
+  function automatic int paused_at(int lane, real t0, real t1);
+    int state;
+    state = NO;
+    foreach (pauses[lane][i]) begin
+      real from_low;
+      real from_high;
+      real until_low;
+      real until_high;
+      from_low = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : ISSUE_MAX_NS);
+      from_high = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : ISSUE_MIN_NS);
+      until_low = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : ISSUE_MAX_NS);
+      until_high = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : ISSUE_MIN_NS);
+      if (t0 >= from_high && t1 < until_low)
+        return YES;
+      if (t1 >= from_low && t0 < until_high)
+        state = MAYBE;
+    end
+    return state;
+  endfunction
+
+  // timebase aligned since the last core reset
+  function automatic int aligned_at(real t0, real t1);
+    int resets;
+    real reset_ns;
+    resets = core_resets_before(t1);
+    reset_ns = (resets > 0) ? core_reset_log[resets - 1] : 0.0;
+    foreach (align_log[i])
+      if (align_log[i] > reset_ns) begin
+        if (t0 >= align_log[i] + TICK_LAG_NS)
+          return YES;
+        if (t1 >= align_log[i])
+          return MAYBE;
+        return NO;
+      end
+    return NO;
+  endfunction
+
+  // lane enabled, unsure for two slots after a change is written
+  function automatic int enabled_at(int lane, real t0, real t1);
+    logic [3:0] value;
+    value = 4'b1111;
+    foreach (enable_change_log[i]) begin
+      if (enable_change_log[i] > t1)
+        break;
+      if (enable_change_log[i] > t0 - 2.0 * 2047 * core_period_ns && enable_value_log[i][lane] != value[lane])
+        return MAYBE;
+      value = enable_value_log[i];
+    end
+    return value[lane] ? YES : NO;
+  endfunction
+
+  // the microsecond tick of a window's start at the pins
+  function automatic bit window_start_ns(window_record window, output real start_ns);
+    longint die_time;
+    start_ns = 0;
+    if (window.offset < 0)
+      return 0;
+    die_time = (window.start - window.offset) & 64'hFF_FFFF;
+    if (!tick_ns.exists(die_time))
+      return 0;
+    start_ns = tick_ns[die_time];
+    return 1;
+  endfunction
+
+  // Lower bound of the lane's credit on the bank of one window: the plan's credit is
+  // 254 free bank entries less the window's entries, plus WB_DEPTH - 2 less the entries
+  // held in the write buffer and its stage (at most WB_DEPTH + 2), so at least
+  // 250 less the window's events and time-high words.
+  function automatic int room_bound(request_t r, window_record window, real start_ns);
+    int entries;
+    longint upper;
+    bit have_upper;
+    entries = 0;
+    have_upper = 0;
+    upper = 0;
+    foreach (window.sent_ns[r.lane][i])
+      if (window.sent_ns[r.lane][i] < r.sent_ns) begin
+        entries++;
+        if (!have_upper || window.upper[r.lane][i] != upper) begin
+          entries++;
+          upper = window.upper[r.lane][i];
+          have_upper = 1;
+        end
+      end
+
+    // a bad burst adds a time-high word after its rollback, and holds its events until then
+    foreach (bad_burst_ns[r.lane][i])
+      if (bad_burst_ns[r.lane][i] < r.sent_ns && bad_burst_ns[r.lane][i] > start_ns - 3000.0) begin
+        entries++;
+        if (r.sent_ns - bad_burst_ns[r.lane][i] < 300.0)
+          entries += bad_burst_events[r.lane][i];
+      end
+    return 250 - entries;
+  endfunction
+
+  // a window can close early only once some lane's bank of it is nearly full
+  function automatic bit bank_nearly_full(window_record window, real at_ns);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_nearly_full(window, lane, at_ns))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit lane_nearly_full(window_record window, int lane, real at_ns);
+    int entries;
+    longint upper;
+    bit have_upper;
+    entries = 0;
+    have_upper = 0;
+    upper = 0;
+    foreach (window.sent_ns[lane][i])
+      if (window.sent_ns[lane][i] < at_ns) begin
+        entries++;
+        if (!have_upper || window.upper[lane][i] != upper) begin
+          entries++;
+          upper = window.upper[lane][i];
+          have_upper = 1;
+        end
+      end
+    return entries >= 240;
+  endfunction
+
+  // The early close comes when a full lane's next event reaches the bank writer, at most
+  // its decode and a full write buffer (about 450 ns) after that event's burst left the die.
+  function automatic real early_close_bound(window_record windows[$], int current);
+    real latest;
+    latest = -1.0e18;
+    for (int lane = 0; lane < LANES; lane++) begin
+      real next_ns;
+      if (!lane_nearly_full(windows[current], lane, 1.0e18))
+        continue;
+      next_ns = 1.0e18;
+      for (int w = current + 1; w < windows.size() && next_ns > 1.0e17; w++)
+        if (windows[w].sent_ns[lane].size() > 0)
+          next_ns = windows[w].sent_ns[lane][0];
+      if (next_ns > latest)
+        latest = next_ns;
+    end
+    return latest + 600.0;
+  endfunction
+
+  // While the bank that the credit counts may not be written, the credit is WB_DEPTH - 2
+  // less the entries held, which are at most the lane's events bound for later windows,
+  // one verdict for each of their bursts, and the stage and a push.
+  function automatic int blocked_bound(request_t r, window_record windows[$], int current);
+    int held;
+    real first_ns;
+    real burst_ns;
+    held = 2;
+    first_ns = 1.0e18;
+    burst_ns = -1.0;
+    for (int w = current + 1; w < windows.size(); w++)
+      foreach (windows[w].sent_ns[r.lane][i])
+        if (windows[w].sent_ns[r.lane][i] < r.sent_ns) begin
+          held++;
+          if (windows[w].sent_ns[r.lane][i] < first_ns)
+            first_ns = windows[w].sent_ns[r.lane][i];
+          if (windows[w].sent_ns[r.lane][i] != burst_ns) begin
+            burst_ns = windows[w].sent_ns[r.lane][i];
+            held++;
+          end
+        end
+    foreach (bad_burst_ns[r.lane][i])
+      if (bad_burst_ns[r.lane][i] >= first_ns && bad_burst_ns[r.lane][i] < r.sent_ns)
+        held += bad_burst_events[r.lane][i] + 1;
+    return 14 - held;
+  endfunction
+
+  // credit of at least 8 events at the decode
+  function automatic int credit_at(request_t r, real t0, real t1);
+    int resets;
+    int lowest;
+    bit found;
+    window_record windows[$];
+    resets = core_resets_before(t0);
+    if (core_resets_before(t1) != resets)
+      return MAYBE;
+    foreach (board.window_log[w])
+      if (board.window_log[w].core_resets == resets)
+        windows.push_back(board.window_log[w]);
+    lowest = 1000;
+    found = 0;
+    foreach (windows[w]) begin
+      real start_ns;
+      real next_ns;
+      if (!window_start_ns(windows[w], start_ns))
+        return MAYBE;
+      if (start_ns > t1)
+        break;
+
+      // the window is open at the decode unless the next one surely started before it
+      if (w + 1 < windows.size()) begin
+        if (!window_start_ns(windows[w + 1], next_ns))
+          return MAYBE;
+        if (next_ns + TICK_LAG_NS <= t0)
+          continue;
+      end else if (resets < core_reset_log.size() &&
+                   t1 >= start_ns + 1000.0 * shortest_window_us) begin
+        // windows that a later core reset cut off never came out
+        return MAYBE;
+      end
+      found = 1;
+
+      // after an early close the credit counts the next window's bank, which may be written
+      // only once the window before this one has been drained
+      if (!windows[w].overflow || !bank_nearly_full(windows[w], t1) ||
+          t0 <= early_close_bound(windows, w)) begin
+        if (room_bound(r, windows[w], start_ns) < lowest)
+          lowest = room_bound(r, windows[w], start_ns);
+      end
+      if (windows[w].overflow && bank_nearly_full(windows[w], t1)) begin
+        real after_ns;
+        if (w > 0 && windows[w - 1].trailer_ns >= t0 && blocked_bound(r, windows, w) < lowest)
+          lowest = blocked_bound(r, windows, w);
+        if (w + 1 < windows.size() && windows[w + 1].overflow && bank_nearly_full(windows[w + 1], t1))
+          return MAYBE;
+        if (w + 1 < windows.size()) begin
+          if (!window_start_ns(windows[w + 1], after_ns))
+            return MAYBE;
+          if (room_bound(r, windows[w + 1], after_ns) < lowest)
+            lowest = room_bound(r, windows[w + 1], after_ns);
+        end
+      end
+    end
+    if (!found)
+      return MAYBE;
+    return (lowest >= 8) ? YES : MAYBE;
+  endfunction
+
+  // Judge every request against the definition of an uncontended request once the run has
+  // drained, and hold each uncontended one to the turnaround limit.
+  function automatic void judge_requests();
+    foreach (requests[n]) begin
+      request_t r;
+      real t0;
+      real t1;
+      real turnaround;
+      int slot_state;
+      int slot_reason;
+      int pause_state;
+      int align_state;
+      int credit_state;
+      int enable_state;
+
+      r = requests[n];
+      if (r.sent_ns < 0)
+        continue;
+      requests_total++;
+      t0 = r.sent_ns + DECODE_MIN_NS;
+      t1 = r.sent_ns + DECODE_MAX_NS;
+      turnaround = r.answer_ns - r.sent_ns;
+
+      // set aside requests that a reset meets, and answers that came before the CRC word
+      if (reset_meets(r)) begin
+        requests_reset++;
+        continue;
+      end
+      if (r.answer != ANSWER_NONE && r.answer_ns < r.sent_ns) begin
+        requests_other++;
+        continue;
+      end
+      pause_state = paused_at(r.lane, t0, t1);
+      if (pause_state == YES) begin
+        requests_paused++;
+        continue;
+      end
+
+      // evaluate the conditions at both ends of the decode and the slot start ranges
+      slot_reason = slot_allows(r, t0, SLOT_MIN_NS);
+      slot_state = (slot_reason == 1) ? YES : NO;
+      slot_state = combine(slot_state, (slot_allows(r, t0, SLOT_MAX_NS) == 1) ? YES : NO);
+      slot_state = combine(slot_state, (slot_allows(r, t1, SLOT_MIN_NS) == 1) ? YES : NO);
+      slot_state = combine(slot_state, (slot_allows(r, t1, SLOT_MAX_NS) == 1) ? YES : NO);
+      align_state = aligned_at(t0, t1);
+      enable_state = enabled_at(r.lane, t0, t1);
+      credit_state = credit_at(r, t0, t1);
+
+      if (slot_state == NO || align_state == NO || enable_state == NO) begin
+        requests_contended++;
+        if (slot_state == NO && slot_reason == 0)
+          contended_by_row++;
+        else if (slot_state == NO)
+          contended_by_guard++;
+        else
+          contended_by_alignment++;
+        if (r.answer == ANSWER_EVENTS && turnaround > largest_contended_ns)
+          largest_contended_ns = turnaround;
+        continue;
+      end
+      if (slot_state == MAYBE || align_state == MAYBE || enable_state == MAYBE ||
+          pause_state == MAYBE || credit_state == MAYBE) begin
+        requests_undecided++;
+        if (slot_state == MAYBE)
+          undecided_by_guard++;
+        else if (credit_state == MAYBE)
+          undecided_by_credit++;
+        else if (pause_state == MAYBE)
+          undecided_by_pause++;
+        else
+          undecided_by_other++;
+        continue;
+      end
+
+      // uncontended: an event grant within the limit
+      requests_uncontended++;
+      board.now_ns = r.sent_ns;
+      if (r.answer != ANSWER_EVENTS) begin
+        board.error($sformatf("lane %0d: uncontended request sent at %0.1f ns ended by %s",
+                              r.lane, r.sent_ns, r.answer.name()));
+        continue;
+      end
+      if (turnaround > TURNAROUND_LIMIT_NS)
+        board.error($sformatf("lane %0d: uncontended request sent at %0.1f ns granted after %0.1f ns",
+                              r.lane, r.sent_ns, turnaround));
+      if (turnaround < DECODE_MIN_NS + ISSUE_MIN_NS)
+        board.error($sformatf("lane %0d: request sent at %0.1f ns granted after %0.1f ns, %s",
+                              r.lane, r.sent_ns, turnaround,
+                              "faster than the decode and grant delays that the bench assumes"));
+      requests_timed++;
+      if (turnaround > largest_timed_ns)
+        largest_timed_ns = turnaround;
+      if (turnaround < smallest_timed_ns)
+        smallest_timed_ns = turnaround;
+    end
+
+    $display("requests: %0d sent, %0d uncontended, %0d timed (%0.1f to %0.1f ns)",
+             requests_total, requests_uncontended, requests_timed,
+             (requests_timed > 0) ? smallest_timed_ns : 0.0, largest_timed_ns);
+    $display("requests: %0d contended (row slot %0d, slot guard %0d, alignment or lane enable %0d, largest granted %0.1f ns)",
+             requests_contended, contended_by_row, contended_by_guard, contended_by_alignment,
+             largest_contended_ns);
+    $display("requests: %0d undecided (slot guard %0d, credit %0d, pause %0d, other %0d), %0d in a pause, %0d met by a reset, %0d answered early",
+             requests_undecided, undecided_by_guard, undecided_by_credit, undecided_by_pause,
+             undecided_by_other, requests_paused, requests_reset, requests_other);
   endfunction
 
 endpackage

@@ -15,8 +15,8 @@ module graupel_die
   input  logic       enable
 );
 
-  typedef enum int {BURST_NONE, BURST_ROW_SEGMENT, BURST_EVENT, BURST_REQUEST_WORDS, BURST_ACK}
-    burst_kind_t;
+  typedef enum int {BURST_NONE, BURST_ROW_SEGMENT, BURST_EVENT, BURST_REQUEST_WORDS, BURST_ACK,
+                    BURST_ROW_REPEAT} burst_kind_t;
 
   // transmit state
   logic [17:0] current_word;
@@ -27,6 +27,8 @@ module graupel_die
   bit burst_bad;
   event_t burst_events[$];
   logic [15:0] burst_payload[$];
+  logic [15:0] row_words[$];
+  bit repeat_due;
   int burst_slot;
   real burst_end_ns;
   int burst_end_count;
@@ -44,7 +46,6 @@ module graupel_die
   bit request_outstanding;
   int request_count;
   real request_crc_ns;
-  bit request_uncontended;
   real wait_start_us;
   bit waiting;
   real request_retry_ns;
@@ -97,6 +98,7 @@ module graupel_die
     rows_sent = 0;
     burst_end_ns = -1.0e9;
     burst_end_count = 0;
+    repeat_due = 0;
     #(PHASE_NS * 1.0ns);
     fork
       forever begin
@@ -131,9 +133,14 @@ module graupel_die
   function automatic void drop_link(string reason);
     if (burst_kind != BURST_NONE) begin
       $display("[%0.0f ns] lane %0d: %s cuts a burst in progress", now_ns(), LANE, reason);
-      if (burst_kind == BURST_EVENT || burst_kind == BURST_ROW_SEGMENT)
+      // a cut burst may be counted as bad once the next header arrives
+      if (!core_in_reset)
         board.cut_bursts++;
+      if (burst_kind == BURST_ROW_SEGMENT && burst_slot < slots.size())
+        slots[burst_slot].row_end_ns[LANE] = now_ns();
     end
+    if (request_outstanding)
+      request_answered(LANE, ANSWER_CUT, grant_change_ns);
     transmit = {};
     burst_kind = BURST_NONE;
     pending_row = 0;
@@ -150,6 +157,10 @@ module graupel_die
         board.mark_optional(LANE, burst_end_count);
       board.now_ns = now_ns();
       board.lane_reset(LANE);
+      lane_reset_log[LANE].push_back(now_ns());
+      pause_ends(LANE, now_ns(), 1);
+      rows_cut(LANE, now_ns());
+      reset_idle_due[LANE] = 0;
       after_lane_reset = 1;
       request_due_after_pause = 0;
     end
@@ -204,6 +215,8 @@ module graupel_die
     if (grant == 4'b0000) begin
       if (request_outstanding)
         $display("[%0.0f ns] lane %0d: grant 0000 ends the outstanding request", now_ns(), LANE);
+      if (!core_in_reset)
+        pause_ends(LANE, grant_change_ns, 0);
       drop_link("grant 0000");
       take_reset_idle();
       return;
@@ -215,8 +228,11 @@ module graupel_die
     case (code)
       GRANT_IDLE: begin
         // a request still on the wire reaches the block after the idle, so it stays
-        if (burst_kind != BURST_REQUEST_WORDS)
+        if (burst_kind != BURST_REQUEST_WORDS && request_outstanding) begin
           request_outstanding = 0;
+          request_answered(LANE, ANSWER_IDLE, grant_change_ns);
+        end
+        pause_ends(LANE, grant_change_ns, 0);
         take_reset_idle();
         paused = 0;
         pending_row = 0;
@@ -239,6 +255,7 @@ module graupel_die
         pause_follows_request = burst_kind == BURST_REQUEST_WORDS ||
                                 (request_outstanding && now_ns() - request_crc_ns < 300.0);
         take_request_answer(0);
+        pause_begins(LANE, grant_change_ns, 0);
         paused = 1;
         pause_ack_due = 1;
         pause_answered = 0;
@@ -315,26 +332,12 @@ module graupel_die
                      limit, spare));
   endfunction
 
-  // turnaround from the request's CRC word at the pins to the grant at the pins
+  // an event or pause grant answers the request; the turnaround is judged after the run
   function automatic void take_request_answer(bit event_grant);
-    real turnaround;
     if (!request_outstanding)
       return;
     request_outstanding = 0;
-    turnaround = grant_change_ns - request_crc_ns;
-    if (request_uncontended && event_grant) begin
-      uncontended_requests++;
-      if (turnaround > largest_uncontended_ns)
-        largest_uncontended_ns = turnaround;
-      if (turnaround > 160.0)
-        fail($sformatf("lane %0d: uncontended request granted after %0.1f ns", LANE, turnaround));
-    end else begin
-      contended_requests++;
-      if (turnaround > largest_contended_ns)
-        largest_contended_ns = turnaround;
-      if (request_uncontended)
-        $display("[%0.0f ns] lane %0d: uncontended request answered by pause", now_ns(), LANE);
-    end
+    request_answered(LANE, event_grant ? ANSWER_EVENTS : ANSWER_PAUSE, grant_change_ns);
   endfunction
 
   // events held past 900 us without an event grant are discarded
@@ -347,46 +350,10 @@ module graupel_die
              held[LANE].size());
     board.die_discard_times[LANE].push_back(now_ns());
     held[LANE] = {};
+    if (request_outstanding)
+      request_answered(LANE, ANSWER_DISCARD, now_ns());
     request_outstanding = 0;
     wait_start_us = real'(die_us);
-  endfunction
-
-  // uncontended as the specification defines it, judged from the pins
-  function automatic bit judge_uncontended();
-    real now;
-    int recent;
-    now = now_ns();
-    if (aligned_ns < 0 || now - aligned_ns < 2000.0)
-      return 0;
-    if (slot_index < 0 || burst_slot != slot_index || rows_sent == 0)
-      return 0;
-    if (next_slot_ns - now < 1100.0 || now - slot_start_ns < 300.0)
-      return 0;
-    if (now - row_time_changed_ns < 30000.0 || now - enable_changed_ns < 30000.0)
-      return 0;
-    if (paused || ready_stalled || now - ready_stall_end_ns < 30000.0)
-      return 0;
-    if (now - lane_release_ns[LANE] < 3000.0)
-      return 0;
-    recent = 0;
-    foreach (board.expected[LANE][i])
-      if (board.expected[LANE][i].die_time >= die_us - 13)
-        recent++;
-    if (recent > 160)
-      return 0;
-    if (board.offset_known && board.align_die_time >= 0) begin
-      longint position;
-      longint start;
-      start = current_window_start();
-      position = current_block_time() - start;
-      if (position >= core_config.window_us - 2 &&
-          (!board.have_window || board.window_start[board.window_start.size() - 1] <
-                                 start - core_config.window_us))
-        return 0;
-      if (position < 1)
-        return 0;
-    end
-    return 1;
   endfunction
 
   // start a burst: header, payload and CRC word
@@ -408,6 +375,7 @@ module graupel_die
     board.now_ns = now_ns();
     board.row_segment_started(burst_slot);
     row_burst(slot_row, burst_payload, words);
+    row_words = words;
     bad = 0;
     if (corrupt_next[LANE] == CORRUPT_ROW_SEGMENT) begin
       words[words.size() - 1] ^= 16'h0100;
@@ -464,6 +432,8 @@ module graupel_die
                corruption.name(), count);
       corrupt_next[LANE] = CORRUPT_NONE;
       board.bad_bursts++;
+      bad_burst_ns[LANE].push_back(now_ns() + 10.0 * words.size());
+      bad_burst_events[LANE].push_back(count);
     end
     events_sent += count;
     start_burst(BURST_EVENT, words, bad);
@@ -485,6 +455,8 @@ module graupel_die
     request_outstanding = !bad;
     if (bad)
       request_retry_ns = now_ns() + 1000.0;
+    else
+      request_started(LANE);
     if (!waiting) begin
       waiting = 1;
       wait_start_us = real'(die_us);
@@ -515,9 +487,16 @@ module graupel_die
       BURST_ROW_SEGMENT: begin
         board.now_ns = now_ns();
         board.row_segment(burst_slot, LANE, burst_payload, burst_bad);
+        if (burst_slot < slots.size())
+          slots[burst_slot].row_end_ns[LANE] = now_ns();
         rows_sent++;
+        repeat_due = repeat_row[LANE];
       end
+      BURST_ROW_REPEAT:
+        repeat_row[LANE] = 0;
       BURST_EVENT: begin
+        foreach (burst_events[i])
+          burst_events[i].sent_ns = now_ns();
         if (!burst_bad)
           board.events_committed(LANE, burst_events);
         burst_end_ns = now_ns();
@@ -527,7 +506,8 @@ module graupel_die
         request_crc_ns = now_ns();
         if (!paused)
           request_due_after_pause = 0;
-        request_uncontended = judge_uncontended();
+        if (!burst_bad)
+          request_sent(LANE);
       end
       BURST_ACK:
         if (!burst_bad)
@@ -545,6 +525,10 @@ module graupel_die
     return burst_kind == BURST_EVENT && transmit.size() > words_left;
   endfunction
 
+  function automatic bit sending_row(int words_left);
+    return burst_kind == BURST_ROW_SEGMENT && transmit.size() > words_left;
+  endfunction
+
   // next lane word {H, V, data}
   function automatic logic [17:0] choose_word();
     logic [15:0] word;
@@ -557,7 +541,15 @@ module graupel_die
       return '0;
 
     if (transmit.size() == 0) begin
-      if (pending_row) begin
+      if (repeat_due) begin
+        // the same segment again at once, which its used grant does not allow
+        repeat_due = 0;
+        board.bad_bursts++;
+        if (board.find_row(burst_slot) != null)
+          board.find_row(burst_slot).loose[LANE] = 1;
+        $display("[%0.0f ns] lane %0d: row %0d sent again without a grant", now_ns(), LANE, slot_row);
+        start_burst(BURST_ROW_REPEAT, row_words, 1);
+      end else if (pending_row) begin
         // start the segment late when told to, still inside the 200 ns allowed
         if (now_ns() - grant_change_ns < row_start_delay_ns[LANE])
           return '0;

@@ -31,6 +31,7 @@ package graupel_model;
     longint      die_time;
     int          lane;
     bit          optional;
+    real         sent_ns;
   } event_t;
 
   // configuration word
@@ -316,6 +317,18 @@ package graupel_model;
     endfunction
   endclass
 
+  // one window as it came out: its start, and each lane's events with the time their burst
+  // left the die, for the credit bound of the grant turnaround check
+  class window_record;
+    int core_resets;
+    longint start;
+    longint offset;
+    bit overflow;
+    real trailer_ns;
+    real sent_ns[LANES][$];
+    longint upper[LANES][$];
+  endclass
+
   // output stream scoreboard
   class scoreboard;
     int errors;
@@ -343,6 +356,10 @@ package graupel_model;
     bit exact_windows;
     bit have_window;
     int windows_seen;
+
+    // every window of the run, across core resets
+    window_record window_log[$];
+    int core_resets;
 
     // windows since the core reset: start time, newest in-window event, trailer time
     longint window_start[$];
@@ -398,6 +415,7 @@ package graupel_model;
       rows_dropped = 0;
       rows_incomplete = 0;
       windows_seen = 0;
+      core_resets = 0;
       clear_after_reset();
     endfunction
 
@@ -445,6 +463,7 @@ package graupel_model;
         pending += expected[k].size();
       $display("scoreboard: core reset, %0d events and %0d rows in flight are given up",
                pending, rows.size());
+      core_resets++;
       clear_after_reset();
     endfunction
 
@@ -675,6 +694,7 @@ package graupel_model;
       int lane_entries[LANES];
       longint lane_upper[LANES];
       bit lane_started[LANES];
+      window_record record;
 
       header = packet_words[0];
       last_word = packet_words[packet_words.size() - 1];
@@ -703,6 +723,12 @@ package graupel_model;
         error($sformatf("window %0d comes out where window %0d is due", window, index & 16'hFFFF));
       window_start.push_back(start);
       window_trailer_die.push_back(die_now);
+      record = new();
+      record.core_resets = core_resets;
+      record.start = start;
+      record.overflow = header[0];
+      record.trailer_ns = now_ns;
+      window_log.push_back(record);
       frame_flag_seen.push_back(header[1]);
       frame_number_seen.push_back(int'(header[43:28]));
       check_window_start(index);
@@ -753,6 +779,8 @@ package graupel_model;
             longint difference;
             matched = 1;
             void'(expected[lane].pop_front());
+            record.sent_ns[lane].push_back(head.sent_ns);
+            record.upper[lane].push_back(event_times[i] >> 10);
             difference = (event_times[i] - head.die_time) & 64'hFF_FFFF;
             if (difference[9:0] != 0)
               error($sformatf("lane %0d event %h: time %0d does not extend die time %0d",
@@ -782,6 +810,7 @@ package graupel_model;
       end
 
       check_deferred();
+      record.offset = offset_known ? time_offset : -1;
 
       // the model's order, time-high words and packing
       merge_window(event_words, event_times, expected_entries);

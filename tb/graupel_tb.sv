@@ -102,12 +102,16 @@ module graupel_tb;
   longint generation_start_us;
   longint generation_stop_us;
 
-  // clocks
+  // clocks; a stopped clock stays low and keeps its phase
+  bit core_clock_stopped;
+  bit ring_clock_stopped;
+
   initial begin
     core_clk = 0;
     forever begin
       #(period_ns * 0.5ns);
-      core_clk = ~core_clk;
+      if (!core_clock_stopped || core_clk)
+        core_clk = ~core_clk;
     end
   end
 
@@ -116,7 +120,8 @@ module graupel_tb;
     #2.1ns;
     forever begin
       #20ns;
-      ring_clk = ~ring_clk;
+      if (!ring_clock_stopped || ring_clk)
+        ring_clk = ~ring_clk;
     end
   end
 
@@ -147,12 +152,14 @@ module graupel_tb;
       second_tick = 0;
       if (!core_in_reset && aligned_ns < 0) begin
         aligned_ns = now_ns();
+        align_log.push_back(aligned_ns);
         board.align_die_time = die_us;
         $display("[%0.0f ns] timebase aligned at die time %0d", now_ns(), die_us);
       end
     end else if (--tick_countdown <= 0) begin
       tick = 1;
       die_us++;
+      tick_ns[die_us] = now_ns();
       cycles_since_tick = 0;
       if (fast_tick_cycles > 0) begin
         tick_countdown = fast_tick_cycles;
@@ -234,7 +241,7 @@ module graupel_tb;
     now = now_ns();
     if (core_in_reset || !die_enable)
       return;
-    if (slot_index >= 0 && now - slot_start_ns < 300.0 * period_ns)
+    if (slot_index >= 0 && now - slot_start_ns < 300.0 * period_ns && slot_start_ns > core_reset_ns)
       return;
     if (slot_index >= 0 && !skip_slot_check) begin
       interval = (now - slot_start_ns) / period_ns;
@@ -252,6 +259,15 @@ module graupel_tb;
     frame_pending = 0;
     slot_start_ns = now;
     next_slot_ns = now + row_time * period_ns;
+    begin
+      slot_t slot;
+      slot.pin_ns = now;
+      foreach (slot.row_grant_ns[k]) begin
+        slot.row_grant_ns[k] = -1.0;
+        slot.row_end_ns[k] = -1.0;
+      end
+      slots.push_back(slot);
+    end
     for (int k = 0; k < 4; k++) begin
       in_reset[k] = !lane_rst_n[k];
       unsure[k] = (!lane_rst_n[k] && now - lane_reset_ns[k] < 300.0) ||
@@ -265,28 +281,23 @@ module graupel_tb;
     logic [3:0] seen;
     initial seen = '0;
     always @(lane_grant[k]) begin
-      if (lane_grant[k][2:0] == GRANT_ROW && lane_grant[k] != seen && lane_rst_n[k])
+      if (lane_grant[k][2:0] == GRANT_ROW && lane_grant[k] != seen && lane_rst_n[k]) begin
         row_grant_seen(k);
+        if (slot_index >= 0 && slot_index < slots.size() &&
+            now_ns() - slots[slot_index].pin_ns < 300.0 * period_ns)
+          slots[slot_index].row_grant_ns[k] = now_ns();
+      end
       seen = lane_grant[k];
     end
   end
 
   // output sink and monitor
-  int ready_low_run;
   bit monitor_on;
   real row_packet_ns[$];
 
   always @(posedge core_clk) begin
     bit ready;
     ready = ((next_random() % 1000) >= ready_low_per_mille) && !ready_force_low;
-    if (!ready)
-      ready_low_run++;
-    else begin
-      if (ready_low_run > 16)
-        ready_stall_end_ns = now_ns();
-      ready_low_run = 0;
-    end
-    ready_stalled = ready_low_run > 16;
     out_ready <= ready;
   end
 
@@ -353,6 +364,12 @@ module graupel_tb;
     end
     if (c.window_us != core_config.window_us)
       board.window_length_changed(c.window_us);
+    if (c.window_us < shortest_window_us)
+      shortest_window_us = c.window_us;
+    if (c.lane_enable != core_config.lane_enable) begin
+      enable_change_log.push_back(now_ns());
+      enable_value_log.push_back(c.lane_enable);
+    end
     core_config = c;
   endtask
 
@@ -376,6 +393,12 @@ module graupel_tb;
     end
     core_in_reset = 1;
     core_reset_ns = now_ns();
+    core_reset_log.push_back(core_reset_ns);
+    for (int k = 0; k < 4; k++) begin
+      pause_ends(k, core_reset_ns, 1);
+      pause_begins(k, core_reset_ns, 1);
+      rows_cut(k, core_reset_ns);
+    end
     aligned_ns = -1;
     board.now_ns = now_ns();
     board.core_reset();
@@ -397,6 +420,8 @@ module graupel_tb;
     core_rst_n = 1;
     core_in_reset = 0;
     core_release_ns = now_ns();
+    core_release_log.push_back(core_release_ns);
+    lanes_in_reset_at_release();
     previous_row_time = ROW_TIME_RESET;
     row_time_changed_ns = now_ns();
     $display("[%0.0f ns] core reset released", now_ns());
@@ -409,6 +434,15 @@ module graupel_tb;
       $display("[%0.0f ns] lane clocks run again", now_ns());
     end
   endtask
+
+  // a lane still in reset when the core leaves reset is not paused, so it gets no idle grant
+  function automatic void lanes_in_reset_at_release();
+    for (int k = 0; k < 4; k++)
+      if (!lane_rst_n[k]) begin
+        reset_idle_due[k] = 0;
+        pause_ends(k, now_ns(), 1);
+      end
+  endfunction
 
   task automatic lane_reset_pulse(int lane, real length_ns);
     $display("[%0.0f ns] lane %0d reset", now_ns(), lane);
@@ -500,6 +534,7 @@ module graupel_tb;
         fail($sformatf("lane %0d still holds %0d events at the end", k, held[k].size()));
     board.now_ns = now_ns();
     board.final_checks();
+    judge_requests();
 
     read_status(status);
     rows_missing = board.rows_dropped + board.complete_rows_pending();
@@ -523,9 +558,8 @@ module graupel_tb;
     $display("events sent %0d, received %0d; rows received %0d, dropped %0d; windows %0d",
              board.events_sent, board.events_received, board.rows_received,
              board.rows_dropped, board.windows_seen);
-    $display("grants: %0d events, %0d pauses, %0d equal pairs; requests %0d uncontended (largest %0.1f ns), %0d contended (largest %0.1f ns)",
-             event_grants, pause_grants, equal_grant_pairs, uncontended_requests,
-             largest_uncontended_ns, contended_requests, largest_contended_ns);
+    $display("grants: %0d events, %0d pauses, %0d equal pairs", event_grants, pause_grants,
+             equal_grant_pairs);
     $display("smallest spare between a granted burst and the next row slot: %0.0f ns",
              smallest_slot_spare_ns);
     if (board.errors == 0) begin
@@ -537,7 +571,7 @@ module graupel_tb;
     $finish;
   endtask
 
-  // directed helpers
+  // directed stimulus tasks
   task automatic hold_lane_across_boundary(int lane, real hold_after_ns);
     longint boundary;
     boundary = next_window_start();
@@ -626,14 +660,25 @@ module graupel_tb;
   task automatic test_crc();
     corruption_t kinds[8];
     longint close_time;
+    config_t c;
     kinds = '{CORRUPT_CRC, CORRUPT_PAYLOAD, CORRUPT_TRUNCATE, CORRUPT_ROW_1023,
               CORRUPT_REQUEST, CORRUPT_RESERVED, CORRUPT_ROW_SEGMENT, CORRUPT_OVER_LIMIT};
     event_rate = 400;
     ready_low_per_mille = 10;
     rows_per_frame = 5;
     watchdog_ns = 400000.0;
-    // the first burst of lane 2 carries events from both sides of the epoch change
-    corrupt_next[2] = CORRUPT_CRC;
+
+    // The first burst of every lane carries events from both sides of the epoch change
+    // and is bad. Window 0 lasts 20 us, so that the next burst still falls into it and
+    // needs a new time-high word after the rollback.
+    c = core_config;
+    c.window_us = 20;
+    write_config(c);
+    foreach (corrupt_next[k])
+      corrupt_next[k] = CORRUPT_CRC;
+    wait_die_time(1024 + 1);
+    c.window_us = WINDOW_US_RESET;
+    write_config(c);
     wait_die_time(1024 + 12);
     for (int i = 0; i < 8; i++) begin
       corrupt_next[i % 4] = kinds[i];
@@ -641,6 +686,11 @@ module graupel_tb;
     end
     corrupt_next[2] = CORRUPT_CRC;
     wait_us(6);
+    board.window_change_settled();
+
+    // each lane sends its row segment twice for one row grant
+    for (int k = 0; k < 4; k++)
+      repeat_row_segment(k);
 
     // a bad burst across a window close
     wait_offset_known();
@@ -656,6 +706,28 @@ module graupel_tb;
     wait_us(20);
     corrupt_next[3] = CORRUPT_TRUNCATE;
     wait_us(15);
+  endtask
+
+  function automatic bit request_outstanding(int lane);
+    case (lane)
+      0: return u_die0.request_outstanding;
+      1: return u_die1.request_outstanding;
+      2: return u_die2.request_outstanding;
+      default: return u_die3.request_outstanding;
+    endcase
+  endfunction
+
+  // the lane holds its requests so that no event grant meets the repeated segment
+  task automatic repeat_row_segment(int lane);
+    hold_requests[lane] = 1;
+    while (request_outstanding(lane))
+      @(posedge core_clk);
+    wait_us(1);
+    repeat_row[lane] = 1;
+    while (repeat_row[lane])
+      @(posedge core_clk);
+    request_now[lane] = 1;
+    hold_requests[lane] = 0;
   endtask
 
   // out_ready stalled past 1.1 ms: pause, then discards after 900 us
@@ -748,12 +820,14 @@ module graupel_tb;
     write_config(c);
     wait_us(30);
 
-    // core reset shortly before the offset wraps, lanes 2 and 3 stopping their clocks in it
-    fast_forward_to(2048 - 16);
+    // core resets shortly before the offset wraps: inside an event burst while a packet is
+    // leaving, lanes 2 and 3 stopping their clocks, then inside a row segment
+    fast_forward_to(2048 - 30);
     wait_us(4);
     hold_requests[1] = 1;
     hold_requests[2] = 1;
-    core_reset_pulse(300.0, 4'b1100);
+    core_reset_in_event_burst();
+    core_reset_in_row_segment();
     core_reset_on_quiet_grant();
 
     // lane 2 reset after the timebase aligns, before lane 2 has sent an event
@@ -763,6 +837,57 @@ module graupel_tb;
     request_now[2] = 1;
     hold_requests[2] = 0;
     wait_die_time(2048 + 25);
+  endtask
+
+  // Lane 0 starts a long event burst while out_ready holds a packet half sent, and the core
+  // is reset inside both.
+  task automatic core_reset_in_event_burst();
+    real limit_ns;
+    limit_ns = now_ns() + 20000.0;
+    hold_requests[0] = 1;
+    while (board.packet_words.size() < 2 && now_ns() < limit_ns)
+      @(posedge core_clk);
+    ready_force_low = 1;
+    wait_us(1);
+    request_now[0] = 1;
+    hold_requests[0] = 0;
+    while (!u_die0.sending_events(40) && now_ns() < limit_ns)
+      @(posedge core_clk);
+    if (!u_die0.sending_events(40) || board.packet_words.size() < 2) begin
+      fail("no long event burst of lane 0 while a packet was half sent");
+      return;
+    end
+    $display("[%0.0f ns] core reset inside an event burst of lane 0, %0d words of a packet sent",
+             now_ns(), board.packet_words.size());
+    core_reset_pulse(300.0, 4'b1100);
+    expect_crc_status("a core reset inside an event burst");
+  endtask
+
+  // the core is reset in the middle of lane 0's next row segment
+  task automatic core_reset_in_row_segment();
+    real limit_ns;
+    limit_ns = now_ns() + 20000.0;
+    while (!u_die0.sending_row(100) && now_ns() < limit_ns)
+      @(posedge core_clk);
+    if (!u_die0.sending_row(100)) begin
+      fail("lane 0 sent no row segment for the core reset");
+      return;
+    end
+    $display("[%0.0f ns] core reset inside a row segment of lane 0", now_ns());
+    core_reset_pulse(300.0);
+    expect_crc_status("a core reset inside a row segment");
+  endtask
+
+  // Status counters start again from 0, and the words that the die sent before it saw
+  // 0000 count as no bad burst.
+  task automatic expect_crc_status(string situation);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:0] != saturate8(board.bad_bursts))
+      fail($sformatf("status counts %0d bad bursts after %s, %0d were sent bad", status[7:0],
+                     situation, board.bad_bursts));
+    else
+      $display("[%0.0f ns] status after %s: %h", now_ns(), situation, status);
   endtask
 
   // core reset while lane 1 waits for an answer and its grant already reads 0000
@@ -806,6 +931,119 @@ module graupel_tb;
     else
       $display("[%0.0f ns] lane 1: event grant %0.0f ns after the timebase aligned", now_ns(),
                u_die1.last_event_grant_ns - aligned_ns);
+  endtask
+
+  // outputs that every reset holds, also before any clock has run
+  task automatic check_reset_state(string situation);
+    for (int k = 0; k < 4; k++)
+      if (lane_grant[k] !== 4'b0000)
+        fail($sformatf("lane %0d: grant %b in reset with %s", k, lane_grant[k], situation));
+    if (out_valid !== 1'b0)
+      fail($sformatf("out_valid is %b in reset with %s", out_valid, situation));
+    if (scan_out !== '0)
+      fail($sformatf("scan_out is %b with %s", scan_out, situation));
+  endtask
+
+  // Power-up before the PLL locks: every reset is asserted while every clock is stopped,
+  // then the clocks start, and the resets are released with the clocks running, ring
+  // first, then the core, then the lanes.
+  task automatic power_up();
+    config_t c;
+    #500ns;
+    check_reset_state("every clock stopped");
+    $display("[%0.0f ns] power-up: clocks start, every reset still asserted", now_ns());
+    core_clock_stopped = 0;
+    ring_clock_stopped = 0;
+    foreach (lane_clock_stopped[k])
+      lane_clock_stopped[k] = 0;
+    #400ns;
+    check_reset_state("the clocks running");
+
+    // release the ring and load it at once
+    @(posedge ring_clk);
+    #(1ns);
+    ring_rst_n = 1;
+    $display("[%0.0f ns] power-up: ring released", now_ns());
+    c = core_config;
+    c.row_time = 900;
+    c.window_us = 12;
+    write_config(c);
+
+    // release the core with out_ready high in its first cycle, then the lanes
+    @(posedge core_clk);
+    #(0.1ns);
+    out_ready = 1;
+    core_rst_n = 1;
+    core_in_reset = 0;
+    core_release_ns = now_ns();
+    core_reset_ns = 0;
+    monitor_on = 1;
+    lanes_in_reset_at_release();
+    $display("[%0.0f ns] power-up: core released", now_ns());
+    #300ns;
+    for (int k = 0; k < 4; k++) begin
+      @(posedge lane_clk[k]);
+      #(0.5ns);
+      lane_rst_n[k] = 1;
+      lane_release_ns[k] = now_ns();
+    end
+    $display("[%0.0f ns] power-up: lanes released", now_ns());
+  endtask
+
+  // traffic after the power-up, then core resets while the ring clock is stopped
+  task automatic test_powerup();
+    event_rate = 350;
+    ready_low_per_mille = 10;
+    rows_per_frame = 4;
+    watchdog_ns = 700000.0;
+    wait_die_time(1024 + 4);
+    board.window_change_settled();
+    wait_die_time(1024 + 40);
+
+    // stop events and let the dies empty before the core resets
+    event_rate = 0;
+    while (held[0].size() + held[1].size() + held[2].size() + held[3].size() > 0)
+      wait_us(1);
+    wait_us(5);
+
+    // the ring clock stops at each step of the fresh-copy handshake in turn
+    for (int edges = 2; edges <= 4; edges++)
+      ring_stopped_core_reset(edges);
+
+    // events again once the timebase has aligned after the last core reset
+    fast_forward_to(2048 - 8);
+    event_rate = 350;
+    wait_die_time(2048 + 25);
+  endtask
+
+  // A core reset fetches a fresh copy of the shadow register; the ring clock then stops a
+  // number of ring edges after the release, and a second core reset follows. The core
+  // must run on the reset values while the ring clock is stopped, and take the ring's
+  // configuration once it runs again.
+  task automatic ring_stopped_core_reset(int edges);
+    int configured;
+    configured = core_config.row_time;
+    core_reset_pulse(300.0);
+    #50ns;
+    repeat (edges)
+      @(posedge ring_clk);
+    ring_clock_stopped = 1;
+    $display("[%0.0f ns] ring clock stopped %0d ring edges after the core reset", now_ns(), edges);
+    wait_us(2);
+    core_reset_pulse(300.0);
+
+    // reset values while the ring clock is stopped
+    row_time = ROW_TIME_RESET;
+    previous_row_time = ROW_TIME_RESET;
+    row_time_changed_ns = -1.0e9;
+    wait_us(2.5 * ROW_TIME_RESET * period_ns / 1000.0);
+
+    // the ring's configuration once the ring clock runs again
+    ring_clock_stopped = 0;
+    $display("[%0.0f ns] ring clock runs again", now_ns());
+    row_time = configured;
+    row_time_changed_ns = now_ns();
+    wait_us(4.5 * configured * period_ns / 1000.0);
   endtask
 
   // configuration changes during traffic
@@ -855,14 +1093,12 @@ module graupel_tb;
       @(posedge core_clk);
     c.lane_enable = 4'b1011;
     write_config(c);
-    enable_changed_ns = now_ns();
     lane_off_from_ns[2] = now_ns() + row_time * period_ns + 1000.0 * (c.window_us + 1);
     wait_us(4.0 * row_time * period_ns / 1000.0);
     lane_off_until_ns[2] = now_ns();
     $display("[%0.0f ns] lane 2 enabled again", now_ns());
     c.lane_enable = 4'b1111;
     write_config(c);
-    enable_changed_ns = now_ns();
     wait_us(2.0 * row_time * period_ns / 1000.0);
     request_now[2] = 1;
     hold_requests[2] = 0;
@@ -1025,10 +1261,7 @@ module graupel_tb;
     moved_before = 0;
     valid_rise_ns = 0;
     rate_accumulator = 0;
-    ready_low_run = 0;
-    ready_stalled = 0;
     late_request_done = 0;
-    enable_changed_ns = -1.0e9;
     die_enable = 0;
     skip_slot_check = 0;
     previous_row_time = ROW_TIME_RESET;
@@ -1044,10 +1277,24 @@ module graupel_tb;
       row_start_delay_ns[k] = 0;
       lane_clock_stopped[k] = 0;
       reset_idle_due[k] = 1;
+      pause_begins(k, 0.0, 1);
     end
     $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
 
     // every reset at its active level, then released
+    core_clock_stopped = test_name == "powerup";
+    ring_clock_stopped = test_name == "powerup";
+    foreach (lane_clock_stopped[k])
+      lane_clock_stopped[k] = test_name == "powerup";
+
+    // With the clocks stopped only a falling reset edge resets the flops, so the power-up
+    // run asserts its resets 1 ns in.
+    if (test_name == "powerup") begin
+      core_rst_n = 1;
+      lane_rst_n = '1;
+      ring_rst_n = 1;
+      #1ns;
+    end
     core_rst_n = 0;
     lane_rst_n = '0;
     ring_rst_n = 0;
@@ -1056,16 +1303,20 @@ module graupel_tb;
     ring_update = 0;
     out_ready = 0;
     core_in_reset = 1;
-    #200ns;
-    lane_rst_n = '1;
-    ring_rst_n = 1;
-    @(posedge core_clk);
-    #(0.1ns);
-    core_rst_n = 1;
-    core_in_reset = 0;
-    core_release_ns = now_ns();
-    core_reset_ns = 0;
-    monitor_on = 1;
+    if (test_name == "powerup") begin
+      power_up();
+    end else begin
+      #200ns;
+      lane_rst_n = '1;
+      ring_rst_n = 1;
+      @(posedge core_clk);
+      #(0.1ns);
+      core_rst_n = 1;
+      core_in_reset = 0;
+      core_release_ns = now_ns();
+      core_reset_ns = 0;
+      monitor_on = 1;
+    end
     #100ns;
     die_enable = 1;
 
@@ -1085,6 +1336,7 @@ module graupel_tb;
       "reconfig": test_reconfig();
       "random": test_random();
       "directed": test_directed();
+      "powerup": test_powerup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1135,7 +1387,7 @@ module graupel_tb;
       "directed": begin
         if (equal_grant_pairs == 0)
           fail("no two equal grants in a row");
-        if (contended_requests == 0)
+        if (requests_contended == 0)
           fail("no contended request");
       end
       default: ;
@@ -1201,9 +1453,9 @@ module graupel_tb;
     else
       $display("FIGURE row_cycles %0.1f", (last_row_ns - first_row_ns) / (row_count - 1) / period_ns);
 
-    if (uncontended_requests == 0)
-      fail("no uncontended request was measured");
+    if (requests_timed == 0)
+      fail("no uncontended request was timed");
     else
-      $display("FIGURE grant_turnaround_ns %0.1f", largest_uncontended_ns);
+      $display("FIGURE grant_turnaround_ns %0.1f", largest_timed_ns);
   endtask
 endmodule
