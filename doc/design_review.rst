@@ -4,7 +4,7 @@ graupel-seq design review
 This table holds each fault that the reviews of the plan showed with a failing
 case (R1 to R16 from the first review, S1 to S5 from the review of the revised
 plan), with its severity, its fix and the test or run that covers it now. Rows
-W1 to W4 are weaknesses found since, in verification, and rows M1 to M6 the
+W1 to W5 are weaknesses found since, in verification, and rows M1 to M6 the
 counterexamples of the protocol models. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
@@ -77,7 +77,8 @@ names in ``model/``, and the project's checks by their make targets.
        payload word, which adds 20 ns.
      - minor
      - A request is a header word that carries the count, and its CRC word.
-     - ``workload`` (largest uncontended turnaround 92.5 ns), in part, see W1
+     - ``workload`` (largest uncontended turnaround 102.5 ns over 1,491
+       requests), every other run, see W1
    * - R7
      - Pause cannot stop a burst that is already granted. With a bank draining
        late, a 200-event burst meets 16 free entries and about 130 events are
@@ -118,8 +119,9 @@ names in ``model/``, and the project's checks by their make targets.
        fetches a fresh copy.
      - ``resets`` (ring reset after an odd and after an even number of
        updates, each with a ring access right after it, core reset in
-       mid-traffic), ``reconfig``, ``reset-check``. Covered in part: the
-       fresh-copy request after a core reset survives as a mutant (W2).
+       mid-traffic), ``reconfig``, ``reset-check``, ``powerup`` (the ring
+       clock stopped at each step of the fresh-copy handshake across a core
+       reset, row slots at the reset ``ROW_TIME`` until it runs again)
    * - R11
      - The FIFOs of lanes 2 and 3 do not fit within 50 um of their pins east of
        the keep-out (about 35,000 um2 needed, 22,000 um2 available).
@@ -183,7 +185,8 @@ names in ``model/``, and the project's checks by their make targets.
        events wait for the next drained bank.
      - ``window_pipeline`` model, ``storm`` (the open window's bank fills while
        the closed one drains with entries in the write buffers), ``random``
-       with seeds 1 and 2
+       with seeds 1 and 2,
+       sign-off fault ``s1_full_bank_holds_window`` (caught by ``storm``)
    * - S2
      - After a core reset the timebase is never realigned with the die's
        offsets, so events are extended with the wrong upper bits and land in the
@@ -193,9 +196,11 @@ names in ``model/``, and the project's checks by their make targets.
        microsecond in which the die's offset wraps, and the timebase sets its
        low 10 bits to 0 there. No event grant or pause is issued before that
        mark.
-     - ``epoch``, ``resets`` (core reset 14 us before a wrap, then a lane 2
+     - ``epoch``, ``resets`` (core resets from 26 us before a wrap, then a lane 2
        reset after the timebase aligns again), grants check of every run (no
-       event grant before alignment), ``lane_link`` model
+       event grant before alignment), ``lane_link`` model,
+       sign-off fault ``s2_timebase_not_aligned`` (caught by ``epoch``
+       and every other run)
    * - S3
      - A grant can admit events for the next window while its bank is still
        undrained. With ``out_ready`` low from 13 to 18 us and a row slot near
@@ -208,7 +213,8 @@ names in ``model/``, and the project's checks by their make targets.
        grant guard of the first fix was removed.
      - ``directed`` (``out_ready`` low for 5 us with a row slot near the next
        window start), ``stall``, window sequence check of every run,
-       ``window_pipeline`` model (time held until the bank is drained)
+       ``window_pipeline`` model (time held until the bank is drained),
+       sign-off fault ``s3_window_starts_undrained`` (caught by ``directed``)
    * - S4
      - Resetting one lane can stop the merge for all lanes. The reset flushes
        the lane's close marker, or cuts off a burst whose commit then never
@@ -218,7 +224,8 @@ names in ``model/``, and the project's checks by their make targets.
        counts the lane as closed for every window that closes before or during
        the reset.
      - ``resets`` (lane 1 reset as a window closes, lane 2 reset inside an
-       event burst), ``window_pipeline`` model
+       event burst), ``window_pipeline`` model,
+       sign-off fault ``s4_flush_keeps_cut_burst`` (caught by ``resets``)
    * - S5
      - A CRC rollback removes a time-high word that the aligner does not write
        again, so the bank's next events are read with the wrong upper bits.
@@ -226,33 +233,58 @@ names in ``model/``, and the project's checks by their make targets.
      - A rollback clears the bank's last time-high word, so the lane's next
        event in that bank gets a new one. The credit's time-high reserve holds
        its entry.
-     - ``crc`` (bad first burst across the epoch change, where the upper bits
-       change, and a bad burst into a window close), ``window_pipeline``
-       model
+     - ``crc`` (bad first burst of every lane across the epoch change, where
+       the upper bits change, followed by a good burst into the same bank, and
+       a bad burst into a window close), ``window_pipeline``
+       model,
+       sign-off fault ``s5_rollback_keeps_time_high`` (caught by ``crc``)
    * - W1
-     - The testbench classes a request as uncontended by what it sees at the
-       pins, with conditions stricter than the specification's definition (time
-       to the row slots, distance from alignment, resets, stalls and
-       reconfiguration, events still inside the block, position in the window).
-       The 160 ns bound is therefore asserted on fewer requests than the
-       definition covers: 181 of the 1,543 requests in the ``workload`` run
-       under the sign-off command.
+     - The testbench classed a request as uncontended by what it saw at the
+       pins, with conditions stricter than the specification's definition, so
+       the 160 ns bound was asserted on 181 of the 1,543 requests of the
+       ``workload`` run.
      - minor
-     - Open. The credit and the internal slot state that the definition uses
-       are not visible at the pins. Every other request is still timed and its
-       largest turnaround printed.
-     - ``workload``, in part
+     - The testbench now places each condition of the definition at the
+       request's decode from the pins: the row grants and the end of each
+       lane's segment, the 97-cycle guard, a lower bound of the credit from
+       the events of each window, the alignment tick, and the pause and
+       ``idle`` grants and resets. It times every request that it judges
+       uncontended once the run has drained. Open in part: a request stays
+       undecided when its decode lies within the 11 ns decode and 13 ns slot
+       start uncertainty of the guard (52 requests over the eleven runs), when
+       the credit bound is below 8 events, because the write buffer's fill and
+       the moment of an early close do not show at the pins (422, most of them
+       in ``storm``, ``resets``, ``random`` with seed 2 and ``powerup``), or
+       within two row slots of a ``LANE_ENABLE`` change (6).
+     - every run; in ``workload`` 1,491 of 1,544 requests uncontended and
+       timed, largest 102.5 ns, 5 undecided. The counts of every run are in
+       *graupel-seq testbench*, section "Figures".
    * - W2
-     - 27 of the 30 mutants that the sign-off command draws are caught. The
-       mutants that survive change ``us_tick``, the lane 3 read-pointer
-       synchronizer or the reset value of lane 2's aligner ``burst_open``,
-       none of which shows at the ports while the clocks run through every
-       reset, or the ring's fresh-copy request in ``config_apply``, which only
-       a core reset shorter than 1 ns would expose.
+     - Four of the 30 mutants that the sign-off command draws survived:
+       ``us_tick`` never reset, the output of the lane 3 read-pointer
+       synchronizer never reset, lane 2's aligner ``burst_open`` reset to 1,
+       and the ring's fresh-copy request in ``config_apply`` raised before the
+       ring has seen the previous one low. Of the 20 control mutants, a row
+       header that does not use up its grant (lane 1) and the value of lane 3
+       bank 0's last time-high word loaded in every cycle survived.
      - minor
-     - Open. A run that stops the clocks through a reset, or a sub-nanosecond
-       core reset, would be needed to catch them.
-     - not covered
+     - The ``powerup`` run stops the ring clock at each step of the fresh-copy
+       handshake across a core reset, and the ``crc`` run sends each lane's row
+       segment twice. Open: four survivors that no input the specification
+       allows can show. The inputs of ``us_tick`` and of the synchronizer's
+       second flop are held at their reset values while their domain is in
+       reset, and the reset synchronizer keeps the domain in reset for two
+       edges of its running clock, so each flop holds its reset value
+       whenever it can be seen (only test mode, which bypasses the
+       synchronizers, would differ). ``burst_open`` at 1 adds a rollback when
+       lane 2 is reset before its first event after a core reset, and that
+       rollback removes nothing. The time-high value follows the write stage
+       and differs from the bank's own only after an entry of lane 3 bound for
+       the other bank, with no release or rollback of bank 0 in between,
+       which the rule that a lane sends its events in time order excludes.
+     - ``powerup`` (fresh-copy request), ``crc`` (row header); 27 of 30 and
+       19 of 20 caught under the sign-off command with this testbench, 90%
+       and 95%, and 99.8% of lines and 99.3% of branches covered
    * - W3
      - The shadow register and the core's configuration registers sit behind
        clock gates. A simulation that holds reset from time 0 sees no reset
@@ -271,6 +303,19 @@ names in ``model/``, and the project's checks by their make targets.
        off for no more than one row packet.
      - ``directed`` (after a 13.5 us stall the waiting row packet must go
        first). Back-to-back rows after a stall are not checked.
+   * - W5
+     - A request whose CRC word leaves the die just before an ``idle`` grant
+       reaches it is decoded after the ``idle`` and kept by the block, while
+       the die counts it as ended by the ``idle`` and requests again. The
+       block then holds one request more than the die, and answers the stale
+       one first, as in M3.
+     - minor
+     - Open. A testbench variant of the ``resets`` run that forces this timing
+       fails the check that the first event grant after a pause comes at least
+       40 ns after the die's next request. The variant was a probe and is not
+       among the runs. The interface specification does not yet say how the
+       die must treat a request that crosses an ``idle`` grant.
+     - not covered by the committed runs
    * - M1
      - A core reset meets a burst in progress. The die's burst then arrives
        with no grant, or a row segment granted before the reset arrives after
@@ -280,8 +325,12 @@ names in ``model/``, and the project's checks by their make targets.
        a header are dropped. The interface now states that the die abandons a
        burst in progress when its grant goes to ``0000``. A row segment whose
        header arrives after the new row grant is still taken.
-     - ``resets`` (core reset in mid-traffic), in part. No directed case
-       places the reset inside a burst.
+     - ``resets`` (a core reset inside a 40-event burst of lane 0 while a
+       packet is half sent, and one inside a row segment of lane 0, each
+       followed by a status read that must count no bad burst). The interface
+       now also states that rows, windows and a packet in progress are given
+       up. A row header that reaches the block after the new row grant is not
+       tried, because the die abandons its segment at the ``0000``.
    * - M2
      - A core reset while a request is outstanding and the grant already reads
        ``0000`` (idle with bit 3 clear). The forced ``0000`` shows no change,
@@ -295,7 +344,9 @@ names in ``model/``, and the project's checks by their make targets.
      - ``resets`` (a second core reset while lane 1's request waits on a grant
        of ``0000``; lane 1 is granted within 50 us of alignment, and failed on
        the RTL before the fix), the check in every run that the first grant
-       after a core reset, rows aside, is an idle grant
+       after a core reset, rows aside, is an idle grant,
+       sign-off fault ``m2_no_idle_after_core_reset`` (caught by ``resets``
+       and every other run)
    * - M3
      - A request sent just before the die sees a pause is kept by the block
        through the pause. After the idle grant the die sends a second request,
@@ -303,10 +354,19 @@ names in ``model/``, and the project's checks by their make targets.
      - minor
      - A request that arrives while the lane is paused is ignored, since the
        die requests again after the idle grant.
-     - ``lane_link.m`` (fault 6). The ``storm`` case of a request sent just
-       before a pause, and its check that the first event grant answers the
-       later request, pass but did not show the fault at the pins on the RTL
-       before the fix.
+     - ``lane_link.m`` (fault 6), and every run: the requests that the dies
+       send before the first ``idle`` grant after the power-on reset meet the
+       pause that follows the reset, and the first event grant must come at
+       least 40 ns after the die's next request. With the request rule of the
+       fix taken back (a request in a pause is kept, and the ``idle`` does not
+       end it) every run fails there with "event grant 32.5 ns after the
+       request that followed a pause". Either half taken back alone changes
+       no output, since each removes the kept request. The RTL before the fix
+       cannot show the fault at the pins: it sends no ``idle`` after a core
+       reset, and a die holds no request while it is paused, so no request
+       meets a pause (``lane_link.m`` with fault 6 and no core reset finds no
+       error in 7,101,242 states). Every run fails on that RTL at the rule of
+       M2 instead.
    * - M4
      - A pause issued in answer to a request overwrites an event grant that
        the die has not used yet, and the burst then arrives with no grant.
