@@ -366,7 +366,8 @@ names in ``model/``, and the project's checks by their make targets.
        reset, and a die holds no request while it is paused, so no request
        meets a pause (``lane_link.m`` with fault 6 and no core reset finds no
        error in 7,101,242 states). Every run fails on that RTL at the rule of
-       M2 instead.
+       M2 instead. Sign-off fault ``m3_request_kept_through_pause`` takes both
+       halves back and is caught by ``workload``.
    * - M4
      - A pause issued in answer to a request overwrites an event grant that
        the die has not used yet, and the burst then arrives with no grant.

@@ -782,9 +782,8 @@ the aligner-to-bank paths.
 
 The static drop, at the power of the sustained workload, must stay within 3% on
 ``VDD`` and on ``VSS``, measured from the TopMetal2 pins. The drop of the chip's
-grid up to those pins adds to it. Sign-off's grid check passed on the layout of
-17:36, but its power and static IR drop checks have not been run yet (run
-record *First layouts to GDS*).
+grid up to those pins adds to it. On release 1.0 the drop is about 0.1%
+with every pin taken as an ideal supply (run record *Release 1.0*).
 
 Clock structure
 ---------------
@@ -845,7 +844,7 @@ eight loads, every load but the two roots is moved behind a buffer of its own.
    * - design aim
      - about -0.3 ns
 
-.. list-table:: Clock figures of the layout of 17:36 (run record *First layouts to GDS* and the lane timing report)
+.. list-table:: Clock figures of release 1.0 (``make clock-report`` and the lane timing report, commit ``4a1d04d``)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -853,21 +852,21 @@ eight loads, every load but the two roots is moved behind a buffer of its own.
      - Slow corner
      - Fast corner
    * - ``core_clk`` insertion delay
-     - 2.340 ns
-     - 0.976 ns
+     - 2.546 ns
+     - 1.088 ns
    * - ``core_clk`` skew, register and SRAM clock pins
-     - 0.387 ns
-     - 0.142 ns
+     - 0.420 ns
+     - 0.166 ns
    * - lane capture spread, per lane
-     - 0.118 to 0.142 ns
-     - 0.049 to 0.059 ns
+     - 0.127 to 0.134 ns
+     - 0.052 to 0.055 ns
    * - data less clock, every bit
-     - -0.327 to -0.090 ns
-     - -0.136 to -0.039 ns
+     - -0.268 to -0.079 ns
+     - -0.112 to -0.035 ns
 
 The rising capture flops are clocked about 0.13 ns after the falling ones at the
 slow corner, since a ``buf_2`` is slower than the inverter. Every bit lies
-inside the working window, within 0.33 ns of zero.
+inside the working window, within 0.27 ns of zero.
 
 ``ring_clk`` is a small tree at the west edge (1.02 ns of insertion before
 routing, run record *Clock trees*). Clock gates are ``sg13g2_slgcp_1`` cells
@@ -947,8 +946,8 @@ Grant turnaround
 
    The limit is 160 ns, counted from the request's CRC word, which leaves about
    49 ns. When four lanes request in one cycle, lane 3 waits three more cycles
-   (22 ns). The testbench's ``workload`` run measured at most 92.5 ns over the
-   requests that it classes as uncontended.
+   (22 ns). The testbench's ``workload`` run measured at most 102.5 ns over the
+   1,491 requests that it judges uncontended.
 
 Merge
    Four registered 24-bit heads are compared pairwise modulo 2^24 (six
@@ -969,9 +968,10 @@ Other ports
    registered near the west pins. The ring ports have 40 - 1.2 - 16 = 22.8 ns,
    and the scan ports 40 - 1.2 - 10 = 28.8 ns.
 
-The layout of 17:36 meets these budgets in both modes at the slow, typical and
-fast corners, on extracted parasitics with 5% derates (sign-off, run record
-*First layouts to GDS*):
+Release 1.0 meets these budgets in both modes at the slow, typical and fast
+corners, on extracted parasitics with 5% derates (sign-off's slack check on
+the layout of commit ``4a1d04d``, run record *Release 1.0*). Hold includes
+the recovery and removal checks of the resets.
 
 .. list-table::
    :header-rows: 1
@@ -983,20 +983,20 @@ fast corners, on extracted parasitics with 5% derates (sign-off, run record
      - Hold WNS (ns)
    * - ``func``
      - slow, 1.08 V, 125 C
-     - +0.412
-     - +0.324
+     - +0.689
+     - +0.339
    * - ``func``
      - fast, 1.32 V, -40 C
-     - +1.109
-     - +0.119
+     - +1.105
+     - +0.130
    * - ``scan``
      - slow
-     - +6.609
-     - +0.324
+     - +6.764
+     - +0.339
    * - ``scan``
      - fast
-     - +7.910
-     - +0.119
+     - +7.985
+     - +0.115
 
 No path fails, so TNS is 0 everywhere. Paths into and out of the SRAMs are
 timed from the kit's Liberty models, and their slacks are estimates. The fast
@@ -1242,10 +1242,10 @@ Verification
 
 The specification and a transaction-level reference model came first. The
 self-checking testbench is written from the interface specification,
-independently of the RTL, and drives the block only through its ports. Its ten
-runs are ``workload``, ``storm``, ``crc``, ``stall``, ``epoch``, ``resets``,
-``reconfig``, ``directed`` and ``random`` with seeds 1 and 2, each described in
-the README in ``tb/``. The ``workload`` run offers 0.505 events per core cycle
+independently of the RTL, and drives the block only through its ports. Its
+eleven runs are ``workload``, ``storm``, ``crc``, ``stall``, ``epoch``,
+``resets``, ``reconfig``, ``directed``, ``random`` with seeds 1 and 2, and
+``powerup``, each described in the README in ``tb/``. The ``workload`` run offers 0.505 events per core cycle
 with rows at ``ROW_TIME`` 1591 and prints the figures that the locked limits
 bind as goals:
 
@@ -1264,20 +1264,25 @@ bind as goals:
      - 1590.8
    * - ``grant_turnaround_ns``
      - 160 or less, over every uncontended request
-     - 92.5
+     - 102.5
 
-The testbench classes a request as uncontended by what it sees at the pins, with
-conditions stricter than the interface specification's definition. The
-turnaround bound is therefore asserted on fewer requests than the definition
-covers (181 of the 1,543 requests of that run).
+The testbench places each condition of the interface specification's
+definition of an uncontended request at the request's decode, from what
+crosses the pins, and times every request that it judges uncontended: 1,491
+of the 1,544 requests of that run. A request whose conditions fall inside the
+testbench's timing uncertainty or whose credit it cannot bound stays
+undecided and untimed (5 in ``workload``, 480 over all runs, row W1 of the
+review table).
 
-All ten runs pass under the sign-off command, with 90% line and branch coverage.
-Of the 30 mutants that the command draws, the testbench catches 27. The
-survivors change reset behaviour that the ports do not show while the clocks
-run through every reset (``us_tick``, the lane 3 read-pointer synchronizer, the
-reset value of lane 2's aligner ``burst_open``) or the ring's fresh-copy request
-in ``config_apply``, which only a core reset shorter than 1 ns would expose.
-The review table lists them with the other open weaknesses.
+All eleven runs pass under the sign-off command, with 99.8% of lines and
+99.3% of branches covered. Of the 30 mutants that the command draws, the
+testbench catches 27, and 19 of the 20 control mutants. The survivors change
+values that no input the specification allows can show: two flops that hold
+their reset value whenever their domain can be seen (``us_tick``, the lane 3
+read-pointer synchronizer), the reset value of lane 2's aligner
+``burst_open``, whose extra rollback removes nothing, and a time-high value
+that only an event out of time order would expose. The review table lists
+them with the other open weaknesses (row W2).
 
 Two Murphi models in ``model/`` check the protocols (``make model``, outside
 CI). Their results are in the README in ``model/``.
@@ -1309,11 +1314,9 @@ CI). Their results are in the README in ``model/``.
 The sign-off command ``signoff`` runs the testbench on the RTL and the netlists,
 coverage, mutants, equivalence, crossings, timing in both modes at the slow and
 fast corners, electrical rules, placement, routing, antennas, the power grid and
-static IR drop, DRC and LVS. On the layout of 17:36 the layout and timing checks
-and LVS passed. DRC with the kit's extra rules did not finish, and power and IR
-drop, gate simulation and crossings had not been run on that layout (run record
-*First layouts to GDS*). The project's own checks measure what the command does
-not, and the README in ``scripts/`` describes them:
+static IR drop, DRC and LVS. Release 1.0 passed every one of them (run record
+*Release 1.0*). The project's own checks measure what the command does not,
+and the README in ``scripts/`` describes them:
 
 * ``lane-timing``, the per-lane skew report, bit by bit at both corners
   (spread and data minus clock for each capture flop)
@@ -1330,9 +1333,13 @@ not, and the README in ``scripts/`` describes them:
   east stack margin, chains, scan enable fanout, routing layers), which runs
   in CI
 
-Each of the first five also runs on a bad input that it must reject. On the
-layout of 17:36, ``lane-timing``, ``core-skew``, ``scan-flush`` (9 of 9 chains)
-and ``reset-check`` pass. On commit ``5d8f091`` ``cell-count`` reads 26,387
-standard cells, 14.9% under the specification's 31,000 and well under its
-ceiling of 46,500, at 52.26% utilization. A target that is not yet met is
-listed with its figure in the sign-off pending list until it is.
+* ``check-views`` and ``views-timing``, the hand-off views against the routed
+  database, and the Liberty models' port timing against the block's own
+
+Each of them also runs on a bad input that it must reject. On release 1.0
+every one passes: ``lane-timing``, ``core-skew`` (insertion 2.546 ns, skew
+0.420 ns), ``scan-flush`` (9 of 9 chains), ``reset-check``, ``cell-count``
+(26,387 standard cells, 14.9% under the specification's 31,000 and well under
+its ceiling of 46,500, at 52.26% utilization), ``check-views`` and
+``views-timing`` (within 5 ps without driving cells). A target that is not
+met is listed with its figure in the sign-off pending list until it is.

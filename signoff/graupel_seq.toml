@@ -120,3 +120,8 @@ fails = "bench:run/test=crc"
 # M2: the first grant after a core reset is an event grant, not an idle grant
 patch = "tests/cases/faults/m2_no_idle_after_core_reset.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+# M3: a request kept through a pause is answered ahead of the die's next one
+patch = "tests/cases/faults/m3_request_kept_through_pause.patch"
+fails = "bench:run/test=workload"
