@@ -3,17 +3,16 @@ graupel-seq integration notes
 
 ``graupel_seq`` is a hard block of 2,241.02 x 1,400.64 um in IHP SG13G2. It
 receives the pixel die's four lanes on its north edge, sends rows and events to
-the CSI-2 transmitter on its south edge, and takes the timing generator, the
-configuration ring, its core clock and the test ports on its west edge. These
-notes tell you how to connect it, clock it, reset it and configure it, and what
-the pixel die and the timing generator must guarantee. The ports, registers and
-packet formats are specified in the *graupel-seq interface* specification, and
-the floorplan and clocking in the *graupel-seq plan*.
+the CSI-2 transmitter on its south edge, where its core clock also enters, and
+takes the timing generator, the configuration ring, the core reset and the
+test ports on its west edge. These notes tell you how to connect it, clock it,
+reset it, configure it and test it, and what is left to the chip. The ports,
+registers and packet formats are specified in the *graupel-seq interface*
+specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-The block has been laid out to GDS. Figures measured on the layout of 17:36
-(run record *First layouts to GDS*) name that layout. Figures that rest on the
-SRAMs' Liberty models and abstract views, and the margins derived in these
-notes, are estimates and are marked so.
+Every figure below that was measured on the layout comes from release 1.0
+(run record *Release 1.0*), unless it names another run. Figures that rest on
+the SRAMs' Liberty models and abstract views are estimates and are marked so.
 
 Ports and pin timing
 --------------------
@@ -29,42 +28,68 @@ on each output. All figures below are at the block's pins.
    * - Ports
      - Edge
      - Timing at the pins
-   * - ``laneN_data[7:0]``, ``laneN_frame``
-     - north
-     - valid from 1.5 ns before to 1.5 ns after each edge of ``laneN_clk``
-       (DDR, center-aligned)
+   * - ``laneN_clk``, ``laneN_data[7:0]``, ``laneN_frame``, ``laneN_rst_n``
+     - north, Metal2
+     - data and frame valid from 1.5 ns before to 1.5 ns after each edge of
+       ``laneN_clk`` (DDR, center-aligned)
    * - ``laneN_grant[3:0]``
-     - north
+     - north, Metal2
      - launched on the rising edge of ``laneN_clk``, changes only between
        0.8 ns and 4.5 ns after a rising edge at the clock pin, so it is stable
        from 5.5 ns before each rising edge to 0.8 ns after it
    * - ``out_data[63:0]``, ``out_valid``, ``out_last``
-     - south
+     - south, Metal2
      - output delay 3.3 ns on ``core_clk``, driven from registers
    * - ``out_ready``
-     - south
+     - south, Metal2
      - input delay 3.6 ns on ``core_clk``, into a skid register
+   * - ``core_clk``
+     - south, Metal2, between ``out_data[31]`` and ``out_data[32]``
+     - 137.5 MHz
    * - ``tg_frame_start``, ``tg_us_tick``
-     - west
+     - west, Metal3
      - input delay 2.9 ns on ``core_clk``
-   * - ``ring_in``, ``ring_shift``, ``ring_update``, ``ring_out``
-     - west
+   * - ``core_rst_n``
+     - west, Metal3
+     - asynchronous
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_shift``,
+       ``ring_update``, ``ring_out``
+     - west, Metal3
      - 16 ns in and out on ``ring_clk``
-   * - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``
-     - west
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``, ``scan_en``, ``test_mode``
+     - west, Metal3
      - 10 ns in and out at 40 ns in scan shift
 
 The ``core_clk`` port budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. The block's ``core_clk`` insertion delay is
-2.340 ns at the slow corner and 0.976 ns at the fast corner, against a limit of
-3.0 ns, and the mean arrival is 2.082 ns at the typical corner (layout of
-17:36). When you time the transmitter and the timing generator against the
-block, use the Liberty model, which carries the real latency, and deliver
-``core_clk`` to those registers with a matching delay.
+registers, not from the clock pin. When you time the transmitter and the timing
+generator against the block, use the Liberty model, which carries the block's
+clock latency in its arcs, and deliver ``core_clk`` to those registers with a
+matching delay (see `Clocks`_).
 
 The lane and grant figures include nothing of the bond path. Any wire between
 the bond field and the block's pins, and the skew inside the die, must fit
-inside them.
+inside them. Each input pin of the LEF carries the gate and diffusion areas
+that its net reaches inside the block, layer by layer, so the chip router can
+check the antenna ratio of the wire that you add.
+
+Supplies and power grid
+-----------------------
+
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``. Its supply pins are
+its horizontal TopMetal2 straps, 18 for ``VDD`` and 19 for ``VSS``, 2.2 um
+wide at 75.6 um pitch, which run from x 4.8 to 2,235.84 um. Join the chip grid
+to them along their length, on TopMetal2 over the straps, or at both ends.
+Inside, TopMetal1 straps run vertically, Metal5 straps horizontally over the
+logic and the SRAMs, and Metal1 rails along the rows. The SRAMs' ``VDDARRAY!``
+is joined to ``VDD`` inside the block.
+
+The block's static drop must stay within 3% on ``VDD`` and on ``VSS``,
+measured from its TopMetal2 pins at the power of the sustained workload. On
+release 1.0 it is 0.11% (1.4 mV) at 38.8 mW at the typical corner, with
+every pin taken as an ideal supply. The block therefore takes about 0.1% of
+the chip's drop budget, and the chip grid must bring the supply to the
+block's pins within what is left of it. The drop was not analysed with the
+chip's bumps.
 
 Clocks
 ------
@@ -91,11 +116,19 @@ Clocks
 
 The clocks are asynchronous to each other, and the block needs no phase relation
 between them. Both edges of each lane clock capture data, and its duty cycle
-counts against the 1.5 ns windows. Keep the clocks running while a reset is
-released, because each release goes through a synchronizer.
+counts against the 1.5 ns windows.
 
-Reset sequencing
-----------------
+``core_clk`` is built as one tree from its pin in the middle of the south edge.
+Its insertion delay at the slow corner is 2.550 ns, against a limit of
+3.0 ns, with a skew of 0.418 ns over every register and SRAM clock pin
+(``core-skew``). The Liberty models carry the clock latency of each arc at
+their corner, so a chip timed with them sees it without further settings. The
+models' setup and hold arcs include the block's 5% on-chip-variation derates
+and their delay arcs do not, so time them with the same 5% derates as the
+block (``views-timing`` compares them with the block's own timing).
+
+Resets
+------
 
 Each reset port is active low, asserted asynchronously and released through a
 two-flop synchronizer in its domain. Each one resets only its domain, as the
@@ -104,8 +137,12 @@ low for at least four cycles of the slowest clock it reaches (40 ns for the core
 and lane resets, 160 ns for the ring reset). That is a margin over the two
 synchronizer cycles, not a figure from the specification.
 
-At power-up, assert all resets with the clocks running, then release them in
-this order:
+At power-up you can assert every reset while the clocks are stopped, as they
+are while the PLL has not locked. Every ``laneN_grant`` then reads ``0000`` and
+``out_valid`` is 0 before the first clock edge. Start the clocks with the
+resets still asserted, and release each reset only while its clock runs,
+because each release passes through a synchronizer. Then release them in this
+order:
 
 #. ``ring_rst_n``, then shift in the configuration and update the ring.
 #. ``core_rst_n``. The core fetches a copy of the shadow register and waits for
@@ -214,13 +251,12 @@ are in the *graupel-seq interface* specification, section "Configuration ring".
 To write the configuration, shift 32 bits with ``ring_shift`` high, bit 0
 first, then give one cycle with ``ring_update`` high and ``ring_shift`` low.
 ``ring_in`` enters bit 31 of the chain and every shift moves the chain one place
-toward bit 0, so the first bit sent ends in bit 0. To
-read the status, make an update and shift the next 32 bits out, bit 0 first.
-Each update also copies the chain into the shadow register. The chain must
-therefore hold the wanted configuration at each update, including one made only
-to read the status. The usual cycle is therefore to shift in the configuration,
-update, and read the status while shifting in the configuration again. Write the
-reserved bits as 0.
+toward bit 0, so the first bit sent ends in bit 0. To read the status, make an
+update and shift the next 32 bits out, bit 0 first. Each update also copies the
+chain into the shadow register. The chain must therefore hold the wanted
+configuration at each update, including one made only to read the status. The
+usual cycle is to shift in the configuration, update, and read the status while
+shifting in the configuration again. Write the reserved bits as 0.
 
 The core takes a new configuration at the next row slot start (``ROW_TIME``,
 ``LANE_ENABLE``) and the next window start (``WINDOW_US``, ``CLOSE_US``), so a
@@ -236,24 +272,68 @@ core fetches its copy from the shadow register.
 Scan
 ----
 
-The block has full scan with nine chains, stitched after placement. Chains 0 to
-3 are clocked by ``lane0_clk`` to ``lane3_clk``, chain 4 by ``ring_clk`` and
-chains 5 to 8 by ``core_clk``. For shift, hold ``test_mode`` and ``scan_en`` at
-1, run all clock pins at 25 MHz and keep the reset ports high. In test mode the
-reset synchronizers are bypassed, so the reset ports drive the flops directly,
-and ``scan_en`` enables all clock gates. The SRAMs are not on the chains.
-Capture is not a timed mode. In functional operation tie ``test_mode`` and
-``scan_en`` to 0.
+The block has full scan with nine chains, stitched by place after a first
+placement. For shift, hold ``test_mode`` and ``scan_en`` at 1, run all clock
+pins at 25 MHz and keep the reset ports high. In test mode the reset
+synchronizers are bypassed, so the reset ports drive the flops directly, and
+``scan_en`` enables all clock gates. Capture is not a timed mode. In
+functional operation tie ``test_mode`` and ``scan_en`` to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Chain
+     - Clock
+     - Flops
+     - Edges
+   * - 0 to 3
+     - ``lane0_clk`` to ``lane3_clk``
+     - 180 each
+     - the nine falling-edge capture flops first, then the rising-edge flops,
+       so no lockup latch is needed and the scan input is timed from the
+       falling edge
+   * - 4
+     - ``ring_clk``
+     - 100
+     - rising
+   * - 5 to 8
+     - ``core_clk``
+     - 2,048 each
+     - rising
+
+``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
+after the rising edge of the chain's clock, and the lane chains' outputs too,
+because the last flop of each is a rising-edge flop. The SRAMs and the 408
+spare flops are not on the chains. ``make scan-flush`` shifts a pattern
+through every chain of the final netlist and passed on release 1.0.
+
+Spare cells
+-----------
+
+The layout holds 408 spare cells for later metal-only changes, in 68 groups of
+six at the free points of a 16 by 10 grid: an ``inv_2``, a ``buf_2``, a
+``nand2_1``, a ``nor2_1``, a ``mux2_1`` and an ``sdfrbpq_1`` scan flop, each
+group with a ``tiehi`` and a ``tielo`` cell that hold its inputs (the flop's
+reset high, every other input low). 28 groups stand in the center column
+between the banks and 40 in the lane bands under the north edge. None is in
+the channels between the SRAMs or in the keep-out. Each is named
+``spare_r<row>_c<column>_<kind>`` (for example ``spare_r3_c07_nand2``, with
+kinds ``inv``, ``buf``, ``nand2``, ``nor2``, ``mux2`` and ``flop``), so an
+ECO script finds them with ``get_cells spare_*``. They are marked
+do-not-touch, sit on no scan chain and are not in the synthesized netlist.
+The run record *Spare cells* shows that they leave timing and routing
+unchanged within the spread between two placements.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final routed database into
-``build/handoff/``, and ``make lane-timing`` adds the lane timing report there.
-Run ``make lane-timing`` after ``make handoff``, because the hand-off target
-clears the folder first. ``make signoff`` runs both in that order, from a clean
-build. The views of the layout of 17:36 have been built. That layout is not yet
-signed off (see `What is estimated`_).
+``build/handoff/``, and ``make signoff`` and ``make release`` run it after a
+clean build. Each text view opens with a comment line that names the commit
+and the time of the flow run that wrote the routed database, and
+``graupel_seq.manifest`` lists every view with its size and sha256. The
+release record quotes the manifest of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +342,21 @@ signed off (see `What is estimated`_).
    * - File
      - Content
    * - ``graupel_seq.gds``
-     - the block's layout, merged with the SRAM and standard-cell layouts
+     - the block's layout, merged with the SRAM and standard-cell layouts,
+       without metal fill
    * - ``graupel_seq.lef``
-     - abstract: outline (2,241.02 x 1,400.64 um), signal pins, obstructions
-       over the whole block on Metal1 to Metal5 and TopMetal1, ``VDD`` and
-       ``VSS`` pins on TopMetal2
+     - abstract: outline (2,241.02 x 1,400.64 um), signal pins with their
+       antenna areas, ``VDD`` and ``VSS`` pins on TopMetal2, and one
+       obstruction over the whole block on each layer from Metal1 to
+       TopMetal2, which the pins lie inside
    * - ``graupel_seq_slow.lib``, ``graupel_seq_typical.lib``,
        ``graupel_seq_fast.lib``
      - timing model of the block at the slow (1.08 V, 125 C), typical
-       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, from the routed layout
-       with its extracted parasitics and the functional constraints
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
+       session of its own from the routed layout with its extracted
+       parasitics and the functional constraints
    * - ``graupel_seq.v``
-     - final Verilog netlist with the scan chains stitched
+     - final Verilog netlist with the scan chains stitched and the spare cells
    * - ``graupel_seq_slow.spef``, ``graupel_seq_typical.spef``,
        ``graupel_seq_fast.spef``
      - parasitics extracted from the routed layout, one file a corner. The
@@ -281,36 +364,51 @@ signed off (see `What is estimated`_).
        resistance and capacitance.
    * - ``graupel_seq_func.sdc``, ``graupel_seq_scan.sdc``
      - constraints for ``func`` and for ``scan``, each written from a session of
-       its own, with the port delays resolved against the clock arrivals of the
-       tree
+       its own, with the port delays resolved against the clock arrivals of
+       the tree. They refer to the block's internal pins, so use them with the
+       netlist and the SPEF, not with the Liberty model.
    * - ``lane_timing.rst``
-     - per lane and per bit, the clock arrival spread over the capture flops and
-       the data minus clock delay, at both corners
+     - per lane and per bit, the clock arrival at the capture flops and the
+       data minus clock delay, at both corners
+   * - ``graupel_seq.manifest``
+     - every view with its size, sha256, commit and flow run
 
 The fast corner pairs the standard cells at -40 C with the SRAM models at
 -55 C, the nearest pair that the PDK provides. The timing models include the
 SRAMs from their Liberty models, so arcs through the macros are estimates.
 
-On the layout of 17:36 the lane timing report reads a capture clock spread of
-0.118 to 0.142 ns at the slow corner and 0.049 to 0.059 ns at the fast corner,
-against 0.5 ns, and data less clock between -0.327 and -0.039 ns over both
-corners, against plus or minus 1.0 ns. Sign-off's timing on that layout met
-setup with +0.412 ns at the slow corner and hold with +0.119 ns at the fast
-corner.
+``make check-views`` holds the set to the routed database: the LEF's size
+equals the die, every port is a pin on its edge and layer, the supplies are
+on TopMetal2, every input pin has antenna areas, every port is in each Liberty
+file, the lane data and frame inputs have setup and hold arcs against both
+edges of their lane clock, the grants have arcs from the rising edge of theirs
+and the ``core_clk`` ports arcs against ``core_clk``. ``make views-timing``
+times each Liberty model with the block's port budgets and compares the port
+slacks with the block's own timing at its pins. On the layout of 19:49 they
+agreed within 2.7 ps with no driving cell on the inputs. With the
+``sg13g2_buf_4`` drivers the model lumps each input's wire into one pin
+capacitance, which moves its slacks by up to 36 ps, and the reset ports, whose
+budget ignores clock latency, cannot be compared and are only printed.
 
-Power grid
-----------
+Lane timing report
+------------------
 
-The block's supply pins are its horizontal TopMetal2 straps, ``VDD`` and
-``VSS`` (2.2 um wide at 75.6 um pitch). Connect the chip grid to them along
-their length. Inside, TopMetal1 straps run vertically, Metal5 straps
-horizontally over the logic and the SRAMs, and Metal1 rails along the rows. The
-SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block.
+``lane_timing.rst`` gives, for each lane at the slow and the fast corner, the
+earliest and latest clock arrival over the 18 capture flops and its spread,
+and for each bit and edge the data delay from the pin to the flop minus the
+clock delay from the clock pin to the flop. The spread must be at most 0.5 ns
+and every data minus clock within plus or minus 1.0 ns. A negative value means
+that the data reaches its flop sooner than the clock does, so the capture
+point moves later inside the 1.5 ns window, and the hold side of the window
+shrinks by that much. The hold side column is early data minus late clock,
+the setup side column late data minus early clock, both with the 5% derates.
+A falling-edge flop counts from the falling edge at the clock pin. Add your
+bond path's own skew between a lane's clock and its data to these figures and
+keep the sum inside the window.
 
-The block's static drop must stay within 3% on ``VDD`` and on ``VSS``, measured
-from its TopMetal2 pins at the sustained workload. The drop of the chip grid up
-to those pins adds to it. Give your grid a share of the chip's budget of its
-own. The block's power and static IR drop have not been checked yet.
+On release 1.0 the spread is 0.126 to 0.133 ns at the slow corner and 0.052 to
+0.055 ns at the fast corner, and data minus clock lies between -0.266 and
+-0.036 ns over both corners.
 
 Keep-out
 --------
@@ -323,22 +421,25 @@ no Metal1 to Metal5 shapes and no Metal5 straps there. Only the block's
 TopMetal1 and TopMetal2 straps cross it. Place the TSV field there, and route no
 chip signals over the block.
 
-What is estimated
------------------
+What is left to the chip
+------------------------
 
-The outline, the pins and the keep-out are as built and are frozen at RTL
-freeze. The block is not yet signed off. On the layout of 17:36 the layout and
-timing checks passed and LVS passed with the SRAMs compared at their pins, but
-DRC with the kit's extra rules did not finish, and power, static IR drop, gate
-simulation and the crossings check were not run on it (run record *First
-layouts to GDS*). Until it passes, these are estimates:
+Release 1.0 passed every check of the sign-off command, in both modes at the
+slow, typical and fast corners (run record *Release 1.0*). These are left to
+you, or rest on estimates:
 
-* timing through the SRAMs, in the slacks and in the Liberty models, which
-  rests on the SRAMs' Liberty models and abstract views
-* the static drop, which has not been analysed
-* the storm absorption of about 5 us per lane
-* the tick alignment of about 50 ns and the reset hold of four cycles, which are
-  margins derived in the plan and in these notes
+* Metal fill and the kit's density rules. The GDS has no fill, and density
+  was not checked on the block.
+* The kit's extra DRC rules ran once on the release GDS, outside the sign-off
+  run (run record *Release 1.0*).
+* The SRAMs are black boxes to DRC and LVS, compared at their pins, and their
+  timing rests on the kit's Liberty models.
+* The static drop was analysed with ideal supplies at the block's pins, and
+  not with the chip's grid or bumps. Dynamic drop and electromigration were
+  not analysed.
+* The storm absorption of about 5 us per lane, the tick alignment of about
+  50 ns and the reset hold of four cycles are margins derived in the plan and
+  in these notes.
 
 The figures taken from the requirements (port timing, clock frequencies, the
 200 ns start of a granted burst, the 900 us hold limit and the 3% drop) are

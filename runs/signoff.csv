@@ -1,17 +1,17 @@
 name,figure,value
 graupel_seq,bench_events_per_kcycle,505
-graupel_seq,bench_grant_turnaround_ns,92.5
+graupel_seq,bench_grant_turnaround_ns,102.5
 graupel_seq,bench_row_cycles,1590.8
-graupel_seq,cell_area_um2,877741
+graupel_seq,cell_area_um2,894281
 graupel_seq,core_area_um2,3.09503e+06
 graupel_seq,die_area_um2,3.13886e+06
 graupel_seq,excepted_endpoints,2660
 graupel_seq,exceptions,14
-graupel_seq,hold_slack_ns,0.111659
+graupel_seq,hold_slack_ns,0.115238
 graupel_seq,max_delays_ns,57.2727
 graupel_seq,period_ns,7.2727
-graupel_seq,power_mw,38.7826
-graupel_seq,setup_slack_ns,0.619002
+graupel_seq,power_mw,38.7638
+graupel_seq,setup_slack_ns,0.689277
 graupel_seq,synth_cells,26387
 graupel_seq,timed_endpoints,45571
-graupel_seq,wire_length_um,3.23723e+06
+graupel_seq,wire_length_um,3.17608e+06
