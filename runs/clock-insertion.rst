@@ -42,21 +42,23 @@ cell ahead of its neighbours and gives its read path into the capture
 registers about 0.1 ns. Three of the tree builder's own settings were also
 tried at the clock tree stage, and none helped.
 
-==============================================  =================  ============
-Layout                                          tree builder's     routed
-                                                estimate           insertion
-==============================================  =================  ============
-third run, west pin                             2.63 to 2.75 ns    2.978 ns
-west pin, clock gates copied per 8 registers    2.39 to 2.51 ns    2.738 ns
-south pin                                       2.26 to 2.37 ns    2.556 ns
-south pin, clock gates copied per 8 registers   2.28 to 2.42 ns    2.596 ns
-south pin, buffers only ``buf_4`` to ``buf_16``  2.67 to 2.77 ns    not routed
-south pin, no inverters                         2.88 to 2.99 ns    not routed
-south pin, repeaters 400 um apart               2.41 to 2.53 ns    not routed
-==============================================  =================  ============
+================================================  =================  ============
+Layout                                            tree builder's     routed
+                                                  estimate           insertion
+================================================  =================  ============
+third run, west pin                               2.63 to 2.75 ns    2.978 ns
+west pin, clock gates copied per 8 registers      2.39 to 2.51 ns    2.738 ns
+south pin                                         2.26 to 2.37 ns    2.556 ns
+south pin, clock gates copied per 8 registers     2.28 to 2.42 ns    2.596 ns
+south pin, buffers only ``buf_4`` to ``buf_16``   2.67 to 2.77 ns    2.892 ns
+south pin, no inverters                           2.88 to 2.99 ns    3.174 ns
+south pin, repeaters 400 um apart                 2.41 to 2.53 ns    2.616 ns
+================================================  =================  ============
 
 Copying each clock gate next to every eight of its registers cut the gated
-trees but not the balancing, and it adds 664 gates, so it was not kept.
+trees but not the balancing, and it adds 664 gates, so it was not kept. The
+trials ran the flow on three or four threads and the release on six, so
+their placements differ a little from the release's.
 
 Latest register pin, by part
 ----------------------------

@@ -24,10 +24,21 @@ flow, 17:36          26,419       GDS            +0.412    0         +0.119    0
 sign-off, 18:45      26,419       sign-off       +0.412    0         +0.119    0, then 1       4      877,950        signoff-first.rst
 sign-off, 19:22      26,419       sign-off       +0.453    0         +0.121    0               0      874,123        signoff-pass.rst
 sign-off, 20:01      26,387       sign-off       +0.619    0         +0.112    0               0      877,742        signoff-final.rst
+flow, 21:33          26,387       GDS            -         -         -         -               0      -              clock-insertion.rst
+flow, 22:03          26,387       GDS            +0.75     0         +0.06     0               0      885,567        clock-insertion.rst
+flow, 22:17          26,387       GDS            +0.74     0         +0.05     0               0      877,451        spare-cells.rst
+sign-off, 22:05      26,387       layout checks  +0.706    0         +0.079    0               0      885,566        release-1.0.rst
+flow, 22:38          26,387       GDS            +0.73     0         +0.07     0               0      894,281        release-1.0.rst
+sign-off, 23:21      26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.0.rst
+release, 23:49       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.0.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
-estimates, and the 16:49 row the flow's own report after the ECO. The
+estimates, and the 16:49 row and the flow rows from 22:03 the flow's own
+report after the ECO. The rows of 21:33 are the clock tree trials of the core
+clock's pin and settings, compared by insertion delay in their record. The
+sign-off row of 22:05 ran the layout checks only, and its hold figure is the
+shift-mode removal of a lane reset, which led to the hold margins of 22:38. The
 layout of 17:36 is at 59.27 % utilization of a 3.139 mm2 die.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
@@ -35,7 +46,7 @@ Generated files
 ---------------
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/graupel_seq.toml --record``) and holds the figures of the third full
-run. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
+signoff/graupel_seq.toml --record``) and holds the figures of the sign-off run
+of 23:21 on the release layout. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
 ``placement.png`` by ``make place-picture`` from the placed DEF of the
 placement trial.

@@ -13,63 +13,82 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 
 ## Status
 
-The block is signed off: the sign-off command gave SIGNOFF PASS on every
-check, in both modes (`func` and `scan`) at the slow and fast corners, in its
-run of 20:01 ([runs/signoff-final.rst](runs/signoff-final.rst)), and the
-project's own checks passed on the same layout. Every figure below comes from
-that run, or from the checks and testbench runs on commit `5d8f091`. `make
-signoff` from a clean clone of commit `054d1ad` rebuilt the flow to GDS and the
-hand-off views and gave SIGNOFF PASS again (30 checks, the record check among
-them, within 2% of `runs/signoff.csv`), with every project check passing, in
-21 minutes on 15 cores.
+This commit is release 1.0. `make release` on a clean clone of commit
+`55723f9`, whose tree differs from this one only in `README.md` and
+`runs/`, rebuilt every result from the committed files, and the sign-off
+command's release run gave SIGNOFF PASS under the release bars, with an empty
+pending list, in both modes (`func` and `scan`) at the slow, typical and fast
+corners; every project check passed on the same layout
+([runs/release-1.0.rst](runs/release-1.0.rst)). Every figure below comes from
+that run, from its project checks, or from the testbench runs inside it,
+unless the table names another run.
 
-The RTL was frozen at `a4cd482`. One change has been made since, in
-`5d8f091`, for the protocol models' counterexamples M2 and M3 (a core reset
-could lose a lane's request; the `resets` run failed on the frozen RTL). The
-outline that the 52% utilization rule gives is a die of 2,241.02 x 1,400.64 um
-(3.139 mm2), from the flow run of 17:36
-([runs/first-layout.rst](runs/first-layout.rst)) and unchanged since. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test.
+Closed in this release:
 
-What is open:
+- The `core_clk` insertion delay is 2.546 ns against 3.0 ns (0.45 ns of
+  margin, from 22 ps), with 0.420 ns of skew. The pin moved to the middle of
+  the south edge and the SRAM clocks hang one level above the leaves
+  ([runs/clock-insertion.rst](runs/clock-insertion.rst)).
+- The testbench times every request that the specification's definition calls
+  uncontended, 1,491 of 1,544 in the `workload` run (row W1 of
+  [doc/design_review.rst](doc/design_review.rst)), and a power-up run asserts
+  every reset with the clocks stopped.
+- Counterexample M3 and core resets inside a burst and a row segment (M1) are
+  shown at the pins, and the review's serious findings S1 to S5, M2 and M3 are
+  planted as sign-off faults, each caught by the bench.
+- 408 spare cells are placed for metal-only changes
+  ([runs/spare-cells.rst](runs/spare-cells.rst)).
+- The hand-off views name their commit and flow run, come with a manifest, and
+  are checked against the routed database by `make check-views` and
+  `make views-timing`.
 
-- The testbench tests the 160 ns turnaround on the requests that it can
-  classify as uncontended from the pins, 181 of 1,540 in the workload run,
-  fewer than the specification's definition covers (row W1 of
-  [doc/design_review.rst](doc/design_review.rst)).
-- Three mutants of the sign-off draw survive (27 of 30 caught, row W2), and
-  the testbench case for counterexample M3 does not show that fault at the
-  pins; only the lane link model does.
-- A core reset that meets a burst in progress is covered only in part (row M1).
-- `core_clk` insertion delay is met with 22 ps to spare.
-- The kit's extra DRC rules and the density rules were not run; the SRAMs are
-  black boxes to DRC and LVS; SRAM timing rests on the kit's Liberty views.
+Still open, each listed with its reason in the review table:
+
+- 480 requests over the eleven runs stay undecided and untimed, because their
+  conditions fall inside the testbench's timing uncertainty or their credit
+  cannot be bounded from the pins (W1).
+- Three of the 30 mutants of the sign-off draw and one of the 20 control
+  mutants survive; no input that the specification allows can show them (W2).
+- A request that crosses an `idle` grant is kept by the block and repeated by
+  the die. A testbench probe showed it, and the specification does not yet
+  say how the die must treat such a request (W5).
+- The kit's extra DRC rules, which the release bars leave out at this size,
+  were started on the release layout's GDS at 22:56 and had not finished when
+  this commit was made (runs/release-1.0.rst).
+- Density and metal fill were not run, and are left to the chip. The SRAMs are
+  black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
+  views. The IR drop was analysed with ideal supplies at the block's pins.
+- The RTL was frozen at `a4cd482` and changed once after freeze (`5d8f091`),
+  for counterexamples M2 and M3.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.619 ns (`func`), +6.505 ns (`scan`) | sign-off, 20:01 |
-| hold slack, every mode and corner | >= 0 | +0.112 ns (fast corner) | sign-off, 20:01 |
-| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.311 ns | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.978 ns | `core-skew` |
-| lane capture clock spread, both corners | <= 0.5 ns | 0.128 to 0.134 ns (slow), 0.053 to 0.055 ns (fast) | `lane-timing` |
-| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.290 to -0.081 ns (slow), -0.121 to -0.033 ns (fast) | `lane-timing` |
-| grant turnaround, uncontended | <= 160 ns | 92.5 ns (largest of 181) | testbench `workload` |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.689 ns (`func`), +6.764 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.115 ns (fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.420 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.546 ns | `core-skew` |
+| lane capture clock spread, both corners | <= 0.5 ns | 0.127 to 0.134 ns (slow), 0.052 to 0.055 ns (fast) | `lane-timing` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.112 to -0.035 ns (fast) | `lane-timing` |
+| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491) | testbench `workload` |
 | events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | testbench `workload` |
 | core cycles between row packets | <= 1591.4 | 1590.8 | testbench `workload` |
-| static IR drop per rail | <= 3% | 0.20% | sign-off, 20:01 |
+| static IR drop per rail | <= 3% | 0.11% | release run |
+| die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 (2,241.02 x 1,400.64 um) | release run |
 | utilization at the floorplan | 52% | 52.26% | `cell-count` |
 | cells | 31,000 planned, at most 46,500 | 26,387 (`WB_DEPTH` 16, the largest allowed) | `cell-count` |
-| DRC, LVS, antennas, router markers | none | none | sign-off, 20:01 |
-| line and branch coverage | >= 90% | 99.8% and 99.3% | sign-off, 20:01 |
-| mutants caught, all and control | >= 85%, >= 70% | 86.7%, 90% | sign-off, 20:01 |
-| power, workload run, typical corner | none | 38.8 mW | sign-off, 20:01 |
+| DRC, LVS, antennas, router markers | none | none | release run |
+| line and branch coverage | >= 90% | 99.8% and 99.3% | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | release run |
+| review faults caught | every one | 7 of 7 | release run |
+| power, workload run, typical corner | none | 38.8 mW | release run |
+| Liberty model against the block, every port | within 20 ps | within 5.0 ps | `views-timing` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
-`cell-count`) are measured by scripts in [scripts/](scripts/README.rst), which
-the sign-off command does not replace; `make signoff` runs them after it.
+`cell-count`, `views-timing`) are measured by scripts in
+[scripts/](scripts/README.rst), which the sign-off command does not replace;
+`make signoff` and `make release` run them after it.
 
 ## Using the repository
 
@@ -78,15 +97,18 @@ judges every check listed above, plus the synthesis, place-and-route,
 simulation and equivalence tools that [tools/README.rst](tools/README.rst)
 names with their versions, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator
 and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder with
-room for about 5 GB before you start.
+room for about 10 GB before you start.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout |
-| `make bench` | the ten testbench runs alone |
+| `make bench` | the eleven testbench runs alone |
 | `make place`, `make gds` | the flow to placement or to the final layout |
-| `make handoff-views` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes and the lane timing report in `build/handoff/` |
-| `make signoff` | the flow from a clean build to GDS, the sign-off command in full, and the project's own checks |
+| `make handoff-views` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest in `build/handoff/` |
+| `make signoff` | the flow from a clean build to GDS and the hand-off views, the sign-off command in full, and the project's own checks |
+| `make release` | the same under the sign-off command's release bars |
+| `make check-views`, `make views-timing` | the hand-off views against the routed database |
+| `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
 
 The design is flat, with one level, so flat timing across a hierarchy does not
