@@ -119,8 +119,8 @@ between them. Both edges of each lane clock capture data, and its duty cycle
 counts against the 1.5 ns windows.
 
 ``core_clk`` is built as one tree from its pin in the middle of the south edge.
-Its insertion delay at the slow corner is 2.550 ns, against a limit of
-3.0 ns, with a skew of 0.418 ns over every register and SRAM clock pin
+Its insertion delay at the slow corner is 2.546 ns, against a limit of
+3.0 ns, with a skew of 0.420 ns over every register and SRAM clock pin
 (``core-skew``). The Liberty models carry the clock latency of each arc at
 their corner, so a chip timed with them sees it without further settings. The
 models' setup and hold arcs include the block's 5% on-chip-variation derates
@@ -384,10 +384,10 @@ file, the lane data and frame inputs have setup and hold arcs against both
 edges of their lane clock, the grants have arcs from the rising edge of theirs
 and the ``core_clk`` ports arcs against ``core_clk``. ``make views-timing``
 times each Liberty model with the block's port budgets and compares the port
-slacks with the block's own timing at its pins. On the layout of 19:49 they
-agreed within 2.7 ps with no driving cell on the inputs. With the
+slacks with the block's own timing at its pins. On release 1.0 they agree
+within 5.0 ps at every corner with no driving cell on the inputs. With the
 ``sg13g2_buf_4`` drivers the model lumps each input's wire into one pin
-capacitance, which moves its slacks by up to 36 ps, and the reset ports, whose
+capacitance, which moves its slacks by up to 26 ps, and the reset ports, whose
 budget ignores clock latency, cannot be compared and are only printed.
 
 Lane timing report
@@ -406,9 +406,9 @@ A falling-edge flop counts from the falling edge at the clock pin. Add your
 bond path's own skew between a lane's clock and its data to these figures and
 keep the sum inside the window.
 
-On release 1.0 the spread is 0.126 to 0.133 ns at the slow corner and 0.052 to
-0.055 ns at the fast corner, and data minus clock lies between -0.266 and
--0.036 ns over both corners.
+On release 1.0 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
+0.055 ns at the fast corner, and data minus clock lies between -0.268 and
+-0.035 ns over both corners.
 
 Keep-out
 --------
