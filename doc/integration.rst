@@ -430,8 +430,10 @@ you, or rest on estimates:
 
 * Metal fill and the kit's density rules. The GDS has no fill, and density
   was not checked on the block.
-* The kit's extra DRC rules ran once on the release GDS, outside the sign-off
-  run (run record *Release 1.0*).
+* The kit's extra DRC rules. The release bars leave them out at this size,
+  and on the release GDS they did not finish within the sign-off command's
+  180 minutes on one core (run record *Release 1.0*). Run them in your
+  full-chip DRC.
 * The SRAMs are black boxes to DRC and LVS, compared at their pins, and their
   timing rests on the kit's Liberty models.
 * The static drop was analysed with ideal supplies at the block's pins, and

@@ -7,8 +7,8 @@ removes every earlier result, runs the flow from synthesis to GDS and the
 hand-off views (flow run of 23:52), runs the sign-off command under the release
 bars (``signoff run signoff/graupel_seq.toml -j 8 --release``) and then the
 project's own checks. It took 31 minutes on 15 cores and ended with exit 0. The
-commit that carries this record differs from ``55723f9`` only in ``README.md``
-and ``runs/``.
+commit that carries this record differs from ``55723f9`` only in ``README.md``,
+``runs/`` and ``doc/integration.rst``, which the build does not read.
 
 The layout is the one of the sign-off run of 23:21 in the working tree: the
 final DEF and netlist of both builds are equal byte for byte. Their GDS files
@@ -127,11 +127,22 @@ The kit's extra DRC rules
 -------------------------
 
 The release bars leave out the kit's extra DRC rules for a design of over
-10,000 cells. They ran once, outside the release run, under the sign-off
-command's DRC check with ``extra_rules`` set, on the GDS of the working
-tree's layout of 22:38 (the release layout; sha256 ``db249059...``, the same
-DEF as the release). The run started at 22:56 on one core and had not finished when this record was
-written, so its result is not part of the release.
+10,000 cells. They were run under the sign-off command's DRC check with
+``extra_rules`` set, in a configuration kept outside the repository, twice:
+on the GDS of the layout of 19:49 (from 21:26) and on the GDS of the release
+layout of 22:38 (from 22:56, sha256 ``db249059...``, the same DEF as the
+release). The check runs the extra rules flat on one core. Both times the
+main rules, the well rules and the comparison of the GDS with the database
+passed, and the extra rules' run had not finished when the check's limit of
+180 minutes ran out, so the check ended with an error::
+
+    ERROR drc          2 of 3 items passed, 11199 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+
+The kit's full deck (main and extra rules) was then started by hand on the
+release layout's GDS in deep mode at 00:56. It had used 104 minutes of one core and not finished at
+02:29, when this record was written. The extra rules are therefore not checked on release 1.0, and are
+left to the chip's full-chip DRC.
 
 Not run
 -------

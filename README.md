@@ -14,8 +14,8 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 ## Status
 
 This commit is release 1.0. `make release` on a clean clone of commit
-`55723f9`, whose tree differs from this one only in `README.md` and
-`runs/`, rebuilt every result from the committed files, and the sign-off
+`55723f9`, whose tree differs from this one only in `README.md`, `runs/`
+and `doc/integration.rst`, which the build does not read, rebuilt every result from the committed files, and the sign-off
 command's release run gave SIGNOFF PASS under the release bars, with an empty
 pending list, in both modes (`func` and `scan`) at the slow, typical and fast
 corners; every project check passed on the same layout
@@ -42,7 +42,7 @@ Closed in this release:
   are checked against the routed database by `make check-views` and
   `make views-timing`.
 
-Still open, each listed with its reason in the review table:
+Still open:
 
 - 480 requests over the eleven runs stay undecided and untimed, because their
   conditions fall inside the testbench's timing uncertainty or their credit
@@ -53,8 +53,10 @@ Still open, each listed with its reason in the review table:
   the die. A testbench probe showed it, and the specification does not yet
   say how the die must treat such a request (W5).
 - The kit's extra DRC rules, which the release bars leave out at this size,
-  were started on the release layout's GDS at 22:56 and had not finished when
-  this commit was made (runs/release-1.0.rst).
+  are not checked. Run flat on one core under the sign-off command, they ran
+  past its 180-minute limit twice, once on the release layout, and a run of
+  the kit's full deck in deep mode had not finished after 104 minutes. They
+  are left to the chip's DRC ([runs/release-1.0.rst](runs/release-1.0.rst)).
 - Density and metal fill were not run, and are left to the chip. The SRAMs are
   black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
   views. The IR drop was analysed with ideal supplies at the block's pins.
