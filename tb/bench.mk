@@ -35,24 +35,32 @@ PERIOD_NS ?= 7.2727
 VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -j $(BENCH_THREADS) --top graupel_tb
 
-.PHONY: bench bench-build
+# The credit bench adds a probe that reads the scheduler's lane credit. It stays out of
+# design.json, because the sign-off bench may not reach inside the design.
+BENCH_CREDIT_DIR ?= build/tb-credit
+BENCH_CREDIT_BINARY := $(BENCH_CREDIT_DIR)/obj/Vgraupel_tb
+BENCH_PROBE := tb/credit_probe.sv
+BENCH_BAD_OFFSETS := -10 10
 
-bench-build: $(BENCH_BINARY)
+.PHONY: bench bench-build bench-credit bench-credit-build bench-credit-bad
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
-	@mkdir -p $(BENCH_DIR)
-	verilator $(VERILATOR_FLAGS) $(if $(BENCH_MODELS),-f $(BENCH_MODELS)) $(BENCH_RTL) $(BENCH_FILES) \
-	  -Mdir $(BENCH_DIR)/obj -o Vgraupel_tb > $(BENCH_DIR)/build.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+# build one bench: $(1) folder, $(2) extra files
+define bench_build
+	@mkdir -p $(1)
+	verilator $(VERILATOR_FLAGS) $(if $(BENCH_MODELS),-f $(BENCH_MODELS)) $(BENCH_RTL) $(BENCH_FILES) $(2) \
+	  -Mdir $(1)/obj -o Vgraupel_tb > $(1)/build.log 2>&1 \
+	  || (tail -40 $(1)/build.log; exit 1)
+endef
 
-# every run must end with BENCH PASS; its last line is printed either way
-bench: $(BENCH_BINARY)
+# Run every entry of the run list from folder $(1), printing each run's time and last
+# line, and fail unless every run ends with BENCH PASS. $(2) is run on each log.
+define bench_runs
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
-	  log=$(BENCH_DIR)/$$name.log; \
+	  log=$(1)/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_BINARY) $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  timeout 120 $(1)/obj/Vgraupel_tb $$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
@@ -60,6 +68,46 @@ bench: $(BENCH_BINARY)
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
 	    failed=1; \
 	  fi; \
+	  $(2) \
 	done; \
-	grep -h '^FIGURE' $(BENCH_DIR)/test=workload.log || failed=1; \
+	grep -h '^FIGURE' $(1)/test=workload.log || failed=1; \
+	exit $$failed
+endef
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	$(call bench_build,$(BENCH_DIR),)
+
+bench: $(BENCH_BINARY)
+	$(call bench_runs,$(BENCH_DIR),)
+
+bench-credit-build: $(BENCH_CREDIT_BINARY)
+
+$(BENCH_CREDIT_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_PROBE) $(BENCH_MODELS)
+	$(call bench_build,$(BENCH_CREDIT_DIR),$(BENCH_PROBE))
+
+# a run whose log does not show the probe's comparison has not checked the credit
+bench-credit: $(BENCH_CREDIT_BINARY)
+	$(call bench_runs,$(BENCH_CREDIT_DIR),grep -q '^credit: probed' $$log || { echo "  $$name: credit not probed"; failed=1; };)
+
+# A credit offset down must fail the workload run on the lower bound, one up on the upper.
+bench-credit-bad: $(BENCH_CREDIT_BINARY)
+	@failed=0; \
+	for offset in $(BENCH_BAD_OFFSETS); do \
+	  case $$offset in -*) side=below;; *) side=above;; esac; \
+	  log=$(BENCH_CREDIT_DIR)/credit_offset=$$offset.log; \
+	  echo "credit offset $$offset: running workload"; \
+	  timeout 120 $(BENCH_CREDIT_BINARY) +test=workload +credit_offset=$$offset +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  message=$$(grep -m1 "credit .* is $$side the bound of" $$log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH FAIL" ] && [ -n "$$message" ]; then \
+	    echo "credit offset $$offset: workload fails as it must"; \
+	    echo "  $$message"; \
+	  else \
+	    echo "credit offset $$offset: workload did not fail on the credit bounds ($$last)"; \
+	    failed=1; \
+	  fi; \
+	done; \
 	exit $$failed

@@ -158,7 +158,41 @@ package graupel_bench;
   int undecided_by_credit = 0;
   int undecided_by_pause = 0;
   int undecided_by_other = 0;
+  int contended_by_credit = 0;
   real largest_contended_ns = 0;
+
+  // lane credit at each request decode, handed over by the credit probe where it is built in
+  typedef struct {
+    real decode_ns;
+    int  credit;
+    int  credit_before;
+  } decode_t;
+
+  bit probe_present = 0;
+  decode_t probe_decodes[LANES][$];
+  int probe_cursor[LANES] = '{0, 0, 0, 0};
+
+  // results of the credit comparison
+  int credit_samples = 0;
+  int credit_below_floor = 0;
+  int credit_above_ceiling = 0;
+  int smallest_floor_margin = 1000;
+  int smallest_ceiling_margin = 1000;
+  int credit_decided = 0;
+  int credit_newly_timed = 0;
+  real largest_newly_timed_ns = 0;
+  int credit_straddles = 0;
+  int credit_undecoded = 0;
+  real shortest_decode_ns = 1.0e9;
+  real longest_decode_ns = 0;
+
+  function automatic void probe_decoded(int lane, real at_ns, int credit, int credit_before);
+    decode_t decode;
+    decode.decode_ns = at_ns;
+    decode.credit = credit;
+    decode.credit_before = credit_before;
+    probe_decodes[lane].push_back(decode);
+  endfunction
 
   function automatic void fail(string message);
     board.now_ns = now_ns();
@@ -481,12 +515,13 @@ package graupel_bench;
     return 14 - held;
   endfunction
 
-  // credit of at least 8 events at the decode
-  function automatic int credit_at(request_t r, real t0, real t1);
+  // credit of at least 8 events at the decode, and the lower bound where one is found
+  function automatic int credit_at(request_t r, real t0, real t1, output int lowest, output bit bounded);
     int resets;
-    int lowest;
     bit found;
     window_record windows[$];
+    lowest = 1000;
+    bounded = 0;
     resets = core_resets_before(t0);
     if (core_resets_before(t1) != resets)
       return MAYBE;
@@ -512,6 +547,9 @@ package graupel_bench;
       end else if (resets < core_reset_log.size() &&
                    t1 >= start_ns + 1000.0 * shortest_window_us) begin
         // windows that a later core reset cut off never came out
+        return MAYBE;
+      end else if (resets < core_reset_log.size() && successor_started(windows[w], t1)) begin
+        // the next window started, and the core reset cut it off before it came out
         return MAYBE;
       end
       found = 1;
@@ -539,7 +577,149 @@ package graupel_bench;
     end
     if (!found)
       return MAYBE;
+    bounded = lowest < 1000;
     return (lowest >= 8) ? YES : MAYBE;
+  endfunction
+
+  // Under fast ticks a microsecond is 20 core cycles, so a window that a core reset cut
+  // off can start well before 1,000 ns per microsecond would allow. The tick log shows it.
+  function automatic bit successor_started(window_record window, real at_ns);
+    longint die_time;
+    if (window.offset < 0)
+      return 1;
+    die_time = (window.start - window.offset + shortest_window_us) & 64'hFF_FFFF;
+    return !tick_ns.exists(die_time) || tick_ns[die_time] <= at_ns;
+  endfunction
+
+  // Every event of the credit's window that has reached the write buffer is in the bank
+  // or still held, so the credit is at most 268 (254 + WB_DEPTH + 1 - 3) less those
+  // events, or 14 while that bank holds an undrained window. An event counts once its
+  // burst left the die SETTLE_NS before the request, because that burst's CRC word is
+  // then decoded at least 12 core cycles before the request.
+  localparam int CREDIT_EMPTY = 268;
+  localparam int CREDIT_BUFFER_ONLY = 14;
+  localparam int CREDIT_SATURATED = 255;
+  localparam real SETTLE_NS = 100.0;
+
+  function automatic int window_ceiling(request_t r, window_record window);
+    int arrived;
+    arrived = 0;
+    foreach (window.sent_ns[r.lane][i])
+      if (window.sent_ns[r.lane][i] <= r.sent_ns - SETTLE_NS)
+        arrived++;
+    return (CREDIT_EMPTY - arrived > CREDIT_BUFFER_ONLY) ? CREDIT_EMPTY - arrived : CREDIT_BUFFER_ONLY;
+  endfunction
+
+  // upper bound of the credit at the decode, over every window whose bank the credit can count
+  function automatic int credit_ceiling(request_t r, real t0, real t1);
+    int resets;
+    int highest;
+    window_record windows[$];
+    resets = core_resets_before(t0);
+    if (core_resets_before(t1) != resets)
+      return CREDIT_SATURATED;
+    foreach (board.window_log[w])
+      if (board.window_log[w].core_resets == resets)
+        windows.push_back(board.window_log[w]);
+    highest = -1;
+    foreach (windows[w]) begin
+      real start_ns;
+      real next_ns;
+      if (!window_start_ns(windows[w], start_ns))
+        return CREDIT_SATURATED;
+      if (start_ns > t1)
+        break;
+
+      // skip a window that the next one surely replaced before the decode
+      if (w + 1 < windows.size()) begin
+        if (!window_start_ns(windows[w + 1], next_ns))
+          return CREDIT_SATURATED;
+        if (next_ns + TICK_LAG_NS <= t0)
+          continue;
+      end else if (resets < core_reset_log.size() && successor_started(windows[w], t1)) begin
+        return CREDIT_SATURATED;
+      end
+
+      // An early close moves the credit on to the next window before its start time.
+      for (int c = w; c < windows.size(); c++) begin
+        if (window_ceiling(r, windows[c]) > highest)
+          highest = window_ceiling(r, windows[c]);
+        if (!windows[c].overflow)
+          break;
+        if (c + 1 == windows.size())
+          return CREDIT_SATURATED;
+      end
+    end
+    if (highest < 0 || highest > CREDIT_SATURATED)
+      return CREDIT_SATURATED;
+    return highest;
+  endfunction
+
+  // the probe's decode of a request, the first one within 200 ns after its CRC word
+  function automatic bit probe_match(request_t r, output decode_t decode);
+    while (probe_cursor[r.lane] < probe_decodes[r.lane].size() &&
+           probe_decodes[r.lane][probe_cursor[r.lane]].decode_ns < r.sent_ns)
+      probe_cursor[r.lane]++;
+    if (probe_cursor[r.lane] == probe_decodes[r.lane].size())
+      return 0;
+    decode = probe_decodes[r.lane][probe_cursor[r.lane]];
+    if (decode.decode_ns > r.sent_ns + 200.0)
+      return 0;
+    probe_cursor[r.lane]++;
+    return 1;
+  endfunction
+
+  // Hold the block's credit at the decode to the bounds from the pins, then judge the
+  // condition on it. The decode cycle and the one before must agree, because the
+  // scheduler registers the credit once more before it uses it.
+  function automatic int probe_credit(request_t r, real t0, real t1, int lowest, bit bounded);
+    decode_t decode;
+    int ceiling;
+    int samples[2];
+    if (!probe_match(r, decode)) begin
+      credit_undecoded++;
+      board.now_ns = r.sent_ns;
+      board.error($sformatf("lane %0d: request sent at %0.1f ns was never decoded", r.lane, r.sent_ns));
+      return MAYBE;
+    end
+    if (decode.decode_ns - r.sent_ns < DECODE_MIN_NS || decode.decode_ns - r.sent_ns > DECODE_MAX_NS) begin
+      board.now_ns = decode.decode_ns;
+      board.error($sformatf("lane %0d: request sent at %0.1f ns decoded after %0.1f ns, outside the %0.0f to %0.0f ns that the bench assumes",
+                            r.lane, r.sent_ns, decode.decode_ns - r.sent_ns, DECODE_MIN_NS, DECODE_MAX_NS));
+    end
+    if (decode.decode_ns - r.sent_ns < shortest_decode_ns)
+      shortest_decode_ns = decode.decode_ns - r.sent_ns;
+    if (decode.decode_ns - r.sent_ns > longest_decode_ns)
+      longest_decode_ns = decode.decode_ns - r.sent_ns;
+
+    ceiling = credit_ceiling(r, t0, t1);
+    samples[0] = decode.credit;
+    samples[1] = decode.credit_before;
+    board.now_ns = decode.decode_ns;
+    foreach (samples[i]) begin
+      credit_samples++;
+      if (bounded && samples[i] < lowest) begin
+        credit_below_floor++;
+        board.error($sformatf("lane %0d: credit %0d at the decode of the request sent at %0.1f ns is below the bound of %0d from the pins",
+                              r.lane, samples[i], r.sent_ns, lowest));
+      end else if (bounded && samples[i] - lowest < smallest_floor_margin) begin
+        smallest_floor_margin = samples[i] - lowest;
+      end
+      if (samples[i] > ceiling) begin
+        credit_above_ceiling++;
+        board.error($sformatf("lane %0d: credit %0d at the decode of the request sent at %0.1f ns is above the bound of %0d from the pins",
+                              r.lane, samples[i], r.sent_ns, ceiling));
+      end else if (ceiling < CREDIT_SATURATED && ceiling - samples[i] < smallest_ceiling_margin) begin
+        smallest_ceiling_margin = ceiling - samples[i];
+      end
+    end
+
+    if (decode.credit >= 8 && decode.credit_before >= 8)
+      return YES;
+    if (decode.credit < 8 && decode.credit_before < 8)
+      return NO;
+    credit_straddles++;
+    return MAYBE;
   endfunction
 
   // Judge every request against the definition of an uncontended request once the run has
@@ -556,6 +736,9 @@ package graupel_bench;
       int align_state;
       int credit_state;
       int enable_state;
+      int lowest_credit;
+      bit credit_bounded;
+      int pin_credit_state;
 
       r = requests[n];
       if (r.sent_ns < 0)
@@ -570,6 +753,12 @@ package graupel_bench;
         requests_reset++;
         continue;
       end
+
+      // take the credit from the probe where it is built in
+      credit_state = credit_at(r, t0, t1, lowest_credit, credit_bounded);
+      pin_credit_state = credit_state;
+      if (probe_present)
+        credit_state = probe_credit(r, t0, t1, lowest_credit, credit_bounded);
       if (r.answer != ANSWER_NONE && r.answer_ns < r.sent_ns) begin
         requests_other++;
         continue;
@@ -588,16 +777,19 @@ package graupel_bench;
       slot_state = combine(slot_state, (slot_allows(r, t1, SLOT_MAX_NS) == 1) ? YES : NO);
       align_state = aligned_at(t0, t1);
       enable_state = enabled_at(r.lane, t0, t1);
-      credit_state = credit_at(r, t0, t1);
+      if (pin_credit_state == MAYBE && credit_state != MAYBE)
+        credit_decided++;
 
-      if (slot_state == NO || align_state == NO || enable_state == NO) begin
+      if (slot_state == NO || align_state == NO || enable_state == NO || credit_state == NO) begin
         requests_contended++;
         if (slot_state == NO && slot_reason == 0)
           contended_by_row++;
         else if (slot_state == NO)
           contended_by_guard++;
-        else
+        else if (align_state == NO || enable_state == NO)
           contended_by_alignment++;
+        else
+          contended_by_credit++;
         if (r.answer == ANSWER_EVENTS && turnaround > largest_contended_ns)
           largest_contended_ns = turnaround;
         continue;
@@ -634,6 +826,11 @@ package graupel_bench;
       requests_timed++;
       if (turnaround > largest_timed_ns)
         largest_timed_ns = turnaround;
+      if (pin_credit_state == MAYBE) begin
+        credit_newly_timed++;
+        if (turnaround > largest_newly_timed_ns)
+          largest_newly_timed_ns = turnaround;
+      end
       if (turnaround < smallest_timed_ns)
         smallest_timed_ns = turnaround;
     end
@@ -641,12 +838,31 @@ package graupel_bench;
     $display("requests: %0d sent, %0d uncontended, %0d timed (%0.1f to %0.1f ns)",
              requests_total, requests_uncontended, requests_timed,
              (requests_timed > 0) ? smallest_timed_ns : 0.0, largest_timed_ns);
-    $display("requests: %0d contended (row slot %0d, slot guard %0d, alignment or lane enable %0d, largest granted %0.1f ns)",
+    $display("requests: %0d contended (row slot %0d, slot guard %0d, alignment or lane enable %0d, credit %0d, largest granted %0.1f ns)",
              requests_contended, contended_by_row, contended_by_guard, contended_by_alignment,
-             largest_contended_ns);
+             contended_by_credit, largest_contended_ns);
     $display("requests: %0d undecided (slot guard %0d, credit %0d, pause %0d, other %0d), %0d in a pause, %0d met by a reset, %0d answered early",
              requests_undecided, undecided_by_guard, undecided_by_credit, undecided_by_pause,
              undecided_by_other, requests_paused, requests_reset, requests_other);
+    report_credit();
+  endfunction
+
+  // summary of the credit comparison; a probe that saw no decode has not run
+  function automatic void report_credit();
+    if (!probe_present) begin
+      $display("credit: not probed, bounded from the pins alone");
+      return;
+    end
+    if (credit_samples == 0)
+      fail("the credit probe saw no request decode");
+    $display("credit: probed at %0d decodes, decode %0.1f to %0.1f ns after the CRC word, %0d without a decode",
+             credit_samples / 2, (credit_samples > 0) ? shortest_decode_ns : 0.0, longest_decode_ns,
+             credit_undecoded);
+    $display("credit: %0d samples, %0d below the pin bound, %0d above it, smallest margins %0d and %0d",
+             credit_samples, credit_below_floor, credit_above_ceiling, smallest_floor_margin,
+             smallest_ceiling_margin);
+    $display("credit: %0d requests decided that the pins left open, %0d of them timed (up to %0.1f ns), %0d changing across 8 at the decode",
+             credit_decided, credit_newly_timed, largest_newly_timed_ns, credit_straddles);
   endfunction
 
 endpackage
