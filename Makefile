@@ -13,6 +13,7 @@ all: place
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
+include flow/eco.mk
 include tb/bench.mk
 -include model/model.mk
 
@@ -24,8 +25,10 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# checks on every landing
-ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence
+# checks on every landing, the testbench of release 1.1 on its patched copy
+# and the credit bench included
+ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence \
+	bench-credit bench-credit-bad eco-bench
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -34,17 +37,21 @@ signoff-ci:
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing
 
-# Full sign-off: the flow from a clean build to GDS, ECO included, the
-# hand-off views, the sign-off command and the project's own checks. The
-# checks run even when the command fails, and any failure fails the target.
+# Full sign-off of both releases: the flow from a clean build to the GDS of
+# release 1.0, the W5 change on its routed database (release 1.1), the
+# hand-off views of each, the sign-off command on each configuration and the
+# project's own checks on each layout. The checks run even when the command
+# fails, and any failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
 
 signoff:
-	rm -rf build/flow build/stamps build/handoff build/equivalence
-	$(MAKE) gds handoff
+	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco
+	$(MAKE) gds handoff eco-gds eco-synth eco-handoff
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq || status=1; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-w5 || status=1; \
+	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths || status=1; \
 	exit $$status
 
 # the same under the release bars, with nothing left open

@@ -226,35 +226,40 @@ HANDOFF_VIEWS := graupel_seq.gds graupel_seq.lef graupel_seq.v graupel_seq_func.
 	graupel_seq_slow.lib graupel_seq_typical.lib graupel_seq_fast.lib \
 	graupel_seq_slow.spef graupel_seq_typical.spef graupel_seq_fast.spef lane_timing.rst
 
-handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SCAN_SDC)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/work
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/work/views.sdc
+# $(1) is a flow variant's results folder, $(2) the hand-off folder.
+define handoff_views
+	rm -rf $(2)
+	mkdir -p $(2)/work
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/work/views.sdc
 	for corner in slow typical fast; do \
 		case $$corner in slow) libraries="$(SYNTH_LIB_FILES)";; typical) libraries="$(TYPICAL_LIB_FILES)";; \
 			fast) libraries="$(FAST_LIB_FILES)";; esac; \
-		HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libraries" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-		HANDOFF_SDC=$(HANDOFF_DIR)/work/views.sdc \
-		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(PNR_SHELL) flow/handoff.tcl > $(HANDOFF_DIR)/work/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/work/$$corner.log; exit 1; }; \
-		grep '^handoff:' $(HANDOFF_DIR)/work/$$corner.log; \
+		HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libraries" HANDOFF_DB=$(1)/6_final.odb \
+		HANDOFF_SDC=$(2)/work/views.sdc \
+		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(2) \
+			$(PNR_SHELL) flow/handoff.tcl > $(2)/work/$$corner.log 2>&1 \
+			|| { tail -20 $(2)/work/$$corner.log; exit 1; }; \
+		grep '^handoff:' $(2)/work/$$corner.log; \
 	done
 	for mode in func scan; do \
-		HANDOFF_LIBS="$(SYNTH_LIB_FILES)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-		HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF_DIR)/graupel_seq_$$mode.sdc \
-			$(PNR_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$$mode.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/work/$$mode.log; exit 1; }; \
-		grep '^handoff:' $(HANDOFF_DIR)/work/$$mode.log; \
+		HANDOFF_LIBS="$(SYNTH_LIB_FILES)" HANDOFF_DB=$(1)/6_final.odb \
+		HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(2)/graupel_seq_$$mode.sdc \
+			$(PNR_SHELL) flow/handoff_sdc.tcl > $(2)/work/$$mode.log 2>&1 \
+			|| { tail -20 $(2)/work/$$mode.log; exit 1; }; \
+		grep '^handoff:' $(2)/work/$$mode.log; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/graupel_seq.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/graupel_seq.v
-	$(MAKE) --no-print-directory lane-timing CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		CHECKS_DIR=$(HANDOFF_DIR)/work LANE_REPORT=$(HANDOFF_DIR)/lane_timing.rst
-	cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
+	cp $(1)/6_final.gds $(2)/graupel_seq.gds
+	cp $(1)/6_final.v $(2)/graupel_seq.v
+	$(MAKE) --no-print-directory lane-timing CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef \
+		CHECKS_DIR=$(2)/work LANE_REPORT=$(2)/lane_timing.rst
+	cd $(2) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done
-	python3 scripts/stamp_views.py $(HANDOFF_DIR) $(FLOW_RESULTS)/6_final.odb $(HANDOFF_VIEWS)
-	ls -l $(HANDOFF_DIR)
+	python3 scripts/stamp_views.py $(2) $(1)/6_final.odb $(HANDOFF_VIEWS)
+	ls -l $(2)
+endef
+
+handoff: $(FLOW_RESULTS)/6_final.gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SCAN_SDC)
+	$(call handoff_views,$(FLOW_RESULTS),$(HANDOFF_DIR))
 
 # equivalence of the placed netlist with the RTL
 EQUIV_DB = $(FLOW_RESULTS)/3_place.odb
