@@ -4,6 +4,7 @@ const
   FAULT: 0;
   LANES: 2;
   CORE_RESETS: 0;
+  DIE_RESET_WITH_LANE: true;
   STORE: 2;
   HELD: 1;
   DEPTH: 2;
@@ -39,6 +40,9 @@ type
     owe_row: boolean;
     owe_ack: boolean;
     owe_stale: boolean;
+    requesting: boolean;
+    request_due: boolean;
+    request_cut: boolean;
     burst: burst_t;
   end;
 
@@ -97,6 +101,14 @@ begin
        & (!core[l].burst_open | FAULT = 4) & (credit(l) >= 1 | FAULT = 2);
 end;
 
+-- No grant, request or idle after a core reset is under way on the lane, so
+-- the die and the block must hold the same request.
+function link_settled(l: lane_t): boolean;
+begin
+  return !link[l].sending & link[l].pins = die[l].seen & link[l].used = 0
+       & !die[l].requesting & !die[l].request_due & !core[l].idle_due;
+end;
+
 -- message queue
 
 procedure push(l: lane_t; kind: kind_t);
@@ -141,6 +153,21 @@ begin
   link[l].pins.seq := false;
 end;
 
+procedure clear_die_link(l: lane_t);
+begin
+  die[l].seen.code := G_IDLE;
+  die[l].seen.seq := false;
+  die[l].outstanding := false;
+  die[l].paused := false;
+  die[l].owe_events := false;
+  die[l].owe_row := false;
+  die[l].owe_ack := false;
+  die[l].owe_stale := false;
+  die[l].requesting := false;
+  die[l].request_cut := false;
+  die[l].request_due := die[l].held > 0;
+end;
+
 procedure clear_core_lane(l: lane_t);
 begin
   core[l].stored := core[l].stored - core[l].uncommitted;
@@ -170,6 +197,9 @@ begin
     die[l].owe_row := false;
     die[l].owe_ack := false;
     die[l].owe_stale := false;
+    die[l].requesting := false;
+    die[l].request_due := false;
+    die[l].request_cut := false;
     die[l].burst := 0;
     flush_link(l);
     core[l].stored := 0;
@@ -208,8 +238,28 @@ ruleset l: lane_t do
     die[l].owe_stale := false;
     switch link[l].pins.code
     case G_IDLE:
-      die[l].outstanding := false;
+      -- A request crosses a grant only after a core reset, so a run without
+      -- one takes the crossing covers as hit.
+      cover "request crosses an idle"
+        CORE_RESETS = 0
+        | (!core[l].idle_due
+           & exists i: slot_t do
+               i < link[l].used & link[l].words[i].kind = M_REQUEST
+             end);
+      cover "idle meets a request in progress"
+        CORE_RESETS = 0 | (die[l].requesting & link[l].pins.seq);
+
+      -- The die cannot tell 0000 from a reset, so it abandons a request in
+      -- progress there. Any other idle leaves such a request outstanding.
+      if !die[l].requesting then
+        die[l].outstanding := false;
+      elsif !link[l].pins.seq then
+        die[l].requesting := false;
+        die[l].request_cut := false;
+        die[l].outstanding := false;
+      end;
       die[l].paused := false;
+      die[l].request_due := die[l].held > 0 & !die[l].outstanding;
     case G_ROW:
       die[l].owe_row := true;
     case G_PAUSE:
@@ -217,23 +267,40 @@ ruleset l: lane_t do
       die[l].paused := true;
       die[l].owe_ack := true;
     case G_EVENTS:
+      assert die[l].outstanding "event grant without a request";
       die[l].outstanding := false;
       die[l].paused := false;
       die[l].owe_events := true;
     end;
   end;
 
-  rule "die sends a request"
+  rule "die sends a request header"
     die[l].held > 0 & !die[l].outstanding & !die[l].paused
-    & link[l].used < DEPTH
+    & !die[l].requesting & !die[l].owe_events
   ==>
   begin
-    push(l, M_REQUEST);
+    die[l].requesting := true;
+    die[l].request_due := false;
     die[l].outstanding := true;
   end;
 
+  -- The block decodes a request at its CRC word, so only that word enters
+  -- the lane FIFO. A reset has already flushed the header of a cut request,
+  -- and its CRC word alone is dropped.
+  rule "die sends a request CRC word"
+    die[l].requesting & link[l].used < DEPTH
+  ==>
+  begin
+    if !die[l].request_cut then
+      push(l, M_REQUEST);
+    end;
+    die[l].requesting := false;
+    die[l].request_cut := false;
+  end;
+
   rule "die sends an event burst"
-      die[l].owe_events & die[l].held > 0 & link[l].used < DEPTH
+      die[l].owe_events & die[l].held > 0 & !die[l].requesting
+      & link[l].used < DEPTH
     ==>
     begin
       push(l, M_EVENTS);
@@ -243,7 +310,7 @@ ruleset l: lane_t do
     end;
 
   rule "die sends its row segment"
-    die[l].owe_row & link[l].used < DEPTH
+    die[l].owe_row & !die[l].requesting & link[l].used < DEPTH
   ==>
   begin
     push(l, M_ROW);
@@ -251,7 +318,7 @@ ruleset l: lane_t do
   end;
 
   rule "die acknowledges pause"
-    die[l].owe_ack & link[l].used < DEPTH
+    die[l].owe_ack & !die[l].requesting & link[l].used < DEPTH
   ==>
   begin
     push(l, M_ACK);
@@ -261,9 +328,11 @@ ruleset l: lane_t do
   -- grant crossing
 
   -- Grants are at least 8 core cycles apart, so the die sees every value
-  -- that the pins take.
+  -- that the pins take. In that time the die also starts the request that
+  -- follows an idle and ends a request cut by a reset.
   rule "grant reaches the pins"
     link[l].sending & link[l].pins = die[l].seen
+    & !die[l].request_due & !die[l].request_cut
   ==>
   begin
     link[l].pins.code := link[l].flight.code;
@@ -279,10 +348,16 @@ ruleset l: lane_t do
     & link[l].words[0].kind = M_REQUEST
   ==>
   begin
-    -- Ignore a request that meets a pause. The die sent it before it saw the
-    -- pause, so it sends a new one after the idle that ends the pause.
-    if core[l].pause = P_NONE | FAULT = 6 then
-      assert core[l].pause = P_NONE "request while the lane is paused";
+    -- Ignore a request that meets a pause, the one after a core reset
+    -- included. The die sent it before it saw the pause, so it sends a new
+    -- one after the idle that ends the pause.
+    -- Ignore a request under an open event grant too. The die sends the
+    -- granted burst before any new request, so the request left the die
+    -- before the grant reached it, and the grant answers it.
+    cover "request under an open event grant" CORE_RESETS = 0 | core[l].burst_open;
+    if core[l].pause != P_NONE | core[l].idle_due then
+      assert FAULT != 6 "request while the lane is paused";
+    elsif !core[l].burst_open | FAULT = 7 then
       core[l].request := true;
     end;
     pop(l);
@@ -445,21 +520,22 @@ ruleset l: lane_t do
 
   -- lane reset
 
+  -- The die sees laneN_grant go to 0000 within a lane cycle, while the
+  -- lane is still in reset, so it is taken at once. A die whose grant
+  -- already read 0000 sees no change unless it is reset with the lane.
   rule "lane reset"
     lane_resets[l] > 0
   ==>
   begin
     lane_resets[l] := lane_resets[l] - 1;
-    die[l].seen.code := G_IDLE;
-    die[l].seen.seq := false;
-    die[l].outstanding := false;
-    die[l].paused := false;
-    die[l].owe_events := false;
-    die[l].owe_row := false;
-    die[l].owe_ack := false;
-    die[l].owe_stale := false;
+    if DIE_RESET_WITH_LANE | die[l].seen.code != G_IDLE | die[l].seen.seq then
+      clear_die_link(l);
+    else
+      die[l].request_cut := die[l].requesting;
+    end;
     flush_link(l);
     clear_core_lane(l);
+    core[l].idle_due := false;
   end;
 
 end;
@@ -510,6 +586,7 @@ begin
   core_resets := core_resets - 1;
   for l: lane_t do
     die[l].owe_stale := die[l].owe_events | die[l].owe_row;
+    die[l].request_cut := die[l].requesting;
     flush_link(l);
     core[l].stored := 0;
     core[l].uncommitted := 0;
@@ -520,6 +597,13 @@ begin
   phase := GAP_LONG;
   aligned := false;
 end;
+
+-- die and block agree on the request
+
+invariant "die and block hold the same request"
+  forall l: lane_t do
+    link_settled(l) -> die[l].outstanding = core[l].request
+  end;
 
 -- every lane is served again
 
