@@ -4,8 +4,9 @@ graupel-seq design review
 This table holds each fault that the reviews of the plan showed with a failing
 case (R1 to R16 from the first review, S1 to S5 from the review of the revised
 plan), with its severity, its fix and the test or run that covers it now. Rows
-W1 to W5 are weaknesses found since, in verification, and rows M1 to M6 the
-counterexamples of the protocol models. Test runs are named as
+W1 to W5 are weaknesses found since, in verification, rows M1 to M6 the
+counterexamples of the protocol models, and rows V1 to V12 the faults that the
+review of the release 1.1 change (W5) showed. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -249,16 +250,23 @@ names in ``model/``, and the project's checks by their make targets.
        lane's segment, the 97-cycle guard, a lower bound of the credit from
        the events of each window, the alignment tick, and the pause and
        ``idle`` grants and resets. It times every request that it judges
-       uncontended once the run has drained. Open in part: a request stays
-       undecided when its decode lies within the 11 ns decode and 13 ns slot
-       start uncertainty of the guard (52 requests over the eleven runs), when
-       the credit bound is below 8 events, because the write buffer's fill and
-       the moment of an early close do not show at the pins (422, most of them
-       in ``storm``, ``resets``, ``random`` with seed 2 and ``powerup``), or
-       within two row slots of a ``LANE_ENABLE`` change (6).
+       uncontended once the run has drained. From the pins alone a request
+       stays undecided when its decode lies within the 11 ns decode and 13 ns
+       slot start uncertainty of the guard (52 requests over the eleven runs),
+       when no credit bound of 8 events can be found, because the write
+       buffer's fill and the moment of an early close do not show at the pins
+       (508), or within two row slots of a ``LANE_ENABLE`` change (6). The
+       credit is the block's own state, so the credit bench adds a probe that
+       reads it at each decode and checks it against the bounds from the
+       pins. It decides all 508: 450 are timed (largest 92.5 ns) and 57 are
+       contended. Open: the 59 requests within the guard's uncertainty or
+       near a ``LANE_ENABLE`` change.
      - every run; in ``workload`` 1,491 of 1,544 requests uncontended and
-       timed, largest 102.5 ns, 5 undecided. The counts of every run are in
-       *graupel-seq testbench*, section "Figures".
+       timed, largest 102.5 ns, 5 undecided. ``bench-credit``: 14,396 of
+       15,058 requests timed over all runs, largest 102.5 ns, 59 undecided;
+       ``bench-credit-bad`` (a credit offset by -10 or +10 must fail). The
+       counts of every run are in *graupel-seq testbench*, section
+       "Figures".
    * - W2
      - Four of the 30 mutants that the sign-off command draws survived:
        ``us_tick`` never reset, the output of the lane 3 read-pointer
@@ -307,15 +315,28 @@ names in ``model/``, and the project's checks by their make targets.
      - A request whose CRC word leaves the die just before an ``idle`` grant
        reaches it is decoded after the ``idle`` and kept by the block, while
        the die counts it as ended by the ``idle`` and requests again. The
-       block then holds one request more than the die, and answers the stale
-       one first, as in M3.
-     - minor
-     - Open. A testbench variant of the ``resets`` run that forces this timing
-       fails the check that the first event grant after a pause comes at least
-       40 ns after the die's next request. The variant was a probe and is not
-       among the runs. The interface specification does not yet say how the
-       die must treat a request that crosses an ``idle`` grant.
-     - not covered by the committed runs
+       block then holds one request more than the die. On the release 1.0
+       RTL the ``crossing`` run shows it on every lane: the kept request's
+       grant answers the die's new request, the new request earns a second
+       event grant that the die did not ask for ("event grant without a
+       request"), and an empty die leaves it unused until the next row grant
+       voids it. With the run carried on past the fault, nine unrequested
+       grants held the lanes for 77.4 us in all, events waited at the die for
+       up to 10 us instead of 1 us, and 43 events were late, against 16 with
+       the fix. No event was lost and no lane waited toward the 900 us limit.
+     - serious
+     - Fixed in release 1.1 as a metal-only change (run record *ECO W5*). The
+       block ignores a request whose CRC word is one of the first two lane
+       words that it decodes after issuing an event grant, while that grant
+       is unused or its burst is in progress, so the new request after a
+       crossed ``idle`` is answered by the grant of the kept one. The
+       interface states the rule and the crossing interval (section
+       "Requests that cross a grant"), and the review of the change found V1
+       to V12.
+     - ``crossing`` (release 1.1 run list; fails on the release 1.0 RTL with
+       "event grant without a request"), ``lane_link.m`` (fault 7 restores
+       the release 1.0 rule and is found), sign-off fault
+       ``w5_crossing_request_kept`` (caught by ``crossing``)
    * - M1
      - A core reset meets a burst in progress. The die's burst then arrives
        with no grant, or a row segment granted before the reset arrives after
@@ -364,8 +385,10 @@ names in ``model/``, and the project's checks by their make targets.
        no output, since each removes the kept request. The RTL before the fix
        cannot show the fault at the pins: it sends no ``idle`` after a core
        reset, and a die holds no request while it is paused, so no request
-       meets a pause (``lane_link.m`` with fault 6 and no core reset finds no
-       error in 7,101,242 states). Every run fails on that RTL at the rule of
+       meets a pause (the release 1.0 ``lane_link.m`` with fault 6 and no
+       core reset found no error in 7,101,242 states; since release 1.1 its
+       fault 6 also covers the pause after a core reset and is found). Every
+       run fails on that RTL at the rule of
        M2 instead. Sign-off fault ``m3_request_kept_through_pause`` takes both
        halves back and is caught by ``workload``.
    * - M4
@@ -374,8 +397,10 @@ names in ``model/``, and the project's checks by their make targets.
      - serious
      - The scheduler issues no grant but a row grant while an event grant is
        unused or its burst is in progress.
-     - ``lane_link.m`` (fault 4), testbench grant checks (no second event grant
-       before the granted burst)
+     - testbench grant checks (no second event grant before the granted
+       burst). ``lane_link.m`` found it with fault 4 until release 1.1. Since
+       the W5 rule the block holds no request while an event grant is open,
+       so fault 4 changes no state and is no longer run.
    * - M5
      - Credit counts the bank of a window that time then leaves behind, so the
        burst's events need an undrained bank and the write buffer overflows.
@@ -390,3 +415,132 @@ names in ``model/``, and the project's checks by their make targets.
      - minor
      - The interface requires each lane to send its events in time order.
      - ``window_pipeline.m`` (fault 7); the testbench's die sends in order
+   * - V1
+     - With the first form of the W5 change, which ignored every request while
+       the lane's event grant was unused or its burst in progress, a damaged
+       header of the granted burst (type ``01`` read as ``11``, or ``H`` lost)
+       leaves the grant open. The die's next request, decoded about 380 ns
+       after the grant, is ignored, the row grant then voids the grant, and
+       the die waits until its 900 us limit and discards its events without a
+       trailer mark. Release 1.0 kept that request.
+     - serious
+     - The block ignores a request only when its CRC word is one of the first
+       two lane words decoded after the event grant's issue. A request after
+       a damaged burst follows at least four other words and is kept.
+     - ``crossing`` (the granted burst's header sent with its type bits or
+       its ``H`` flag damaged, then a request that must be answered before
+       the second row grant after it; it fails on all four lanes on the
+       first form of the change)
+   * - V2
+     - A lane reset while the lane's grant already reads ``0000`` (an
+       ``idle`` with bit 3 clear, after a core reset) shows the die no change,
+       so it keeps a request that the block has dropped and waits until its
+       900 us limit. The M2 fix relies on the grant pins, which this case
+       does not change. Present in release 1.0.
+     - serious
+     - The interface now requires that ``laneN_rst_n`` also resets the die's
+       end of lane N, which forgets its request, as the testbench's die model
+       already did. No RTL change.
+     - ``crossing`` (a lane reset 25 ns after an ``idle`` that reads
+       ``0000``, with the die's new request in flight; the lane's next
+       request must be answered), ``resets``
+   * - V3
+     - The interface did not say whether an event or pause grant answers a
+       request that is still in progress when the die sees the grant. A die
+       that keeps it outstanding, as the ``idle`` rule suggests, waits until
+       its 900 us limit, because the block ignores it.
+     - serious
+     - The interface states it: an event or pause grant answers a request
+       whose header the die sent before it saw the grant. The die model does
+       so.
+     - ``crossing`` (the die's new request after an ``idle`` delayed so that
+       the event grant meets it in progress)
+   * - V4
+     - The block ends a request at its 900 us limit between 0.94 us before and
+       61 ns after the die does, so an event grant issued in that last gap
+       reaches a die that has discarded its events, and the trailer's
+       discard field misses it. An event grant in the cycle in which the
+       block's limit expires marks a discard that the die does not make.
+       Present in release 1.0.
+     - serious
+     - Open. The fix (a limit of 899 us and no grant in the expiry cycle)
+       changes the hold timer's comparator, which synthesis shares with the
+       timer's incrementer, and is left out of this metal-only change. The
+       interface states what a die does with an event grant that it cannot
+       use. The gap is at most 61 ns in a 900 us wait that the block is
+       built never to reach.
+     - not covered: no run forces a 900 us wait to end within 61 ns of a
+       grant
+   * - V5
+     - Following V4, an unused event grant waits for the next row grant. If
+       ``LANE_ENABLE`` turns the lane off first, no row grant comes, the die
+       sends no request, and events that it gets meanwhile are stamped one or
+       two epochs late once the lane is enabled again.
+     - serious
+     - Open with V4, whose fix removes the case.
+     - not covered
+   * - V6
+     - The interface counted the die's 900 us "from its request, through any
+       pause". A die that restarts the count at the request after an ``idle``
+       holds events past the block's limit, which marks a discard that does
+       not happen, and the late events are stamped an epoch late.
+     - serious
+     - The interface states that the die counts from its first request that
+       no event grant has answered, through pauses, ``idle`` grants and the
+       requests after them, as the block's hold timer does. The die model
+       counts so.
+     - the die model of every run; ``storm`` and ``stall`` reach the 900 us
+       limit
+   * - V7
+     - An ``idle`` whose bit 3 is clear reads ``0000``, like the reset value.
+       The rule for a grant that changes to ``0000`` tells the die to abandon
+       a request in progress, and the crossing rule tells it to finish it.
+       A die that abandons it leaves a lone header that the block counts as a
+       CRC error.
+     - minor
+     - Open. A grant reset value that no grant uses would remove the case; it
+       changes the lane's grant register and is left out of this metal-only
+       change. The crossing rule defers to the reset rule: a die that sees
+       ``0000`` abandons its burst.
+     - not covered
+   * - V8
+     - The 160 ns limit applied to requests that the block ignores or keeps
+       across an ``idle``: a kept crossing request waits for the 8-cycle grant
+       spacing and is answered 161.9 ns after its CRC word.
+     - minor
+     - The definition of an uncontended request leaves out requests that the
+       block ignores and requests that cross an ``idle``, because the die
+       waits for no answer to them.
+     - ``crossing``, every run (the testbench leaves such requests untimed)
+   * - V9
+     - The crossing interval was one lane period short (93 ns against the
+       100.9 ns that the plan's cycle counts give), and its decode time did
+       not follow the plan.
+     - minor
+     - The interval is derived in the plan (section "Scheduler, credit and
+       pause") and given in lane periods: from ten before the ``idle``'s
+       launch edge to one after it.
+     - ``crossing``
+   * - V10
+     - The text said that the grant answering a crossing request allows no
+       more events than that request asked for; the scheduler rounds the
+       count up to a size class.
+     - minor
+     - The text says "rounded up to a size class".
+     - testbench grant checks in every run
+   * - V11
+     - After a core reset, a die whose grant did not change still holds a
+       request that the reset lost, and the block has no hold timer for it.
+       If the die reaches its 900 us limit before the lane's ``idle``, no
+       trailer marks the discard. Present in release 1.0.
+     - minor
+     - Open, and stated in the integration notes.
+     - not covered
+   * - V12
+     - The plan still described the release 1.0 scheduler, and the ways a
+       die's request ends were spread over five places of the interface.
+     - minor
+     - The plan's scheduler section holds the rule and the interval's
+       derivation, and the interface gathers the ways a request ends in one
+       table.
+     - (documents)

@@ -227,6 +227,104 @@ again. A lane reset ends that pause too, so a lane that is in reset when the
 core leaves reset, or is reset before its ``idle`` grant, receives none, and
 its first request after its own reset is answered as usual.
 
+Requests that cross a grant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*New in release 1.1.* A request and a grant can pass each other on the lane.
+The die takes a grant at the first rising edge of its clock after the block
+launches it, because the grant reaches the die's pins at least 5.5 ns before
+that edge and is held 0.8 ns after the launch edge. At the block's pins this is
+the lane clock's next rising edge, one lane period (10 ns) after the launch
+edge ``L``. A request is two lane words. Its rising bytes reach the block's pins
+on lane clock edges, so the CRC word of a request that the die sent before it
+saw the grant arrives at ``L`` + 10 ns or earlier.
+
+.. list-table:: How the die's outstanding request ends
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Event
+     - Rule for the die
+   * - event or pause grant
+     - answers the request, also one that is still in progress (its header
+       sent before the die saw the grant, its CRC word after)
+   * - ``idle`` grant
+     - ends a request whose CRC word the die sent before it saw the grant. A
+       request still in progress stays outstanding. A die that still holds
+       events sends a new request as its next burst, after a granted row
+       segment if one is due.
+   * - grant changes to ``0000``
+     - ends the request and abandons a burst in progress, as after a core
+       reset (see `Resets`_). An ``idle`` whose bit 3 is clear reads
+       ``0000`` and is taken the same way, because the die cannot tell it from
+       a reset; a request cut so is then counted as a CRC error.
+   * - ``laneN_rst_n``
+     - ends the request. The lane reset also resets the die's end of lane N,
+       so the die forgets its request even when its grant already reads
+       ``0000``. New in release 1.1.
+   * - 900 us limit
+     - ends the request, and the die discards its held events (see `Credit
+       and pause`_). The die counts from its first request that no event
+       grant has answered, through pauses, ``idle`` grants and the requests
+       after them, as the block does.
+
+The block ignores a request that it decodes while the lane is paused, and,
+new in release 1.1, a request whose CRC word is one of the first two lane
+words that it decodes after issuing an event grant, while that grant is
+unused or its burst is in progress. The die sends the granted burst before
+any new request, so such a request left the die before the grant reached it,
+and the grant answers it. A request that follows other words, such as a
+burst whose damaged header the block did not take as the granted one, is
+kept.
+
+A request can also cross an ``idle``. The ``idle`` ends it at the die, but the
+block may decode it after issuing the ``idle`` and keep it. The block then
+answers it with an event or pause grant as usual, and the die takes that grant
+as the answer to the new request that it sent after the ``idle``. The new
+request is ignored by the rules above when the block decodes it after issuing
+that grant, and is held together with the kept request (with the newer count)
+when it is decoded before. Either way the die receives exactly one event or
+pause grant for its new request. That grant can reach the die's pins as early
+as 10 ns after the new request's CRC word left it, and allows no more events
+than the kept request's count rounded up to a size class.
+
+A request can cross an ``idle`` when its CRC word reaches the block's pins
+between ten lane periods before ``L`` and one after it. The earlier bound is
+the latest decode that can still follow the ``idle``'s issue: the grant path
+from the issue to ``L`` is at most one core cycle and four lane cycles
+(47.3 ns), the decode path from the CRC word to the scheduler is at most one
+lane cycle and seven core cycles (60.9 ns, with one late synchronizer stage),
+and a request decoded in the issue cycle itself is ended by the ``idle``. A CRC
+word can therefore cross from 47.3 + 60.9 - 7.3 = 100.9 ns before ``L``, and
+the lane edge 110 ns before ``L`` keeps 9.1 ns from that bound, more than the
+difference in clock insertion between the slow and the fast corner.
+
+.. list-table:: CRC word of a request against the ``idle``'s launch edge ``L``
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - CRC word at the pins
+     - Die
+     - Block
+   * - ``L`` - 110 ns or earlier
+     - request ended by the ``idle``
+     - decoded before the ``idle`` is issued and ended by it
+   * - ``L`` - 100 ns to ``L`` + 10 ns
+     - request ended by the ``idle``, new request sent
+     - kept or ended, depending on its decode; exactly one event or pause
+       grant follows for the new request
+   * - ``L`` + 20 ns
+     - request still outstanding
+     - kept and answered as usual
+   * - ``L`` + 30 ns or later
+     - a new request
+     - answered as usual
+
+A die that receives an event grant while it holds no events, which can happen
+only when it has just discarded its events at the 900 us limit, sends no burst
+and no request before the lane's next row grant. The row grant voids the
+unused event grant.
+
 Slot schedule
 ~~~~~~~~~~~~~
 
@@ -244,7 +342,11 @@ and never more events than requested rounded up to a size class.
 A request is uncontended when it is decoded while its lane has no row slot in
 progress, the next row slot leaves time for an 8-event burst, the lane's credit
 is at least 8 events, and the timebase has been aligned since the last core
-reset. For every uncontended request the block issues an event grant
+reset. A request that is decoded while the lane is paused or has an event grant
+unused or in progress, or that crosses an ``idle`` (see `Requests that cross a
+grant`_), is not uncontended: the block ignores it, or, after a damaged burst
+that leaves the grant open, answers it only after the next row grant. For every
+uncontended request the block issues an event grant
 at the lane's pins at most 160 ns after the request's CRC word left the die's
 pins. Requests from several lanes in one cycle are served in lane order, lane 0
 first, one grant per core cycle.
@@ -266,7 +368,8 @@ block sends pause. Pause is held until the lane's pause acknowledge is decoded
 and its credit is at least 8 again. A lane is never left without an event grant
 for more than 900 us while it has a request outstanding or is paused, because its held events
 would then be stamped one 1,024 us epoch late. The die counts the 900 us from
-its request, through any pause. At that point it discards the events that it still
+its first request that no event grant has answered, through pauses, ``idle``
+grants and the requests after them. At that point it discards the events that it still
 holds and treats its request as ended, and the block drops the request too. The block marks such a lane in the next window
 trailer's discard field.
 
@@ -507,6 +610,9 @@ Each reset port resets only its own clock domain. The others go on.
        port, and no grant is sent and no word accepted before then. When
        ``laneN_grant`` changes to ``0000`` the die must forget any outstanding
        request and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
+       Since release 1.1 the lane reset must also reset the die's end of
+       lane N, which does the same, because a grant that already reads
+       ``0000`` shows the die no change.
        A lane reset also ends a pause, the one that follows a core reset
        included. A lane that is in reset when the core leaves reset, or is
        reset later, therefore receives no ``idle`` grant for that core reset,

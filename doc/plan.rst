@@ -345,6 +345,30 @@ review table). Pause and its acknowledge
 follow the column managers' pause in the Pix2PGP core ASIC integration guide
 (section "Pause (Back-Pressure)").
 
+A request and a grant can pass each other on the lane (weakness W5 of the
+review table). Since release 1.1 each lane counts the lane words that its
+decoder takes after an event grant, up to three, and clears the count when the
+grant ends. A request decoded while the grant is open and the count is below
+three was sent before the die saw the grant, which answers it, and is ignored.
+A request after a burst whose damaged header the decoder did not take as the
+granted one follows at least four other words and is kept. A request that
+crosses an ``idle`` is kept like any other, and the die's new request after the
+``idle`` then falls under this rule or the pause rule, so the die gets one grant
+for it.
+
+The interval in which a request can cross an ``idle`` follows from the grant
+and decode paths. The grant path from the issue to the launch edge ``L`` is one
+core cycle for the toggle register and two to four lane cycles for the
+synchronizer (a late first stage included) and the grant register, at most
+47.3 ns. The decode path from the CRC word at the pins to the scheduler is one
+lane cycle to the FIFO write, two to four core cycles for the write pointer
+synchronizer and three for the read and the decode, at most 60.9 ns. A request
+decoded in the issue cycle is ended by the ``idle``, so a CRC word that arrives
+more than 47.3 + 60.9 - 7.3 = 100.9 ns before ``L`` is always ended, and the
+latest one that the die sent before it saw the ``idle`` arrives at ``L`` + 10 ns.
+CRC words arrive on lane clock edges, so the interval runs from ten lane
+periods before ``L`` to one after it.
+
 Each lane has a hold timer in microseconds. It starts at the first request that
 has not yet been answered by an event grant, keeps running through any pause and
 the requests after it, and stops at the next event grant. At 900 us the
@@ -764,6 +788,10 @@ the SRAMs are narrower than the clearance and get none. Each cell is named
 ECO script finds them with ``get_cells spare_*``. They are marked do-not-touch,
 so no repair removes or resizes them, they are on no scan chain, and they are
 not in the synthesized netlist, so the cell count leaves them out.
+
+Release 1.1 uses 52 of them in 16 groups of the north lane bands for the W5
+change (run record *ECO W5*). Its eight flops hang on core_clk leaves and the
+scheduler's reset nets and stay off the scan chains.
 
 Power grid
 ----------
@@ -1271,8 +1299,11 @@ definition of an uncontended request at the request's decode, from what
 crosses the pins, and times every request that it judges uncontended: 1,491
 of the 1,544 requests of that run. A request whose conditions fall inside the
 testbench's timing uncertainty or whose credit it cannot bound stays
-undecided and untimed (5 in ``workload``, 480 over all runs, row W1 of the
-review table).
+undecided and untimed (5 in ``workload``, 566 over all runs, row W1 of the
+review table). The credit bench (``make bench-credit``) reads the block's
+credit at each decode, checks it against the bounds from the pins, and leaves
+59 undecided over all runs, all of them for the guard's uncertainty or a
+``LANE_ENABLE`` change.
 
 All eleven runs pass under the sign-off command, with 99.8% of lines and
 99.3% of branches covered. Of the 30 mutants that the command draws, the
@@ -1288,7 +1319,8 @@ Two Murphi models in ``model/`` check the protocols (``make model``, outside
 CI). Their results are in the README in ``model/``.
 
 * ``lane_link`` follows the messages of two lanes with the slot scheduler:
-  requests, event, row and pause grants with their sequence bit, the die's
+  requests (as a header and a CRC word, so that a request and a grant can pass
+  each other), event, row and pause grants with their sequence bit, the die's
   bursts through a two-word lane FIFO, pause and acknowledge, bad bursts, a
   lane reset, row slots and the timebase alignment, and core resets where they
   are enabled, with a store of two events per lane. Any message that a state does not expect is an
