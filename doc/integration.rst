@@ -190,14 +190,26 @@ rules. The full rules are in the *graupel-seq interface* specification, section
 * Send only what the newest grant allows, and use each grant once. A grant is
   new when ``laneN_grant[3]`` has changed.
 * Send a request only while holding events with no request outstanding, and
-  never inside a burst.
+  never inside a burst. After an ``idle`` grant that ends your request, send
+  the new request as your next burst (after a granted row segment if one is
+  due). Take an event or pause grant as the answer to your request even when
+  the request is still being sent. These rules are new in release 1.1
+  (section "Requests that cross a grant" of the interface specification).
+* Reset the die's end of lane N with ``laneN_rst_n``, so that the die forgets
+  its request, any unused grant and a burst in progress. A lane reset while
+  the grant already reads ``0000`` shows no change at the grant pins. This
+  rule is new in release 1.1.
 * Honour pause. After a pause grant, send no event burst and no request, send
   one pause acknowledge once the burst in progress has ended, and resume only
   after an idle or event grant. A row grant during pause is still answered with
   the row segment.
 * Send each lane's events in time order, and never an event with row 1023.
 * Discard the events still held when 900 us have passed since the first request
-  that was not answered by an event grant, pause included.
+  that was not answered by an event grant, through pauses, ``idle`` grants and
+  the requests after them.
+* If an event grant reaches the die while it holds no events, which can happen
+  only just after that discard, send no burst and no request before the next
+  row grant.
 * Never send an event burst with a bad header. It still uses the grant, and its
   events are lost.
 
@@ -324,6 +336,13 @@ ECO script finds them with ``get_cells spare_*``. They are marked
 do-not-touch, sit on no scan chain and are not in the synthesized netlist.
 The run record *Spare cells* shows that they leave timing and routing
 unchanged within the spread between two placements.
+
+Release 1.1 uses 52 of them, in 16 groups of the lane bands (rows 7 to 9,
+columns 3 to 6 and 10 to 14), for the W5 change: per lane four ``mux2``,
+four ``nand2``, two ``inv``, one ``nor2`` and two flops (run record *ECO W5*).
+Their names are unchanged. The eight flops now hang on ``core_clk`` leaves and
+the scheduler's reset nets, and are on no scan chain. 356 spares remain, 60
+of them flops.
 
 Hand-off views
 --------------

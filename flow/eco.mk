@@ -16,7 +16,7 @@ ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_CONFIG := signoff/graupel_seq_w5.toml
 
 .PHONY: eco-sources eco-synth eco-w5 eco-gds eco-bench eco-bench-credit eco-handoff eco-checks eco-layers \
-	eco-layers-bad eco-paths extra-rules extra-rules-bad
+	eco-layers-bad eco-paths extra-rules extra-rules-bad eco-picture
 
 # Copy the RTL, the testbench and design.json, apply every patch, and point
 # the copy's file lists at the copy.
@@ -151,3 +151,9 @@ extra-rules-bad:
 	cat $(ECO_DIR)/markers_bad.log
 	test "$$(cat $(ECO_DIR)/markers_bad.status)" != 0 && grep -q '^FAIL markers: the layout breaks' $(ECO_DIR)/markers_bad.log
 	@echo "extra-rules-bad: the count failed on the report with a marker, as it must"
+
+# picture of the north lane bands with the change's spares and nets
+ECO_PICTURE ?= $(ECO_DIR)/eco_w5.png
+
+eco-picture: $(ECO_RESULTS)/6_final.def scripts/eco_picture.tcl
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(ECO_PICTURE)) $(PICTURE) scripts/eco_picture.tcl

@@ -1,0 +1,41 @@
+# Picture of the W5 change on the routed design
+
+# Inputs from the environment: PICTURE_LEFS, PICTURE_DEF and PICTURE_PNG.
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells and the change's nets only
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopMetal2" visible false
+gui::set_display_controls "Layers/Metal5" visible false
+
+# highlight the spares that the change uses and its new nets
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [string match eco_w5_* [$net getName]]} {
+            lappend spares $inst
+            break
+        }
+    }
+}
+
+foreach inst $spares {
+    gui::highlight_inst [$inst getName] 0
+}
+foreach net [$block getNets] {
+    if {[string match eco_w5_* [$net getName]]} { gui::highlight_net [$net getName] 1 }
+}
+puts "picture: [llength $spares] spares highlighted"
+
+# the north lane bands, where the change lies
+set dbu [$block getDbUnitsPerMicron]
+save_image -width 1600 -area {400 950 2150 1400} $::env(PICTURE_PNG)
+puts "picture: $::env(PICTURE_PNG)"
