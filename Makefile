@@ -51,7 +51,7 @@ signoff:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-w5 || status=1; \
-	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths || status=1; \
+	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
 	exit $$status
 
 # the same under the release bars, with nothing left open

@@ -169,6 +169,14 @@ lengths are unchanged, so the eight count registers are not scanned.
      - r7 c14
      - r7 c10
 
+.. figure:: eco-w5.png
+   :width: 100%
+
+   The north lane bands of release 1.1 (x 400 to 2,150 um, y 950 to
+   1,400 um), with the 52 spares of the change and its new nets highlighted
+   (``make eco-picture``). Lanes 0 and 1 are on the left, lanes 2 and 3 on
+   the right of the keep-out.
+
 Rows 7, 8 and 9 of the grid lie at y = 1,043 to 1,051, 1,183 to 1,191 and
 1,323 um, and the groups of columns 3 to 6 and 10 to 14 at x = 505 to 931 and
 1,481 to 2,045 um. ``make eco-w5`` writes every spare with its coordinates to
@@ -182,9 +190,9 @@ Timing
 ------
 
 Sign-off's slack check on the changed layout (``signoff run
-signoff/graupel_seq_w5.toml --only ...``, in the session's partial run of the
-1.1 layout) gives the same worst slacks as release 1.0 in every mode and
-corner, because the change is far from the worst paths:
+signoff/graupel_seq_w5.toml --only ...``, the layout, timing and logic checks
+of 03:37) gives the same worst slacks as release 1.0 in every mode and corner,
+because the change is far from the worst paths:
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +301,7 @@ needs new masks for Metal1 to Metal5 and Via1 to Via4.
 Not checked here
 ----------------
 
-The layout was judged by the sign-off checks listed above in a partial run;
-the full runs of both configurations are in run record *Release 1.1*. The
+The run of 03:37 left out the function checks, DRC, LVS, power and the
+faults; the full runs of both configurations are in run record *Release 1.1*. The
 spare flops are not scanned, so the stuck-at coverage of the eight count
 registers rests on the functional testbench alone.

@@ -31,6 +31,11 @@ sign-off, 22:05      26,387       layout checks  +0.706    0         +0.079    0
 flow, 22:38          26,387       GDS            +0.73     0         +0.07     0               0      894,281        release-1.0.rst
 sign-off, 23:21      26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.0.rst
 release, 23:49       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.0.rst
+ECO W5, 03:27        26,357       GDS (1.1)      -         -         -         -               0      894,281        eco-w5.rst
+ECO W5, 03:36        26,440       GDS (1.1)      -         -         -         -               0      894,281        eco-w5.rst
+sign-off, 03:37      26,440       layout checks  +0.689    0         +0.115    -               0      894,281        eco-w5.rst
+sign-off, 04:21      26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.1.rst
+sign-off, 04:54      26,440       sign-off (1.1) +0.689    0         +0.115    0               0      894,281        release-1.1.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -40,6 +45,15 @@ clock's pin and settings, compared by insertion delay in their record. The
 sign-off row of 22:05 ran the layout checks only, and its hold figure is the
 shift-mode removal of a lane reset, which led to the hold margins of 22:38. The
 layout of 17:36 is at 59.27 % utilization of a 3.139 mm2 die.
+
+The rows from 03:27 are of 21 December, and the rows marked 1.1 are the W5
+change on the release 1.0 database. The ECO of 03:27 gated the request with
+the open event grant alone, in four spare muxes; it was replaced by the word
+count of 03:36 after the change's review (row V1 of the review table). Their
+RTL cells are those of the patched RTL synthesized again. The sign-off row of
+03:37 ran the layout, timing and logic checks of the 1.1 configuration, and
+the row of 04:21 is the release 1.0 configuration again with the testbench
+that the credit probe changed.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files

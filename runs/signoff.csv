@@ -15,3 +15,19 @@ graupel_seq,setup_slack_ns,0.689277
 graupel_seq,synth_cells,26387
 graupel_seq,timed_endpoints,45571
 graupel_seq,wire_length_um,3.17608e+06
+graupel_seq-w5,bench_events_per_kcycle,505
+graupel_seq-w5,bench_grant_turnaround_ns,102.5
+graupel_seq-w5,bench_row_cycles,1590.8
+graupel_seq-w5,cell_area_um2,894281
+graupel_seq-w5,core_area_um2,3.09503e+06
+graupel_seq-w5,die_area_um2,3.13886e+06
+graupel_seq-w5,excepted_endpoints,2660
+graupel_seq-w5,exceptions,14
+graupel_seq-w5,hold_slack_ns,0.115258
+graupel_seq-w5,max_delays_ns,57.2727
+graupel_seq-w5,period_ns,7.2727
+graupel_seq-w5,power_mw,38.8532
+graupel_seq-w5,setup_slack_ns,0.689277
+graupel_seq-w5,synth_cells,26440
+graupel_seq-w5,timed_endpoints,45603
+graupel_seq-w5,wire_length_um,3.19036e+06
