@@ -66,6 +66,9 @@ Burst decoder (``burst_decoder``, one per lane)
        event of that burst
    * - ``request_valid``, ``request_count[9:0]``
      - pulse on a good request
+   * - ``word_seen``
+     - pulse for each lane word taken from the FIFO (release 1.1); the
+       scheduler counts them after an event grant
    * - ``pause_ack``
      - pulse on a good pause acknowledge
    * - ``crc_error``
@@ -96,6 +99,10 @@ Slot scheduler (``slot_scheduler``)
    * - ``lane_discard``
      - pulse when a lane has had a request outstanding for 900 us without an
        event grant
+   * - ``word_seen``
+     - from the decoder (release 1.1). A request is ignored when it is decoded
+       among the first two lane words after an event grant while that grant is
+       unused or its burst in progress.
    * - ``cfg_row_time``, ``cfg_lane_enable``
      - taken at the start of each row slot
 
