@@ -10,9 +10,38 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-Every figure below that was measured on the layout comes from release 1.0
-(run record *Release 1.0*), unless it names another run. Figures that rest on
-the SRAMs' Liberty models and abstract views are estimates and are marked so.
+This is release 1.1, a metal-only revision of release 1.0 that fixes how the
+block treats a request that crosses a grant (W5, see `Release 1.1`_). Every
+figure below that was measured on the layout comes from the release 1.1 run
+(run record *Release 1.1*), unless it names another run; where release 1.0
+is named, the figure is the same on both layouts. Figures that rest on the
+SRAMs' Liberty models and abstract views are estimates and are marked so.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the slot scheduler's request rule, and so the link
+protocol that the pixel die must keep (section "Requests that cross a grant"
+of the interface specification, new in release 1.1). The block now ignores a
+request whose CRC word is one of the first two lane words that it decodes
+after issuing an event grant, while that grant is unused or its burst is in
+progress. With release 1.0, a request that crossed the ``idle`` after a core
+reset earned the die an event grant that it had not requested, and an empty
+die then left the lane idle until the next row grant.
+
+The change was made on the routed database of release 1.0 with 52 of its
+spare cells (run record *ECO W5*). No cell was added, moved, resized or
+removed, the pins, outline and clock trees are those of release 1.0 apart
+from eight spare flops that joined ``core_clk`` leaves, and the GDS differs
+from release 1.0 only on Metal1 to Metal5 and Via1 to Via4. For a metal-only
+revision of a chip that already holds release 1.0, only those nine masks
+change. The port timing, the Liberty models and the lane timing report are the
+same as those of release 1.0 to within the figures quoted below.
+
+The die rules that change are in `Pixel die and timing generator`_: the
+request after an ``idle``, a grant that meets a request in progress, the lane
+reset that must also reset the die's end of the lane, and how the 900 us are
+counted.
 
 Ports and pin timing
 --------------------
@@ -85,8 +114,8 @@ is joined to ``VDD`` inside the block.
 
 The block's static drop must stay within 3% on ``VDD`` and on ``VSS``,
 measured from its TopMetal2 pins at the power of the sustained workload. On
-release 1.0 it is 0.11% (1.4 mV) at 38.8 mW at the typical corner, with
-every pin taken as an ideal supply. The block therefore takes about 0.1% of
+release 1.1 it is 0.11% (1.4 mV) at 38.9 mW at the typical corner (38.8 mW
+on release 1.0), with every pin taken as an ideal supply. The block therefore takes about 0.1% of
 the chip's drop budget, and the chip grid must bring the supply to the
 block's pins within what is left of it. The drop was not analysed with the
 chip's bumps.
@@ -316,9 +345,10 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
-because the last flop of each is a rising-edge flop. The SRAMs and the 408
-spare flops are not on the chains. ``make scan-flush`` shifts a pattern
-through every chain of the final netlist and passed on release 1.0.
+because the last flop of each is a rising-edge flop. The SRAMs and the 68
+spare flops, eight of which hold the W5 word counts in release 1.1, are not
+on the chains. ``make scan-flush`` shifts a pattern through every chain of the
+final netlist and passed on both releases; the chains are the same.
 
 Spare cells
 -----------
@@ -347,12 +377,15 @@ of them flops.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed database into
-``build/handoff/``, and ``make signoff`` and ``make release`` run it after a
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco/w5/handoff/``, and ``make handoff`` those of release 1.0 into
+``build/handoff/``. ``make signoff`` and ``make release`` write both after a
 clean build. Each text view opens with a comment line that names the commit
 and the time of the flow run that wrote the routed database, and
 ``graupel_seq.manifest`` lists every view with its size and sha256. The
-release record quotes the manifest of release 1.0.
+release record *Release 1.1* quotes the manifest of release 1.1. Use the
+release 1.1 set: its netlist holds the change, and its GDS is the one to tape
+out.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +436,9 @@ file, the lane data and frame inputs have setup and hold arcs against both
 edges of their lane clock, the grants have arcs from the rising edge of theirs
 and the ``core_clk`` ports arcs against ``core_clk``. ``make views-timing``
 times each Liberty model with the block's port budgets and compares the port
-slacks with the block's own timing at its pins. On release 1.0 they agree
-within 5.0 ps at every corner with no driving cell on the inputs. With the
+slacks with the block's own timing at its pins. On release 1.1, as on
+release 1.0, they agree within 5.0 ps at every corner with no driving cell on
+the inputs. With the
 ``sg13g2_buf_4`` drivers the model lumps each input's wire into one pin
 capacitance, which moves its slacks by up to 26 ps, and the reset ports, whose
 budget ignores clock latency, cannot be compared and are only printed.
@@ -425,9 +459,10 @@ A falling-edge flop counts from the falling edge at the clock pin. Add your
 bond path's own skew between a lane's clock and its data to these figures and
 keep the sum inside the window.
 
-On release 1.0 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
+On release 1.1 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
 0.055 ns at the fast corner, and data minus clock lies between -0.268 and
--0.035 ns over both corners.
+-0.035 ns over both corners, as on release 1.0: the change touches no lane
+clock or capture path.
 
 Keep-out
 --------
@@ -443,16 +478,20 @@ chip signals over the block.
 What is left to the chip
 ------------------------
 
-Release 1.0 passed every check of the sign-off command, in both modes at the
-slow, typical and fast corners (run record *Release 1.0*). These are left to
+Release 1.1 passed every check of the sign-off command, in both modes at the
+slow, typical and fast corners (run record *Release 1.1*). These are left to
 you, or rest on estimates:
 
 * Metal fill and the kit's density rules. The GDS has no fill, and density
   was not checked on the block.
-* The kit's extra DRC rules. The release bars leave them out at this size,
-  and on the release GDS they did not finish within the sign-off command's
-  180 minutes on one core (run record *Release 1.0*). Run them in your
-  full-chip DRC.
+* The kit's extra DRC rules. The release bars leave them out at this size.
+  On the release 1.0 GDS they did not finish within the sign-off command's
+  180 minutes on one core (run record *Release 1.0*). On the release 1.1 GDS
+  they were run in 500 um tiles on eight threads and finished in 133 minutes:
+  269 of 272 rules are clean, and the 187 markers of pSD.d, pSD.d1 and pSD.e
+  all lie on tile borders and do not appear in untiled runs of strips around
+  those borders (run record *Release 1.1*). No untiled run of the whole block
+  was made. Run them in your full-chip DRC.
 * The SRAMs are black boxes to DRC and LVS, compared at their pins, and their
   timing rests on the kit's Liberty models.
 * The static drop was analysed with ideal supplies at the block's pins, and
@@ -461,6 +500,17 @@ you, or rest on estimates:
 * The storm absorption of about 5 us per lane, the tick alignment of about
   50 ns and the reset hold of four cycles are margins derived in the plan and
   in these notes.
+* Open findings of the review of release 1.1 (*graupel-seq design review*,
+  rows V4, V5, V7 and V11). The block's 900 us limit can end up to 61 ns after
+  the die's, so an event grant in that gap reaches a die that has just
+  discarded its events and is not marked in the trailer (V4); a lane that is
+  then disabled before its next row grant leaves that grant open (V5). An
+  ``idle`` whose bit 3 is clear reads ``0000``, and a die that abandons a
+  request in progress at it leaves a lone header that the block counts as a
+  CRC error (V7). A die that reaches its 900 us limit with a request that a
+  core reset lost, before the lane's ``idle``, is not marked (V11).
+* The eight spare flops that hold the W5 word counts are not on a scan chain,
+  so ATPG does not reach them.
 
 The figures taken from the requirements (port timing, clock frequencies, the
 200 ns start of a granted burst, the 900 us hold limit and the 3% drop) are

@@ -31,8 +31,8 @@ that the die did not ask for. The change makes each lane count the lane words
 that its decoder takes after an event grant, up to three, and ignore a request
 whose CRC word is one of the first two while the grant is open. The first form
 of the change, which ignored every request while the grant was open, lost the
-die's request after a damaged burst header (review row V1) and was replaced
-before layout.
+die's request after a damaged burst header (review row V1). It was replaced,
+and its layout of 03:27 (four spare muxes) was not kept.
 
 In gates, for each lane (``count`` is the two-bit word count, ``outstanding``
 the lane's ``event_outstanding`` register, ``word`` the decoder's

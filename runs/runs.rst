@@ -35,7 +35,9 @@ ECO W5, 03:27        26,357       GDS (1.1)      -         -         -         -
 ECO W5, 03:36        26,440       GDS (1.1)      -         -         -         -               0      894,281        eco-w5.rst
 sign-off, 03:37      26,440       layout checks  +0.689    0         +0.115    -               0      894,281        eco-w5.rst
 sign-off, 04:21      26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.1.rst
-sign-off, 04:54      26,440       sign-off (1.1) +0.689    0         +0.115    0               0      894,281        release-1.1.rst
+sign-off, 04:54      26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.1.rst
+release, 05:24       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.1.rst
+release, 05:24       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.1.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -53,14 +55,18 @@ count of 03:36 after the change's review (row V1 of the review table). Their
 RTL cells are those of the patched RTL synthesized again. The sign-off row of
 03:37 ran the layout, timing and logic checks of the 1.1 configuration, and
 the row of 04:21 is the release 1.0 configuration again with the testbench
-that the credit probe changed.
+that the credit probe changed. The release rows of 05:24 are the two
+configurations of one ``make release`` run.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files
 ---------------
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/graupel_seq.toml --record``) and holds the figures of the sign-off run
-of 23:21 on the release layout. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
+signoff/graupel_seq.toml --record`` and ``signoff run
+signoff/graupel_seq_w5.toml --record``) and holds the figures of the sign-off
+runs of 04:21 (release 1.0, the same as those of 23:21) and 04:54
+(release 1.1, under the name ``graupel_seq-w5``). ``eco-w5.png`` is drawn by
+``make eco-picture`` from the final DEF of release 1.1. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
 ``placement.png`` by ``make place-picture`` from the placed DEF of the
 placement trial.
