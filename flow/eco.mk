@@ -16,7 +16,7 @@ ECO_HANDOFF := $(ECO_DIR)/handoff
 ECO_CONFIG := signoff/graupel_seq_w5.toml
 
 .PHONY: eco-sources eco-synth eco-w5 eco-gds eco-bench eco-bench-credit eco-handoff eco-checks eco-layers \
-	eco-layers-bad eco-paths extra-rules extra-rules-bad eco-picture
+	eco-layers-bad eco-paths extra-rules extra-rules-bad eco-picture extra-rules-strips
 
 # Copy the RTL, the testbench and design.json, apply every patch, and point
 # the copy's file lists at the copy.
@@ -157,3 +157,22 @@ ECO_PICTURE ?= $(ECO_DIR)/eco_w5.png
 
 eco-picture: $(ECO_RESULTS)/6_final.def scripts/eco_picture.tcl
 	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(ECO_PICTURE)) $(PICTURE) scripts/eco_picture.tcl
+
+# The tiled run's markers of pSD.d, pSD.d1 and pSD.e all lie on its tile
+# borders. This cuts strips 40 um wide around the four borders and runs the
+# deck on them without tiles, in deep mode; the markers must not come back
+# near a border. About 20 minutes, four strips side by side.
+EXTRA_RULES_BORDERS := 370.4 870.4 1370.4 1870.4
+EXTRA_RULES_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+
+extra-rules-strips: $(ECO_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
+	mkdir -p $(EXTRA_RULES_DIR)/strips
+	$(KLAYOUT_PYTHON) scripts/clip_strips.py $(ECO_RESULTS)/6_final.gds $(EXTRA_RULES_DIR)/strips/strip \
+		$(subst $(eval) ,$(comma),$(EXTRA_RULES_BORDERS))
+	for x in $(EXTRA_RULES_BORDERS); do \
+		strip=strip_$${x%.*}; \
+		klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(EXTRA_RULES_DIR)/strips/$$strip.gds -rd topcell=$$strip \
+			-rd report=$(abspath $(EXTRA_RULES_DIR))/strips/$$strip.lyrdb -rd log=$(abspath $(EXTRA_RULES_DIR))/strips/$$strip.log \
+			-rd run_mode=deep -rd threads=3 > $(EXTRA_RULES_DIR)/strips/$$strip.out 2>&1 & \
+	done; wait
+	python3 scripts/border_markers.py $(foreach x,$(EXTRA_RULES_BORDERS),$(EXTRA_RULES_DIR)/strips/strip_$(basename $(x)).lyrdb:$(x))
