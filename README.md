@@ -11,6 +11,9 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 
 ![Routed layout](runs/layout.png)
 
+The picture shows the routed layout of release 1.0. Release 1.1 differs from it
+only in the wires of the W5 change ([runs/eco-w5.png](runs/eco-w5.png)).
+
 ## Status
 
 This commit is release 1.1, a metal-only revision of release 1.0 that fixes
