@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/views.mk
 include flow/eco.mk
+include flow/eco_v4.mk
 include tb/bench.mk
 -include model/model.mk
 
@@ -25,10 +26,10 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# checks on every landing, the testbench of release 1.1 on its patched copy
+# checks on every landing, the testbench of release 1.2 on its patched copy
 # and the credit bench included
 ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence \
-	bench-credit bench-credit-bad eco-bench
+	bench-credit bench-credit-bad v4-bench
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -37,21 +38,24 @@ signoff-ci:
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing
 
-# Full sign-off of both releases: the flow from a clean build to the GDS of
-# release 1.0, the W5 change on its routed database (release 1.1), the
-# hand-off views of each, the sign-off command on each configuration and the
-# project's own checks on each layout. The checks run even when the command
-# fails, and any failure fails the target.
+# Full sign-off of the three releases: the flow from a clean build to the GDS
+# of release 1.0, the W5 change on its routed database (release 1.1), the V4
+# change on the routed database of 1.1 (release 1.2), the hand-off views of
+# each, the sign-off command on each configuration and the project's own
+# checks on each layout. The checks run even when the command fails, and any
+# failure fails the target.
 SIGNOFF_FLAGS ?= -j 8
 
 signoff:
 	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco
-	$(MAKE) gds handoff eco-gds eco-synth eco-handoff
+	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-w5 || status=1; \
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
+	signoff run $(V4_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-v4 || status=1; \
+	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-layers v4-paths || status=1; \
 	exit $$status
 
 # the same under the release bars, with nothing left open

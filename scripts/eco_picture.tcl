@@ -1,10 +1,13 @@
-# Picture of the W5 change on the routed design
+# Picture of an ECO on the routed design
 
-# Inputs from the environment: PICTURE_LEFS, PICTURE_DEF and PICTURE_PNG.
+# Inputs from the environment: PICTURE_LEFS, PICTURE_DEF and PICTURE_PNG, and
+# PICTURE_PREFIX, the prefix of the change's new nets (eco_w5_ by default).
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
+set prefix eco_w5_
+if {[info exists ::env(PICTURE_PREFIX)]} { set prefix $::env(PICTURE_PREFIX) }
 
 # cells and the change's nets only
 gui::set_display_controls "Nets/*" visible false
@@ -20,7 +23,7 @@ foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [string match eco_w5_* [$net getName]]} {
+        if {$net ne "NULL" && [string match ${prefix}* [$net getName]]} {
             lappend spares $inst
             break
         }
@@ -31,7 +34,7 @@ foreach inst $spares {
     gui::highlight_inst [$inst getName] 0
 }
 foreach net [$block getNets] {
-    if {[string match eco_w5_* [$net getName]]} { gui::highlight_net [$net getName] 1 }
+    if {[string match ${prefix}* [$net getName]]} { gui::highlight_net [$net getName] 1 }
 }
 puts "picture: [llength $spares] spares highlighted"
 
