@@ -148,6 +148,7 @@ V4_PICTURE ?= $(V4_DIR)/eco_v4.png
 
 v4-picture: $(V4_RESULTS)/6_final.def scripts/eco_picture.tcl
 	PICTURE_DEF=$(V4_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(V4_PICTURE)) PICTURE_PREFIX=eco_v4_ \
+		PICTURE_AREA="0 0 2241 1401" \
 		$(PICTURE) scripts/eco_picture.tcl
 
 # The kit's extra DRC rules on the release 1.2 GDS, in tiles on eight

@@ -1,7 +1,8 @@
 # Picture of an ECO on the routed design
 
 # Inputs from the environment: PICTURE_LEFS, PICTURE_DEF and PICTURE_PNG, and
-# PICTURE_PREFIX, the prefix of the change's new nets (eco_w5_ by default).
+# PICTURE_PREFIX, the prefix of the change's new nets (eco_w5_ by default),
+# and PICTURE_AREA, the area shown in um.
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }
@@ -38,7 +39,8 @@ foreach net [$block getNets] {
 }
 puts "picture: [llength $spares] spares highlighted"
 
-# the north lane bands, where the change lies
-set dbu [$block getDbUnitsPerMicron]
-save_image -width 1600 -area {400 950 2150 1400} $::env(PICTURE_PNG)
+# the north lane bands, where the W5 change lies, or PICTURE_AREA
+set area {400 950 2150 1400}
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
+save_image -width 1600 -area $area $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
