@@ -212,8 +212,10 @@ to that lane until the burst's CRC word has been decoded. A lane that is not
 enabled in ``LANE_ENABLE`` receives no grant at all.
 
 After a pause, the block sends ``idle`` once the lane has acknowledged the pause
-and its credit has returned. Every ``idle`` grant ends the die's outstanding
-request, and a die that still holds events then sends a new request. A request
+and its credit has returned, outside the hold around the 900 us limit (see `The
+900 us limit`_). Every ``idle`` grant ends the die's outstanding request, and a
+die that still holds events then sends a new request, its header launched within
+20 lane periods (200 ns) of taking the ``idle`` (stated since release 1.2). A request
 that arrives while the lane is paused is ignored, because the die requests again
 after the ``idle``. A row grant during a pause leaves the pause in force: the die
 sends the row segment and resumes events only after an ``idle`` or event grant.
@@ -252,7 +254,8 @@ saw the grant arrives at ``L`` + 10 ns or earlier.
      - ends a request whose CRC word the die sent before it saw the grant. A
        request still in progress stays outstanding. A die that still holds
        events sends a new request as its next burst, after a granted row
-       segment if one is due.
+       segment if one is due, with its header launched within 20 lane periods
+       of taking the ``idle``.
    * - grant changes to ``0000``
      - ends the request and abandons a burst in progress, as after a core
        reset (see `Resets`_). An ``idle`` whose bit 3 is clear reads
@@ -261,12 +264,11 @@ saw the grant arrives at ``L`` + 10 ns or earlier.
    * - ``laneN_rst_n``
      - ends the request. The lane reset also resets the die's end of lane N,
        so the die forgets its request even when its grant already reads
-       ``0000``. New in release 1.1.
+       ``0000`` (release 1.1), drops the events that it holds and ends its
+       count (release 1.2).
    * - 900 us limit
-     - ends the request, and the die discards its held events (see `Credit
-       and pause`_). The die counts from its first request that no event
-       grant has answered, through pauses, ``idle`` grants and the requests
-       after them, as the block does.
+     - ends the request, and the die discards its held events (see `The 900
+       us limit`_).
 
 The block ignores a request that it decodes while the lane is paused, and,
 new in release 1.1, a request whose CRC word is one of the first two lane
@@ -320,10 +322,11 @@ difference in clock insertion between the slow and the fast corner.
      - a new request
      - answered as usual
 
-A die that receives an event grant while it holds no events, which can happen
-only when it has just discarded its events at the 900 us limit, sends no burst
-and no request before the lane's next row grant. The row grant voids the
-unused event grant.
+A die that receives an event grant while it holds no events sends no burst and
+no request before the lane's next row grant, which voids the unused event grant.
+Up to release 1.1 this happened when an event grant reached a die just after its
+900 us limit. Since release 1.2 it does not happen with a die that keeps to this
+specification.
 
 Slot schedule
 ~~~~~~~~~~~~~
@@ -367,11 +370,76 @@ When a lane has a request outstanding and its credit is below 8 events, the
 block sends pause. Pause is held until the lane's pause acknowledge is decoded
 and its credit is at least 8 again. A lane is never left without an event grant
 for more than 900 us while it has a request outstanding or is paused, because its held events
-would then be stamped one 1,024 us epoch late. The die counts the 900 us from
-its first request that no event grant has answered, through pauses, ``idle``
-grants and the requests after them. At that point it discards the events that it still
-holds and treats its request as ended, and the block drops the request too. The block marks such a lane in the next window
-trailer's discard field.
+would then be stamped one 1,024 us epoch late. At that limit the die discards the
+events that it still holds and ends its request, the block drops the request
+too, and the lane is marked in the next window trailer's discard field.
+
+The 900 us limit
+~~~~~~~~~~~~~~~~
+
+*New in release 1.2.* The die and the block both count a lane's wait for an event
+grant, and the block ends its count first. Every event grant that the block
+issues therefore reaches a die that still holds its events, and every discard
+that the block marks is one that the die makes.
+
+The die's limit comes between 899 and 900 us after it launched the header of its
+first request that no event grant has answered, through pauses, ``idle`` grants
+and the requests after them. A die may count 900 us of elapsed time or 900
+boundaries of its own microsecond. An event grant that the die takes before its
+limit answers the request. At its limit the die discards the events that it
+still holds, if any, and ends its request. A die whose limit passes while its
+lane is paused starts a new count at once, whether or not it holds events,
+because it may send no request before the ``idle``. That count ends at the next
+event grant or at the die's next limit, also when the pause has ended before.
+A change of the grant to ``0000`` ends the die's request but not its count, as
+any ``idle`` does.
+
+The block starts its count when it decodes the request's CRC word and ends it at
+the 898th ``tg_us_tick`` after that. A two-cycle tick counts once. At the pins,
+counted from the launch of the die's header:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Time after the header's launch
+   * - request decoded by the block
+     - 56.4 to 70.9 ns
+   * - block's count ends
+     - 896.96 to 898.17 us
+   * - latest event grant taken by the die
+     - 898.23 us
+   * - die's limit
+     - 899.0 to 900.0 us
+
+The plan derives these times (section "Hold limit") from the decode and grant
+paths and from the tick's 50 ns tolerance. They hold at the slow and at the fast
+corner, because the paths are counted in whole cycles, late synchronizer stages
+included, and the clock insertion differs between the corners by a few
+nanoseconds, far below the margin of 0.77 us.
+
+When the block's count ends, it drops the request and marks the lane in the next
+window trailer's discard field, unless it issued an event grant in the last
+cycle of the count. The die uses that grant, so nothing is discarded. The die
+discards 0.83 to 3.04 us after the block's count ends, so the trailer that
+carries the mark can be sent up to 3.04 us before the discard. If the lane is
+paused when the count ends, the block starts a new count a core cycle later, as
+the die does, which ends at the next event grant or at its own end. The
+discard field therefore marks each limit that passed, whether or not the die
+held events at that point.
+
+The block holds back the ``idle`` on a lane in the last four ticks of a count,
+at least 3.9 us before its end, and after a count that ends in a pause for six
+ticks, at least 5.9 us, so until after the die's limit. The die sends its new
+request within 200 ns of the ``idle``, so a request after an ``idle`` is always
+decoded before the count ends or after the die's limit, and never belongs to a
+wait that the die discards.
+
+A lane reset ends the count at both ends without a mark. The die drops the
+events that it holds, and you, driving the reset, know that they are lost. A
+core reset loses the block's counts while the die keeps counting, so these
+rules do not cover a wait that a core reset cuts (review rows V11 and L8).
 
 Timebase
 --------
@@ -513,7 +581,8 @@ Events of equal time leave in lane order.
    * - 15:8
      - zero
    * - 7:4
-     - lanes that discarded events (held past 900 us) since the previous trailer
+     - lanes whose 900 us limit passed since the previous trailer (see `The
+       900 us limit`_)
    * - 0
      - over-occupancy, as in the header
 
@@ -612,7 +681,9 @@ Each reset port resets only its own clock domain. The others go on.
        request and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
        Since release 1.1 the lane reset must also reset the die's end of
        lane N, which does the same, because a grant that already reads
-       ``0000`` shows the die no change.
+       ``0000`` shows the die no change. Since release 1.2 the die also drops
+       the events that it holds and ends its 900 us count. The trailer does
+       not mark this.
        A lane reset also ends a pause, the one that follows a core reset
        included. A lane that is in reset when the core leaves reset, or is
        reset later, therefore receives no ``idle`` grant for that core reset,

@@ -371,10 +371,16 @@ periods before ``L`` to one after it.
 
 Each lane has a hold timer in microseconds. It starts at the first request that
 has not yet been answered by an event grant, keeps running through any pause and
-the requests after it, and stops at the next event grant. At 900 us the
-scheduler pulses ``lane_discard``, drops the request, and the lane is marked in
-the next window trailer. The die discards the events it still holds at that
-point.
+the requests after it, and stops at the next event grant. Since release 1.2 the
+timer is loaded with 2 while the lane is not waiting, so the wait ends at the
+898th tick, before the die's own limit (see `Hold limit`_). The cycle after the
+end the scheduler drops the request and pulses ``lane_discard``, unless it
+issued an event grant in the end cycle, and the lane is marked in the next
+window trailer. A wait that ends while the lane is paused starts again, as the
+die's count does, and runs until the next event grant or its own end. The
+scheduler holds back the ``idle`` in the last four ticks
+of a wait and for six ticks after one that ends in a pause, so that no request
+sent after an ``idle`` belongs to a wait that the die discards.
 
 Windows, banks and merge
 ------------------------
@@ -1228,6 +1234,39 @@ up to 2.3 us before its request, 0.16 us of turnaround, 0.2 us of start
 allowance, 1.3 us of burst and 0.06 us to the aligner, about 904 us in all.
 That leaves about 120 us. The timer must run through pause, because a long
 ``out_ready`` stall is the very case in which the credit does not return.
+
+The block must end a wait before the die does, because an event grant that
+reaches the die after its limit finds no events, and a grant issued in the last
+cycle of the block's wait must still reach the die in time (review rows V4 and
+V5). Counted from the launch of the request's header at the pins:
+
+* The CRC word follows one lane period later, and the decode path takes
+  46.4 to 60.9 ns (see `Scheduler, credit and pause`_), so the request is
+  decoded 56.4 to 70.9 ns after the header.
+* Each ``tg_us_tick`` lies within 50 ns of the die's microsecond boundary, and
+  the timebase passes it on one core cycle later. The 898th tick after the
+  decode therefore comes 896.96 to 898.17 us after the header (897 us, less
+  two tick tolerances, plus the shortest decode, up to 898 us plus the longest
+  decode, one tolerance and the register).
+* An event grant issued in the last cycle is launched within 47.3 ns and
+  taken by the die at its next rising lane clock edge, 10 ns later: at most
+  898.23 us after the header.
+* The die's limit comes 899.0 to 900.0 us after the header, whether it counts
+  elapsed time or its own microsecond boundaries. The margin is 0.77 us, and
+  the die discards 0.83 to 3.04 us after the block's end.
+
+These figures hold at both corners, because the paths are counted in whole
+cycles with a late synchronizer stage, and the clock insertion differs between
+the slow and the fast corner by a few nanoseconds.
+
+The ``idle`` hold follows from the same figures. A die sends its new request
+within 200 ns of taking an ``idle``, and the request is decoded at most 0.34 us
+after the ``idle``'s issue. The last four ticks of a wait begin at least 3.9 us
+before its end, so a request after an ``idle`` issued before them is decoded
+within the wait. After a wait that ends in a pause, six ticks (at least 5.9 us)
+pass before the next ``idle``, more than the die's 3.04 us, so the die's
+request then starts a new wait. The hold is registered off the grant path,
+which shifts both edges by one core cycle.
 
 The same rule bounds the other side. An event is treated as one epoch old when
 its offset is ahead of the counter. ``tg_us_tick`` must therefore not lag the

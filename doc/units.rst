@@ -97,8 +97,10 @@ Slot scheduler (``slot_scheduler``)
        issues one event grant per lane at a time and the next no earlier than
        the cycle after ``burst_end``, so it subtracts nothing itself.
    * - ``lane_discard``
-     - pulse when a lane has had a request outstanding for 900 us without an
-       event grant
+     - pulse the cycle after a lane's wait for an event grant ends at the
+       898th tick (release 1.2, 900 us before), unless an event grant was
+       issued in the wait's last cycle. A wait that ends in a pause starts
+       again, and the ``idle`` is held back around a wait's end.
    * - ``word_seen``
      - from the decoder (release 1.1). A request is ignored when it is decoded
        among the first two lane words after an event grant while that grant is
