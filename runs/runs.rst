@@ -38,6 +38,8 @@ sign-off, 04:21      26,387       sign-off       +0.689    0         +0.115    0
 sign-off, 04:54      26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.1.rst
 release, 05:24       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.1.rst
 release, 05:24       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.1.rst
+ECO V4, 10:33        26,427       GDS (1.2)      -         -         -         -               0      894,281        eco-v4.rst
+sign-off, 10:37      26,427       layout checks  +0.690    0         +0.115    -               0      894,281        eco-v4.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
