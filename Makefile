@@ -27,9 +27,9 @@ lint:
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
 # checks on every landing, the testbench of release 1.2 on its patched copy
-# and the credit bench included
+# with the limit probe, and the credit bench included
 ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence \
-	bench-credit bench-credit-bad v4-bench
+	bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -55,7 +55,8 @@ signoff:
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-w5 || status=1; \
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
 	signoff run $(V4_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-v4 || status=1; \
-	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-layers v4-paths || status=1; \
+	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
+		v4-paths || status=1; \
 	exit $$status
 
 # the same under the release bars, with nothing left open

@@ -22,7 +22,7 @@ V4_CHAINS := $(V4_DIR)/scan_chains.tsv
 V4_CHAIN_LENGTHS := 180 180 180 180 100 2052 2052 2052 2052
 
 .PHONY: v4-sources v4-synth eco-v4 v4-gds v4-bench v4-bench-credit v4-handoff v4-checks v4-chains \
-	v4-scan-flush-bad v4-layers v4-paths v4-picture v4-extra-rules
+	v4-scan-flush-bad v4-layers v4-paths v4-picture v4-extra-rules v4-limit-probe v4-limit-probe-bad
 
 # Copy the RTL, the testbench and design.json, and apply the patches of 1.1
 # and then those of 1.2.
@@ -55,6 +55,32 @@ v4-bench: $(V4_SRC)/design.json
 v4-bench-credit: $(V4_SRC)/design.json
 	$(MAKE) --no-print-directory -f $(V4_SRC)/tb/bench.mk bench-credit DESIGN_JSON=$(V4_SRC)/design.json \
 		BENCH_CREDIT_DIR=$(V4_DIR)/tb-credit BENCH_PROBE=$(V4_SRC)/tb/credit_probe.sv
+
+# The limit run with the limit probe, which reads the scheduler inside the
+# block: every event grant and idle that the run places must land in the cycle
+# intended against the end of the block's count. The same with every placed
+# tick one cycle late must fail.
+V4_LIMIT_PROBE_DIR := $(V4_DIR)/tb-limit-probe
+V4_LIMIT_PROBE_BINARY := $(V4_LIMIT_PROBE_DIR)/obj/Vgraupel_tb
+
+$(V4_LIMIT_PROBE_BINARY): $(V4_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(V4_SRC)/tb/bench.mk bench-credit-build DESIGN_JSON=$(V4_SRC)/design.json \
+		BENCH_CREDIT_DIR=$(V4_LIMIT_PROBE_DIR) BENCH_PROBE=$(V4_SRC)/tb/limit_probe.sv
+
+v4-limit-probe: $(V4_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
+	timeout 120 $(V4_LIMIT_PROBE_BINARY) +test=limit +period_ns=$(PERIOD_NS) > $(V4_LIMIT_PROBE_DIR)/limit.log 2>&1; \
+		python3 scripts/limit_probe_check.py $(V4_LIMIT_PROBE_DIR)/limit.log
+
+v4-limit-probe-bad: $(V4_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
+	timeout 120 $(V4_LIMIT_PROBE_BINARY) +test=limit +limit_misplace=1 +period_ns=$(PERIOD_NS) \
+		> $(V4_LIMIT_PROBE_DIR)/limit_misplace.log 2>&1; \
+		python3 scripts/limit_probe_check.py $(V4_LIMIT_PROBE_DIR)/limit_misplace.log \
+		> $(V4_LIMIT_PROBE_DIR)/limit_misplace.check; \
+		status=$$?; cat $(V4_LIMIT_PROBE_DIR)/limit_misplace.check; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL limit-probe: lane 0: missing 'event grant issued 0 cycles" \
+			$(V4_LIMIT_PROBE_DIR)/limit_misplace.check; then \
+			echo "limit-probe: ticks placed a cycle late fail as they must"; \
+		else echo "limit-probe: ticks placed a cycle late were not caught"; exit 1; fi
 
 # The metal-only change on a copy of the routed and filled database of
 # release 1.1, then the final database, netlist, parasitics and GDS.
