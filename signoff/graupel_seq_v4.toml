@@ -49,10 +49,10 @@ max = 280
 # V4: the wait ends at the 900th tick again, so a grant can reach the die
 # after its own limit
 patch = "tests/cases/faults/v4_wait_ends_at_900.patch"
-fails = "bench:run/test=limit"
+fails = "bench:run/test=crossing"
 
 [[fault]]
 # V5: the idle is no longer held after a wait's end, so a request that the
 # die sends before its own limit earns an event grant
 patch = "tests/cases/faults/v5_idle_not_held.patch"
-fails = "bench:run/test=limit"
+fails = "bench:run/test=crossing"

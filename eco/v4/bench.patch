@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -127,7 +127,8 @@
-    "+test=random +seed=1",
-    "+test=random +seed=2",
-    "+test=powerup",
--   "+test=crossing"
-+   "+test=crossing",
-+   "+test=limit"
-   ]
-  },
-  "spec": "doc/interface.rst",
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -86,9 +86,16 @@
@@ -37,44 +25,47 @@
  the first bursts carry events from both sides of that epoch change. Runs that
  must reach the next wrap skip the idle time between with a tick every 20 core
 -cycles, while no events are generated. A frame start is pulsed about 100 core
-+cycles, while no events are generated. The ``limit`` run also places single
++cycles, while no events are generated. The limit cases also place single
 +ticks on given core cycles, and moves the die's microsecond boundaries with
 +them, so that die and block count the same microseconds. A frame start is pulsed about 100 core
  cycles before the row slot that begins a frame, never within four cycles of a
  tick.
  
-@@ -439,6 +448,11 @@
+@@ -438,7 +447,13 @@
+    * - ``+test=crossing``
       - requests that cross the ``idle`` after a core reset, and the pause
         grant, on every lane, a lane reset just after such an ``idle``, and
-        granted bursts with damaged headers, as described below
-+   * - ``+test=limit``
-+     - event grants and ``idle`` grants placed against the end of the block's
-+       900 us count on every lane, lanes switched off in ``LANE_ENABLE`` for
-+       1,100 us with new events, and waits that end in a pause, as described
-+       in `The 900 us limit`_
+-       granted bursts with damaged headers, as described below
++       granted bursts with damaged headers, as described below. Since release
++       1.2 the run goes on with the limit cases: event grants and ``idle``
++       grants placed against the end of the block's 900 us count on every
++       lane, lanes switched off in ``LANE_ENABLE`` for 1,100 us with new
++       events, and waits that end in a pause, as described in `The 900 us
++       limit`_. ``+test=limit`` runs the limit cases alone; it is not in the
++       run list, which the sign-off command holds to twelve runs.
  
  The eleven runs before ``crossing`` took 27.9 seconds of simulation under the
  sign-off command (``rtl_simulation_s``), and 27 to 39 seconds in
-@@ -447,7 +461,10 @@
+@@ -447,7 +462,9 @@
  about 30 seconds with ``BENCH_THREADS`` at 4. The ``crossing`` run adds 1.2 to
  1.8 seconds for 112 us of simulated time. It is the release 1.1 run, which
  release 1.0 fails: the run list of the release 1.1 testbench holds it, and that
 -of release 1.0 does not.
-+of release 1.0 does not. The ``limit`` run is the release 1.2 run: it took 6.0
-+seconds for 490 us of simulated time in ``make v4-bench``, where the thirteen
-+runs took 46.7 seconds, and the bench check of the sign-off command took 53
-+seconds for the thirteen runs.
++of release 1.0 does not. The limit cases are the release 1.2 addition: they took
++6.0 seconds for 490 us of simulated time when run alone, and the ``crossing``
++run with them 8.7 seconds for 559 us.
  
  Requests that cross a grant
  ---------------------------
-@@ -680,6 +697,88 @@
+@@ -680,6 +697,95 @@
  margin was 0 to the lower bound (in ``storm``, ``stall``, ``directed`` and
  ``random`` with seed 2) and 1 to the upper bound.
  
 +The 900 us limit
 +----------------
 +
-+The ``limit`` run places grants against the end of the block's 900 us count,
++The limit cases, at the end of the ``crossing`` run or alone with
++``+test=limit``, place grants against the end of the block's 900 us count,
 +which the interface sets at the 898th tick after the request's decode, and
 +against the die's limit, 899 to 900 us after its header. It has four rounds
 +and a phase between the third and the fourth.
@@ -113,7 +104,9 @@
 +   * - between 3 and 4
 +     - as in round 3
 +     - every lane out of ``LANE_ENABLE`` for 1,100 us while each die gets two
-+       new events, then enabled again (design review row V5)
++       new events, then enabled again (design review row V5). In round 3 each
++       lane was enabled for its one row slot only, so no row grant comes
++       between the grant that round 3 places and this phase.
 +   * - 4
 +     - lanes 0 and 2 count boundaries, 1 and 3 elapsed time
 +     - ``out_ready`` low, and one lane at a time gets events and sends its
@@ -125,16 +118,16 @@
 +       must end in the pause and start again, and after one new event the die
 +       must get an event grant.
 +
-+The run fails when a die takes no event grant where one is due or passes no
++The limit cases fail the run when a die takes no event grant where one is due or passes no
 +limit where one is due, on any protocol fault of the die, on a limit that no
 +trailer marks or a trailer mark that answers no limit (matched one to one,
 +with the mark allowed 4 us ahead of the die's limit), and on an event held
-+1,024 us or longer. Its last lines count the rounds, the waits placed, the
++1,024 us or longer. The run's last lines count the rounds, the waits placed, the
 +limits passed at the dies, the event grants without a request, the time that
 +unused event grants waited, unmarked limits, false marks, the longest hold and
 +the late events in the trailers.
 +
-+The run judges only the pins. The cycle from the row segment's CRC word to the
++The limit cases judge only the pins. The cycle from the row segment's CRC word to the
 +grant's issue, less the cycles from a tick at the pin to the block's count
 +(``LIMIT_LAG``, one cycle), comes from the RTL's pipeline. ``make
 +v4-limit-probe`` builds the bench with ``tb/limit_probe.sv``, which reads the
@@ -144,10 +137,14 @@
 +cycles before the end and held. ``make v4-limit-probe-bad`` places every tick
 +one cycle late with ``+limit_misplace=1``, and the check must then fail.
 +
-+On the release 1.1 RTL the run stops at the first protocol fault, ``lane 0:
++On the release 1.1 RTL the ``crossing`` run passes its crossing cases and stops at
++the first protocol fault of the limit cases, ``lane 0:
 +event grant without a request``, in round 3. With ``+follow=1`` it goes on and
-+counts four event grants without a request, 8,990 ns of unused event grants,
-+four unmarked limits and events stamped an epoch late after round 4. The faults
++counts four event grants without a request, 253,370 ns of unused event grants
++(the grants of round 3 wait through the 1,100 us with the lanes switched off),
++four unmarked limits and a longest hold of 1,106 us: the eight events that the
++dies got while their lanes were off come out stamped an epoch late (V5), and
++more after round 4. The faults
 +``v4_wait_ends_at_900`` and ``v5_idle_not_held`` of the sign-off configuration
 +of release 1.2 take back each half of the change; the first fails round 3 like
 +release 1.1, the second fails round 4, where the dies take the event grant
@@ -156,11 +153,11 @@
  Not checked
  -----------
  
-@@ -710,6 +809,16 @@
+@@ -710,6 +816,16 @@
  reads it only at request decodes. Every reset is released
  with its clock running, as the specification requires, and ``test_mode`` stays
  0. The powerup run releases the resets in one order only: ring, core, lanes.
-+The ``limit`` run places the block's end and the die's limit with ticks that
++The limit cases place the block's end and the die's limit with ticks that
 +move the die's microsecond boundaries with them, so the 50 ns that the
 +interface allows between a tick and the die's boundary is not tried; the plan's
 +derivation covers it. The ``idle`` is placed only 16 cycles before the end of
@@ -173,18 +170,6 @@
  Verilator starts every flop at 0, and a reset synchronizer that starts at 0
  gives its domain no reset edge, so with the clocks stopped the power-up check
  sees a reset value other than 0 only in a run started with
---- a/tb/bench.mk
-+++ b/tb/bench.mk
-@@ -29,7 +29,8 @@
-   "+test=random +seed=1" \
-   "+test=random +seed=2" \
-   "+test=powerup" \
--  "+test=crossing"
-+  "+test=crossing" \
-+  "+test=limit"
- 
- PERIOD_NS ?= 7.2727
- 
 --- a/tb/graupel_bench.sv
 +++ b/tb/graupel_bench.sv
 @@ -73,6 +73,20 @@
@@ -421,7 +406,7 @@
      if (frame_pending || slot_index == 0)
        slot_row = 0;
      else
-@@ -2343,6 +2368,411 @@
+@@ -2343,6 +2368,419 @@
      end
    endfunction
  
@@ -579,8 +564,10 @@
 +  // grant, and shift[k] the core cycles by which the grant that follows the row comes before
 +  // that tick's count. Where grant_due[k] is set the die must take an event grant before its
 +  // limit; else it must pass its limit. With idle set the lanes are paused, and the grant
-+  // that follows the row is an idle; each die then gets one new event after its limit.
-+  task automatic limit_steer(string name, int target[4], int shift[4], bit grant_due[4], bit idle);
++  // that follows the row is an idle; each die then gets one new event after its limit. With
++  // one_slot set each lane is enabled for one row slot only, so that no row grant follows.
++  task automatic limit_steer(string name, int target[4], int shift[4], bit grant_due[4], bit idle,
++                             bit one_slot);
 +    logic [3:0] enabled;
 +    int limits_before[4];
 +    enabled = 4'b0000;
@@ -620,6 +607,10 @@
 +      planned_ticks = {last - 137, last};
 +      $display("[%0.0f ns] limit: lane %0d %s %0d cycles before tick %0d of the wait is counted",
 +               now_ns(), k, idle ? "idle" : "event grant", shift[k], target[k]);
++      if (one_slot) begin
++        enabled[k] = 0;
++        set_lanes(enabled);
++      end
 +      while (tick_cycle < last + 3 * 138 + 20)
 +        @(posedge core_clk);
 +      if (grant_due[k] && (die_counting(k) || die_limit_ns[k].size() != limits_before[k]))
@@ -636,10 +627,10 @@
 +  endtask
 +
 +  task automatic limit_round(string name, int target[4], int shift[4], bit boundaries[4],
-+                             bit grant_due[4]);
++                             bit grant_due[4], bit one_slot);
 +    $display("[%0.0f ns] limit round: %s", now_ns(), name);
 +    limit_requests(boundaries);
-+    limit_steer(name, target, shift, grant_due, 0);
++    limit_steer(name, target, shift, grant_due, 0, one_slot);
 +  endtask
 +
 +  // Pauses: out_ready low, and one lane at a time gets events and sends its requests just
@@ -693,7 +684,7 @@
 +    end
 +    ready_force_low = 0;
 +    wait_us(10);
-+    limit_steer("idle against the end of a wait in a pause", target, shift, grant_due, 1);
++    limit_steer("idle against the end of a wait in a pause", target, shift, grant_due, 1, 0);
 +    for (int k = 0; k < 4; k++) begin
 +      real until_ns;
 +      until_ns = now_ns() + 30000.0;
@@ -789,20 +780,22 @@
 +    shift = '{0, 0, 1, 1};
 +    boundaries = '{0, 1, 0, 1};
 +    grant_due = '{1, 1, 1, 1};
-+    limit_round("event grant in the last cycle, or the one before", target, shift, boundaries, grant_due);
++    limit_round("event grant in the last cycle, or the one before", target, shift, boundaries, grant_due,
++                0);
 +    shift = '{1, 1, 0, 0};
 +    boundaries = '{1, 0, 1, 0};
 +    limit_round("event grant in the cycle before the last, or the last", target, shift, boundaries,
-+                grant_due);
++                grant_due, 0);
 +
 +    // The row ends so that the grant would be issued one cycle before the count of the 900th
 +    // tick, where release 1.1 ended the wait: it would reach a die that counts boundaries
-+    // just after its limit.
++    // just after its limit. Each lane is enabled for that one row slot, so that no row grant
++    // would void such a grant before the lanes are switched off (design review row V5).
 +    target = '{900, 900, 900, 900};
 +    shift = '{1, 1, 1, 1};
 +    boundaries = '{1, 1, 1, 1};
 +    grant_due = '{0, 0, 0, 0};
-+    limit_round("event grant due after the die's limit", target, shift, boundaries, grant_due);
++    limit_round("event grant due after the die's limit", target, shift, boundaries, grant_due, 1);
 +
 +    // V5: the lanes out of LANE_ENABLE for 1,100 us while their dies get new events, then
 +    // enabled again
@@ -833,42 +826,58 @@
    // run
    int reconfig_late_before;
    int follow;
-@@ -2455,6 +2885,7 @@
+@@ -2454,7 +2892,13 @@
+       "random": test_random();
        "directed": test_directed();
        "powerup": test_powerup();
-       "crossing": test_crossing();
+-      "crossing": test_crossing();
++      // since release 1.2 the crossing run goes on with the limit cases; +test=limit runs
++      // them alone
++      "crossing": begin
++        test_crossing();
++        test_limit();
++      end
 +      "limit": test_limit();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2478,6 +2909,8 @@
+@@ -2478,6 +2922,8 @@
      $display("[%0.0f ns] run stopped at the first protocol fault; +follow=1 carries on", now_ns());
      if (test_name == "crossing")
        report_crossing();
-+    if (test_name == "limit")
++    if (test_name == "limit" || (test_name == "crossing" && limit_rounds_done > 0))
 +      report_limit();
      finish_run();
    end
  
-@@ -2521,6 +2954,18 @@
+@@ -2520,11 +2966,27 @@
+       "crossing": begin
          report_crossing();
          check_crossing();
++        judge_limit();
        end
-+      "limit": begin
-+        report_limit();
-+        if (limit_rounds_done != 4)
-+          fail($sformatf("limit: %0d rounds of 4 ran", limit_rounds_done));
-+        if (limit_unmarked != 0 || limit_false_marks != 0)
-+          fail($sformatf("limit: %0d limits unmarked, %0d marks without a limit", limit_unmarked,
-+                         limit_false_marks));
-+        for (int k = 0; k < 4; k++)
-+          if (longest_hold_us[k] >= 1024)
-+            fail($sformatf("limit: lane %0d held an event for %0d us, so it is stamped an epoch late", k,
-+                           longest_hold_us[k]));
-+      end
++      "limit":
++        judge_limit();
        default: ;
      endcase
    endtask
+ 
++  task automatic judge_limit();
++    report_limit();
++    if (limit_rounds_done != 4)
++      fail($sformatf("limit: %0d rounds of 4 ran", limit_rounds_done));
++    if (limit_unmarked != 0 || limit_false_marks != 0)
++      fail($sformatf("limit: %0d limits unmarked, %0d marks without a limit", limit_unmarked,
++                     limit_false_marks));
++    for (int k = 0; k < 4; k++)
++      if (longest_hold_us[k] >= 1024)
++        fail($sformatf("limit: lane %0d held an event for %0d us, so it is stamped an epoch late", k,
++                       longest_hold_us[k]));
++  endtask
++
+   // late events in windows that came out after a time, so after the start-up backlog
+   function automatic int late_since(real start_ns);
+     int late;
 --- a/tb/limit_probe.sv
 +++ b/tb/limit_probe.sv
 @@ -0,0 +1,96 @@
