@@ -15,6 +15,22 @@ graupel_seq,setup_slack_ns,0.689277
 graupel_seq,synth_cells,26387
 graupel_seq,timed_endpoints,45571
 graupel_seq,wire_length_um,3.17608e+06
+graupel_seq-v4,bench_events_per_kcycle,505
+graupel_seq-v4,bench_grant_turnaround_ns,102.5
+graupel_seq-v4,bench_row_cycles,1590.8
+graupel_seq-v4,cell_area_um2,894281
+graupel_seq-v4,core_area_um2,3.09503e+06
+graupel_seq-v4,die_area_um2,3.13886e+06
+graupel_seq-v4,excepted_endpoints,2660
+graupel_seq-v4,exceptions,14
+graupel_seq-v4,hold_slack_ns,0.115324
+graupel_seq-v4,max_delays_ns,57.2727
+graupel_seq-v4,period_ns,7.2727
+graupel_seq-v4,power_mw,38.9442
+graupel_seq-v4,setup_slack_ns,0.689659
+graupel_seq-v4,synth_cells,26489
+graupel_seq-v4,timed_endpoints,45667
+graupel_seq-v4,wire_length_um,3.24656e+06
 graupel_seq-w5,bench_events_per_kcycle,505
 graupel_seq-w5,bench_grant_turnaround_ns,102.5
 graupel_seq-w5,bench_row_cycles,1590.8
