@@ -22,7 +22,8 @@ V4_CHAINS := $(V4_DIR)/scan_chains.tsv
 V4_CHAIN_LENGTHS := 180 180 180 180 100 2052 2052 2052 2052
 
 .PHONY: v4-sources v4-synth eco-v4 v4-gds v4-bench v4-bench-credit v4-handoff v4-checks v4-chains \
-	v4-scan-flush-bad v4-layers v4-paths v4-picture v4-extra-rules v4-limit-probe v4-limit-probe-bad
+	v4-scan-flush-bad v4-layers v4-paths v4-picture v4-extra-rules v4-limit-probe v4-limit-probe-bad \
+	v4-extra-rules-strips
 
 # Copy the RTL, the testbench and design.json, and apply the patches of 1.1
 # and then those of 1.2.
@@ -187,3 +188,18 @@ v4-extra-rules: $(V4_RESULTS)/6_final.gds scripts/extra_rules.drc
 		-rd report=$(abspath $(V4_EXTRA_RULES_DIR))/extra_rules.lyrdb -rd log=$(abspath $(V4_EXTRA_RULES_DIR))/extra_rules.log \
 		-rd run_mode=flat -rd threads=8 > $(V4_EXTRA_RULES_DIR)/klayout.log 2>&1
 	python3 scripts/count_markers.py $(V4_EXTRA_RULES_DIR)/extra_rules.lyrdb
+
+# Strips around the tile borders of the extra rules' run, checked without
+# tiles, as for release 1.1 (make extra-rules-strips): about 20 minutes, four
+# strips side by side. By hand, after v4-extra-rules.
+v4-extra-rules-strips: $(V4_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
+	mkdir -p $(V4_EXTRA_RULES_DIR)/strips
+	$(KLAYOUT_PYTHON) scripts/clip_strips.py $(V4_RESULTS)/6_final.gds $(V4_EXTRA_RULES_DIR)/strips/strip \
+		$(subst $(eval) ,$(comma),$(EXTRA_RULES_BORDERS))
+	for x in $(EXTRA_RULES_BORDERS); do \
+		strip=strip_$${x%.*}; \
+		klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(V4_EXTRA_RULES_DIR)/strips/$$strip.gds -rd topcell=$$strip \
+			-rd report=$(abspath $(V4_EXTRA_RULES_DIR))/strips/$$strip.lyrdb -rd log=$(abspath $(V4_EXTRA_RULES_DIR))/strips/$$strip.log \
+			-rd run_mode=deep -rd threads=3 > $(V4_EXTRA_RULES_DIR)/strips/$$strip.out 2>&1 & \
+	done; wait
+	python3 scripts/border_markers.py $(foreach x,$(EXTRA_RULES_BORDERS),$(V4_EXTRA_RULES_DIR)/strips/strip_$(basename $(x)).lyrdb:$(x))
