@@ -5,8 +5,9 @@ This table holds each fault that the reviews of the plan showed with a failing
 case (R1 to R16 from the first review, S1 to S5 from the review of the revised
 plan), with its severity, its fix and the test or run that covers it now. Rows
 W1 to W5 are weaknesses found since, in verification, rows M1 to M6 the
-counterexamples of the protocol models, and rows V1 to V12 the faults that the
-review of the release 1.1 change (W5) showed. Test runs are named as
+counterexamples of the protocol models, rows V1 to V12 the faults that the
+review of the release 1.1 change (W5) showed, and rows L1 to L11 those that
+the review of the release 1.2 change (V4 and V5) and its testbench showed. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -463,22 +464,39 @@ names in ``model/``, and the project's checks by their make targets.
        block's limit expires marks a discard that the die does not make.
        Present in release 1.0.
      - serious
-     - Open. The fix (a limit of 899 us and no grant in the expiry cycle)
-       changes the hold timer's comparator, which synthesis shares with the
-       timer's incrementer, and is left out of this metal-only change. The
-       interface states what a die does with an event grant that it cannot
-       use. The gap is at most 61 ns in a 900 us wait that the block is
-       built never to reach.
-     - not covered: no run forces a 900 us wait to end within 61 ns of a
-       grant
+     - Fixed in release 1.2. The wait ends at the 898th tick (the timer is
+       loaded with 2), 896.96 to 898.17 us after the die's header, so an
+       event grant issued up to its last cycle reaches the die by 898.23 us,
+       before the die's limit at 899 us or later. No discard is marked for an
+       event grant issued in the last cycle. The metal change leaves the
+       shared comparator alone and sets bit 1 of the timer's load with a
+       spare gate (run record *ECO V4*).
+     - ``crossing``, limit rounds 1 to 3: on every lane an event grant issued in the
+       last cycle of the count and one in the cycle before it, where
+       ``make v4-limit-probe`` confirms the cycles inside the block, and a
+       row that ends where release 1.1 would issue an event grant that
+       reaches the die just after its limit. On release 1.1 the run fails
+       with ``lane 0: event grant without a request``, and with
+       ``+follow=1`` each of the four lanes gets such a grant and passes an
+       unmarked limit, which bears out the rating. Fault
+       ``v4_wait_ends_at_900``. The limit cases are described in the
+       testbench notes, section "The 900 us limit".
    * - V5
      - Following V4, an unused event grant waits for the next row grant. If
        ``LANE_ENABLE`` turns the lane off first, no row grant comes, the die
        sends no request, and events that it gets meanwhile are stamped one or
        two epochs late once the lane is enabled again.
      - serious
-     - Open with V4, whose fix removes the case.
-     - not covered
+     - Fixed in release 1.2 with V4: no event grant reaches a die after its
+       limit, so none is left unused. The ``idle`` hold (L2) closes the
+       other way to an unused grant.
+     - ``crossing``, limit cases: after round 3 every lane is off in ``LANE_ENABLE`` for
+       1,100 us while its die gets new events, then on again; in round 3
+       each lane was enabled for one row slot only. On release 1.1 with
+       ``+follow=1`` the unused grants of round 3 wait through that time and
+       the eight new events come out stamped an epoch late (held up to
+       1,106 us), which bears out the rating. Fault ``v5_idle_not_held``
+       (the ``idle`` hold).
    * - V6
      - The interface counted the die's 900 us "from its request, through any
        pause". A die that restarts the count at the request after an ``idle``
@@ -498,10 +516,12 @@ names in ``model/``, and the project's checks by their make targets.
        A die that abandons it leaves a lone header that the block counts as a
        CRC error.
      - minor
-     - Open. A grant reset value that no grant uses would remove the case; it
-       changes the lane's grant register and is left out of this metal-only
-       change. The crossing rule defers to the reset rule: a die that sees
-       ``0000`` abandons its burst.
+     - Open. A grant reset value that no grant uses would remove the case,
+       but a die built to this interface takes ``0000`` as the reset value,
+       so the fix needs a new die as well as a change of the lane's grant
+       register, which no metal change of the block alone can make. The
+       crossing rule defers to the reset rule: a die that sees ``0000``
+       abandons its burst.
      - not covered
    * - V8
      - The 160 ns limit applied to requests that the block ignores or keeps
@@ -534,7 +554,8 @@ names in ``model/``, and the project's checks by their make targets.
        If the die reaches its 900 us limit before the lane's ``idle``, no
        trailer marks the discard. Present in release 1.0.
      - minor
-     - Open, and stated in the integration notes.
+     - Open, and stated in the integration notes. It has the same cause as
+       V7 and the same fix.
      - not covered
    * - V12
      - The plan still described the release 1.0 scheduler, and the ways a
@@ -544,3 +565,120 @@ names in ``model/``, and the project's checks by their make targets.
        derivation, and the interface gathers the ways a request ends in one
        table.
      - (documents)
+   * - L1
+     - The first form of the 1.2 change ended the wait at the 899th tick,
+       which suits a die that counts 900 us of elapsed time. A die that counts
+       900 boundaries of its own microsecond reaches its limit 899.0 to
+       900.0 us after its header. With a header launched 30 ns before a
+       boundary, the block's wait ended 21.8 ns after such a die's limit,
+       and the event grant of the last cycle reached a die that had already
+       discarded.
+     - serious
+     - The wait ends at the 898th tick. The interface states that the die's
+       limit comes 899 to 900 us after the header, which covers both
+       readings.
+     - ``crossing``, limit cases (dies that count boundaries on every lane in rounds 1 to 3,
+       and on lanes 0 and 2 in round 4)
+   * - L2
+     - The ``idle`` was held only after the wait's end. An ``idle`` issued in
+       the last 14 to 19 core cycles before it let the die's new request be
+       decoded after the end, where the block took it as a new wait and
+       answered it before the die's limit (a false mark), or after it, when
+       the 97-cycle guard delayed the grant (an unused grant). A die that
+       waits before its request after an ``idle`` opens the same gap at any
+       time.
+     - serious
+     - The ``idle`` is held back in the last four ticks of a wait, at least
+       3.9 us before its end. The interface now requires the die's request
+       within 200 ns of taking the ``idle``.
+     - ``crossing``, limit round 4 (on every lane an ``idle`` due 16 cycles before the
+       end of a count in a pause, which the block must hold), fault
+       ``v5_idle_not_held``. A die that requests later than 200 ns after an
+       ``idle`` is not modelled.
+   * - L3
+     - The interface did not say what a lane reset does to the die's count
+       and held events, so a die could keep them and count on while the
+       block's count restarted, or restart with events older than the wait.
+     - serious
+     - The interface states that a lane reset makes the die forget its
+       request, drop the events that it holds and end its count. The lane
+       reset is the chip's own action, so the trailer does not mark it.
+     - ``resets`` and ``crossing`` with the die model that drops its events
+   * - L4
+     - After a discard in a long pause the die held its new events with no
+       count, because it may send no request in a pause. With ``out_ready``
+       low for 2.5 ms, events were up to 1.6 ms old and stamped an epoch
+       late. Present since release 1.0.
+     - serious
+     - A wait that ends while the lane is paused starts again, and the
+       interface requires the die to start a new count at its limit in a
+       pause, whether or not it holds events. Both counts end at the next
+       event grant or limit, and the discard field marks limits.
+     - ``crossing``, limit round 4 (both counts end in the pause and start again, and
+       the die then gets an event grant), and ``stall`` (one limit in a pause
+       of 1,110 us). No run holds a pause through two limits.
+   * - L5
+     - Figures of the proposal were wrong: a two-cycle tick gives one
+       ``us_tick`` and counts once, the decode follows the header by 56.4 to
+       70.9 ns, and the die's lag behind the block's end was misstated.
+     - minor
+     - The plan (section "Hold limit") and the interface give the figures
+       derived from the cycle counts.
+     - (documents)
+   * - L6
+     - The first form loaded the ``idle`` hold also when an event grant in
+       the wait's last cycle answered the request, which delayed a later
+       ``idle`` for nothing.
+     - minor
+     - The hold after the end applies only to a wait that ends in a pause,
+       and an event grant cannot be issued to a paused lane.
+     - not covered: no run issues an ``idle`` after an event grant in the
+       last cycle of a count
+   * - L7
+     - ``grant_issue`` is not masked by ``lane_flush``. An event grant issued
+       as a lane reset begins can be launched after a reset shorter than the
+       lane's internal reset, after the block has dropped the grant. Present
+       since release 1.0.
+     - minor
+     - Open. Masking the grant with the flush lies on the grant path of
+       every lane, and the integration notes ask for a lane reset of at least
+       40 ns, which covers the grant register's release.
+     - not covered
+   * - L8
+     - After a core reset the block's counts are lost while the die counts
+       on, so a wait that a core reset cuts can still end at the die first
+       (V4 and V5 for that wait), and a core reset between the block's end
+       and the die's limit clears the mark.
+     - minor
+     - Open with V11, and stated in the interface and the integration notes.
+     - not covered
+   * - L9
+     - The interface did not state the end of the wait, the unmarked grant
+       of the last cycle, the mark's timing against the die's discard or
+       the ``idle`` hold.
+     - minor
+     - Section "The 900 us limit" of the interface, new in release 1.2.
+     - (documents)
+   * - L10
+     - The proposal did not say how the change is built, whether its flops
+       are scanned, or how the new paths into the grant logic are timed.
+     - minor
+     - A metal-only change with 72 spares. The eight new flops and the
+       eight W5 count flops are on the core_clk chains. The ``idle`` hold is
+       registered off the grant path. Run record *ECO V4* gives the paths.
+     - ``v4-checks`` (scan flush with the new chain lengths),
+       ``v4-scan-flush-bad``, ``v4-paths``, sign-off slack
+   * - L11
+     - The die's count runs from its request, not from its oldest event. A
+       die that gets event grants smaller than its backlog, one after another
+       for about a millisecond, sends each new request with a new count and
+       can hold events past 1,024 us without a discard, which are then
+       stamped an epoch late. Present since release 1.0.
+     - serious
+     - Open. The fix is a rule for the die (discard each event 900 us after
+       it was taken), which the block cannot check or mark.
+     - not covered by a run of release 1.2. The limit cases of ``crossing`` show it on
+       release 1.1 with ``+follow=1`` and with fault ``v5_idle_not_held``:
+       after the early ``idle`` a die sends its backlog in 64-event bursts,
+       each on a new request, and events held over 1,024 us are stamped an
+       epoch late.
