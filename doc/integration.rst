@@ -10,12 +10,46 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-This is release 1.1, a metal-only revision of release 1.0 that fixes how the
-block treats a request that crosses a grant (W5, see `Release 1.1`_). Every
-figure below that was measured on the layout comes from the release 1.1 run
-(run record *Release 1.1*), unless it names another run; where release 1.0
-is named, the figure is the same on both layouts. Figures that rest on the
-SRAMs' Liberty models and abstract views are estimates and are marked so.
+This is release 1.2, a second metal-only revision, made on release 1.1, that
+ends the block's 900 us limit before the die's (V4 and V5, see `Release
+1.2`_). Every figure below that was measured on the layout comes from the
+release 1.2 run (run record *Release 1.2*), unless it names another run;
+where release 1.0 or 1.1 is named, the figure is the same on those layouts.
+Figures that rest on the SRAMs' Liberty models and abstract views are
+estimates and are marked so.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the slot scheduler's hold timer, and so what the pixel
+die must do at its 900 us limit (section "The 900 us limit" of the interface
+specification, new in release 1.2). A lane's wait for an event grant now
+ends at the 898th ``tg_us_tick`` after the block decoded the request, before
+the die's own limit, so every event grant that the block issues reaches a die
+that still holds its events. The trailer's discard field marks each limit
+that passed, and no discard is marked for an event grant issued in the
+wait's last cycle. A wait that ends while the lane is paused starts again,
+and the block holds back the ``idle`` around a wait's end, so that no request
+after an ``idle`` belongs to a wait that the die discards. With release 1.1,
+an event grant issued in the last cycles of a wait could reach a die that
+had just discarded its events; the grant was left unused and the discard
+unmarked, and a lane that was then disabled kept its events until it was
+enabled again.
+
+The change was made on the routed database of release 1.1 with 72 more of
+its spare cells (run record *ECO V4*). No cell was added, moved, resized or
+removed, the pins, outline and clock trees are those of release 1.1 apart
+from eight spare flops that joined ``core_clk`` leaves, and the GDS differs
+from releases 1.0 and 1.1 only on Metal1 to Metal5 and Via1 to Via4. For a
+metal-only revision of a chip that holds release 1.0 or 1.1, only those nine
+masks change. The eight spare flops of release 1.1 and the eight of release
+1.2 are on the scan chains now (see `Scan`_). The port timing, the Liberty
+models and the lane timing report are those of release 1.1 to within the
+figures quoted below.
+
+The die rules that change are in `Pixel die and timing generator`_: the
+die's limit, a count that restarts in a pause, the request within 200 ns of
+an ``idle``, and what a lane reset does to the die's events.
 
 Release 1.1
 -----------
@@ -114,8 +148,10 @@ is joined to ``VDD`` inside the block.
 
 The block's static drop must stay within 3% on ``VDD`` and on ``VSS``,
 measured from its TopMetal2 pins at the power of the sustained workload. On
-release 1.1 it is 0.11% (1.4 mV) at 38.9 mW at the typical corner (38.8 mW
-on release 1.0), with every pin taken as an ideal supply. The block therefore takes about 0.1% of
+release 1.2 it is 0.115% (1.375 mV) at 38.94 mW at the typical corner (38.85
+mW on release 1.1 and 38.76 mW on release 1.0, in the same run), with every
+pin taken as an
+ideal supply. The block therefore takes about 0.1% of
 the chip's drop budget, and the chip grid must bring the supply to the
 block's pins within what is left of it. The drop was not analysed with the
 chip's bumps.
@@ -233,12 +269,20 @@ rules. The full rules are in the *graupel-seq interface* specification, section
   after an idle or event grant. A row grant during pause is still answered with
   the row segment.
 * Send each lane's events in time order, and never an event with row 1023.
-* Discard the events still held when 900 us have passed since the first request
-  that was not answered by an event grant, through pauses, ``idle`` grants and
-  the requests after them.
-* If an event grant reaches the die while it holds no events, which can happen
-  only just after that discard, send no burst and no request before the next
-  row grant.
+* Discard the events still held at your limit, 899 to 900 us after you
+  launched the header of the first request that was not answered by an event
+  grant, through pauses, ``idle`` grants and the requests after them. If the
+  lane is paused at that point, start a new count at once, whether or not you
+  hold events, and end it at the next event grant or limit. These rules are
+  stated for release 1.2 (section "The 900 us limit" of the interface
+  specification).
+* After an ``idle`` that ends your request, launch the new request's header
+  within 20 lane periods (200 ns), as your next burst. A lane reset makes you
+  forget your request, drop the events that you hold and end your count; the
+  trailer does not mark it. These rules are new in release 1.2.
+* If an event grant reaches the die while it holds no events, send no burst
+  and no request before the next row grant. A die that keeps the rules above
+  does not receive one.
 * Never send an event burst with a bad header. It still uses the grant, and its
   events are lost.
 
@@ -340,15 +384,21 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - rising
    * - 5 to 8
      - ``core_clk``
-     - 2,048 each
+     - 2,052 each
      - rising
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
-because the last flop of each is a rising-edge flop. The SRAMs and the 68
-spare flops, eight of which hold the W5 word counts in release 1.1, are not
-on the chains. ``make scan-flush`` shifts a pattern through every chain of the
-final netlist and passed on both releases; the chains are the same.
+because the last flop of each is a rising-edge flop. Release 1.2 adds four
+flops to each core_clk chain: the eight spare flops that hold the W5 word
+counts since release 1.1 and the eight that hold the ``idle`` hold of release
+1.2, each between two neighbours of the chain on its own clock leaf where it
+could (run record *ECO V4*). Releases 1.0 and 1.1 have 2,048 flops on each of
+these chains. The SRAMs and the 52 unused spare flops are not on the chains.
+``make scan-flush`` shifts a pattern through every chain of the final netlist
+and passed on all three releases, with the chain record of each, and ``make
+v4-scan-flush-bad`` fails on a copy of the 1.2 netlist with one new link left
+out.
 
 Spare cells
 -----------
@@ -370,22 +420,26 @@ unchanged within the spread between two placements.
 Release 1.1 uses 52 of them, in 16 groups of the lane bands (rows 7 to 9,
 columns 3 to 6 and 10 to 14), for the W5 change: per lane four ``mux2``,
 four ``nand2``, two ``inv``, one ``nor2`` and two flops (run record *ECO W5*).
-Their names are unchanged. The eight flops now hang on ``core_clk`` leaves and
-the scheduler's reset nets, and are on no scan chain. 356 spares remain, 60
-of them flops.
+Release 1.2 uses 72 more for the V4 change, per lane seven ``mux2``, three
+``nand2``, three ``nor2``, two ``buf``, one ``inv`` and two flops, in the lane
+bands and the centre column (run record *ECO V4*). Their names are unchanged.
+The sixteen flops of both changes hang on ``core_clk`` leaves and the
+scheduler's reset nets and are on the scan chains. 284 spares remain, 52 of
+them flops, and 24 of the ``mux2``, the kind that both changes used most.
 
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of release 1.1 into
+``make v4-handoff`` writes the views of release 1.2 into
+``build/eco/v4/handoff/``, ``make eco-handoff`` those of release 1.1 into
 ``build/eco/w5/handoff/``, and ``make handoff`` those of release 1.0 into
-``build/handoff/``. ``make signoff`` and ``make release`` write both after a
-clean build. Each text view opens with a comment line that names the commit
-and the time of the flow run that wrote the routed database, and
+``build/handoff/``. ``make signoff`` and ``make release`` write all three
+after a clean build. Each text view opens with a comment line that names the
+commit and the time of the flow run that wrote the routed database, and
 ``graupel_seq.manifest`` lists every view with its size and sha256. The
-release record *Release 1.1* quotes the manifest of release 1.1. Use the
-release 1.1 set: its netlist holds the change, and its GDS is the one to tape
-out.
+release record *Release 1.2* quotes the manifest of release 1.2. Use the
+release 1.2 set: its netlist holds both changes and the longer scan chains,
+and its GDS is the one to tape out.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +490,9 @@ file, the lane data and frame inputs have setup and hold arcs against both
 edges of their lane clock, the grants have arcs from the rising edge of theirs
 and the ``core_clk`` ports arcs against ``core_clk``. ``make views-timing``
 times each Liberty model with the block's port budgets and compares the port
-slacks with the block's own timing at its pins. On release 1.1, as on
-release 1.0, they agree within 5.0 ps at every corner with no driving cell on
-the inputs. With the
+slacks with the block's own timing at its pins. On release 1.2, as on
+releases 1.1 and 1.0, they agree within 5.0 ps at every corner with no driving
+cell on the inputs. With the
 ``sg13g2_buf_4`` drivers the model lumps each input's wire into one pin
 capacitance, which moves its slacks by up to 26 ps, and the reset ports, whose
 budget ignores clock latency, cannot be compared and are only printed.
@@ -459,10 +513,12 @@ A falling-edge flop counts from the falling edge at the clock pin. Add your
 bond path's own skew between a lane's clock and its data to these figures and
 keep the sum inside the window.
 
-On release 1.1 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
+On release 1.2 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
 0.055 ns at the fast corner, and data minus clock lies between -0.268 and
--0.035 ns over both corners, as on release 1.0: the change touches no lane
-clock or capture path.
+-0.035 ns over both corners, as on releases 1.0 and 1.1. Neither change
+touches a lane clock or capture path; the coupling of the 1.2 wires moves two
+hold sides by 1 ps (lane 3 at the slow corner to -0.266 ns, lane 1 at the
+fast corner to -0.113 ns).
 
 Keep-out
 --------
@@ -478,20 +534,22 @@ chip signals over the block.
 What is left to the chip
 ------------------------
 
-Release 1.1 passed every check of the sign-off command, in both modes at the
-slow, typical and fast corners (run record *Release 1.1*). These are left to
-you, or rest on estimates:
+Release 1.2 passed every check of the sign-off command, in both modes at the
+slow, typical and fast corners (run record *Release 1.2*), as releases 1.0
+and 1.1 did on their own layouts. These are left to you, or rest on
+estimates:
 
 * Metal fill and the kit's density rules. The GDS has no fill, and density
   was not checked on the block.
 * The kit's extra DRC rules. The release bars leave them out at this size.
   On the release 1.0 GDS they did not finish within the sign-off command's
-  180 minutes on one core (run record *Release 1.0*). On the release 1.1 GDS
-  they were run in 500 um tiles on eight threads and finished in 133 minutes:
-  269 of 272 rules are clean, and the 187 markers of pSD.d, pSD.d1 and pSD.e
-  all lie on tile borders and do not appear in untiled runs of strips around
-  those borders (run record *Release 1.1*). No untiled run of the whole block
-  was made. Run them in your full-chip DRC.
+  180 minutes on one core (run record *Release 1.0*). On the release 1.1 and
+  1.2 GDS they were run in 500 um tiles on eight threads and finished in 133
+  and 145 minutes: on both, 269 of 272 rules are clean, and the 187 markers of
+  pSD.d, pSD.d1 and pSD.e all lie on tile borders and do not appear in
+  untiled runs of strips around those borders (run records *Release 1.1* and
+  *Release 1.2*). No untiled run of the whole block was made. Run them in
+  your full-chip DRC.
 * The SRAMs are black boxes to DRC and LVS, compared at their pins, and their
   timing rests on the kit's Liberty models.
 * The static drop was analysed with ideal supplies at the block's pins, and
@@ -500,17 +558,22 @@ you, or rest on estimates:
 * The storm absorption of about 5 us per lane, the tick alignment of about
   50 ns and the reset hold of four cycles are margins derived in the plan and
   in these notes.
-* Open findings of the review of release 1.1 (*graupel-seq design review*,
-  rows V4, V5, V7 and V11). The block's 900 us limit can end up to 61 ns after
-  the die's, so an event grant in that gap reaches a die that has just
-  discarded its events and is not marked in the trailer (V4); a lane that is
-  then disabled before its next row grant leaves that grant open (V5). An
-  ``idle`` whose bit 3 is clear reads ``0000``, and a die that abandons a
-  request in progress at it leaves a lone header that the block counts as a
-  CRC error (V7). A die that reaches its 900 us limit with a request that a
-  core reset lost, before the lane's ``idle``, is not marked (V11).
-* The eight spare flops that hold the W5 word counts are not on a scan chain,
-  so ATPG does not reach them.
+* Open findings of the reviews (*graupel-seq design review*, rows V7, V11,
+  L7, L8 and L11). An ``idle`` whose bit 3 is clear reads ``0000``, and a
+  die that abandons a request in progress at it leaves a lone header that
+  the block counts as a CRC error (V7). A die that reaches its 900 us limit
+  with a request that a core reset lost, before the lane's ``idle``, is not
+  marked (V11), and a wait that a core reset cuts can still end at the die
+  first, or lose its mark (L8): V7 and V11 need a grant reset value that no
+  grant uses, which a die built to this interface would not understand, so
+  both stay open. An event grant issued as a lane reset begins can reach the
+  die after a lane reset shorter than 40 ns (L7); keep the lane reset at
+  40 ns or longer, as `Resets`_ asks. The die's count runs from its request,
+  not from its oldest event, so a die that gets event grants smaller than its
+  backlog one after another for about a millisecond can send events held over
+  1,024 us, stamped an epoch late (L11): a die should discard each event
+  900 us after it took it. V4 and V5 of release 1.1 are closed in release
+  1.2.
 
 The figures taken from the requirements (port timing, clock frequencies, the
 200 ns start of a granted burst, the 900 us hold limit and the 3% drop) are

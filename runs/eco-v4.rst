@@ -17,13 +17,15 @@ Cause and change
 On release 1.1 a lane's wait for an event grant ended at the 900th tick after
 the block decoded the request, up to 0.19 us after the die's own limit, so an
 event grant issued in the last cycles reached a die that had discarded its
-events. The testbench run ``limit`` places grants on those cycles on every
-lane, and on release 1.1 it stops with::
+events. The limit cases of the testbench's ``crossing`` run (commit
+``ad580a3``) place grants on those cycles on every lane, and on release 1.1
+the run stops with::
 
-   ERROR at 546246.2 ns: lane 2: event grant without a request
+   ERROR at 309681.3 ns: lane 0: event grant without a request
 
-and with ``+follow=1`` it counts 10 unused event grants, 8 unmarked discards,
-7 false marks and 24 events stamped an epoch late in 14 rounds.
+and with ``+follow=1`` it counts four event grants without a request,
+253,370 ns of unused event grants and four unmarked limits, and events held up
+to 1,106 us come out stamped an epoch late.
 
 In release 1.2 the wait ends at the 898th tick, the discard of a wait whose
 last cycle issued an event grant is not marked, a wait that ends in a pause
