@@ -40,6 +40,10 @@ release, 05:24       26,387       sign-off       +0.689    0         +0.115    0
 release, 05:24       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.1.rst
 ECO V4, 10:33        26,427       GDS (1.2)      -         -         -         -               0      894,281        eco-v4.rst
 sign-off, 10:37      26,427       layout checks  +0.690    0         +0.115    -               0      894,281        eco-v4.rst
+sign-off, 12:50      26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
+release, 13:26       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.2.rst
+release, 13:26       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.2.rst
+release, 13:26       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -59,16 +63,24 @@ RTL cells are those of the patched RTL synthesized again. The sign-off row of
 the row of 04:21 is the release 1.0 configuration again with the testbench
 that the credit probe changed. The release rows of 05:24 are the two
 configurations of one ``make release`` run.
+The rows marked 1.2 are the V4 change on the release 1.1 database. The
+sign-off row of 10:37 ran the layout checks of the 1.2 configuration, the row
+of 12:50 the whole 1.2 configuration with ``--record`` in the working tree,
+and the release rows of 13:26 are the three configurations of one ``make
+release`` run on a clean clone.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files
 ---------------
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/graupel_seq.toml --record`` and ``signoff run
-signoff/graupel_seq_w5.toml --record``) and holds the figures of the sign-off
-runs of 04:21 (release 1.0, the same as those of 23:21) and 04:54
-(release 1.1, under the name ``graupel_seq-w5``). ``eco-w5.png`` is drawn by
-``make eco-picture`` from the final DEF of release 1.1. ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
+signoff/graupel_seq.toml --record``, ``signoff run
+signoff/graupel_seq_w5.toml --record`` and ``signoff run
+signoff/graupel_seq_v4.toml --record``) and holds the figures of the sign-off
+runs of 04:21 (release 1.0, the same as those of 23:21), 04:54
+(release 1.1, under the name ``graupel_seq-w5``) and 12:50 (release 1.2,
+under the name ``graupel_seq-v4``). ``eco-w5.png`` is drawn by
+``make eco-picture`` from the final DEF of release 1.1, and ``eco-v4.png`` by
+``make v4-picture`` from that of release 1.2 (run record *ECO V4*). ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
 ``placement.png`` by ``make place-picture`` from the placed DEF of the
 placement trial.
