@@ -11,106 +11,134 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed layout of release 1.0. Release 1.1 differs from it
-only in the wires of the W5 change ([runs/eco-w5.png](runs/eco-w5.png)).
+The picture shows the routed layout of release 1.0. Releases 1.1 and 1.2
+differ from it only in the wires of their changes
+([runs/eco-w5.png](runs/eco-w5.png), [runs/eco-v4.png](runs/eco-v4.png)).
 
 ## Status
 
-This commit is release 1.1, a metal-only revision of release 1.0 that fixes
-how the block treats a request that crosses a grant on the lane link (W5).
-Release 1.0's RTL and scripts are unchanged, so `make gds` still builds its
-database; the change is the RTL and testbench patches in [eco/w5](eco/w5) and
-the layout script [flow/eco_w5.tcl](flow/eco_w5.tcl), which wires 52 of the
-spare cells on a copy of the routed release 1.0 database. `make release` on a
-clean clone of commit `0240cd9` (which this commit differs from only in
-documents, run records and the by-hand target `extra-rules-strips`) rebuilt
-both layouts, their hand-off views and the patched copy from the committed
-files in 79 minutes, and the sign-off command
-gave SIGNOFF PASS under the release bars for both configurations
-(`signoff/graupel_seq.toml` on release 1.0, `signoff/graupel_seq_w5.toml` on
-release 1.1), with empty pending lists, in both modes at the slow, typical and
-fast corners; every project check passed on both layouts
-([runs/release-1.1.rst](runs/release-1.1.rst)). Every figure below comes from
+This commit is release 1.2, a second metal-only revision, made on the routed
+release 1.1 database, that ends the block's 900 us wait for an event grant
+before the die's own limit (review rows V4 and V5) and puts the sixteen spare
+flops of releases 1.1 and 1.2 on the scan chains. Release 1.0's RTL and
+scripts and release 1.1's patches and script are unchanged, so `make` still
+builds both of their databases; the 1.2 change is the RTL and testbench
+patches in [eco/v4](eco/v4), which apply after those of
+[eco/w5](eco/w5), and the layout script [flow/eco_v4.tcl](flow/eco_v4.tcl),
+which wires 72 more spare cells on a copy of the routed release 1.1 database.
+`make release` on a clean clone of commit `34e9e50` (which this commit
+differs from only in documents, run records and the by-hand target
+`v4-extra-rules-strips`) rebuilt the three layouts, their hand-off views and
+the two patched copies from the committed files in 113 minutes, and the
+sign-off command gave SIGNOFF PASS under the release bars for all three
+configurations (`signoff/graupel_seq.toml` on release 1.0,
+`signoff/graupel_seq_w5.toml` on release 1.1, `signoff/graupel_seq_v4.toml`
+on release 1.2), with empty pending lists, in both modes at the slow, typical
+and fast corners; every project check passed on each layout, the scan flush
+with the new chain lengths on release 1.2
+([runs/release-1.2.rst](runs/release-1.2.rst)). Every figure below comes from
 that run, from its project checks, or from the testbench runs inside it,
-unless the table names another run.
+unless the table names another run. `.ci/run` passed on a clean clone of
+commit `9296fea` with an empty `HOME` in 13 minutes; CI runs the twelve runs
+of the release 1.2 testbench on its patched copy (`make v4-bench`) and the
+limit probe.
 
 Closed in this release:
 
-- W5: the block ignores a request whose CRC word is one of the first two lane
-  words after an event grant, so the die's new request after a crossed `idle`
-  is answered by the grant of the kept one, and the die never gets a grant
-  that it did not ask for. The testbench's `crossing` run forces the crossing
-  on every lane and fails on the release 1.0 RTL; the lane link model finds W5
-  with the release 1.0 rule and nothing with the new one. The interface
-  specification states the rule and the crossing interval at the pins
-  (section "Requests that cross a grant"). The change's review found V1 to
-  V12; V1, V2, V3, V6, V8, V9, V10 and V12 are fixed, V1 to V3 with cases of
-  the `crossing` run ([doc/design_review.rst](doc/design_review.rst)).
-- The change is metal only: no cell added, moved, resized or removed, and
-  the 1.0 and 1.1 GDS differ only on Metal1 to Metal5 and Via1 to Via4
-  ([runs/eco-w5.rst](runs/eco-w5.rst)). Timing, the clock trees, the lane
-  figures and the Liberty models are those of release 1.0.
-- W1: a credit probe outside the sign-off bench reads the block's credit at
-  each decode and checks it against the testbench's bounds from the pins
-  (`make bench-credit`); over the eleven release 1.0 runs it leaves 59
-  requests undecided instead of 566, and the largest turnaround stays
-  102.5 ns.
+- V4 and V5: a lane's wait now ends at the 898th tick after the request's
+  decode, before the die's limit (899 to 900 us after its header), so every
+  event grant reaches a die that still holds its events; no discard is marked
+  for a grant issued in the wait's last cycle, a wait that ends in a pause
+  starts again as the die's count does, and the `idle` is held back around a
+  wait's end. The interface specification states the rule at the pins
+  (section "The 900 us limit", new in release 1.2) and the plan derives it
+  (section "Hold limit"). The testbench's `crossing` run now ends with limit
+  cases that place, on every lane, an event grant in the last cycle of the
+  count and in the cycle before, rows that end where release 1.1 would grant
+  after the die's limit, lanes switched off for 1,100 us, and an `idle` due
+  16 cycles before the end of a wait in a pause; it fails on the release 1.1
+  RTL with `lane 0: event grant without a request`, and on each of the two
+  faults that take the change back. `make v4-limit-probe` reads the
+  scheduler and confirms that all twelve placements land in the cycle
+  intended ([tb/README.rst](tb/README.rst), section "The 900 us limit").
+  The lane link model abstracts time and cannot hold the race
+  ([model/README.rst](model/README.rst)).
+- The change's review found L1 to L11; L1 to L6, L9 and L10 are fixed or
+  stated ([doc/design_review.rst](doc/design_review.rst)).
+- Full scan: the eight W5 count flops and the eight new flops are on the
+  `core_clk` chains, four more on each of chains 5 to 8 (2,052 flops each);
+  `make scan-flush` passes on the 1.2 netlist and `make v4-scan-flush-bad`
+  fails with one new link left out.
+- The change is metal only: no cell added, moved, resized or removed
+  (258 nets rerouted, at most 280), and the 1.2 GDS differs from
+  1.0 and 1.1 only on Metal1 to Metal5 and Via1 to Via4
+  ([runs/eco-v4.rst](runs/eco-v4.rst)).
 
 Still open:
 
-- V4 and V5: the block's 900 us limit can end up to 61 ns after the die's, so
-  an event grant in that gap reaches a die that has discarded its events. The
-  fix (a limit of 899 us) changes logic that synthesis shares with the hold
-  timer's counter, and is left out of this metal-only change. V7 (an `idle`
-  that reads `0000` cuts a request in progress, counted as a CRC error) and
-  V11 (a discard of a request that a core reset lost is not marked) are open
-  too.
-- 59 requests over the eleven runs stay undecided with the probe, and 566
-  without it, because their conditions fall inside the testbench's timing
-  uncertainty or near a `LANE_ENABLE` change (W1).
+- V7 (an `idle` that reads `0000` cuts a request in progress, counted as a CRC
+  error) and V11 (a discard of a request that a core reset lost is not
+  marked): both need a grant reset value that no grant uses, which a die
+  built to this interface would not understand, so no metal change of the
+  block alone can fix them. L8 (a wait that a core reset cuts) has the same
+  cause. L7 (a grant issued as a lane reset begins) is open, covered by the
+  40 ns lane reset that the integration notes ask for. L11 (a die that gets
+  grants smaller than its backlog for about a millisecond can send events
+  older than 1,024 us) needs a rule for the die; the limit cases show it on
+  release 1.1, and no run of release 1.2 does.
+- Release 1.2 keeps every target but not every release 1.1 figure: the `scan`
+  setup slack is 0.3 to 1.4 ps lower at the three corners (+6.7620 against
+  +6.7634 ns at the slow corner), the `func` hold slack at the typical
+  corner 1.0 ps lower, two lane capture hold sides 1 ps lower, and the power
+  0.09 mW higher, from the coupling and load of the change's new wires. The
+  worst setup and hold slacks are better than on release 1.1. A reroute with
+  the neighbouring nets held in place did not route and was not kept
+  ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- 84 requests over the twelve release 1.2 runs stay undecided with the credit
+  probe (`v4-bench-credit`), and 498 without it (the sign-off bench), because their conditions fall inside the
+  testbench's timing uncertainty or near a `LANE_ENABLE` change (W1).
 - Three of the 30 mutants of the sign-off draw and one of the 20 control
-  mutants survive on both releases; no input that the specification allows can
-  show them (W2).
+  mutants survive on all three releases; no input that the specification
+  allows can show them (W2).
 - The kit's extra DRC rules, which the release bars leave out at this size,
-  were run by hand on the release 1.1 GDS in tiles on eight threads and
-  finished in 133 minutes: 269 of 272 rules clean, and 187 markers of pSD.d,
-  pSD.d1 and pSD.e, all on the four tile borders. Untiled runs on strips
-  around the borders show none of them, so they come from the tiling; no
-  untiled run of the whole die was made
-  ([runs/release-1.1.rst](runs/release-1.1.rst)). They were not run to the
-  end on release 1.0.
+  were run by hand on the release 1.2 GDS in tiles on eight threads (145
+  minutes): 269 of 272 rules clean, and 187 markers of pSD.d, pSD.d1 and
+  pSD.e, all within 1 um of the four tile borders, as on release 1.1. Untiled
+  runs on strips around the borders show none of them, so they come from the
+  tiling; no untiled run of the whole die was made
+  ([runs/release-1.2.rst](runs/release-1.2.rst)).
 - Density and metal fill were not run, and are left to the chip. The SRAMs are
   black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
-  views. The IR drop was analysed with ideal supplies at the block's pins. The
-  eight spare flops of the change are not on a scan chain.
+  views. The IR drop was analysed with ideal supplies at the block's pins.
 
 ## Targets and results
 
-The layout figures are those of release 1.1; where release 1.0 differs, it is
-given in parentheses.
+The layout figures are those of release 1.2; where release 1.1 or 1.0
+differs, it is given in parentheses.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.689 ns (`func`), +6.763 ns (`scan`; 1.0: +6.764) | release run |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.690 ns (`func`; 1.1: +0.689), +6.762 ns (`scan`; 1.1: +6.763) | release run |
 | hold slack, every mode and corner, removal included | >= 0 | +0.115 ns (fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.420 ns | `core-skew` |
+| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.419 ns (1.1 and 1.0: 0.420) | `core-skew` |
 | `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.546 ns | `core-skew` |
 | lane capture clock spread, both corners | <= 0.5 ns | 0.127 to 0.134 ns (slow), 0.052 to 0.055 ns (fast) | `lane-timing` |
-| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.112 to -0.035 ns (fast) | `lane-timing` |
-| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 14,396 timed over all runs with the credit probe) | testbench, `bench-credit` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.113 to -0.035 ns (fast; 1.1: -0.112) | `lane-timing` |
+| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 14,622 timed over the twelve runs with the credit probe) | testbench, `v4-bench-credit` |
 | events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | testbench `workload` |
 | core cycles between row packets | <= 1591.4 | 1590.8 | testbench `workload` |
-| static IR drop per rail | <= 3% | 0.11% | release run |
+| static IR drop per rail | <= 3% | 0.115% | release run |
 | die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 (2,241.02 x 1,400.64 um) | release run |
 | utilization at the floorplan | 52% | 52.26% | `cell-count` |
-| cells | 31,000 planned, at most 46,500 | 26,440 (1.0: 26,387; `WB_DEPTH` 16, the largest allowed) | `cell-count` |
-| ECO: cells added, removed, resized, moved | 0 | 0 (114 nets rerouted, at most 130) | release run, `frozen` |
-| ECO: layers changed | metal and via only | Metal1 to Metal5, Via1 to Via4 | `eco-layers` |
+| cells | 31,000 planned, at most 46,500 | 26,489 (1.1: 26,440; 1.0: 26,387; `WB_DEPTH` 16, the largest allowed) | `cell-count` |
+| ECO: cells added, removed, resized, moved | 0 | 0 (258 nets rerouted, at most 280; 1.1: 114, at most 130) | release run, `frozen` |
+| ECO: layers changed | metal and via only | Metal1 to Metal5, Via1 to Via4 | `v4-layers` |
+| scan chains 5 to 8 | every flop on a chain | 2,052 flops each (1.0 and 1.1: 2,048) | `scan-flush` |
 | DRC, LVS, antennas, router markers | none | none | release run |
 | line and branch coverage | >= 90% | 99.8% and 99.3% | release run |
 | mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | release run |
-| review faults caught | every one | 1 of 1 (1.0: 7 of 7) | release run |
-| power, workload run, typical corner | none | 38.9 mW (1.0: 38.8 mW) | release run |
+| review faults caught | every one | 2 of 2 (1.1: 1 of 1; 1.0: 7 of 7) | release run |
+| power, workload run, typical corner | none | 38.94 mW (1.1: 38.85 mW; 1.0: 38.76 mW) | release run |
 | Liberty model against the block, every port | within 20 ps | within 5.0 ps | `views-timing` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
@@ -129,16 +157,21 @@ room for about 15 GB before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout; the credit bench and its failing case; the twelve runs of the release 1.1 testbench on the patched copy |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout; the credit bench and its failing case; the twelve runs of the release 1.2 testbench on its patched copy, and the limit probe with its failing case |
 | `make bench`, `make bench-credit` | the eleven testbench runs of release 1.0 alone, or with the credit probe |
 | `make place`, `make gds` | the flow to placement or to the release 1.0 layout |
 | `make eco-sources`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/w5/src`, and its twelve testbench runs |
 | `make eco-gds` | the W5 change on a copy of the routed release 1.0 database, to the release 1.1 GDS |
-| `make handoff-views`, `make eco-handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest, in `build/handoff/` (release 1.0) or `build/eco/w5/handoff/` (release 1.1) |
+| `make v4-sources`, `make v4-bench` | the copy with the patches of releases 1.1 and 1.2 in `build/eco/v4/src`, and its twelve testbench runs (the bench that CI runs) |
+| `make v4-gds`, `make v4-handoff` | the V4 change on a copy of the routed release 1.1 database, to the release 1.2 GDS, and its hand-off views in `build/eco/v4/handoff/` |
+| `make v4-limit-probe`, `make v4-limit-probe-bad` | the limit cases with the probe that reads the scheduler, and the same with every placed tick one cycle late, which must fail |
+| `make v4-layers`, `make v4-paths`, `make v4-scan-flush-bad` | the layers that differ between the GDS of 1.2 and of 1.1 and 1.0, the worst paths through the change and the new scan links, and the scan flush with one new link left out |
+| `make handoff-views`, `make eco-handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest, in `build/handoff/` (release 1.0) or `build/eco/w5/handoff/` (release 1.1); `make v4-handoff` for release 1.2 |
 | `make eco-layers`, `make eco-paths` | the layers that differ between the two GDS, and the worst paths through the change |
-| `make signoff` | both layouts from a clean build, their hand-off views, the sign-off command on both configurations, and the project's own checks on each layout |
+| `make signoff` | the three layouts from a clean build, their hand-off views, the sign-off command on the three configurations, and the project's own checks on each layout |
 | `make release` | the same under the sign-off command's release bars |
-| `make extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles on eight threads (hours; by hand) |
+| `make extra-rules`, `make v4-extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles, or on the release 1.2 GDS, on eight threads (hours; by hand) |
+| `make extra-rules-strips`, `make v4-extra-rules-strips` | the same deck without tiles on strips around the tile borders of release 1.1 or 1.2 (about 20 minutes; by hand) |
 | `make check-views`, `make views-timing` | the hand-off views against the routed database |
 | `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
@@ -156,11 +189,12 @@ apply.
 - [doc/design_review.rst](doc/design_review.rst): the review findings, their
   fixes and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [eco/w5](eco/w5): the RTL and testbench patches of release 1.1, which
-  `make eco-sources` applies to a copy
+- [eco/w5](eco/w5), [eco/v4](eco/v4): the RTL and testbench patches of
+  releases 1.1 and 1.2, which `make eco-sources` and `make v4-sources` apply
+  to copies
 - [runs/](runs/): run records and the table of runs, among them
-  [runs/eco-w5.rst](runs/eco-w5.rst) and
-  [runs/release-1.1.rst](runs/release-1.1.rst)
+  [runs/eco-v4.rst](runs/eco-v4.rst) and
+  [runs/release-1.2.rst](runs/release-1.2.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
