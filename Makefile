@@ -15,6 +15,7 @@ include scripts/checks.mk
 include scripts/views.mk
 include flow/eco.mk
 include flow/eco_v4.mk
+include flow/grade.mk
 include tb/bench.mk
 -include model/model.mk
 

@@ -8,8 +8,15 @@ if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
 
+# A faster grade sets its core_clk period in CORE_CLK_PERIOD; every
+# core_clk figure below follows it.
+set core_period 7.2727
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_period $::env(CORE_CLK_PERIOD)
+}
+
 set period [dict create \
-    core_clk  7.2727 \
+    core_clk  $core_period \
     lane0_clk 10.0 \
     lane1_clk 10.0 \
     lane2_clk 10.0 \
@@ -26,7 +33,7 @@ if {$::clock_tree_built} {
 }
 
 # uncertainty, 3% of each period for setup
-set_clock_uncertainty -setup 0.2182 [get_clocks core_clk]
+set_clock_uncertainty -setup [format %.4f [expr {0.03 * $core_period}]] [get_clocks core_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk}]
 set_clock_uncertainty -setup 1.2 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -120,7 +127,7 @@ foreach lane {0 1 2 3} {
     foreach {from to} [list core_clk lane${lane}_clk lane${lane}_clk core_clk] {
         # Gray pointers and toggle-qualified words cross here; bound the skew
         # between their bits to the faster period.
-        set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks $from] -to [get_clocks $to]
+        set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
         # A two-flop synchronizer needs no hold check across the crossing.
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
@@ -130,7 +137,7 @@ foreach lane {0 1 2 3} {
 foreach {from to} {ring_clk core_clk core_clk ring_clk} {
     # Shadow and status words are qualified by a synchronized toggle; bound the
     # skew between their bits to the faster period.
-    set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks $from] -to [get_clocks $to]
     # A two-flop synchronizer needs no hold check across the crossing.
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

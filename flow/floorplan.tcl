@@ -7,11 +7,11 @@ set tech [[ord::get_db] getTech]
 
 # The flow's first timing repair resizes cells after the outline was made.
 # Size the outline again from the area now, so the floorplan holds the
-# target utilization, and lay its tracks anew.
+# target utilization, and lay its tracks anew. A kept die stays as it is.
 lassign [plan::areas] cell_area macro_area
 lassign [plan::core] x0 y0 x1 y1
 set utilization [expr {($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]
-if {abs($utilization - $plan::utilization) > 0.002} {
+if {![info exists ::env(KEEP_DIE_AREA)] && abs($utilization - $plan::utilization) > 0.002} {
     lassign [plan::outline $cell_area $macro_area] die core
     puts [format "floorplan: utilization %.4f after repair, outline sized again" $utilization]
     initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)

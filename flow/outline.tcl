@@ -2,8 +2,15 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 
+# A speed grade keeps the die of the release that it derives from
+# (KEEP_DIE_AREA); otherwise the outline follows the synthesized area.
 lassign [plan::areas] cell_area macro_area
-lassign [plan::outline $cell_area $macro_area] die core
+if {[info exists ::env(KEEP_DIE_AREA)]} {
+    set die $::env(KEEP_DIE_AREA)
+    set core [plan::core_of_die $die]
+} else {
+    lassign [plan::outline $cell_area $macro_area] die core
+}
 set ::env(DIE_AREA) $die
 set ::env(CORE_AREA) $core
 

@@ -190,4 +190,18 @@ namespace eval plan {
         return [list [list 0 0 $die_width $die_height] \
             [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]]
     }
+
+    # The core inside a given die, by the margin and snap of outline.
+    proc core_of_die {die} {
+        variable core_margin
+        set m $core_margin
+        lassign $die x0 y0 die_width die_height
+        foreach lib [[ord::get_db] getLibs] {
+            set site [$lib findSite $::env(PLACE_SITE)]
+            if {$site ne "NULL"} break
+        }
+        set site_width [expr {[$site getWidth] / double([dbu])}]
+        set core_width [expr {int(($die_width - 2 * $m) / $site_width) * $site_width}]
+        return [list $m $m [expr {$m + $core_width}] [expr {$die_height - $m}]]
+    }
 }

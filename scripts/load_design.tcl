@@ -36,11 +36,17 @@ if {[file extension $design] eq ".odb"} {
 set ::clock_tree_built 1
 read_sdc [need_file [need_env TIMING_SDC]]
 
-# Extracted parasitics where the routed design has them, else the
-# placement estimate with the platform's wire values.
+# Extracted parasitics where the routed design has them, the global
+# route's wires where a guide file is given, else the placement estimate
+# with the platform's wire values.
 if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
     read_spef [need_file $::env(TIMING_SPEF)]
     set ::parasitics "[file tail $::env(TIMING_SPEF)]"
+} elseif {[info exists ::env(TIMING_GUIDES)] && $::env(TIMING_GUIDES) ne ""} {
+    source [need_file [need_env TIMING_RC]]
+    read_guides [need_file $::env(TIMING_GUIDES)]
+    estimate_parasitics -global_routing
+    set ::parasitics "the global route"
 } else {
     source [need_file [need_env TIMING_RC]]
     estimate_parasitics -placement
