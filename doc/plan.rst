@@ -1414,3 +1414,162 @@ every one passes: ``lane-timing``, ``core-skew`` (insertion 2.546 ns, skew
 its ceiling of 46,500, at 52.26% utilization), ``check-views`` and
 ``views-timing`` (within 5 ps without driving cells). A target that is not
 met is listed with its figure in the sign-off pending list until it is.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is the release 1.2 design laid out again with ``core_clk``
+at 6.25 ns (setup uncertainty 0.1875 ns), as a drop-in part for the same chip.
+It keeps the die, the pins and their order, the macro positions, scan shift at
+25 MHz, and the budgets of the lane, grant, output, timing generator and ring
+ports in nanoseconds. Every target of the specification stays as it is:
+``core_clk`` skew 0.6 ns and insertion 3.0 ns, the lane spread and offset
+targets, grant turnaround 160 ns, static IR drop 3%, one event every two core
+cycles (80 million events/s) and 720 rows at 120 frames/s, which is a row every
+11.574 us or 1,851.8 cycles.
+
+Constraints and flow
+~~~~~~~~~~~~~~~~~~~~
+
+The functional constraints take the ``core_clk`` period from
+``CORE_CLK_PERIOD`` (7.2727 ns when it is not set) and derive the setup
+uncertainty of 3% and the bounds of the crossings from it. ``KEEP_DIE_AREA``
+keeps a release's die in place of the outline sized from the synthesized area.
+``make grade-grt grade-timing`` sets both and runs the flow in a build folder of
+its own (``flow/grade.mk``). The release builds set neither: with these
+constraints make rebuilt releases 1.0, 1.1 and 1.2 with the same checksums of
+every database, netlist, SPEF and GDS, and sign-off's slack table of release
+1.2 is the same at every corner in both modes.
+
+Paths at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+Each row takes the worst path of a class from sign-off's slack check of
+release 1.2 (slow corner, ``func``, run of 12:50) and moves it to 6.25 ns. A
+path between two ``core_clk`` registers, or from a ``core_clk`` port with its
+budget in nanoseconds, loses 1.0227 ns of period and gains 0.0307 ns of
+uncertainty, 0.992 ns in all. The project's timing session on the release 1.2
+layout, with sign-off's parasitics and the period set to 6.25 ns, gives the
+derived column to within 1 ps. Sign-off's table does not name the
+crossings, so their row comes from that session. The last column is the
+placement trial at global route (run record *160 MHz grade, placement
+trial*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Class and worst path
+     - 7.2727 ns
+     - 6.25 ns
+     - trial
+     - Met by
+   * - bank read, ``B_CLK`` to ``read_word``
+     - +0.727
+     - -0.265
+     - +0.138
+     - clock offset
+   * - row buffer read, ``A_CLK`` to ``captured_data``
+     - +0.917
+     - -0.075
+     - +0.142
+     - clock offset
+   * - write buffer ``read_index`` to the writer stage
+     - +0.942
+     - -0.050
+     - +0.980
+     - placement, repair margin
+   * - other ``core_clk`` paths (a spare flop of the V4 change into
+       ``waiting``)
+     - +0.855
+     - -0.137
+     - +0.743
+     - synthesized logic
+   * - merge heads from the prefetch ``read_index``
+     - +1.109
+     - +0.117
+     - +1.634
+     - repair margin
+   * - ``out_ready`` to ``out_data``
+     - +1.094
+     - +0.102
+     - +0.667
+     - as it is
+   * - SRAM inputs, setup
+     - +1.248
+     - +0.256
+     - +0.990
+     - as it is
+   * - SRAM inputs, hold
+     - +0.339
+     - +0.339
+     - +0.253
+     - as it is
+   * - crossings, ``set_max_delay`` of one core period
+     - +5.722
+     - +4.699
+     - +4.165
+     - as it is
+
+Bank and row buffer reads
+   The read is the macro's clock to ``B_DOUT`` (5.63 ns with the late derate),
+   a 0.14 ns buffer and 0.32 ns of scan-flop setup, with the capture clock 0.29
+   ns ahead of the macro's. There is no logic to remove, so the capture
+   registers are clocked later: at least 0.1 ns after their macro's clock pin,
+   0.37 ns later against the macro than in release 1.2. The macros cannot move
+   earlier instead, since they already arrive first (2.127 to 2.317 ns in
+   release 1.2, against 2.214 to 2.546 ns for the registers) and 0.37 ns more
+   would give 0.79 ns of skew. In the trial the tree already clocks the worst
+   capture register only 0.07 ns ahead of its macro. One more buffer of about
+   0.15 ns in front of the 256 ``read_word`` and 128 ``captured_data`` registers
+   takes them from 2.164 to 2.362 ns to at most 2.51 ns, so the core-skew check
+   would read 2.51 - 1.973 = 0.54 ns of skew and 2.51 ns of insertion, against
+   0.6 and 3.0 ns (trial clock-tree database, placement estimate). The
+   registers that these capture registers launch into have 2.2 ns or more to
+   spare at 6.25 ns. The tree builder ignores clock latency on pins, so the
+   buffer is placed after the tree on the capture registers' leaf nets, ahead
+   of timing repair.
+
+Write buffer, merge heads and other core paths
+   These are placement and wire length. The trial meets them with 0.74 ns or
+   more, and the worst of release 1.2 (a spare flop that the V4 change wired
+   into ``waiting``) becomes synthesized logic in a new layout. The flow's
+   extracted parasitics read the merge heads 0.24 ns and lane 2's write buffer
+   paths up to 0.41 ns better than sign-off's, so the layout is judged on
+   sign-off's slack, and repair keeps 0.3 ns in hand on these classes.
+
+Output stream, SRAM inputs and crossings
+   ``out_ready`` has 6.25 - 0.19 - 3.6 = 2.46 ns to the skid register and
+   ``out_*`` 6.25 - 0.19 - 3.3 = 2.76 ns, both with a register at the pins.
+   The hold time of the SRAM address inputs (up to 1.38 ns at the slow corner)
+   does not depend on the period. The trial's worst ``B_ADDR`` path carries
+   three delay cells for hold and still keeps 3.63 ns of setup slack. Hold at
+   the fast corner was not timed in the trial. The crossings' bound follows
+   the period, and their Gray and toggle-qualified words keep more than 4 ns.
+
+Grant turnaround and the 900 us limit
+   The eight core cycles of the turnaround (three for the write pointer
+   synchronizer, three for the FIFO read and decode, two for the scheduler)
+   take 50 ns in place of 58 ns, so the budget falls from 121 to 113 ns
+   against the limit of 160 ns. The lane cycles do not change. The block
+   counts the 900 us wait in ``tg_us_tick`` ticks and ends it at the 898th,
+   which does not depend on the period; only the last cycle of the count is
+   6.25 ns long.
+
+Cycle counts in the RTL
+   Two constants are counted in 7.2727 ns cycles. The slot timer's burst
+   guards (97, 119, 163 and 251 cycles) cover a burst, 200 ns of start and
+   300 ns of grant path, and at 6.25 ns each would last 14% too little. For the
+   grade they become 112, 138, 189 and 291 cycles, by the same rule. The
+   reset ``ROW_TIME`` of 1,591 cycles gives 120 frames/s only at 7.2727 ns and
+   becomes 1,851 (the ring can load it meanwhile). Both are package
+   parameters of the grade.
+
+Load at 160 MHz
+   One event every two cycles is 20 million events/s a lane, about 231 events
+   a lane in a row slot of 11.57 us, against 199 at 137.5 MHz. With the same
+   8.6 us of lane time between row segments and about 0.4 us of overhead a
+   burst, bursts must average about 23 events. A 10 us window holds 800 events,
+   200 a lane, so a bank is 79% full at the average rate and a lane can take
+   about 1.27 times its share before the window closes early. The testbench at
+   6.25 ns measures both (``tb/README.rst``).

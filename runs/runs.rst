@@ -44,6 +44,7 @@ sign-off, 12:50      26,489       sign-off 1.2   +0.690    0         +0.115    0
 release, 13:26       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.2.rst
 release, 13:26       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.2.rst
 release, 13:26       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
+grade trial, 17:24   26,476       global route   +0.138    0         +0.253 *  4 edges (free)  -      870,556        grade160-trial.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -68,6 +69,10 @@ sign-off row of 10:37 ran the layout checks of the 1.2 configuration, the row
 of 12:50 the whole 1.2 configuration with ``--record`` in the working tree,
 and the release rows of 13:26 are the three configurations of one ``make
 release`` run on a clean clone.
+The grade trial row of 17:24 (21 December) is the release 1.2 RTL at a
+``core_clk`` period of 6.25 ns through global route, timed by the project's
+session on the global route's wires; its hold figure (marked ``*``) is at
+the slow corner, since the fast corner was not timed.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files
@@ -83,4 +88,6 @@ under the name ``graupel_seq-v4``). ``eco-w5.png`` is drawn by
 ``make eco-picture`` from the final DEF of release 1.1, and ``eco-v4.png`` by
 ``make v4-picture`` from that of release 1.2 (run record *ECO V4*). ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
 ``placement.png`` by ``make place-picture`` from the placed DEF of the
-placement trial.
+placement trial. ``grade160-placement.png`` is drawn by ``make place-picture
+FLOW_RESULTS=<the trial's results folder> PLACE_PICTURE=runs/grade160-placement.png``
+from the placed DEF of the 160 MHz grade's placement trial.

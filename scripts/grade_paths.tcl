@@ -89,6 +89,31 @@ set root [arrival [sta::get_port_pin [get_ports core_clk]] rise]
 set latest [expr {[tcl::mathfunc::max {*}$arrivals] - $root}]
 set earliest [expr {[tcl::mathfunc::min {*}$arrivals] - $root}]
 
+# count cells by kind, fill and taps left out
+set kinds {macro 0 "clock tree" 0 "hold buffers" 0 "other buffers" 0 "logic and registers" 0}
+set area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set name [$inst getName]
+    if {[string match *fill* $master_name] || [string match *tapcell* $name] || [string match TAP_* $name]} continue
+    if {[$master isBlock]} {
+        dict incr kinds macro
+        continue
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[string match clkbuf* $name] || [string match clkload* $name]} {
+        dict incr kinds "clock tree"
+    } elseif {[string match hold* $name]} {
+        dict incr kinds "hold buffers"
+    } elseif {[string match sg13g2_buf_* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+        dict incr kinds "other buffers"
+    } else {
+        dict incr kinds "logic and registers"
+    }
+}
+
 # write the classes, worst first
 set channel [open $out/classes.txt w]
 puts $channel "# [file tail $design], $parasitics, core_clk [get_property [get_clocks core_clk] period] ns"
@@ -106,5 +131,6 @@ foreach check {setup hold} {
     }
 }
 puts $channel [format "core_clk: %d sinks, insertion %.3f ns, skew %.3f ns" [llength $arrivals] $latest [expr {$latest - $earliest}]]
+puts $channel [format "cells: %s, standard cell area %.0f um2" [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] ", "] $area]
 close $channel
 puts "grade: wrote $out/classes.txt"
