@@ -83,7 +83,10 @@ package graupel_bench;
   // Delays of the block between its pins and the events that the definition of an
   // uncontended request uses, with a margin over the RTL's pipeline: capture, FIFO
   // pointer synchronizer and decoder for a request, grant register and toggle
-  // synchronizer for a grant, slot timer and lane order for a row grant.
+  // synchronizer for a grant, slot timer and lane order for a row grant. The values
+  // hold at 137.5 MHz. Besides its lane cycles each path has a fixed number of core
+  // cycles, so set_core_period moves it by that many times the change of period.
+  localparam real REFERENCE_PERIOD_NS = 7.2727;
   localparam real DECODE_MIN_NS = 40.0;
   localparam real DECODE_MAX_NS = 51.0;
   localparam real ISSUE_MIN_NS = 25.0;
@@ -91,8 +94,33 @@ package graupel_bench;
   localparam real SLOT_MIN_NS = 33.0;
   localparam real SLOT_MAX_NS = 46.0;
   localparam real TICK_LAG_NS = 60.0;
-  localparam int GUARD_CYCLES = 97;
   localparam real TURNAROUND_LIMIT_NS = 160.0;
+
+  // the same delays at the core period of the run
+  real decode_min_ns = DECODE_MIN_NS;
+  real decode_max_ns = DECODE_MAX_NS;
+  real issue_min_ns = ISSUE_MIN_NS;
+  real issue_max_ns = ISSUE_MAX_NS;
+  real slot_min_ns = SLOT_MIN_NS;
+  real slot_max_ns = SLOT_MAX_NS;
+  real tick_lag_ns = TICK_LAG_NS;
+  int guard_cycles = 97;
+
+  function automatic void set_core_period(real period_ns);
+    real change;
+    change = period_ns - REFERENCE_PERIOD_NS;
+    core_period_ns = period_ns;
+    decode_min_ns = DECODE_MIN_NS + 4 * change;
+    decode_max_ns = DECODE_MAX_NS + 5 * change;
+    issue_min_ns = ISSUE_MIN_NS + change;
+    issue_max_ns = ISSUE_MAX_NS + change;
+    slot_min_ns = SLOT_MIN_NS + 2 * change;
+    slot_max_ns = SLOT_MAX_NS + 2 * change;
+    tick_lag_ns = TICK_LAG_NS + 8 * change;
+
+    // room for an 8-event burst, 680 ns after its grant, and three cycles of grant registers
+    guard_cycles = $rtoi($ceil(680.0 / period_ns)) + 3;
+  endfunction
 
   // every good request a die sent, and what answered it
   typedef enum int {ANSWER_NONE, ANSWER_EVENTS, ANSWER_PAUSE, ANSWER_IDLE, ANSWER_CUT, ANSWER_DISCARD}
@@ -138,6 +166,7 @@ package graupel_bench;
   real bad_burst_ns[LANES][$];
   int bad_burst_events[LANES][$];
   real tick_ns[longint];
+  longint tick_core_cycle[longint];
   int shortest_window_us = WINDOW_US_RESET;
 
   // results of the turnaround check
@@ -299,7 +328,7 @@ package graupel_bench;
   // a reset that meets the request on its way in or before it could be answered
   function automatic bit reset_meets(request_t r);
     real until_ns;
-    until_ns = r.sent_ns + DECODE_MAX_NS + TURNAROUND_LIMIT_NS;
+    until_ns = r.sent_ns + decode_max_ns + TURNAROUND_LIMIT_NS;
     foreach (core_reset_log[i]) begin
       real released;
       released = (i < core_release_log.size()) ? core_release_log[i] : 1.0e18;
@@ -343,7 +372,7 @@ package graupel_bench;
         next_ns = slots[last].pin_ns - shift_ns + period_ns;
       end
     end
-    return (next_ns - at_ns >= GUARD_CYCLES * core_period_ns) ? 1 : 2;
+    return (next_ns - at_ns >= guard_cycles * core_period_ns) ? 1 : 2;
   endfunction
 
   // paused at the decode, from the pause and idle grants and the resets
@@ -355,10 +384,10 @@ package graupel_bench;
       real from_high;
       real until_low;
       real until_high;
-      from_low = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : ISSUE_MAX_NS);
-      from_high = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : ISSUE_MIN_NS);
-      until_low = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : ISSUE_MAX_NS);
-      until_high = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : ISSUE_MIN_NS);
+      from_low = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : issue_max_ns);
+      from_high = pauses[lane][i].from_ns - (pauses[lane][i].from_exact ? 0.0 : issue_min_ns);
+      until_low = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : issue_max_ns);
+      until_high = pauses[lane][i].until_ns - (pauses[lane][i].until_exact ? 0.0 : issue_min_ns);
       if (t0 >= from_high && t1 < until_low)
         return YES;
       if (t1 >= from_low && t0 < until_high)
@@ -375,7 +404,7 @@ package graupel_bench;
     reset_ns = (resets > 0) ? core_reset_log[resets - 1] : 0.0;
     foreach (align_log[i])
       if (align_log[i] > reset_ns) begin
-        if (t0 >= align_log[i] + TICK_LAG_NS)
+        if (t0 >= align_log[i] + tick_lag_ns)
           return YES;
         if (t1 >= align_log[i])
           return MAYBE;
@@ -442,7 +471,11 @@ package graupel_bench;
     return 250 - entries;
   endfunction
 
-  // a window can close early only once some lane's bank of it is nearly full
+  // A window can close early only once some lane's bank of it is nearly full. A burst
+  // writes its events before its CRC word, so every burst that has started counts: those
+  // whose CRC word leaves the die up to the longest burst (64 events) after the time.
+  localparam real LONGEST_BURST_NS = (2 * 64 + 2) * 10.0;
+
   function automatic bit bank_nearly_full(window_record window, real at_ns);
     for (int lane = 0; lane < LANES; lane++)
       if (lane_nearly_full(window, lane, at_ns))
@@ -458,7 +491,7 @@ package graupel_bench;
     have_upper = 0;
     upper = 0;
     foreach (window.sent_ns[lane][i])
-      if (window.sent_ns[lane][i] < at_ns) begin
+      if (window.sent_ns[lane][i] < at_ns + LONGEST_BURST_NS) begin
         entries++;
         if (!have_upper || window.upper[lane][i] != upper) begin
           entries++;
@@ -542,7 +575,7 @@ package graupel_bench;
       if (w + 1 < windows.size()) begin
         if (!window_start_ns(windows[w + 1], next_ns))
           return MAYBE;
-        if (next_ns + TICK_LAG_NS <= t0)
+        if (next_ns + tick_lag_ns <= t0)
           continue;
       end else if (resets < core_reset_log.size() &&
                    t1 >= start_ns + 1000.0 * shortest_window_us) begin
@@ -634,7 +667,7 @@ package graupel_bench;
       if (w + 1 < windows.size()) begin
         if (!window_start_ns(windows[w + 1], next_ns))
           return CREDIT_SATURATED;
-        if (next_ns + TICK_LAG_NS <= t0)
+        if (next_ns + tick_lag_ns <= t0)
           continue;
       end else if (resets < core_reset_log.size() && successor_started(windows[w], t1)) begin
         return CREDIT_SATURATED;
@@ -682,10 +715,10 @@ package graupel_bench;
       board.error($sformatf("lane %0d: request sent at %0.1f ns was never decoded", r.lane, r.sent_ns));
       return MAYBE;
     end
-    if (decode.decode_ns - r.sent_ns < DECODE_MIN_NS || decode.decode_ns - r.sent_ns > DECODE_MAX_NS) begin
+    if (decode.decode_ns - r.sent_ns < decode_min_ns || decode.decode_ns - r.sent_ns > decode_max_ns) begin
       board.now_ns = decode.decode_ns;
       board.error($sformatf("lane %0d: request sent at %0.1f ns decoded after %0.1f ns, outside the %0.0f to %0.0f ns that the bench assumes",
-                            r.lane, r.sent_ns, decode.decode_ns - r.sent_ns, DECODE_MIN_NS, DECODE_MAX_NS));
+                            r.lane, r.sent_ns, decode.decode_ns - r.sent_ns, decode_min_ns, decode_max_ns));
     end
     if (decode.decode_ns - r.sent_ns < shortest_decode_ns)
       shortest_decode_ns = decode.decode_ns - r.sent_ns;
@@ -744,8 +777,8 @@ package graupel_bench;
       if (r.sent_ns < 0)
         continue;
       requests_total++;
-      t0 = r.sent_ns + DECODE_MIN_NS;
-      t1 = r.sent_ns + DECODE_MAX_NS;
+      t0 = r.sent_ns + decode_min_ns;
+      t1 = r.sent_ns + decode_max_ns;
       turnaround = r.answer_ns - r.sent_ns;
 
       // set aside requests that a reset meets, and answers that came before the CRC word
@@ -770,11 +803,11 @@ package graupel_bench;
       end
 
       // evaluate the conditions at both ends of the decode and the slot start ranges
-      slot_reason = slot_allows(r, t0, SLOT_MIN_NS);
+      slot_reason = slot_allows(r, t0, slot_min_ns);
       slot_state = (slot_reason == 1) ? YES : NO;
-      slot_state = combine(slot_state, (slot_allows(r, t0, SLOT_MAX_NS) == 1) ? YES : NO);
-      slot_state = combine(slot_state, (slot_allows(r, t1, SLOT_MIN_NS) == 1) ? YES : NO);
-      slot_state = combine(slot_state, (slot_allows(r, t1, SLOT_MAX_NS) == 1) ? YES : NO);
+      slot_state = combine(slot_state, (slot_allows(r, t0, slot_max_ns) == 1) ? YES : NO);
+      slot_state = combine(slot_state, (slot_allows(r, t1, slot_min_ns) == 1) ? YES : NO);
+      slot_state = combine(slot_state, (slot_allows(r, t1, slot_max_ns) == 1) ? YES : NO);
       align_state = aligned_at(t0, t1);
       enable_state = enabled_at(r.lane, t0, t1);
       if (pin_credit_state == MAYBE && credit_state != MAYBE)
@@ -819,7 +852,7 @@ package graupel_bench;
       if (turnaround > TURNAROUND_LIMIT_NS)
         board.error($sformatf("lane %0d: uncontended request sent at %0.1f ns granted after %0.1f ns",
                               r.lane, r.sent_ns, turnaround));
-      if (turnaround < DECODE_MIN_NS + ISSUE_MIN_NS)
+      if (turnaround < decode_min_ns + issue_min_ns)
         board.error($sformatf("lane %0d: request sent at %0.1f ns granted after %0.1f ns, %s",
                               r.lane, r.sent_ns, turnaround,
                               "faster than the decode and grant delays that the bench assumes"));

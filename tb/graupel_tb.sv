@@ -96,6 +96,7 @@ module graupel_tb;
   bit ready_force_low;
   int rows_per_frame;
   int fast_tick_cycles;
+  int frame_row_time;
   bit generate_events;
   real watchdog_ns;
   real generation_start_ns;
@@ -128,20 +129,42 @@ module graupel_tb;
   always @(posedge core_clk)
     core_cycle++;
 
-  // timing generator: 137.5 cycles to the microsecond, two cycles where the offset wraps
+  // Timing generator: a tick every microsecond, two cycles where the offset wraps. The
+  // microsecond is counted in hundredths of a core cycle of the nominal period. A period
+  // given to 0.1 ps fixes it only to about a thousandth of a cycle, and the rounding
+  // makes 7.2727 ns the 137.5 cycles of 137.5 MHz, ticks 137 and 138 cycles apart in turn.
+  int tick_spacing;
+  int tick_remainder;
   int tick_countdown;
+  int tick_interval;
   bit second_tick;
-  bit long_microsecond;
   int cycles_since_tick;
 
   initial begin
     tg_us_tick = 0;
     tg_frame_start = 0;
-    tick_countdown = 137;
     second_tick = 0;
-    long_microsecond = 0;
     cycles_since_tick = 0;
   end
+
+  function automatic void start_timing_generator();
+    tick_spacing = $rtoi(1.0e5 / period_ns + 0.5);
+    tick_remainder = tick_spacing % 100;
+    tick_countdown = microsecond_cycles();
+    tick_interval = tick_countdown;
+  endfunction
+
+  // whole cycles of the shorter microsecond, where the count restarts after fast ticks
+  function automatic int microsecond_cycles();
+    return tick_spacing / 100;
+  endfunction
+
+  function automatic int next_tick_interval();
+    tick_remainder += tick_spacing;
+    tick_interval = tick_remainder / 100;
+    tick_remainder %= 100;
+    return tick_interval;
+  endfunction
 
   always @(posedge core_clk) begin
     bit tick;
@@ -160,13 +183,12 @@ module graupel_tb;
       tick = 1;
       die_us++;
       tick_ns[die_us] = now_ns();
+      tick_core_cycle[die_us] = core_cycle;
       cycles_since_tick = 0;
-      if (fast_tick_cycles > 0) begin
+      if (fast_tick_cycles > 0)
         tick_countdown = fast_tick_cycles;
-      end else begin
-        long_microsecond = !long_microsecond;
-        tick_countdown = long_microsecond ? 138 : 137;
-      end
+      else
+        tick_countdown = next_tick_interval();
       if (die_us % 1024 == 0)
         second_tick = 1;
     end
@@ -184,7 +206,7 @@ module graupel_tb;
     lead_ns = next_slot_ns - now_ns();
     if (lead_ns > 150.0 * period_ns || lead_ns < 40.0 * period_ns)
       return 0;
-    if (cycles_since_tick < 4 || cycles_since_tick > 120 || second_tick)
+    if (cycles_since_tick < 4 || cycles_since_tick > microsecond_cycles() - 17 || second_tick)
       return 0;
     frame_pending = 1;
     frame_count++;
@@ -500,7 +522,7 @@ module graupel_tb;
     fast_tick_cycles = 20;
     wait_die_time(target_die_us);
     fast_tick_cycles = 0;
-    tick_countdown = 137;
+    tick_countdown = microsecond_cycles();
     event_rate = saved_rate;
   endtask
 
@@ -602,7 +624,7 @@ module graupel_tb;
       @(posedge core_clk);
   endtask
 
-  // sustained workload: rows at 1591 and one event every two core cycles
+  // sustained workload: rows at 120 frames/s and one event every two core cycles
   task automatic test_workload();
     event_rate = 505;
     ready_low_per_mille = 15;
@@ -749,7 +771,7 @@ module graupel_tb;
     $display("[%0.0f ns] fast ticks while stalled", now_ns());
     wait_die_time(1024 + 1010);
     fast_tick_cycles = 0;
-    tick_countdown = 137;
+    tick_countdown = microsecond_cycles();
     wait_die_time(1024 + 15 + 1110);
     $display("[%0.0f ns] stall ends", now_ns());
     ready_force_low = 0;
@@ -1046,6 +1068,17 @@ module graupel_tb;
     wait_us(4.5 * configured * period_ns / 1000.0);
   endtask
 
+  // The reset ROW_TIME gives 120 frames/s at 137.5 MHz only. Every run but powerup, which
+  // checks the reset value, starts at the row time of 120 frames/s for its period.
+  task automatic load_frame_row_time();
+    config_t c;
+    if (test_name == "powerup" || frame_row_time == ROW_TIME_RESET)
+      return;
+    c = core_config;
+    c.row_time = frame_row_time;
+    write_config(c);
+  endtask
+
   // configuration changes during traffic
   task automatic test_reconfig();
     config_t c;
@@ -1244,7 +1277,9 @@ module graupel_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 7.2727;
     board = new();
-    core_period_ns = period_ns;
+    set_core_period(period_ns);
+    start_timing_generator();
+    frame_row_time = $rtoi(1.0e9 / (720 * 120) / period_ns);
     random_state = 32'h9E37_79B9 ^ seed;
     core_config = reset_config();
     event_rate = 0;
@@ -1279,7 +1314,9 @@ module graupel_tb;
       reset_idle_due[k] = 1;
       pause_begins(k, 0.0, 1);
     end
-    $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns", test_name, seed, period_ns);
+    $display("graupel_tb: test %s, seed %0d, core_clk %0.4f ns, a tick every %0.2f cycles, row time %0d cycles",
+             test_name, seed, period_ns, tick_spacing / 100.0,
+             (test_name == "powerup") ? ROW_TIME_RESET : frame_row_time);
 
     // every reset at its active level, then released
     core_clock_stopped = test_name == "powerup";
@@ -1320,8 +1357,12 @@ module graupel_tb;
     #100ns;
     die_enable = 1;
 
-    // events start before the first alignment, so the first bursts span an epoch change
-    #1900ns;
+    // Events start before the first alignment, so that the first bursts span an epoch
+    // change. The row time for 120 frames/s is loaded meanwhile.
+    fork
+      #1900ns;
+      load_frame_row_time();
+    join
     generate_events = 1;
     generation_start_ns = now_ns();
     generation_start_us = die_us;
@@ -1413,6 +1454,8 @@ module graupel_tb;
     int last;
     longint events;
     longint span_us;
+    longint first_tick;
+    longint last_tick;
     real first_row_ns;
     real last_row_ns;
     int row_count;
@@ -1434,9 +1477,18 @@ module graupel_tb;
         if (t >= board.window_start[first] && t < board.window_start[last])
           events += board.time_events[t];
       span_us = board.window_start[last] - board.window_start[first];
-      $display("throughput: %0d events in windows %0d to %0d (%0d us)", events, first, last - 1,
-               span_us);
-      $display("FIGURE events_per_kcycle %0.1f", 1000.0 * events / (span_us * 137.5));
+
+      // core cycles between the ticks that started the two windows
+      first_tick = (board.window_start[first] - board.time_offset) & 64'hFF_FFFF;
+      last_tick = (board.window_start[last] - board.time_offset) & 64'hFF_FFFF;
+      if (!tick_core_cycle.exists(first_tick) || !tick_core_cycle.exists(last_tick)) begin
+        fail("no tick logged at the start of a measured window");
+      end else begin
+        $display("throughput: %0d events in windows %0d to %0d (%0d us, %0d core cycles)", events,
+                 first, last - 1, span_us, tick_core_cycle[last_tick] - tick_core_cycle[first_tick]);
+        $display("FIGURE events_per_kcycle %0.1f",
+                 1000.0 * events / (tick_core_cycle[last_tick] - tick_core_cycle[first_tick]));
+      end
     end
 
     // mean spacing of the row packets that start after generation starts

@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -86,9 +86,16 @@
+@@ -94,9 +94,16 @@
  it after the ``idle``. A die whose event grant finds it without events sends no
  request before the next row grant, which voids the unused grant. The granted
  burst always goes out before the next
@@ -20,8 +20,8 @@
  ``0000`` the die forgets its request, any unused grant and its pause, and
  abandons a burst in progress. After a lane reset the die sends its first word
  in the first lane cycle after the lane's internal reset is released, two lane
-@@ -118,7 +125,9 @@
- so the timebase aligns early in every run. Events are generated from 2 us on, so
+@@ -137,7 +144,9 @@
+ every run. Events are generated from 2 us on, so
  the first bursts carry events from both sides of that epoch change. Runs that
  must reach the next wrap skip the idle time between with a tick every 20 core
 -cycles, while no events are generated. A frame start is pulsed about 100 core
@@ -31,7 +31,7 @@
  cycles before the row slot that begins a frame, never within four cycles of a
  tick.
  
-@@ -438,7 +447,13 @@
+@@ -478,7 +487,13 @@
     * - ``+test=crossing``
       - requests that cross the ``idle`` after a core reset, and the pause
         grant, on every lane, a lane reset just after such an ``idle``, and
@@ -46,7 +46,7 @@
  
  The eleven runs before ``crossing`` took 27.9 seconds of simulation under the
  sign-off command (``rtl_simulation_s``), and 27 to 39 seconds in
-@@ -447,7 +462,9 @@
+@@ -487,7 +502,9 @@
  about 30 seconds with ``BENCH_THREADS`` at 4. The ``crossing`` run adds 1.2 to
  1.8 seconds for 112 us of simulated time. It is the release 1.1 run, which
  release 1.0 fails: the run list of the release 1.1 testbench holds it, and that
@@ -57,7 +57,7 @@
  
  Requests that cross a grant
  ---------------------------
-@@ -680,6 +697,95 @@
+@@ -722,6 +739,95 @@
  margin was 0 to the lower bound (in ``storm``, ``stall``, ``directed`` and
  ``random`` with seed 2) and 1 to the upper bound.
  
@@ -153,7 +153,7 @@
  Not checked
  -----------
  
-@@ -710,6 +816,16 @@
+@@ -752,6 +858,16 @@
  reads it only at request decodes. Every reset is released
  with its clock running, as the specification requires, and ``test_mode`` stays
  0. The powerup run releases the resets in one order only: ring, core, lanes.
@@ -341,8 +341,8 @@
  
 --- a/tb/graupel_tb.sv
 +++ b/tb/graupel_tb.sv
-@@ -141,6 +141,11 @@
-   bit long_microsecond;
+@@ -147,6 +147,11 @@
+   bit second_tick;
    int cycles_since_tick;
  
 +  // Ticks placed on given core cycles of the generator's own count, for the limit run; the
@@ -353,7 +353,7 @@
    initial begin
      tg_us_tick = 0;
      tg_frame_start = 0;
-@@ -152,9 +157,15 @@
+@@ -175,9 +180,15 @@
  
    always @(posedge core_clk) begin
      bit tick;
@@ -369,7 +369,7 @@
        tick = 1;
        second_tick = 0;
        if (!core_in_reset && aligned_ns < 0) begin
-@@ -163,7 +174,19 @@
+@@ -186,7 +197,19 @@
          board.align_die_time = die_us;
          $display("[%0.0f ns] timebase aligned at die time %0d", now_ns(), die_us);
        end
@@ -390,7 +390,7 @@
        tick = 1;
        die_us++;
        tick_ns[die_us] = now_ns();
-@@ -238,6 +261,7 @@
+@@ -260,6 +283,7 @@
  
    // row slots, from the first row grant seen at any lane's pins
    int previous_row_time;
@@ -398,7 +398,7 @@
    bit skip_slot_check;
  
    function automatic void row_grant_seen(int lane);
-@@ -259,6 +283,7 @@
+@@ -281,6 +305,7 @@
      end
      skip_slot_check = 0;
      slot_index++;
@@ -406,7 +406,7 @@
      if (frame_pending || slot_index == 0)
        slot_row = 0;
      else
-@@ -2343,6 +2368,419 @@
+@@ -2376,6 +2401,419 @@
      end
    endfunction
  
@@ -604,14 +604,14 @@
 +      if (die_us != limit_start[k] + skipped_us + target[k] - 2)
 +        fail($sformatf("limit: lane %0d count at %0d when its row segment starts, expected %0d", k,
 +                       die_us - limit_start[k] - skipped_us, target[k] - 2));
-+      planned_ticks = {last - 137, last};
++      planned_ticks = {last - microsecond_cycles(), last};
 +      $display("[%0.0f ns] limit: lane %0d %s %0d cycles before tick %0d of the wait is counted",
 +               now_ns(), k, idle ? "idle" : "event grant", shift[k], target[k]);
 +      if (one_slot) begin
 +        enabled[k] = 0;
 +        set_lanes(enabled);
 +      end
-+      while (tick_cycle < last + 3 * 138 + 20)
++      while (tick_cycle < last + 3 * (microsecond_cycles() + 1) + 20)
 +        @(posedge core_clk);
 +      if (grant_due[k] && (die_counting(k) || die_limit_ns[k].size() != limits_before[k]))
 +        fail($sformatf("limit: lane %0d took no event grant before its limit in round %s", k, name));
@@ -826,7 +826,7 @@
    // run
    int reconfig_late_before;
    int follow;
-@@ -2454,7 +2892,13 @@
+@@ -2495,7 +2933,13 @@
        "random": test_random();
        "directed": test_directed();
        "powerup": test_powerup();
@@ -841,7 +841,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2478,6 +2922,8 @@
+@@ -2519,6 +2963,8 @@
      $display("[%0.0f ns] run stopped at the first protocol fault; +follow=1 carries on", now_ns());
      if (test_name == "crossing")
        report_crossing();
@@ -850,7 +850,7 @@
      finish_run();
    end
  
-@@ -2520,11 +2966,27 @@
+@@ -2561,11 +3007,27 @@
        "crossing": begin
          report_crossing();
          check_crossing();
