@@ -1450,7 +1450,7 @@ path between two ``core_clk`` registers, or from a ``core_clk`` port with its
 budget in nanoseconds, loses 1.0227 ns of period and gains 0.0307 ns of
 uncertainty, 0.992 ns in all. The project's timing session on the release 1.2
 layout, with sign-off's parasitics and the period set to 6.25 ns, gives the
-derived column to within 1 ps. Sign-off's table does not name the
+derived column to within 2 ps. Sign-off's table does not name the
 crossings, so their row comes from that session. The last column is the
 placement trial at global route (run record *160 MHz grade, placement
 trial*).

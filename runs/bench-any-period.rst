@@ -171,6 +171,10 @@ Weaknesses and what was not run
 * The tick lag of eight core cycles and the other moved delays were validated
   at 7.2727 ns and, by the probe's decode times, at 6.25 ns; no other period
   was run.
+* At 6.25 ns the bench takes the guard of an 8-event burst as 112 cycles, from
+  the specification's rule, while the release 1.2 RTL uses 97. A request
+  decoded 97 to 112 cycles before a slot is therefore set aside as contended
+  and its turnaround is not judged.
 * The new failure for a window start without a logged tick has not been seen
   to fail on a bad input.
 * Releases 1.0 and 1.1 were not run at 6.25 ns, apart from one workload run

@@ -95,8 +95,9 @@ Flow parasitics against sign-off's
 To judge how far these figures can be trusted, the same script timed the
 routed release 1.2 layout twice at 7.2727 ns, once with the flow's extracted
 parasitics (``6_final.spef``) and once with those of sign-off's run of 12:50.
-With sign-off's parasitics every class reads as sign-off's slack report (bank
-read +0.727 ns, write buffer to writer +0.942 ns). With the flow's, the median
+With sign-off's parasitics every class reads within 2 ps of sign-off's slack
+report (bank read +0.726 against +0.727 ns, write buffer to writer +0.941
+against +0.942 ns). With the flow's, the median
 endpoint reads 0.03 ns better, the bank read 0.05 ns better, but the merge
 heads 0.24 ns (median) and the write buffer to writer paths of lane 2 up to
 0.41 ns better. The trial's slacks on those classes carry the same doubt.

@@ -17,7 +17,42 @@ differ from it only in the wires of their changes
 
 ## Status
 
-This commit is release 1.2, a second metal-only revision, made on the routed
+Release 1.2 is the signed-off release. Its RTL, patches, layout scripts and
+databases are those of commit `80b11a3`; the commits after it make the
+testbench work at any `core_clk` period and plan a 160 MHz grade (below),
+without changing any release. The functional constraints now take the
+`core_clk` period from one variable, and with them `make` rebuilt releases
+1.0, 1.1 and 1.2 with the same checksum of every database, netlist, SPEF and
+GDS, and sign-off's timing check on release 1.2 gave the same slack table at
+every corner in both modes. `.ci/run` passed on a clean clone of commit
+`3cb53ac` with an empty `HOME` in 17 minutes.
+
+### 160 MHz grade, planned
+
+A faster grade is planned: the release 1.2 design laid out again with
+`core_clk` at 6.25 ns, on the same die, pins and macro positions and with
+every other target of the specification. The plan's section "160 MHz grade"
+([doc/plan.rst](doc/plan.rst)) moves each class of `core_clk` path from
+release 1.2's sign-off slack to 6.25 ns: the bank read comes to -0.265 ns
+and the row buffer read to -0.075 ns, which a later clock on their capture
+registers recovers within the 0.6 ns skew target, and the write buffer and
+other core paths to -0.050 and -0.137 ns, which the trial's new layout meets. A
+placement trial of the release 1.2 RTL at 6.25 ns reached global route with
+no failing setup or hold endpoint at the slow corner (bank read +0.138 ns,
+`core_clk` skew 0.395 ns and insertion 2.369 ns), as recorded in
+[runs/grade160-trial.rst](runs/grade160-trial.rst). The testbench now runs
+at any period ([runs/bench-any-period.rst](runs/bench-any-period.rst)): at
+7.2727 ns the benches of all three releases give the same figures as before,
+and at 6.25 ns eight of the twelve release 1.2 runs pass, with 505.0 events
+per 1,000 cycles and a largest uncontended turnaround of 92.5 ns. The other
+four fail the burst room check, because the slot timer's burst guards are
+counted in 7.2727 ns cycles; the grade needs guards for its period and the
+reset row time of 1,851 cycles, both RTL changes that are not made here. The
+grade's sign-off configuration and closure are not started.
+
+### Release 1.2
+
+Release 1.2 is a second metal-only revision, made on the routed
 release 1.1 database, that ends the block's 900 us wait for an event grant
 before the die's own limit (review rows V4 and V5) and puts the sixteen spare
 flops of releases 1.1 and 1.2 on the scan chains. Release 1.0's RTL and
@@ -26,7 +61,7 @@ builds both of their databases; the 1.2 change is the RTL and testbench
 patches in [eco/v4](eco/v4), which apply after those of
 [eco/w5](eco/w5), and the layout script [flow/eco_v4.tcl](flow/eco_v4.tcl),
 which wires 72 more spare cells on a copy of the routed release 1.1 database.
-`make release` on a clean clone of commit `34e9e50` (which this commit
+`make release` on a clean clone of commit `34e9e50` (which `80b11a3`
 differs from only in documents, run records and the by-hand target
 `v4-extra-rules-strips`) rebuilt the three layouts, their hand-off views and
 the two patched copies from the committed files in 113 minutes, and the
@@ -107,6 +142,17 @@ Still open:
   runs on strips around the borders show none of them, so they come from the
   tiling; no untiled run of the whole die was made
   ([runs/release-1.2.rst](runs/release-1.2.rst)).
+- The twelve release 1.2 runs take about 48 s together, above the 40 s that
+  the sign-off help advises for all runs.
+- For the 160 MHz grade: the four release 1.2 runs that fail at 6.25 ns stay
+  failing until the grade's RTL counts its slot guards for its period, and
+  `make v4-limit-probe PERIOD_NS=6.25` fails with them although all twelve
+  placements land as intended. The flow's extracted parasitics read some long
+  core paths up to 0.41 ns better than sign-off's, so the trial's figures for
+  those classes are uncertain. Detailed routing, the fast corner and every
+  sign-off check of the grade were not run
+  ([runs/grade160-trial.rst](runs/grade160-trial.rst),
+  [runs/bench-any-period.rst](runs/bench-any-period.rst)).
 - Density and metal fill were not run, and are left to the chip. The SRAMs are
   black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
   views. The IR drop was analysed with ideal supplies at the block's pins.
@@ -175,6 +221,8 @@ room for about 15 GB before you start.
 | `make check-views`, `make views-timing` | the hand-off views against the routed database |
 | `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
+| `make v4-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
+| `make grade-grt`, `make grade-timing` | the 160 MHz grade's placement trial: the release 1.2 RTL at 6.25 ns on the release die, through global route in `build/grade160/`, and its worst paths by class at the slow corner |
 
 The design is flat, with one level, so flat timing across a hierarchy does not
 apply.
@@ -193,8 +241,10 @@ apply.
   releases 1.1 and 1.2, which `make eco-sources` and `make v4-sources` apply
   to copies
 - [runs/](runs/): run records and the table of runs, among them
-  [runs/eco-v4.rst](runs/eco-v4.rst) and
-  [runs/release-1.2.rst](runs/release-1.2.rst)
+  [runs/eco-v4.rst](runs/eco-v4.rst),
+  [runs/release-1.2.rst](runs/release-1.2.rst),
+  [runs/bench-any-period.rst](runs/bench-any-period.rst) and
+  [runs/grade160-trial.rst](runs/grade160-trial.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
