@@ -1520,15 +1520,16 @@ Bank and row buffer reads
    earlier instead, since they already arrive first (2.127 to 2.317 ns in
    release 1.2, against 2.214 to 2.546 ns for the registers) and 0.37 ns more
    would give 0.79 ns of skew. In the trial the tree already clocks the worst
-   capture register only 0.07 ns ahead of its macro. One more buffer of about
-   0.15 ns in front of the 256 ``read_word`` and 128 ``captured_data`` registers
-   takes them from 2.164 to 2.362 ns to at most 2.51 ns, so the core-skew check
-   would read 2.51 - 1.973 = 0.54 ns of skew and 2.51 ns of insertion, against
-   0.6 and 3.0 ns (trial clock-tree database, placement estimate). The
-   registers that these capture registers launch into have 2.2 ns or more to
-   spare at 6.25 ns. The tree builder ignores clock latency on pins, so the
-   buffer is placed after the tree on the capture registers' leaf nets, ahead
-   of timing repair.
+   capture register only 0.07 ns ahead of its macro. One ``buf_2`` of about
+   0.145 ns in front of the 256 ``read_word`` and 128 ``captured_data``
+   registers takes them from 2.164 to 2.362 ns to at most 2.513 ns. Tried on
+   the trial's clock-tree database (``make grade-offset``), the core-skew check
+   reads 0.540 ns of skew and 2.513 ns of insertion, against 0.6 and 3.0 ns,
+   and the bank read gains 0.149 ns. The registers that these capture
+   registers launch into have 2.2 ns or more to spare at 6.25 ns. The tree
+   builder ignores clock latency on pins, so the buffer is placed after the
+   tree on the capture registers' leaf nets, ahead of timing repair
+   (``flow/capture_offset.tcl``).
 
 Write buffer, merge heads and other core paths
    These are placement and wire length. The trial meets them with 0.74 ns or
@@ -1543,8 +1544,8 @@ Output stream, SRAM inputs and crossings
    ``out_*`` 6.25 - 0.19 - 3.3 = 2.76 ns, both with a register at the pins.
    The hold time of the SRAM address inputs (up to 1.38 ns at the slow corner)
    does not depend on the period. The trial's worst ``B_ADDR`` path carries
-   three delay cells for hold and still keeps 3.63 ns of setup slack. Hold at
-   the fast corner was not timed in the trial. The crossings' bound follows
+   three delay cells for hold and still keeps 3.63 ns of setup slack, and the
+   worst SRAM input hold at the fast corner is +0.109 ns at global route. The crossings' bound follows
    the period, and their Gray and toggle-qualified words keep more than 4 ns.
 
 Grant turnaround and the 900 us limit

@@ -17,18 +17,48 @@ GRADE_DIE_AREA := 0 0 2241.02 1400.64
 GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)"
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(V4_RTL_FILES)"
 
-.PHONY: grade-synth grade-place grade-grt grade-timing
+.PHONY: grade-synth grade-place grade-grt grade-timing grade-offset
 
 grade-synth grade-place grade-grt: $(V4_SRC)/design.json
 	$(GRADE_ENV) $(MAKE) --no-print-directory $(subst grade-,,$@) $(GRADE_VARS)
 
-# Slow-corner timing at global route, by class of path, and the clock
-# figures of core_clk on the same wires.
+# Timing at global route by class of path, and the clock figures of
+# core_clk on the same wires, one session a corner.
 grade-timing:
-	mkdir -p $(GRADE_DIR)/timing
-	$(GRADE_ENV) TIMING_DESIGN=$(GRADE_RESULTS)/5_1_grt.odb TIMING_GUIDES=$(GRADE_RESULTS)/route.guide \
-	TIMING_SDC=$(FUNC_SDC) TIMING_LIBS="$(SYNTH_LIB_FILES)" TIMING_RC=$(PLATFORM_DIR)/setRC.tcl \
-	TIMING_OUT=$(abspath $(GRADE_DIR))/timing \
-		timeout 1200 $(PNR_SHELL) scripts/grade_paths.tcl > $(GRADE_DIR)/timing/grade_paths.log 2>&1 \
-		|| { tail -5 $(GRADE_DIR)/timing/grade_paths.log; echo "FAIL grade-timing"; exit 1; }
-	cat $(GRADE_DIR)/timing/classes.txt
+	for corner in slow fast; do \
+		libraries="$(SYNTH_LIB_FILES)"; \
+		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
+		mkdir -p $(GRADE_DIR)/timing/$$corner; \
+		$(GRADE_ENV) TIMING_DESIGN=$(GRADE_RESULTS)/5_1_grt.odb TIMING_GUIDES=$(GRADE_RESULTS)/route.guide \
+		TIMING_SDC=$(FUNC_SDC) TIMING_LIBS="$$libraries" TIMING_RC=$(PLATFORM_DIR)/setRC.tcl \
+		TIMING_OUT=$(abspath $(GRADE_DIR))/timing/$$corner \
+			timeout 1200 $(PNR_SHELL) scripts/grade_paths.tcl > $(GRADE_DIR)/timing/$$corner.log 2>&1 \
+			|| { tail -5 $(GRADE_DIR)/timing/$$corner.log; echo "FAIL grade-timing: $$corner"; exit 1; }; \
+		echo "grade-timing: $$corner corner"; cat $(GRADE_DIR)/timing/$$corner/classes.txt; \
+	done
+
+# The plan's clock offset tried on the trial's clock-tree database: one
+# buf_2 in front of the bank and row reader capture registers' clock pins,
+# then the core-skew check and the paths by class at the slow corner on the
+# placement estimate, before and after.
+GRADE_OFFSET := $(GRADE_DIR)/offset
+
+grade-offset:
+	mkdir -p $(GRADE_OFFSET)
+	$(GRADE_ENV) OFFSET_DB_IN=$(GRADE_RESULTS)/4_cts.odb OFFSET_DB_OUT=$(abspath $(GRADE_OFFSET))/4_cts_offset.odb \
+	OFFSET_CELL=sg13g2_buf_2 TIMING_SDC=$(FUNC_SDC) TIMING_LIBS="$(SYNTH_LIB_FILES)" \
+	TIMING_RC=$(PLATFORM_DIR)/setRC.tcl \
+		$(PNR_SHELL) flow/capture_offset.tcl > $(GRADE_OFFSET)/capture_offset.log 2>&1 \
+		|| { tail -5 $(GRADE_OFFSET)/capture_offset.log; echo "FAIL grade-offset"; exit 1; }
+	grep '^capture-offset:' $(GRADE_OFFSET)/capture_offset.log
+	for database in $(GRADE_RESULTS)/4_cts.odb $(abspath $(GRADE_OFFSET))/4_cts_offset.odb; do \
+		name=$$(basename $$database .odb); \
+		$(GRADE_ENV) $(MAKE) --no-print-directory core-skew FLOW_RESULTS=$(GRADE_RESULTS) \
+			CHECKS_DIR=$(GRADE_OFFSET)/$$name CHECK_DB=$$database CHECK_SPEF= || exit 1; \
+		mkdir -p $(GRADE_OFFSET)/$$name/paths; \
+		$(GRADE_ENV) TIMING_DESIGN=$$database TIMING_SDC=$(FUNC_SDC) TIMING_LIBS="$(SYNTH_LIB_FILES)" \
+		TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_OUT=$(abspath $(GRADE_OFFSET))/$$name/paths \
+			timeout 1200 $(PNR_SHELL) scripts/grade_paths.tcl > $(GRADE_OFFSET)/$$name/paths.log 2>&1 \
+			|| { tail -5 $(GRADE_OFFSET)/$$name/paths.log; echo "FAIL grade-offset: $$name paths"; exit 1; }; \
+		echo "grade-offset: $$name"; cat $(GRADE_OFFSET)/$$name/paths/classes.txt; \
+	done

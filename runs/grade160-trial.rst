@@ -7,15 +7,15 @@ macro positions of release 1.2 through clock tree synthesis and global
 route. The flow ran on 6 threads in ``build/grade160``, at commit
 ``97f8260`` with the cell count of ``scripts/grade_paths.tcl`` added::
 
-    make grade-grt grade-timing
+    make grade-grt grade-timing grade-offset
 
 Synthesis to global route took about 4 minutes (clock trees 111 s, global
 placement 21 s, global route 16 s). The timing is the project's own session
 on the global-route database at the slow corner (1.08 V, 125 C), with the
 global route's wire estimate, 5% derates, the setup uncertainty of 3% of the
-period (0.1875 ns), scan flops and clock gates in place. It is not sign-off's
-slack check, which needs a routed and extracted layout. The fast corner was
-not timed.
+period (0.1875 ns), scan flops and clock gates in place, in one session a
+corner. It is not sign-off's slack check, which needs a routed and
+extracted layout.
 
 .. image:: grade160-placement.png
    :alt: Placed design of the trial: the same two columns of bank pairs,
@@ -73,6 +73,11 @@ No endpoint fails setup or hold. Worst paths by class, slow corner::
       core_clk other             0.295 ns  ..u_write_buffer.g_entry[12].word[9] -> ..g_entry[13].word[9]/SCD
     core_clk: 8226 sinks, insertion 2.300 ns, skew 0.432 ns
 
+At the fast corner (1.32 V, -40 C) no endpoint fails either. The worst hold
+is +0.109 ns into an SRAM data input (``..u_writer.write_data`` to
+``A_DIN``), then +0.111 to +0.116 ns in each lane's capture and FIFO paths,
+and the worst setup +1.102 ns on a lane input.
+
 The project's core-skew check on the clock-tree database (placement
 estimate) reads 0.395 ns of skew and 2.369 ns of insertion, against the
 targets of 0.6 and 3.0 ns. The SRAM clock pins arrive at 1.973 to 2.132 ns,
@@ -88,6 +93,37 @@ macro's 5.61 ns from ``B_CLK`` to ``B_DOUT`` (derated), 1 ps of wire and
 keep their 10 ns budget but read 0.39 ns less than in release 1.0 at the same
 stage, because hold repair made one output buffer a delay cell; the
 release's ECO stage sets that trade.
+
+Clock offset tried
+------------------
+
+``make grade-offset`` tries the plan's fix on a copy of the clock-tree
+database (``flow/capture_offset.tcl``): each leaf net that clocks bank or row
+reader capture registers drives them through one ``buf_2`` of its own, 138
+buffers for 384 registers, placed by the detailed placer. The core-skew check
+and the paths by class then ran at the slow corner on the placement estimate,
+before and after:
+
+=========================================  ==========  ==========
+Figure                                     clock tree  with offset
+=========================================  ==========  ==========
+bank read, worst setup                     -0.003 ns   +0.146 ns
+row buffer read, worst setup               +0.162 ns   +0.292 ns
+other ``core_clk`` paths, worst setup      +0.478 ns   +0.490 ns
+failing setup endpoints                    1           0
+other ``core_clk`` paths, worst hold       +0.359 ns   +0.167 ns
+``core_clk`` skew (core-skew check)        0.395 ns    0.540 ns
+``core_clk`` insertion (core-skew check)   2.369 ns    2.513 ns
+=========================================  ==========  ==========
+
+The buffer moves the capture clocks by about 0.145 ns and both targets still
+hold, with 0.06 ns of skew to spare; the latest pin is now a capture register
+(``..g_lane[1].g_bank[0].u_bank_control.read_word[19]``). The hold figure that
+falls is a scan shift path into a capture register (``..u_prefetch.g_entry[3]
+.word[25]`` to ``read_word[17]/SCD``), which the repair after the tree would
+take up. Note that on the clock-tree database the placement estimate reads
+the bank read at -0.003 ns, where global route and the repair on its wires
+gave +0.138 ns.
 
 Flow parasitics against sign-off's
 ----------------------------------
@@ -123,5 +159,6 @@ grant output hold repair kept to the budget    flow        ``lane3_grant[3]``: +
 =============================================  ==========  ================================================
 
 The plan's section *160 MHz grade* derives each class from release 1.2's
-sign-off paths. What was not run: detailed routing, extraction, the fast
-corner, the ``scan`` mode and every sign-off check of the grade.
+sign-off paths. What was not run: detailed routing, extraction, the ``scan``
+mode, the offset through global route and repair, and every sign-off check
+of the grade.

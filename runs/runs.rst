@@ -44,7 +44,7 @@ sign-off, 12:50      26,489       sign-off 1.2   +0.690    0         +0.115    0
 release, 13:26       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.2.rst
 release, 13:26       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.2.rst
 release, 13:26       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
-grade trial, 17:24   26,476       global route   +0.138    0         +0.253 *  4 edges (free)  -      870,556        grade160-trial.rst
+grade trial, 17:24   26,476       global route   +0.138    0         +0.109    4 edges (free)  -      870,556        grade160-trial.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -71,8 +71,7 @@ and the release rows of 13:26 are the three configurations of one ``make
 release`` run on a clean clone.
 The grade trial row of 17:24 (21 December) is the release 1.2 RTL at a
 ``core_clk`` period of 6.25 ns through global route, timed by the project's
-session on the global route's wires; its hold figure (marked ``*``) is at
-the slow corner, since the fast corner was not timed.
+session on the global route's wires.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files

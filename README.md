@@ -38,8 +38,10 @@ and the row buffer read to -0.075 ns, which a later clock on their capture
 registers recovers within the 0.6 ns skew target, and the write buffer and
 other core paths to -0.050 and -0.137 ns, which the trial's new layout meets. A
 placement trial of the release 1.2 RTL at 6.25 ns reached global route with
-no failing setup or hold endpoint at the slow corner (bank read +0.138 ns,
-`core_clk` skew 0.395 ns and insertion 2.369 ns), as recorded in
+no failing setup or hold endpoint at the slow and fast corners (bank read
++0.138 ns, `core_clk` skew 0.395 ns and insertion 2.369 ns), and the later
+capture clock, tried on its clock trees, kept the skew at 0.540 ns, as
+recorded in
 [runs/grade160-trial.rst](runs/grade160-trial.rst). The testbench now runs
 at any period ([runs/bench-any-period.rst](runs/bench-any-period.rst)): at
 7.2727 ns the benches of all three releases give the same figures as before,
@@ -149,7 +151,7 @@ Still open:
   `make v4-limit-probe PERIOD_NS=6.25` fails with them although all twelve
   placements land as intended. The flow's extracted parasitics read some long
   core paths up to 0.41 ns better than sign-off's, so the trial's figures for
-  those classes are uncertain. Detailed routing, the fast corner and every
+  those classes are uncertain. Detailed routing, the `scan` mode and every
   sign-off check of the grade were not run
   ([runs/grade160-trial.rst](runs/grade160-trial.rst),
   [runs/bench-any-period.rst](runs/bench-any-period.rst)).
@@ -222,7 +224,7 @@ room for about 15 GB before you start.
 | `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
 | `make v4-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
-| `make grade-grt`, `make grade-timing` | the 160 MHz grade's placement trial: the release 1.2 RTL at 6.25 ns on the release die, through global route in `build/grade160/`, and its worst paths by class at the slow corner |
+| `make grade-grt`, `make grade-timing`, `make grade-offset` | the 160 MHz grade's placement trial: the release 1.2 RTL at 6.25 ns on the release die, through global route in `build/grade160/`, its worst paths by class at the slow and fast corners, and the later capture clock tried on its clock trees |
 
 The design is flat, with one level, so flat timing across a hierarchy does not
 apply.
