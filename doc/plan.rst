@@ -1500,7 +1500,7 @@ trial*).
      - +0.256
      - +0.990
      - as it is
-   * - SRAM inputs, hold
+   * - SRAM inputs, hold (slow corner)
      - +0.339
      - +0.339
      - +0.253
@@ -1545,14 +1545,16 @@ Output stream, SRAM inputs and crossings
    The hold time of the SRAM address inputs (up to 1.38 ns at the slow corner)
    does not depend on the period. The trial's worst ``B_ADDR`` path carries
    three delay cells for hold and still keeps 3.63 ns of setup slack, and the
-   worst SRAM input hold at the fast corner is +0.109 ns at global route. The crossings' bound follows
-   the period, and their Gray and toggle-qualified words keep more than 4 ns.
+   worst SRAM input hold at the fast corner is +0.109 ns at global route. The
+   crossings' bound follows the period, and their Gray and toggle-qualified
+   words keep more than 4 ns.
 
 Grant turnaround and the 900 us limit
    The eight core cycles of the turnaround (three for the write pointer
    synchronizer, three for the FIFO read and decode, two for the scheduler)
    take 50 ns in place of 58 ns, so the budget falls from 121 to 113 ns
-   against the limit of 160 ns. The lane cycles do not change. The block
+   against the limit of 160 ns. The lane cycles do not change. The testbench
+   at 6.25 ns measured at most 92.5 ns on the release 1.2 RTL. The block
    counts the 900 us wait in ``tg_us_tick`` ticks and ends it at the 898th,
    which does not depend on the period; only the last cycle of the count is
    6.25 ns long.
@@ -1572,5 +1574,7 @@ Load at 160 MHz
    8.6 us of lane time between row segments and about 0.4 us of overhead a
    burst, bursts must average about 23 events. A 10 us window holds 800 events,
    200 a lane, so a bank is 79% full at the average rate and a lane can take
-   about 1.27 times its share before the window closes early. The testbench at
-   6.25 ns measures both (``tb/README.rst``).
+   about 1.27 times its share before the window closes early. At 6.25 ns the
+   testbench's workload carries 505 events per 1,000 cycles, and a random run
+   at 542 with uneven lanes closes every window early (run record *Testbench
+   at any core period*).
