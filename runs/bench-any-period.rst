@@ -40,7 +40,7 @@ Every target was run on the unchanged checkout and again after the change.
 The logs are the same line for line, apart from the first line and the
 throughput line, which now also print the tick spacing, the row time and the
 counted cycles. A trace of the core cycle of every tick, taken from a
-monitor bound into both benches, is the same for all eleven release 1.0 runs,
+monitor bound into both benches for this comparison and not kept, is the same for all eleven release 1.0 runs,
 the release 1.2 ``crossing`` run (5,193 ticks, the longest) and the limit run
 alone (5,149 ticks).
 
