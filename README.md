@@ -25,7 +25,8 @@ without changing any release. The functional constraints now take the
 1.0, 1.1 and 1.2 with the same checksum of every database, netlist, SPEF and
 GDS, and sign-off's timing check on release 1.2 gave the same slack table at
 every corner in both modes. `.ci/run` passed on a clean clone of commit
-`3cb53ac` with an empty `HOME` in 17 minutes.
+`da390a0` (the commits after it change documents only) with an empty `HOME`
+in 17 minutes.
 
 ### 160 MHz grade, planned
 
