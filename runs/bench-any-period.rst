@@ -61,7 +61,11 @@ Target                                 Figures, before and after     Requests ti
 =====================================  ============================  ===================
 
 The figures are ``events_per_kcycle``, ``row_cycles`` and
-``grant_turnaround_ns``. The smallest spare between a granted burst and the
+``grant_turnaround_ns``. The sign-off command's ``design``, ``bench``,
+``coverage``, ``mutants`` and ``faults`` stages passed with the new bench on
+the release 1.1 and 1.2 configurations (``--only``), with the same surviving
+mutants as before (three of the sign-off draw and one control mutant), and
+CI ran those of release 1.0. The smallest spare between a granted burst and the
 next row slot is 311 ns in every release. The twelve release 1.2 runs took
 49.9 s before and 48.3 s after, with two simulations side by side.
 
