@@ -110,11 +110,13 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 		do-3_place do-3_place.sdc
 
 # Clock trees and the repair after them, hold repair of the shift paths
-# under the scan constraints, then the spare cells.
+# under the scan constraints, then the spare cells. A grade that adds a
+# stage to the tree's hook names its scripts in CTS_EXTRA_INPUTS.
+CTS_EXTRA_INPUTS ?=
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_hold.tcl \
-	flow/spare_cells.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk
+	flow/spare_cells.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk $(CTS_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-4_1_cts

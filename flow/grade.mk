@@ -1,25 +1,58 @@
-# 160 MHz grade: placement trial
+# 160 MHz grade (release 1.3)
 #
-# The release 1.2 RTL (the copy that v4-sources patches) laid out again with
-# core_clk at 6.25 ns, on the die and pins of release 1.2, through clock tree
-# synthesis and global route. The trial runs the stages of flow.mk in a build
-# folder of its own, so the release databases stay as they are.
+# The release 1.2 RTL with the slot timer's burst guards counted in 6.25 ns
+# cycles (eco/g160), laid out again with core_clk at 6.25 ns on the die,
+# pins and macro places of release 1.2. The grade's sources are the copy of
+# the RTL and testbench that the 1.1, 1.2 and grade patches make; its flow
+# runs the stages of flow.mk in a build folder of its own, so the release
+# databases stay as they are. Its clock-tree hook adds the later clock on
+# the SRAM read capture registers before the repair.
 
 GRADE_PERIOD := 6.25
 GRADE_DIR := build/grade160
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(V4_PATCHES) $(sort $(wildcard eco/g160/*.patch))
+GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_CONFIG := signoff/graupel_seq_160.toml
 GRADE_FLOW := $(GRADE_DIR)/flow
 GRADE_RESULTS := $(abspath $(GRADE_FLOW))/results/ihp-sg13g2/$(DESIGN_TOP)/base
 GRADE_REPORTS := $(abspath $(GRADE_FLOW))/reports/ihp-sg13g2/$(DESIGN_TOP)/base
+GRADE_SYNTH := $(GRADE_FLOW)/synth/$(DESIGN_TOP).v
 
 # die of releases 1.0 to 1.2, in microns
 GRADE_DIE_AREA := 0 0 2241.02 1400.64
 
-GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)"
-GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(V4_RTL_FILES)"
+# the buffer in front of the capture registers' clock pins
+GRADE_OFFSET_CELL := sg13g2_buf_2
 
-.PHONY: grade-synth grade-place grade-grt grade-timing grade-offset
+GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)" \
+	CAPTURE_OFFSET_CELL=$(GRADE_OFFSET_CELL)
+GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GRADE_RTL_FILES)" \
+	POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
+	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/capture_offset_stage.tcl"
 
-grade-synth grade-place grade-grt: $(V4_SRC)/design.json
+.PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
+	grade-final grade-gds grade-timing grade-offset
+
+# Copy the RTL, the testbench and design.json, apply the patches of 1.1,
+# 1.2 and the grade, and give the copy's design file the grade's period.
+grade-sources: $(GRADE_SRC)/design.json
+
+$(STAMPS)/grade_sources.sha: $(GRADE_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*) scripts/eco_sources.py \
+	scripts/grade_period.py
+
+$(GRADE_SRC)/design.json: $(STAMPS)/grade_sources.sha
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+		echo "grade: applying $$patch"; patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_sources.py $(GRADE_SRC)
+	python3 scripts/grade_period.py $(GRADE_SRC)/design.json core_clk $(GRADE_PERIOD)
+
+# the flow's stages on the grade's sources, each from the one before
+grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: \
+	$(GRADE_SRC)/design.json
 	$(GRADE_ENV) $(MAKE) --no-print-directory $(subst grade-,,$@) $(GRADE_VARS)
 
 # Timing at global route by class of path, and the clock figures of
