@@ -1,8 +1,11 @@
 # graupel_seq: modes, macros, scan and crossings of every configuration
 
+# Each configuration sets core_period in its [vars]; the constraints read it
+# as CORE_CLK_PERIOD.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "$core_period" }
 
 [[mode]]
 name = "scan"

@@ -1,6 +1,9 @@
 include = ["signoff/graupel_seq.limits.toml", "signoff/graupel_seq.common.toml"]
 design = "design.json"
 
+[vars]
+core_period = "7.2727"
+
 [files]
 synth = "build/flow/synth/graupel_seq.v"
 def = "build/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"

@@ -7,6 +7,9 @@ name = "graupel_seq-v4"
 # equivalence proves the changed layout against the changed RTL.
 design = "build/eco/v4/src/design.json"
 
+[vars]
+core_period = "7.2727"
+
 [files]
 synth = "build/eco/v4/synth/graupel_seq.v"
 def = "build/flow/results/ihp-sg13g2/graupel_seq/eco_v4/6_final.def"

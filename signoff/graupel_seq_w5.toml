@@ -7,6 +7,9 @@ name = "graupel_seq-w5"
 # proves the changed layout against the changed RTL.
 design = "build/eco/w5/src/design.json"
 
+[vars]
+core_period = "7.2727"
+
 [files]
 synth = "build/eco/w5/synth/graupel_seq.v"
 def = "build/flow/results/ihp-sg13g2/graupel_seq/eco_w5/6_final.def"
