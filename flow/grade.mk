@@ -32,7 +32,7 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/capture_offset_stage.tcl"
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
-	grade-final grade-gds grade-timing grade-offset
+	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-timing grade-offset
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
 # 1.2 and the grade, and give the copy's design file the grade's period.
@@ -54,6 +54,27 @@ $(GRADE_SRC)/design.json: $(STAMPS)/grade_sources.sha
 grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: \
 	$(GRADE_SRC)/design.json
 	$(GRADE_ENV) $(MAKE) --no-print-directory $(subst grade-,,$@) $(GRADE_VARS)
+
+# The hand-off views of the grade, timed at its period.
+GRADE_HANDOFF := $(GRADE_DIR)/handoff
+
+grade-handoff: export CORE_CLK_PERIOD = $(GRADE_PERIOD)
+grade-handoff: grade-gds flow/handoff.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SCAN_SDC)
+	$(call handoff_views,$(GRADE_RESULTS),$(GRADE_HANDOFF))
+
+# The project's checks on the grade's layout, each with the grade's RTL,
+# netlist, chain record, limits and folders. The flow's variables go along,
+# so that no stage's stamp reads other inputs and runs again.
+GRADE_CHECK_VARS = $(GRADE_VARS) CHECKS_DIR=$(GRADE_DIR)/checks HANDOFF_DIR=$(GRADE_HANDOFF) \
+	SCAN_CHAINS=$(GRADE_REPORTS)/3_scan_chains.tsv CHECK_LIMITS=$(GRADE_CONFIG:.toml=.limits.toml) \
+	EQUIV_DIR=$(realpath build)/grade160/equivalence EQUIV_DB=$(GRADE_RESULTS)/6_final.odb
+
+grade-checks: grade-gds
+	$(GRADE_ENV) $(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) scan-flush-bad $(GRADE_CHECK_VARS)
+
+# equivalence of the grade's final netlist with its RTL
+grade-equivalence: grade-gds
+	$(GRADE_ENV) $(MAKE) --no-print-directory equivalence $(GRADE_CHECK_VARS)
 
 # Timing at global route by class of path, and the clock figures of
 # core_clk on the same wires, one session a corner.
