@@ -36,7 +36,7 @@ SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 SYNTH_REPORTS := $(FLOW_BUILD)/synth/reports
 FLOW_SETTINGS := flow/config.mk flow/plan.tcl
 
-.PHONY: synth synth-units floorplan place cts grt route eco final gds clock-report handoff equivalence \
+.PHONY: synth synth-units floorplan place cts grt route eco final gds final-rc clock-report handoff equivalence \
 	place-timing place-picture layout-picture check-floorplan check-floorplan-bad FORCE
 
 # Stamps: each stage depends on the sha256 of its inputs, kept in
@@ -145,12 +145,19 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # on extracted wires, routed again where cells changed.
 eco: $(FLOW_RESULTS)/6_1_fill.odb
 
-$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb flow/extract.tcl flow/eco.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk
+# A grade may extract and repair with scripts of its own (EXTRACT_TCL,
+# ECO_TCL), and names any script that they read in ECO_EXTRA_INPUTS.
+EXTRACT_TCL ?= flow/extract.tcl
+ECO_TCL ?= flow/eco.tcl
+ECO_EXTRA_INPUTS ?=
+
+$(STAMPS)/eco.sha: $(FLOW_RESULTS)/5_route.odb $(EXTRACT_TCL) $(ECO_TCL) $(FUNC_SDC) $(SCAN_SDC) flow/config.mk \
+	$(ECO_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/6_1_fill.odb: $(STAMPS)/eco.sha
-	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath $(EXTRACT_TCL)) RUN_LOG_NAME_STEM=5_4_extract \
 		EXTRACT_DB=$(FLOW_RESULTS)/5_route.odb EXTRACT_SPEF=$(FLOW_RESULTS)/5_route.spef
-	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco \
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath $(ECO_TCL)) RUN_LOG_NAME_STEM=5_5_eco \
 		ECO_SPEF=$(FLOW_RESULTS)/5_route.spef
 
 # Final database, DEF, netlist and parasitics from the ECO's result, then
@@ -165,6 +172,14 @@ $(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sha
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-gds
+
+# Parasitics of the final layout at sign-off's resistance and capacitance,
+# a file a corner (6_final_rc_slow.spef, _typ, _fast).
+final-rc: $(FLOW_RESULTS)/6_final_rc_slow.spef
+
+$(FLOW_RESULTS)/6_final_rc_slow.spef: $(FLOW_RESULTS)/6_final.def flow/extract_signoff_rc.tcl
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/extract_signoff_rc.tcl) RUN_LOG_NAME_STEM=6_final_rc \
+		EXTRACT_DB=$(FLOW_RESULTS)/6_final.odb EXTRACT_SPEF=$(FLOW_RESULTS)/6_final_rc.spef
 
 # floorplan and scan rules on the placed design
 CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" \

@@ -29,10 +29,11 @@ GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)" \
 	CAPTURE_OFFSET_CELL=$(GRADE_OFFSET_CELL)
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GRADE_RTL_FILES)" \
 	POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
-	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/capture_offset_stage.tcl"
+	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/capture_offset_stage.tcl" \
+	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
-	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-timing grade-offset
+	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-paths grade-timing grade-offset
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
 # 1.2 and the grade, and give the copy's design file the grade's period.
@@ -75,6 +76,23 @@ grade-checks: grade-gds
 # equivalence of the grade's final netlist with its RTL
 grade-equivalence: grade-gds
 	$(GRADE_ENV) $(MAKE) --no-print-directory equivalence $(GRADE_CHECK_VARS)
+
+# Worst paths by class on the final layout, in both modes at the slow and
+# the fast corner, each on its own corner's parasitics at sign-off's RC.
+GRADE_PATHS_DIR := $(GRADE_DIR)/paths
+
+grade-paths: grade-gds
+	$(GRADE_ENV) $(MAKE) --no-print-directory final-rc $(GRADE_VARS)
+	for mode in func scan; do for corner in slow fast; do \
+		libraries="$(SYNTH_LIB_FILES)"; \
+		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
+		mkdir -p $(GRADE_PATHS_DIR)/$${mode}_$$corner; \
+		$(GRADE_ENV) TIMING_DESIGN=$(GRADE_RESULTS)/6_final.odb TIMING_SPEF=$(GRADE_RESULTS)/6_final_rc_$$corner.spef \
+		TIMING_SDC=constraints/$$mode.sdc TIMING_LIBS="$$libraries" TIMING_OUT=$(abspath $(GRADE_PATHS_DIR))/$${mode}_$$corner \
+			timeout 1200 $(PNR_SHELL) scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(GRADE_PATHS_DIR)/$${mode}_$$corner.log; echo "FAIL grade-paths: $$mode $$corner"; exit 1; }; \
+		echo "grade-paths: $$mode mode, $$corner corner"; cat $(GRADE_PATHS_DIR)/$${mode}_$$corner/classes.txt; \
+	done; done
 
 # Timing at global route by class of path, and the clock figures of
 # core_clk on the same wires, one session a corner.

@@ -11,6 +11,8 @@ file mkdir $out
 # classes: name, start pattern, end pattern, matched against the full
 # names of the start and end pins or ports
 set classes {
+    {"capture register shift"  *                                      {*u_bank_control.read_word*/SCD}}
+    {"capture register shift"  *                                      {*u_row_reader.captured_data*/SCD}}
     {"bank read"               {*.u_bank.u_macro/*}                    *}
     {"row buffer read"         {*.u_row_buffer.u_macro/*}              *}
     {"SRAM inputs"             *                                      {*.u_macro/*}}
