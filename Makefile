@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/graupel_seq.toml
 
-.PHONY: all ci lint signoff release signoff-ci signoff-early handoff-views model clean
+.PHONY: all ci lint signoff release signoff-ci signoff-ci-grade signoff-early handoff-views model clean
 
 all: place
 
@@ -16,6 +16,7 @@ include scripts/views.mk
 include flow/eco.mk
 include flow/eco_v4.mk
 include flow/grade.mk
+include flow/grade_bench.mk
 include tb/bench.mk
 -include model/model.mk
 
@@ -28,41 +29,60 @@ lint:
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
 # checks on every landing, the testbench of release 1.2 on its patched copy
-# with the limit probe, and the credit bench included
+# with the limit probe, the credit bench, and the 160 MHz grade's lock,
+# design file and benches
 ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence \
-	bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad
+	bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad \
+	signoff-ci-grade grade-bench-credit grade-limit-probe grade-limit-probe-bad
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+
+# the grade's lock, design file and bench at 6.25 ns
+signoff-ci-grade: grade-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff-ci-grade
 
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing
 
-# Full sign-off of the three releases: the flow from a clean build to the GDS
-# of release 1.0, the W5 change on its routed database (release 1.1), the V4
-# change on the routed database of 1.1 (release 1.2), the hand-off views of
-# each, the sign-off command on each configuration and the project's own
-# checks on each layout. The checks run even when the command fails, and any
-# failure fails the target.
-SIGNOFF_FLAGS ?= -j 8
+# Full sign-off of the four releases: the flow from a clean build to the
+# GDS of release 1.0, the W5 change on its routed database (release 1.1),
+# the V4 change on the routed database of 1.1 (release 1.2), the 160 MHz
+# grade laid out from its own synthesis (release 1.3), and the hand-off
+# views of each. The sign-off command then runs on the four configurations
+# side by side, while the project's own checks run on each layout. The
+# checks run even when the command fails, and any failure fails the target.
+SIGNOFF_FLAGS ?= -j 3
+SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq-w5:$(ECO_CONFIG) graupel_seq-v4:$(V4_CONFIG) \
+	graupel_seq_160:$(GRADE_CONFIG)
 
 signoff:
-	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco
-	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff
+	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/grade160 build/signoff
+	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff grade-gds grade-handoff
+	mkdir -p build/signoff
+	for run in $(SIGNOFF_RUNS); do \
+		name=$${run%%:*}; \
+		( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
+		  echo $$? > build/signoff/$$name.status ) & \
+	done; \
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-w5 || status=1; \
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
-	signoff run $(V4_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/graupel_seq-v4 || status=1; \
 	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
 		v4-paths || status=1; \
+	$(MAKE) -k grade-checks grade-equivalence grade-bench-credit grade-limit-probe grade-limit-probe-bad || status=1; \
+	wait; \
+	for run in $(SIGNOFF_RUNS); do \
+		name=$${run%%:*}; \
+		echo "== sign-off of $$name"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff/$$name.log; \
+		test "$$(cat build/signoff/$$name.status)" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # the same under the release bars, with nothing left open
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="-j 8 --release"
+	$(MAKE) signoff SIGNOFF_FLAGS="-j 3 --release"
 
 # every hand-off view, with the lane timing report and the manifest
 handoff-views:

@@ -45,6 +45,7 @@ release, 13:26       26,387       sign-off       +0.689    0         +0.115    0
 release, 13:26       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.2.rst
 release, 13:26       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
 grade trial, 17:24   26,476       global route   +0.138    0         +0.109    4 edges (free)  -      870,556        grade160-trial.rst
+grade bench, 19:41   -            testbench      -         -         -         -               -      -              grade160-bench.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -71,7 +72,9 @@ and the release rows of 13:26 are the three configurations of one ``make
 release`` run on a clean clone.
 The grade trial row of 17:24 (21 December) is the release 1.2 RTL at a
 ``core_clk`` period of 6.25 ns through global route, timed by the project's
-session on the global route's wires.
+session on the global route's wires. The grade bench row of 19:41 is the
+grade's RTL, with its slot guards counted in 6.25 ns cycles, in the testbench
+and the sign-off command's function and fault checks, without a layout.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files

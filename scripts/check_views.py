@@ -1213,7 +1213,10 @@ def main():
     parser.add_argument("--results", required=True, help="flow results folder with 6_final.def and 6_final.odb")
     parser.add_argument("--rtl", required=True, help="RTL of the top level")
     parser.add_argument("--cell-lef", action="append", default=[], help="LEF with the cells' antenna data")
+    parser.add_argument("--core-period", type=float, default=PERIODS["func"]["core_clk"],
+                        help="core_clk period of the functional mode, for a faster grade")
     arguments = parser.parse_args()
+    PERIODS["func"]["core_clk"] = arguments.core_period
 
     folder = arguments.views
     progress(f"views in {folder}, routed database in {arguments.results}")

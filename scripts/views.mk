@@ -3,7 +3,8 @@
 VIEWS_DIR := $(CHECKS_DIR)/views
 VIEWS_RTL := rtl/graupel_seq.sv
 VIEWS_CHECK = python3 scripts/check_views.py --results $(FLOW_RESULTS) --rtl $(VIEWS_RTL) \
-	$(foreach lef,$(filter-out $(SYNTH_TECH_LEF),$(FLOW_LEFS)),--cell-lef $(lef))
+	$(foreach lef,$(filter-out $(SYNTH_TECH_LEF),$(FLOW_LEFS)),--cell-lef $(lef)) \
+	$(if $(CORE_CLK_PERIOD),--core-period $(CORE_CLK_PERIOD))
 
 .PHONY: check-views check-views-bad views-timing views-timing-bad
 

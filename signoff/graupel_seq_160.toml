@@ -20,3 +20,60 @@ gds = "build/grade160/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 start = "build/flow/results/ihp-sg13g2/graupel_seq/eco_v4/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 160 MHz grade is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2; cells, placement and wiring are laid out afresh"
+
+[[fault]]
+# S1: the write buffer behind the held event overflows in the storm
+patch = "tests/cases/faults/g160_s1_full_bank_holds_window.patch"
+fails = "bench:run/test=storm"
+
+[[fault]]
+# S2: events are extended with the wrong upper bits across the wrap
+patch = "tests/cases/faults/g160_s2_timebase_not_aligned.patch"
+fails = "bench:run/test=epoch"
+
+[[fault]]
+# S3: a window starts in the 13.5 us stall while its bank is undrained
+patch = "tests/cases/faults/g160_s3_window_starts_undrained.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+# S4: a burst cut by a lane reset is committed with the lane's next burst.
+# At 6.25 ns no lane reset of the first resets run meets a burst whose first
+# event has reached the aligner; with seed 8, lane 0's reset does.
+patch = "tests/cases/faults/g160_s4_flush_keeps_cut_burst.patch"
+fails = "bench:run/test=resets,seed=8"
+
+[[fault]]
+# S5: the bad first burst across the epoch change leaves its events in the wrong epoch
+patch = "tests/cases/faults/g160_s5_rollback_keeps_time_high.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# M2: the first grant after a core reset is an event grant, not an idle grant
+patch = "tests/cases/faults/g160_m2_no_idle_after_core_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# M3: a request kept through a pause is answered ahead of the die's next one
+patch = "tests/cases/faults/g160_m3_request_kept_through_pause.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+# W5: the release 1.1 change taken back, so a request that crosses an event grant is kept
+patch = "tests/cases/faults/g160_w5_crossing_request_kept.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V4: the wait ends at the 900th tick again, so a grant can reach the die after its own limit
+patch = "tests/cases/faults/g160_v4_wait_ends_at_900.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V5: the idle is no longer held after a wait's end, so a grant can follow the die's limit
+patch = "tests/cases/faults/g160_v5_idle_not_held.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# G160: the slot guards of 137.5 MHz, so a burst granted at the guard runs into the row slot
+patch = "tests/cases/faults/g160_guards_137mhz.patch"
+fails = "bench:run/test=storm"

@@ -1,0 +1,45 @@
+# 160 MHz grade testbench
+
+GRADE_BENCH_DIR := $(GRADE_DIR)/tb
+GRADE_BENCH_CREDIT_DIR := $(GRADE_DIR)/tb-credit
+GRADE_LIMIT_PROBE_DIR := $(GRADE_DIR)/tb-limit-probe
+GRADE_LIMIT_PROBE_BINARY := $(GRADE_LIMIT_PROBE_DIR)/obj/Vgraupel_tb
+
+.PHONY: grade-bench grade-bench-credit grade-limit-probe grade-limit-probe-bad
+
+# run the testbench on the grade's copy at its period, then with the credit probe
+grade-bench: $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench DESIGN_JSON=$(GRADE_SRC)/design.json \
+		BENCH_DIR=$(GRADE_BENCH_DIR) PERIOD_NS=$(GRADE_PERIOD)
+	timeout 120 $(GRADE_BENCH_DIR)/obj/Vgraupel_tb $(GRADE_EXTRA_RUN) +period_ns=$(GRADE_PERIOD) \
+		> $(GRADE_BENCH_DIR)/test=resets,seed=8.log 2>&1; \
+		last=$$(grep -v '^- ' $(GRADE_BENCH_DIR)/test=resets,seed=8.log | tail -1); \
+		echo "test=resets,seed=8  $$last"; test "$$last" = "BENCH PASS"
+
+grade-bench-credit: $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-credit DESIGN_JSON=$(GRADE_SRC)/design.json \
+		BENCH_CREDIT_DIR=$(GRADE_BENCH_CREDIT_DIR) BENCH_PROBE=$(GRADE_SRC)/tb/credit_probe.sv \
+		PERIOD_NS=$(GRADE_PERIOD)
+
+# Build the limit run with the probe that reads the scheduler. Every placed
+# grant and idle must land in the cycle intended, and the same run with every
+# placed tick one cycle late must fail.
+$(GRADE_LIMIT_PROBE_BINARY): $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-credit-build DESIGN_JSON=$(GRADE_SRC)/design.json \
+		BENCH_CREDIT_DIR=$(GRADE_LIMIT_PROBE_DIR) BENCH_PROBE=$(GRADE_SRC)/tb/limit_probe.sv
+
+grade-limit-probe: $(GRADE_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
+	timeout 120 $(GRADE_LIMIT_PROBE_BINARY) +test=limit +period_ns=$(GRADE_PERIOD) \
+		> $(GRADE_LIMIT_PROBE_DIR)/limit.log 2>&1; \
+		python3 scripts/limit_probe_check.py $(GRADE_LIMIT_PROBE_DIR)/limit.log
+
+grade-limit-probe-bad: $(GRADE_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
+	timeout 120 $(GRADE_LIMIT_PROBE_BINARY) +test=limit +limit_misplace=1 +period_ns=$(GRADE_PERIOD) \
+		> $(GRADE_LIMIT_PROBE_DIR)/limit_misplace.log 2>&1; \
+		python3 scripts/limit_probe_check.py $(GRADE_LIMIT_PROBE_DIR)/limit_misplace.log \
+		> $(GRADE_LIMIT_PROBE_DIR)/limit_misplace.check; \
+		status=$$?; cat $(GRADE_LIMIT_PROBE_DIR)/limit_misplace.check; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL limit-probe: lane 0: missing 'event grant issued 0 cycles" \
+			$(GRADE_LIMIT_PROBE_DIR)/limit_misplace.check; then \
+			echo "grade-limit-probe: ticks placed a cycle late fail as they must"; \
+		else echo "grade-limit-probe: ticks placed a cycle late were not caught"; exit 1; fi

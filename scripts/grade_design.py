@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+"""Give a grade's design file its clock period and extra testbench runs."""
+
+import argparse
+import json
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("--clock", required=True, help="clock port whose period changes")
+    parser.add_argument("--period", type=float, required=True, help="period in ns")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of one more testbench run")
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as handle:
+        design = json.load(handle)
+
+    # set the period and target of the one clock
+    clocks = [clock for clock in design["clocks"] if clock["port"] == arguments.clock]
+    if len(clocks) != 1:
+        sys.exit(f"FAIL grade-design: {arguments.design} has {len(clocks)} clocks on port {arguments.clock}")
+    clocks[0]["period_ns"] = arguments.period
+    clocks[0]["target_ns"] = arguments.period
+
+    # add the runs that the list does not hold yet
+    runs = design["bench"]["plusargs"]
+    for run in arguments.run:
+        if run in runs:
+            sys.exit(f"FAIL grade-design: {arguments.design} already runs '{run}'")
+        runs.append(run)
+
+    with open(arguments.design, "w") as handle:
+        json.dump(design, handle, indent=1)
+        handle.write("\n")
+    print(f"grade-design: {arguments.design}: {arguments.clock} at {arguments.period} ns, "
+          f"{len(runs)} testbench runs")
+
+
+if __name__ == "__main__":
+    main()
