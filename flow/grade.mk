@@ -36,15 +36,11 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
-# 1.2 and the grade, and give the copy's design file the grade's period
-# and one more run. At 6.25 ns no lane reset of the first resets run cuts a
-# burst whose first event has reached the aligner, so the run with seed 8,
-# whose lane 0 reset does, is added to the list.
-GRADE_EXTRA_RUN := +test=resets +seed=8
+# 1.2 and the grade, and give the copy's design file the grade's period.
 grade-sources: $(GRADE_SRC)/design.json
 
 $(STAMPS)/grade_sources.sha: $(GRADE_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*) scripts/eco_sources.py \
-	scripts/grade_design.py flow/grade.mk
+	scripts/grade_design.py
 
 $(GRADE_SRC)/design.json: $(STAMPS)/grade_sources.sha
 	rm -rf $(GRADE_SRC)
@@ -53,8 +49,7 @@ $(GRADE_SRC)/design.json: $(STAMPS)/grade_sources.sha
 	for patch in $(GRADE_PATCHES); do \
 		echo "grade: applying $$patch"; patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_sources.py $(GRADE_SRC)
-	python3 scripts/grade_design.py $(GRADE_SRC)/design.json --clock core_clk --period $(GRADE_PERIOD) \
-		--run "$(GRADE_EXTRA_RUN)"
+	python3 scripts/grade_design.py $(GRADE_SRC)/design.json --clock core_clk --period $(GRADE_PERIOD)
 
 # the flow's stages on the grade's sources, each from the one before
 grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco grade-final grade-gds: \

@@ -5,16 +5,12 @@ GRADE_BENCH_CREDIT_DIR := $(GRADE_DIR)/tb-credit
 GRADE_LIMIT_PROBE_DIR := $(GRADE_DIR)/tb-limit-probe
 GRADE_LIMIT_PROBE_BINARY := $(GRADE_LIMIT_PROBE_DIR)/obj/Vgraupel_tb
 
-.PHONY: grade-bench grade-bench-credit grade-limit-probe grade-limit-probe-bad
+.PHONY: grade-bench grade-bench-credit grade-limit-probe grade-limit-probe-bad grade-resets-seed8
 
 # run the testbench on the grade's copy at its period, then with the credit probe
 grade-bench: $(GRADE_SRC)/design.json
 	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench DESIGN_JSON=$(GRADE_SRC)/design.json \
 		BENCH_DIR=$(GRADE_BENCH_DIR) PERIOD_NS=$(GRADE_PERIOD)
-	timeout 120 $(GRADE_BENCH_DIR)/obj/Vgraupel_tb $(GRADE_EXTRA_RUN) +period_ns=$(GRADE_PERIOD) \
-		> $(GRADE_BENCH_DIR)/test=resets,seed=8.log 2>&1; \
-		last=$$(grep -v '^- ' $(GRADE_BENCH_DIR)/test=resets,seed=8.log | tail -1); \
-		echo "test=resets,seed=8  $$last"; test "$$last" = "BENCH PASS"
 
 grade-bench-credit: $(GRADE_SRC)/design.json
 	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-credit DESIGN_JSON=$(GRADE_SRC)/design.json \
@@ -43,3 +39,21 @@ grade-limit-probe-bad: $(GRADE_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
 			$(GRADE_LIMIT_PROBE_DIR)/limit_misplace.check; then \
 			echo "grade-limit-probe: ticks placed a cycle late fail as they must"; \
 		else echo "grade-limit-probe: ticks placed a cycle late were not caught"; exit 1; fi
+
+# The resets run with seed 8, built afresh from the grade's sources. At
+# 6.25 ns no lane reset of the resets run with seed 1 cuts a burst whose
+# first event has reached the aligner; with seed 8 lane 0's reset does. The
+# command's twelve runs leave no room for it, so the grade's S4 fault is
+# judged by this target. It has no prerequisite, so that it runs on the
+# sources as they stand, a planted fault included.
+GRADE_SEED_RUN_DIR := $(GRADE_DIR)/tb-resets-seed8
+
+grade-resets-seed8:
+	rm -rf $(GRADE_SEED_RUN_DIR)
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-build DESIGN_JSON=$(GRADE_SRC)/design.json \
+		BENCH_DIR=$(GRADE_SEED_RUN_DIR) BENCH_THREADS=4
+	timeout 120 $(GRADE_SEED_RUN_DIR)/obj/Vgraupel_tb +test=resets +seed=8 +period_ns=$(GRADE_PERIOD) \
+		> $(GRADE_SEED_RUN_DIR)/run.log 2>&1; \
+		grep -m 3 '^ERROR' $(GRADE_SEED_RUN_DIR)/run.log; \
+		last=$$(grep -v '^- ' $(GRADE_SEED_RUN_DIR)/run.log | tail -1); \
+		echo "grade-resets-seed8: $$last"; test "$$last" = "BENCH PASS"

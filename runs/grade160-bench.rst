@@ -119,8 +119,8 @@ Sign-off command
            fail g160_s4_flush_keeps_cut_burst: no item of bench:run/test=resets went from pass to fail
    SIGNOFF FAIL graupel_seq_160 (not signed off): 5 passed; failed: faults
 
-The grade's run list then gained one run, ``resets`` with seed 8 (section
-*S4 at 6.25 ns*), and the S4 fault names that run. The layout's sign-off
+The S4 fault is now judged by a target of its own, ``make
+grade-resets-seed8`` (section *S4 at 6.25 ns*). The layout's sign-off
 runs, recorded in *160 MHz grade, layout and closure*, catch all eleven
 faults.
 
@@ -184,8 +184,8 @@ back the guards of 97, 119, 163 and 251 cycles.
      - ``directed``: window 21 starts at 1254 us, later than 1234
    * - S4, ``flush_keeps_cut_burst``
      - missed, then caught
-     - none of the twelve runs; with the added run, ``resets`` seed 8:
-       window 3: lane 0 event 8a871025 out of order or lost
+     - none of the twelve runs; ``make grade-resets-seed8``: window 3:
+       lane 0 event 8a871025 out of order or lost
    * - S5, ``rollback_keeps_time_high``
      - caught
      - ``crc``: window 0 starts at 1024 us, the timebase aligned at 0
@@ -234,12 +234,16 @@ patch ran ``resets`` at 6.25 ns with seeds 1 to 24. Seeds 8, 14, 17, 21 and
 
    ERROR at 51928.1 ns: window 3: lane 0 event 8a871025 out of order or lost, expected 25031425
 
-and the grade's RTL without the patch passes all five. The grade's run
-list therefore holds ``+test=resets +seed=8`` as a thirteenth run
-(``GRADE_EXTRA_RUN`` in ``flow/grade.mk``, written into the grade's design
-file by ``scripts/grade_design.py``), ``make grade-bench`` runs it after the
-twelve, and the S4 fault names ``bench:run/test=resets,seed=8``. The
-rollback is still exercised by one run's traffic, not by a lane reset
+and the grade's RTL without the patch passes all five. A thirteenth run in
+the grade's design file was tried first, but the sign-off command allows a
+bench twelve runs at most (``design`` failed with ``bench/runs: 13 runs (at
+most 12)``), and an extra bench does not count at a release. The twelve
+runs of release 1.2 therefore stay as they are, and ``make
+grade-resets-seed8`` in ``flow/grade_bench.mk`` builds the testbench afresh
+from the grade's sources and runs ``resets`` with seed 8 at 6.25 ns. It
+passes on the grade's RTL, and the S4 fault of the grade's configuration
+names it as its command, which must fail with ``out of order or lost``.
+The rollback is still exercised by one run's traffic, not by a lane reset
 placed for it, which a later testbench should place a few words into a
 burst.
 
@@ -260,9 +264,9 @@ tick (``tick_core_cycle``). The workload at 6.25 ns then ends::
 Weaknesses and what was not run
 -------------------------------
 
-* S4 is caught at 6.25 ns only by the added ``resets`` run with seed 8,
-  whose traffic puts a burst in lane 0's reset, and mutant 24 survives at
-  6.25 ns only. Both come from the frozen testbench's timing at the new
+* S4 is caught at 6.25 ns only by the ``resets`` run with seed 8, whose
+  traffic puts a burst in lane 0's reset, outside the command's twelve runs,
+  and mutant 24 survives at 6.25 ns only. Both come from the frozen testbench's timing at the new
   period, not from the guard change.
 * The grade's RTL keeps the reset ``ROW_TIME`` of 1,591 cycles, which gives
   120 frames/s only at 7.2727 ns. The plan (section *160 MHz grade*) makes it

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give a grade's design file its clock period and extra testbench runs."""
+"""Give a grade's design file its clock period."""
 
 import argparse
 import json
@@ -11,7 +11,6 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--clock", required=True, help="clock port whose period changes")
     parser.add_argument("--period", type=float, required=True, help="period in ns")
-    parser.add_argument("--run", action="append", default=[], help="plusargs of one more testbench run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -24,18 +23,10 @@ def main():
     clocks[0]["period_ns"] = arguments.period
     clocks[0]["target_ns"] = arguments.period
 
-    # add the runs that the list does not hold yet
-    runs = design["bench"]["plusargs"]
-    for run in arguments.run:
-        if run in runs:
-            sys.exit(f"FAIL grade-design: {arguments.design} already runs '{run}'")
-        runs.append(run)
-
     with open(arguments.design, "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")
-    print(f"grade-design: {arguments.design}: {arguments.clock} at {arguments.period} ns, "
-          f"{len(runs)} testbench runs")
+    print(f"grade-design: {arguments.design}: {arguments.clock} at {arguments.period} ns")
 
 
 if __name__ == "__main__":
