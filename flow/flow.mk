@@ -95,10 +95,14 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/grid.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement stages: rough placement and scan stitching, then pins, timing
-# driven placement, repair and legalization.
+# driven placement, repair and legalization. A grade that adds placement
+# bands names their scripts in ROUGH_PLACE_EXTRA_INPUTS.
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(STAMPS)/rough_place.sha: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl flow/scan_stitch.tcl
+ROUGH_PLACE_EXTRA_INPUTS ?=
+
+$(STAMPS)/rough_place.sha: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl flow/scan_stitch.tcl \
+	$(ROUGH_PLACE_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/rough_place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_1_place_gp_skip_io

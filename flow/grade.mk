@@ -28,6 +28,8 @@ GRADE_OFFSET_CELL := sg13g2_buf_2
 GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)" \
 	CAPTURE_OFFSET_CELL=$(GRADE_OFFSET_CELL)
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GRADE_RTL_FILES)" \
+	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/grade_place_bands.tcl) \
+	ROUGH_PLACE_EXTRA_INPUTS="flow/grade_place_bands.tcl flow/lane_band_stage.tcl" \
 	POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
 	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/grant_branch_stage.tcl flow/capture_offset_stage.tcl" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
