@@ -12,11 +12,78 @@ specification, and the floorplan and clocking in the *graupel-seq plan*.
 
 This is release 1.2, a second metal-only revision, made on release 1.1, that
 ends the block's 900 us limit before the die's (V4 and V5, see `Release
-1.2`_). Every figure below that was measured on the layout comes from the
-release 1.2 run (run record *Release 1.2*), unless it names another run;
+1.2`_), and release 1.3, the 160 MHz grade of release 1.2, a part of its own
+that drops into the same place of the chip (see `160 MHz grade`_). Every
+figure below that was measured on the layout comes from the release 1.2 run
+(run record *Release 1.2*), unless it names another run or the grade;
 where release 1.0 or 1.1 is named, the figure is the same on those layouts.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+160 MHz grade
+-------------
+
+Release 1.3 is the release 1.2 design with ``core_clk`` at 160 MHz
+(6.25 ns), laid out again from synthesis (run record *160 MHz grade, layout
+and closure*). Its outline, pins, pin order, macro places and power grid are
+those of release 1.2, so it drops into the same place of the chip floorplan
+with the same bond and supply connections. Its hand-off views are written by
+``make grade-handoff`` into ``build/grade160/handoff/``, with the same files
+as release 1.2 and the same checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - release 1.2
+     - 160 MHz grade
+     - note
+   * - ``core_clk``
+     - 137.5 MHz
+     - 160 MHz
+     - every other clock is the same
+   * - slot timer burst guards, cycles
+     - 97, 119, 163, 251
+     - 112, 138, 189, 291
+     - the same times in ns
+   * - row time at reset (``ROW_TIME``)
+     - 1,591 cycles, 120 frames/s
+     - 1,591 cycles, 139.7 frames/s
+     - load 1,851 at boot on the grade
+   * - grant turnaround, sustained workload
+     - 102.5 ns
+     - 82.5 ns
+     - limit 160 ns
+   * - power, sustained workload, typical
+     - 38.94 mW
+     - 45.31 mW
+     - sign-off's power check
+   * - static drop on ``VDD``
+     - 0.115%
+     - 0.097%
+     - limit 3%
+
+What changes for you is the clock, the row time and the power. Give the
+grade ``core_clk`` at 160 MHz from the chip PLL. The row slots count core
+cycles, so the reset ``ROW_TIME`` of 1,591 cycles gives a row every
+9.94 us on the grade, 139.7 frames/s, more rows than the 120 frames/s that
+the sensor reads. The grade must therefore load ``ROW_TIME`` = 1,851
+through the configuration ring at boot, before the first frame, in the same
+update that loads the other fields (see `Configuration ring`_). With 1,851
+cycles a row lasts 11.57 us, 120 frames/s of 720 rows. The slot timer's
+burst guards are counted for the grade's period, so a granted burst ends
+before the next row slot at 160 MHz as it does at 137.5 MHz.
+
+Everything else is as in release 1.2: the ports and their timing at the
+pins, the lane, grant, stream, timing generator, ring and scan budgets in
+nanoseconds, the resets, the die rules, the windows and packets, the scan
+chains and their lengths, the spare cells and the keep-out. The grant
+turnaround is shorter in ns, because the block's part of it counts core
+cycles. The supplies are the same pins with more current: 45.31 mW on
+the sustained workload, against 38.94 mW for release 1.2 in its own run.
+Timing the chip with the grade, use the grade's Liberty models and
+constraints, whose ``core_clk`` period is 6.25 ns.
 
 Release 1.2
 -----------
@@ -432,14 +499,16 @@ Hand-off views
 
 ``make v4-handoff`` writes the views of release 1.2 into
 ``build/eco/v4/handoff/``, ``make eco-handoff`` those of release 1.1 into
-``build/eco/w5/handoff/``, and ``make handoff`` those of release 1.0 into
-``build/handoff/``. ``make signoff`` and ``make release`` write all three
-after a clean build. Each text view opens with a comment line that names the
-commit and the time of the flow run that wrote the routed database, and
-``graupel_seq.manifest`` lists every view with its size and sha256. The
-release record *Release 1.2* quotes the manifest of release 1.2. Use the
-release 1.2 set: its netlist holds both changes and the longer scan chains,
-and its GDS is the one to tape out.
+``build/eco/w5/handoff/``, ``make handoff`` those of release 1.0 into
+``build/handoff/``, and ``make grade-handoff`` those of the 160 MHz grade
+into ``build/grade160/handoff/``. ``make signoff`` and ``make release``
+write all four after a clean build. Each text view opens with a comment
+line that names the commit and the time of the flow run that wrote the
+routed database, and ``graupel_seq.manifest`` lists every view with its size
+and sha256. The release record *Release 1.3* quotes the manifests. For a
+137.5 MHz part use the release 1.2 set: its netlist holds both changes and
+the longer scan chains, and its GDS is the one to tape out. For a 160 MHz
+part use the grade's set.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +536,11 @@ and its GDS is the one to tape out.
        ``graupel_seq_fast.spef``
      - parasitics extracted from the routed layout, one file a corner. The
        kit's extraction rules hold one model, so the three carry the same
-       resistance and capacitance.
+       resistance and capacitance, with the via resistance of the platform's
+       setting. Sign-off takes the LEF's via resistance and scales the
+       capacitance by 1.12 at the slow corner and 0.88 at the fast one (run
+       record *Flow extraction against sign-off's*), so time the block with
+       the same settings when you read these files.
    * - ``graupel_seq_func.sdc``, ``graupel_seq_scan.sdc``
      - constraints for ``func`` and for ``scan``, each written from a session of
        its own, with the port delays resolved against the clock arrivals of

@@ -1563,10 +1563,14 @@ Cycle counts in the RTL
    Two constants are counted in 7.2727 ns cycles. The slot timer's burst
    guards (97, 119, 163 and 251 cycles) cover a burst, 200 ns of start and
    300 ns of grant path, and at 6.25 ns each would last 14% too little. For the
-   grade they become 112, 138, 189 and 291 cycles, by the same rule. The
-   reset ``ROW_TIME`` of 1,591 cycles gives 120 frames/s only at 7.2727 ns and
-   becomes 1,851 (the ring can load it meanwhile). Both are package
-   parameters of the grade.
+   grade they become 112, 138, 189 and 291 cycles, by the same rule, in a
+   patch of the grade (``eco/g160``) applied after those of releases 1.1 and
+   1.2. The reset ``ROW_TIME`` of 1,591 cycles gives 120 frames/s only at
+   7.2727 ns. The grade keeps it, because the testbench's model holds the
+   reset row time at 1,591 and checks the row slots at it before the ring
+   is loaded, and the chip loads 1,851 through the ring at boot. At reset
+   the grade's row slots come every 9.94 us, 139.7 frames/s, more often than
+   120 frames/s needs.
 
 Load at 160 MHz
    One event every two cycles is 20 million events/s a lane, about 231 events

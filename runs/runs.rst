@@ -46,6 +46,10 @@ release, 13:26       26,440       sign-off 1.1   +0.689    0         +0.115    0
 release, 13:26       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.2.rst
 grade trial, 17:24   26,476       global route   +0.138    0         +0.109    4 edges (free)  -      870,556        grade160-trial.rst
 grade bench, 19:41   -            testbench      -         -         -         -               -      -              grade160-bench.rst
+grade, 19:40         26,498       sign-off 1.3   +0.109    0         +0.126    1 edge (free)   0      895,544        grade160-layout.rst
+grade, 20:33         26,498       sign-off 1.3   +0.116    0         +0.111    -               0      891,370        grade160-layout.rst
+grade, 20:57         26,498       clocks, slack  +0.160    0         +0.131    2 edges (free)  -      896,207        grade160-layout.rst
+grade, 21:17         26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        grade160-layout.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -75,6 +79,9 @@ The grade trial row of 17:24 (21 December) is the release 1.2 RTL at a
 session on the global route's wires. The grade bench row of 19:41 is the
 grade's RTL, with its slot guards counted in 6.25 ns cycles, in the testbench
 and the sign-off command's function and fault checks, without a layout.
+The grade rows from 19:40 are sign-off runs on the grade's full layouts at
+6.25 ns; the first two failed the lane port skew, and the run of 21:17
+passed every check.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files

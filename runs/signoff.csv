@@ -47,3 +47,19 @@ graupel_seq-w5,setup_slack_ns,0.689277
 graupel_seq-w5,synth_cells,26440
 graupel_seq-w5,timed_endpoints,45603
 graupel_seq-w5,wire_length_um,3.19036e+06
+graupel_seq_160,bench_events_per_kcycle,505
+graupel_seq_160,bench_grant_turnaround_ns,82.5
+graupel_seq_160,bench_row_cycles,1844.3
+graupel_seq_160,cell_area_um2,896207
+graupel_seq_160,core_area_um2,3.09503e+06
+graupel_seq_160,die_area_um2,3.13886e+06
+graupel_seq_160,excepted_endpoints,2660
+graupel_seq_160,exceptions,14
+graupel_seq_160,hold_slack_ns,0.131304
+graupel_seq_160,max_delays_ns,56.25
+graupel_seq_160,period_ns,6.25
+graupel_seq_160,power_mw,45.3059
+graupel_seq_160,setup_slack_ns,0.159878
+graupel_seq_160,synth_cells,26498
+graupel_seq_160,timed_endpoints,45667
+graupel_seq_160,wire_length_um,3.22527e+06

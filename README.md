@@ -206,7 +206,7 @@ room for about 15 GB before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout; the credit bench and its failing case; the twelve runs of the release 1.2 testbench on its patched copy, and the limit probe with its failing case |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout; the credit bench and its failing case; the twelve runs of the release 1.2 testbench on its patched copy, and the limit probe with its failing case; the grade's lock, design file and testbench under the sign-off command, its credit bench and its limit probe with the failing case |
 | `make bench`, `make bench-credit` | the eleven testbench runs of release 1.0 alone, or with the credit probe |
 | `make place`, `make gds` | the flow to placement or to the release 1.0 layout |
 | `make eco-sources`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/w5/src`, and its twelve testbench runs |
@@ -217,7 +217,7 @@ room for about 15 GB before you start.
 | `make v4-layers`, `make v4-paths`, `make v4-scan-flush-bad` | the layers that differ between the GDS of 1.2 and of 1.1 and 1.0, the worst paths through the change and the new scan links, and the scan flush with one new link left out |
 | `make handoff-views`, `make eco-handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest, in `build/handoff/` (release 1.0) or `build/eco/w5/handoff/` (release 1.1); `make v4-handoff` for release 1.2 |
 | `make eco-layers`, `make eco-paths` | the layers that differ between the two GDS, and the worst paths through the change |
-| `make signoff` | the three layouts from a clean build, their hand-off views, the sign-off command on the three configurations, and the project's own checks on each layout |
+| `make signoff` | the four layouts from a clean build, their hand-off views, the sign-off command on the four configurations side by side, and the project's own checks on each layout |
 | `make release` | the same under the sign-off command's release bars |
 | `make extra-rules`, `make v4-extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles, or on the release 1.2 GDS, on eight threads (hours; by hand) |
 | `make extra-rules-strips`, `make v4-extra-rules-strips` | the same deck without tiles on strips around the tile borders of release 1.1 or 1.2 (about 20 minutes; by hand) |
@@ -225,7 +225,11 @@ room for about 15 GB before you start.
 | `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
 | `make v4-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
-| `make grade-grt`, `make grade-timing`, `make grade-offset` | the 160 MHz grade's placement trial: the release 1.2 RTL at 6.25 ns on the release die, through global route in `build/grade160/`, its worst paths by class at the slow and fast corners, and the later capture clock tried on its clock trees |
+| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2 and [eco/g160](eco/g160)), and its twelve testbench runs at 6.25 ns, alone or with the credit probe |
+| `make grade-limit-probe`, `make grade-limit-probe-bad`, `make grade-resets-seed8` | the grade's limit cases with the probe and their failing case, and the `resets` run with seed 8 that judges the grade's S4 fault |
+| `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, with the release 1.2 die and pins, and its hand-off views in `build/grade160/handoff/` |
+| `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class in both modes at both corners on sign-off's resistance and capacitance, and its layout picture |
+| `make grade-grt`, `make grade-timing`, `make grade-offset` | the grade's stages through global route, its worst paths by class there, and the later capture clock tried on a copy of its clock-tree database |
 
 The design is flat, with one level, so flat timing across a hierarchy does not
 apply.
@@ -240,14 +244,19 @@ apply.
 - [doc/design_review.rst](doc/design_review.rst): the review findings, their
   fixes and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [eco/w5](eco/w5), [eco/v4](eco/v4): the RTL and testbench patches of
-  releases 1.1 and 1.2, which `make eco-sources` and `make v4-sources` apply
-  to copies
+- [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160): the RTL and
+  testbench patches of releases 1.1 and 1.2 and the grade's RTL patch, which
+  `make eco-sources`, `make v4-sources` and `make grade-sources` apply to
+  copies
 - [runs/](runs/): run records and the table of runs, among them
   [runs/eco-v4.rst](runs/eco-v4.rst),
   [runs/release-1.2.rst](runs/release-1.2.rst),
-  [runs/bench-any-period.rst](runs/bench-any-period.rst) and
-  [runs/grade160-trial.rst](runs/grade160-trial.rst)
+  [runs/bench-any-period.rst](runs/bench-any-period.rst),
+  [runs/grade160-trial.rst](runs/grade160-trial.rst),
+  [runs/grade160-bench.rst](runs/grade160-bench.rst),
+  [runs/extraction-agreement.rst](runs/extraction-agreement.rst),
+  [runs/grade160-layout.rst](runs/grade160-layout.rst) and
+  [runs/release-1.3.rst](runs/release-1.3.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
