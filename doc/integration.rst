@@ -465,10 +465,15 @@ these chains. The SRAMs and the 52 unused spare flops are not on the chains.
 ``make scan-flush`` shifts a pattern through every chain of the final netlist
 and passed on all three releases, with the chain record of each, and ``make
 v4-scan-flush-bad`` fails on a copy of the 1.2 netlist with one new link left
-out.
+out. The 160 MHz grade has the chain lengths of release 1.2, stitched afresh
+on its own placement, and ``make grade-checks`` flushes them.
 
 Spare cells
 -----------
+
+The 160 MHz grade holds its own 408 spare cells, made by the same stage on
+its own placement and all unused; the rest of this section is about
+releases 1.0 to 1.2.
 
 The layout holds 408 spare cells for later metal-only changes, in 68 groups of
 six at the free points of a 16 by 10 grid: an ``inv_2``, a ``buf_2``, a
@@ -609,8 +614,8 @@ What is left to the chip
 
 Release 1.2 passed every check of the sign-off command, in both modes at the
 slow, typical and fast corners (run record *Release 1.2*), as releases 1.0
-and 1.1 did on their own layouts. These are left to you, or rest on
-estimates:
+and 1.1 did on their own layouts, and the 160 MHz grade on its own (run
+record *Release 1.3*). These are left to you, or rest on estimates:
 
 * Metal fill and the kit's density rules. The GDS has no fill, and density
   was not checked on the block.
@@ -623,6 +628,7 @@ estimates:
   untiled runs of strips around those borders (run records *Release 1.1* and
   *Release 1.2*). No untiled run of the whole block was made. Run them in
   your full-chip DRC.
+* The kit's extra DRC rules were not run on the 160 MHz grade's GDS at all.
 * The SRAMs are black boxes to DRC and LVS, compared at their pins, and their
   timing rests on the kit's Liberty models.
 * The static drop was analysed with ideal supplies at the block's pins, and

@@ -50,6 +50,10 @@ grade, 19:40         26,498       sign-off 1.3   +0.109    0         +0.126    1
 grade, 20:33         26,498       sign-off 1.3   +0.116    0         +0.111    -               0      891,370        grade160-layout.rst
 grade, 20:57         26,498       clocks, slack  +0.160    0         +0.131    2 edges (free)  -      896,207        grade160-layout.rst
 grade, 21:17         26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        grade160-layout.rst
+release, 22:01       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.3.rst
+release, 22:01       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.3.rst
+release, 22:01       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.3.rst
+release, 22:01       26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        release-1.3.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -81,7 +85,8 @@ grade's RTL, with its slot guards counted in 6.25 ns cycles, in the testbench
 and the sign-off command's function and fault checks, without a layout.
 The grade rows from 19:40 are sign-off runs on the grade's full layouts at
 6.25 ns; the first two failed the lane port skew, and the run of 21:17
-passed every check.
+passed every check. The release rows of 22:01 are the four configurations
+of one ``make release`` run on a clean clone.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files

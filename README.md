@@ -13,45 +13,67 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 
 The picture shows the routed layout of release 1.0. Releases 1.1 and 1.2
 differ from it only in the wires of their changes
-([runs/eco-w5.png](runs/eco-w5.png), [runs/eco-v4.png](runs/eco-v4.png)).
+([runs/eco-w5.png](runs/eco-w5.png), [runs/eco-v4.png](runs/eco-v4.png)),
+and the 160 MHz grade of release 1.3 is laid out afresh on the same die
+(below).
 
 ## Status
 
-Release 1.2 is the signed-off release. Its RTL, patches, layout scripts and
-databases are those of commit `80b11a3`; the commits after it make the
-testbench work at any `core_clk` period and plan a 160 MHz grade (below),
-without changing any release. The functional constraints now take the
-`core_clk` period from one variable, and with them `make` rebuilt releases
-1.0, 1.1 and 1.2 with the same checksum of every database, netlist, SPEF and
-GDS, and sign-off's timing check on release 1.2 gave the same slack table at
-every corner in both modes. `.ci/run` passed on a clean clone of commit
-`da390a0` (the commits after it change documents only) with an empty `HOME`
-in 17 minutes.
+Release 1.3 adds the 160 MHz grade to the signed-off releases 1.0, 1.1 and
+1.2. `make release` on a clean clone of commit `46f4be7` built the four
+layouts, their hand-off views and the patched copies from the committed
+files in 89 minutes, and the sign-off command gave SIGNOFF PASS under the
+release bars for all four configurations (`signoff/graupel_seq.toml`,
+`signoff/graupel_seq_w5.toml`, `signoff/graupel_seq_v4.toml` and
+`signoff/graupel_seq_160.toml` for the grade), with an empty open-items
+list, in both modes at the slow, typical and fast corners; every project
+check passed on each layout ([runs/release-1.3.rst](runs/release-1.3.rst)). Every figure below comes
+from that run, from its project checks or from the testbench runs inside it,
+unless the table names another run. Releases 1.0, 1.1 and 1.2 came out of
+it with the same checksum of every database, netlist and SPEF as before, and
+GDS files that differ only in their records' time stamps, so their figures
+are unchanged. The commits after `46f4be7` change documents and run records
+only. `.ci/run` passed on a clean clone of commit `46f4be7` with an empty
+`HOME` in 24 minutes, while the release run shared the machine.
 
-### 160 MHz grade, planned
+### Release 1.3, the 160 MHz grade
 
-A faster grade is planned: the release 1.2 design laid out again with
-`core_clk` at 6.25 ns, on the same die, pins and macro positions and with
-every other target of the specification. The plan's section "160 MHz grade"
-([doc/plan.rst](doc/plan.rst)) moves each class of `core_clk` path from
-release 1.2's sign-off slack to 6.25 ns: the bank read comes to -0.265 ns
-and the row buffer read to -0.075 ns, which a later clock on their capture
-registers recovers within the 0.6 ns skew target, and the write buffer and
-other core paths to -0.050 and -0.137 ns, which the trial's new layout meets. A
-placement trial of the release 1.2 RTL at 6.25 ns reached global route with
-no failing setup or hold endpoint at the slow and fast corners (bank read
-+0.138 ns, `core_clk` skew 0.395 ns and insertion 2.369 ns), and the later
-capture clock, tried on its clock trees, kept the skew at 0.540 ns, as
-recorded in
-[runs/grade160-trial.rst](runs/grade160-trial.rst). The testbench now runs
-at any period ([runs/bench-any-period.rst](runs/bench-any-period.rst)): at
-7.2727 ns the benches of all three releases give the same figures as before,
-and at 6.25 ns eight of the twelve release 1.2 runs pass, with 505.0 events
-per 1,000 cycles and a largest uncontended turnaround of 92.5 ns. The other
-four fail the burst room check, because the slot timer's burst guards are
-counted in 7.2727 ns cycles; the grade needs guards for its period and the
-reset row time of 1,851 cycles, both RTL changes that are not made here. The
-grade's sign-off configuration and closure are not started.
+![Routed layout of the 160 MHz grade](runs/grade160-layout.png)
+
+The grade is the release 1.2 design with `core_clk` at 6.25 ns, laid out
+again from synthesis on the die, pins, pin order, macro places and power
+grid of release 1.2, so it drops into the same chip floorplan
+(`signoff/graupel_seq_160.toml`, whose `[frozen]` table holds ports, pins,
+pin order and outline to the release 1.2 DEF). Its RTL is release 1.2's
+with the slot timer's burst guards counted in 6.25 ns cycles (112, 138,
+189 and 291), the patch in [eco/g160](eco/g160) applied after those of
+releases 1.1 and 1.2; no other RTL changed. The reset row time stays 1,591
+cycles, so the chip must load 1,851 through the ring at boot
+([doc/integration.rst](doc/integration.rst), section "160 MHz grade").
+
+- Testbench: the locked testbench's twelve release 1.2 runs pass on the
+  grade's RTL at 6.25 ns, as do the credit bench, the limit probe and their
+  failing cases: 505.0 events per 1,000 cycles, `row_cycles` 1844.3, and
+  82.5 ns the largest uncontended turnaround, against 92.5 ns on the release
+  1.2 RTL at 6.25 ns, where four runs failed the burst room check
+  ([runs/grade160-bench.rst](runs/grade160-bench.rst)).
+- Faults: S1 to S5, M2, M3, W5, V4 and V5 and a fault that puts back the
+  137.5 MHz guards are all caught. S4 is caught only by the `resets` run
+  with seed 8 (`make grade-resets-seed8`), outside the command's twelve
+  runs, because at 6.25 ns no lane reset of the twelve runs cuts a burst
+  whose first event has reached the aligner.
+- Layout: three grade stages fix what the first layouts showed. A later
+  clock on the 384 bank and row reader capture registers (one `buf_2`),
+  built before the repair, gives the SRAM read paths +0.161 ns and
+  +0.277 ns of setup slack at the slow corner. The lane grant registers
+  hang on their lane's capture branch, and each lane's receiver is kept in
+  a band under its pins, after sign-off read a `lane1_clk` port skew of 0.536 ns on the
+  first layout, where the placer had drawn lane 1's FIFO 330 um west of its
+  pins. The ECO stage extracts as sign-off does (the LEF's via resistance
+  and sign-off's capacitance scale of 1.12 and 0.88), which removed the
+  0.41 ns by which the flow read long paths better than sign-off
+  ([runs/extraction-agreement.rst](runs/extraction-agreement.rst),
+  [runs/grade160-layout.rst](runs/grade160-layout.rst)).
 
 ### Release 1.2
 
@@ -74,14 +96,11 @@ configurations (`signoff/graupel_seq.toml` on release 1.0,
 on release 1.2), with empty pending lists, in both modes at the slow, typical
 and fast corners; every project check passed on each layout, the scan flush
 with the new chain lengths on release 1.2
-([runs/release-1.2.rst](runs/release-1.2.rst)). Every figure below comes from
-that run, from its project checks, or from the testbench runs inside it,
-unless the table names another run. `.ci/run` passed on a clean clone of
-commit `9296fea` with an empty `HOME` in 13 minutes; CI runs the twelve runs
+([runs/release-1.2.rst](runs/release-1.2.rst)). CI runs the twelve runs
 of the release 1.2 testbench on its patched copy (`make v4-bench`) and the
 limit probe.
 
-Closed in this release:
+Closed in release 1.2:
 
 - V4 and V5: a lane's wait now ends at the 898th tick after the request's
   decode, before the die's limit (899 to 900 us after its header), so every
@@ -146,49 +165,65 @@ Still open:
   tiling; no untiled run of the whole die was made
   ([runs/release-1.2.rst](runs/release-1.2.rst)).
 - The twelve release 1.2 runs take about 48 s together, above the 40 s that
-  the sign-off help advises for all runs.
-- For the 160 MHz grade: the four release 1.2 runs that fail at 6.25 ns stay
-  failing until the grade's RTL counts its slot guards for its period, and
-  `make v4-limit-probe PERIOD_NS=6.25` fails with them although all twelve
-  placements land as intended. The flow's extracted parasitics read some long
-  core paths up to 0.41 ns better than sign-off's, so the trial's figures for
-  those classes are uncertain. Detailed routing, the `scan` mode and every
-  sign-off check of the grade were not run
-  ([runs/grade160-trial.rst](runs/grade160-trial.rst),
-  [runs/bench-any-period.rst](runs/bench-any-period.rst)).
+  the sign-off help advises for all runs, and the grade's twelve about 47 s.
+- For the 160 MHz grade: the S4 fault is caught at 6.25 ns only by the
+  `resets` run with seed 8, outside the sign-off command's twelve runs,
+  because no lane reset of the locked testbench's twelve runs cuts a burst
+  whose first event has reached the aligner at that period; a lane reset
+  placed a few words into a burst would close it. Mutant 24 of the draw
+  (the ring's `update` inverted in `shadow_toggle`) survives at 6.25 ns
+  only, which still leaves 86.7% caught (bar 85%). The grade's RTL serves
+  6.25 ns only; at 7.2727 ns its guards are too long for the testbench's
+  turnaround check.
+- The grade meets its clock targets with less room than release 1.2: the
+  lane port skew reads 0.431 to 0.455 ns against 0.5 (release 1.2: 0.39 to
+  0.41), and `core_clk` skew 0.553 ns against 0.6 on sign-off's resistance
+  and capacitance at the slow corner (0.487 ns in `core-skew`, which reads
+  the flow's nominal extraction, as `lane-timing` does).
+- The hand-off SPEF and Liberty views of every release are extracted at
+  nominal capacitance with the platform's via resistance, which reads long
+  paths up to 0.41 ns better than sign-off at the slow corner; the
+  integration notes say how to time with them. Only the grade's ECO stage
+  and `make grade-paths` extract as sign-off does.
+- The kit's extra DRC rules were not run on the grade's GDS.
 - Density and metal fill were not run, and are left to the chip. The SRAMs are
   black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
   views. The IR drop was analysed with ideal supplies at the block's pins.
 
 ## Targets and results
 
-The layout figures are those of release 1.2; where release 1.1 or 1.0
-differs, it is given in parentheses.
+The release columns are those of release 1.2; where release 1.1 or 1.0
+differs, it is given in parentheses. The grade's column is the 160 MHz grade
+of release 1.3, at a `core_clk` period of 6.25 ns, with the limits of its
+own locked file, which differ only in the period, the setup uncertainty
+(0.1875 ns) and the row goal.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.690 ns (`func`; 1.1: +0.689), +6.762 ns (`scan`; 1.1: +6.763) | release run |
-| hold slack, every mode and corner, removal included | >= 0 | +0.115 ns (fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.419 ns (1.1 and 1.0: 0.420) | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.546 ns | `core-skew` |
-| lane capture clock spread, both corners | <= 0.5 ns | 0.127 to 0.134 ns (slow), 0.052 to 0.055 ns (fast) | `lane-timing` |
-| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.113 to -0.035 ns (fast; 1.1: -0.112) | `lane-timing` |
-| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 14,622 timed over the twelve runs with the credit probe) | testbench, `v4-bench-credit` |
-| events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | testbench `workload` |
-| core cycles between row packets | <= 1591.4 | 1590.8 | testbench `workload` |
-| static IR drop per rail | <= 3% | 0.115% | release run |
-| die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 (2,241.02 x 1,400.64 um) | release run |
-| utilization at the floorplan | 52% | 52.26% | `cell-count` |
-| cells | 31,000 planned, at most 46,500 | 26,489 (1.1: 26,440; 1.0: 26,387; `WB_DEPTH` 16, the largest allowed) | `cell-count` |
-| ECO: cells added, removed, resized, moved | 0 | 0 (258 nets rerouted, at most 280; 1.1: 114, at most 130) | release run, `frozen` |
-| ECO: layers changed | metal and via only | Metal1 to Metal5, Via1 to Via4 | `v4-layers` |
-| scan chains 5 to 8 | every flop on a chain | 2,052 flops each (1.0 and 1.1: 2,048) | `scan-flush` |
-| DRC, LVS, antennas, router markers | none | none | release run |
-| line and branch coverage | >= 90% | 99.8% and 99.3% | release run |
-| mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | release run |
-| review faults caught | every one | 2 of 2 (1.1: 1 of 1; 1.0: 7 of 7) | release run |
-| power, workload run, typical corner | none | 38.94 mW (1.1: 38.85 mW; 1.0: 38.76 mW) | release run |
-| Liberty model against the block, every port | within 20 ps | within 5.0 ps | `views-timing` |
+| Target | Limit | Release 1.2 (1.1, 1.0) | 160 MHz grade | Source |
+|---|---|---|---|---|
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.690 ns (`func`; 1.1: +0.689), +6.762 ns (`scan`; 1.1: +6.763) | +0.160 ns (`func`), +6.654 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.115 ns (fast corner) | +0.131 ns (fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.419 ns (1.1 and 1.0: 0.420) | 0.487 ns (0.553 ns on sign-off's RC) | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.546 ns | 2.472 ns (2.666 ns on sign-off's RC) | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.39 to 0.41 ns | 0.431 to 0.455 ns | release run |
+| lane capture clock spread, both corners | <= 0.5 ns | 0.127 to 0.134 ns (slow), 0.052 to 0.055 ns (fast) | 0.122 to 0.141 ns (slow), 0.050 to 0.059 ns (fast) | `lane-timing` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.113 to -0.035 ns (fast; 1.1: -0.112) | -0.292 to -0.091 ns (slow), -0.122 to -0.039 ns (fast) | `lane-timing` |
+| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 14,622 timed over the twelve runs with the credit probe) | 82.5 ns (13,958 timed with the credit probe) | testbench, credit bench |
+| events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | 505.0 | testbench `workload` |
+| core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | testbench `workload` |
+| static IR drop per rail | <= 3% | 0.115% | 0.097% | release run |
+| die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 (2,241.02 x 1,400.64 um) | the same die | release run |
+| ports, pins, pin order, outline of release 1.2 | unchanged | - | unchanged | release run, `frozen` |
+| utilization at the floorplan | 52% | 52.26% | 52.30% | `cell-count` |
+| cells | 31,000 planned, at most 46,500 | 26,489 (1.1: 26,440; 1.0: 26,387; `WB_DEPTH` 16, the largest allowed) | 26,498 | `cell-count` |
+| ECO: cells added, removed, resized, moved | 0 | 0 (258 nets rerouted, at most 280; 1.1: 114, at most 130) | not an ECO | release run, `frozen` |
+| ECO: layers changed | metal and via only | Metal1 to Metal5, Via1 to Via4 | not an ECO | `v4-layers` |
+| scan chains 5 to 8 | every flop on a chain | 2,052 flops each (1.0 and 1.1: 2,048) | 2,052 flops each | `scan-flush` |
+| DRC, LVS, antennas, router markers | none | none | none | release run |
+| line and branch coverage | >= 90% | 99.8% and 99.3% | 99.8% and 99.3% | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 86.7%, 95% | release run |
+| review faults caught | every one | 2 of 2 (1.1: 1 of 1; 1.0: 7 of 7) | 11 of 11 | release run |
+| power, workload run, typical corner | none | 38.94 mW (1.1: 38.85 mW; 1.0: 38.76 mW) | 45.31 mW | release run |
+| Liberty model against the block, every port | within 20 ps | within 5.0 ps | within 3.9 ps | `views-timing` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`, `views-timing`) are measured by scripts in
