@@ -62,9 +62,9 @@ cycles, so the chip must load 1,851 through the ring at boot
   with seed 8 (`make grade-resets-seed8`), outside the command's twelve
   runs, because at 6.25 ns no lane reset of the twelve runs cuts a burst
   whose first event has reached the aligner.
-- Layout: three grade stages fix what the first layouts showed. A later
-  clock on the 384 bank and row reader capture registers (one `buf_2`),
-  built before the repair, gives the SRAM read paths +0.161 ns and
+- Layout: the grade's flow has three stages of its own. A later clock on
+  the 384 bank and row reader capture registers (one `buf_2`), built
+  before the repair, as the plan asks, gives the SRAM read paths +0.161 ns and
   +0.277 ns of setup slack at the slow corner. The lane grant registers
   hang on their lane's capture branch, and each lane's receiver is kept in
   a band under its pins, after sign-off read a `lane1_clk` port skew of 0.536 ns on the
@@ -131,7 +131,7 @@ Closed in release 1.2:
   1.0 and 1.1 only on Metal1 to Metal5 and Via1 to Via4
   ([runs/eco-v4.rst](runs/eco-v4.rst)).
 
-Still open:
+### Still open
 
 - V7 (an `idle` that reads `0000` cuts a request in progress, counted as a CRC
   error) and V11 (a discard of a request that a core reset lost is not
