@@ -115,7 +115,9 @@ grade-equivalence``)::
    PASS views-timing: the timing model is within 20 ps of the block at every port and corner
    PASS views-timing: the timing model is within 50 ps of the block at every port and corner
    scan-flush-bad: the flush failed on the broken chain, as it must
-   equivalence: eqcheck exit 0 (EQUIVALENT, registers free, scan_en held at 0)
+
+and ``make grade-equivalence`` proved the final netlist equivalent to the
+grade's RTL (exit 0, registers free, ``scan_en`` held at 0).
 
 The chains hold 180, 180, 180, 180, 100 and four times 2,052 flops, as on
 release 1.2. The flow ran twice into separate folders from the same inputs

@@ -110,7 +110,9 @@ with the checks of the two changes, the benches and the grade's own::
     limit-probe: PASS, 12 placements in the cycles intended     (release 1.2 and the grade)
     grade-limit-probe: ticks placed a cycle late fail as they must
     scan-flush-bad: the flush failed on the broken chain, as it must   (the grade)
-    equivalence: eqcheck exit 0                                  (the grade's final netlist)
+
+and ``make grade-equivalence`` proved the grade's final netlist equivalent
+to its RTL (exit 0).
 
 The grade's ``core-skew`` reads 0.487 ns of skew and 2.472 ns of insertion
 (release 1.2: 0.419 and 2.546 ns), its lane capture spread 0.122 to
