@@ -97,9 +97,9 @@ global route                              2 gcell edges over the     no overflow
                                           track each, with free
                                           tracks
 detailed route, antenna                   0 violations               0
-ECO on the routed database                1,631 hold buffers (func),
-                                          1,549 (shift), 5,903 nets
-                                          routed again
+ECO on the routed database                1,631 hold buffers
+                                          (func), 1,549 (shift),
+                                          5,903 nets routed again
 standard cell area                        896,207 um2
 ========================================  =========================  ===========
 
