@@ -533,24 +533,23 @@ part use the grade's set.
        ``graupel_seq_fast.lib``
      - timing model of the block at the slow (1.08 V, 125 C), typical
        (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
-       session of its own from the routed layout with its extracted
-       parasitics and the functional constraints
+       session of its own from the routed layout with that corner's SPEF
+       below and the functional constraints
    * - ``graupel_seq.v``
      - final Verilog netlist with the scan chains stitched and the spare cells
    * - ``graupel_seq_slow.spef``, ``graupel_seq_typical.spef``,
        ``graupel_seq_fast.spef``
-     - parasitics extracted from the routed layout, one file a corner. The
-       kit's extraction rules hold one model, so the three carry the same
-       resistance and capacitance, with the via resistance of the platform's
-       setting. Sign-off takes the LEF's via resistance and scales the
-       capacitance by 1.12 at the slow corner and 0.88 at the fast one (run
-       record *Flow extraction against sign-off's*), so time the block with
-       the same settings when you read these files.
+     - parasitics extracted from the routed layout as sign-off extracts
+       them, one file a corner: the technology LEF's via resistance, and the
+       capacitance of the kit's single extraction model scaled by 1.12 at
+       the slow corner, 1.0 at the typical and 0.88 at the fast one (the
+       ``*C_UNIT`` of each file). Read each file at its own corner only.
    * - ``graupel_seq_func.sdc``, ``graupel_seq_scan.sdc``
      - constraints for ``func`` and for ``scan``, each written from a session of
        its own, with the port delays resolved against the clock arrivals of
-       the tree. They refer to the block's internal pins, so use them with the
-       netlist and the SPEF, not with the Liberty model.
+       the tree at the slow corner on its SPEF. They refer to the block's
+       internal pins, so use them with the netlist and the SPEF, not with the
+       Liberty model.
    * - ``lane_timing.rst``
      - per lane and per bit, the clock arrival at the capture flops and the
        data minus clock delay, at both corners

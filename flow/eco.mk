@@ -106,16 +106,17 @@ eco-layers-bad: $(ECO_RESULTS)/6_final.gds
 	@echo "eco-layers-bad: the comparison failed on the moved cell, as it must"
 
 # Worst paths through the change, before and after it, in both modes at both
-# corners, on the flow's extracted parasitics.
+# corners, on each corner's parasitics at sign-off's RC.
 ECO_PATHS_DIR := $(ECO_DIR)/paths
 
 eco-paths: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(ECO_PATHS_DIR)
+	$(MAKE) --no-print-directory $(foreach layout,base $(ECO_VARIANT),$(dir $(FLOW_RESULTS))$(layout)/6_final_rc_slow.spef)
 	@for layout in base $(ECO_VARIANT); do for mode in func scan; do for corner in slow fast; do \
 		libraries="$(SYNTH_LIB_FILES)"; \
 		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
 		results=$(dir $(FLOW_RESULTS))$$layout; \
-		TIMING_DESIGN=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$$mode.sdc \
+		TIMING_DESIGN=$$results/6_final.odb TIMING_SPEF=$$results/6_final_rc_$$corner.spef TIMING_SDC=constraints/$$mode.sdc \
 		TIMING_LIBS="$$libraries" TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 		TIMING_OUT=$(ECO_PATHS_DIR)/$${layout}_$${mode}_$$corner.txt \
 			timeout 900 $(CHECK_PNR_SHELL) scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$${mode}_$$corner.log 2>&1 \
@@ -137,12 +138,18 @@ eco-checks: $(ECO_SYNTH)
 # started by hand.
 EXTRA_RULES_DIR := $(ECO_DIR)/extra_rules
 
+# Run the deck in tiles on eight threads and count its markers: $(1) is the
+# GDS, $(2) the folder.
+define extra_rules
+	mkdir -p $(2)
+	klayout -b -r scripts/extra_rules.drc -rd input=$(1) -rd topcell=$(DESIGN_TOP) \
+		-rd report=$(abspath $(2))/extra_rules.lyrdb -rd log=$(abspath $(2))/extra_rules.log \
+		-rd run_mode=flat -rd threads=8 > $(2)/klayout.log 2>&1
+	python3 scripts/count_markers.py $(2)/extra_rules.lyrdb
+endef
+
 extra-rules: $(ECO_RESULTS)/6_final.gds scripts/extra_rules.drc
-	mkdir -p $(EXTRA_RULES_DIR)
-	klayout -b -r scripts/extra_rules.drc -rd input=$(ECO_RESULTS)/6_final.gds -rd topcell=$(DESIGN_TOP) \
-		-rd report=$(abspath $(EXTRA_RULES_DIR))/extra_rules.lyrdb -rd log=$(abspath $(EXTRA_RULES_DIR))/extra_rules.log \
-		-rd run_mode=flat -rd threads=8 > $(EXTRA_RULES_DIR)/klayout.log 2>&1
-	python3 scripts/count_markers.py $(EXTRA_RULES_DIR)/extra_rules.lyrdb
+	$(call extra_rules,$(ECO_RESULTS)/6_final.gds,$(EXTRA_RULES_DIR))
 
 # the marker count on a report with one marker; it must fail
 extra-rules-bad:
@@ -165,14 +172,18 @@ eco-picture: $(ECO_RESULTS)/6_final.def scripts/eco_picture.tcl
 EXTRA_RULES_BORDERS := 370.4 870.4 1370.4 1870.4
 EXTRA_RULES_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
 
-extra-rules-strips: $(ECO_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
-	mkdir -p $(EXTRA_RULES_DIR)/strips
-	$(KLAYOUT_PYTHON) scripts/clip_strips.py $(ECO_RESULTS)/6_final.gds $(EXTRA_RULES_DIR)/strips/strip \
-		$(subst $(eval) ,$(comma),$(EXTRA_RULES_BORDERS))
+# Cut the strips from GDS $(1) and check them in folder $(2)/strips.
+define extra_rules_strips
+	mkdir -p $(2)/strips
+	$(KLAYOUT_PYTHON) scripts/clip_strips.py $(1) $(2)/strips/strip $(subst $(eval) ,$(comma),$(EXTRA_RULES_BORDERS))
 	for x in $(EXTRA_RULES_BORDERS); do \
 		strip=strip_$${x%.*}; \
-		klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(EXTRA_RULES_DIR)/strips/$$strip.gds -rd topcell=$$strip \
-			-rd report=$(abspath $(EXTRA_RULES_DIR))/strips/$$strip.lyrdb -rd log=$(abspath $(EXTRA_RULES_DIR))/strips/$$strip.log \
-			-rd run_mode=deep -rd threads=3 > $(EXTRA_RULES_DIR)/strips/$$strip.out 2>&1 & \
+		klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(2)/strips/$$strip.gds -rd topcell=$$strip \
+			-rd report=$(abspath $(2))/strips/$$strip.lyrdb -rd log=$(abspath $(2))/strips/$$strip.log \
+			-rd run_mode=deep -rd threads=3 > $(2)/strips/$$strip.out 2>&1 & \
 	done; wait
-	python3 scripts/border_markers.py $(foreach x,$(EXTRA_RULES_BORDERS),$(EXTRA_RULES_DIR)/strips/strip_$(basename $(x)).lyrdb:$(x))
+	python3 scripts/border_markers.py $(foreach x,$(EXTRA_RULES_BORDERS),$(2)/strips/strip_$(basename $(x)).lyrdb:$(x))
+endef
+
+extra-rules-strips: $(ECO_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
+	$(call extra_rules_strips,$(ECO_RESULTS)/6_final.gds,$(EXTRA_RULES_DIR))

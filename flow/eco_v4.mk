@@ -153,16 +153,17 @@ v4-layers: $(FLOW_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(V4_RESULTS)/
 	done
 
 # Worst paths through the change and through the new scan links, before and
-# after it, in both modes at both corners, on the flow's extracted parasitics.
+# after it, in both modes at both corners, on each corner's parasitics at sign-off's RC.
 V4_PATHS_DIR := $(V4_DIR)/paths
 
 v4-paths: $(V4_RESULTS)/6_final.def scripts/eco_v4_paths.tcl
 	mkdir -p $(V4_PATHS_DIR)
+	$(MAKE) --no-print-directory $(foreach layout,$(ECO_VARIANT) $(V4_VARIANT),$(dir $(FLOW_RESULTS))$(layout)/6_final_rc_slow.spef)
 	@for layout in $(ECO_VARIANT) $(V4_VARIANT); do for mode in func scan; do for corner in slow fast; do \
 		libraries="$(SYNTH_LIB_FILES)"; \
 		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
 		results=$(dir $(FLOW_RESULTS))$$layout; \
-		TIMING_DESIGN=$$results/6_final.odb TIMING_SPEF=$$results/6_final.spef TIMING_SDC=constraints/$$mode.sdc \
+		TIMING_DESIGN=$$results/6_final.odb TIMING_SPEF=$$results/6_final_rc_$$corner.spef TIMING_SDC=constraints/$$mode.sdc \
 		TIMING_LIBS="$$libraries" TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_CHAINS=$(V4_CHAINS) \
 		TIMING_OUT=$(V4_PATHS_DIR)/$${layout}_$${mode}_$$corner.txt \
 			timeout 900 $(CHECK_PNR_SHELL) scripts/eco_v4_paths.tcl > $(V4_PATHS_DIR)/$${layout}_$${mode}_$$corner.log 2>&1 \
@@ -183,23 +184,10 @@ v4-picture: $(V4_RESULTS)/6_final.def scripts/eco_picture.tcl
 V4_EXTRA_RULES_DIR := $(V4_DIR)/extra_rules
 
 v4-extra-rules: $(V4_RESULTS)/6_final.gds scripts/extra_rules.drc
-	mkdir -p $(V4_EXTRA_RULES_DIR)
-	klayout -b -r scripts/extra_rules.drc -rd input=$(V4_RESULTS)/6_final.gds -rd topcell=$(DESIGN_TOP) \
-		-rd report=$(abspath $(V4_EXTRA_RULES_DIR))/extra_rules.lyrdb -rd log=$(abspath $(V4_EXTRA_RULES_DIR))/extra_rules.log \
-		-rd run_mode=flat -rd threads=8 > $(V4_EXTRA_RULES_DIR)/klayout.log 2>&1
-	python3 scripts/count_markers.py $(V4_EXTRA_RULES_DIR)/extra_rules.lyrdb
+	$(call extra_rules,$(V4_RESULTS)/6_final.gds,$(V4_EXTRA_RULES_DIR))
 
 # Strips around the tile borders of the extra rules' run, checked without
 # tiles, as for release 1.1 (make extra-rules-strips): about 20 minutes, four
 # strips side by side. By hand, after v4-extra-rules.
 v4-extra-rules-strips: $(V4_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
-	mkdir -p $(V4_EXTRA_RULES_DIR)/strips
-	$(KLAYOUT_PYTHON) scripts/clip_strips.py $(V4_RESULTS)/6_final.gds $(V4_EXTRA_RULES_DIR)/strips/strip \
-		$(subst $(eval) ,$(comma),$(EXTRA_RULES_BORDERS))
-	for x in $(EXTRA_RULES_BORDERS); do \
-		strip=strip_$${x%.*}; \
-		klayout -b -r $(EXTRA_RULES_DECK) -rd input=$(V4_EXTRA_RULES_DIR)/strips/$$strip.gds -rd topcell=$$strip \
-			-rd report=$(abspath $(V4_EXTRA_RULES_DIR))/strips/$$strip.lyrdb -rd log=$(abspath $(V4_EXTRA_RULES_DIR))/strips/$$strip.log \
-			-rd run_mode=deep -rd threads=3 > $(V4_EXTRA_RULES_DIR)/strips/$$strip.out 2>&1 & \
-	done; wait
-	python3 scripts/border_markers.py $(foreach x,$(EXTRA_RULES_BORDERS),$(V4_EXTRA_RULES_DIR)/strips/strip_$(basename $(x)).lyrdb:$(x))
+	$(call extra_rules_strips,$(V4_RESULTS)/6_final.gds,$(V4_EXTRA_RULES_DIR))

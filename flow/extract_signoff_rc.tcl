@@ -1,13 +1,29 @@
 # Parasitics at sign-off's RC
 
-# Inputs from the environment: EXTRACT_DB and EXTRACT_SPEF, as for
-# extract.tcl. Each corner's parasitics go beside EXTRACT_SPEF
-# (5_route_slow.spef), and EXTRACT_SPEF itself gets the slow corner's.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(EXTRACT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+# Inputs from the environment: EXTRACT_DB, or EXTRACT_DEF with its
+# EXTRACT_LEFS, and EXTRACT_SPEF, TECH_LEF and RCX_RULES. Each corner's
+# parasitics go beside EXTRACT_SPEF (5_route_slow.spef), and EXTRACT_SPEF
+# itself gets the slow corner's. The same script serves the grade's ECO
+# stage, the hand-off views and the timing checks. Inside a flow stage
+# (SCRIPTS_DIR set) it also reports the slack with the flow's Liberty and
+# constraints.
+set in_flow [info exists ::env(SCRIPTS_DIR)]
+if {$in_flow} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+if {[info exists ::env(EXTRACT_DEF)]} {
+    foreach lef $::env(EXTRACT_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(EXTRACT_DEF)
+} else {
+    read_db $::env(EXTRACT_DB)
+}
+if {$in_flow} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC_FILE)
+}
 
 # Give each cut layer the resistance of the technology LEF. The platform's
 # setRC.tcl writes its own via values into the database (2 ohms a Via1 to
@@ -74,11 +90,13 @@ foreach {corner scale} $scales {
 }
 file copy -force [file rootname $::env(EXTRACT_SPEF)]_[lindex $scales 0].spef $::env(EXTRACT_SPEF)
 
-# Report the slack with each corner on its own parasitics.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [file rootname $::env(EXTRACT_SPEF)]_$corner.spef
+# report the slack, each corner on its own parasitics
+if {$in_flow} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner [file rootname $::env(EXTRACT_SPEF)]_$corner.spef
+    }
+    puts "extract: functional mode, parasitics by corner"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
 }
-puts "extract: functional mode, parasitics by corner"
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -177,13 +177,24 @@ $(FLOW_RESULTS)/6_final.def: $(STAMPS)/final.sha
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-gds
 
-# Parasitics of the final layout at sign-off's resistance and capacitance,
-# a file a corner (6_final_rc_slow.spef, _typ, _fast).
+# Parasitics of a final layout at sign-off's resistance and capacitance, a
+# file a corner (6_final_rc_slow.spef, _typ, _fast), for any results folder.
+# The hand-off views and the timing checks read them. They are extracted
+# from the DEF by the open tool that sign-off extracts with, because the
+# place and route tool's own extraction reads some nets 8% heavier than
+# sign-off does (run record *Hand-off views against sign-off*). The rule
+# names the database, which no rule makes, so that a make with another
+# layout's variables does not try to rebuild that layout's DEF.
+RC_SHELL = openroad -exit -no_splash -no_init -threads 4
+
 final-rc: $(FLOW_RESULTS)/6_final_rc_slow.spef
 
-$(FLOW_RESULTS)/6_final_rc_slow.spef: $(FLOW_RESULTS)/6_final.def flow/extract_signoff_rc.tcl
-	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/extract_signoff_rc.tcl) RUN_LOG_NAME_STEM=6_final_rc \
-		EXTRACT_DB=$(FLOW_RESULTS)/6_final.odb EXTRACT_SPEF=$(FLOW_RESULTS)/6_final_rc.spef
+%/6_final_rc_slow.spef: %/6_final.odb flow/extract_signoff_rc.tcl
+	EXTRACT_DEF=$*/6_final.def EXTRACT_LEFS="$(FLOW_LEFS)" EXTRACT_SPEF=$*/6_final_rc.spef \
+	TECH_LEF=$(SYNTH_TECH_LEF) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		$(RC_SHELL) flow/extract_signoff_rc.tcl > $*/6_final_rc.log 2>&1 \
+		|| { tail -5 $*/6_final_rc.log; echo "FAIL final-rc: extraction of $*/6_final.def"; exit 1; }
+	grep '^extract: wrote' $*/6_final_rc.log
 
 # floorplan and scan rules on the placed design
 CHECK_ENV = CHECK_LEFS="$(FLOW_LEFS)" \
@@ -218,11 +229,12 @@ place-timing: $(FLOW_RESULTS)/3_place.odb scripts/report_timing.tcl
 # Clock figures on the final layout, one session a corner: core_clk
 # insertion and skew, and each lane's capture spread and data less clock.
 clock-report: $(FLOW_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory final-rc
 	for corner in slow fast; do \
 		libraries="$(SYNTH_LIB_FILES)"; \
 		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
 		REPORT_DB=$(FLOW_RESULTS)/6_final.odb REPORT_SDC=$(FUNC_SDC) REPORT_LIBS="$$libraries" \
-		REPORT_RC=$(PLATFORM_DIR)/setRC.tcl REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		REPORT_RC=$(PLATFORM_DIR)/setRC.tcl REPORT_SPEF=$(FLOW_RESULTS)/6_final_rc_$$corner.spef \
 		REPORT_MODULES=$(SYNTH_REPORTS)/kept_modules.tsv REPORT_OUT=$(FLOW_REPORTS)/clocks_$$corner.txt \
 			$(PNR_SHELL) flow/clock_report.tcl > $(FLOW_LOGS)/clocks_$$corner.log 2>&1 || exit 1; \
 		grep -E "^core_clk (sinks|ear|lat)|capture spread" $(FLOW_REPORTS)/clocks_$$corner.txt | sed "s/^/$$corner: /"; \
@@ -247,23 +259,27 @@ HANDOFF_VIEWS := graupel_seq.gds graupel_seq.lef graupel_seq.v graupel_seq_func.
 	graupel_seq_slow.lib graupel_seq_typical.lib graupel_seq_fast.lib \
 	graupel_seq_slow.spef graupel_seq_typical.spef graupel_seq_fast.spef lane_timing.rst
 
-# $(1) is a flow variant's results folder, $(2) the hand-off folder.
+# $(1) is a flow variant's results folder, $(2) the hand-off folder. The
+# parasitics of each corner are those of final-rc, and the Liberty models
+# are timed on them. A make of its own writes them, since the DEF is
+# newer than this make's view of the folder.
 define handoff_views
+	$(MAKE) --no-print-directory $(1)/6_final_rc_slow.spef
 	rm -rf $(2)
 	mkdir -p $(2)/work
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(2)/work/views.sdc
 	for corner in slow typical fast; do \
-		case $$corner in slow) libraries="$(SYNTH_LIB_FILES)";; typical) libraries="$(TYPICAL_LIB_FILES)";; \
-			fast) libraries="$(FAST_LIB_FILES)";; esac; \
+		case $$corner in slow) libraries="$(SYNTH_LIB_FILES)"; rc=slow;; typical) libraries="$(TYPICAL_LIB_FILES)"; rc=typ;; \
+			fast) libraries="$(FAST_LIB_FILES)"; rc=fast;; esac; \
+		cp $(1)/6_final_rc_$$rc.spef $(2)/graupel_seq_$$corner.spef; \
 		HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libraries" HANDOFF_DB=$(1)/6_final.odb \
-		HANDOFF_SDC=$(2)/work/views.sdc \
-		RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules HANDOFF_DIR=$(2) \
+		HANDOFF_SPEF=$(2)/graupel_seq_$$corner.spef HANDOFF_SDC=$(2)/work/views.sdc HANDOFF_DIR=$(2) \
 			$(PNR_SHELL) flow/handoff.tcl > $(2)/work/$$corner.log 2>&1 \
 			|| { tail -20 $(2)/work/$$corner.log; exit 1; }; \
 		grep '^handoff:' $(2)/work/$$corner.log; \
 	done
 	for mode in func scan; do \
-		HANDOFF_LIBS="$(SYNTH_LIB_FILES)" HANDOFF_DB=$(1)/6_final.odb \
+		HANDOFF_LIBS="$(SYNTH_LIB_FILES)" HANDOFF_SPEF=$(2)/graupel_seq_slow.spef HANDOFF_DB=$(1)/6_final.odb \
 		HANDOFF_SDC=constraints/$$mode.sdc HANDOFF_OUT=$(2)/graupel_seq_$$mode.sdc \
 			$(PNR_SHELL) flow/handoff_sdc.tcl > $(2)/work/$$mode.log 2>&1 \
 			|| { tail -20 $(2)/work/$$mode.log; exit 1; }; \
@@ -271,7 +287,7 @@ define handoff_views
 	done
 	cp $(1)/6_final.gds $(2)/graupel_seq.gds
 	cp $(1)/6_final.v $(2)/graupel_seq.v
-	$(MAKE) --no-print-directory lane-timing CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final.spef \
+	$(MAKE) --no-print-directory lane-timing CHECK_DB=$(1)/6_final.odb CHECK_SPEF=$(1)/6_final_rc_CORNER.spef \
 		CHECKS_DIR=$(2)/work LANE_REPORT=$(2)/lane_timing.rst
 	cd $(2) && for view in $(HANDOFF_VIEWS); do \
 		test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; done

@@ -35,7 +35,8 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
-	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset
+	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset \
+	grade-extra-rules grade-extra-rules-strips
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
 # 1.2 and the grade, and give the copy's design file the grade's period.
@@ -140,3 +141,14 @@ grade-offset:
 			|| { tail -5 $(GRADE_OFFSET)/$$name/paths.log; echo "FAIL grade-offset: $$name paths"; exit 1; }; \
 		echo "grade-offset: $$name"; cat $(GRADE_OFFSET)/$$name/paths/classes.txt; \
 	done
+
+# The kit's extra DRC rules on the grade's GDS, in tiles as for releases 1.1
+# and 1.2, and the strips around the tile borders without tiles. Both run
+# for hours and are started by hand.
+GRADE_EXTRA_RULES_DIR := $(GRADE_DIR)/extra_rules
+
+grade-extra-rules: $(GRADE_RESULTS)/6_final.gds scripts/extra_rules.drc
+	$(call extra_rules,$(GRADE_RESULTS)/6_final.gds,$(GRADE_EXTRA_RULES_DIR))
+
+grade-extra-rules-strips: $(GRADE_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
+	$(call extra_rules_strips,$(GRADE_RESULTS)/6_final.gds,$(GRADE_EXTRA_RULES_DIR))

@@ -1,10 +1,11 @@
 # Hand-off views at one corner
 
 # Inputs from the environment: HANDOFF_CORNER, HANDOFF_LIBS, HANDOFF_DB,
-# HANDOFF_SDC (the functional constraints without driving cells, which the
-# timing model would count into every arc), RCX_RULES and HANDOFF_DIR.
-# Each corner runs in a session of its own, because with several corners
-# loaded the fast model takes the slow clock-to-output.
+# HANDOFF_SPEF (the corner's parasitics at sign-off's resistance and
+# capacitance), HANDOFF_SDC (the functional constraints without driving
+# cells, which the timing model would count into every arc) and
+# HANDOFF_DIR. Each corner runs in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output.
 set corner $::env(HANDOFF_CORNER)
 set dir $::env(HANDOFF_DIR)
 foreach lib $::env(HANDOFF_LIBS) {
@@ -12,13 +13,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
-
-# Parasitics. The kit's rules hold one model, so the files of the three
-# corners carry the same resistance and capacitance.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $dir/graupel_seq_$corner.spef
-read_spef $dir/graupel_seq_$corner.spef
+read_spef $::env(HANDOFF_SPEF)
 
 # timing model
 read_sdc $::env(HANDOFF_SDC)

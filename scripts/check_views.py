@@ -22,6 +22,9 @@ VIEWS = ["graupel_seq.gds", "graupel_seq.lef", "graupel_seq.v",
          "graupel_seq_slow.spef", "graupel_seq_typical.spef", "graupel_seq_fast.spef",
          "lane_timing.rst"]
 
+# capacitance unit of each corner's SPEF, as sign-off scales its extraction
+CAPACITANCE_SCALE = {"slow": 1.12, "typical": 1.0, "fast": 0.88}
+
 # Pin edges and layers of the plan's floorplan (section "Pins"). The
 # keep-out spans 55% to 80% of the die width on the north edge.
 PIN_PLACES = [
@@ -1151,6 +1154,11 @@ def check_spef(path, corner, ports):
             problems.add(section, f"header has no {key}")
     if header.get("*DESIGN", "").strip('"') != TOP:
         problems.add(section, f"design is {header.get('*DESIGN')}")
+    unit = header.get("*C_UNIT", "").split()
+    if unit[1:] != ["PF"] or not re.fullmatch(r"[0-9.]+", unit[0] if unit else "") \
+            or abs(float(unit[0]) - CAPACITANCE_SCALE[corner]) > 1e-9:
+        problems.add(section, f"capacitance unit {' '.join(unit)}, sign-off scales this corner by "
+                              f"{CAPACITANCE_SCALE[corner]} PF")
     for name, direction in port_bits(ports).items():
         if spef_ports.get(name) != {"input": "I", "output": "O"}[direction]:
             problems.add(section, f"port {name} is {spef_ports.get(name)}, the RTL has {direction}")

@@ -11,17 +11,23 @@ CHECK_LIMITS := signoff/graupel_seq.limits.toml
 
 checks: lane-timing core-skew scan-flush reset-check cell-count
 
-# Timing checks read the latest database that has clock trees. The routed
-# ones must come with their extracted parasitics; the clock-tree database
-# uses the placement estimate.
+# Timing checks read the latest database that has clock trees. The final
+# one comes with each corner's parasitics at sign-off's resistance and
+# capacitance (CORNER in CHECK_SPEF stands for the corner), the routed one
+# with the flow's extraction, and the clock-tree database uses the
+# placement estimate.
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/4_cts.odb))
-CHECK_SPEF ?= $(if $(filter %/4_cts.odb,$(CHECK_DB)),,$(CHECK_DB:.odb=.spef))
+CHECK_SPEF ?= $(if $(filter %/6_final.odb,$(CHECK_DB)),$(CHECK_DB:.odb=_rc_CORNER.spef),$(if $(filter %/4_cts.odb,$(CHECK_DB)),,$(CHECK_DB:.odb=.spef)))
 CHECK_TIMING_SHELL = $(if $(filter %.def,$(CHECK_DB)),openroad -exit -no_splash -no_init,$(CHECK_PNR_SHELL))
-CHECK_TIMING_ENV = TIMING_DESIGN=$(CHECK_DB) TIMING_SPEF=$(CHECK_SPEF) TIMING_LEFS="$(FLOW_LEFS)" \
+CHECK_TIMING_ENV = TIMING_DESIGN=$(CHECK_DB) TIMING_LEFS="$(FLOW_LEFS)" \
 	TIMING_SDC=$(FUNC_SDC) TIMING_RC=$(PLATFORM_DIR)/setRC.tcl
+
+# the parasitics of corner $(1)
+check_spef = $(subst CORNER,$(1),$(CHECK_SPEF))
 
 define need_timing_db
 	@test -n "$(CHECK_DB)" || { echo "FAIL no clock-tree database in $(FLOW_RESULTS) (make cts)"; exit 1; }
+	$(if $(findstring CORNER,$(CHECK_SPEF)),$(MAKE) --no-print-directory $(call check_spef,slow))
 	@echo "checks: timing on $(CHECK_DB)$(if $(CHECK_SPEF), with $(notdir $(CHECK_SPEF)))"
 endef
 
@@ -36,7 +42,8 @@ lane-timing:
 		libraries="$(SYNTH_LIB_FILES)"; \
 		if [ $$corner = fast ]; then libraries="$(FAST_LIB_FILES)"; fi; \
 		echo "lane-timing: $$corner corner"; \
-		$(CHECK_TIMING_ENV) TIMING_CORNER=$$corner TIMING_LIBS="$$libraries" TIMING_OUT=$(LANE_DIR)/$$corner.csv \
+		$(CHECK_TIMING_ENV) TIMING_SPEF=$(call check_spef,$$corner) TIMING_CORNER=$$corner TIMING_LIBS="$$libraries" \
+		TIMING_OUT=$(LANE_DIR)/$$corner.csv \
 			timeout 900 $(CHECK_TIMING_SHELL) scripts/lane_timing.tcl > $(LANE_DIR)/$$corner.log 2>&1 \
 			|| { tail -5 $(LANE_DIR)/$$corner.log; echo "FAIL lane-timing: $$corner session"; exit 1; }; \
 		grep '^timing: lane' $(LANE_DIR)/$$corner.log; \
@@ -59,7 +66,8 @@ SKEW_DIR := $(CHECKS_DIR)/core_skew
 core-skew:
 	$(need_timing_db)
 	mkdir -p $(SKEW_DIR)
-	$(CHECK_TIMING_ENV) TIMING_LIBS="$(SYNTH_LIB_FILES)" TIMING_OUT=$(SKEW_DIR)/arrivals.csv \
+	$(CHECK_TIMING_ENV) TIMING_SPEF=$(call check_spef,slow) TIMING_LIBS="$(SYNTH_LIB_FILES)" \
+	TIMING_OUT=$(SKEW_DIR)/arrivals.csv \
 		timeout 900 $(CHECK_TIMING_SHELL) scripts/core_skew.tcl > $(SKEW_DIR)/session.log 2>&1 \
 		|| { tail -5 $(SKEW_DIR)/session.log; echo "FAIL core-skew: timing session"; exit 1; }
 	grep '^skew:' $(SKEW_DIR)/session.log
@@ -151,7 +159,7 @@ PATHS_DIR := $(CHECKS_DIR)/clock_paths
 clock-paths:
 	$(need_timing_db)
 	mkdir -p $(PATHS_DIR)
-	$(CHECK_TIMING_ENV) TIMING_LIBS="$(SYNTH_LIB_FILES)" CLOCK_PATHS=1 \
+	$(CHECK_TIMING_ENV) TIMING_SPEF=$(call check_spef,slow) TIMING_LIBS="$(SYNTH_LIB_FILES)" CLOCK_PATHS=1 \
 		timeout 900 $(CHECK_TIMING_SHELL) scripts/clock_paths.tcl > $(PATHS_DIR)/session.log 2>&1 \
 		|| { tail -5 $(PATHS_DIR)/session.log; echo "FAIL clock-paths: timing session"; exit 1; }
 	grep '^paths:' $(PATHS_DIR)/session.log > $(PATHS_DIR)/paths.txt

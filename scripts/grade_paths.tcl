@@ -8,75 +8,11 @@ source [file join [file dirname [info script]] load_design.tcl]
 set out [need_env TIMING_OUT]
 file mkdir $out
 
-# classes: name, start pattern, end pattern, matched against the full
-# names of the start and end pins or ports
-set classes {
-    {"capture register shift"  *                                      {*u_bank_control.read_word*/SCD}}
-    {"capture register shift"  *                                      {*u_row_reader.captured_data*/SCD}}
-    {"bank read"               {*.u_bank.u_macro/*}                    *}
-    {"row buffer read"         {*.u_row_buffer.u_macro/*}              *}
-    {"SRAM inputs"             *                                      {*.u_macro/*}}
-    {"write buffer to writer"  {*.u_write_buffer.*}                   {*.u_writer.*}}
-    {"merge heads"             {*.u_prefetch.read_index*}              *}
-    {"output stream"           {out_ready}                             *}
-    {"output stream"           *                                      {out_*}}
-    {"timing generator"        {tg_*}                                  *}
-    {"reset release"           {*reset*}                               *}
-}
-
-proc class_of {start end start_clock end_clock} {
-    global classes
-    if {$start_clock ne $end_clock && $start_clock ne "" && $end_clock ne ""} {
-        return "crossing $start_clock to $end_clock"
-    }
-    foreach rule $classes {
-        lassign $rule name start_pattern end_pattern
-        if {[string match $start_pattern $start] && [string match $end_pattern $end]} {
-            if {$end_clock ne "core_clk" && $name ne "SRAM inputs"} { return "$end_clock $name" }
-            return $name
-        }
-    }
-    if {$end_clock eq ""} { return "unclocked" }
-    return "$end_clock other"
-}
-
-proc pin_name {object} {
-    return [get_full_name $object]
-}
-
-proc clock_name {clock} {
-    if {$clock eq "" || $clock eq "NULL"} { return "" }
-    return [get_property $clock full_name]
-}
+source [file join [file dirname [info script]] path_classes.tcl]
 
 # one path an endpoint, every endpoint
-foreach {bound check} {max setup min hold} {
-    set paths [find_timing_paths -path_delay $bound -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-    puts "grade: $check, [llength $paths] endpoints"
-    if {[llength $paths] == 0} { fail "no $check paths" }
-    set worst [dict create]
-    set failing [dict create]
-    set total [dict create]
-    set listing [open $out/${check}_endpoints.tsv w]
-    puts $listing "class\tslack_ns\tstart\tend"
-    foreach path $paths {
-        set slack [get_property $path slack]
-        if {![string is double -strict $slack]} continue
-        set start [pin_name [get_property $path startpoint]]
-        set end [pin_name [get_property $path endpoint]]
-        set start_clock [clock_name [get_property $path startpoint_clock]]
-        set end_clock [clock_name [get_property $path endpoint_clock]]
-        set class [class_of $start $end $start_clock $end_clock]
-        dict incr total $class
-        if {![dict exists $failing $class]} { dict set failing $class 0 }
-        if {$slack < 0} { dict incr failing $class }
-        if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-            dict set worst $class [list $slack $start $end]
-        }
-        puts $listing [format "%s\t%.4f\t%s\t%s" $class $slack $start $end]
-    }
-    close $listing
-    dict set summary $check [list $worst $failing $total]
+foreach check {setup hold} {
+    dict set summary $check [write_endpoints $check $out/${check}_endpoints.tsv]
 }
 
 # core_clk arrivals at register and SRAM clock pins, clock gates left out

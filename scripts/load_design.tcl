@@ -20,11 +20,15 @@ foreach lib [need_env TIMING_LIBS] {
     read_liberty [need_file $lib]
 }
 
-# read the layout, from the flow's database or from DEF with its LEFs
+# read the layout, from the flow's database or from DEF with its LEFs, or
+# the hand-off netlist
 set design [need_file [need_env TIMING_DESIGN]]
 puts "timing: reading $design"
 if {[file extension $design] eq ".odb"} {
     read_db $design
+} elseif {[file extension $design] eq ".v"} {
+    read_verilog $design
+    link_design graupel_seq
 } else {
     foreach lef [need_env TIMING_LEFS] {
         read_lef [need_file $lef]

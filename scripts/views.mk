@@ -6,7 +6,7 @@ VIEWS_CHECK = python3 scripts/check_views.py --results $(FLOW_RESULTS) --rtl $(V
 	$(foreach lef,$(filter-out $(SYNTH_TECH_LEF),$(FLOW_LEFS)),--cell-lef $(lef)) \
 	$(if $(CORE_CLK_PERIOD),--core-period $(CORE_CLK_PERIOD))
 
-.PHONY: check-views check-views-bad views-timing views-timing-bad
+.PHONY: check-views check-views-bad views-timing views-timing-bad views-agreement views-agreement-bad
 
 # The lane timing check keeps its report with its own results. Only the
 # hand-off writes the marked copy into the hand-off folder, so a later
@@ -18,8 +18,9 @@ check-views:
 	$(VIEWS_CHECK) --views $(HANDOFF_DIR)
 
 # The same check on a copy with a lane pin on the wrong layer, an input
-# without gate area, a missing hold arc, a line that is not Liberty and a
-# data bit without its falling-edge delays; it must fail on each.
+# without gate area, a missing hold arc, a line that is not Liberty, a
+# data bit without its falling-edge delays and the fast SPEF at nominal
+# capacitance; it must fail on each.
 check-views-bad:
 	rm -rf $(VIEWS_DIR)/bad
 	python3 tests/cases/break_views.py $(HANDOFF_DIR) $(VIEWS_DIR)/bad
@@ -32,6 +33,7 @@ check-views-bad:
 	grep -q '^check-views: problem, liberty typical: cannot be read' $(VIEWS_DIR)/bad.log
 	grep -q '^check-views: problem, sdc func: lane1_data\[4\] lacks input delays' $(VIEWS_DIR)/bad.log
 	grep -q '^check-views: problem, manifest: graupel_seq.lef: listed with' $(VIEWS_DIR)/bad.log
+	grep -q '^check-views: problem, spef fast: capacitance unit 1 PF' $(VIEWS_DIR)/bad.log
 	@echo "check-views-bad: the check failed on the broken views, as it must"
 
 # Timing model against the block. Both are timed with the functional port
@@ -94,3 +96,45 @@ views-timing-bad: views-timing
 	test "$$(cat $(VIEWS_TIMING_DIR)/bad/status)" != 0
 	grep -q '^views-timing: slow: lane1_grant\[0\] setup slack' $(VIEWS_TIMING_DIR)/bad/compare.log
 	@echo "views-timing-bad: the comparison failed on the late grants, as it must"
+
+# The hand-off netlist, SPEF and constraints timed in both modes at each
+# corner, as a chip team would time them, against sign-off's slack on the
+# same layout. SIGNOFF_TIMING is the timing folder of that layout's sign-off
+# run. No endpoint may read more than VIEWS_AGREEMENT_LIMIT better than
+# sign-off.
+AGREEMENT_DIR := $(VIEWS_DIR)/agreement
+SIGNOFF_TIMING ?= build/signoff/graupel_seq/timing
+VIEWS_AGREEMENT_LIMIT := 0.05
+
+define agreement_session
+	TIMING_DESIGN=$(HANDOFF_DIR)/graupel_seq.v TIMING_SPEF=$(2) TIMING_SDC=$(HANDOFF_DIR)/graupel_seq_$(1).sdc \
+	TIMING_LIBS="$$libraries" TIMING_OUT=$(3) \
+		timeout 900 $(CHECK_PNR_SHELL) scripts/views_agreement.tcl > $(3).log 2>&1 \
+		|| { tail -5 $(3).log; echo "FAIL views-agreement: $(notdir $(3)) session"; exit 1; }
+endef
+
+views-agreement:
+	rm -rf $(AGREEMENT_DIR)
+	mkdir -p $(AGREEMENT_DIR)
+	@for mode in func scan; do for corner in slow typical fast; do \
+		$(views_libraries); \
+		echo "views-agreement: $$mode mode, $$corner corner"; \
+		$(call agreement_session,$$mode,$(HANDOFF_DIR)/graupel_seq_$$corner.spef,$(AGREEMENT_DIR)/$${mode}_$$corner); \
+	done; done
+	python3 scripts/views_agreement.py --views $(AGREEMENT_DIR) --signoff $(SIGNOFF_TIMING) \
+		--limit $(VIEWS_AGREEMENT_LIMIT) --out $(AGREEMENT_DIR)/classes.tsv --summary $(AGREEMENT_DIR)/summary.rst
+
+# The slow corner timed on the typical corner's SPEF, whose capacitance is
+# 12% short of sign-off's at that corner; the comparison must fail.
+views-agreement-bad:
+	rm -rf $(AGREEMENT_DIR)/bad
+	mkdir -p $(AGREEMENT_DIR)/bad
+	@corner=slow; $(views_libraries); \
+		$(call agreement_session,func,$(HANDOFF_DIR)/graupel_seq_typical.spef,$(AGREEMENT_DIR)/bad/func_slow)
+	python3 scripts/views_agreement.py --views $(AGREEMENT_DIR)/bad --signoff $(SIGNOFF_TIMING) --modes func \
+		--corners slow --limit $(VIEWS_AGREEMENT_LIMIT) > $(AGREEMENT_DIR)/bad/compare.log 2>&1; \
+		echo $$? > $(AGREEMENT_DIR)/bad/status
+	grep -E '^views-agreement: func|^(PASS|FAIL)' $(AGREEMENT_DIR)/bad/compare.log
+	test "$$(cat $(AGREEMENT_DIR)/bad/status)" != 0
+	grep -q '^FAIL views-agreement: [0-9]* endpoints read more than 50 ps better than sign-off' $(AGREEMENT_DIR)/bad/compare.log
+	@echo "views-agreement-bad: the comparison failed on the light parasitics, as it must"

@@ -48,11 +48,18 @@ def break_sdc(text):
                    if not ("set_input_delay" in line and "-clock_fall" in line and "{lane1_data[4]}" in line))
 
 
+# nominal capacitance at the fast corner, as the views had before they
+# were extracted at sign-off's scale
+def break_fast_spef(text):
+    return re.sub(r"^\*C_UNIT [0-9.]+ PF$", "*C_UNIT 1 PF", text, count=1, flags=re.MULTILINE)
+
+
 BREAKS = {
     "graupel_seq.lef": break_lef,
     "graupel_seq_fast.lib": break_fast_liberty,
     "graupel_seq_typical.lib": break_typical_liberty,
     "graupel_seq_func.sdc": break_sdc,
+    "graupel_seq_fast.spef": break_fast_spef,
 }
 
 
