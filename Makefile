@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/graupel_seq.toml
 
-.PHONY: all ci lint signoff release signoff-ci signoff-ci-grade signoff-early handoff-views model clean
+.PHONY: all ci ci-signoff ci-layout ci-benches lint signoff release signoff-ci signoff-ci-grade signoff-early handoff-views model clean
 
 all: place
 
@@ -18,6 +18,7 @@ include flow/eco_v4.mk
 include flow/grade.mk
 include flow/grade_bench.mk
 include tb/bench.mk
+include scripts/power.mk
 -include model/model.mk
 
 RTL_LINT_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -28,12 +29,26 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# checks on every landing, the testbench of release 1.2 on its patched copy
+# Checks on every landing: the testbench of release 1.2 on its patched copy
 # with the limit probe, the credit bench, and the 160 MHz grade's lock,
-# design file and benches
-ci: signoff-ci place check-floorplan check-floorplan-bad signoff-early equivalence \
-	bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad \
-	signoff-ci-grade grade-bench-credit grade-limit-probe grade-limit-probe-bad
+# design file and benches. The patched sources are made first. The three
+# groups below then run side by side, since they share no folder, each
+# printing its output when it ends.
+CI_GROUPS := ci-signoff ci-layout ci-benches
+
+ci:
+	$(MAKE) --no-print-directory eco-sources v4-sources grade-sources
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(CI_GROUPS)
+
+ci-signoff:
+	$(MAKE) --no-print-directory -j 1 signoff-ci signoff-ci-grade
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad signoff-early equivalence
+
+ci-benches:
+	$(MAKE) --no-print-directory -j 1 bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad \
+		grade-bench-credit grade-limit-probe grade-limit-probe-bad
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -44,7 +59,7 @@ signoff-ci-grade: grade-sources
 
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
-SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing
+SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing clock-paths
 
 # Full sign-off of the four releases: the flow from a clean build to the
 # GDS of release 1.0, the W5 change on its routed database (release 1.1),
@@ -53,6 +68,8 @@ SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check
 # views of each. The sign-off command then runs on the four configurations
 # side by side, while the project's own checks run on each layout. The
 # checks run even when the command fails, and any failure fails the target.
+# Once the command has ended, the hand-off views of each layout are timed
+# against its slack.
 SIGNOFF_FLAGS ?= -j 3
 SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq-w5:$(ECO_CONFIG) graupel_seq-v4:$(V4_CONFIG) \
 	graupel_seq_160:$(GRADE_CONFIG)
@@ -71,8 +88,14 @@ signoff:
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
 	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
 		v4-paths || status=1; \
-	$(MAKE) -k grade-checks grade-equivalence grade-bench-credit grade-limit-probe grade-limit-probe-bad || status=1; \
+	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
+		|| status=1; \
 	wait; \
+	$(MAKE) -k views-agreement views-agreement-bad SIGNOFF_TIMING=build/signoff/graupel_seq/timing || status=1; \
+	$(MAKE) -k views-agreement $(ECO_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-w5/timing || status=1; \
+	$(MAKE) -k views-agreement $(V4_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-v4/timing || status=1; \
+	$(MAKE) -k views-agreement $(GRADE_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq_160/timing || status=1; \
+	$(MAKE) -k -j 3 hold-buffers power-groups || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 		name=$${run%%:*}; \
 		echo "== sign-off of $$name"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff/$$name.log; \
