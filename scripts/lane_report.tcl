@@ -105,8 +105,9 @@ lappend text "Each lane of graupel_seq captures its eight data bits and its fram
 lappend text "on both edges of the lane clock, in 18 flops placed under its pins. This"
 lappend text "report gives the clock arrival at every capture flop and, for every bit,"
 lappend text "the data delay from the pin to the flop minus the clock delay from the"
+set sources [join [lmap corner $corners { format "%s at the %s corner" [dict get $corner parasitics] [dict get $corner corner] }] " and "]
 lappend text "clock pin to the flop, on [dict get $first design] with parasitics from"
-lappend text "[dict get $first parasitics]."
+lappend text "$sources."
 lappend text ""
 lappend text "The targets are a clock arrival spread of at most $spread_limit ns over the 18"
 lappend text "flops of each lane, and data minus clock within plus or minus $offset_limit ns"
