@@ -85,7 +85,7 @@ signoff:
 	done; \
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
-	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad || status=1; \
+	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad tile-markers-bad || status=1; \
 	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
 		v4-paths || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \

@@ -36,7 +36,7 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
 	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset \
-	grade-extra-rules grade-extra-rules-strips
+	grade-extra-rules grade-extra-rules-strips grade-tile-markers tile-markers-bad
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
 # 1.2 and the grade, and give the copy's design file the grade's period.
@@ -152,3 +152,16 @@ grade-extra-rules: $(GRADE_RESULTS)/6_final.gds scripts/extra_rules.drc
 
 grade-extra-rules-strips: $(GRADE_RESULTS)/6_final.gds scripts/clip_strips.py scripts/border_markers.py
 	$(call extra_rules_strips,$(GRADE_RESULTS)/6_final.gds,$(GRADE_EXTRA_RULES_DIR))
+
+# The tiled run's markers by tile border; a marker more than 1 um from a
+# border fails. The report with one marker far from every border must fail.
+grade-tile-markers: scripts/tile_markers.py
+	python3 scripts/tile_markers.py $(GRADE_EXTRA_RULES_DIR)/extra_rules.lyrdb $(EXTRA_RULES_BORDERS)
+
+tile-markers-bad: scripts/tile_markers.py
+	mkdir -p $(GRADE_DIR)
+	python3 scripts/tile_markers.py tests/cases/markers_one.lyrdb $(EXTRA_RULES_BORDERS) > $(GRADE_DIR)/tile_markers_bad.log 2>&1; \
+		echo $$? > $(GRADE_DIR)/tile_markers_bad.status
+	cat $(GRADE_DIR)/tile_markers_bad.log
+	test "$$(cat $(GRADE_DIR)/tile_markers_bad.status)" != 0 && grep -q '^FAIL tile-markers: 1 of 1 markers' $(GRADE_DIR)/tile_markers_bad.log
+	@echo "tile-markers-bad: the check failed on the marker away from the borders, as it must"
