@@ -226,8 +226,11 @@ names in ``model/``, and the project's checks by their make targets.
        counts the lane as closed for every window that closes before or during
        the reset.
      - ``resets`` (lane 1 reset as a window closes, lane 2 reset inside an
-       event burst), ``window_pipeline`` model,
-       sign-off fault ``s4_flush_keeps_cut_burst`` (caught by ``resets``)
+       event burst, and since release 1.3.1 a reset on every lane a few words
+       into an event burst whose first event has reached the aligner),
+       ``window_pipeline`` model, sign-off fault ``s4_flush_keeps_cut_burst``
+       (caught by ``resets`` at 7.2727 ns, and in the 160 MHz grade at
+       6.25 ns)
    * - S5
      - A CRC rollback removes a time-high word that the aligner does not write
        again, so the bank's next events are read with the wrong upper bits.
@@ -271,29 +274,35 @@ names in ``model/``, and the project's checks by their make targets.
    * - W2
      - Four of the 30 mutants that the sign-off command draws survived:
        ``us_tick`` never reset, the output of the lane 3 read-pointer
-       synchronizer never reset, lane 2's aligner ``burst_open`` reset to 1,
-       and the ring's fresh-copy request in ``config_apply`` raised before the
+       synchronizer never reset, lane 2's aligner ``burst_open`` set after a
+       verdict, and the ring's fresh-copy request in ``config_apply`` raised before the
        ring has seen the previous one low. Of the 20 control mutants, a row
        header that does not use up its grant (lane 1) and the value of lane 3
        bank 0's last time-high word loaded in every cycle survived.
      - minor
      - The ``powerup`` run stops the ring clock at each step of the fresh-copy
        handshake across a core reset, and the ``crc`` run sends each lane's row
-       segment twice. Open: four survivors that no input the specification
-       allows can show. The inputs of ``us_tick`` and of the synchronizer's
-       second flop are held at their reset values while their domain is in
-       reset, and the reset synchronizer keeps the domain in reset for two
-       edges of its running clock, so each flop holds its reset value
-       whenever it can be seen (only test mode, which bypasses the
-       synchronizers, would differ). ``burst_open`` at 1 adds a rollback when
-       lane 2 is reset before its first event after a core reset, and that
-       rollback removes nothing. The time-high value follows the write stage
-       and differs from the bank's own only after an entry of lane 3 bound for
+       segment twice. With ``burst_open`` set after every verdict, each
+       cycle of a lane 2 flush pushes a rollback entry, so since release
+       1.3.1 the ``storm`` run resets lane 2 in a pause while its write
+       buffer cannot drain, which the mutant overflows. The 160 MHz grade
+       also left the ring's shadow toggle announced without an update
+       (``resets`` caught it only at 7.2727 ns) until release 1.3.1 added a
+       ring reset alone to ``resets``. Open: three survivors that no input
+       the specification allows can show. The inputs of ``us_tick`` and of
+       the synchronizer's second flop are held at their reset values while
+       their domain is in reset, and the reset synchronizer keeps the domain
+       in reset for two edges of its running clock, so each flop holds its
+       reset value whenever it can be seen (only test mode, which bypasses
+       the synchronizers, would differ). The time-high value follows the
+       write stage and differs from the bank's own only after an entry of lane 3 bound for
        the other bank, with no release or rollback of bank 0 in between,
        which the rule that a lane sends its events in time order excludes.
-     - ``powerup`` (fresh-copy request), ``crc`` (row header); 27 of 30 and
-       19 of 20 caught under the sign-off command with this testbench, 90%
-       and 95%, and 99.8% of lines and 99.3% of branches covered
+     - ``powerup`` (fresh-copy request), ``crc`` (row header), ``storm``
+       (``burst_open``, since release 1.3.1); with the release 1.3.1
+       testbench 28 of 30 and 19 of 20 caught under the sign-off command in
+       every configuration, 93.3% and 95%, and 99.8% of lines and 99.3% of
+       branches covered
    * - W3
      - The shadow register and the core's configuration registers sit behind
        clock gates. A simulation that holds reset from time 0 sees no reset

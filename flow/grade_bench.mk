@@ -5,7 +5,8 @@ GRADE_BENCH_CREDIT_DIR := $(GRADE_DIR)/tb-credit
 GRADE_LIMIT_PROBE_DIR := $(GRADE_DIR)/tb-limit-probe
 GRADE_LIMIT_PROBE_BINARY := $(GRADE_LIMIT_PROBE_DIR)/obj/Vgraupel_tb
 
-.PHONY: grade-bench grade-bench-credit grade-limit-probe grade-limit-probe-bad grade-resets-seed8
+.PHONY: grade-bench grade-bench-credit grade-limit-probe grade-limit-probe-bad grade-flush-probe \
+	grade-flush-probe-bad grade-resets-seed8
 
 # run the testbench on the grade's copy at its period, then with the credit probe
 grade-bench: $(GRADE_SRC)/design.json
@@ -40,12 +41,22 @@ grade-limit-probe-bad: $(GRADE_LIMIT_PROBE_BINARY) scripts/limit_probe_check.py
 			echo "grade-limit-probe: ticks placed a cycle late fail as they must"; \
 		else echo "grade-limit-probe: ticks placed a cycle late were not caught"; exit 1; fi
 
-# The resets run with seed 8, built afresh from the grade's sources. At
-# 6.25 ns no lane reset of the resets run with seed 1 cuts a burst whose
-# first event has reached the aligner; with seed 8 lane 0's reset does. The
-# command's twelve runs leave no room for it, so the grade's S4 fault is
-# judged by this target. It has no prerequisite, so that it runs on the
-# sources as they stand, a planted fault included.
+# the resets run with the flush probe on the grade's copy, and with its lane
+# resets placed too early
+GRADE_FLUSH_VARS = DESIGN_JSON=$(GRADE_SRC)/design.json BENCH_FLUSH_DIR=$(GRADE_DIR)/tb-flush-probe \
+	BENCH_FLUSH_PROBE=$(GRADE_SRC)/tb/flush_probe.sv PERIOD_NS=$(GRADE_PERIOD)
+
+grade-flush-probe: $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-flush-probe $(GRADE_FLUSH_VARS)
+
+grade-flush-probe-bad: $(GRADE_SRC)/design.json
+	$(MAKE) --no-print-directory -f $(GRADE_SRC)/tb/bench.mk bench-flush-probe-bad $(GRADE_FLUSH_VARS)
+
+# The resets run with seed 8, built afresh from the grade's sources. Its
+# traffic puts lane 0's reset in the middle of the run into a burst whose
+# first event has reached the aligner, besides the bursts that the run cuts
+# on every lane at its end. The target has no prerequisite, so that it runs
+# on the sources as they stand, a planted fault included.
 GRADE_SEED_RUN_DIR := $(GRADE_DIR)/tb-resets-seed8
 
 grade-resets-seed8:

@@ -37,14 +37,9 @@ patch = "tests/cases/faults/g160_s3_window_starts_undrained.patch"
 fails = "bench:run/test=directed"
 
 [[fault]]
-# S4: a burst cut by a lane reset is committed with the lane's next burst.
-# At 6.25 ns no lane reset of the twelve runs meets a burst whose first
-# event has reached the aligner; the resets run with seed 8 does, and the
-# bench's twelve runs leave no room for it, so a target of its own judges
-# this fault.
+# S4: a burst cut by a lane reset is committed with the lane's next burst
 patch = "tests/cases/faults/g160_s4_flush_keeps_cut_burst.patch"
-command = "make grade-resets-seed8"
-says = "out of order or lost"
+fails = "bench:run/test=resets"
 
 [[fault]]
 # S5: the bad first burst across the epoch change leaves its events in the wrong epoch

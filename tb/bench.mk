@@ -111,3 +111,49 @@ bench-credit-bad: $(BENCH_CREDIT_BINARY)
 	  fi; \
 	done; \
 	exit $$failed
+
+# The resets run with the flush probe, which reads the aligner at the first cycle of every
+# lane flush. Each lane reset that the run places in an event burst must meet an event of
+# that burst at the aligner. The same run with those resets moved to the burst's third
+# word (tests/cases/cut_reset_early.patch) must fail on that check.
+BENCH_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+BENCH_FLUSH_DIR ?= build/tb-flush-probe
+BENCH_FLUSH_PROBE ?= tb/flush_probe.sv
+BENCH_FLUSH_EARLY := tests/cases/cut_reset_early.patch
+BENCH_FLUSH_EARLY_DIR := $(BENCH_FLUSH_DIR)-early
+
+.PHONY: bench-flush-probe bench-flush-probe-bad
+
+bench-flush-probe:
+	@$(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-credit-build BENCH_CREDIT_DIR=$(BENCH_FLUSH_DIR) \
+	  BENCH_PROBE=$(BENCH_FLUSH_PROBE) DESIGN_JSON=$(DESIGN_JSON)
+	@log=$(BENCH_FLUSH_DIR)/resets.log; \
+	echo "flush-probe: running resets at $(PERIOD_NS) ns"; \
+	timeout 120 $(BENCH_FLUSH_DIR)/obj/Vgraupel_tb +test=resets +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	grep -E 'words into an event burst|flush probe: lane|^ERROR' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	probed=$$(grep -c 'flush probe: lane .* takes back' $$log); \
+	if [ "$$last" = "BENCH PASS" ] && [ "$$probed" = 4 ]; then \
+	  echo "flush-probe: PASS, 4 lane resets met an event of the cut burst at the aligner"; \
+	else \
+	  echo "flush-probe: FAIL, $$probed of 4 placed resets met an event at the aligner ($$last)"; exit 1; \
+	fi
+
+bench-flush-probe-bad:
+	rm -rf $(BENCH_FLUSH_EARLY_DIR)
+	mkdir -p $(BENCH_FLUSH_EARLY_DIR)/tb
+	cp $(BENCH_FILES) $(BENCH_FLUSH_PROBE) $(BENCH_FLUSH_EARLY_DIR)/tb/
+	patch -s -p1 -d $(BENCH_FLUSH_EARLY_DIR) < $(BENCH_FLUSH_EARLY)
+	@$(MAKE) --no-print-directory -f $(BENCH_MAKEFILE) bench-credit-build BENCH_CREDIT_DIR=$(BENCH_FLUSH_EARLY_DIR) \
+	  BENCH_PROBE=$(BENCH_FLUSH_EARLY_DIR)/tb/$(notdir $(BENCH_FLUSH_PROBE)) DESIGN_JSON=$(DESIGN_JSON) \
+	  BENCH_FILES="$(addprefix $(BENCH_FLUSH_EARLY_DIR)/tb/,$(notdir $(BENCH_FILES)))"
+	@log=$(BENCH_FLUSH_EARLY_DIR)/resets.log; \
+	echo "flush-probe: running resets at $(PERIOD_NS) ns with the lane resets placed early"; \
+	timeout 120 $(BENCH_FLUSH_EARLY_DIR)/obj/Vgraupel_tb +test=resets +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	last=$$(grep -v '^- ' $$log | tail -1); \
+	message=$$(grep -m1 'found no event of it at the aligner' $$log); \
+	if [ "$$last" = "BENCH FAIL" ] && [ -n "$$message" ]; then \
+	  echo "flush-probe: resets placed early fail as they must"; echo "  $$message"; \
+	else \
+	  echo "flush-probe: resets placed early were not caught ($$last)"; exit 1; \
+	fi

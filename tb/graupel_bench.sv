@@ -223,6 +223,24 @@ package graupel_bench;
     probe_decodes[lane].push_back(decode);
   endfunction
 
+  // aligner state at the first cycle of each lane flush, handed over by the flush probe
+  typedef struct {
+    real at_ns;
+    bit  burst_open;
+    int  events;
+  } flush_t;
+
+  bit flush_probe_present = 0;
+  flush_t probe_flushes[LANES][$];
+
+  function automatic void probe_flushed(int lane, real at_ns, bit burst_open, int events);
+    flush_t flush;
+    flush.at_ns = at_ns;
+    flush.burst_open = burst_open;
+    flush.events = events;
+    probe_flushes[lane].push_back(flush);
+  endfunction
+
   function automatic void fail(string message);
     board.now_ns = now_ns();
     board.error(message);

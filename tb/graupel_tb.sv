@@ -650,6 +650,9 @@ module graupel_tb;
     $display("[%0.0f ns] storm: out_ready low, events at one per cycle", now_ns());
     ready_force_low = 1;
     event_rate = 1000;
+    fork
+      reset_paused_lane();
+    join_none
     wait_us(60);
     // the open window's bank fills while the closed one drains
     $display("[%0.0f ns] storm: out_ready back, events still at one per cycle", now_ns());
@@ -658,6 +661,22 @@ module graupel_tb;
     wait_us(20);
     event_rate = 300;
     wait_us(20);
+  endtask
+
+  // Lane 2 is reset 2 us into its first pause, while out_ready is low, so that its write
+  // buffer holds events that cannot drain during the flush. The flush must keep them,
+  // because their bursts are committed.
+  bit paused_lane_reset;
+
+  task automatic reset_paused_lane();
+    while (!u_die2.paused && ready_force_low)
+      @(posedge core_clk);
+    if (!u_die2.paused)
+      return;
+    wait_us(2);
+    $display("[%0.0f ns] storm: lane 2 reset in a pause", now_ns());
+    lane_reset_pulse(2, 400.0);
+    paused_lane_reset = 1;
   endtask
 
   // lane 1 requests 1 us after the idle that ends a pause answering its request, so that a
@@ -842,9 +861,18 @@ module graupel_tb;
     write_config(c);
     wait_us(30);
 
+    // A ring reset alone leaves the core's configuration as it is, so the row slots keep
+    // the loaded ROW_TIME. The ring is loaded again before the core resets below, because
+    // each of them fetches a fresh copy of the shadow register.
+    ring_reset_alone();
+    fork
+      check_slots_after_ring_reset();
+    join_none
+
     // core resets shortly before the offset wraps: inside an event burst while a packet is
     // leaving, lanes 2 and 3 stopping their clocks, then inside a row segment
     fast_forward_to(2048 - 30);
+    wait (ring_loaded_again);
     wait_us(4);
     hold_requests[1] = 1;
     hold_requests[2] = 1;
@@ -858,8 +886,130 @@ module graupel_tb;
     wait_us(1);
     request_now[2] = 1;
     hold_requests[2] = 0;
+
+    // each lane reset inside a burst whose first event has reached the aligner
+    for (int lane = 0; lane < 4; lane++) begin
+      cut_burst_after_first_event(lane);
+      wait_us(1);
+    end
     wait_die_time(2048 + 25);
   endtask
+
+  // ring reset alone
+  int ring_reset_slot;
+  bit ring_loaded_again;
+
+  // The slot tracker accepts one slot at the previous ROW_TIME for three row times after a
+  // change. Wait until that has passed, so that a slot at the reset value cannot go unnoticed.
+  task automatic ring_reset_alone();
+    while (now_ns() - row_time_changed_ns < 3.0 * row_time * period_ns)
+      @(posedge core_clk);
+    if (row_time == ROW_TIME_RESET)
+      fail("ring reset alone: the loaded ROW_TIME equals the reset value");
+    ring_reset_pulse(200.0);
+
+    // a slot that starts while the toggle is still on its way is not judged
+    wait_us(1);
+    ring_reset_slot = slot_index;
+  endtask
+
+  task automatic check_slots_after_ring_reset();
+    real limit_ns;
+    limit_ns = now_ns() + 3.0 * row_time * period_ns;
+    while (slot_index < ring_reset_slot + 2 && now_ns() < limit_ns)
+      @(posedge core_clk);
+    if (slot_index < ring_reset_slot + 2)
+      fail($sformatf("ring reset alone: %0d row slots seen after it", slot_index - ring_reset_slot));
+    else
+      $display("[%0.0f ns] ring reset alone: %0d row slots after it at ROW_TIME %0d", now_ns(),
+               slot_index - ring_reset_slot, row_time);
+
+    // load the ring again with the configuration that the core holds
+    write_config(core_config);
+    ring_loaded_again = 1;
+  endtask
+
+  // lane resets inside a burst
+  int cut_cases_probed;
+
+  // The reset must follow the burst's first event into the aligner, so that the lane flush
+  // has to take back an entry already written. Burst word 2 completes that event, and the
+  // event reaches the aligner in the decoder cycle that would take a request's CRC word,
+  // at most decode_max_ns after the word leaves the die. One core cycle more sets the
+  // aligner's open burst. The count is in words of the die, one every 10 ns.
+  function automatic int cut_burst_words();
+    return 3 + $rtoi($ceil((decode_max_ns + period_ns) / 10.0));
+  endfunction
+
+  function automatic bit die_sending_events(int lane, int words_left);
+    case (lane)
+      0: return u_die0.sending_events(words_left);
+      1: return u_die1.sending_events(words_left);
+      2: return u_die2.sending_events(words_left);
+      default: return u_die3.sending_events(words_left);
+    endcase
+  endfunction
+
+  task automatic cut_burst_after_first_event(int lane);
+    int words;
+    real limit_ns;
+    real reset_ns;
+    bit found;
+    bit sending;
+    bit sending_before;
+    words = cut_burst_words();
+
+    // collect events, then request once
+    hold_requests[lane] = 1;
+    wait_us(1);
+    request_now[lane] = 1;
+    hold_requests[lane] = 0;
+
+    // Take the first lane edge of a new event burst, one word after its header left the
+    // die, and skip bursts too short to be still running at the reset.
+    limit_ns = now_ns() + 20000.0;
+    found = 0;
+    sending_before = 1;
+    while (!found && now_ns() < limit_ns) begin
+      @(posedge lane_clk[lane]);
+      sending = die_sending_events(lane, 0);
+      found = sending && !sending_before && die_sending_events(lane, words + 2);
+      sending_before = sending;
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d: no event burst long enough to cut %0d words in", lane, words));
+      return;
+    end
+    repeat (words - 1)
+      @(posedge lane_clk[lane]);
+    #1ns;
+    reset_ns = now_ns();
+    $display("[%0.0f ns] lane %0d reset %0d words into an event burst", now_ns(), lane, words);
+    lane_reset_pulse(lane, 100.0);
+    check_cut_placement(lane, reset_ns, words);
+  endtask
+
+  // the flush probe, where it is built in, shows what the reset met at the aligner
+  function automatic void check_cut_placement(int lane, real reset_ns, int words);
+    flush_t flush;
+    if (!flush_probe_present)
+      return;
+    if (probe_flushes[lane].size() == 0 ||
+        probe_flushes[lane][probe_flushes[lane].size() - 1].at_ns < reset_ns) begin
+      fail($sformatf("lane %0d: the flush probe saw no flush after the reset at %0.1f ns", lane,
+                     reset_ns));
+      return;
+    end
+    flush = probe_flushes[lane][probe_flushes[lane].size() - 1];
+    if (!flush.burst_open || flush.events == 0) begin
+      fail($sformatf("lane %0d: reset %0d words into a burst found no event of it at the aligner",
+                     lane, words));
+      return;
+    end
+    cut_cases_probed++;
+    $display("[%0.0f ns] flush probe: lane %0d flush %0.1f ns after the reset takes back %0d events",
+             now_ns(), lane, flush.at_ns - reset_ns, flush.events);
+  endfunction
 
   // Lane 0 starts a long event burst while out_ready holds a packet half sent, and the core
   // is reset inside both.
@@ -1297,6 +1447,9 @@ module graupel_tb;
     valid_rise_ns = 0;
     rate_accumulator = 0;
     late_request_done = 0;
+    cut_cases_probed = 0;
+    ring_loaded_again = 0;
+    paused_lane_reset = 0;
     die_enable = 0;
     skip_slot_check = 0;
     previous_row_time = ROW_TIME_RESET;
@@ -1416,10 +1569,17 @@ module graupel_tb;
           fail("the storm caused no pause");
         if (!late_request_done)
           fail("lane 1 had no pause that answered a request just sent");
+        if (!paused_lane_reset)
+          fail("lane 2 was not paused while out_ready was low");
         if (pause_requests_checked == 0)
           fail("no pause answered a request just sent and was followed by an event grant");
         $display("storm: %0d pauses, %0d windows closed early, %0d pauses after a fresh request",
                  pause_grants, board.early_closes, pause_requests_checked);
+      end
+      "resets": begin
+        if (flush_probe_present && cut_cases_probed != 4)
+          fail($sformatf("flush probe: %0d of 4 placed lane resets met an event at the aligner",
+                         cut_cases_probed));
       end
       "reconfig": begin
         if (late_since(30000.0) <= reconfig_late_before)
