@@ -30,8 +30,8 @@ lint:
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
 # Checks on every landing: the testbench of release 1.2 on its patched copy
-# with the limit probe, the credit bench, and the 160 MHz grade's lock,
-# design file and benches. The patched sources are made first. The three
+# with the limit probe, the credit and flush probe benches, and the 160 MHz
+# grade's lock, design file and benches. The patched sources are made first. The three
 # groups below then run side by side, since they share no folder, each
 # printing its output when it ends.
 CI_GROUPS := ci-signoff ci-layout ci-benches
@@ -47,8 +47,9 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad signoff-early equivalence
 
 ci-benches:
-	$(MAKE) --no-print-directory -j 1 bench-credit bench-credit-bad v4-bench v4-limit-probe v4-limit-probe-bad \
-		grade-bench-credit grade-limit-probe grade-limit-probe-bad
+	$(MAKE) --no-print-directory -j 1 bench-credit bench-credit-bad bench-flush-probe bench-flush-probe-bad \
+		v4-bench v4-limit-probe v4-limit-probe-bad grade-bench-credit grade-limit-probe grade-limit-probe-bad \
+		grade-flush-probe grade-flush-probe-bad
 
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -84,12 +85,12 @@ signoff:
 		  echo $$? > build/signoff/$$name.status ) & \
 	done; \
 	status=0; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit bench-flush-probe || status=1; \
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad tile-markers-bad || status=1; \
 	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
 		v4-paths || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
-		|| status=1; \
+		grade-flush-probe || status=1; \
 	wait; \
 	$(MAKE) -k views-agreement views-agreement-bad SIGNOFF_TIMING=build/signoff/graupel_seq/timing || status=1; \
 	$(MAKE) -k views-agreement $(ECO_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-w5/timing || status=1; \
