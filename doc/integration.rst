@@ -13,10 +13,14 @@ specification, and the floorplan and clocking in the *graupel-seq plan*.
 This is release 1.2, a second metal-only revision, made on release 1.1, that
 ends the block's 900 us limit before the die's (V4 and V5, see `Release
 1.2`_), and release 1.3, the 160 MHz grade of release 1.2, a part of its own
-that drops into the same place of the chip (see `160 MHz grade`_). Every
-figure below that was measured on the layout comes from the release 1.2 run
-(run record *Release 1.2*), unless it names another run or the grade;
-where release 1.0 or 1.1 is named, the figure is the same on those layouts.
+that drops into the same place of the chip (see `160 MHz grade`_). Release
+1.3.1 issues the hand-off views of every release again, extracted as
+sign-off extracts them (see `Hand-off views`_), with the same layouts.
+Every figure below that was measured on the layout comes from the release
+1.2 run (run record *Release 1.2*), and every clock and view figure from the
+release 1.3.1 run (run record *Release 1.3.1*), unless it names another run
+or the grade; where release 1.0 or 1.1 is named, the figure is the same on
+those layouts.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
 
@@ -251,8 +255,8 @@ between them. Both edges of each lane clock capture data, and its duty cycle
 counts against the 1.5 ns windows.
 
 ``core_clk`` is built as one tree from its pin in the middle of the south edge.
-Its insertion delay at the slow corner is 2.546 ns, against a limit of
-3.0 ns, with a skew of 0.420 ns over every register and SRAM clock pin
+Its insertion delay at the slow corner is 2.735 ns, against a limit of
+3.0 ns, with a skew of 0.490 ns over every register and SRAM clock pin
 (``core-skew``). The Liberty models carry the clock latency of each arc at
 their corner, so a chip timed with them sees it without further settings. The
 models' setup and hold arcs include the block's 5% on-chip-variation derates
@@ -567,12 +571,24 @@ file, the lane data and frame inputs have setup and hold arcs against both
 edges of their lane clock, the grants have arcs from the rising edge of theirs
 and the ``core_clk`` ports arcs against ``core_clk``. ``make views-timing``
 times each Liberty model with the block's port budgets and compares the port
-slacks with the block's own timing at its pins. On release 1.2, as on
-releases 1.1 and 1.0, they agree within 5.0 ps at every corner with no driving
-cell on the inputs. With the
-``sg13g2_buf_4`` drivers the model lumps each input's wire into one pin
-capacitance, which moves its slacks by up to 26 ps, and the reset ports, whose
-budget ignores clock latency, cannot be compared and are only printed.
+slacks with the block's own timing at its pins. On releases 1.0 to 1.2 they
+agree within 5.1 ps at every corner with no driving cell on the inputs, and
+the grade's within 4.2 ps. With the ``sg13g2_buf_4`` drivers the model lumps
+each input's wire into one pin capacitance, which moves its slacks by up to
+31.1 ps on releases 1.0 to 1.2 and by 52.7 ps on the grade's ``scan_in[8]``
+at the slow corner (setup lower and hold higher in the model), beyond the
+project's tolerance of 50 ps. If your scan inputs are driven that weakly,
+time them with the netlist and the SPEF. The reset ports, whose budget
+ignores clock latency, cannot be compared and are only printed.
+
+``make views-agreement`` times the netlist, the SPEF of each corner and the
+constraints of each mode as a chip team would, and compares every endpoint
+with sign-off's slack on the same layout. No endpoint reads more than
+19.3 ps better than sign-off on releases 1.0 to 1.2, and 23.2 ps on the
+grade, against a limit of 50 ps (run record *Hand-off views against
+sign-off*). The largest differences are on port paths at the typical and
+fast corners, because the constraints resolve their port budgets at the
+slow corner and sign-off resolves them at each corner.
 
 Lane timing report
 ------------------
@@ -590,12 +606,11 @@ A falling-edge flop counts from the falling edge at the clock pin. Add your
 bond path's own skew between a lane's clock and its data to these figures and
 keep the sum inside the window.
 
-On release 1.2 the spread is 0.127 to 0.134 ns at the slow corner and 0.052 to
-0.055 ns at the fast corner, and data minus clock lies between -0.268 and
--0.035 ns over both corners, as on releases 1.0 and 1.1. Neither change
-touches a lane clock or capture path; the coupling of the 1.2 wires moves two
-hold sides by 1 ps (lane 3 at the slow corner to -0.266 ns, lane 1 at the
-fast corner to -0.113 ns).
+On release 1.2, on sign-off's parasitics, the spread is 0.130 to 0.134 ns
+at the slow corner and 0.052 to 0.053 ns at the fast corner, and data minus
+clock lies between -0.271 and -0.034 ns over both corners, as on releases
+1.0 and 1.1 within 1 ps. On the grade the spread is 0.122 to 0.144 ns and
+0.049 to 0.059 ns, and data minus clock lies between -0.298 and -0.036 ns.
 
 Keep-out
 --------

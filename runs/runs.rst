@@ -55,6 +55,10 @@ release, 22:01       26,440       sign-off 1.1   +0.689    0         +0.115    0
 release, 22:01       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.3.rst
 release, 22:01       26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        release-1.3.rst
 bench 1.3.1, 02:26   -            testbench      -         -         -         -               -      -              bench-1.3.1.rst
+release, 03:28       26,387       sign-off       +0.689    0         +0.115    0               0      894,281        release-1.3.1.rst
+release, 03:28       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.3.1.rst
+release, 03:28       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.3.1.rst
+release, 03:28       26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        release-1.3.1.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement

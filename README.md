@@ -19,22 +19,65 @@ and the 160 MHz grade of release 1.3 is laid out afresh on the same die
 
 ## Status
 
-Release 1.3 adds the 160 MHz grade to the signed-off releases 1.0, 1.1 and
-1.2. `make release` on a clean clone of commit `46f4be7` built the four
+Release 1.3.1 issues the hand-off views of all four layouts again,
+extracted as sign-off extracts, moves the project's clock checks onto the
+same parasitics, and extends the testbench. No layout, constraint or RTL
+changed. `make release` on a clean clone of commit `8263b3b` built the four
 layouts, their hand-off views and the patched copies from the committed
-files in 89 minutes, and the sign-off command gave SIGNOFF PASS under the
+files in 98 minutes, and the sign-off command gave SIGNOFF PASS under the
 release bars for all four configurations (`signoff/graupel_seq.toml`,
 `signoff/graupel_seq_w5.toml`, `signoff/graupel_seq_v4.toml` and
-`signoff/graupel_seq_160.toml` for the grade), with an empty open-items
-list, in both modes at the slow, typical and fast corners; every project
-check passed on each layout ([runs/release-1.3.rst](runs/release-1.3.rst)). Every figure below comes
-from that run, from its project checks or from the testbench runs inside it,
-unless the table names another run. Releases 1.0, 1.1 and 1.2 came out of
-it with the same checksum of every database, netlist and SPEF as before, and
-GDS files that differ only in their records' time stamps, so their figures
-are unchanged. The commits after `46f4be7` change documents and run records
-only. `.ci/run` passed on a clean clone of commit `46f4be7` with an empty
-`HOME` in 24 minutes, while the release run shared the machine.
+`signoff/graupel_seq_160.toml`), in both modes at the slow, typical and fast
+corners. Every layout came out with the same database, DEF and netlist
+checksums as in release 1.3, and GDS files with the same records. Every
+project check passed on each layout but one: the grade's Liberty models
+miss the 50 ps tolerance of `views-timing` with driving cells at
+`scan_in[8]` (52.7 ps), so the target ends with exit 2 (below and
+[runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Every figure below comes
+from that run, its project checks or the testbench runs inside it, unless
+the table names another run. The commits after `8263b3b` change documents
+and run records only. `.ci/run` passed on a clean clone of `8263b3b` with an
+empty `HOME` in 16.5 minutes, while the release run shared the machine.
+
+### Release 1.3.1
+
+- Views on sign-off's parasitics: every final layout is extracted once
+  more from its DEF by the open tool that sign-off extracts with, at the
+  LEF's via resistance and with the capacitance scaled by 1.12, 1.0 and
+  0.88 (`make final-rc`, [flow/extract_signoff_rc.tcl](flow/extract_signoff_rc.tcl),
+  the script that the grade's ECO also runs). Those files are the hand-off
+  SPEF views, each Liberty model is written on its corner's file, and the
+  hand-off constraints resolve their reference pins on the slow one.
+  `make views-agreement` times the hand-off netlist, SPEF and constraints
+  in both modes at three corners against sign-off's slack of every
+  endpoint: the views of release 1.3 read up to 433 ps better than
+  sign-off, these at most 23.2 ps (limit 50 ps)
+  ([runs/views-agreement.rst](runs/views-agreement.rst)).
+- Clock checks on the same parasitics: `core-skew`, `lane-timing`,
+  `clock-paths`, `clock-report`, `eco-paths`, `v4-paths` and `grade-paths`
+  read each corner's file in a session of that corner, and the clock rows
+  below come from them.
+- Testbench: the `resets` run resets every lane nine die words into an
+  event burst, a count derived from the period, so that the reset follows
+  the burst's first event into the aligner; a probe of the aligner
+  (`make bench-flush-probe`, `make grade-flush-probe`) shows that each
+  placed reset takes back an event of its burst, and fails with the resets
+  moved earlier. The grade's S4 fault is judged by the `resets` run again.
+  A ring reset left alone until two row slots have passed kills mutant 24,
+  and a lane 2 reset in a pause with `out_ready` low kills mutant 19. The
+  workload figures are unchanged ([runs/bench-1.3.1.rst](runs/bench-1.3.1.rst)).
+- Records for the next job, with no layout change: the grade's 3,180 ECO
+  hold buffers by path class and cause ([runs/hold-buffers.rst](runs/hold-buffers.rst)),
+  and the power of release 1.2 and the grade by group with the clock-gating
+  figures ([runs/power-by-group.rst](runs/power-by-group.rst)).
+- The kit's extra DRC rules on the grade's GDS, tiled as for release 1.2:
+  271 of 272 rules clean, and 228 pSD.d markers, all within 1 um of the
+  tile borders; the untiled strips around the borders show none of them
+  (`make grade-extra-rules`, `make grade-extra-rules-strips`,
+  `make grade-tile-markers`; [runs/release-1.3.1.rst](runs/release-1.3.1.rst)).
+- CI runs its checks in three groups side by side: 16.5 minutes beside the
+  release run, against 24 minutes for release 1.3 (20 asked). No check was
+  dropped or moved.
 
 ### Release 1.3, the 160 MHz grade
 
@@ -58,10 +101,10 @@ cycles, so the chip must load 1,851 through the ring at boot
   1.2 RTL at 6.25 ns, where four runs failed the burst room check
   ([runs/grade160-bench.rst](runs/grade160-bench.rst)).
 - Faults: S1 to S5, M2, M3, W5, V4 and V5 and a fault that puts back the
-  137.5 MHz guards are all caught. S4 is caught only by the `resets` run
-  with seed 8 (`make grade-resets-seed8`), outside the command's twelve
-  runs, because at 6.25 ns no lane reset of the twelve runs cuts a burst
-  whose first event has reached the aligner.
+  137.5 MHz guards are all caught. In release 1.3, S4 was caught only by
+  the `resets` run with seed 8 (`make grade-resets-seed8`), outside the
+  command's twelve runs; since release 1.3.1 the `resets` run of the twelve
+  catches it.
 - Layout: the grade's flow has three stages of its own. A later clock on
   the 384 bank and row reader capture registers (one `buf_2`), built
   before the repair, as the plan asks, gives the SRAM read paths +0.161 ns and
@@ -71,7 +114,7 @@ cycles, so the chip must load 1,851 through the ring at boot
   first layout, where the placer had drawn lane 1's FIFO 330 um west of its
   pins. The ECO stage extracts as sign-off does (the LEF's via resistance
   and sign-off's capacitance scale of 1.12 and 0.88), which removed the
-  0.41 ns by which the flow read long paths better than sign-off
+  0.41 ns by which the flow had read long paths better than sign-off
   ([runs/extraction-agreement.rst](runs/extraction-agreement.rst),
   [runs/grade160-layout.rst](runs/grade160-layout.rst)).
 
@@ -151,50 +194,54 @@ Closed in release 1.2:
   worst setup and hold slacks are better than on release 1.1. A reroute with
   the neighbouring nets held in place did not route and was not kept
   ([runs/release-1.2.rst](runs/release-1.2.rst)).
-- 84 requests over the twelve release 1.2 runs stay undecided with the credit
-  probe (`v4-bench-credit`), and 498 without it (the sign-off bench), because their conditions fall inside the
-  testbench's timing uncertainty or near a `LANE_ENABLE` change (W1).
-- Three of the 30 mutants of the sign-off draw and one of the 20 control
-  mutants survive on all three releases; no input that the specification
-  allows can show them (W2).
+- The grade's Liberty models miss the project's own 50 ps tolerance of
+  `views-timing` with the constraints' driving cells at one port: at the
+  slow corner `scan_in[8]` reads its setup slack 52.7 ps lower in the model
+  than in the block (and its hold slack 46.3 ps higher), because the model
+  lumps the input's wire and antenna diode into one pin capacitance, which
+  the `sg13g2_buf_4` driver then sees without the wire's resistance. On
+  sign-off's capacitance that error grew from the 26 ps of release 1.3.
+  Without driving cells every port agrees within 4.2 ps. The miss stays in
+  the check, and `make release` fails on it.
+- The hand-off constraints are one file for all corners, with the port
+  budgets resolved at the slow corner, so at the typical and fast corners
+  some port paths of the views read up to 23.2 ps better than sign-off,
+  which resolves them at each corner (limit 50 ps).
+- Over the twelve release 1.2 runs of the 1.3.1 testbench, some requests stay
+  undecided because their conditions fall inside the testbench's timing
+  uncertainty or near a `LANE_ENABLE` change (W1; the counts are in
+  [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst)).
+- Two of the 30 mutants of the sign-off draw (`us_tick` and the output of
+  lane 3's read-pointer synchronizer never reset) and one of the 20 control
+  mutants (lane 3 bank 0's time-high value loaded in every cycle) survive in
+  every configuration; no input that the specification allows can show
+  them (W2, [tb/README.rst](tb/README.rst)).
 - The kit's extra DRC rules, which the release bars leave out at this size,
-  were run by hand on the release 1.2 GDS in tiles on eight threads (145
-  minutes): 269 of 272 rules clean, and 187 markers of pSD.d, pSD.d1 and
-  pSD.e, all within 1 um of the four tile borders, as on release 1.1. Untiled
-  runs on strips around the borders show none of them, so they come from the
-  tiling; no untiled run of the whole die was made
-  ([runs/release-1.2.rst](runs/release-1.2.rst)).
-- The twelve release 1.2 runs take about 48 s together, above the 40 s that
-  the sign-off help advises for all runs, and the grade's twelve about 47 s.
-- For the 160 MHz grade: the S4 fault is caught at 6.25 ns only by the
-  `resets` run with seed 8, outside the sign-off command's twelve runs,
-  because no lane reset of the locked testbench's twelve runs cuts a burst
-  whose first event has reached the aligner at that period; a lane reset
-  placed a few words into a burst would close it. Mutant 24 of the draw
-  (the ring's `update` inverted in `shadow_toggle`) survives at 6.25 ns
-  only, which still leaves 86.7% caught (bar 85%). The grade's RTL serves
-  6.25 ns only; at 7.2727 ns its guards are too long for the testbench's
-  turnaround check.
+  run only in tiles, by hand: 187 markers on release 1.2 and 228 on the
+  grade, all of pSD rules and all within 1 um of the tile borders, and none
+  in the untiled strips around the borders. No untiled run of the whole die
+  was made.
+- The grade's twelve runs take 42 to 75 s in the sign-off command's bench
+  check on a loaded machine, above the 40 s that its help advises, as in
+  release 1.3; the new cases add 6 us of simulated time at most.
+- The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
+  for the testbench's turnaround check.
 - The grade meets its clock targets with less room than release 1.2: the
   lane port skew reads 0.431 to 0.455 ns against 0.5 (release 1.2: 0.39 to
-  0.41), and `core_clk` skew 0.553 ns against 0.6 on sign-off's resistance
-  and capacitance at the slow corner (0.487 ns in `core-skew`, which reads
-  the flow's nominal extraction, as `lane-timing` does).
-- The hand-off SPEF and Liberty views of every release are extracted at
-  nominal capacitance with the platform's via resistance, which reads long
-  paths up to 0.41 ns better than sign-off at the slow corner; the
-  integration notes say how to time with them. Only the grade's ECO stage
-  and `make grade-paths` extract as sign-off does.
-- The kit's extra DRC rules were not run on the grade's GDS.
+  0.41), and `core_clk` skew 0.541 ns against 0.6 (release 1.2: 0.490 ns),
+  both on sign-off's resistance and capacitance.
+- The grade's routed ECO adds 3,180 hold buffers, most of them to endpoints
+  that already met the repair's margin; the record gives the cause and the
+  cost (0.089 mW), and nothing was changed for it.
 - Density and metal fill were not run, and are left to the chip. The SRAMs are
   black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
   views. The IR drop was analysed with ideal supplies at the block's pins.
 
 ## Targets and results
 
-The release columns are those of release 1.2; where release 1.1 or 1.0
-differs, it is given in parentheses. The grade's column is the 160 MHz grade
-of release 1.3, at a `core_clk` period of 6.25 ns, with the limits of its
+The release columns are those of release 1.2 in the release 1.3.1 run;
+where release 1.1 or 1.0 differs, it is given in parentheses. The grade's
+column is the 160 MHz grade, at a `core_clk` period of 6.25 ns, with the limits of its
 own locked file, which differ only in the period, the setup uncertainty
 (0.1875 ns) and the row goal.
 
@@ -202,12 +249,12 @@ own locked file, which differ only in the period, the setup uncertainty
 |---|---|---|---|---|
 | setup slack, `func` and `scan`, slow corner | >= 0 | +0.690 ns (`func`; 1.1: +0.689), +6.762 ns (`scan`; 1.1: +6.763) | +0.160 ns (`func`), +6.654 ns (`scan`) | release run |
 | hold slack, every mode and corner, removal included | >= 0 | +0.115 ns (fast corner) | +0.131 ns (fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins | <= 0.6 ns | 0.419 ns (1.1 and 1.0: 0.420) | 0.487 ns (0.553 ns on sign-off's RC) | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.546 ns | 2.472 ns (2.666 ns on sign-off's RC) | `core-skew` |
+| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.490 ns (1.1: 0.486; 1.0: 0.485) | 0.541 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.735 ns (1.1: 2.729; 1.0: 2.728) | 2.632 ns | `core-skew` |
 | lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.39 to 0.41 ns | 0.431 to 0.455 ns | release run |
-| lane capture clock spread, both corners | <= 0.5 ns | 0.127 to 0.134 ns (slow), 0.052 to 0.055 ns (fast) | 0.122 to 0.141 ns (slow), 0.050 to 0.059 ns (fast) | `lane-timing` |
-| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.268 to -0.079 ns (slow), -0.113 to -0.035 ns (fast; 1.1: -0.112) | -0.292 to -0.091 ns (slow), -0.122 to -0.039 ns (fast) | `lane-timing` |
-| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 14,622 timed over the twelve runs with the credit probe) | 82.5 ns (13,958 timed with the credit probe) | testbench, credit bench |
+| lane capture clock spread, both corners | <= 0.5 ns | 0.130 to 0.134 ns (slow), 0.051 to 0.053 ns (fast) | 0.122 to 0.144 ns (slow), 0.049 to 0.059 ns (fast) | `lane-timing` |
+| lane data less clock delay, every bit, both corners | within +-1.0 ns | -0.271 to -0.079 ns (slow), -0.109 to -0.034 ns (fast) | -0.298 to -0.090 ns (slow), -0.118 to -0.036 ns (fast) | `lane-timing` |
+| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns (largest of 1,491 in `workload`; 83 requests undecided over the twelve runs with the credit probe) | 82.5 ns (76 undecided with the credit probe) | testbench, credit bench |
 | events per 1,000 core cycles | >= 500 | 505.0 (offered 505) | 505.0 | testbench `workload` |
 | core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | testbench `workload` |
 | static IR drop per rail | <= 3% | 0.115% | 0.097% | release run |
@@ -220,15 +267,19 @@ own locked file, which differ only in the period, the setup uncertainty
 | scan chains 5 to 8 | every flop on a chain | 2,052 flops each (1.0 and 1.1: 2,048) | 2,052 flops each | `scan-flush` |
 | DRC, LVS, antennas, router markers | none | none | none | release run |
 | line and branch coverage | >= 90% | 99.8% and 99.3% | 99.8% and 99.3% | release run |
-| mutants caught, all and control | >= 85%, >= 70% | 90%, 95% | 86.7%, 95% | release run |
-| review faults caught | every one | 2 of 2 (1.1: 1 of 1; 1.0: 7 of 7) | 11 of 11 | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | 93.3%, 95% | release run |
+| review faults caught | every one | 2 of 2 (1.1: 1 of 1; 1.0: 7 of 7) | 11 of 11, each by the twelve runs | release run |
 | power, workload run, typical corner | none | 38.94 mW (1.1: 38.85 mW; 1.0: 38.76 mW) | 45.31 mW | release run |
-| Liberty model against the block, every port | within 20 ps | within 5.0 ps | within 3.9 ps | `views-timing` |
+| Liberty model against the block, every port | within 20 ps | within 5.1 ps | within 4.2 ps | `views-timing` |
+| the same with the constraints' driving cells | within 50 ps | within 31.1 ps | 52.7 ps at `scan_in[8]`, missed | `views-timing` |
+| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +19.3 ps (1.1: +12.2; 1.0: +12.3) | +23.2 ps | `views-agreement` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
-`cell-count`, `views-timing`) are measured by scripts in
+`cell-count`, `views-timing`, `views-agreement`) are measured by scripts in
 [scripts/](scripts/README.rst), which the sign-off command does not replace;
-`make signoff` and `make release` run them after it.
+`make signoff` and `make release` run them beside it, and `views-agreement`
+after it. The clock and view checks read the final layouts' parasitics at
+sign-off's resistance and capacitance, one file a corner.
 
 ## Using the repository
 
@@ -241,7 +292,7 @@ room for about 15 GB before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants under the sign-off command; synthesis and placement; the floorplan and scan rule check and its failing case; equivalence of the placed netlist with the RTL; the early sign-off on the placed layout; the credit bench and its failing case; the twelve runs of the release 1.2 testbench on its patched copy, and the limit probe with its failing case; the grade's lock, design file and testbench under the sign-off command, its credit bench and its limit probe with the failing case |
+| `make ci` | the test command, in three groups side by side: lock, design, testbench, coverage and mutants under the sign-off command, then the grade's lock, design file and testbench; synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the credit bench and the flush probe bench with their failing cases, the twelve runs of the release 1.2 testbench on its patched copy and the limit probe with its failing case, and the grade's credit bench, limit probe and flush probe with their failing cases |
 | `make bench`, `make bench-credit` | the eleven testbench runs of release 1.0 alone, or with the credit probe |
 | `make place`, `make gds` | the flow to placement or to the release 1.0 layout |
 | `make eco-sources`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/w5/src`, and its twelve testbench runs |
@@ -257,11 +308,15 @@ room for about 15 GB before you start.
 | `make extra-rules`, `make v4-extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles, or on the release 1.2 GDS, on eight threads (hours; by hand) |
 | `make extra-rules-strips`, `make v4-extra-rules-strips` | the same deck without tiles on strips around the tile borders of release 1.1 or 1.2 (about 20 minutes; by hand) |
 | `make check-views`, `make views-timing` | the hand-off views against the routed database |
+| `make final-rc`, `make views-agreement` | the final layout's parasitics at sign-off's resistance and capacitance, a file a corner, and the hand-off views timed against sign-off's slack of every endpoint (after `make signoff`) |
+| `make bench-flush-probe`, `make grade-flush-probe` | the `resets` run with the probe that reads the aligner at every lane flush, on release 1.0 or on the grade; the `-bad` twins move the placed lane resets too early and must fail |
+| `make hold-buffers`, `make power-groups` | the tables of the hold buffer and power records, from a release build |
+| `make grade-extra-rules`, `make grade-extra-rules-strips`, `make grade-tile-markers` | the kit's extra DRC rules on the grade's GDS in tiles (two hours), on strips around the tile borders, and the tiled run's markers by border |
 | `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
 | `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
 | `make v4-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
 | `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2 and [eco/g160](eco/g160)), and its twelve testbench runs at 6.25 ns, alone or with the credit probe |
-| `make grade-limit-probe`, `make grade-limit-probe-bad`, `make grade-resets-seed8` | the grade's limit cases with the probe and their failing case, and the `resets` run with seed 8 that judges the grade's S4 fault |
+| `make grade-limit-probe`, `make grade-limit-probe-bad`, `make grade-resets-seed8` | the grade's limit cases with the probe and their failing case, and the `resets` run with seed 8, which judged the grade's S4 fault in release 1.3 |
 | `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, with the release 1.2 die and pins, and its hand-off views in `build/grade160/handoff/` |
 | `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class in both modes at both corners on sign-off's resistance and capacitance, and its layout picture |
 | `make grade-grt`, `make grade-timing`, `make grade-offset` | the grade's stages through global route, its worst paths by class there, and the later capture clock tried on a copy of its clock-tree database |
@@ -290,8 +345,13 @@ apply.
   [runs/grade160-trial.rst](runs/grade160-trial.rst),
   [runs/grade160-bench.rst](runs/grade160-bench.rst),
   [runs/extraction-agreement.rst](runs/extraction-agreement.rst),
-  [runs/grade160-layout.rst](runs/grade160-layout.rst) and
-  [runs/release-1.3.rst](runs/release-1.3.rst)
+  [runs/grade160-layout.rst](runs/grade160-layout.rst),
+  [runs/release-1.3.rst](runs/release-1.3.rst),
+  [runs/views-agreement.rst](runs/views-agreement.rst),
+  [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst),
+  [runs/hold-buffers.rst](runs/hold-buffers.rst),
+  [runs/power-by-group.rst](runs/power-by-group.rst) and
+  [runs/release-1.3.1.rst](runs/release-1.3.1.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
