@@ -349,9 +349,11 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit ``8263b3b``, with an empty ``HOME``,
 passed in 990 s (16.5 minutes) while this release run shared the machine.
-Its three groups ran side by side. A clone of commit ``4bf7ed6``, which has
-the same groups without the flush probe benches, passed in 528 s beside the
-extra DRC rules' run.
+Its three groups ran side by side. On a clean clone of commit ``1bf47dc``,
+which adds only documents, it passed in 887 s (14.8 minutes) with the
+machine otherwise idle. A clone of commit ``4bf7ed6``, which has the same
+groups without the flush probe benches, passed in 528 s beside the extra
+DRC rules' run.
 
 Not checked
 -----------
@@ -359,4 +361,3 @@ Not checked
 * The ``views-timing`` miss of the grade above.
 * The extra DRC rules were run on the grade's GDS of release 1.3, whose
   records equal this run's, not on this run's file.
-* ``.ci/run`` was timed on a loaded machine only.

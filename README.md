@@ -75,9 +75,10 @@ empty `HOME` in 16.5 minutes, while the release run shared the machine.
   tile borders; the untiled strips around the borders show none of them
   (`make grade-extra-rules`, `make grade-extra-rules-strips`,
   `make grade-tile-markers`; [runs/release-1.3.1.rst](runs/release-1.3.1.rst)).
-- CI runs its checks in three groups side by side: 16.5 minutes beside the
-  release run, against 24 minutes for release 1.3 (20 asked). No check was
-  dropped or moved.
+- CI runs its checks in three groups side by side: 14.8 minutes alone on a
+  clean clone of commit `1bf47dc` with an empty `HOME`, and 16.5 minutes on
+  `8263b3b` beside the release run, against 24 minutes for release 1.3 (20
+  asked). No check was dropped or moved.
 
 ### Release 1.3, the 160 MHz grade
 
