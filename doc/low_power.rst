@@ -1,0 +1,228 @@
+graupel-seq low-power revision plan
+===================================
+
+The low-power revision, level ``graupel_seq_lp``, is the release 1.2 design at
+137.5 MHz with its clock power recovered. It has the function, clocks, ports,
+pin places and outline of release 1.2 and drops into the chip floorplan made
+for that release. Its RTL is release 1.2's (the patches of releases 1.1 and
+1.2), with patches of its own in ``eco/lp``. It is laid out again from
+synthesis on the die, pins, macro places and power grid of release 1.2, with
+the 160 MHz grade's placement bands, lane grant branches and per-corner ECO.
+Releases 1.0 to 1.3 do not change.
+
+The specification's goal is ``power_mw`` at most 32.0 mW in the window from
+20,000 to 145,000 ns of the ``workload`` run (seed 1), functional mode, typical
+corner. That window is sustained traffic, after the start-up backlog and
+before the drain. Release 1.2 reads 40.38 mW there and 38.94 mW over the whole
+run, so a fifth of its power must go.
+
+Every figure in this plan that is not marked as an estimate comes from one of
+these records:
+
+* run record *Power by group* (release 1.2 over the whole run, with the energy
+  of one register clock transition, 21.51 fJ for ``sg13g2_sdfrbpq_1``);
+* the same tables for release 1.2 in the goal's window, made by
+  ``make power-groups-lp`` from sign-off's power check on the release 1.2
+  layout with the revision's window (``signoff/graupel_seq_v4_window.toml``);
+* run record *Hold buffers of the 160 MHz grade*;
+* the synthesis log and register table of the revision's netlist.
+
+Where the power goes
+--------------------
+
+Release 1.2 in the goal's window, by group (sign-off's power check, typical
+corner):
+
+================================  ======  ========
+Group                             Cells   mW
+================================  ======  ========
+clock tree buffers and inverters  2,826   12.267
+clock gates                       127     0.283
+registers                         9,080   22.300
+SRAMs                             10      2.450
+logic                             25,987  2.891
+hold buffers                      5,511   0.189
+total                                     40.379
+================================  ======  ========
+
+Of the registers' 22.30 mW, 19.48 mW is their clock pins, and only 0.61 mW of
+that is behind a clock gate. The clock tree draws 12.27 mW, of which 2.11 mW is
+the load of the register clock pins. So three quarters of the block's power is
+the clock reaching registers that do not need it: 3,599 of the 9,028 clocked
+registers have no gate, and in the workload their outputs change in under 2%
+of the cycles.
+
+The cause is in how releases 1.0 to 1.2 were built. The RTL gates only the
+wide storage (write buffer and prefetch entries, lane FIFO entries, row stages
+and the ring's shadow words), and synthesis turned every other enable into a
+multiplexer in front of the register. About 2,400 of the ungated registers
+have an enable in the RTL. The rest load every cycle, and most of them hold the
+same value from one cycle to the next.
+
+An ungated ``core_clk`` register costs two clock transitions a cycle at
+21.51 fJ each, or 5.92 uW at 137.5 MHz, plus 1.16 uW for its clock pin's load
+(half of 2.94 fF times 1.2 V squared, twice a cycle) in the tree's switching.
+That is 7.1 uW a register, or 25 mW for 3,599 registers if all were always
+clocked.
+
+Lever 1: clock gates on register enables
+----------------------------------------
+
+Synthesis infers a clock gate (``sg13g2_slgcp_1``) for every set of register
+bits that share an enable. The options are in ``tools/`` with the rest of the
+synthesis settings:
+
+* at most 8 bits behind one gate, so that a gate's output keeps the library's
+  fanout limit of 8 and the layout needs no tree of its own below it; the
+  gate then lies beside its registers, and the tree below it stops with it;
+* at least 2 bits behind one gate, the smallest group that pays. A gate draws
+  2.2 uW in the window (0.283 mW for the RTL's 127 gates) and loads the tree
+  with one clock pin (about 1.2 uW), against 7.1 uW for each register it
+  stops. Two registers enabled in under half of the cycles already save more
+  than the gate costs;
+* no gate for the three kinds of register named under *Scan, reset and lane
+  clocks* below.
+
+Synthesis leaves an enable as a multiplexer where the enable is untimed or on
+a path with a timing exception. The functional constraints bound the reset
+ports by ``set_max_delay`` and ``set_false_path -hold``, so every register
+behind a reset synchronizer reads as untimed, and a lane reset port also
+reaches the core through the lane's flush synchronizer, which enables most of
+the burst decoder. Synthesis therefore reads a copy of the constraints in
+which every reset port and ``test_mode`` are plain inputs of ``core_clk``
+(the layout and sign-off read the constraints unchanged). With that copy,
+synthesis puts 2,242 bits behind 346 gates, leaves 167 bits in sets too small
+to pay, and none for want of timing.
+
+Estimate. The 2,242 bits draw 13.11 mW at their clock pins in release 1.2's
+window, and their pin load is 2.60 mW more in the tree. Their outputs change in
+1.9% of the cycles on average, which bounds their enable rate from below. At
+an enable rate of 10% they keep a tenth of that, which saves 14.1 mW. The 346
+gates cost about 1.2 mW. The tree loses about 240 leaf buffers that drove
+these registers and gains 346 gate sinks, which is estimated at 1.0 mW less.
+The estimate for lever 1 is 13.9 mW, from 40.4 to 26.5 mW.
+
+Lever 2: registers that load every cycle
+----------------------------------------
+
+Of the registers that load every cycle, two groups are large enough to pay for
+an RTL change, both capture registers of SRAM read data:
+
+=======================================  ====  ===========  =================
+Registers                                Bits  Pin power    Output changes
+=======================================  ====  ===========  =================
+``u_bank_control.read_word``             256   1.30 mW      1.0% of cycles
+``u_row_reader.captured_data``           128   0.70 mW      1.6% of cycles
+=======================================  ====  ===========  =================
+
+An enable from the read's own pipeline register would save about 1.8 mW
+(estimate). The change leaves a value in these registers between reads that no
+output may see, so it needs a review row, an assertion in a file of its own
+and the testbench's runs. It is kept in reserve: lever 1 is expected to meet
+the goal with room, and the RTL then stays release 1.2's, so that equivalence
+and the faults carry over unchanged. Lever 2 is taken only if the measured
+power after lever 1 and the hold change is above 31 mW.
+
+Lever 3: the clock tree
+-----------------------
+
+The tree must keep every bound that applies now:
+
+===========================  ==========================================
+Bound                        Limit
+===========================  ==========================================
+fanout of clock nets         8, gate outputs included
+clock slew                   150 ps at the typical corner
+``core_clk`` skew            0.6 ns
+``core_clk`` insertion       3.0 ns (release 1.2: 2.735 ns)
+lane clock spread            0.5 ns
+lane port skew               0.5 ns
+===========================  ==========================================
+
+The run record *Core clock insertion delay* shows that a few cells can move
+insertion by 0.6 ns, and release 1.2 is 0.265 ns under the limit, so no tree
+setting changes. About 760 tree cells of release 1.2 sit behind the RTL's
+gates, which pass under 7% of the cycles (the write buffer and prefetch gates
+under 3%), so trimming them would save almost nothing. The saving comes from
+the cells above the gates and on ungated leaves: lever 1 moves 2,242 register
+pins behind gates, and the leaf buffers that drove them go with them (the
+estimate is in lever 1). The tree is counted by level and by clock, with the
+sinks and the wire below each cell and the cells that toggle, before and after
+(``make clock-levels``).
+
+Hold buffers
+------------
+
+The hold record of the 160 MHz grade gives the cause. The ECO's functional
+repair added 1,631 buffers, but only 201 of them went to endpoints under the
+0.11 ns margin. The shift repair added 1,549, though only 27 shift endpoints
+were under 0.13 ns once the functional buffers were in. 88% of the buffers
+went to endpoints already within 0.06 ns above their margin, because the
+router's hold repair pads endpoints that meet the margin. Routing moved the
+fast-corner clocks 30 to 40 ps earlier, and shift mode was not repaired at
+global route.
+
+The revision's flow follows the cause:
+
+* every hold repair mends only the endpoints under its margin
+  (``tools/hold_repair.tcl``);
+* the repairs after the tree and at global route aim 0.04 ns above the ECO's
+  margins (``ROUTE_HOLD_ALLOWANCE`` in ``flow/lp_settings.mk``), which covers
+  routing's clock shift;
+* the repair at global route covers shift mode as well
+  (``flow/lp_route_layers.tcl``);
+* the ECO repairs at the releases' margins of 0.11 ns and 0.13 ns.
+
+Release 1.2 has 5,511 hold cells (44,108 um2) drawing 0.19 mW in the window.
+The estimate is about 2,500 fewer cells, which saves little power (about
+0.08 mW) but area and ECO routing. The record counts the revision's hold cells
+by class against release 1.2's.
+
+Inputs
+------
+
+Every input port drives one cell beside its pin. The grade's ``views-timing``
+miss at ``scan_in[8]`` (52.7 ps) came from a long wire between the pin and the
+first cell, which the Liberty model lumps into a pin capacitance. The
+revision's port buffers are placed at their pins, as the releases' flow does,
+and ``views-timing`` with and without driving cells is run on its views. That
+miss stays listed on the grade.
+
+Scan, reset and lane clocks
+---------------------------
+
+* Scan. Every new gate has its test enable on ``scan_en``
+  (``flow/gate_test_enable.tcl`` moves it off the tie cell that synthesis
+  gives it, and stops the stage if a gate is left). In shift mode every gate
+  is then open and the chains shift through it. The scan flush check runs on
+  the revision with its chain lengths, and its failing twin runs with one
+  gate's test enable tied low.
+* Reset. Reset, boot and the reset synchronizers do not change. The
+  synthesis copy of the constraints changes only what synthesis reads: the
+  layout and sign-off time the reset ports as before.
+* Registers without a gate. The lane capture registers take both edges of
+  their lane clock; the synchronizers must stay plain two-flop stages for the
+  crossing check; the lane grant registers are moved onto their lane's capture
+  branch after the tree, and an inferred gate in front of them would then
+  drive nothing and be removed, which would leave the grant bits loading
+  every lane cycle. All three are excluded by name in ``tools/synth_gating.tcl``.
+  The four grant bits of each lane would have saved about 0.07 mW in all.
+* Enable timing. A gate's enable is timed at the gate's clock pin, which lies
+  earlier in the tree than its registers' pins. Sign-off's clock gating check
+  gives the enable slack, and the run record gives it by class.
+
+Equivalence
+-----------
+
+The final netlist is proven equal to the revision's RTL by the equivalence
+tool with the hints that synthesis writes for its clock gates. While lever 2
+is not taken, the revision's RTL is release 1.2's RTL, and no proof against
+release 1.2 is needed. CI runs the same proof on the placed netlist.
+
+What the power check leaves out
+-------------------------------
+
+Sign-off's power check simulates without cell delays, so glitch power is not
+counted. It runs functional mode at the typical corner alone: the slow and
+fast corners and shift mode have no power figure. Clock gating cuts none of
+the shift-mode clock power, because scan enable opens every gate.
