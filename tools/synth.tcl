@@ -33,9 +33,21 @@ set_keep_hierarchy sync_2ff* reset_sync* lane_capture*
 
 set_thread_count $::env(SYNTH_THREADS)
 
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Clock gating, for the low-power revision only (SYNTH_CLOCK_GATING set).
+# Without it the script reads the constraints as they are and infers no gate.
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""}]
+if {$gating} {
+    source [file join [file dirname [info script]] synth_gating.tcl]
+    read_sdc -read_dir /opt/signoff [gating_constraints $::env(SYNTH_SDC) $reports/synth_gating.sdc]
+    gating_setup
+} else {
+    read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+}
 
 synthesize -stages $reports/stages
+if {$gating} {
+    write_hints $reports/hints
+}
 
 # results
 write_netlist -flat -paths $netlist

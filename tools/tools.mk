@@ -20,6 +20,7 @@ define SYNTHESIZE
 	SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
 	SYNTH_THREADS=$(FLOW_NUM_CORES) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
 	$(SYNTH_EXE) tools/synth.tcl > $(dir $(SYNTH_NETLIST))synth.log 2>&1 || (tail -20 $(dir $(SYNTH_NETLIST))synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(dir $(SYNTH_NETLIST))synth.log || true
 endef
@@ -70,6 +71,9 @@ PNR_SHELL = $(PNR_EXE) -exit -no_init -threads $(FLOW_NUM_CORES)
 EQUIV_DIR = $(realpath build)/equivalence
 EQUIV_CLOCKS = core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk
 EQUIV_BUDGET_S = 1800
+# the stages of synthesis, or with clock gating the folder of its hints,
+# which holds the stages too
+EQUIV_HINTS ?= $(SYNTH_REPORTS)/stages
 
 define EQUIVALENCE
 	rm -rf $(EQUIV_DIR)
@@ -91,7 +95,7 @@ define EQUIVALENCE
 	  echo "golden_x: free"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['$(realpath $(SYNTH_REPORTS))/stages']"; \
+	  echo "hints: ['$(realpath $(EQUIV_HINTS))']"; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "threads: $(FLOW_NUM_CORES)"; \
 	  echo "report_json: report.json"; \
