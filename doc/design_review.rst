@@ -7,7 +7,10 @@ plan), with its severity, its fix and the test or run that covers it now. Rows
 W1 to W5 are weaknesses found since, in verification, rows M1 to M6 the
 counterexamples of the protocol models, rows V1 to V12 the faults that the
 review of the release 1.1 change (W5) showed, and rows L1 to L11 those that
-the review of the release 1.2 change (V4 and V5) and its testbench showed. Test runs are named as
+the review of the release 1.2 change (V4 and V5) and its testbench showed.
+Rows P1 to P5 are the faults that the review of the low-power revision's
+plan (release 1.4) showed, and rows Q1 onwards those of the second review of
+that plan, after its scripts were written. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -691,3 +694,164 @@ names in ``model/``, and the project's checks by their make targets.
        after the early ``idle`` a die sends its backlog in 64-event bursts,
        each on a new request, and events held over 1,024 us are stamped an
        epoch late.
+   * - P1
+     - The lane grant registers load only on a new grant, so inferred
+       gating gives them a clock gate. The grant branch stage then moves their
+       clock pins onto the lane's capture branch, the tree's clean-up removes
+       the gate that now drives nothing, and the grant bits load every lane
+       cycle with no hold of their value. The equivalence run of CI proves
+       the placed netlist, before that stage, so only the full sign-off would
+       show it.
+     - serious
+     - The lane grant registers are left out of gating by name, with the
+       lane capture registers and the synchronizers (``tools/synth_gating.tcl``).
+     - sign-off ``equiv``, ``rtl`` and ``gatesim`` on the revision's final
+       netlist; the twelve runs of the testbench, whose die models check
+       every grant they receive; ``lp-equivalence`` on the final netlist
+   * - P2
+     - The tree was bounded only by slew and skew. The fanout limit of 8
+       binds clock nets and gate outputs too, and ``core_clk`` insertion must
+       stay within 3.0 ns, which a few cells have moved by 0.6 ns before. About
+       760 tree cells already sit behind gates that pass under 7% of the
+       cycles, so trimming them saves almost nothing.
+     - serious
+     - Every tree bound is stated in the plan (fanout 8, 150 ps slew, 0.6 ns
+       skew, 3.0 ns insertion, lane spread and port skew 0.5 ns), and the
+       tree's saving is estimated from the cells above the gates and on
+       ungated leaves.
+     - ``core-skew``, ``lane-timing``, ``clock-paths``; sign-off
+       ``electrical`` and ``clocks``; ``make clock-levels``
+   * - P3
+     - The fallback for a missed power goal, a pending row, cannot pass the
+       release bars, which allow nothing open, while the release asks for
+       SIGNOFF PASS under those bars on all five configurations.
+     - serious
+     - If the goal is still missed after three well-founded attempts, the
+       revision runs without the release bars, ends OPEN on that one row, and
+       the README says that it is not signed off.
+     - release record (run record *Release 1.4*)
+   * - P4
+     - Repairing shift-mode hold at global route alone leaves most of the
+       ECO's hold buffers. In the grade the ECO's functional repair added
+       1,631 buffers for 201 endpoints under the margin, and 88% of all its
+       buffers went to endpoints already within 0.06 ns above their margin,
+       after routing had moved the fast-corner clocks 30 to 40 ps earlier.
+     - moderate
+     - Every hold repair of the revision mends only the endpoints under its
+       margin, and the repair at global route covers shift mode and aims
+       above the ECO's margins (plan, section "Hold buffers").
+     - hold cell record of the revision against release 1.2
+       (``make hold-cells-lp``)
+   * - P5
+     - The power figure averages the whole workload run, 17% of which is
+       reset, start-up and drain, where gating saves almost everything. A
+       run-average goal overstates the sustained saving that a chip budgets.
+     - moderate
+     - The specification's limits set the power window to 20,000 to
+       145,000 ns of the workload run. Release 1.2 reads 40.38 mW there
+       (38.94 mW over the run), and the goal is 32.0 mW.
+     - sign-off ``power`` and ``goals`` on the revision; ``make power-groups-lp``
+   * - Q1
+     - The plan counted the clock pin load of a register twice: half of
+       2.94 fF times 1.44 V squared for each of 275 million transitions a
+       second is 0.58 uW, not 1.16 uW. For the 2,242 gated bits the load is
+       1.30 mW, not 2.60 mW, and the whole block's pin load is 2.11 mW.
+     - moderate
+     - The plan's estimate uses 0.58 uW a register and checks the sum against
+       the block's 2.11 mW.
+     - ``make power-groups-lp``; sign-off ``power``
+   * - Q2
+     - The plan took a 10% enable rate for the inferred gates. In the first
+       layout they passed 13.3% of the cycles, weighted by registers, and
+       some passed 39% to 76%. That layout read 32.05 mW against the goal of
+       32.0 mW, 8.3 mW less than release 1.2 where the plan expected 13.9 mW.
+     - serious
+     - The estimate takes each gate's enable rate from the workload run in
+       the goal's window (14.2% on 2,242 bits), counts no tree saving, and
+       states the room left under the goal (3.0 mW). Synthesis now also
+       gates the 373 bits whose enables come from the flush synchronizers,
+       which the first layout left ungated.
+     - sign-off ``power`` and ``goals``; ``make power-groups-lp``
+   * - Q3
+     - Eight bits behind a gate do not stop the tree there: the tree builder
+       put two inverters behind each inferred gate, the tree grew from 2,826
+       to 3,514 cells, and ``core_clk`` insertion rose from 2.735 ns to
+       2.868 ns on the first layout and to 3.197 ns on the second, over the
+       3.0 ns bound, while the plan changed no tree setting.
+     - serious
+     - The cells behind the gates are counted in the estimate, and the tree
+       hook gives the tree builder a slew aim of 0.125 ns at the slow corner
+       (``flow/lp_clock_prepare.tcl``), which took its latency estimate from
+       2.56 to 2.73 ns down to 2.12 to 2.27 ns on the same placement.
+     - ``core-skew``, ``clock-paths``, ``make clock-levels``; sign-off
+       ``clocks``
+   * - Q4
+     - An allowance of 0.04 ns on the repairs after the tree buffers every
+       endpoint within it, 2,092 functional and 4,933 shift endpoints by the
+       hold record. The second layout took 3,285 and 3,000 hold buffers
+       there.
+     - moderate
+     - The repairs after the tree keep the releases' margins. Only the
+       repair at global route aims above them, by 0.02 ns, the fall that the
+       grade's hold showed from global to detailed routing.
+     - ``make hold-cells-lp``; sign-off ``slack``
+   * - Q5
+     - The shift-mode repair at global route read the scan constraints with
+       ideal clocks, since the stage does not set ``::clock_tree_built``: it
+       read a hold slack of -2.12 ns and added 840 buffers on that timing.
+     - serious
+     - The hook sets ``::clock_tree_built`` before it reads either file, and
+       reports only hold after the functional constraints are read over the
+       shift ones, as the ECO does.
+     - ``make hold-cells-lp`` (each stage's count against its log); sign-off
+       ``slack``
+   * - Q6
+     - Nothing showed that the ECO repaired only missed endpoints, and the
+       repair option was also added to setup-only calls.
+     - moderate
+     - The option goes only to calls that repair hold, each stage's log
+       names the setting, and the hold record counts each stage's cells
+       against the count in its log.
+     - ``make hold-cells-lp``
+   * - Q7
+     - The gate test-enable hook moved all 473 gates, the RTL's among them,
+       onto the ``scan_en`` port net, round the port buffer, so the pin drove
+       five cells up to 555 um away, the same kind of wire that the grade's
+       ``views-timing`` miss came from.
+     - moderate
+     - The hook moves only the gates whose test enable is tied, and
+       ``flow/port_buffers.tcl`` gives every input port but the clocks one
+       buffer beside its pin before legalization and keeps the port nets
+       from later repairs.
+     - ``make lp-port-buffers`` and its failing case on release 1.2's layout;
+       ``check-views``, ``views-timing``
+   * - Q8
+     - Equivalence holds ``scan_en`` at 0, so a gate whose test enable is
+       left tied proves equal, and no check had a gate twin.
+     - moderate
+     - ``make lp-scan-gate-bad`` ties the test enable of one inferred gate
+       low on the final netlist; the flush must fail, and did on chain 7.
+     - ``scan-flush``, ``make lp-scan-gate-bad``
+   * - Q9
+     - A lane's flush is asserted at once by its lane reset through the
+       flush synchronizer and enables much of the burst decoder. With the
+       synthesis copy of the constraints, those enables drive clock gates: a
+       lane reset that falls just before a ``core_clk`` edge changes a gate's
+       enable while its latch closes, and can give up to eight registers a
+       short clock pulse. Layout and sign-off see that path only under the
+       reset port's ``set_max_delay`` and ``set_false_path -hold``.
+     - moderate
+     - Open. The same change reaches the multiplexers of the same registers
+       in release 1.2. The flush stays asserted until two ``core_clk`` edges
+       after the reset's release, so registers that it loads are loaded again
+       on clean edges, and the ones that it stops hold words of the burst
+       that the flush discards. This reasoning is not checked by a run.
+     - not covered by a timing check; the ``resets`` run of the testbench
+       on the RTL, without delays
+   * - Q10
+     - The plan gave about 760 tree cells behind the RTL's gates and under 7%
+       for the lane FIFO gates; release 1.2 has 1,711, and those gates pass
+       8.15% of the cycles in the window.
+     - minor
+     - The plan quotes the window's figures.
+     - ``make clock-levels``, ``make power-groups-lp``

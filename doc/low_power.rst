@@ -60,10 +60,10 @@ have an enable in the RTL. The rest load every cycle, and most of them hold the
 same value from one cycle to the next.
 
 An ungated ``core_clk`` register costs two clock transitions a cycle at
-21.51 fJ each, or 5.92 uW at 137.5 MHz, plus 1.16 uW for its clock pin's load
-(half of 2.94 fF times 1.2 V squared, twice a cycle) in the tree's switching.
-That is 7.1 uW a register, or 25 mW for 3,599 registers if all were always
-clocked.
+21.51 fJ each, or 5.92 uW at 137.5 MHz, plus 0.58 uW for its clock pin's load
+(half of 2.94 fF times 1.2 V squared, for each of 275 million transitions a
+second) in the tree's switching. That is 6.5 uW a register. The pin load of
+all 9,028 register clock pins comes to 2.11 mW in the window, which agrees.
 
 Lever 1: clock gates on register enables
 ----------------------------------------
@@ -77,7 +77,7 @@ synthesis settings:
   gate then lies beside its registers, and the tree below it stops with it;
 * at least 2 bits behind one gate, the smallest group that pays. A gate draws
   2.2 uW in the window (0.283 mW for the RTL's 127 gates) and loads the tree
-  with one clock pin (about 1.2 uW), against 7.1 uW for each register it
+  with one clock pin (about 0.6 uW), against 6.5 uW for each register it
   stops. Two registers enabled in under half of the cycles already save more
   than the gate costs;
 * no gate for the three kinds of register named under *Scan, reset and lane
@@ -95,12 +95,18 @@ synthesis puts 2,242 bits behind 346 gates, leaves 167 bits in sets too small
 to pay, and none for want of timing.
 
 Estimate. The 2,242 bits draw 13.11 mW at their clock pins in release 1.2's
-window, and their pin load is 2.60 mW more in the tree. Their outputs change in
-1.9% of the cycles on average, which bounds their enable rate from below. At
-an enable rate of 10% they keep a tenth of that, which saves 14.1 mW. The 346
-gates cost about 1.2 mW. The tree loses about 240 leaf buffers that drove
-these registers and gains 346 gate sinks, which is estimated at 1.0 mW less.
-The estimate for lever 1 is 13.9 mW, from 40.4 to 26.5 mW.
+window, and their pin load is 1.30 mW more in the tree. Their outputs change
+in 1.9% of the cycles on average, which only bounds their enable rate from
+below. The enable rate is the share of cycles in which a gate passes the
+clock, read from the workload run of the revision's netlist in the goal's
+window: 14.2%, weighted by registers (the burst decoder's sets 15%, the
+writers' 12%, the merge's 18%, the slot lanes' 44%). The registers then keep
+14.2% of their 14.41 mW, which saves 12.4 mW. The 346 gates cost 2.2 uW each
+and 0.6 uW of pin load, about 1.0 mW. The tree loses the leaf buffers that
+drove these registers, but gains the two cells that the tree builder puts
+behind every gate for its drive and balance, so no saving is counted for
+the tree. The estimate for lever 1 is 11.4 mW, from 40.4 to 29.0 mW, which
+leaves 3.0 mW under the goal.
 
 Lever 2: registers that load every cycle
 ----------------------------------------
@@ -140,13 +146,22 @@ lane port skew               0.5 ns
 ===========================  ==========================================
 
 The run record *Core clock insertion delay* shows that a few cells can move
-insertion by 0.6 ns, and release 1.2 is 0.265 ns under the limit, so no tree
-setting changes. About 760 tree cells of release 1.2 sit behind the RTL's
-gates, which pass under 7% of the cycles (the write buffer and prefetch gates
-under 3%), so trimming them would save almost nothing. The saving comes from
-the cells above the gates and on ungated leaves: lever 1 moves 2,242 register
-pins behind gates, and the leaf buffers that drove them go with them (the
-estimate is in lever 1). The tree is counted by level and by clock, with the
+insertion by 0.6 ns, and release 1.2 is 0.265 ns under the limit. The
+inferred gates make that room smaller: every gate must be reached earlier
+than its registers by its own delay and the two cells behind it, and the
+tree builder balances the rest of the tree against them. Without a slew aim
+the tree builder drives the trunks with slow, lightly driven stages, and on
+the revision's placement it estimated 2.56 to 2.73 ns of latency, which came
+to 3.12 ns routed. The revision's tree hook therefore gives it an aim of
+0.125 ns at the slow corner (``CLOCK_MAX_SLEW`` in ``flow/lp_settings.mk``,
+under sign-off's 150 ps at the typical corner), with which it estimated 2.12
+to 2.27 ns from 12 more cells.
+
+In release 1.2, 1,711 tree cells sit behind the RTL's gates, which pass 2.2%
+of the cycles in the window (the lane FIFO gates 8.2%), so trimming them
+would save almost nothing. The saving comes from the cells above the gates
+and on ungated leaves: 1,115 cells there toggle every cycle and draw
+11.8 mW. Lever 1 takes 2,242 register pins off those leaves. The tree is counted by level and by clock, with the
 sinks and the wire below each cell and the cells that toggle, before and after
 (``make clock-levels``).
 
@@ -166,16 +181,20 @@ The revision's flow follows the cause:
 
 * every hold repair mends only the endpoints under its margin
   (``tools/hold_repair.tcl``);
-* the repairs after the tree and at global route aim 0.04 ns above the ECO's
-  margins (``ROUTE_HOLD_ALLOWANCE`` in ``flow/lp_settings.mk``), which covers
-  routing's clock shift;
-* the repair at global route covers shift mode as well
-  (``flow/lp_route_layers.tcl``);
+* the repairs after the tree keep the releases' margins of 0.11 ns and
+  0.13 ns. An allowance there would buffer every endpoint within it, and the
+  record counts 2,092 functional and 4,933 shift endpoints within 0.04 ns
+  above the margins after the tree;
+* the repair at global route covers shift mode as well, and aims 0.02 ns
+  above the margins (``ROUTE_HOLD_ALLOWANCE`` in ``flow/lp_settings.mk``).
+  Most of routing's clock shift is already there on the global routes: the
+  grade's worst fast-corner hold fell by 12 ps from global to detailed
+  routing (``flow/lp_route_layers.tcl``);
 * the ECO repairs at the releases' margins of 0.11 ns and 0.13 ns.
 
 Release 1.2 has 5,511 hold cells (44,108 um2) drawing 0.19 mW in the window.
-The estimate is about 2,500 fewer cells, which saves little power (about
-0.08 mW) but area and ECO routing. The record counts the revision's hold cells
+The estimate is about 1,000 fewer cells, most of them from the ECO, which
+saves little power but area and ECO routing. The record counts the revision's hold cells
 by class against release 1.2's.
 
 Inputs
@@ -183,10 +202,16 @@ Inputs
 
 Every input port drives one cell beside its pin. The grade's ``views-timing``
 miss at ``scan_in[8]`` (52.7 ps) came from a long wire between the pin and the
-first cell, which the Liberty model lumps into a pin capacitance. The
-revision's port buffers are placed at their pins, as the releases' flow does,
-and ``views-timing`` with and without driving cells is run on its views. That
-miss stays listed on the grade.
+first cell, which the Liberty model lumps into a pin capacitance. In release
+1.2, 24 input ports other than the clocks drive more than one cell or a cell
+more than 60 um from the pin (``ring_in`` and ``ring_update`` over 1 mm).
+Before the legalization of the placement, ``flow/port_buffers.tcl`` moves
+each such port's own buffer to its pin, or puts a new ``buf_4`` there in
+front of all its loads, and keeps the port nets from later repairs. The
+clock ports keep their tree roots. ``make lp-port-buffers`` checks the
+result on the final layout, and ``views-timing`` with and without driving
+cells is run on the revision's views. The grade's miss stays listed on the
+grade.
 
 Scan, reset and lane clocks
 ---------------------------
@@ -210,14 +235,26 @@ Scan, reset and lane clocks
 * Enable timing. A gate's enable is timed at the gate's clock pin, which lies
   earlier in the tree than its registers' pins. Sign-off's clock gating check
   gives the enable slack, and the run record gives it by class.
+* Asynchronous flush. Each lane's flush is asserted at once by its lane
+  reset through the flush synchronizer, and it enables much of the burst
+  decoder, so an enable of an inferred gate can change at any time when a
+  lane reset falls. The same change reaches the multiplexers of the same
+  registers in release 1.2. The flush then stays asserted until two
+  ``core_clk`` edges after the reset's release, so the registers that it
+  loads are loaded again on clean edges, and the ones that it stops hold
+  words of the burst that the flush discards. No timing check covers this
+  path, and it stays listed as open.
 
 Equivalence
 -----------
 
 The final netlist is proven equal to the revision's RTL by the equivalence
 tool with the hints that synthesis writes for its clock gates. While lever 2
-is not taken, the revision's RTL is release 1.2's RTL, and no proof against
-release 1.2 is needed. CI runs the same proof on the placed netlist.
+is not taken, the revision's RTL is release 1.2's RTL (``make lp-rtl-same``
+compares the two patched copies), and no proof against release 1.2 is
+needed. CI runs the same proof on the placed netlist. Equivalence holds
+``scan_en`` at 0, so it does not see a gate whose test enable is left tied
+low; the scan flush and its gate twin do (``make lp-scan-gate-bad``).
 
 What the power check leaves out
 -------------------------------
