@@ -6,7 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG := signoff/graupel_seq.toml
 
-.PHONY: all ci ci-signoff ci-layout ci-benches lint signoff release signoff-ci signoff-ci-grade signoff-early handoff-views model clean
+.PHONY: all ci ci-signoff ci-layout ci-benches ci-lp lint signoff release signoff-ci signoff-ci-grade signoff-ci-lp \
+	signoff-early handoff-views model clean
 
 all: place
 
@@ -17,8 +18,10 @@ include flow/eco.mk
 include flow/eco_v4.mk
 include flow/grade.mk
 include flow/grade_bench.mk
+include flow/lp.mk
 include tb/bench.mk
 include scripts/power.mk
+include scripts/clock_levels.mk
 -include model/model.mk
 
 RTL_LINT_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -31,17 +34,22 @@ lint:
 
 # Checks on every landing: the testbench of release 1.2 on its patched copy
 # with the limit probe, the credit and flush probe benches, and the 160 MHz
-# grade's lock, design file and benches. The patched sources are made first. The three
-# groups below then run side by side, since they share no folder, each
-# printing its output when it ends.
-CI_GROUPS := ci-signoff ci-layout ci-benches
+# grade's lock, design file and benches, and the low-power revision's lock,
+# design file and bench, with its flow through placement and equivalence of
+# its placed netlist. The patched sources are made first. The four groups
+# below then run side by side, since they share no folder, each printing its
+# output when it ends.
+CI_GROUPS := ci-signoff ci-layout ci-benches ci-lp
 
 ci:
-	$(MAKE) --no-print-directory eco-sources v4-sources grade-sources
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse $(CI_GROUPS)
+	$(MAKE) --no-print-directory eco-sources v4-sources grade-sources lp-sources
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse $(CI_GROUPS)
 
 ci-signoff:
-	$(MAKE) --no-print-directory -j 1 signoff-ci signoff-ci-grade
+	$(MAKE) --no-print-directory -j 1 signoff-ci signoff-ci-grade signoff-ci-lp
+
+ci-lp:
+	$(MAKE) --no-print-directory -j 1 lp-rtl-same lp-equivalence-place
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad signoff-early equivalence
@@ -58,6 +66,10 @@ signoff-ci:
 signoff-ci-grade: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 4 --out build/signoff-ci-grade
 
+# the low-power revision's lock, design file and bench
+signoff-ci-lp: lp-sources
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 4 --out build/signoff-ci-lp
+
 # Project checks that the sign-off command does not make, each a make
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing clock-paths
@@ -73,11 +85,12 @@ SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check
 # against its slack.
 SIGNOFF_FLAGS ?= -j 3
 SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq-w5:$(ECO_CONFIG) graupel_seq-v4:$(V4_CONFIG) \
-	graupel_seq_160:$(GRADE_CONFIG)
+	graupel_seq_160:$(GRADE_CONFIG) graupel_seq_lp:$(LP_CONFIG)
 
 signoff:
-	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/grade160 build/signoff
-	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff grade-gds grade-handoff
+	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/grade160 build/lp build/signoff
+	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff grade-gds grade-handoff \
+		lp-gds lp-handoff
 	mkdir -p build/signoff
 	for run in $(SIGNOFF_RUNS); do \
 		name=$${run%%:*}; \
@@ -91,12 +104,16 @@ signoff:
 		v4-paths || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
 		grade-flush-probe || status=1; \
+	$(MAKE) -k lp-checks lp-scan-gate-bad lp-equivalence lp-paths lp-rtl-same lp-port-buffers lp-port-buffers-bad \
+		lp-picture || status=1; \
 	wait; \
 	$(MAKE) -k views-agreement views-agreement-bad SIGNOFF_TIMING=build/signoff/graupel_seq/timing || status=1; \
 	$(MAKE) -k views-agreement $(ECO_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-w5/timing || status=1; \
 	$(MAKE) -k views-agreement $(V4_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-v4/timing || status=1; \
 	$(MAKE) -k views-agreement $(GRADE_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq_160/timing || status=1; \
+	$(MAKE) -k views-agreement $(LP_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq_lp/timing || status=1; \
 	$(MAKE) -k -j 3 hold-buffers power-groups || status=1; \
+	$(MAKE) -k lp-records || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 		name=$${run%%:*}; \
 		echo "== sign-off of $$name"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff/$$name.log; \

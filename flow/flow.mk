@@ -50,7 +50,11 @@ $(STAMPS)/%.sha: FORCE
 # synthesis, then the flow's netlist and database from it
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+# SYNTH_CLOCK_GATING, set by the low-power revision alone, lets synthesis
+# infer clock gates (tools/synth_gating.tcl).
+SYNTH_CLOCK_GATING ?=
+
+$(STAMPS)/synth.sha: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth_gating.tcl tools/tools.mk
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(SYNTHESIZE)
@@ -79,7 +83,11 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow/outline.tcl flow/floorplan.tcl fl
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_1_floorplan
 
-$(STAMPS)/macros.sha: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/scan_replace.tcl
+# A revision that adds a stage to the macro hook names its scripts in
+# MACROS_EXTRA_INPUTS.
+MACROS_EXTRA_INPUTS ?=
+
+$(STAMPS)/macros.sha: $(FLOW_RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/scan_replace.tcl $(MACROS_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/macros.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-2_2_floorplan_macro
@@ -96,10 +104,12 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/grid.sha
 
 # Placement stages: rough placement and scan stitching, then pins, timing
 # driven placement, repair and legalization. A grade that adds placement
-# bands names their scripts in ROUGH_PLACE_EXTRA_INPUTS.
+# bands names their scripts in ROUGH_PLACE_EXTRA_INPUTS, and a revision
+# with a placement hook of its own names it in PLACE_EXTRA_INPUTS.
 place: $(FLOW_RESULTS)/3_place.odb
 
 ROUGH_PLACE_EXTRA_INPUTS ?=
+PLACE_EXTRA_INPUTS ?=
 
 $(STAMPS)/rough_place.sha: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl flow/scan_stitch.tcl \
 	$(ROUGH_PLACE_EXTRA_INPUTS)
@@ -107,7 +117,8 @@ $(STAMPS)/rough_place.sha: $(FLOW_RESULTS)/2_floorplan.odb flow/capture_band.tcl
 $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/rough_place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_1_place_gp_skip_io
 
-$(STAMPS)/place.sha: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/capture_nudge.tcl flow/placement_saved.tcl
+$(STAMPS)/place.sha: $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb flow/capture_nudge.tcl flow/placement_saved.tcl \
+	$(PLACE_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
@@ -115,24 +126,29 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 
 # Clock trees and the repair after them, hold repair of the shift paths
 # under the scan constraints, then the spare cells. A grade that adds a
-# stage to the tree's hook names its scripts in CTS_EXTRA_INPUTS.
+# stage to the tree's hook names its scripts in CTS_EXTRA_INPUTS, and one
+# with a shift repair of its own names it in SCAN_HOLD_TCL.
 CTS_EXTRA_INPUTS ?=
+SCAN_HOLD_TCL ?= flow/scan_hold.tcl
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(STAMPS)/cts.sha: $(FLOW_RESULTS)/3_place.odb flow/clock_prepare.tcl flow/clock_finish.tcl flow/scan_hold.tcl \
-	flow/spare_cells.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk $(CTS_EXTRA_INPUTS)
+	$(SCAN_HOLD_TCL) flow/spare_cells.tcl $(FUNC_SDC) $(SCAN_SDC) flow/config.mk $(CTS_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-4_1_cts
-	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/scan_hold.tcl) RUN_LOG_NAME_STEM=4_2_scan_hold
+	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath $(SCAN_HOLD_TCL)) RUN_LOG_NAME_STEM=4_2_scan_hold
 	$(ORFS) $(ORFS_KEEP_SYNTH) run RUN_SCRIPT=$(abspath flow/spare_cells.tcl) RUN_LOG_NAME_STEM=4_3_spare_cells
 	cp $(FLOW_RESULTS)/4_3_spare_cells.odb $@
 
 # Global route, with timing repair on its wires; it must end without
-# overflow, or detailed routing is not started.
+# overflow, or detailed routing is not started. A revision with a hook of
+# its own names its scripts in GRT_EXTRA_INPUTS.
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
-$(STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_layers.tcl flow/config.mk
+GRT_EXTRA_INPUTS ?=
+
+$(STAMPS)/grt.sha: $(FLOW_RESULTS)/4_cts.odb flow/route_layers.tcl flow/config.mk $(GRT_EXTRA_INPUTS)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(ORFS) $(ORFS_KEEP_SYNTH) do-5_1_grt

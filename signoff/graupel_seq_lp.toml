@@ -1,0 +1,74 @@
+include = ["signoff/graupel_seq_lp.limits.toml", "signoff/graupel_seq.common.toml"]
+name = "graupel_seq_lp"
+
+# Release 1.4, the low-power revision: the release 1.2 RTL at 137.5 MHz
+# with clock gates on the register enables, laid out again from synthesis.
+# The RTL and the testbench are the copy that make patches with the 1.1,
+# 1.2 and revision patches (eco/lp); its design file is release 1.2's.
+design = "build/lp/src/design.json"
+
+[vars]
+core_period = "7.2727"
+
+[files]
+synth = "build/lp/flow/synth/graupel_seq.v"
+def = "build/lp/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
+gds = "build/lp/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
+
+# The revision drops into the chip floorplan made for release 1.2.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/graupel_seq/eco_v4/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power revision is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2; cells, placement and wiring are laid out afresh"
+
+# The review faults that the releases plant, each caught by the twelve runs
+[[fault]]
+# S1: the write buffer behind the held event overflows in the storm
+patch = "tests/cases/faults/lp_s1_full_bank_holds_window.patch"
+fails = "bench:run/test=storm"
+
+[[fault]]
+# S2: events are extended with the wrong upper bits across the wrap
+patch = "tests/cases/faults/lp_s2_timebase_not_aligned.patch"
+fails = "bench:run/test=epoch"
+
+[[fault]]
+# S3: a window starts in the 13.5 us stall while its bank is undrained
+patch = "tests/cases/faults/lp_s3_window_starts_undrained.patch"
+fails = "bench:run/test=directed"
+
+[[fault]]
+# S4: a burst cut by a lane reset is committed with the lane's next burst
+patch = "tests/cases/faults/lp_s4_flush_keeps_cut_burst.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# S5: the bad first burst across the epoch change leaves its events in the wrong epoch
+patch = "tests/cases/faults/lp_s5_rollback_keeps_time_high.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# M2: the first grant after a core reset is an event grant, not an idle grant
+patch = "tests/cases/faults/lp_m2_no_idle_after_core_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# M3: a request kept through a pause is answered ahead of the die's next one
+patch = "tests/cases/faults/lp_m3_request_kept_through_pause.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+# W5: the release 1.1 change taken back, so a request that crosses an event grant is kept
+patch = "tests/cases/faults/lp_w5_crossing_request_kept.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V4: the wait ends at the 900th tick again, so a grant can reach the die after its own limit
+patch = "tests/cases/faults/lp_v4_wait_ends_at_900.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V5: the idle is no longer held after a wait's end, so a grant can follow the die's limit
+patch = "tests/cases/faults/lp_v5_idle_not_held.patch"
+fails = "bench:run/test=crossing"
+
