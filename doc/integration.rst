@@ -16,6 +16,8 @@ ends the block's 900 us limit before the die's (V4 and V5, see `Release
 that drops into the same place of the chip (see `160 MHz grade`_). Release
 1.3.1 issues the hand-off views of every release again, extracted as
 sign-off extracts them (see `Hand-off views`_), with the same layouts.
+Release 1.4 adds the low-power revision of the 137.5 MHz part, which drops
+into the place of release 1.2 (see `Low-power revision`_).
 Every figure below that was measured on the layout comes from the release
 1.2 run (run record *Release 1.2*), and every clock and view figure from the
 release 1.3.1 run (run record *Release 1.3.1*), unless it names another run
@@ -23,6 +25,106 @@ or the grade; where release 1.0 or 1.1 is named, the figure is the same on
 those layouts.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+Low-power revision
+------------------
+
+Release 1.4 is the release 1.2 design at 137.5 MHz with clock gates on the
+register enables, laid out again from synthesis (run record *Low-power
+revision, layout and power*). Its RTL is release 1.2's, so its function,
+registers, packets and configuration are release 1.2's. Its outline, pins,
+pin order, macro places and power grid are those of release 1.2, so it drops
+into the same place of the chip floorplan with the same bond and supply
+connections. Its hand-off views are written by ``make lp-handoff`` into
+``build/lp/handoff/``, with the same files as release 1.2 and the same
+checks, and its module is still named ``graupel_seq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - release 1.2
+     - low-power revision
+     - note
+   * - pins, pin places, outline
+     - 2,241.02 x 1,400.64 um
+     - the same
+     - sign-off's frozen check against release 1.2's DEF
+   * - clocks, resets, port budgets
+     - 137.5 MHz core
+     - the same
+     - the same constraints
+   * - scan chains
+     - 180, 180, 180, 180, 100, 2,052 x 4 flops
+     - the same lengths, stitched anew
+     - regenerate the patterns from ``3_scan_chains.tsv``
+   * - clock gates
+     - 127
+     - 473
+     - every gate opens under ``scan_en``
+   * - power, goal's window, typical
+     - 40.38 mW
+     - 28.23 mW
+     - sign-off's power check, 20 to 145 us of the workload
+   * - ``core_clk`` insertion, slow
+     - 2.546 ns
+     - 2.660 ns
+     - ``core-skew``; skew 0.537 ns against 0.6 ns
+
+What changes for you is the power and the scan patterns. The revision draws
+28.23 mW in the sustained traffic of the workload (20 to 145 us), against
+40.38 mW for release 1.2, in functional mode at the typical corner. The
+table below gives it by group. Most of the saving is the clock of the 2,242
+register bits that now stand behind 346 gates, which pass 14% of the
+cycles, and the clock tree that no longer drives them. Budget the supply for
+the revision's figure in functional mode only: in shift mode every gate is
+open, and no corner but the typical one has a power figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Group, goal's window
+     - release 1.2 mW
+     - revision mW
+   * - clock tree buffers and inverters
+     - 12.267
+     - 8.563
+   * - clock gates
+     - 0.283
+     - 1.349
+   * - registers
+     - 22.300
+     - 13.364
+   * - SRAMs
+     - 2.450
+     - 2.448
+   * - logic
+     - 2.891
+     - 2.315
+   * - hold buffers
+     - 0.189
+     - 0.189
+   * - total
+     - 40.379
+     - 28.227
+
+Over the whole workload run, reset, start-up and drain included, release
+1.2 reads 38.94 mW (run record *Release 1.2*) and the revision
+LP_RUN_POWER mW (``make lp-records``).
+
+The scan chains keep release 1.2's nine chains, lengths and ports, and every
+new gate opens in shift mode, so the test program's shift and capture
+settings stay. The flops were stitched anew by place, so the order of the
+flops on each chain differs from release 1.2: generate the patterns from the
+revision's chain record (``3_scan_chains.tsv`` in the revision's reports).
+
+The reset and boot sequence is unchanged: the same reset ports and
+synchronizers, the same release order, and the same configuration ring
+load at boot, with ``ROW_TIME`` at its reset value of 1,591 cycles. The
+testbench's figures on the revision's RTL are release 1.2's (505.0 events
+per 1,000 cycles, ``row_cycles`` 1590.8, turnaround 102.5 ns).
 
 160 MHz grade
 -------------
@@ -510,14 +612,16 @@ Hand-off views
 ``build/eco/v4/handoff/``, ``make eco-handoff`` those of release 1.1 into
 ``build/eco/w5/handoff/``, ``make handoff`` those of release 1.0 into
 ``build/handoff/``, and ``make grade-handoff`` those of the 160 MHz grade
-into ``build/grade160/handoff/``. ``make signoff`` and ``make release``
-write all four after a clean build. Each text view opens with a comment
+into ``build/grade160/handoff/``, and ``make lp-handoff`` those of the
+low-power revision into ``build/lp/handoff/``. ``make signoff`` and ``make
+release`` write all five after a clean build. Each text view opens with a comment
 line that names the commit and the time of the flow run that wrote the
 routed database, and ``graupel_seq.manifest`` lists every view with its size
 and sha256. The release record *Release 1.3* quotes the manifests. For a
 137.5 MHz part use the release 1.2 set: its netlist holds both changes and
 the longer scan chains, and its GDS is the one to tape out. For a 160 MHz
-part use the grade's set.
+part use the grade's set, and for the low-power 137.5 MHz part the
+revision's.
 
 .. list-table::
    :header-rows: 1

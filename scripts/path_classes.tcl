@@ -3,6 +3,8 @@
 # classes: name, start pattern, end pattern, matched against the full
 # names of the start and end pins or ports
 set classes {
+    {"inferred gate enables"   *                                      {clockgate*/GATE}}
+    {"RTL gate enables"        *                                      {*.u_cell/GATE}}
     {"capture register shift"  *                                      {*u_bank_control.read_word*/SCD}}
     {"capture register shift"  *                                      {*u_row_reader.captured_data*/SCD}}
     {"bank read"               {*.u_bank.u_macro/*}                    *}

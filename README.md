@@ -293,7 +293,7 @@ room for about 15 GB before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side: lock, design, testbench, coverage and mutants under the sign-off command, then the grade's lock, design file and testbench; synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the credit bench and the flush probe bench with their failing cases, the twelve runs of the release 1.2 testbench on its patched copy and the limit probe with its failing case, and the grade's credit bench, limit probe and flush probe with their failing cases |
+| `make ci` | the test command, in four groups side by side: lock, design, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the credit bench and the flush probe bench with their failing cases, the twelve runs of the release 1.2 testbench on its patched copy and the limit probe with its failing case, and the grade's credit bench, limit probe and flush probe with their failing cases; the low-power revision's RTL against release 1.2's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
 | `make bench`, `make bench-credit` | the eleven testbench runs of release 1.0 alone, or with the credit probe |
 | `make place`, `make gds` | the flow to placement or to the release 1.0 layout |
 | `make eco-sources`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/w5/src`, and its twelve testbench runs |
@@ -304,7 +304,7 @@ room for about 15 GB before you start.
 | `make v4-layers`, `make v4-paths`, `make v4-scan-flush-bad` | the layers that differ between the GDS of 1.2 and of 1.1 and 1.0, the worst paths through the change and the new scan links, and the scan flush with one new link left out |
 | `make handoff-views`, `make eco-handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest, in `build/handoff/` (release 1.0) or `build/eco/w5/handoff/` (release 1.1); `make v4-handoff` for release 1.2 |
 | `make eco-layers`, `make eco-paths` | the layers that differ between the two GDS, and the worst paths through the change |
-| `make signoff` | the four layouts from a clean build, their hand-off views, the sign-off command on the four configurations side by side, and the project's own checks on each layout |
+| `make signoff` | the five layouts from a clean build, their hand-off views, the sign-off command on the five configurations side by side, the project's own checks on each layout, and the power, hold and clock tree records of the low-power revision |
 | `make release` | the same under the sign-off command's release bars |
 | `make extra-rules`, `make v4-extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles, or on the release 1.2 GDS, on eight threads (hours; by hand) |
 | `make extra-rules-strips`, `make v4-extra-rules-strips` | the same deck without tiles on strips around the tile borders of release 1.1 or 1.2 (about 20 minutes; by hand) |
@@ -320,6 +320,11 @@ room for about 15 GB before you start.
 | `make grade-limit-probe`, `make grade-limit-probe-bad`, `make grade-resets-seed8` | the grade's limit cases with the probe and their failing case, and the `resets` run with seed 8, which judged the grade's S4 fault in release 1.3 |
 | `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, with the release 1.2 die and pins, and its hand-off views in `build/grade160/handoff/` |
 | `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class in both modes at both corners on sign-off's resistance and capacitance, and its layout picture |
+| `make lp-sources`, `make lp-gds`, `make lp-handoff` | the low-power revision's copy of the RTL and testbench in `build/lp/src` (release 1.2's, with the patches in `eco/lp`, none so far), its flow from synthesis with clock gates to GDS in `build/lp/flow` on the release 1.2 die and pins, and its hand-off views in `build/lp/handoff/` |
+| `make lp-checks`, `make lp-equivalence`, `make lp-paths`, `make lp-picture` | the project's checks on the revision's layout, equivalence of its final netlist with its RTL with the clock gates' hints, its worst paths by class in both modes at both corners, and its layout picture |
+| `make lp-scan-gate-bad`, `make lp-port-buffers`, `make lp-port-buffers-bad`, `make lp-rtl-same` | the scan flush with one inferred gate's test enable tied low, which must fail; one buffer beside every input pin of the revision, and the same check on release 1.2's layout, which must fail; the revision's RTL against release 1.2's |
+| `make lp-records` | sign-off's power check on release 1.2 in the goal's window and on the revision over the whole run, then `make power-groups-lp`, `make hold-cells-lp` and `make clock-levels` with their failing cases |
+| `make lp-extra-rules`, `make lp-extra-rules-strips`, `make lp-tile-markers` | the kit's extra DRC rules on the revision's GDS in tiles (two hours), on strips around the tile borders, and the tiled run's markers by border |
 | `make grade-grt`, `make grade-timing`, `make grade-offset` | the grade's stages through global route, its worst paths by class there, and the later capture clock tried on a copy of its clock-tree database |
 
 The design is flat, with one level, so flat timing across a hierarchy does not
