@@ -46,10 +46,10 @@ ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse $(CI_GROUPS)
 
 ci-signoff:
-	$(MAKE) --no-print-directory -j 1 signoff-ci signoff-ci-grade signoff-ci-lp
+	$(MAKE) --no-print-directory -j 1 signoff-ci signoff-ci-grade
 
 ci-lp:
-	$(MAKE) --no-print-directory -j 1 lp-rtl-same lp-equivalence-place
+	$(MAKE) --no-print-directory -j 1 signoff-ci-lp lp-rtl-same lp-equivalence-place
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad signoff-early equivalence

@@ -112,7 +112,7 @@ open, and no corner but the typical one has a power figure.
 
 Over the whole workload run, reset, start-up and drain included, release
 1.2 reads 38.94 mW (run record *Release 1.2*) and the revision
-LP_RUN_POWER mW (``make lp-records``).
+26.41 mW (``make lp-records``).
 
 The scan chains keep release 1.2's nine chains, lengths and ports, and every
 new gate opens in shift mode, so the test program's shift and capture

@@ -63,3 +63,19 @@ graupel_seq_160,setup_slack_ns,0.159878
 graupel_seq_160,synth_cells,26498
 graupel_seq_160,timed_endpoints,45667
 graupel_seq_160,wire_length_um,3.22527e+06
+graupel_seq_lp,bench_events_per_kcycle,505
+graupel_seq_lp,bench_grant_turnaround_ns,102.5
+graupel_seq_lp,bench_row_cycles,1590.8
+graupel_seq_lp,cell_area_um2,870408
+graupel_seq_lp,core_area_um2,3.09503e+06
+graupel_seq_lp,die_area_um2,3.13886e+06
+graupel_seq_lp,excepted_endpoints,2052
+graupel_seq_lp,exceptions,14
+graupel_seq_lp,hold_slack_ns,0.119725
+graupel_seq_lp,max_delays_ns,57.2727
+graupel_seq_lp,period_ns,7.2727
+graupel_seq_lp,power_mw,28.2274
+graupel_seq_lp,setup_slack_ns,0.864146
+graupel_seq_lp,synth_cells,22906
+graupel_seq_lp,timed_endpoints,46353
+graupel_seq_lp,wire_length_um,3.19836e+06
