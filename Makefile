@@ -84,6 +84,11 @@ SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check
 # Once the command has ended, the hand-off views of each layout are timed
 # against its slack.
 SIGNOFF_FLAGS ?= -j 3
+
+# Sign-off runs at once. Five side by side took the machine's 48 GB, with
+# about 5.5 GB for each run's own process and more for its tools, and one
+# was killed for memory, so the fifth waits for the first to end.
+SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq-w5:$(ECO_CONFIG) graupel_seq-v4:$(V4_CONFIG) \
 	graupel_seq_160:$(GRADE_CONFIG) graupel_seq_lp:$(LP_CONFIG)
 
@@ -92,11 +97,12 @@ signoff:
 	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff grade-gds grade-handoff \
 		lp-gds lp-handoff
 	mkdir -p build/signoff
-	for run in $(SIGNOFF_RUNS); do \
+	( for run in $(SIGNOFF_RUNS); do \
+		while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
 		name=$${run%%:*}; \
 		( signoff run $${run#*:} $(SIGNOFF_FLAGS) --out build/signoff/$$name > build/signoff/$$name.log 2>&1; \
 		  echo $$? > build/signoff/$$name.status ) & \
-	done; \
+	done; wait ) & \
 	status=0; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit bench-flush-probe || status=1; \
 	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad tile-markers-bad || status=1; \
