@@ -59,6 +59,16 @@ release, 03:28       26,387       sign-off       +0.689    0         +0.115    0
 release, 03:28       26,440       sign-off 1.1   +0.689    0         +0.115    0               0      894,281        release-1.3.1.rst
 release, 03:28       26,489       sign-off 1.2   +0.690    0         +0.115    0               0      894,281        release-1.3.1.rst
 release, 03:28       26,498       sign-off 1.3   +0.160    0         +0.131    2 edges (free)  0      896,207        release-1.3.1.rst
+lp run 1, 14:22      22,916       slack, power   +0.713    0         +0.134    -               -      -              lp-layout.rst
+lp run 3, 14:40      22,906       checks, power  -         -         -         -               -      -              lp-layout.rst
+lp run 4, 14:46      22,906       checks         -         -         -         -               -      -              lp-layout.rst
+lp run 5, 15:03      22,906       checks, power  -         -         -         -               -      -              lp-layout.rst
+lp sign-off, 15:51   22,906       sign-off 1.4   +0.864    0         +0.120    -               0      870,410        lp-layout.rst
+release, 15:54       26,387       sign-off       +0.689    0         +0.115    -               0      894,281        release-1.4.rst
+release, 15:54       26,440       sign-off 1.1   +0.689    0         +0.115    -               0      894,281        release-1.4.rst
+release, 15:54       26,489       sign-off 1.2   +0.690    0         +0.115    -               0      894,281        release-1.4.rst
+release, 15:54       26,498       sign-off 1.3   +0.160    0         +0.131    -               0      896,207        release-1.4.rst
+release, 15:54       22,906       sign-off 1.4   +0.864    0         +0.120    -               0      870,410        release-1.4.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -92,6 +102,14 @@ The grade rows from 19:40 are sign-off runs on the grade's full layouts at
 6.25 ns; the first two failed the lane port skew, and the run of 21:17
 passed every check. The release rows of 22:01 are the four configurations
 of one ``make release`` run on a clean clone.
+The rows marked lp (22 December) are the low-power revision's runs from
+synthesis to GDS: run 1 was timed by sign-off's timing and electrical
+checks alone, runs 3 to 5 by the project's checks and sign-off's power check,
+and the sign-off row of 15:51 is the whole ``graupel_seq_lp`` configuration
+with ``--record`` on run 5's layout, rebuilt in ``build/lp`` from the
+committed flow with the same checksums. The release rows of 15:54 are the
+five configurations of one ``make release`` run on a clean clone; its
+release 1.2 run was killed for memory and run again alone from 17:39.
 ``equivalence.rst`` records the equivalence check of the placed netlist.
 
 Generated files
@@ -103,7 +121,13 @@ signoff/graupel_seq_w5.toml --record`` and ``signoff run
 signoff/graupel_seq_v4.toml --record``) and holds the figures of the sign-off
 runs of 04:21 (release 1.0, the same as those of 23:21), 04:54
 (release 1.1, under the name ``graupel_seq-w5``) and 12:50 (release 1.2,
-under the name ``graupel_seq-v4``). ``eco-w5.png`` is drawn by
+under the name ``graupel_seq-v4``), and the sixteen rows of
+``graupel_seq_lp`` come from its run of 15:51 on 22 December.
+``lp-layout.png`` is drawn by ``make lp-picture`` from the revision's final
+DEF. ``lp-power-groups.rst``, ``lp-hold-cells.rst`` and
+``lp-clock-levels.rst`` hold the tables that ``make lp-records`` wrote in
+the release 1.4 run (``scripts/power_groups.py``, ``scripts/hold_cells.py``
+and ``scripts/clock_levels.py``). ``eco-w5.png`` is drawn by
 ``make eco-picture`` from the final DEF of release 1.1, and ``eco-v4.png`` by
 ``make v4-picture`` from that of release 1.2 (run record *ECO V4*). ``layout.png`` is drawn by ``make layout-picture`` from the final DEF, and
 ``placement.png`` by ``make place-picture`` from the placed DEF of the

@@ -14,32 +14,94 @@ CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 The picture shows the routed layout of release 1.0. Releases 1.1 and 1.2
 differ from it only in the wires of their changes
 ([runs/eco-w5.png](runs/eco-w5.png), [runs/eco-v4.png](runs/eco-v4.png)),
-and the 160 MHz grade of release 1.3 is laid out afresh on the same die
-(below).
+and the 160 MHz grade of release 1.3 and the low-power revision of release
+1.4 are laid out afresh on the same die (below).
 
 ## Status
 
-Release 1.3.1 issues the hand-off views of all four layouts again,
-extracted as sign-off extracts, moves the project's clock checks onto the
-same parasitics, and extends the testbench. No layout, constraint or RTL
-changed. `make release` on a clean clone of commit `8263b3b` built the four
-layouts, their hand-off views and the patched copies from the committed
-files in 98 minutes, and the sign-off command gave SIGNOFF PASS under the
-release bars for all four configurations (`signoff/graupel_seq.toml`,
-`signoff/graupel_seq_w5.toml`, `signoff/graupel_seq_v4.toml` and
-`signoff/graupel_seq_160.toml`), in both modes at the slow, typical and fast
-corners. Every layout came out with the same database, DEF and netlist
-checksums as in release 1.3, and GDS files with the same records. Every
-project check passed on each layout but one: the grade's Liberty models
-miss the 50 ps tolerance of `views-timing` with driving cells at
-`scan_in[8]` (52.7 ps), so the target ends with exit 2 (below and
-[runs/release-1.3.1.rst](runs/release-1.3.1.rst)). Every figure below comes
-from that run, its project checks or the testbench runs inside it, unless
-the table names another run. The commits after `8263b3b` change documents
-and run records only. `.ci/run` passed on a clean clone of `8263b3b` with an
-empty `HOME` in 16.5 minutes, while the release run shared the machine.
+Release 1.4 adds the low-power revision of the 137.5 MHz part,
+`graupel_seq_lp`, which drops into the place of release 1.2 and reads
+28.23 mW in the specification's window of the sustained workload against
+40.38 mW for release 1.2 (goal: at most 32.0 mW). `make release` on a clean
+clone of commit `ea61c25` built the five layouts, their hand-off views and
+the patched copies from the committed files, and the sign-off command gave
+SIGNOFF PASS under the release bars for all five configurations
+(`signoff/graupel_seq.toml`, `signoff/graupel_seq_w5.toml`,
+`signoff/graupel_seq_v4.toml`, `signoff/graupel_seq_160.toml` and
+`signoff/graupel_seq_lp.toml`), in both modes at the slow, typical and fast
+corners. Five sign-off runs side by side ran out of memory, and the
+kernel killed the release 1.2 run; that configuration was run again alone
+on the same build under the release bars and passed
+([runs/release-1.4.rst](runs/release-1.4.rst)). `make signoff` now starts
+at most four runs at once, a change that has not been through a whole
+release run. Releases 1.0 to 1.3 came out with the same database, DEF and
+netlist checksums as when built from the release 1.3.1 commit, and GDS
+files with the same records. Every project check passed on each layout but
+the grade's known `views-timing` miss at `scan_in[8]` (52.7 ps, below), so
+the target ends with exit 2. Every figure below comes from that run, its
+project checks or the testbench runs inside it, unless the table names
+another run. The commits after `ea61c25` change documents, run records and
+the sign-off concurrency of `make signoff` only. `.ci/run` passed on a clean
+clone of `ea61c25` with an empty `HOME` in 17.4 minutes, while the release
+run shared the machine.
+
+### Release 1.4, the low-power revision
+
+![Routed layout of the low-power revision](runs/lp-layout.png)
+
+The low-power revision, level `graupel_seq_lp`, is the release 1.2 design at
+137.5 MHz with its clock power recovered, laid out again from synthesis on
+the die, pins, pin order, macro places and power grid of release 1.2
+(`signoff/graupel_seq_lp.toml`, whose `[frozen]` table holds ports, pins,
+pin order and outline to the release 1.2 DEF), so it drops into the same
+place of the chip. Its RTL is release 1.2's: `eco/lp` holds no patch, and
+`make lp-rtl-same` compares the two patched copies. The plan, its estimates
+and its review are in [doc/low_power.rst](doc/low_power.rst) and
+[doc/design_review.rst](doc/design_review.rst) (rows P1 to P5 and Q1 to
+Q10).
+
+- Power: 28.23 mW in the specification's window of the `workload` run
+  (20 to 145 us), against 40.38 mW for release 1.2 and the goal of at most
+  32.0 mW, and 26.41 mW over the whole run against 38.94 mW. Synthesis
+  infers 346 clock gates on 2,242 register bits with an enable, which pass
+  14% of the cycles; 85% of the register clock pins now stand behind a gate
+  (60% in release 1.2). The plan estimated 29.0 mW. By group and lever, with
+  the tree by level and the hold cells by stage, see
+  [runs/lp-layout.rst](runs/lp-layout.rst).
+- Synthesis reads a copy of the functional constraints with the reset ports
+  and `test_mode` as `core_clk` inputs, since synthesis keeps the multiplexer
+  of an enable behind an exception ([tools/README.rst](tools/README.rst)).
+  The lane capture registers, the synchronizers and the lane grant registers
+  get no gate. Every inferred gate's test enable is on `scan_en`; the scan
+  flush passes on the final netlist, and fails with one gate's test enable
+  tied low (`make lp-scan-gate-bad`).
+- Clock tree: the tree builder gets a slew aim of 0.125 ns at the slow
+  corner, without which the tree with the gates missed the 3.0 ns insertion
+  target (3.197 and 3.122 ns on two layouts). `core_clk` insertion is
+  2.660 ns and skew 0.537 ns (targets 3.0 and 0.6 ns).
+- Hold: every repair mends only the endpoints under its margin, and shift
+  mode is repaired at global route. The routed ECO adds 100 hold cells
+  (release 1.2: 3,084); all hold cells come to 5,192 and 43,400 um2 against
+  5,511 and 44,108 um2.
+- Inputs: every input port but the clocks drives one buffer within 50 um of
+  its pin (`make lp-port-buffers`; release 1.2 fails the same check at 20 of
+  59 ports), and `views-timing` passes with and without driving cells.
+- Equivalence: the final netlist is proven equal to its RTL with the clock
+  gates' hints (`make lp-equivalence`); CI proves the placed netlist.
+- The ten review faults S1 to S5, M2, M3, W5, V4 and V5 are planted in the
+  revision's RTL and caught by the twelve runs, and the testbench figures
+  are release 1.2's: 505.0 events per 1,000 cycles, `row_cycles` 1590.8,
+  turnaround 102.5 ns.
 
 ### Release 1.3.1
+
+Release 1.3.1 issued the hand-off views of all four layouts again,
+extracted as sign-off extracts, moved the project's clock checks onto the
+same parasitics, and extended the testbench, with no layout, constraint or
+RTL change. Its release run on a clean clone of commit `8263b3b` took 98
+minutes and gave SIGNOFF PASS under the release bars for the four
+configurations ([runs/release-1.3.1.rst](runs/release-1.3.1.rst)); its
+figures are those of release 1.4's run for the same layouts.
 
 - Views on sign-off's parasitics: every final layout is extracted once
   more from its DEF by the open tool that sign-off extracts with, at the
@@ -177,6 +239,24 @@ Closed in release 1.2:
 
 ### Still open
 
+- The low-power revision's inferred gates take enables that a lane's flush
+  asserts at once, asynchronously, when its lane reset falls; a gate's latch
+  can then close on a changing enable and give up to eight registers a short
+  clock. Release 1.2 has the same change at the multiplexers of the same
+  registers, and the flush is held for two clock edges after the reset's
+  release, but no timing check covers the path (review row Q9, open).
+- The revision's margins are narrower than release 1.2's in three places,
+  all within their limits: the hand-off views read up to 45.5 ps better than
+  sign-off at one lane reset recovery in shift mode (limit 50 ps; release
+  1.2: 19.3 ps), `core_clk` skew is 0.537 ns (limit 0.6 ns; release 1.2:
+  0.490 ns), and the lane port skew 0.433 to 0.451 ns (limit 0.5 ns).
+- The revision has 5,192 hold cells against release 1.2's 5,511: its ECO
+  adds 100 instead of 3,084, but the repairs before routing carry the rest,
+  most of them on scan inputs ([runs/lp-layout.rst](runs/lp-layout.rst)).
+- The power check leaves out glitch power, the slow and fast corners and
+  shift mode, in which every clock gate is open.
+- `make signoff` with at most four sign-off runs at once has not been
+  through a whole release run; the release 1.4 run started five at once.
 - V7 (an `idle` that reads `0000` cuts a request in progress, counted as a CRC
   error) and V11 (a discard of a request that a core reset lost is not
   marked): both need a grant reset value that no grant uses, which a die
@@ -275,6 +355,27 @@ own locked file, which differ only in the period, the setup uncertainty
 | the same with the constraints' driving cells | within 50 ps | within 31.1 ps | 52.7 ps at `scan_in[8]`, missed | `views-timing` |
 | hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +19.3 ps (1.1: +12.2; 1.0: +12.3) | +23.2 ps | `views-agreement` |
 
+The low-power revision (`graupel_seq_lp`) against its own locked limits,
+which are release 1.2's with the power window and goal, from the release
+1.4 run:
+
+| Target | Limit | Low-power revision | Source |
+|---|---|---|---|
+| power, goal's window of `workload`, typical corner | <= 32.0 mW | 28.227 mW (release 1.2: 40.379 mW); whole run 26.41 mW | release run, `goals` |
+| setup slack, `func`, slow corner | >= 0 | +0.864 ns | release run |
+| hold slack, every mode and corner | >= 0 | +0.120 ns (fast corner) | release run |
+| `core_clk` skew and insertion, slow corner | <= 0.6 ns, <= 3.0 ns | 0.537 ns, 2.660 ns | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.433 to 0.451 ns | release run |
+| ports, pins, pin order, outline of release 1.2 | unchanged | unchanged | release run, `frozen` |
+| events per 1,000 cycles, `row_cycles`, turnaround | >= 500, <= 1591.4, <= 160 ns | 505.0, 1590.8, 102.5 ns | testbench `workload` |
+| cells | at most 46,500 | 22,906 synthesized | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | release run |
+| review faults caught | every one | 10 of 10, each by the twelve runs | release run |
+| every input port but the clocks drives one buffer beside its pin | within 50 um | within 43.5 um | `lp-port-buffers` |
+| Liberty model against the block, without and with driving cells | within 20 ps, 50 ps | passes both | `views-timing` |
+| hand-off views against sign-off, optimistic side | within 50 ps | +45.5 ps | `views-agreement` |
+| static IR drop per rail | <= 3% | 0.082% | release run |
+
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`, `views-timing`, `views-agreement`) are measured by scripts in
 [scripts/](scripts/README.rst), which the sign-off command does not replace;
@@ -337,6 +438,8 @@ apply.
 - [doc/interface.rst](doc/interface.rst): ports, lane link, packets,
   registers and resets, as you verify them
 - [doc/units.rst](doc/units.rst): the contracts between units
+- [doc/low_power.rst](doc/low_power.rst): the plan of the low-power
+  revision, with its levers and estimates
 - [doc/design_review.rst](doc/design_review.rst): the review findings, their
   fixes and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
@@ -356,8 +459,13 @@ apply.
   [runs/views-agreement.rst](runs/views-agreement.rst),
   [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst),
   [runs/hold-buffers.rst](runs/hold-buffers.rst),
-  [runs/power-by-group.rst](runs/power-by-group.rst) and
-  [runs/release-1.3.1.rst](runs/release-1.3.1.rst)
+  [runs/power-by-group.rst](runs/power-by-group.rst),
+  [runs/release-1.3.1.rst](runs/release-1.3.1.rst),
+  [runs/lp-layout.rst](runs/lp-layout.rst),
+  [runs/lp-power-groups.rst](runs/lp-power-groups.rst),
+  [runs/lp-hold-cells.rst](runs/lp-hold-cells.rst),
+  [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst) and
+  [runs/release-1.4.rst](runs/release-1.4.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
