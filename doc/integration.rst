@@ -68,7 +68,7 @@ checks, and its module is still named ``graupel_seq``.
      - 28.23 mW
      - sign-off's power check, 20 to 145 us of the workload
    * - ``core_clk`` insertion, slow
-     - 2.546 ns
+     - 2.735 ns
      - 2.660 ns
      - ``core-skew``; skew 0.537 ns against 0.6 ns
 

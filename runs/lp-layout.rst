@@ -194,6 +194,11 @@ its margin of 0.13 ns (1,749 cells, of which 1,502 on scan inputs). Scan
 inputs hold 3,845 of the 5,192 cells. Their power is small either way
 (0.19 mW for all hold cells).
 
+The release 1.4 run rebuilt this layout from a clean clone with the same
+checksums and wrote the full tables again, with the whole-run columns:
+run records *Low-power revision, power by group*, *Low-power revision,
+hold cells* and *Clock trees by level*.
+
 What was not checked
 --------------------
 
