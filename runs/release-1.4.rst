@@ -233,8 +233,27 @@ tiled run to say. The check stays as it is, and the item stays open.
 
 The tiled run (``make lp-extra-rules``, tiles of 500 um with 30 um borders
 on eight threads) started at 17:29, after a first start at 15:09 had been
-killed for memory beside the release run, and had not finished when this
-record was written.
+killed for memory beside the release run, and finished at 19:37 in 127
+minutes (18 GB at the end)::
+
+    2026-12-22 19:37:04 +0000: Memory Usage (18231736K) : KLayout DRC run for maximum ruleSet completed in 7639.91 seconds
+    markers: pSD.d 212
+    markers: 212 in 1 of 272 rules
+
+271 of the 272 rules flag nothing, pSD.e among them, so the strip's pSD.e
+marker at its cut edge has no counterpart in the whole layout.
+``make lp-tile-markers`` puts every pSD.d marker within 1 um of a tile
+border, as on release 1.2 and the grade::
+
+    tile-markers: pSD.d: 102 within 1.0 um of the border at 370.4 um
+    tile-markers: pSD.d: 5 within 1.0 um of the border at 870.4 um
+    tile-markers: pSD.d: 3 within 1.0 um of the border at 1370.4 um
+    tile-markers: pSD.d: 102 within 1.0 um of the border at 1870.4 um
+    PASS tile-markers: all 212 markers lie within 1.0 um of a tile border
+
+The strips show no pSD.d marker, so those markers come from the tiles.
+Nothing in the layout was changed for them. No untiled run of the whole
+die was made.
 
 CI
 --

@@ -259,9 +259,10 @@ Closed in release 1.2:
   through a whole release run; the release 1.4 run started five at once.
 - The kit's extra DRC rules on the revision, run by hand: the untiled strips
   around the tile borders (`make lp-extra-rules-strips`) fail on one pSD.e
-  marker that touches a strip's own cut edge, 20 um from the tile border;
-  the tiled run had not finished when this release was recorded
-  ([runs/release-1.4.rst](runs/release-1.4.rst)).
+  marker that touches a strip's own cut edge, 20 um from the tile border,
+  which the tiled run of the whole layout does not flag. The tiled run
+  flags 212 pSD.d markers, all within 1 um of the tile borders, and 271 of
+  272 rules clean ([runs/release-1.4.rst](runs/release-1.4.rst)).
 - V7 (an `idle` that reads `0000` cuts a request in progress, counted as a CRC
   error) and V11 (a discard of a request that a core reset lost is not
   marked): both need a grant reset value that no grant uses, which a die
