@@ -11,7 +11,7 @@
 GRADE_PERIOD := 6.25
 GRADE_DIR := build/grade160
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(V4_PATCHES) $(sort $(wildcard eco/g160/*.patch))
+GRADE_PATCHES := $(V4_PATCHES) $(sort $(wildcard eco/g160/*.patch)) $(sort $(wildcard eco/r15/*.patch))
 GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
 GRADE_CONFIG := signoff/graupel_seq_160.toml
 GRADE_FLOW := $(GRADE_DIR)/flow

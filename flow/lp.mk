@@ -10,7 +10,7 @@
 
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
-LP_PATCHES := $(V4_PATCHES) $(sort $(wildcard eco/lp/*.patch))
+LP_PATCHES := $(V4_PATCHES) $(sort $(wildcard eco/r15/*.patch)) $(sort $(wildcard eco/lp/*.patch))
 LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
 LP_CONFIG := signoff/graupel_seq_lp.toml
 LP_FLOW := $(LP_DIR)/flow
@@ -117,11 +117,11 @@ lp-scan-gate-twin:
 	test "$$(cat $(SCAN_DIR)/gate/status)" != 0 && grep -q '^SCAN FAIL' $(SCAN_DIR)/gate/simulation.log
 	@echo "lp-scan-gate-bad: the flush failed with a clock gate's test enable tied low, as it must"
 
-# The revision's RTL is release 1.2's while eco/lp holds no patch: the two
-# patched copies must be the same, file by file.
-lp-rtl-same: lp-sources v4-sources
+# The revision's RTL is the 137.5 MHz part's while eco/lp holds no patch:
+# the two patched copies must be the same, file by file.
+lp-rtl-same: lp-sources r15-sources
 	@if [ -n "$(wildcard eco/lp/*.patch)" ]; then echo "lp-rtl-same: eco/lp has patches, nothing to compare"; \
-	else diff -r $(V4_SRC)/rtl $(LP_SRC)/rtl && echo "lp-rtl-same: the revision's RTL equals release 1.2's"; fi
+	else diff -r $(R15_SRC)/rtl $(LP_SRC)/rtl && echo "lp-rtl-same: the revision's RTL equals the 137.5 MHz part's"; fi
 
 # Power records of the revision beside release 1.2: sign-off's power check
 # alone on release 1.2 in the goal's window and on the revision over the
@@ -154,8 +154,8 @@ lp-tile-markers: scripts/tile_markers.py
 	python3 scripts/tile_markers.py $(LP_EXTRA_RULES_DIR)/extra_rules.lyrdb $(EXTRA_RULES_BORDERS)
 
 # Every input port but the clocks drives one buffer beside its pin on the
-# revision's final layout; release 1.2's layout, where 20 of 59 do not, must
-# fail the same check. Within 50 um, since the first row lies about 20 um
+# revision's final layout; the 160 MHz grade's layout, whose flow has no
+# port buffer stage, must fail the same check. Within 50 um, since the first row lies about 20 um
 # inside the die edge and legalization moves a buffer by a few rows.
 PORT_REACH := 50
 
@@ -163,10 +163,10 @@ lp-port-buffers: lp-gds scripts/port_buffers_check.tcl
 	PORT_DB=$(LP_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
 		> $(LP_DIR)/port_buffers.log 2>&1; status=$$?; grep 'port-buffers' $(LP_DIR)/port_buffers.log; exit $$status
 
-lp-port-buffers-bad: scripts/port_buffers_check.tcl
+lp-port-buffers-bad: grade-gds scripts/port_buffers_check.tcl
 	mkdir -p $(LP_DIR)
-	PORT_DB=$(V4_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
+	PORT_DB=$(GRADE_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
 		> $(LP_DIR)/port_buffers_bad.log 2>&1; echo $$? > $(LP_DIR)/port_buffers_bad.status
 	tail -2 $(LP_DIR)/port_buffers_bad.log
 	test "$$(cat $(LP_DIR)/port_buffers_bad.status)" != 0 && grep -q '^FAIL port-buffers' $(LP_DIR)/port_buffers_bad.log
-	@echo "lp-port-buffers-bad: the check failed on release 1.2's layout, as it must"
+	@echo "lp-port-buffers-bad: the check failed on the grade's layout, as it must"

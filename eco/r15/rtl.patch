@@ -1,0 +1,309 @@
+--- a/rtl/graupel_seq.sv
++++ b/rtl/graupel_seq.sv
+@@ -226,6 +226,7 @@
+     .request_valid       (request_valid),
+     .request_count       (request_count),
+     .pause_ack           (pause_ack),
++    .burst_bad           (crc_error),
+     .lane_credit         (lane_credit),
+     .grant_allows_row    (grant_allows_row),
+     .grant_allows_events (grant_allows_events),
+--- a/rtl/lane_grant.sv
++++ b/rtl/lane_grant.sv
+@@ -4,9 +4,10 @@
+   input  logic       lane_clk,
+   input  logic       toggle_reset_n,
+   input  logic       grant_reset_n,
++  input  logic       lane_reset_n,
+   input  logic [2:0] grant_code,
+   input  logic       grant_toggle,
+-  output logic [3:0] lane_grant
++  output logic [3:0] grant_pins
+ );
+ 
+   logic toggle_sync;
+@@ -33,6 +34,8 @@
+   assign new_grant = toggle_sync ^ toggle_seen;
+ 
+   // load the code, flip the sequence bit
++  logic [3:0] lane_grant;
++
+   always_ff @(posedge lane_clk or negedge grant_reset_n) begin
+     if (!grant_reset_n) begin
+       lane_grant <= '0;
+@@ -41,4 +44,19 @@
+     end
+   end
+ 
++  // After a core reset the pins read 0011, a code that no grant uses, until
++  // the first grant, so that the die can tell a core reset from an idle that
++  // reads 0000. A lane reset shows 0000.
++  logic core_reset_shown;
++
++  always_ff @(posedge lane_clk or negedge toggle_reset_n) begin
++    if (!toggle_reset_n) begin
++      core_reset_shown <= 1'b1;
++    end else if (new_grant) begin
++      core_reset_shown <= 1'b0;
++    end
++  end
++
++  assign grant_pins = {lane_grant[3:2], lane_grant[1:0] | {2{core_reset_shown & lane_reset_n}}};
++
+ endmodule
+--- a/rtl/lane_receiver.sv
++++ b/rtl/lane_receiver.sv
+@@ -23,6 +23,7 @@
+   logic             core_reset_lane_n;
+   logic             write_reset_n;
+   logic             flush_n;
++  logic             flush_now;
+   logic [7:0]       rise_data;
+   logic             rise_frame;
+   logic [7:0]       fall_data;
+@@ -57,7 +58,17 @@
+     .reset_n   (flush_n)
+   );
+ 
+-  assign lane_flush = ~flush_n;
++  assign flush_now = ~flush_n;
++
++  // The raw flush is asserted at any phase of core_clk, so it only clears
++  // the FIFO read side, which it holds on every edge. The core takes this
++  // copy, which changes on core_clk edges only.
++  sync_2ff u_flush_edge (
++    .clk     (core_clk),
++    .reset_n (core_reset_n),
++    .d       (flush_now),
++    .q       (lane_flush)
++  );
+ 
+   // capture and FIFO
+   lane_capture u_capture (
+@@ -87,7 +98,7 @@
+   lane_fifo_read u_fifo_read (
+     .core_clk   (core_clk),
+     .reset_n    (core_reset_n),
+-    .lane_flush (lane_flush),
++    .lane_flush (flush_now),
+     .write_gray (write_gray),
+     .storage    (storage),
+     .fifo_pop   (fifo_pop),
+@@ -101,9 +112,10 @@
+     .lane_clk       (lane_clk),
+     .toggle_reset_n (core_reset_lane_n),
+     .grant_reset_n  (write_reset_n),
++    .lane_reset_n   (lane_reset_n),
+     .grant_code     (grant_code),
+     .grant_toggle   (grant_toggle),
+-    .lane_grant     (lane_grant)
++    .grant_pins     (lane_grant)
+   );
+ 
+ endmodule
+--- a/rtl/slot_lane.sv
++++ b/rtl/slot_lane.sv
+@@ -20,6 +20,7 @@
+   input  logic       request_valid,
+   input  logic [9:0] request_count,
+   input  logic       pause_ack,
++  input  logic       burst_bad,
+   input  logic       burst_granted_start,
+ 
+   output logic       grant_wanted,
+@@ -34,6 +35,9 @@
+ );
+ 
+   localparam logic [9:0] HOLD_LIMIT_US = 10'd900;
++  localparam logic [4:0] ASK_AGAIN_US = 5'd16;
++  localparam logic [5:0] QUIET_US = 6'd16;
++  localparam logic [5:0] BAD_BURST_US = 6'd14;
+ 
+   // lane state
+   logic       lane_enabled;
+@@ -53,6 +57,14 @@
+   logic       expired_seen;
+   logic       wait_restarted;
+   logic       limit_block;
++  logic       reset_wait;
++  logic [4:0] ack_time;
++  logic [5:0] quiet_time;
++  logic       recovering;
++  logic [1:0] recovery_age;
++  logic [5:0] recovery_backdate;
++  logic [5:0] count_backdate;
++  logic [5:0] end_hold;
+ 
+   // Count the lane words decoded since an event grant, up to three. The die
+   // sends the granted burst before any new request, so a request that is
+@@ -101,6 +113,9 @@
+   logic       events_wanted;
+   logic       pause_wanted;
+   logic       resume_wanted;
++  logic       repause_wanted;
++  logic       recover_wanted;
++  logic       quiet;
+   logic [2:0] next_code;
+ 
+   assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
+@@ -110,12 +125,22 @@
+   // grant spacing never delays a row grant.
+   assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
+   assign resume_wanted = lane_free & paused & pause_acked & ~limit_block & time_aligned & time_fit[0] & credit_fit[0];
+-  assign grant_wanted = row_wanted | events_wanted | pause_wanted | resume_wanted;
++
++  // A pause acknowledge or a request can be lost on the link, and the die
++  // then waits for a grant that would never come. So a pause without an
++  // acknowledge is granted again, and a lane with nothing outstanding gets
++  // an idle, which ends any request that the die still holds.
++  assign quiet = lane_enabled & time_aligned & ~paused & ~request_open & ~event_outstanding;
++  assign repause_wanted = lane_free & paused & ~pause_acked & (ack_time == ASK_AGAIN_US) & time_fit[0];
++  assign recover_wanted = lane_free & ~row_pending & quiet & (quiet_time >= QUIET_US) & ~limit_block & time_fit[0];
++  assign grant_wanted = row_wanted | events_wanted | pause_wanted | resume_wanted | repause_wanted | recover_wanted;
+ 
+   always_comb begin
+     if (row_pending) begin
+       next_code = GRANT_ROW;
+     end else if (paused) begin
++      next_code = pause_acked ? GRANT_IDLE : GRANT_PAUSE;
++    end else if (~request_open) begin
+       next_code = GRANT_IDLE;
+     end else if (credit_fit[0]) begin
+       next_code = GRANT_EVENTS | {1'b0, size_class};
+@@ -134,9 +159,9 @@
+   logic wait_restart;
+ 
+   assign issue_row = grant_issue & row_pending;
+-  assign issue_events = grant_issue & ~row_pending & ~paused & credit_fit[0];
+-  assign issue_pause = grant_issue & ~row_pending & ~paused & ~credit_fit[0];
+-  assign issue_idle = grant_issue & ~row_pending & paused;
++  assign issue_events = grant_issue & ~row_pending & ~paused & request_open & credit_fit[0];
++  assign issue_pause = grant_issue & ~row_pending & (paused ? ~pause_acked : request_open & ~credit_fit[0]);
++  assign issue_idle = grant_issue & ~row_pending & (paused ? pause_acked : ~request_open);
+   assign hold_expired = waiting & us_tick & (hold_time == HOLD_LIMIT_US - 10'd1);
+   assign limit_near = waiting & (hold_time >= 10'd896);
+   assign wait_restart = expired_seen & paused;
+@@ -271,6 +296,80 @@
+     end
+   end
+ 
++  // time the lost acknowledge and the quiet lane
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      ack_time <= '0;
++      quiet_time <= '0;
++    end else begin
++      if (~paused | pause_acked | issue_pause) begin
++        ack_time <= '0;
++      end else if (us_tick & (ack_time != ASK_AGAIN_US)) begin
++        ack_time <= ack_time + 5'd1;
++      end
++      if (~quiet | issue_idle | issue_pause | issue_events) begin
++        quiet_time <= '0;
++      end else if (burst_bad & (quiet_time < BAD_BURST_US)) begin
++        quiet_time <= BAD_BURST_US;
++      end else if (us_tick & (quiet_time != '1)) begin
++        quiet_time <= quiet_time + 6'd1;
++      end
++    end
++  end
++
++  // The die's count began with the request that the link lost, up to the
++  // whole quiet time before the idle. A request that answers the idle
++  // therefore starts the block's count that much earlier, with two ticks to
++  // spare, and every idle after such a count waits as many ticks more.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      recovering <= 1'b0;
++      recovery_age <= '0;
++      recovery_backdate <= '0;
++    end else begin
++      if (issue_idle & ~paused) begin
++        recovering <= 1'b1;
++        recovery_age <= '0;
++        recovery_backdate <= quiet_time;
++      end else if (lane_flush | request_taken | (recovery_age == 2'd2)) begin
++        recovering <= 1'b0;
++      end else if (us_tick) begin
++        recovery_age <= recovery_age + 2'd1;
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      count_backdate <= '0;
++      end_hold <= '0;
++    end else begin
++      if (lane_flush | issue_events | (hold_expired & ~paused)) begin
++        count_backdate <= '0;
++      end else if (request_taken & recovering & ~waiting) begin
++        count_backdate <= recovery_backdate + 6'd2;
++      end
++      if (lane_flush) begin
++        end_hold <= '0;
++      end else if (hold_expired & (count_backdate != '0)) begin
++        end_hold <= count_backdate + 6'd8;
++      end else if (us_tick & (end_hold != '0)) begin
++        end_hold <= end_hold - 6'd1;
++      end
++    end
++  end
++
++  // A core reset loses the die's request and the block's count. The die
++  // takes the 0011 that its pins show until the first grant as a reset, and
++  // counts its wait from that grant as in a pause, and so does the block.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      reset_wait <= 1'b1;
++    end else if (lane_flush | grant_issue) begin
++      reset_wait <= 1'b0;
++    end
++  end
++
+   // time the wait for an event grant
+   // The wait runs from the first request through any pause until an event
+   // grant, because the die holds its events for all of that time. The timer
+@@ -288,13 +387,13 @@
+         waiting <= 1'b1;
+       end else if (lane_flush | issue_events) begin
+         waiting <= 1'b0;
+-      end else if (request_taken) begin
++      end else if (request_taken | (grant_issue & reset_wait)) begin
+         waiting <= 1'b1;
+       end else if (hold_expired) begin
+         waiting <= 1'b0;
+       end
+       if (~waiting) begin
+-        hold_time <= 10'd2;
++        hold_time <= (request_taken & recovering) ? 10'd4 + 10'(recovery_backdate) : 10'd2;
+       end else if (hold_expired) begin
+         hold_time <= '0;
+       end else if (us_tick) begin
+@@ -324,7 +423,7 @@
+       end else if (hold_time[3]) begin
+         wait_restarted <= 1'b0;
+       end
+-      limit_block <= limit_near | wait_restarted | expired_seen;
++      limit_block <= limit_near | wait_restarted | expired_seen | (end_hold != '0);
+     end
+   end
+ 
+--- a/rtl/slot_scheduler.sv
++++ b/rtl/slot_scheduler.sv
+@@ -17,6 +17,7 @@
+   input  logic [3:0]       request_valid,
+   input  logic [3:0][9:0]  request_count,
+   input  logic [3:0]       pause_ack,
++  input  logic [3:0]       burst_bad,
+   input  logic [3:0][7:0]  lane_credit,
+ 
+   output logic [3:0]       grant_allows_row,
+@@ -71,6 +72,7 @@
+       .request_valid       (request_valid[lane]),
+       .request_count       (request_count[lane]),
+       .pause_ack           (pause_ack[lane]),
++      .burst_bad           (burst_bad[lane]),
+       .burst_granted_start (burst_granted_start[lane]),
+       .grant_wanted        (grant_wanted[lane]),
+       .grant_issue         (grant_issue[lane]),
