@@ -153,6 +153,7 @@ dict for {name leaf} $leaves {
 # the fanout limit. The SRAM is then clocked one cell ahead of the registers
 # around it, which its read path into the capture registers needs; the plan
 # allows up to 0.3 ns early.
+set sram_reach 160
 foreach held $::held_sram_pins {
     lassign $held inst_name pin_name
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -174,10 +175,23 @@ foreach held $::held_sram_pins {
     if {$best eq ""} {
         error "clock: no net above the leaves of core_clk has room for $inst_name/$pin_name"
     }
-    $iterm connect [$block findNet $best]
     dict set feed_loads $best [expr {[dict get $feed_loads $best] + 1}]
     puts [format "clock: %s/%s on %s, %.1f um from its nearest leaf buffer" $inst_name $pin_name $best \
         [expr {$best_distance / double($dbu)}]]
+
+    # A pin far from every such net gets a buffer of its own beside it. On
+    # the 137.5 MHz part of release 1.5 an SRAM clock pin 184.5 um away read
+    # 0.755 ns of slew at the slow corner, against the limit of 0.595 ns,
+    # while pins up to 151 um away stayed within it on every layout.
+    if {$best_distance > $sram_reach * $dbu} {
+        set name [string map {\\ "" [ _ ] _ . _ / _} $inst_name]_$pin_name
+        set branch [clock_net ${name}_clk]
+        clock_cell sg13g2_buf_4 ${name}_root [$block findNet $best] $branch [list $px $py]
+        $iterm connect $branch
+        puts "clock: $inst_name/$pin_name behind a buffer of its own"
+    } else {
+        $iterm connect [$block findNet $best]
+    }
 }
 
 # legalize the new clock cells
