@@ -31,19 +31,20 @@
    always_ff @(posedge lane_clk or negedge grant_reset_n) begin
      if (!grant_reset_n) begin
        lane_grant <= '0;
-@@ -41,4 +44,19 @@
+@@ -41,4 +44,20 @@
      end
    end
  
 +  // After a core reset the pins read 0011, a code that no grant uses, until
 +  // the first grant, so that the die can tell a core reset from an idle that
-+  // reads 0000. A lane reset shows 0000.
++  // reads 0000. A lane reset shows 0000 and ends that state, because it also
++  // resets the die's end and the block's count of the lane.
 +  logic core_reset_shown;
 +
 +  always_ff @(posedge lane_clk or negedge toggle_reset_n) begin
 +    if (!toggle_reset_n) begin
 +      core_reset_shown <= 1'b1;
-+    end else if (new_grant) begin
++    end else if (new_grant | ~lane_reset_n) begin
 +      core_reset_shown <= 1'b0;
 +    end
 +  end
