@@ -61,7 +61,7 @@ reason = "grant code held stable from before its toggle until the next grant, lo
 scheme = "qualified"
 from = ["u_config_ring.u_chain.shadow"]
 to = ["u_config_ring.u_apply.config_word"]
-reason = "shadow register held by the ring until the core acknowledges, loaded on the synchronized toggle"
+reason = "shadow register loaded on the synchronized toggle at most five core cycles (36.4 ns at 137.5 MHz) after the ring edge that inverts it, and changed by the next update no sooner than one ring period (40 ns, ring_clk at 25 MHz at most) later"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,7 +79,7 @@ reason = "core reset port, released through a two-flop synchronizer in the core 
 scheme = "reset"
 modes = ["func"]
 from = ["lane*_rst_n"]
-reason = "lane reset ports, released through a synchronizer in the lane domain and, as the lane flush, in the core"
+reason = "lane reset ports, released through a synchronizer in the lane domain and, as the lane flush, in the core, whose logic takes the flush through a second two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "reset"

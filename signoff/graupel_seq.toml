@@ -1,47 +1,93 @@
 include = ["signoff/graupel_seq.limits.toml", "signoff/graupel_seq.common.toml"]
-design = "design.json"
+name = "graupel_seq"
+
+# Release 1.5, the 137.5 MHz part: the release 1.2 RTL with the mends of
+# release 1.5, laid out again from synthesis. The RTL and the testbench are
+# the copy that make patches with the 1.1, 1.2 and 1.5 patches.
+design = "build/r15/src/design.json"
 
 [vars]
 core_period = "7.2727"
 
 [files]
-synth = "build/flow/synth/graupel_seq.v"
-def = "build/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
+synth = "build/r15/flow/synth/graupel_seq.v"
+def = "build/r15/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
+gds = "build/r15/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 
-# design review faults
+# The part drops into the chip floorplan made for release 1.2, whose ports,
+# pins, pin order and outline are those of release 1.0's floorplan.
+[frozen]
+start = "build/flow/results/ihp-sg13g2/graupel_seq/base/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.5 is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2, which kept release 1.0's floorplan; cells, placement and wiring are laid out afresh"
+
+# The review faults that the releases plant, each caught by the testbench
 [[fault]]
 # S1: the write buffer behind the held event overflows in the storm
-patch = "tests/cases/faults/s1_full_bank_holds_window.patch"
+patch = "tests/cases/faults/r15_s1_full_bank_holds_window.patch"
 fails = "bench:run/test=storm"
 
 [[fault]]
 # S2: events are extended with the wrong upper bits across the wrap
-patch = "tests/cases/faults/s2_timebase_not_aligned.patch"
+patch = "tests/cases/faults/r15_s2_timebase_not_aligned.patch"
 fails = "bench:run/test=epoch"
 
 [[fault]]
 # S3: a window starts in the 13.5 us stall while its bank is undrained
-patch = "tests/cases/faults/s3_window_starts_undrained.patch"
+patch = "tests/cases/faults/r15_s3_window_starts_undrained.patch"
 fails = "bench:run/test=directed"
 
 [[fault]]
 # S4: a burst cut by a lane reset is committed with the lane's next burst
-patch = "tests/cases/faults/s4_flush_keeps_cut_burst.patch"
+patch = "tests/cases/faults/r15_s4_flush_keeps_cut_burst.patch"
 fails = "bench:run/test=resets"
 
 [[fault]]
-# S5: the bad first burst across the epoch change leaves its bank's events
-# in the wrong epoch
-patch = "tests/cases/faults/s5_rollback_keeps_time_high.patch"
+# S5: the bad first burst across the epoch change leaves its events in the wrong epoch
+patch = "tests/cases/faults/r15_s5_rollback_keeps_time_high.patch"
 fails = "bench:run/test=crc"
 
 [[fault]]
 # M2: the first grant after a core reset is an event grant, not an idle grant
-patch = "tests/cases/faults/m2_no_idle_after_core_reset.patch"
+patch = "tests/cases/faults/r15_m2_no_idle_after_core_reset.patch"
 fails = "bench:run/test=resets"
 
 [[fault]]
 # M3: a request kept through a pause is answered ahead of the die's next one
-patch = "tests/cases/faults/m3_request_kept_through_pause.patch"
+patch = "tests/cases/faults/r15_m3_request_kept_through_pause.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+# W5: the release 1.1 change taken back, so a request that crosses an event grant is kept
+patch = "tests/cases/faults/r15_w5_crossing_request_kept.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V4: the wait ends at the 900th tick again, so a grant can reach the die after its own limit
+patch = "tests/cases/faults/r15_v4_wait_ends_at_900.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# V5: the idle is no longer held after a wait's end, so a grant can follow the die's limit
+patch = "tests/cases/faults/r15_v5_idle_not_held.patch"
+fails = "bench:run/test=crossing"
+
+[[fault]]
+# K1: a pause grant whose acknowledge was lost on the link is never sent again
+patch = "tests/cases/faults/r15_k1_pause_not_repeated.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K2: a lane with nothing outstanding gets no idle, so a request lost on the link is never sent again
+patch = "tests/cases/faults/r15_k2_no_recovery_idle.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K4: the grant pins read 0000 after a core reset, so the die counts on across it
+patch = "tests/cases/faults/r15_k4_core_reset_shows_0000.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# K4: the hold timer does not start at the first grant after a core reset
+patch = "tests/cases/faults/r15_k4_no_count_after_core_reset.patch"
+fails = "bench:run/test=resets"

@@ -1,10 +1,11 @@
 include = ["signoff/graupel_seq_160.limits.toml", "signoff/graupel_seq.common.toml"]
 name = "graupel_seq_160"
 
-# Release 1.3, the 160 MHz grade: the release 1.2 RTL with the slot timer's
-# burst guards counted in 6.25 ns cycles, laid out again from synthesis.
-# The RTL and the testbench are the copy that make patches with the 1.1,
-# 1.2 and grade patches, and its design file gives core_clk at 6.25 ns.
+# Release 1.5, the 160 MHz grade: the release 1.2 RTL with the slot timer's
+# burst guards counted in 6.25 ns cycles and the mends of release 1.5, laid
+# out again from synthesis. The RTL and the testbench are the copy that make
+# patches with the 1.1, 1.2, grade and 1.5 patches, and its design file
+# gives core_clk at 6.25 ns.
 design = "build/grade160/src/design.json"
 
 [vars]
@@ -15,11 +16,12 @@ synth = "build/grade160/flow/synth/graupel_seq.v"
 def = "build/grade160/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
 gds = "build/grade160/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 
-# The grade drops into the chip floorplan made for release 1.2.
+# The grade drops into the chip floorplan made for release 1.2, whose ports,
+# pins, pin order and outline are those of release 1.0's floorplan.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/graupel_seq/eco_v4/6_final.def"
+start = "build/flow/results/ihp-sg13g2/graupel_seq/base/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 160 MHz grade is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2; cells, placement and wiring are laid out afresh"
+reason = "the 160 MHz grade is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2, which kept release 1.0's floorplan; cells, placement and wiring are laid out afresh"
 
 [[fault]]
 # S1: the write buffer behind the held event overflows in the storm
@@ -75,3 +77,23 @@ fails = "bench:run/test=crossing"
 # G160: the slot guards of 137.5 MHz, so a burst granted at the guard runs into the row slot
 patch = "tests/cases/faults/g160_guards_137mhz.patch"
 fails = "bench:run/test=storm"
+
+[[fault]]
+# K1: a pause grant whose acknowledge was lost on the link is never sent again
+patch = "tests/cases/faults/g160_k1_pause_not_repeated.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K2: a lane with nothing outstanding gets no idle, so a request lost on the link is never sent again
+patch = "tests/cases/faults/g160_k2_no_recovery_idle.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K4: the grant pins read 0000 after a core reset, so the die counts on across it
+patch = "tests/cases/faults/g160_k4_core_reset_shows_0000.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# K4: the hold timer does not start at the first grant after a core reset
+patch = "tests/cases/faults/g160_k4_no_count_after_core_reset.patch"
+fails = "bench:run/test=resets"

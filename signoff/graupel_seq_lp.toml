@@ -1,10 +1,10 @@
 include = ["signoff/graupel_seq_lp.limits.toml", "signoff/graupel_seq.common.toml"]
 name = "graupel_seq_lp"
 
-# Release 1.4, the low-power revision: the release 1.2 RTL at 137.5 MHz
-# with clock gates on the register enables, laid out again from synthesis.
-# The RTL and the testbench are the copy that make patches with the 1.1,
-# 1.2 and revision patches (eco/lp); its design file is release 1.2's.
+# Release 1.5, the low-power revision: the 137.5 MHz part's RTL with clock
+# gates on the register enables, laid out again from synthesis. The RTL and
+# the testbench are the copy that make patches with the 1.1, 1.2, 1.5 and
+# revision patches (eco/lp); its design file is release 1.2's.
 design = "build/lp/src/design.json"
 
 [vars]
@@ -15,11 +15,12 @@ synth = "build/lp/flow/synth/graupel_seq.v"
 def = "build/lp/flow/results/ihp-sg13g2/graupel_seq/base/6_final.def"
 gds = "build/lp/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 
-# The revision drops into the chip floorplan made for release 1.2.
+# The revision drops into the chip floorplan made for release 1.2, whose
+# ports, pins, pin order and outline are those of release 1.0's floorplan.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/graupel_seq/eco_v4/6_final.def"
+start = "build/flow/results/ihp-sg13g2/graupel_seq/base/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the low-power revision is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2; cells, placement and wiring are laid out afresh"
+reason = "the low-power revision is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2, which kept release 1.0's floorplan; cells, placement and wiring are laid out afresh"
 
 # The review faults that the releases plant, each caught by the twelve runs
 [[fault]]
@@ -72,3 +73,23 @@ fails = "bench:run/test=crossing"
 patch = "tests/cases/faults/lp_v5_idle_not_held.patch"
 fails = "bench:run/test=crossing"
 
+
+[[fault]]
+# K1: a pause grant whose acknowledge was lost on the link is never sent again
+patch = "tests/cases/faults/lp_k1_pause_not_repeated.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K2: a lane with nothing outstanding gets no idle, so a request lost on the link is never sent again
+patch = "tests/cases/faults/lp_k2_no_recovery_idle.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# K4: the grant pins read 0000 after a core reset, so the die counts on across it
+patch = "tests/cases/faults/lp_k4_core_reset_shows_0000.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# K4: the hold timer does not start at the first grant after a core reset
+patch = "tests/cases/faults/lp_k4_no_count_after_core_reset.patch"
+fails = "bench:run/test=resets"
