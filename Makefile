@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/graupel_seq.toml
 
 .PHONY: all ci ci-signoff ci-layout ci-benches ci-lp lint signoff release signoff-ci signoff-ci-grade signoff-ci-lp \
-	signoff-early handoff-views model clean
+	handoff-views model clean
 
 all: place
 
@@ -19,6 +19,8 @@ include flow/eco_v4.mk
 include flow/grade.mk
 include flow/grade_bench.mk
 include flow/lp.mk
+include flow/r15.mk
+include scripts/flush_fanout.mk
 include tb/bench.mk
 include scripts/power.mk
 include scripts/clock_levels.mk
@@ -32,17 +34,22 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# Checks on every landing: the testbench of release 1.2 on its patched copy
-# with the limit probe, the credit and flush probe benches, and the 160 MHz
-# grade's lock, design file and benches, and the low-power revision's lock,
-# design file and bench, with its flow through placement and equivalence of
-# its placed netlist. The patched sources are made first. The four groups
-# below then run side by side, since they share no folder, each printing its
-# output when it ends.
+# Checks on every landing, on the delivered parts of release 1.5: the
+# testbench, coverage and mutants of the 137.5 MHz part under the sign-off
+# command, and the lock, design file and testbench of the 160 MHz grade and
+# the low-power revision; the part's flow through placement, the floorplan
+# and scan rule check and its failing case, the early sign-off on the
+# placed layout and equivalence of the placed netlist; the credit, limit and
+# flush probe benches of the part and the grade with their failing cases,
+# and the flush fan-out check with its failing case on release 1.2's RTL;
+# the revision's RTL against the part's, and its flow through placement
+# and equivalence of its placed netlist. The patched sources are made
+# first. The four groups below then run side by side, since they share no
+# folder, each printing its output when it ends.
 CI_GROUPS := ci-signoff ci-layout ci-benches ci-lp
 
 ci:
-	$(MAKE) --no-print-directory eco-sources v4-sources grade-sources lp-sources
+	$(MAKE) --no-print-directory v4-sources r15-sources grade-sources lp-sources
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=recurse $(CI_GROUPS)
 
 ci-signoff:
@@ -52,14 +59,15 @@ ci-lp:
 	$(MAKE) --no-print-directory -j 1 signoff-ci-lp lp-rtl-same lp-equivalence-place
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 place check-floorplan check-floorplan-bad signoff-early equivalence
+	$(MAKE) --no-print-directory -j 1 r15-place r15-check-floorplan r15-check-floorplan-bad r15-signoff-early \
+		r15-equivalence-place
 
 ci-benches:
-	$(MAKE) --no-print-directory -j 1 bench-credit bench-credit-bad bench-flush-probe bench-flush-probe-bad \
-		v4-bench v4-limit-probe v4-limit-probe-bad grade-bench-credit grade-limit-probe grade-limit-probe-bad \
-		grade-flush-probe grade-flush-probe-bad
+	$(MAKE) --no-print-directory -j 1 r15-bench-credit r15-limit-probe r15-limit-probe-bad r15-flush-probe \
+		r15-flush-probe-bad flush-fanout flush-fanout-bad grade-bench-credit grade-limit-probe \
+		grade-limit-probe-bad grade-flush-probe grade-flush-probe-bad
 
-signoff-ci:
+signoff-ci: r15-sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
 # the grade's lock, design file and bench at 6.25 ns
@@ -74,28 +82,25 @@ signoff-ci-lp: lp-sources
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing clock-paths
 
-# Full sign-off of the four releases: the flow from a clean build to the
-# GDS of release 1.0, the W5 change on its routed database (release 1.1),
-# the V4 change on the routed database of 1.1 (release 1.2), the 160 MHz
-# grade laid out from its own synthesis (release 1.3), and the hand-off
-# views of each. The sign-off command then runs on the four configurations
-# side by side, while the project's own checks run on each layout. The
-# checks run even when the command fails, and any failure fails the target.
-# Once the command has ended, the hand-off views of each layout are timed
-# against its slack.
+# Full sign-off of the three delivered parts of release 1.5: the 137.5 MHz
+# part, the 160 MHz grade and the low-power revision, each laid out from
+# its own synthesis, with their hand-off views, and release 1.0's floorplan,
+# whose ports, pins and outline the parts keep. The sign-off command then
+# runs on the three configurations side by side, while the project's own
+# checks run on each layout. The checks run even when the command fails,
+# and any failure fails the target. Once the command has ended, the
+# hand-off views of each layout are timed against its slack.
 SIGNOFF_FLAGS ?= -j 3
 
 # Sign-off runs at once. Five side by side took the machine's 48 GB, with
-# about 5.5 GB for each run's own process and more for its tools, and one
-# was killed for memory, so the fifth waits for the first to end.
+# about 5.5 GB for each run's own process and more for its tools.
 SIGNOFF_PARALLEL ?= 4
-SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq-w5:$(ECO_CONFIG) graupel_seq-v4:$(V4_CONFIG) \
-	graupel_seq_160:$(GRADE_CONFIG) graupel_seq_lp:$(LP_CONFIG)
+SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq_160:$(GRADE_CONFIG) graupel_seq_lp:$(LP_CONFIG)
 
 signoff:
-	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/grade160 build/lp build/signoff
-	$(MAKE) gds handoff eco-gds eco-synth eco-handoff v4-gds v4-synth v4-handoff grade-gds grade-handoff \
-		lp-gds lp-handoff
+	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/r15 build/grade160 build/lp \
+		build/flush-fanout build/signoff
+	$(MAKE) floorplan r15-gds r15-handoff grade-gds grade-handoff lp-gds lp-handoff
 	mkdir -p build/signoff
 	( for run in $(SIGNOFF_RUNS); do \
 		while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
@@ -104,22 +109,17 @@ signoff:
 		  echo $$? > build/signoff/$$name.status ) & \
 	done; wait ) & \
 	status=0; \
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) bench-credit bench-flush-probe || status=1; \
-	$(MAKE) -k eco-checks eco-bench-credit eco-layers eco-layers-bad eco-paths extra-rules-bad tile-markers-bad || status=1; \
-	$(MAKE) -k v4-checks v4-scan-flush-bad v4-bench-credit v4-limit-probe v4-limit-probe-bad v4-layers \
-		v4-paths || status=1; \
+	$(MAKE) -k r15-checks r15-equivalence r15-paths r15-bench-credit r15-limit-probe r15-limit-probe-bad \
+		r15-flush-probe r15-flush-probe-bad r15-port-buffers r15-picture flush-fanout flush-fanout-bad || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
-		grade-flush-probe || status=1; \
+		grade-flush-probe grade-picture || status=1; \
 	$(MAKE) -k lp-checks lp-scan-gate-bad lp-equivalence lp-paths lp-rtl-same lp-port-buffers lp-port-buffers-bad \
 		lp-picture || status=1; \
 	wait; \
-	$(MAKE) -k views-agreement views-agreement-bad SIGNOFF_TIMING=build/signoff/graupel_seq/timing || status=1; \
-	$(MAKE) -k views-agreement $(ECO_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-w5/timing || status=1; \
-	$(MAKE) -k views-agreement $(V4_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq-v4/timing || status=1; \
+	$(MAKE) -k views-agreement views-agreement-bad $(R15_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq/timing \
+		|| status=1; \
 	$(MAKE) -k views-agreement $(GRADE_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq_160/timing || status=1; \
 	$(MAKE) -k views-agreement $(LP_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq_lp/timing || status=1; \
-	$(MAKE) -k -j 3 hold-buffers power-groups || status=1; \
-	$(MAKE) -k lp-records || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 		name=$${run%%:*}; \
 		echo "== sign-off of $$name"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff/$$name.log; \
@@ -131,12 +131,10 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="-j 3 --release"
 
-# every hand-off view, with the lane timing report and the manifest
+# every hand-off view of the three parts, with the lane timing reports and
+# the manifests
 handoff-views:
-	$(MAKE) handoff
-
-signoff-early: place
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
+	$(MAKE) r15-handoff grade-handoff lp-handoff
 
 clean:
 	rm -rf build/*
