@@ -31,25 +31,35 @@
    always_ff @(posedge lane_clk or negedge grant_reset_n) begin
      if (!grant_reset_n) begin
        lane_grant <= '0;
-@@ -41,4 +44,20 @@
+@@ -41,4 +44,30 @@
      end
    end
  
 +  // After a core reset the pins read 0011, a code that no grant uses, until
 +  // the first grant, so that the die can tell a core reset from an idle that
 +  // reads 0000. A lane reset shows 0000 and ends that state, because it also
-+  // resets the die's end and the block's count of the lane.
++  // resets the die's end and the block's count of the lane. Both flags are
++  // flops, so the pins stay a gate away from flops of this lane alone.
 +  logic core_reset_shown;
++  logic lane_running;
 +
 +  always_ff @(posedge lane_clk or negedge toggle_reset_n) begin
 +    if (!toggle_reset_n) begin
 +      core_reset_shown <= 1'b1;
-+    end else if (new_grant | ~lane_reset_n) begin
++    end else if (new_grant | ~lane_running) begin
 +      core_reset_shown <= 1'b0;
 +    end
 +  end
 +
-+  assign grant_pins = {lane_grant[3:2], lane_grant[1:0] | {2{core_reset_shown & lane_reset_n}}};
++  always_ff @(posedge lane_clk or negedge lane_reset_n) begin
++    if (!lane_reset_n) begin
++      lane_running <= 1'b0;
++    end else begin
++      lane_running <= 1'b1;
++    end
++  end
++
++  assign grant_pins = {lane_grant[3:2], lane_grant[1:0] | {2{core_reset_shown & lane_running}}};
 +
  endmodule
 --- a/rtl/lane_receiver.sv
