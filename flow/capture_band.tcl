@@ -40,6 +40,32 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Bits 1:0 of each grant leave through gates, which show 0011 after a core
+# reset. Those gates and the flops behind them join the lane as well.
+proc grant_cone {net levels} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        lappend cells $inst
+        if {[$inst findITerm Q] ne "NULL" || $levels == 0} continue
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            lappend cells {*}[grant_cone [$input getNet] [expr {$levels - 1}]]
+        }
+    }
+    return $cells
+}
+
+foreach bterm [$block getBTerms] {
+    if {![regexp {^lane(\d)_grant} [$bterm getName] -> lane]} continue
+    foreach inst [grant_cone [$bterm getNet] 2] {
+        if {![dict exists $grants $lane] || [lsearch -exact [dict get $grants $lane] $inst] < 0} {
+            dict lappend grants $lane $inst
+        }
+    }
+}
+
 # One inclusive region a lane: 60 um wide over its pins and ten rows deep
 # from the core's north edge, so every capture flop and grant flop lies
 # within 50 um of its pin. Other cells may share the band.

@@ -22,15 +22,34 @@ proc port_of {net} {
     return ""
 }
 
+# The port that a net reaches through up to two gates, as bits 1:0 of each
+# grant do.
+proc port_ahead {net levels} {
+    set port [port_of $net]
+    if {$port ne "" || $levels == 0 || $net eq "NULL"} { return $port }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set cell [$iterm getInst]
+        if {[$cell findITerm Q] ne "NULL"} continue
+        foreach output [$cell getITerms] {
+            if {![$output isOutputSignal]} continue
+            set port [port_ahead [$output getNet] [expr {$levels - 1}]]
+            if {$port ne ""} { return $port }
+        }
+    }
+    return ""
+}
+
 # the data pin a flop samples, else the pin it drives
 proc pin_of {inst} {
-    foreach name {D Q} {
-        set iterm [$inst findITerm $name]
-        if {$iterm eq "NULL"} continue
+    set iterm [$inst findITerm D]
+    if {$iterm ne "NULL"} {
         set port [port_of [$iterm getNet]]
         if {$port ne ""} { return $port }
     }
-    return ""
+    set iterm [$inst findITerm Q]
+    if {$iterm eq "NULL"} { return "" }
+    return [port_ahead [$iterm getNet] 2]
 }
 foreach region [$block getRegions] {
     if {![string match lane*_capture [$region getName]]} continue
