@@ -10,7 +10,8 @@ review of the release 1.1 change (W5) showed, and rows L1 to L11 those that
 the review of the release 1.2 change (V4 and V5) and its testbench showed.
 Rows P1 to P5 are the faults that the review of the low-power revision's
 plan (release 1.4) showed, and rows Q1 onwards those of the second review of
-that plan, after its scripts were written. Test runs are named as
+that plan, after its scripts were written. Rows K1 to K5 are faults of the
+delivered parts' RTL and sign-off configuration, mended in release 1.5. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -564,11 +565,11 @@ names in ``model/``, and the project's checks by their make targets.
      - After a core reset, a die whose grant did not change still holds a
        request that the reset lost, and the block has no hold timer for it.
        If the die reaches its 900 us limit before the lane's ``idle``, no
-       trailer marks the discard. Present in release 1.0.
+       trailer marks the discard. Present in releases 1.0 to 1.4.
      - minor
-     - Open, and stated in the integration notes. It has the same cause as
-       V7 and the same fix.
-     - not covered
+     - Mended with K4: the grant pins read ``0011`` after a core reset, the
+       die ends its count there, and both sides count from the first grant.
+     - ``corewait``
    * - V12
      - The plan still described the release 1.0 scheduler, and the ways a
        die's request ends were spread over five places of the interface.
@@ -660,10 +661,10 @@ names in ``model/``, and the project's checks by their make targets.
      - After a core reset the block's counts are lost while the die counts
        on, so a wait that a core reset cuts can still end at the die first
        (V4 and V5 for that wait), and a core reset between the block's end
-       and the die's limit clears the mark.
+       and the die's limit clears the mark. Present in releases 1.2 to 1.4.
      - minor
-     - Open with V11, and stated in the interface and the integration notes.
-     - not covered
+     - Mended with K4: the die ends its count when its pins read ``0011``.
+     - ``corewait``
    * - L9
      - The interface did not state the end of the wait, the unmarked grant
        of the last cycle, the mark's timing against the die's discard or
@@ -841,13 +842,15 @@ names in ``model/``, and the project's checks by their make targets.
        short clock pulse. Layout and sign-off see that path only under the
        reset port's ``set_max_delay`` and ``set_false_path -hold``.
      - moderate
-     - Open. The same change reaches the multiplexers of the same registers
-       in release 1.2. The flush stays asserted until two ``core_clk`` edges
-       after the reset's release, so registers that it loads are loaded again
-       on clean edges, and the ones that it stops hold words of the burst
-       that the flush discards. This reasoning is not checked by a run.
-     - not covered by a timing check; the ``resets`` run of the testbench
-       on the RTL, without delays
+     - Mended with K3. The core takes the flush through a two-flop
+       synchronizer, so every enable that holds it changes on ``core_clk``
+       edges. The raw flush reaches only the lane FIFO's read pointer and the
+       decoder's word valid flop, which it clears on every edge while it is
+       held, and a gate whose enable it changes is then enabled on the
+       following clean edges too.
+     - ``make flush-fanout`` on the RTL, with registers' enables as
+       multiplexers, as inferred gates take them; ``make flush-fanout-bad``
+       fails on release 1.2's RTL
    * - Q10
      - The plan gave about 760 tree cells behind the RTL's gates and under 7%
        for the lane FIFO gates; release 1.2 has 1,711, and those gates pass
@@ -855,3 +858,55 @@ names in ``model/``, and the project's checks by their make targets.
      - minor
      - The plan quotes the window's figures.
      - ``make clock-levels``, ``make power-groups-lp``
+   * - K1
+     - A pause acknowledge damaged or lost on the link left the lane paused
+       for good: ``pause_acked`` was set only by a good acknowledge, and
+       nothing asked the die for it again. The die then reached its 900 us
+       limit every 900 us until a reset. Present in releases 1.0 to 1.4.
+     - serious
+     - A pause grant whose acknowledge is not decoded within 16 ticks is
+       granted again, with bit 3 inverted, and the die answers each pause
+       grant with one acknowledge.
+     - ``link``
+   * - K2
+     - A request damaged or lost on the link left the die waiting up to its
+       900 us limit, with no mark, because a bad burst outside a grant left
+       no trace in the scheduler. Present in releases 1.0 to 1.4.
+     - serious
+     - A lane with nothing outstanding at the block gets an ``idle`` after
+       16 quiet ticks, or 2 after a bad burst, which ends the die's request.
+       A request that answers such an ``idle`` starts the hold timer early by
+       the quiet ticks plus 2, and the ``idle`` hold after its wait grows to
+       the quiet ticks plus 10.
+     - ``link``
+   * - K3
+     - The lane flush, asserted at once by the lane reset, entered one-shot
+       and multi-bit updates: the aligner's verdict and push, and through
+       them the write buffer's count, write index and gate enables. Flops
+       that caught the flush on different edges could leave a cut burst
+       uncommitted (S4) or the buffer's fill apart from its pointers.
+       Present in releases 1.0 to 1.4.
+     - serious
+     - The core takes the flush through a two-flop synchronizer; only the
+       FIFO read side keeps the raw flush, which holds it cleared.
+     - ``make flush-fanout``, ``make flush-fanout-bad``; ``resets`` and the
+       flush probe bench
+   * - K4
+     - After a core reset the block ignored requests until the ``idle``
+       that follows alignment and timed no wait, so a die's limit in that
+       time passed unmarked, and an event grant could later reach a die that
+       had discarded its events. Present in releases 1.0 to 1.4.
+     - minor
+     - The grant pins read ``0011`` until the first grant after a core
+       reset. The die then ends its count and drops its events, and counts
+       from its first grant as in a pause, as the block does from its issue.
+     - ``corewait``, ``resets``, ``powerup``
+   * - K5
+     - The sign-off configuration gave the shadow register's crossing an
+       acknowledge from the core that does not exist.
+     - minor
+     - The reason states the timing that keeps the word stable: the core
+       loads it at most five core cycles after the ring edge that inverts
+       the toggle, and the next update comes one ring period later at the
+       earliest.
+     - sign-off's crossings check reads the entry

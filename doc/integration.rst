@@ -10,29 +10,60 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-This is release 1.2, a second metal-only revision, made on release 1.1, that
-ends the block's 900 us limit before the die's (V4 and V5, see `Release
-1.2`_), and release 1.3, the 160 MHz grade of release 1.2, a part of its own
-that drops into the same place of the chip (see `160 MHz grade`_). Release
-1.3.1 issues the hand-off views of every release again, extracted as
-sign-off extracts them (see `Hand-off views`_), with the same layouts.
-Release 1.4 adds the low-power revision of the 137.5 MHz part, which drops
-into the place of release 1.2 (see `Low-power revision`_).
-Every figure below that was measured on the layout comes from the release
-1.2 run (run record *Release 1.2*), and every clock and view figure from the
-release 1.3.1 run (run record *Release 1.3.1*), unless it names another run
-or the grade; where release 1.0 or 1.1 is named, the figure is the same on
-those layouts.
+This is release 1.5. It delivers three parts, each laid out again from
+synthesis on the die, pins, pin order, macro places and power grid of
+release 1.2, so each drops into the same place of the chip: the 137.5 MHz
+part, the 160 MHz grade (see `160 MHz grade`_) and the low-power revision of
+the 137.5 MHz part (see `Low-power revision`_). All three carry the mends of
+release 1.5 to the lane link and the resets, which change what the pixel die
+must do (see `Release 1.5`_). Earlier releases remain as records. Every
+figure below that was measured on the layout comes from the release 1.2 run
+(run record *Release 1.2*), and every clock and view figure from the release
+1.3.1 run (run record *Release 1.3.1*), unless it names another run, the
+grade or release 1.5.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of the RTL that every earlier release has
+(*graupel-seq design review*, rows K1 to K4, and V11 and L8):
+
+* A pause acknowledge damaged or lost on the link no longer leaves the lane
+  paused. The block grants the pause again 16 us after the last pause grant
+  while no acknowledge has been decoded, and the die answers every pause
+  grant with one acknowledge.
+* A request damaged or lost on the link no longer costs the die its events.
+  A lane that is not paused and has nothing outstanding at the block gets an
+  ``idle`` every 16 us, or 2 us after a bad burst, which ends the die's
+  request, and the die requests again.
+* A lane reset at any phase of ``core_clk`` drops exactly the burst that it
+  cuts, because the core takes the lane flush through a synchronizer.
+* After a core reset the grant pins read ``0011`` until the first grant. The
+  die must take ``0011`` as a core reset: end its request and its 900 us
+  count, abandon a burst in progress and drop the events that it holds. From
+  its first grant after that, the die counts as in a pause, whether or not it
+  holds events, until its next ``idle`` or event grant, and the block marks
+  each limit that passes in the next trailer.
+
+Ports, pins, outline, clocks, port budgets, registers and packets are
+unchanged. A die built for release 1.2 treats ``0011`` as a code that is
+never sent and keeps counting across a core reset, so it must be changed for
+release 1.5 (see `Pixel die and timing generator`_). The die must also take a
+repeated pause grant and an ``idle`` on a lane that is not paused, both of
+which the interface already allows.
 
 Low-power revision
 ------------------
 
-Release 1.4 is the release 1.2 design at 137.5 MHz with clock gates on the
-register enables, laid out again from synthesis (run record *Low-power
-revision, layout and power*). Its RTL is release 1.2's, so its function,
-registers, packets and configuration are release 1.2's. Its outline, pins,
+The low-power revision is the 137.5 MHz part with clock gates on the
+register enables, laid out again from synthesis (run records *Low-power
+revision, layout and power* for release 1.4 and *Release 1.5*). Its RTL is
+the 137.5 MHz part's, so its function, registers, packets and configuration
+are the part's. The table and the power figures below are those of release
+1.4, against release 1.2; those of release 1.5 are in the run record
+*Release 1.5*. Its outline, pins,
 pin order, macro places and power grid are those of release 1.2, so it drops
 into the same place of the chip floorplan with the same bond and supply
 connections. Its hand-off views are written by ``make lp-handoff`` into
@@ -57,7 +88,8 @@ checks, and its module is still named ``graupel_seq``.
      - the same constraints
    * - scan chains
      - 180, 180, 180, 180, 100, 2,052 x 4 flops
-     - the same lengths, stitched anew
+     - the same lengths in release 1.4, stitched anew; 182 and 2,087 in
+       release 1.5
      - regenerate the patterns from ``3_scan_chains.tsv``
    * - clock gates
      - 127
@@ -129,9 +161,10 @@ per 1,000 cycles, ``row_cycles`` 1590.8, turnaround 102.5 ns).
 160 MHz grade
 -------------
 
-Release 1.3 is the release 1.2 design with ``core_clk`` at 160 MHz
-(6.25 ns), laid out again from synthesis (run record *160 MHz grade, layout
-and closure*). Its outline, pins, pin order, macro places and power grid are
+The grade is the 137.5 MHz part's design with ``core_clk`` at 160 MHz
+(6.25 ns), laid out again from synthesis (run records *160 MHz grade, layout
+and closure* for release 1.3 and *Release 1.5*). Its figures below are those
+of release 1.3; those of release 1.5 are in the run record *Release 1.5*. Its outline, pins, pin order, macro places and power grid are
 those of release 1.2, so it drops into the same place of the chip floorplan
 with the same bond and supply connections. Its hand-off views are written by
 ``make grade-handoff`` into ``build/grade160/handoff/``, with the same files
@@ -346,7 +379,7 @@ Clocks
      - 100 MHz
      - forwarded by the pixel die with each lane, over a separate bond path
    * - ``ring_clk``
-     - 25 MHz
+     - 25 MHz at most
      - the chip's configuration controller
    * - all clock pins in scan shift
      - 25 MHz
@@ -376,7 +409,8 @@ and lane resets, 160 ns for the ring reset). That is a margin over the two
 synchronizer cycles, not a figure from the specification.
 
 At power-up you can assert every reset while the clocks are stopped, as they
-are while the PLL has not locked. Every ``laneN_grant`` then reads ``0000`` and
+are while the PLL has not locked. Every ``laneN_grant`` then reads ``0000``
+while its lane reset is asserted, and ``0011`` once only the core reset is, and
 ``out_valid`` is 0 before the first clock edge. Start the clocks with the
 resets still asserted, and release each reset only while its clock runs,
 because each release passes through a synchronizer. Then release them in this
@@ -386,7 +420,9 @@ order:
 #. ``core_rst_n``. The core fetches a copy of the shadow register and waits for
    the first two-cycle ``tg_us_tick`` before it issues an event grant or a
    pause.
-#. ``lane0_rst_n`` .. ``lane3_rst_n``, together with the die's side of each lane.
+#. ``lane0_rst_n`` .. ``lane3_rst_n``, together with the die's side of each
+   lane, at least two core cycles after ``core_rst_n``, so that the die and the
+   block agree on whether the lane counts a wait after the core reset.
 
 Any other order works, but the core then runs on the reset values until the
 configuration arrives.
@@ -398,8 +434,9 @@ configuration arrives.
    * - Reset
      - What you see
    * - ``core_rst_n``
-     - ``out_valid`` is 0 while the reset is asserted, and all lane grants go
-       to ``0000``. Status counters are cleared. After release the core
+     - ``out_valid`` is 0 while the reset is asserted, and all lane grant
+       pins read ``0011`` until the first grant after it, ``0000`` while a
+       lane's own reset is asserted. Status counters are cleared. After release the core
        fetches the configuration again, and issues no event grant until the
        next two-cycle tick, which can be up to 1,024 us away. Window 0 starts
        at that tick, so window numbers start again from 0.
@@ -413,8 +450,8 @@ configuration arrives.
        keeps the configuration it has.
 
 A core reset or a lane reset drops the lane's request in the block. Reset the
-die's side of the lane with it, so that the die does not wait on a request that
-the block no longer holds.
+die's side of the lane with a lane reset, so that the die does not wait on a
+request that the block no longer holds. A core reset shows the die ``0011``.
 
 Pixel die and timing generator
 ------------------------------
@@ -440,7 +477,16 @@ rules. The full rules are in the *graupel-seq interface* specification, section
 * Honour pause. After a pause grant, send no event burst and no request, send
   one pause acknowledge once the burst in progress has ended, and resume only
   after an idle or event grant. A row grant during pause is still answered with
-  the row segment.
+  the row segment. Answer a repeated pause grant with one more acknowledge;
+  the block repeats a pause grant whose acknowledge it has not decoded.
+* Expect an ``idle`` at any time outside a pause. The block sends one to a
+  lane that has nothing outstanding for 16 us, and 2 us after a bad burst, so
+  that a request lost on the link is sent again.
+* Take ``0011`` at the grant pins as a core reset: end your request and your
+  900 us count, abandon a burst in progress and drop the events that you
+  hold, as at a lane reset. From your first grant after it, count 900 us as
+  in a pause, whether or not you hold events, until your next ``idle`` or
+  event grant. These rules are new in release 1.5.
 * Send each lane's events in time order, and never an event with row 1023.
 * Discard the events still held at your limit, 899 to 900 us after you
   launched the header of the first request that was not answered by an event
@@ -518,7 +564,10 @@ shifting in the configuration again. Write the reserved bits as 0.
 
 The core takes a new configuration at the next row slot start (``ROW_TIME``,
 ``LANE_ENABLE``) and the next window start (``WINDOW_US``, ``CLOSE_US``), so a
-slot or window in use never changes. Keep the configuration stable in operation
+slot or window in use never changes. A lane that is disabled in ``LANE_ENABLE``
+sends no row segment, so while it is disabled every row packet goes out one row
+slot late, when a segment of the next row arrives, with that lane flagged. The
+last row before row grants stop waits for the next row in the same way. Keep the configuration stable in operation
 and change it only by a complete update, in line with the runtime configuration
 item of the Pix2PGP core ASIC integration guide (section "Instantiation
 Checklist"). Keep ``CLOSE_US`` well below ``WINDOW_US``, because the time
@@ -547,7 +596,7 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - Edges
    * - 0 to 3
      - ``lane0_clk`` to ``lane3_clk``
-     - 180 each
+     - 182 each
      - the nine falling-edge capture flops first, then the rising-edge flops,
        so no lockup latch is needed and the scan input is timed from the
        falling edge
@@ -557,22 +606,22 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - rising
    * - 5 to 8
      - ``core_clk``
-     - 2,052 each
+     - 2,087 each
      - rising
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
-because the last flop of each is a rising-edge flop. Release 1.2 adds four
-flops to each core_clk chain: the eight spare flops that hold the W5 word
-counts since release 1.1 and the eight that hold the ``idle`` hold of release
-1.2, each between two neighbours of the chain on its own clock leaf where it
-could (run record *ECO V4*). Releases 1.0 and 1.1 have 2,048 flops on each of
-these chains. The SRAMs and the 52 unused spare flops are not on the chains.
-``make scan-flush`` shifts a pattern through every chain of the final netlist
-and passed on all three releases, with the chain record of each, and ``make
-v4-scan-flush-bad`` fails on a copy of the 1.2 netlist with one new link left
-out. The 160 MHz grade has the chain lengths of release 1.2, stitched afresh
-on its own placement, and ``make grade-checks`` flushes them.
+because the last flop of each is a rising-edge flop. These are the chains of
+release 1.5, in all three parts, each stitched by place on its own layout.
+Release 1.5 adds two flops to each lane chain (the grant pins' core reset
+and lane flags) and 35 to each core chain, mostly the timers of the pause
+repeat, the recovery ``idle`` and the count that starts early, and the
+flush synchronizers. Release 1.2 had 180 and 2,052 flops, releases 1.0 and
+1.1 180 and 2,048. The SRAMs and the spare flops are not on the chains.
+``make scan-flush`` shifts a pattern through every chain of the final
+netlist with its chain record, as ``make r15-checks``, ``make
+grade-checks`` and ``make lp-checks`` run it, and ``scan-flush-bad`` fails
+with one chain cut.
 
 Spare cells
 -----------
@@ -608,20 +657,18 @@ them flops, and 24 of the ``mux2``, the kind that both changes used most.
 Hand-off views
 --------------
 
-``make v4-handoff`` writes the views of release 1.2 into
-``build/eco/v4/handoff/``, ``make eco-handoff`` those of release 1.1 into
-``build/eco/w5/handoff/``, ``make handoff`` those of release 1.0 into
-``build/handoff/``, and ``make grade-handoff`` those of the 160 MHz grade
+``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.5
+into ``build/r15/handoff/``, ``make grade-handoff`` those of the 160 MHz grade
 into ``build/grade160/handoff/``, and ``make lp-handoff`` those of the
 low-power revision into ``build/lp/handoff/``. ``make signoff`` and ``make
-release`` write all five after a clean build. Each text view opens with a comment
-line that names the commit and the time of the flow run that wrote the
-routed database, and ``graupel_seq.manifest`` lists every view with its size
-and sha256. The release record *Release 1.3* quotes the manifests. For a
-137.5 MHz part use the release 1.2 set: its netlist holds both changes and
-the longer scan chains, and its GDS is the one to tape out. For a 160 MHz
-part use the grade's set, and for the low-power 137.5 MHz part the
-revision's.
+release`` write all three after a clean build. Each corner's Liberty model is
+written in a session of its own, with only that corner loaded. Each text
+view opens with a comment line that names the commit and the time of the
+flow run that wrote the routed database, and ``graupel_seq.manifest`` lists
+every view with its size and sha256. The run record *Release 1.5* quotes the
+manifests. For a 137.5 MHz part use the part's set, for a 160 MHz part the
+grade's, and for the low-power 137.5 MHz part the revision's. The views of
+releases 1.0 to 1.4 are built at commit ``15c47b1``.
 
 .. list-table::
    :header-rows: 1
@@ -755,15 +802,10 @@ record *Release 1.3*). These are left to you, or rest on estimates:
 * The storm absorption of about 5 us per lane, the tick alignment of about
   50 ns and the reset hold of four cycles are margins derived in the plan and
   in these notes.
-* Open findings of the reviews (*graupel-seq design review*, rows V7, V11,
-  L7, L8 and L11). An ``idle`` whose bit 3 is clear reads ``0000``, and a
-  die that abandons a request in progress at it leaves a lone header that
-  the block counts as a CRC error (V7). A die that reaches its 900 us limit
-  with a request that a core reset lost, before the lane's ``idle``, is not
-  marked (V11), and a wait that a core reset cuts can still end at the die
-  first, or lose its mark (L8): V7 and V11 need a grant reset value that no
-  grant uses, which a die built to this interface would not understand, so
-  both stay open. An event grant issued as a lane reset begins can reach the
+* Open findings of the reviews (*graupel-seq design review*, rows V7, L7
+  and L11). An ``idle`` whose bit 3 is clear reads ``0000``, and a die that
+  abandons a request in progress at it leaves a lone header that the block
+  counts as a CRC error (V7). An event grant issued as a lane reset begins can reach the
   die after a lane reset shorter than 40 ns (L7); keep the lane reset at
   40 ns or longer, as `Resets`_ asks. The die's count runs from its request,
   not from its oldest event, so a die that gets event grants smaller than its

@@ -140,7 +140,7 @@ when the CRC word equals that value.
      - 2n words, each event as two words, bits 15:0 first
    * - ``10``
      - request
-     - bits 9:0 number of events the lane holds (1 to 1023)
+     - bits 9:0 number of events the lane holds (1 to 1023), bits 13:10 zero
      - none
    * - ``11``
      - pause acknowledge
@@ -154,7 +154,9 @@ counter. A bad row segment that answers an unused row grant is still written
 and carries the CRC error flag in its row packet. A row segment without an
 unused row grant, such as a second one sent for a single grant, is bad and is
 not written. A bad event burst writes nothing (see `Windows and banks`_).
-A bad request or pause acknowledge is ignored.
+A bad request or pause acknowledge is ignored, and the block asks for it again
+(see `Grants`_ and `Credit and pause`_), because the die cannot tell that the
+link damaged it.
 
 Lane 0 carries pixel columns 0 to 319, lane k columns 320k to 320k+319.
 
@@ -198,7 +200,8 @@ Grants
      - events: send one event burst of at most ``8 << ss`` events (8, 16, 32
        or 64)
    * - ``011``
-     - never sent
+     - never sent as a grant; the pins read ``0011`` after a core reset (see
+       `Resets`_)
 
 ``laneN_grant[3]`` inverts with every new grant, so two equal grants in a row are
 seen as two. Each grant is used once. The pixel die may send only what the newest
@@ -211,6 +214,17 @@ granted burst before any new request, and the block issues no other event grant
 to that lane until the burst's CRC word has been decoded. A lane that is not
 enabled in ``LANE_ENABLE`` receives no grant at all.
 
+A request can be damaged on the link or lost whole, for example when its ``H``
+flag is damaged, and its die then waits for an answer. The block therefore sends
+``idle`` to a lane that is not paused and has no request outstanding and no
+event grant unused or in progress at the block, once that has lasted 16
+``tg_us_tick`` ticks while the timebase is aligned, and again every 16 ticks
+while it lasts. After a bad burst on such a lane the ``idle`` follows within 2
+ticks. These idles are sent only while the lane has no row slot in progress,
+with the room before the next row slot that a pause grant needs, and outside
+the holds around the 900 us limit (see `The 900 us limit`_). The ``idle`` ends
+the die's outstanding request, and a die that still holds events requests again.
+
 After a pause, the block sends ``idle`` once the lane has acknowledged the pause
 and its credit has returned, outside the hold around the 900 us limit (see `The
 900 us limit`_). Every ``idle`` grant ends the die's outstanding request, and a
@@ -220,14 +234,19 @@ that arrives while the lane is paused is ignored, because the die requests again
 after the ``idle``. A row grant during a pause leaves the pause in force: the die
 sends the row segment and resumes events only after an ``idle`` or event grant.
 
-A core reset can lose a request whose die sees no change at its pins, since a
-grant that already read ``0000`` stays ``0000``. After a core reset the block
-therefore treats every lane as paused and acknowledged: the lane receives row
-grants only, its requests are ignored, and once the timebase is aligned and the
-lane has credit it receives one ``idle`` grant, which makes the die request
-again. A lane reset ends that pause too, so a lane that is in reset when the
-core leaves reset, or is reset before its ``idle`` grant, receives none, and
-its first request after its own reset is answered as usual.
+After a core reset the grant pins read ``0011`` until the block's first grant
+to the lane or a reset of the lane, and the die takes that as a core reset
+(see `Resets`_). The block
+treats every lane as paused and acknowledged: the lane receives row grants only,
+its requests are ignored, and once the timebase is aligned and the lane has
+credit it receives one ``idle`` grant, which makes the die request again. A lane
+reset ends that pause too, so a lane that is in reset when the core leaves
+reset, or is reset before its ``idle`` grant, receives none, and its first
+request after its own reset is answered as usual. A lane reset released within
+two core cycles of ``core_rst_n`` may or may not receive that ``idle``, and the
+die and the block can then differ on whether its wait after the core reset is
+counted, so release a lane reset at least two core cycles away from
+``core_rst_n``.
 
 Requests that cross a grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,10 +276,12 @@ saw the grant arrives at ``L`` + 10 ns or earlier.
        segment if one is due, with its header launched within 20 lane periods
        of taking the ``idle``.
    * - grant changes to ``0000``
-     - ends the request and abandons a burst in progress, as after a core
-       reset (see `Resets`_). An ``idle`` whose bit 3 is clear reads
-       ``0000`` and is taken the same way, because the die cannot tell it from
-       a reset; a request cut so is then counted as a CRC error.
+     - ends the request and any pause, and abandons a burst in progress. An
+       ``idle`` whose bit 3 is clear reads ``0000``. A request cut so is
+       counted as a CRC error.
+   * - grant reads ``0011``
+     - a core reset: ends the request and the 900 us count, abandons a burst
+       in progress and drops the held events (see `Resets`_).
    * - ``laneN_rst_n``
      - ends the request. The lane reset also resets the die's end of lane N,
        so the die forgets its request even when its grant already reads
@@ -286,9 +307,10 @@ as the answer to the new request that it sent after the ``idle``. The new
 request is ignored by the rules above when the block decodes it after issuing
 that grant, and is held together with the kept request (with the newer count)
 when it is decoded before. Either way the die receives exactly one event or
-pause grant for its new request. That grant can reach the die's pins as early
-as 10 ns after the new request's CRC word left it, and allows no more events
-than the kept request's count rounded up to a size class.
+pause grant for its new request. That grant can reach the die before it sends
+its new request. The die then takes the grant as the answer and does not send
+that request. The grant allows no more events than the kept request's count
+rounded up to a size class.
 
 A request can cross an ``idle`` when its CRC word reaches the block's pins
 between ten lane periods before ``L`` and one after it. The earlier bound is
@@ -334,7 +356,8 @@ Slot schedule
 Row slots start every ``row_time`` core cycles (register ``ROW_TIME``, default
 1591, which gives 720 rows at 120 frames/s). At the start of each row slot every
 enabled lane receives a row grant. The row slot of a lane ends when the CRC word
-of its row segment has been decoded.
+of its row segment has been decoded. During a lane's row slot the block sends it
+no other grant than the next row grant.
 
 An event grant of size class s is issued only when the burst, started 200 ns after
 the grant and sent at one word per lane cycle, ends before the next row slot
@@ -368,7 +391,13 @@ therefore always be stored.
 
 When a lane has a request outstanding and its credit is below 8 events, the
 block sends pause. Pause is held until the lane's pause acknowledge is decoded
-and its credit is at least 8 again. A lane is never left without an event grant
+and its credit is at least 8 again. An acknowledge can be damaged or lost on
+the link, so a pause grant whose acknowledge has not been decoded 16
+``tg_us_tick`` ticks after it is sent again, as a new grant with bit 3
+inverted, while the lane has no row slot in progress and with the room before
+the next row slot that any pause grant needs. The die answers every pause grant
+with one pause acknowledge. A repeated pause grant neither ends nor restarts
+the 900 us count. A lane is never left without an event grant
 for more than 900 us while it has a request outstanding or is paused, because its held events
 would then be stamped one 1,024 us epoch late. At that limit the die discards the
 events that it still holds and ends its request, the block drops the request
@@ -421,9 +450,10 @@ nanoseconds, far below the margin of 0.77 us.
 
 When the block's count ends, it drops the request and marks the lane in the next
 window trailer's discard field, unless it issued an event grant in the last
-cycle of the count. The die uses that grant, so nothing is discarded. The die
-discards 0.83 to 3.04 us after the block's count ends, so the trailer that
-carries the mark can be sent up to 3.04 us before the discard. If the lane is
+cycle of the count. The die uses that grant, so nothing is discarded. For a
+count that began at a decoded request, the die discards 0.83 to 3.04 us after
+the block's count ends, so the trailer that carries the mark can be sent up to
+3.04 us before the discard. If the lane is
 paused when the count ends, the block starts a new count a core cycle later, as
 the die does, which ends at the next event grant or at its own end. The
 discard field therefore marks each limit that passed, whether or not the die
@@ -436,10 +466,24 @@ request within 200 ns of the ``idle``, so a request after an ``idle`` is always
 decoded before the count ends or after the die's limit, and never belongs to a
 wait that the die discards.
 
+A request that the link lost began the die's count before the block knew of it.
+When a request is decoded within two ticks of an ``idle`` that the block sent to
+a lane that was not paused (see `Grants`_), and no count is running, the block
+starts its count q + 2 ticks early, where q is the number of ticks for which the
+lane had no request outstanding when the ``idle`` was sent. The count then ends
+before the die's limit however early in those q ticks the lost request was
+sent, and up to q + 5 us before it. After such a count ends, and after each
+count that follows it in the same pause, the block holds back every ``idle`` on
+the lane for q + 10 ticks, so until after the die's limit.
+
 A lane reset ends the count at both ends without a mark. The die drops the
 events that it holds, and you, driving the reset, know that they are lost. A
-core reset loses the block's counts while the die keeps counting, so these
-rules do not cover a wait that a core reset cuts (review rows V11 and L8).
+core reset does the same: when its pins read ``0011`` the die ends its count and
+drops its events, and the trailer does not mark this. From the first grant
+that it takes after a core reset, the die counts as in a pause, whether or not
+it holds events, until its next ``idle`` or event grant. The block counts the
+same wait from the issue of that grant, so it ends its count first and marks
+each limit that passes after a core reset in the next trailer.
 
 Timebase
 --------
@@ -447,9 +491,11 @@ Timebase
 ``tg_us_tick`` is high for one core cycle every microsecond. In the microsecond
 in which the pixel die's 10-bit offset returns to 0, it is high for two cycles
 in a row. The block keeps a 24-bit microsecond counter. It counts on each tick,
-and on a two-cycle tick sets its low 10 bits to 0, so its low bits equal the
-die's offset. After a core reset the counter is not aligned, and no event grant
-is issued until the first two-cycle tick has been seen.
+and on a two-cycle tick moves to the next multiple of 1,024, so its low bits
+equal the die's offset. After a core reset the counter is not aligned, and no
+event grant is issued until the first two-cycle tick has been seen. A two-cycle
+tick within five core cycles of the release of ``core_rst_n`` may or may not
+align the timebase; the next one does.
 
 The tick must lie within 50 ns of the die's own microsecond boundary, because
 a later tick would date fresh events one epoch early.
@@ -474,8 +520,9 @@ the newest window whose start time is not later than its own time. The start
 time of each window is carried in its packet header.
 
 Window w closes for writing ``close_us`` microseconds after window w+1 starts
-(register ``CLOSE_US``, default 3, taken at the start of window w), or earlier, with the over-occupancy flag, when
-the bank of any lane cannot take another event. An event whose window is already
+(register ``CLOSE_US``, default 3, taken at the start of window w), or earlier,
+with the over-occupancy flag, when an event, with the time-high word that it
+needs, finds its lane's bank full. An event whose window is already
 closed is written into the oldest open window and counted as late there. Late
 events of a bad burst are removed with it and not counted. An event is never dropped by the
 block once its burst is granted, and a lane's events leave the block in the
@@ -520,7 +567,7 @@ event packet is free.
    * - 63:60
      - type ``0001``
    * - 59:44
-     - frame number
+     - frame counter when the row's first segment arrived
    * - 41:32
      - row number
    * - 3:0
@@ -532,8 +579,10 @@ A row packet is the header and 200 data words. Data word j holds bits 64j+63 to
 64j of the row's 12,800 pixel bits, pixel p in bits 10p+9 to 10p. A row packet is
 sent once all four lanes' segments of that row have ended. A lane in reset, or
 a segment of a newer row arriving on any lane, ends the row, and every lane whose
-segment is missing is flagged in bits 3:0. A row whose
-buffer is still being read when its first segment arrives is dropped and counted.
+segment is missing is flagged in bits 3:0. A lane that is not enabled, or that
+was reset before the row's first segment arrived, sends no segment, and the row
+then ends when a segment of a newer row arrives. A row whose buffer is still
+being read when its first segment arrives is dropped and counted.
 
 .. list-table:: Event packet header
    :header-rows: 1
@@ -560,7 +609,7 @@ that a frame start inside its time span still reaches its header.
 
 An event packet is the header, then the window's entries two to a word (the
 earlier entry in bits 31:0), then the trailer. An odd count is padded with the
-pad entry ``0xFFFC_0000`` (row 1023, bits 21:14 all ones). Entries are events and
+pad entry ``0xFFFC_0000`` (row 1023, bits 21:18 ones, bits 17:0 zero). Entries are events and
 time-high words in the format of the banks, in timestamp order across all four
 lanes, with a time-high word first and whenever the upper 14 bits change.
 Events of equal time leave in lane order.
@@ -583,6 +632,8 @@ Events of equal time leave in lane order.
    * - 7:4
      - lanes whose 900 us limit passed since the previous trailer (see `The
        900 us limit`_)
+   * - 3:1
+     - zero
    * - 0
      - over-occupancy, as in the header
 
@@ -641,6 +692,12 @@ treated as a shift alone.
 
 Status counters are cleared by a core reset and otherwise never cleared.
 
+The status word that an update loads was copied from the counters at most 7
+``ring_clk`` cycles earlier while ``ring_clk`` runs, because it crosses from the
+core through a loop of synchronizers on both clocks. The first update after
+``ring_clk`` has been stopped loads the copy made before it stopped, so let
+``ring_clk`` run 7 cycles before an update whose status you read.
+
 The shadow register reaches the core through a toggle that is synchronized into
 ``core_clk``. The core applies a new configuration only at the next row slot
 start and the next window start after it arrives, so a slot or window in use is
@@ -660,14 +717,19 @@ Each reset port resets only its own clock domain. The others go on.
      - Effect
    * - ``core_rst_n``
      - Every core register returns to reset, including the status counters,
-       banks' pointers and the timebase (not aligned). Every lane's grant goes to
-       ``idle`` and its FIFO write side is cleared, through each lane's
-       synchronized copy of the core reset. While in reset, ``out_valid`` is 0.
+       banks' pointers and the timebase (not aligned). Every lane's grant pins
+       read ``0011`` from the reset until the block's first grant to the lane
+       or a reset of that lane, which shows ``0000``, and its FIFO write side
+       is cleared, through each lane's synchronized copy of the core reset.
+       While in reset, ``out_valid`` is 0.
        Every row and window in progress is given up. No packet of a row or
        window begun before the reset is sent after it, a packet that is being
        sent stops without ``out_last``, and the first word after the release
-       is a packet header. The die abandons its burst when its grant goes to
-       ``0000``, and the cut burst is not counted as a CRC error.
+       is a packet header. When its grant reads ``0011`` the die ends its
+       request and its 900 us count, abandons a burst in progress and drops
+       the events that it holds, as at a lane reset. The cut burst is not
+       counted as a CRC error, and the trailer does not mark the dropped
+       events.
        After release the core requests one fresh copy of the shadow register
        and uses the reset values until it arrives.
    * - ``laneN_rst_n``
@@ -675,15 +737,18 @@ Each reset port resets only its own clock domain. The others go on.
        ``0000``. The core drops lane N's uncommitted burst, its FIFO read side and
        its request, keeps its windows' close state, and takes lane N as closed
        for every window that closes before or during the reset. Other lanes go
-       on. The lane's internal reset is released two lane cycles after the
-       port, and no grant is sent and no word accepted before then. When
+       on. A burst whose CRC word reached the pins at least 61 ns before the
+       reset is kept; a later one may be kept or dropped. A burst that the
+       reset cuts is not counted as a CRC error. The lane's internal reset is
+       released two lane cycles after the port, and no grant is sent and no
+       word accepted before then. When
        ``laneN_grant`` changes to ``0000`` the die must forget any outstanding
-       request and unused grant, and abandon a burst in progress. The first grant after a reset has bit 3 set.
-       Since release 1.1 the lane reset must also reset the die's end of
-       lane N, which does the same, because a grant that already reads
-       ``0000`` shows the die no change. Since release 1.2 the die also drops
-       the events that it holds and ends its 900 us count. The trailer does
-       not mark this.
+       request and unused grant, and abandon a burst in progress. The first
+       grant after a reset has bit 3 set. The lane reset must also reset the
+       die's end of lane N, which does the same, because a grant that already
+       reads ``0000`` shows the die no change. The die also drops the events
+       that it holds and ends its 900 us count. The trailer does not mark
+       this.
        A lane reset also ends a pause, the one that follows a core reset
        included. A lane that is in reset when the core leaves reset, or is
        reset later, therefore receives no ``idle`` grant for that core reset,
@@ -694,15 +759,17 @@ Each reset port resets only its own clock domain. The others go on.
        synchronized ring reset is asserted and re-armed from the synchronized
        toggle, so no partial or stale word is applied.
 
-A word that arrives in the first lane cycle after the lane's internal reset is
-released is captured normally. The first ``out_ready`` after a core reset is honoured.
+A word whose rising byte reaches the pins at the fourth rising edge of
+``laneN_clk`` after the release of ``laneN_rst_n``, or later, is captured. The
+first ``out_ready`` after a core reset is honoured.
 
 Power-up
 ~~~~~~~~
 
 You can assert every reset while every clock is stopped, as when the PLL has not
-yet locked. The resets act asynchronously, so every ``laneN_grant`` reads
-``0000`` and ``out_valid`` is 0 before the first clock edge. Start the clocks
+yet locked. The resets act asynchronously, so before the first clock edge
+every ``laneN_grant`` reads ``0000`` while its lane reset is asserted, and
+``0011`` once only the core reset is, and ``out_valid`` is 0. Start the clocks
 with the resets still asserted, and release each reset while its clock runs,
 because each release passes through a two-flop synchronizer. The order of the
 releases is free. A core that leaves reset before the ring is loaded uses the

@@ -339,11 +339,36 @@ then sends idle. Every idle grant ends the die's request, and the die sends a
 new one. A request that arrives during a pause is ignored for the same reason.
 A core reset leaves every lane in this paused and acknowledged state, so that
 each lane's first grant after the reset, rows aside, is an idle grant that makes
-the die request again; without it, a die whose grant already read ``0000`` saw
-no sign of the reset and waited for a lost request (counterexample M2 of the
-review table). Pause and its acknowledge
+the die request again (counterexample M2 of the review table). Pause and its acknowledge
 follow the column managers' pause in the Pix2PGP core ASIC integration guide
 (section "Pause (Back-Pressure)").
+
+The link can damage or lose a request or a pause acknowledge, and the die, which
+cannot know it, then waits for a grant that never comes (review rows K1 and K2).
+Two timers per lane, in microsecond ticks, ask again:
+
+* A pause whose acknowledge has not been decoded 16 ticks after its pause grant
+  is granted again. The die answers every pause grant with one acknowledge. A
+  pause acknowledge comes within about 2.5 us of the grant, after a row segment
+  at the most, so 16 ticks leave a wide margin.
+* A lane that is not paused and has no request and no event grant open at the
+  block gets an ``idle`` once that has lasted 16 ticks, and every 16 ticks
+  while it lasts; a bad burst brings the ``idle`` forward to 2 ticks. The
+  ``idle`` ends a request that the die still holds, and the die requests again
+  within 200 ns. An ``idle`` to a die with no request changes nothing.
+
+Both grants wait, as a pause grant does, for the lane to be free and for room
+before the next slot start, and the ``idle`` also for the holds around the end
+of a wait (see below). A request that crosses one of these idles falls under
+the crossing rules below.
+
+After a core reset the lane grant pins read ``0011``, a code that no grant uses,
+until the first grant, and the die takes that as a reset: it ends its request
+and its 900 us count and drops its events (review rows V11 and L8). The die
+then counts from its first grant, as in a pause, and the hold timer runs from
+the issue of that grant, so the block's count again ends first. A flag per
+lane domain, set by the core reset and cleared by the first grant, drives bits
+1:0 of the grant pins high, masked while the lane's own reset is asserted.
 
 A request and a grant can pass each other on the lane (weakness W5 of the
 review table). Since release 1.1 each lane counts the lane words that its
@@ -370,17 +395,22 @@ CRC words arrive on lane clock edges, so the interval runs from ten lane
 periods before ``L`` to one after it.
 
 Each lane has a hold timer in microseconds. It starts at the first request that
-has not yet been answered by an event grant, keeps running through any pause and
-the requests after it, and stops at the next event grant. Since release 1.2 the
-timer is loaded with 2 while the lane is not waiting, so the wait ends at the
-898th tick, before the die's own limit (see `Hold limit`_). The cycle after the
+has not yet been answered by an event grant, or at the first grant after a core
+reset, keeps running through any pause and the requests after it, and stops at
+the next event grant. The timer is loaded with 2 while the lane is not waiting,
+so the wait ends at the 898th tick, before the die's own limit (see `Hold
+limit`_). A request that answers an ``idle`` sent to a lane with nothing
+outstanding may follow one that the link lost, so it loads the timer with the
+quiet ticks before that ``idle`` plus 4. The cycle after the
 end the scheduler drops the request and pulses ``lane_discard``, unless it
 issued an event grant in the end cycle, and the lane is marked in the next
 window trailer. A wait that ends while the lane is paused starts again, as the
 die's count does, and runs until the next event grant or its own end. The
 scheduler holds back the ``idle`` in the last four ticks
 of a wait and for six ticks after one that ends in a pause, so that no request
-sent after an ``idle`` belongs to a wait that the die discards.
+sent after an ``idle`` belongs to a wait that the die discards. After a wait
+that began early in this way, it holds back every ``idle`` for the quiet ticks
+plus 10.
 
 Windows, banks and merge
 ------------------------
@@ -546,12 +576,15 @@ Crossings
    * - lane k reset
      - core
      - ``lane_flush``
-     - reset synchronizer in the core domain, flushes the core side of the lane
+     - reset synchronizer in the core domain, whose output, asserted at any
+       phase of ``core_clk``, clears only the FIFO read side on every edge;
+       the rest of the core takes it through a second two-flop synchronizer
+       (review row K3)
    * - core reset
      - lane k
      - core reset copy
-     - reset synchronizer in each lane domain, forces the grant to ``0000`` and
-       clears the FIFO write side
+     - reset synchronizer in each lane domain, shows ``0011`` at the grant
+       pins until the first grant and clears the FIFO write side
 
 Each crossing path gets ``set_max_delay -ignore_clock_latency`` of at most the
 period of the faster clock in that mode (7.27 ns in ``func``) and
@@ -567,8 +600,9 @@ Each reset port resets only its domain, and the other domains go on. The
 full table is in the *graupel-seq interface* specification, section "Resets".
 In short:
 
-* ``core_rst_n`` clears all core registers, status counters included, forces
-  all lane grants to idle and clears the FIFO write sides. ``out_valid``
+* ``core_rst_n`` clears all core registers, status counters included, shows
+  ``0011`` at every lane's grant pins until its first grant and clears the
+  FIFO write sides. ``out_valid``
   is 0 during the reset. After release the timebase waits for its alignment mark,
   windows are numbered from 0 again, and the core fetches a fresh copy of the
   configuration.
@@ -1267,6 +1301,23 @@ within the wait. After a wait that ends in a pause, six ticks (at least 5.9 us)
 pass before the next ``idle``, more than the die's 3.04 us, so the die's
 request then starts a new wait. The hold is registered off the grant path,
 which shifts both edges by one core cycle.
+
+A request that answers an ``idle`` sent to a quiet lane may repeat one that the
+link lost, which the die sent no earlier than about 0.1 us before the lane went
+quiet, when the block decoded the CRC word that ended its last grant or burst.
+Between that point and the new request's decode lie at most the q quiet ticks
+counted when the ``idle`` was issued, one tick before the lane went quiet and
+one between the ``idle`` and the decode. Loaded with q + 4, the timer ends its
+wait 895 - q ticks after the decode, so at most 897 ticks after the lost
+request, and within the margin above. A die that sent its request late in the
+quiet time reaches its limit up to q + 5 us after the block's end, and the
+restarts in a pause keep that offset, so the ``idle`` hold after such a wait is
+q + 10 ticks.
+
+After a core reset the timer starts at the issue of the lane's first grant,
+and the die's count at its first rising edge after that grant reaches the pins,
+at most 57.3 ns later. Both counts then run as in a pause, and the block's end
+precedes the die's limit by at least the margin above.
 
 The same rule bounds the other side. An event is treated as one epoch old when
 its offset is ahead of the counter. ``tg_us_tick`` must therefore not lag the
