@@ -242,11 +242,7 @@ its requests are ignored, and once the timebase is aligned and the lane has
 credit it receives one ``idle`` grant, which makes the die request again. A lane
 reset ends that pause too, so a lane that is in reset when the core leaves
 reset, or is reset before its ``idle`` grant, receives none, and its first
-request after its own reset is answered as usual. A lane reset released within
-two core cycles of ``core_rst_n`` may or may not receive that ``idle``, and the
-die and the block can then differ on whether its wait after the core reset is
-counted, so release a lane reset at least two core cycles away from
-``core_rst_n``.
+request after its own reset is answered as usual.
 
 Requests that cross a grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -752,7 +748,11 @@ Each reset port resets only its own clock domain. The others go on.
        A lane reset also ends a pause, the one that follows a core reset
        included. A lane that is in reset when the core leaves reset, or is
        reset later, therefore receives no ``idle`` grant for that core reset,
-       and its first request is answered as usual.
+       and its first request is answered as usual. A lane reset released
+       within two core cycles of ``core_rst_n`` may or may not receive that
+       ``idle``, and the die and the block can then differ on whether its
+       wait after the core reset is counted, so release a lane reset at least
+       two core cycles away from ``core_rst_n``.
    * - ``ring_rst_n``
      - The chain and the shadow register return to their reset values. The
        core keeps its configuration. The core's toggle detector is held while the
