@@ -96,8 +96,16 @@ foreach inst [$block getInsts] {
         set first [expr {$source eq "" || ![string match sg13g2_*df* [[[$source getInst] getMaster] getName]]
             || [synchronizer_of [$source getInst]] ne $prefix}]
     }
+    # A flop whose reset pin is tied has no reset, and a chain that ends on
+    # it would drive its scan output with an unknown value in reset.
+    set held 0
+    set reset [$inst findITerm RESET_B]
+    if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+        set source [driver_of [$reset getNet]]
+        set held [expr {$source ne "" && ![string match sg13g2_tie* [[[$source getInst] getMaster] getName]]}]
+    }
     lassign [$inst getLocation] x y
-    dict lappend domains $domain [list $inst $x $y $inverted $first]
+    dict lappend domains $domain [list $inst $x $y $inverted $first $held]
 }
 
 # Chains: lanes 0 to 3, ring, then four core chains of equal length in
@@ -126,13 +134,14 @@ for {set part 0} {$part < 4} {incr part} {
     lappend chains [serpentine [lrange $core $from $to]]
 }
 
-# Never end a chain on a synchronizer's first stage: move the last other
-# flop to the end.
+# End every chain on a flop with a reset that is not a synchronizer's first
+# stage: move the last such flop to the end. A scan output then reads 0 in
+# reset, and no chain ends on a first stage.
 set reordered {}
 foreach chain $chains {
-    if {[lindex $chain end 4]} {
+    if {[lindex $chain end 4] || ![lindex $chain end 5]} {
         for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-            if {![lindex $chain $index 4]} break
+            if {![lindex $chain $index 4] && [lindex $chain $index 5]} break
         }
         set flop [lindex $chain $index]
         set chain [concat [lreplace $chain $index $index] [list $flop]]
