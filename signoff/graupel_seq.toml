@@ -91,3 +91,8 @@ fails = "bench:run/test=resets"
 # K4: the hold timer does not start at the first grant after a core reset
 patch = "tests/cases/faults/r15_k4_no_count_after_core_reset.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+# K2: no idle hold after a count that started early, so the die requests before its limit
+patch = "tests/cases/faults/r15_k2_end_hold_missing.patch"
+fails = "bench:run/test=crc"
