@@ -466,9 +466,9 @@ A request that the link lost began the die's count before the block knew of it.
 When a request is decoded within two ticks of an ``idle`` that the block sent to
 a lane that was not paused (see `Grants`_), and no count is running, the block
 starts its count q + 2 ticks early, where q is the number of ticks for which the
-lane had no request outstanding when the ``idle`` was sent. The count then ends
-before the die's limit however early in those q ticks the lost request was
-sent, and up to q + 5 us before it. After such a count ends, and after each
+lane had no request outstanding when the ``idle`` was sent, counted on from 14
+after a bad burst. The count then ends before the die's limit however early in
+that time the lost request was sent, and up to q + 5 us before it. After such a count ends, and after each
 count that follows it in the same pause, the block holds back every ``idle`` on
 the lane for q + 10 ticks, so until after the die's limit.
 
