@@ -84,8 +84,8 @@ SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check
 
 # Full sign-off of the three delivered parts of release 1.5: the 137.5 MHz
 # part, the 160 MHz grade and the low-power revision, each laid out from
-# its own synthesis, three flows side by side at their own fixed thread
-# count, with their hand-off views, and release 1.0's floorplan,
+# its own synthesis, three flows side by side, each a serial make at its own
+# fixed thread count, with their hand-off views, and release 1.0's floorplan,
 # whose ports, pins and outline the parts keep. The sign-off command then
 # runs on the three configurations side by side, while the project's own
 # checks run on each layout. The checks run even when the command fails,
@@ -101,7 +101,12 @@ SIGNOFF_RUNS := graupel_seq:$(CONFIG) graupel_seq_160:$(GRADE_CONFIG) graupel_se
 signoff:
 	rm -rf build/flow build/stamps build/handoff build/equivalence build/eco build/r15 build/grade160 build/lp \
 		build/flush-fanout build/signoff
-	$(MAKE) -j 3 floorplan r15-gds r15-handoff grade-gds grade-handoff lp-gds lp-handoff
+	status=0; \
+	for goals in "floorplan r15-gds r15-handoff" "grade-gds grade-handoff" "lp-gds lp-handoff"; do \
+		$(MAKE) -j 1 $$goals & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
 	mkdir -p build/signoff
 	( for run in $(SIGNOFF_RUNS); do \
 		while [ "$$(jobs -rp | wc -l)" -ge $(SIGNOFF_PARALLEL) ]; do wait -n; done; \
