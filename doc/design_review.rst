@@ -569,7 +569,7 @@ names in ``model/``, and the project's checks by their make targets.
      - minor
      - Mended with K4: the grant pins read ``0011`` after a core reset, the
        die ends its count there, and both sides count from the first grant.
-     - ``corewait``
+     - the core reset cases of ``resets`` (``+test=corewait``)
    * - V12
      - The plan still described the release 1.0 scheduler, and the ways a
        die's request ends were spread over five places of the interface.
@@ -664,7 +664,7 @@ names in ``model/``, and the project's checks by their make targets.
        and the die's limit clears the mark. Present in releases 1.2 to 1.4.
      - minor
      - Mended with K4: the die ends its count when its pins read ``0011``.
-     - ``corewait``
+     - the core reset cases of ``resets`` (``+test=corewait``)
    * - L9
      - The interface did not state the end of the wait, the unmarked grant
        of the last cycle, the mark's timing against the die's discard or
@@ -867,7 +867,7 @@ names in ``model/``, and the project's checks by their make targets.
      - A pause grant whose acknowledge is not decoded within 16 ticks is
        granted again, with bit 3 inverted, and the die answers each pause
        grant with one acknowledge.
-     - ``link``
+     - the link cases of ``crc`` (``+test=link``)
    * - K2
      - A request damaged or lost on the link left the die waiting up to its
        900 us limit, with no mark, because a bad burst outside a grant left
@@ -878,7 +878,7 @@ names in ``model/``, and the project's checks by their make targets.
        A request that answers such an ``idle`` starts the hold timer early by
        the quiet ticks plus 2, and the ``idle`` hold after its wait grows to
        the quiet ticks plus 10.
-     - ``link``
+     - the link cases of ``crc`` (``+test=link``)
    * - K3
      - The lane flush, asserted at once by the lane reset, entered one-shot
        and multi-bit updates: the aligner's verdict and push, and through
@@ -900,7 +900,8 @@ names in ``model/``, and the project's checks by their make targets.
      - The grant pins read ``0011`` until the first grant after a core
        reset. The die then ends its count and drops its events, and counts
        from its first grant as in a pause, as the block does from its issue.
-     - ``corewait``, ``resets``, ``powerup``
+     - the core reset cases of ``resets`` (``+test=corewait``), and
+       ``powerup``
    * - K5
      - The sign-off configuration gave the shadow register's crossing an
        acknowledge from the core that does not exist.

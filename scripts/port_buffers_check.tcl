@@ -2,7 +2,9 @@
 
 # Every input port but the clock ports must drive one buffer whose nearest
 # edge lies within PORT_REACH um of its pin. Prints each port that does not
-# and fails on any.
+# and fails on any. A delay buffer counts, because the hold repair may resize
+# the port's buffer into one, as on out_ready of the 137.5 MHz part of
+# release 1.5; it is still one cell beside the pin.
 proc need_env {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL port-buffers: $name is not set"
@@ -47,7 +49,7 @@ foreach bterm [$block getBTerms] {
     set dy [expr {max(0, [$box yMin] - $py, $py - [$box yMax])}]
     set distance [expr {($dx + $dy) / double($dbu)}]
     set farthest [expr {max($farthest, $distance)}]
-    if {![string match sg13g2_buf_* $master] || $distance > $reach} {
+    if {!([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) || $distance > $reach} {
         puts [format "port-buffers: %s drives %s (%s) %.1f um from its pin" $name [$inst getName] $master $distance]
         incr missed
     }
