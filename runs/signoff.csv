@@ -7,11 +7,11 @@ graupel_seq,core_area_um2,3.09503e+06
 graupel_seq,die_area_um2,3.13886e+06
 graupel_seq,excepted_endpoints,1108
 graupel_seq,exceptions,14
-graupel_seq,hold_slack_ns,0.1114
+graupel_seq,hold_slack_ns,0.086824
 graupel_seq,max_delays_ns,57.2727
 graupel_seq,period_ns,7.2727
 graupel_seq,power_mw,37.9093
-graupel_seq,setup_slack_ns,0.485461
+graupel_seq,setup_slack_ns,0.881998
 graupel_seq,synth_cells,27211
 graupel_seq,timed_endpoints,46547
 graupel_seq,wire_length_um,3.17231e+06
