@@ -69,6 +69,13 @@ release, 15:54       26,440       sign-off 1.1   +0.689    0         +0.115    -
 release, 15:54       26,489       sign-off 1.2   +0.690    0         +0.115    -               0      894,281        release-1.4.rst
 release, 15:54       26,498       sign-off 1.3   +0.160    0         +0.131    -               0      896,207        release-1.4.rst
 release, 15:54       22,906       sign-off 1.4   +0.864    0         +0.120    -               0      870,410        release-1.4.rst
+r15 trial, 02:56     -            slack, clocks  +0.309    0         +0.104    -               -      -              release-1.5.rst
+r15 SRAM pin, 03:21  -            slack, clocks  +0.594    0         +0.103    -               -      -              release-1.5.rst
+r15 record, 05:24    27,211       record         +0.485    0         +0.111    -               0      894,365        release-1.5.rst
+release, 05:50       27,211       sign-off 1.5   -         -         -         -               -      -              release-1.5.rst
+release, 07:25       27,211       sign-off 1.5   +0.882    0         +0.087    -               0      888,855        release-1.5.rst
+release, 07:25       27,200       sign-off 1.5   +0.108    0         +0.134    -               0      907,090        release-1.5.rst
+release, 07:25       23,582       sign-off 1.5   +0.665    0         +0.117    -               0      873,147        release-1.5.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -134,3 +141,15 @@ and ``scripts/clock_levels.py``). ``eco-w5.png`` is drawn by
 placement trial. ``grade160-placement.png`` is drawn by ``make place-picture
 FLOW_RESULTS=<the trial's results folder> PLACE_PICTURE=runs/grade160-placement.png``
 from the placed DEF of the 160 MHz grade's placement trial.
+
+The rows marked r15 and the release rows of 23 December are release 1.5.
+The r15 rows are layouts of the 137.5 MHz part in the working build, judged
+by sign-off's slack, electrical and clock checks alone: the trial of 02:56
+failed the clock slew at one SRAM clock pin, and the layout of 03:21 gave
+that pin a buffer of its own. The record row of 05:24 is ``--record`` on the
+figure checks of the fourth layouts of the three parts (the part's row
+shown). The release row of 05:50 is ``make release`` of commit ``9c0dcc8``,
+whose part failed ``gatesim`` on a chain that ended on a flop without reset,
+and the rows of 07:25 are the part, the grade and the low-power revision of
+``make release`` on a clean clone of commit ``aff532c``. ``r15-layout.png``
+is drawn by ``make r15-picture`` in that run.

@@ -9,41 +9,294 @@ timestamp order at one event per cycle, and sends rows and events to the
 CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 `graupel_seq`, in IHP SG13G2 at 137.5 MHz, with ten SRAM macros.
 
-![Routed layout](runs/layout.png)
+![Routed layout of the 137.5 MHz part of release 1.5](runs/r15-layout.png)
 
-The picture shows the routed layout of release 1.0. Releases 1.1 and 1.2
-differ from it only in the wires of their changes
-([runs/eco-w5.png](runs/eco-w5.png), [runs/eco-v4.png](runs/eco-v4.png)),
-and the 160 MHz grade of release 1.3 and the low-power revision of release
-1.4 are laid out afresh on the same die (below).
+The picture shows the routed layout of the 137.5 MHz part of release 1.5.
+The 160 MHz grade and the low-power revision are laid out on the same die,
+pins and macro places ([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 ## Status
 
-Release 1.4 adds the low-power revision of the 137.5 MHz part,
-`graupel_seq_lp`, which drops into the place of release 1.2 and reads
-28.23 mW in the specification's window of the sustained workload against
-40.38 mW for release 1.2 (goal: at most 32.0 mW). `make release` on a clean
-clone of commit `ea61c25` built the five layouts, their hand-off views and
-the patched copies from the committed files, and the sign-off command gave
-SIGNOFF PASS under the release bars for all five configurations
-(`signoff/graupel_seq.toml`, `signoff/graupel_seq_w5.toml`,
-`signoff/graupel_seq_v4.toml`, `signoff/graupel_seq_160.toml` and
-`signoff/graupel_seq_lp.toml`), in both modes at the slow, typical and fast
-corners. Five sign-off runs side by side ran out of memory, and the
-kernel killed the release 1.2 run; that configuration was run again alone
-on the same build under the release bars and passed
-([runs/release-1.4.rst](runs/release-1.4.rst)). `make signoff` now starts
-at most four runs at once, a change that has not been through a whole
-release run. Releases 1.0 to 1.3 came out with the same database, DEF and
-netlist checksums as when built from the release 1.3.1 commit, and GDS
-files with the same records. Every project check passed on each layout but
-the grade's known `views-timing` miss at `scan_in[8]` (52.7 ps, below), so
-the target ends with exit 2. Every figure below comes from that run, its
-project checks or the testbench runs inside it, unless the table names
-another run. The commits after `ea61c25` change documents, run records and
-the sign-off concurrency of `make signoff` only. `.ci/run` passed on a clean
-clone of `ea61c25` with an empty `HOME` in 17.4 minutes, while the release
-run shared the machine.
+Release 1.5 mends four faults of the RTL that every earlier release carries,
+and one wrong reason in the sign-off configuration (review rows K1 to K5),
+and lays out again each part that is still delivered: the 137.5 MHz part
+(`signoff/graupel_seq.toml`), the 160 MHz grade
+(`signoff/graupel_seq_160.toml`) and the low-power revision
+(`signoff/graupel_seq_lp.toml`), each from its own synthesis on release
+1.2's die, pins, pin order, macro places and power grid.
+
+`make release` on a clean clone of commit `aff532c` built the three layouts,
+their hand-off views and the patched copies from the committed files, three
+flows side by side, in 79 minutes, and the sign-off command gave SIGNOFF
+PASS under the release bars for the grade and the low-power revision, in
+both modes at the slow, typical and fast corners
+([runs/release-1.5.rst](runs/release-1.5.rst)). On the 137.5 MHz part every
+check passed but `record`: `runs/signoff.csv` held the setup slack of the
+part's layout before the scan stitch change (0.485 ns against 0.882 ns,
+with 2% of the period allowed). The record was renewed on that layout
+(`--record --only slack`, commit `e680451`), and the configuration was run
+again alone under the release bars on the same build, in the clone pulled
+to that commit, which was still running when this status was written. The
+target ended with exit 2, because three of
+the project's own checks missed in that run:
+
+- the grade's `core-skew`: `core_clk` insertion 3.003 ns at the slow corner
+  against the target of 3.0 ns (skew 0.532 ns, target 0.6 ns), open;
+- the grade's `views-timing` with the constraints' driving cells: the model
+  reads `scan_in[8]` 62.4 ps worse at the slow corner (limit 50 ps), as in
+  release 1.3 (26 ps then, 52.7 ps on sign-off's capacitance), open;
+- `r15-port-buffers` and `lp-port-buffers`: the hold repair had resized three
+  port buffers (`out_ready`, `scan_in[5]`, `tg_us_tick`) into delay buffers,
+  which the check did not count. The check now counts a delay buffer
+  (commit `611ac97`), and on the same layouts it passes on both parts and
+  still fails on the grade's, at 21 of 59 ports.
+
+Every other project check passed on each layout, and every figure below
+comes from that run, its project checks or the testbench runs inside it,
+unless the table names another run. The commits after `aff532c` change the
+port buffer check, the sign-off record and documents only. `.ci/run` passed on a clean clone of
+commit `65440aa`, whose CI targets are those of `aff532c`, with an empty
+`HOME` in 17.5 minutes, beside another run.
+
+### Release 1.5
+
+- K1, pause acknowledge lost on the link: a pause grant whose acknowledge
+  has not been decoded 16 `tg_us_tick` ticks later is sent again, and the
+  die answers each pause grant with one acknowledge. Before, the lane stayed
+  paused until a reset, and its die reached its 900 us limit every 900 us.
+- K2, request lost on the link: a lane with nothing outstanding at the
+  block gets an `idle` after 16 quiet ticks, or 2 after a bad burst, which
+  ends the die's request, and the die requests again. A request that answers
+  such an `idle` starts the hold timer early by the quiet ticks plus 2, so
+  the block still ends its count before the die's limit when the lost
+  request began the die's count, and every `idle` after such a count waits
+  the quiet ticks plus 10. Before, the die lost up to 900 us of events with
+  no mark.
+- K3, lane flush: the core takes each lane's flush through a two-flop
+  synchronizer, so every register that takes it changes on `core_clk`
+  edges. Only the lane FIFO's read pointer and the decoder's word valid flop
+  keep the raw flush, which clears them on every edge while it is held.
+  `make flush-fanout` proves this on the RTL with register enables as
+  multiplexers, as the low-power revision's inferred gates take them, and
+  `make flush-fanout-bad` fails on release 1.2's RTL at 208 endpoints, the
+  write buffer's count, write index and gate enables among them (review row
+  Q9 is closed with it).
+- K4, core reset (review rows V11 and L8): the grant pins read `0011`, a
+  code that no grant uses, from a core reset until the first grant or a
+  lane reset. The die must take it as a core reset: end its request and its
+  900 us count, abandon a burst in progress and drop its events. From its
+  first grant after that it counts as in a pause, and the block counts the
+  same wait from the issue of that grant, so each limit after a core reset
+  is marked in the next trailer. This changes what the die must do; the
+  interface specification (sections "Grants", "The 900 us limit" and
+  "Resets") and the integration notes state it.
+- K5: the shadow register's crossing reason states the timing that keeps it
+  stable, in place of an acknowledge that does not exist.
+- Tests: the release's testbench patch (`eco/r15/bench.patch`) damages words
+  between the die models and the pins with the dies unaware, a CRC word bit
+  or a header's `H` flag, and `crc` and `resets` go on with those link
+  cases and with core resets before a die's limit (`+test=link` and
+  `+test=corewait` run them alone). One link case loses a request on a
+  quiet lane and holds the lane paused past the end of the block's early
+  count, so that the `idle` hold after it decides the outcome. Each case
+  fails on release 1.2's RTL and passes on release 1.5's, at 7.2727 and at
+  6.25 ns, and five new planted faults that take back K1, K2 and K4 are
+  caught ([tb/README.rst](tb/README.rst) and the patch's own copy of it).
+- Layout: the 137.5 MHz part uses the low-power revision's flow without its
+  clock gates. Bits 1:0 of each grant pin now leave through gates from the
+  grant flop and two flags, so the capture band takes those gates and
+  flops, and the floorplan check follows them; an SRAM clock pin more than
+  160 um from every feed net of the tree gets a buffer of its own.
+
+Releases 1.0 to 1.4 remain as records with faults K1 to K4 and V11 (L8
+from release 1.2 on). Their layouts, the ECO scripts of releases 1.1 and
+1.2 (`flow/eco.mk`, `flow/eco_v4.mk`, `flow/eco_*.tcl`), the power and
+hold records of release 1.4 and the by-hand extra DRC runs stay in the tree
+outside `make signoff` and CI; `make release` at commit `15c47b1` builds
+them.
+
+### Still open
+
+- Narrow margins, all within their limits: the lane port skew reads 0.419
+  to 0.452 ns on the three parts (limit 0.5 ns), the grade's `core_clk` skew
+  0.532 ns (limit 0.6 ns), and the part's hand-off views read up to 31.4 ps
+  better than sign-off at one lane reset removal in shift mode (limit 50 ps).
+- The power check leaves out glitch power, the slow and fast corners and
+  shift mode, in which every clock gate of the low-power revision is open.
+- A count that starts early after a recovery `idle` (K2) can end, and its
+  limit be marked, up to q + 5 us before the die's limit, also when no
+  request was lost and the die simply requested right after the `idle`.
+  The interface specification states this; a die's discard then follows
+  its mark by that much.
+- If a lane reset is released within two core cycles of `core_rst_n`, the
+  die and the block can differ on whether the lane's wait after the core
+  reset is counted; the interface specification and the integration notes
+  ask for the two releases to be kept apart.
+- V7 stays open: an `idle` whose bit 3 is clear reads `0000`, and a die that
+  is sending a request at that moment abandons it, which the block counts as
+  a CRC error. The recovery `idle` of K2 makes such idles more frequent on
+  quiet lanes. L7 (a grant issued as a lane reset begins, covered by the
+  40 ns lane reset that the integration notes ask for) and L11 (a die that
+  gets grants smaller than its backlog for about a millisecond can send
+  events older than 1,024 us) are open as before.
+- No run checks the room before the next row slot for a repeated pause
+  grant, the hold of recovery idles in the last four ticks of a count, or an
+  early count after a bad burst, whose quiet count starts at 14.
+  K3 has no planted fault in the sign-off command's fault list, because a
+  zero-delay testbench cannot show the race; the flush fan-out check and its
+  failing case on release 1.2's RTL stand in. The check judges the RTL with
+  register enables as multiplexers, not the low-power revision's netlist
+  with its inferred gates.
+- The protocol models in `model/` still describe the link of release 1.2;
+  the repeated pause, the recovery `idle` and the `0011` of a core reset are
+  not modelled.
+- The hand-off constraints are one file a mode, with the port budgets
+  resolved at the slow corner, so at the typical and fast corners some port
+  paths of the views read better than sign-off (limit 50 ps, `views-agreement`).
+- Control mutant 105, the early count's `idle` hold stuck off in lane 3's
+  scheduler, survives in every configuration: the early-count case of `crc`
+  runs on lane 0 alone, and the planted fault that takes the hold out of
+  every lane is caught. Two of the 30 mutants (`us_tick` and the output of
+  lane 3's read-pointer synchronizer never reset) and control mutant 101
+  (lane 3 bank 0's time-high value loaded in every cycle) survive as before;
+  no input that the specification allows can show them (W2).
+- The twelve runs take 62 to 65 s together in `make r15-bench` and `make
+  grade-bench` on this machine, above the 40 s that the sign-off command's
+  help advises; the link and core reset cases add about 2 s each to `crc`
+  and `resets`.
+- The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
+  for the testbench's turnaround check.
+- The kit's extra DRC rules, which the release bars leave out at this size,
+  were not run on release 1.5's GDS; on earlier releases they ran only in
+  tiles, by hand (`make grade-extra-rules` and the like at commit `15c47b1`).
+  Density and metal fill were not run, and are left to the chip. The SRAMs
+  are black boxes to DRC and LVS, and SRAM timing rests on the kit's
+  Liberty views. The IR drop was analysed with ideal supplies at the
+  block's pins.
+
+## Targets and results
+
+The 137.5 MHz part and the low-power revision are held to the limits of
+`signoff/graupel_seq.limits.toml` and `signoff/graupel_seq_lp.limits.toml`,
+and the grade to `signoff/graupel_seq_160.limits.toml`, which differs in the
+period (6.25 ns), the setup uncertainty (0.1875 ns) and the row goal. All
+figures are from the release run of commit `aff532c`.
+
+| Target | Limit | 137.5 MHz part | 160 MHz grade | Low-power revision | Source |
+|---|---|---|---|---|---|
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.882 ns (`func`), +6.335 ns (`scan`) | +0.108 ns (`func`), +6.478 ns (`scan`) | +0.665 ns (`func`), +6.274 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.087 ns (`scan`, fast corner) | +0.134 ns (`scan`, fast corner) | +0.117 ns (`func`, fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.469 ns | 0.532 ns | 0.368 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.618 ns | 3.003 ns, missed | 2.766 ns | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.438 to 0.445 ns | 0.431 to 0.452 ns | 0.419 to 0.446 ns | release run |
+| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.127 to 0.133 ns, 0.051 to 0.055 ns | 0.125 to 0.137 ns, 0.052 to 0.055 ns | 0.123 to 0.137 ns, 0.050 to 0.056 ns | `lane-timing` |
+| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.287 to -0.084 ns, -0.114 to -0.034 ns | -0.279 to -0.085 ns, -0.112 to -0.035 ns | -0.290 to -0.084 ns, -0.115 to -0.035 ns | `lane-timing` |
+| grant turnaround, every uncontended request | <= 160 ns | 102.5 ns | 82.5 ns | 102.5 ns | testbench `workload` |
+| events per 1,000 core cycles | >= 500 | 505.0 | 505.0 | 505.0 | testbench `workload` |
+| core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | 1590.8 | testbench `workload` |
+| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.31 mW | 45.27 mW | 29.05 mW in the window | release run, `goals` |
+| static IR drop per rail | <= 3% | 0.098% | 0.096% | 0.103% | release run |
+| die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 | the same die | the same die | release run |
+| ports, pins, pin order, outline of release 1.2 | unchanged | unchanged | unchanged | unchanged | release run, `frozen` |
+| utilization at the floorplan | 52% +- 1 | 52.72% | 52.70% | 52.11% | `cell-count` |
+| cells | 31,000 planned, at most 46,500 | 27,211 | 27,200 | 23,582 | `cell-count` |
+| scan chains | every flop on a chain | 182 x 4, 100, 2,087 x 4 | the same | the same | `scan-flush` |
+| DRC, LVS, antennas, router markers | none | none | none | none | release run |
+| line and branch coverage | >= 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | release run |
+| review faults caught | every one | 15 of 15 | 16 of 16 | 15 of 15 | release run |
+| raw lane flush, every endpoint | forced while held | 9 bits a lane, all forced | the same RTL | the same RTL | `flush-fanout` |
+| Liberty model against the block, every port | within 20 ps | within 4.9 ps | within 4.8 ps | within 3.3 ps | `views-timing` |
+| the same with the constraints' driving cells | within 50 ps | within 6.3 ps | 62.4 ps at `scan_in[8]`, missed | within 6.4 ps | `views-timing` |
+| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +31.4 ps | +27.8 ps | +12.6 ps | `views-agreement` |
+
+The targets marked with the project's checks (`core-skew`, `lane-timing`,
+`cell-count`, `flush-fanout`, `views-timing`, `views-agreement`) are
+measured by scripts in [scripts/](scripts/README.rst), which the sign-off
+command does not replace; `make signoff` and `make release` run them beside
+it, and `views-agreement` after it. The clock and view checks read the final
+layouts' parasitics at sign-off's resistance and capacitance, one file a
+corner.
+
+
+## Using the repository
+
+You need the installed `signoff` command, which is the project's sign-off and
+judges every check listed above, plus the synthesis, place-and-route,
+simulation and equivalence tools that [tools/README.rst](tools/README.rst)
+names with their versions, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator
+and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder with
+room for about 15 GB before you start.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command, in four groups side by side: the 137.5 MHz part's lock, design file, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; the part's synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the part's credit, limit probe and flush probe benches and the grade's, with their failing cases, and the flush fan-out check with its failing case on release 1.2's RTL; the low-power revision's RTL against the part's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
+| `make signoff` | the three parts of release 1.5 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
+| `make release` | the same under the sign-off command's release bars |
+| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2 and 1.5), and its testbench runs, alone or with the credit probe |
+| `make r15-gds`, `make r15-handoff` | the 137.5 MHz part from synthesis to GDS in `build/r15/flow`, on release 1.2's die and pins, and its hand-off views in `build/r15/handoff/` |
+| `make r15-checks`, `make r15-equivalence`, `make r15-paths`, `make r15-picture`, `make r15-port-buffers` | the project's checks on the part's layout, equivalence of its final netlist with its RTL, its worst paths by class, its layout picture, and one buffer beside every input pin |
+| `make r15-limit-probe`, `make r15-flush-probe` | the limit cases with the probe that reads the scheduler, and the `resets` run with the probe that reads the aligner; the `-bad` twins move the placed ticks or lane resets and must fail |
+| `make flush-fanout`, `make flush-fanout-bad` | every endpoint of each lane's raw flush forced by it, on the part's RTL (`FANOUT_SRC` names another copy), and the same on release 1.2's RTL, which must fail |
+| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and release 1.5), and its testbench runs at 6.25 ns, alone or with the credit probe |
+| `make grade-limit-probe`, `make grade-flush-probe` | the grade's limit cases and `resets` run with their probes, and their `-bad` twins, which must fail |
+| `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, and its hand-off views in `build/grade160/handoff/` |
+| `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class, and its layout picture |
+| `make lp-sources`, `make lp-gds`, `make lp-handoff` | the low-power revision's copy of the RTL and testbench in `build/lp/src` (the part's, with the patches in `eco/lp`, none so far), its flow from synthesis with clock gates to GDS in `build/lp/flow`, and its hand-off views in `build/lp/handoff/` |
+| `make lp-checks`, `make lp-equivalence`, `make lp-paths`, `make lp-picture` | the project's checks on the revision's layout, equivalence of its final netlist with its RTL with the clock gates' hints, its worst paths by class, and its layout picture |
+| `make lp-scan-gate-bad`, `make lp-port-buffers`, `make lp-port-buffers-bad`, `make lp-rtl-same` | the scan flush with one inferred gate's test enable tied low, which must fail; one buffer beside every input pin of the revision, and the same check on the grade's layout, which must fail; the revision's RTL against the part's |
+| `make check-views`, `make views-timing`, `make final-rc`, `make views-agreement` | the hand-off views against the routed database, the final layout's parasitics at sign-off's resistance and capacitance, and the hand-off views timed against sign-off's slack of every endpoint (after `make signoff`); each takes the variables of a part, as `make signoff` gives them |
+| `make floorplan` | release 1.0's synthesis and floorplan, whose ports, pins, pin order and outline the parts keep (sign-off's frozen check) |
+| `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
+| `make r15-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
+
+The design is flat, with one level, so flat timing across a hierarchy does not
+apply.
+
+## Documents
+
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking
+  and the derivation of the main sizes and margins
+- [doc/interface.rst](doc/interface.rst): ports, lane link, packets,
+  registers and resets, as you verify them
+- [doc/units.rst](doc/units.rst): the contracts between units
+- [doc/low_power.rst](doc/low_power.rst): the plan of the low-power
+  revision, with its levers and estimates
+- [doc/design_review.rst](doc/design_review.rst): the review findings, their
+  fixes and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160),
+  [eco/r15](eco/r15): the RTL and testbench patches of releases 1.1, 1.2
+  and 1.5 and the grade's RTL patch, which `make r15-sources`, `make
+  grade-sources` and `make lp-sources` apply to copies
+- [runs/](runs/): run records and the table of runs, among them
+  [runs/eco-v4.rst](runs/eco-v4.rst),
+  [runs/release-1.2.rst](runs/release-1.2.rst),
+  [runs/bench-any-period.rst](runs/bench-any-period.rst),
+  [runs/grade160-trial.rst](runs/grade160-trial.rst),
+  [runs/grade160-bench.rst](runs/grade160-bench.rst),
+  [runs/extraction-agreement.rst](runs/extraction-agreement.rst),
+  [runs/grade160-layout.rst](runs/grade160-layout.rst),
+  [runs/release-1.3.rst](runs/release-1.3.rst),
+  [runs/views-agreement.rst](runs/views-agreement.rst),
+  [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst),
+  [runs/hold-buffers.rst](runs/hold-buffers.rst),
+  [runs/power-by-group.rst](runs/power-by-group.rst),
+  [runs/release-1.3.1.rst](runs/release-1.3.1.rst),
+  [runs/lp-layout.rst](runs/lp-layout.rst),
+  [runs/lp-power-groups.rst](runs/lp-power-groups.rst),
+  [runs/lp-hold-cells.rst](runs/lp-hold-cells.rst),
+  [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst),
+  [runs/release-1.4.rst](runs/release-1.4.rst) and
+  [runs/release-1.5.rst](runs/release-1.5.rst)
+- [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
+  [model/README.rst](model/README.rst): the testbench, the project's own
+  checks and the protocol models
+
+## Earlier releases
+
+The sections below describe releases 1.0 to 1.4 as they were released, with
+the figures of their own runs.
 
 ### Release 1.4, the low-power revision
 
@@ -237,94 +490,8 @@ Closed in release 1.2:
   1.0 and 1.1 only on Metal1 to Metal5 and Via1 to Via4
   ([runs/eco-v4.rst](runs/eco-v4.rst)).
 
-### Still open
+### Targets and results of releases 1.0 to 1.4
 
-- The low-power revision's inferred gates take enables that a lane's flush
-  asserts at once, asynchronously, when its lane reset falls; a gate's latch
-  can then close on a changing enable and give up to eight registers a short
-  clock. Release 1.2 has the same change at the multiplexers of the same
-  registers, and the flush is held for two clock edges after the reset's
-  release, but no timing check covers the path (review row Q9, open).
-- The revision's margins are narrower than release 1.2's in three places,
-  all within their limits: the hand-off views read up to 45.5 ps better than
-  sign-off at one lane reset recovery in shift mode (limit 50 ps; release
-  1.2: 19.3 ps), `core_clk` skew is 0.537 ns (limit 0.6 ns; release 1.2:
-  0.490 ns), and the lane port skew 0.433 to 0.451 ns (limit 0.5 ns).
-- The revision has 5,192 hold cells against release 1.2's 5,511: its ECO
-  adds 100 instead of 3,084, but the repairs before routing carry the rest,
-  most of them on scan inputs ([runs/lp-layout.rst](runs/lp-layout.rst)).
-- The power check leaves out glitch power, the slow and fast corners and
-  shift mode, in which every clock gate is open.
-- `make signoff` with at most four sign-off runs at once has not been
-  through a whole release run; the release 1.4 run started five at once.
-- The kit's extra DRC rules on the revision, run by hand: the untiled strips
-  around the tile borders (`make lp-extra-rules-strips`) fail on one pSD.e
-  marker that touches a strip's own cut edge, 20 um from the tile border,
-  which the tiled run of the whole layout does not flag. The tiled run
-  flags 212 pSD.d markers, all within 1 um of the tile borders, and 271 of
-  272 rules clean ([runs/release-1.4.rst](runs/release-1.4.rst)).
-- V7 (an `idle` that reads `0000` cuts a request in progress, counted as a CRC
-  error) and V11 (a discard of a request that a core reset lost is not
-  marked): both need a grant reset value that no grant uses, which a die
-  built to this interface would not understand, so no metal change of the
-  block alone can fix them. L8 (a wait that a core reset cuts) has the same
-  cause. L7 (a grant issued as a lane reset begins) is open, covered by the
-  40 ns lane reset that the integration notes ask for. L11 (a die that gets
-  grants smaller than its backlog for about a millisecond can send events
-  older than 1,024 us) needs a rule for the die; the limit cases show it on
-  release 1.1, and no run of release 1.2 does.
-- Release 1.2 keeps every target but not every release 1.1 figure: the `scan`
-  setup slack is 0.3 to 1.4 ps lower at the three corners (+6.7620 against
-  +6.7634 ns at the slow corner), the `func` hold slack at the typical
-  corner 1.0 ps lower, two lane capture hold sides 1 ps lower, and the power
-  0.09 mW higher, from the coupling and load of the change's new wires. The
-  worst setup and hold slacks are better than on release 1.1. A reroute with
-  the neighbouring nets held in place did not route and was not kept
-  ([runs/release-1.2.rst](runs/release-1.2.rst)).
-- The grade's Liberty models miss the project's own 50 ps tolerance of
-  `views-timing` with the constraints' driving cells at one port: at the
-  slow corner `scan_in[8]` reads its setup slack 52.7 ps lower in the model
-  than in the block (and its hold slack 46.3 ps higher), because the model
-  lumps the input's wire and antenna diode into one pin capacitance, which
-  the `sg13g2_buf_4` driver then sees without the wire's resistance. On
-  sign-off's capacitance that error grew from the 26 ps of release 1.3.
-  Without driving cells every port agrees within 4.2 ps. The miss stays in
-  the check, and `make release` fails on it.
-- The hand-off constraints are one file for all corners, with the port
-  budgets resolved at the slow corner, so at the typical and fast corners
-  some port paths of the views read up to 23.2 ps better than sign-off,
-  which resolves them at each corner (limit 50 ps).
-- Over the twelve release 1.2 runs of the 1.3.1 testbench, some requests stay
-  undecided because their conditions fall inside the testbench's timing
-  uncertainty or near a `LANE_ENABLE` change (W1; the counts are in
-  [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst)).
-- Two of the 30 mutants of the sign-off draw (`us_tick` and the output of
-  lane 3's read-pointer synchronizer never reset) and one of the 20 control
-  mutants (lane 3 bank 0's time-high value loaded in every cycle) survive in
-  every configuration; no input that the specification allows can show
-  them (W2, [tb/README.rst](tb/README.rst)).
-- The kit's extra DRC rules, which the release bars leave out at this size,
-  run only in tiles, by hand: 187 markers on release 1.2 and 228 on the
-  grade, all of pSD rules and all within 1 um of the tile borders, and none
-  in the untiled strips around the borders. No untiled run of the whole die
-  was made.
-- The grade's twelve runs take 42 to 75 s in the sign-off command's bench
-  check on a loaded machine, above the 40 s that its help advises, as in
-  release 1.3; the new cases add 6 us of simulated time at most.
-- The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
-  for the testbench's turnaround check.
-- The grade meets its clock targets with less room than release 1.2: the
-  lane port skew reads 0.431 to 0.455 ns against 0.5 (release 1.2: 0.39 to
-  0.41), and `core_clk` skew 0.541 ns against 0.6 (release 1.2: 0.490 ns),
-  both on sign-off's resistance and capacitance.
-- The grade's routed ECO adds 3,180 hold buffers, most of them to endpoints
-  that already met the repair's margin; the record gives the cause and the
-  cost (0.089 mW), and nothing was changed for it.
-- Density and metal fill were not run, and are left to the chip. The SRAMs are
-  black boxes to DRC and LVS, and SRAM timing rests on the kit's Liberty
-  views. The IR drop was analysed with ideal supplies at the block's pins.
-
-## Targets and results
 
 The release columns are those of release 1.2 in the release 1.3.1 run;
 where release 1.1 or 1.0 differs, it is given in parentheses. The grade's
@@ -389,89 +556,3 @@ The targets marked with the project's checks (`core-skew`, `lane-timing`,
 after it. The clock and view checks read the final layouts' parasitics at
 sign-off's resistance and capacitance, one file a corner.
 
-## Using the repository
-
-You need the installed `signoff` command, which is the project's sign-off and
-judges every check listed above, plus the synthesis, place-and-route,
-simulation and equivalence tools that [tools/README.rst](tools/README.rst)
-names with their versions, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator
-and the IHP SG13G2 PDK in `$PDK_ROOT`. Make `build/` a link to a folder with
-room for about 15 GB before you start.
-
-| Command | What it does |
-|---|---|
-| `make ci` | the test command, in four groups side by side: lock, design, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the credit bench and the flush probe bench with their failing cases, the twelve runs of the release 1.2 testbench on its patched copy and the limit probe with its failing case, and the grade's credit bench, limit probe and flush probe with their failing cases; the low-power revision's RTL against release 1.2's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
-| `make bench`, `make bench-credit` | the eleven testbench runs of release 1.0 alone, or with the credit probe |
-| `make place`, `make gds` | the flow to placement or to the release 1.0 layout |
-| `make eco-sources`, `make eco-bench` | the patched copy of the RTL and testbench in `build/eco/w5/src`, and its twelve testbench runs |
-| `make eco-gds` | the W5 change on a copy of the routed release 1.0 database, to the release 1.1 GDS |
-| `make v4-sources`, `make v4-bench` | the copy with the patches of releases 1.1 and 1.2 in `build/eco/v4/src`, and its twelve testbench runs (the bench that CI runs) |
-| `make v4-gds`, `make v4-handoff` | the V4 change on a copy of the routed release 1.1 database, to the release 1.2 GDS, and its hand-off views in `build/eco/v4/handoff/` |
-| `make v4-limit-probe`, `make v4-limit-probe-bad` | the limit cases with the probe that reads the scheduler, and the same with every placed tick one cycle late, which must fail |
-| `make v4-layers`, `make v4-paths`, `make v4-scan-flush-bad` | the layers that differ between the GDS of 1.2 and of 1.1 and 1.0, the worst paths through the change and the new scan links, and the scan flush with one new link left out |
-| `make handoff-views`, `make eco-handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, SDC for both modes, the lane timing report and a manifest, in `build/handoff/` (release 1.0) or `build/eco/w5/handoff/` (release 1.1); `make v4-handoff` for release 1.2 |
-| `make eco-layers`, `make eco-paths` | the layers that differ between the two GDS, and the worst paths through the change |
-| `make signoff` | the five layouts from a clean build, their hand-off views, the sign-off command on the five configurations side by side, the project's own checks on each layout, and the power, hold and clock tree records of the low-power revision |
-| `make release` | the same under the sign-off command's release bars |
-| `make extra-rules`, `make v4-extra-rules` | the kit's extra DRC rules on the release 1.1 GDS in tiles, or on the release 1.2 GDS, on eight threads (hours; by hand) |
-| `make extra-rules-strips`, `make v4-extra-rules-strips` | the same deck without tiles on strips around the tile borders of release 1.1 or 1.2 (about 20 minutes; by hand) |
-| `make check-views`, `make views-timing` | the hand-off views against the routed database |
-| `make final-rc`, `make views-agreement` | the final layout's parasitics at sign-off's resistance and capacitance, a file a corner, and the hand-off views timed against sign-off's slack of every endpoint (after `make signoff`) |
-| `make bench-flush-probe`, `make grade-flush-probe` | the `resets` run with the probe that reads the aligner at every lane flush, on release 1.0 or on the grade; the `-bad` twins move the placed lane resets too early and must fail |
-| `make hold-buffers`, `make power-groups` | the tables of the hold buffer and power records, from a release build |
-| `make grade-extra-rules`, `make grade-extra-rules-strips`, `make grade-tile-markers` | the kit's extra DRC rules on the grade's GDS in tiles (two hours), on strips around the tile borders, and the tiled run's markers by border |
-| `make clock-paths` | `core_clk` latency by stage at the latest and earliest clock pins |
-| `make model` | the two protocol models (needs Debian's `rumur`; not part of CI) |
-| `make v4-bench PERIOD_NS=6.25` | any testbench target at another `core_clk` period (7.2727 ns by default) |
-| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2 and [eco/g160](eco/g160)), and its twelve testbench runs at 6.25 ns, alone or with the credit probe |
-| `make grade-limit-probe`, `make grade-limit-probe-bad`, `make grade-resets-seed8` | the grade's limit cases with the probe and their failing case, and the `resets` run with seed 8, which judged the grade's S4 fault in release 1.3 |
-| `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, with the release 1.2 die and pins, and its hand-off views in `build/grade160/handoff/` |
-| `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class in both modes at both corners on sign-off's resistance and capacitance, and its layout picture |
-| `make lp-sources`, `make lp-gds`, `make lp-handoff` | the low-power revision's copy of the RTL and testbench in `build/lp/src` (release 1.2's, with the patches in `eco/lp`, none so far), its flow from synthesis with clock gates to GDS in `build/lp/flow` on the release 1.2 die and pins, and its hand-off views in `build/lp/handoff/` |
-| `make lp-checks`, `make lp-equivalence`, `make lp-paths`, `make lp-picture` | the project's checks on the revision's layout, equivalence of its final netlist with its RTL with the clock gates' hints, its worst paths by class in both modes at both corners, and its layout picture |
-| `make lp-scan-gate-bad`, `make lp-port-buffers`, `make lp-port-buffers-bad`, `make lp-rtl-same` | the scan flush with one inferred gate's test enable tied low, which must fail; one buffer beside every input pin of the revision, and the same check on release 1.2's layout, which must fail; the revision's RTL against release 1.2's |
-| `make lp-records` | sign-off's power check on release 1.2 in the goal's window and on the revision over the whole run, then `make power-groups-lp`, `make hold-cells-lp` and `make clock-levels` with their failing cases |
-| `make lp-extra-rules`, `make lp-extra-rules-strips`, `make lp-tile-markers` | the kit's extra DRC rules on the revision's GDS in tiles (two hours), on strips around the tile borders, and the tiled run's markers by border |
-| `make grade-grt`, `make grade-timing`, `make grade-offset` | the grade's stages through global route, its worst paths by class there, and the later capture clock tried on a copy of its clock-tree database |
-
-The design is flat, with one level, so flat timing across a hierarchy does not
-apply.
-
-## Documents
-
-- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking
-  and the derivation of the main sizes and margins
-- [doc/interface.rst](doc/interface.rst): ports, lane link, packets,
-  registers and resets, as you verify them
-- [doc/units.rst](doc/units.rst): the contracts between units
-- [doc/low_power.rst](doc/low_power.rst): the plan of the low-power
-  revision, with its levers and estimates
-- [doc/design_review.rst](doc/design_review.rst): the review findings, their
-  fixes and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160): the RTL and
-  testbench patches of releases 1.1 and 1.2 and the grade's RTL patch, which
-  `make eco-sources`, `make v4-sources` and `make grade-sources` apply to
-  copies
-- [runs/](runs/): run records and the table of runs, among them
-  [runs/eco-v4.rst](runs/eco-v4.rst),
-  [runs/release-1.2.rst](runs/release-1.2.rst),
-  [runs/bench-any-period.rst](runs/bench-any-period.rst),
-  [runs/grade160-trial.rst](runs/grade160-trial.rst),
-  [runs/grade160-bench.rst](runs/grade160-bench.rst),
-  [runs/extraction-agreement.rst](runs/extraction-agreement.rst),
-  [runs/grade160-layout.rst](runs/grade160-layout.rst),
-  [runs/release-1.3.rst](runs/release-1.3.rst),
-  [runs/views-agreement.rst](runs/views-agreement.rst),
-  [runs/bench-1.3.1.rst](runs/bench-1.3.1.rst),
-  [runs/hold-buffers.rst](runs/hold-buffers.rst),
-  [runs/power-by-group.rst](runs/power-by-group.rst),
-  [runs/release-1.3.1.rst](runs/release-1.3.1.rst),
-  [runs/lp-layout.rst](runs/lp-layout.rst),
-  [runs/lp-power-groups.rst](runs/lp-power-groups.rst),
-  [runs/lp-hold-cells.rst](runs/lp-hold-cells.rst),
-  [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst) and
-  [runs/release-1.4.rst](runs/release-1.4.rst)
-- [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
-  [model/README.rst](model/README.rst): the testbench, the project's own
-  checks and the protocol models
