@@ -106,7 +106,9 @@ commit `65440aa`, whose CI targets are those of `aff532c`, with an empty
   clock gates. Bits 1:0 of each grant pin now leave through gates from the
   grant flop and two flags, so the capture band takes those gates and
   flops, and the floorplan check follows them; an SRAM clock pin more than
-  160 um from every feed net of the tree gets a buffer of its own.
+  160 um from every feed net of the tree gets a buffer of its own; and every
+  scan chain ends on a flop with a reset, so that each scan output reads 0
+  in reset.
 
 Releases 1.0 to 1.4 remain as records with faults K1 to K4 and V11 (L8
 from release 1.2 on). Their layouts, the ECO scripts of releases 1.1 and
@@ -117,6 +119,9 @@ them.
 
 ### Still open
 
+- The grade misses two of the project's own targets, as the status above
+  gives: `core_clk` insertion 3.003 ns (target 3.0 ns) and `views-timing`
+  with driving cells at `scan_in[8]` (62.4 ps, limit 50 ps).
 - Narrow margins, all within their limits: the lane port skew reads 0.419
   to 0.452 ns on the three parts (limit 0.5 ns), the grade's `core_clk` skew
   0.532 ns (limit 0.6 ns), and the part's hand-off views read up to 31.4 ps
