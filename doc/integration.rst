@@ -48,7 +48,11 @@ Release 1.5 mends four faults of the RTL that every earlier release has
   each limit that passes in the next trailer.
 
 Ports, pins, outline, clocks, port budgets, registers and packets are
-unchanged. A die built for release 1.2 treats ``0011`` as a code that is
+unchanged. The three layouts of release 1.5 draw 37.31 mW (the 137.5 MHz
+part) and 45.27 mW (the grade) on the sustained workload, and the revision
+29.05 mW in its goal's window, at the typical corner, and their scan chains
+hold 182 flops on each lane chain and 2,087 on each core chain (see
+`Scan`_). Their other figures are in the run record *Release 1.5*. A die built for release 1.2 treats ``0011`` as a code that is
 never sent and keeps counting across a core reset, so it must be changed for
 release 1.5 (see `Pixel die and timing generator`_). The die must also take a
 repeated pause grant and an ``idle`` on a lane that is not paused, both of
