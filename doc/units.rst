@@ -21,7 +21,10 @@ its lane, so that every synchronizer of a lane sits in one module.
      - Meaning
    * - ``lane_flush``
      - level, active high: lane reset seen in the core domain through a reset
-       synchronizer. While it is high the core side of the lane is held empty.
+       synchronizer and a second two-flop synchronizer, so that it changes on
+       ``core_clk`` edges only. While it is high the core side of the lane is
+       held empty. The reset synchronizer's own output, asserted at once,
+       clears only the FIFO read side inside the lane receiver.
    * - ``fifo_valid``, ``fifo_pop``, ``fifo_word[17:0]``
      - the FIFO is not empty; ``fifo_pop`` in a cycle with ``fifo_valid`` takes
        ``fifo_word`` (``{H, V, data[15:0]}``) and shows the next word in the next
@@ -33,8 +36,9 @@ its lane, so that every synchronizer of a lane sits in one module.
        stable from one cycle before the toggle until the next toggle. Grants to
        one lane are at least 8 core cycles apart. The lane side synchronizes the
        toggle, loads ``grant_code`` into ``laneN_grant[2:0]`` and inverts
-       ``laneN_grant[3]``. A core reset forces ``laneN_grant`` to ``0000`` through
-       the lane's synchronized copy of the core reset.
+       ``laneN_grant[3]``. A core reset clears the grant register through the
+       lane's synchronized copy of the core reset, and the pins read ``0011``
+       until the first grant or a lane reset.
 
 Burst decoder (``burst_decoder``, one per lane)
 -----------------------------------------------
@@ -72,7 +76,8 @@ Burst decoder (``burst_decoder``, one per lane)
    * - ``pause_ack``
      - pulse on a good pause acknowledge
    * - ``crc_error``
-     - pulse for each bad burst of any type
+     - pulse for each bad burst of any type; the scheduler also takes it as
+       ``burst_bad``, which brings a quiet lane's ``idle`` forward
 
 An event burst that arrives while an event grant is unused uses that grant even
 when its header is bad (reserved bits, a count of 0 or above the limit). It then
