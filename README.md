@@ -55,8 +55,8 @@ Every other project check passed on each layout, and every figure below
 comes from that run, its project checks or the testbench runs inside it,
 unless the table names another run. The commits after `aff532c` change the
 port buffer check, the sign-off record and documents only. `.ci/run` passed on a clean clone of
-commit `65440aa`, whose CI targets are those of `aff532c`, with an empty
-`HOME` in 17.5 minutes, beside another run.
+commit `6f4ee2b`, with an empty `HOME`, in 18.8 minutes beside a sign-off
+run; the commits after it change documents only.
 
 ### Release 1.5
 
