@@ -150,8 +150,24 @@ of the layout before the scan stitch change. ``signoff run
 signoff/graupel_seq.toml --record --only slack`` on the run's layout renewed
 setup +0.882 and hold +0.087 ns (commit ``e680451``), and the clone was
 pulled to that commit and the configuration run again alone under the
-release bars on the same build. That run was still going when this record
-was written.
+release bars on the same build, from 08:48 to 09:45 (``signoff run
+signoff/graupel_seq.toml -j 4 --release``)::
+
+    PASS  frozen       4 of 4 items passed, 704 s
+    PASS  lvs          11 of 11 items passed, 1278 s
+    PASS  slack        42 of 42 items passed, 1387 s
+    PASS  bench        20 of 20 items passed, 1452 s
+    PASS  drc          3 of 3 items passed, 2009 s
+    PASS  gatesim      24 of 24 items passed, 2127 s
+    PASS  clocks       40 of 40 items passed, 2175 s
+    PASS  mutants      2 of 2 items passed, 2470 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 838 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_events_per_kcycle=505 bench_row_cycles=1590.8 bench_grant_turnaround_ns=102.5 synth_cells=27211 die_area_um2=3.1389e+06 core_area_um2=3.095e+06 cell_area_um2=8.8885e+05 wire_length_um=3.132e+06 power_mw=37.309 period_ns=7.2727 setup_slack_ns=0.882 hold_slack_ns=0.086824 timed_endpoints=46547 exceptions=14 excepted_endpoints=1108 max_delays_ns=57.273
+    SIGNOFF PASS graupel_seq: 31 passed; not applicable: lock, rebuilt, levels
+
+Its figures equal those of the release run.
 
 Mutants are caught at 93.3% (28 of 30) and 90% in control logic in all
 three configurations, and lines and branches are covered at 99.8% and
