@@ -21,6 +21,12 @@ SEED_NAMES = (
 )
 SEED_VALUE = 0
 
+# The core is judged out of reset. In reset every core register but the
+# flush copy is held, and the copy loads the raw flush only then, so that it
+# shows at the release whether the lane is still in reset.
+RUNNING_NAMES = ("core_reset_n",)
+RUNNING_VALUE = 1
+
 # Modules kept whole, so that their inputs are endpoints.
 BLACK_BOXES = ("clock_gate",)
 
@@ -297,14 +303,16 @@ class Graph:
                     stack.append(bit)
         return reached
 
-    def simulate(self, seed):
+    def simulate(self, seed, held, seed_value=SEED_VALUE):
         values = [X] * self.netlist.size
         values[0] = 0
         values[1] = 1
-        values[seed] = SEED_VALUE
+        values[seed] = seed_value
+        for bit in held:
+            values[bit] = RUNNING_VALUE
         for index in self.order:
             function, _, inputs, output = self.gates[index]
-            if output != seed:
+            if output != seed and output not in held:
                 values[output] = function(*[values[bit] for bit in inputs])
         return values
 
@@ -359,6 +367,51 @@ class Graph:
         return (1 if result else 0), len(support)
 
 
+    def depends(self, bit, values, seed, limit):
+        # With the seed unknown in values, tell whether bit changes with the
+        # seed for some case of the other unknown sources of its cone. None
+        # means that the cone has too many sources to try them all.
+        support = []
+        cone = []
+        seen = set()
+        stack = [bit]
+        while stack:
+            net = stack.pop()
+            if net in seen or values[net] != X:
+                continue
+            seen.add(net)
+            index = None if net == seed else self.gate_of.get(net)
+            if index is None:
+                support.append(net)
+            else:
+                cone.append(index)
+                stack.extend(self.gates[index][2])
+        if seed not in support:
+            return False
+        others = [net for net in support if net != seed]
+        if len(others) > limit:
+            return None
+        cases = 1 << len(others)
+        every = (1 << cases) - 1
+        columns = {}
+        for position, net in enumerate(others):
+            run = 1 << position
+            columns[net] = int(("1" * run + "0" * run) * (cases // (2 * run)), 2)
+
+        # evaluate the cone once with the seed low and once with it high
+        results = []
+        for seed_column in (0, every):
+            vector = dict(columns)
+            vector[seed] = seed_column
+            for index in sorted(cone, key=self.rank.__getitem__):
+                _, function, inputs, output = self.gates[index]
+                vector[output] = function(every, *[
+                    vector[net] if values[net] == X else (every if values[net] == 1 else 0)
+                    for net in inputs])
+            results.append(vector[bit])
+        return results[0] != results[1]
+
+
 def find_seeds(netlist):
     seeds = []
     for lane in range(LANES):
@@ -376,6 +429,18 @@ def find_seeds(netlist):
     if len(set(seeds)) != LANES:
         fail("two lanes share one flush net")
     return seeds
+
+
+def find_running(netlist):
+    bits = set()
+    for name in RUNNING_NAMES:
+        entry = netlist.netnames.get(name)
+        if not entry:
+            fail(f"no net named {name}")
+        bits.update(entry["bits"])
+    if len(bits) != 1 or not isinstance(next(iter(bits)), int):
+        fail(f"{' or '.join(RUNNING_NAMES)} is not one driven bit ({sorted(map(str, bits))})")
+    return bits
 
 
 def endpoint_name(netlist, endpoint):
@@ -440,6 +505,8 @@ def main():
     print(f"flush-fanout: {len(graph.gates)} gates, {registers} register bits, {boxes} black boxes, "
           f"{len(netlist.ports)} ports")
     seeds = find_seeds(netlist)
+    running = find_running(netlist)
+    print(f"flush-fanout: the core is out of reset ({', '.join(RUNNING_NAMES)} held at {RUNNING_VALUE})")
 
     # judge each lane alone, with the other lanes' flushes unknown
     rows = []
@@ -448,14 +515,23 @@ def main():
     total_loose = 0
     for lane, seed in enumerate(seeds):
         reached = graph.cone(seed)
-        values = graph.simulate(seed)
+        values = graph.simulate(seed, running)
+        unknown_seed = graph.simulate(seed, running, X)
         groups = defaultdict(list)
         enumerated = 0
+        detached = 0
         for bit in reached:
             for endpoint in graph.endpoints.get(bit, ()):
                 group, label, number, source = endpoint_name(netlist, endpoint)
                 value, note = values[bit], None
                 if value == X:
+                    # skip an endpoint that the flush reaches only through logic that the running core blocks
+                    if graph.depends(bit, unknown_seed, seed, args.sources) is False:
+                        detached += 1
+                        rows.append(f"lane {lane}  {'detached':12}  {group:10}  {label}"
+                                    f"{bit_list([number]) if number is not None else ''}"
+                                    f"  (does not change with the flush while the core runs)")
+                        continue
                     value, sources = graph.enumerate(bit, values, args.sources)
                     enumerated += 1
                     if value is None:
@@ -486,7 +562,7 @@ def main():
         total_bits += bits
         total_loose += loose
         print(f"flush-fanout: lane {lane}: flush reaches {bits} endpoint bits of {len(groups)} registers and pins, "
-              f"{enumerated} enumerated, {loose} not forced")
+              f"{enumerated} enumerated, {loose} not forced, {detached} detached while the core runs")
 
     # write every endpoint
     report = os.path.join(args.out, "endpoints.txt")
