@@ -102,3 +102,18 @@ fails = "bench:run/test=resets"
 # K2: no idle hold after a count that started early, so the die requests before its limit
 patch = "tests/cases/faults/g160_k2_end_hold_missing.patch"
 fails = "bench:run/test=crc"
+
+[[fault]]
+# K6: the core reset clears the lane flush copy, so a lane held in reset across the core's release gets a row grant
+patch = "tests/cases/faults/g160_k6_flush_copy_cleared.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# N1: no idle hold after a count that ends outside a pause, so a lost request after a resume leaves a false mark
+patch = "tests/cases/faults/g160_n1_no_hold_after_count.patch"
+fails = "bench:run/test=crc"
+
+[[fault]]
+# N11: a lane reset leaves the restart hold set, so a request lost on that lane is never recovered
+patch = "tests/cases/faults/g160_n11_restart_hold_kept.patch"
+fails = "bench:run/test=resets"

@@ -72,7 +72,7 @@
    logic [7:0]       rise_data;
    logic             rise_frame;
    logic [7:0]       fall_data;
-@@ -57,7 +58,17 @@
+@@ -57,7 +58,21 @@
      .reset_n   (flush_n)
    );
  
@@ -81,17 +81,21 @@
 +
 +  // The raw flush is asserted at any phase of core_clk, so it only clears
 +  // the FIFO read side, which it holds on every edge. The core takes this
-+  // copy, which changes on core_clk edges only.
-+  sync_2ff u_flush_edge (
-+    .clk     (core_clk),
-+    .reset_n (core_reset_n),
-+    .d       (flush_now),
-+    .q       (lane_flush)
-+  );
++  // copy, which changes on core_clk edges only. The core reset does not
++  // clear the copy: while the core is in reset the copy is loaded from the
++  // raw flush, so that at the core's release it shows whether the lane is
++  // in reset, and a lane that is still in reset is flushed from the core's
++  // first cycle. From the release on, it is a two-flop synchronizer.
++  logic flush_meta;
++
++  always_ff @(posedge core_clk) begin
++    flush_meta <= flush_now;
++    lane_flush <= core_reset_n ? flush_meta : flush_now;
++  end
  
    // capture and FIFO
    lane_capture u_capture (
-@@ -87,7 +98,7 @@
+@@ -87,7 +102,7 @@
    lane_fifo_read u_fifo_read (
      .core_clk   (core_clk),
      .reset_n    (core_reset_n),
@@ -100,7 +104,7 @@
      .write_gray (write_gray),
      .storage    (storage),
      .fifo_pop   (fifo_pop),
-@@ -101,9 +112,10 @@
+@@ -101,9 +116,10 @@
      .lane_clk       (lane_clk),
      .toggle_reset_n (core_reset_lane_n),
      .grant_reset_n  (write_reset_n),
@@ -142,8 +146,8 @@
 +  logic       recovering;
 +  logic [1:0] recovery_age;
 +  logic [5:0] recovery_backdate;
-+  logic [5:0] count_backdate;
-+  logic [5:0] end_hold;
++  logic [6:0] count_backdate;
++  logic [6:0] end_hold;
  
    // Count the lane words decoded since an event grant, up to three. The die
    // sends the granted burst before any new request, so a request that is
@@ -157,7 +161,7 @@
    logic [2:0] next_code;
  
    assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
-@@ -110,12 +125,22 @@
+@@ -110,12 +125,25 @@
    // grant spacing never delays a row grant.
    assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
    assign resume_wanted = lane_free & paused & pause_acked & ~limit_block & time_aligned & time_fit[0] & credit_fit[0];
@@ -167,10 +171,13 @@
 +  // then waits for a grant that would never come. So a pause without an
 +  // acknowledge is granted again, and a lane with nothing outstanding gets
 +  // an idle, which ends any request that the die still holds.
-+  assign quiet = lane_enabled & time_aligned & ~paused & ~request_open & ~event_outstanding;
++  assign quiet = ~lane_flush & lane_enabled & time_aligned & ~paused & ~request_open & ~event_outstanding;
 +  assign repause_wanted = lane_free & paused & ~pause_acked & (ack_time == ASK_AGAIN_US) & time_fit[0];
 +  assign recover_wanted = lane_free & ~row_pending & quiet & (quiet_time >= QUIET_US) & ~limit_block & time_fit[0];
-+  assign grant_wanted = row_wanted | events_wanted | pause_wanted | resume_wanted | repause_wanted | recover_wanted;
++  // No grant goes to a lane while the core sees it in reset: the lane drops
++  // a grant that arrives in its reset, and the core has dropped the grant.
++  assign grant_wanted = ~lane_flush &
++                        (row_wanted | events_wanted | pause_wanted | resume_wanted | repause_wanted | recover_wanted);
  
    always_comb begin
      if (row_pending) begin
@@ -181,7 +188,7 @@
        next_code = GRANT_IDLE;
      end else if (credit_fit[0]) begin
        next_code = GRANT_EVENTS | {1'b0, size_class};
-@@ -134,9 +159,9 @@
+@@ -134,9 +162,9 @@
    logic wait_restart;
  
    assign issue_row = grant_issue & row_pending;
@@ -194,7 +201,7 @@
    assign hold_expired = waiting & us_tick & (hold_time == HOLD_LIMIT_US - 10'd1);
    assign limit_near = waiting & (hold_time >= 10'd896);
    assign wait_restart = expired_seen & paused;
-@@ -271,6 +296,80 @@
+@@ -271,6 +299,82 @@
      end
    end
  
@@ -222,7 +229,9 @@
 +  // The die's count began with the request that the link lost, up to the
 +  // whole quiet time before the idle. A request that answers the idle
 +  // therefore starts the block's count that much earlier, with two ticks to
-+  // spare, and every idle after such a count waits as many ticks more.
++  // spare. The die's limit comes up to 3.1 us after the end of the block's
++  // count, so every idle after a count waits six ticks, and after an early
++  // count as many ticks more.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      recovering <= 1'b0;
@@ -249,14 +258,14 @@
 +      if (lane_flush | issue_events | (hold_expired & ~paused)) begin
 +        count_backdate <= '0;
 +      end else if (request_taken & recovering & ~waiting) begin
-+        count_backdate <= recovery_backdate + 6'd2;
++        count_backdate <= 7'(recovery_backdate) + 7'd2;
 +      end
 +      if (lane_flush) begin
 +        end_hold <= '0;
-+      end else if (hold_expired & (count_backdate != '0)) begin
-+        end_hold <= count_backdate + 6'd8;
++      end else if (hold_expired) begin
++        end_hold <= (count_backdate != '0) ? count_backdate + 7'd8 : 7'd6;
 +      end else if (us_tick & (end_hold != '0)) begin
-+        end_hold <= end_hold - 6'd1;
++        end_hold <= end_hold - 7'd1;
 +      end
 +    end
 +  end
@@ -275,7 +284,7 @@
    // time the wait for an event grant
    // The wait runs from the first request through any pause until an event
    // grant, because the die holds its events for all of that time. The timer
-@@ -288,13 +387,13 @@
+@@ -288,13 +392,13 @@
          waiting <= 1'b1;
        end else if (lane_flush | issue_events) begin
          waiting <= 1'b0;
@@ -291,8 +300,22 @@
        end else if (hold_expired) begin
          hold_time <= '0;
        end else if (us_tick) begin
-@@ -324,7 +423,7 @@
-       end else if (hold_time[3]) begin
+@@ -313,7 +417,8 @@
+   // that ends in a pause until its timer has counted six ticks again. The
+   // die's own limit comes up to 3.1 us after the block's, and a request that
+   // the die sent after an idle before then would still belong to the wait
+-  // that it discards. The hold is registered, off the grant path.
++  // that it discards. A lane reset ends that hold with the wait. The hold is
++  // registered, off the grant path.
+   always_ff @(posedge clk or negedge reset_n) begin
+     if (!reset_n) begin
+       wait_restarted <= 1'b0;
+@@ -321,10 +426,10 @@
+     end else begin
+       if (wait_restart) begin
+         wait_restarted <= 1'b1;
+-      end else if (hold_time[3]) begin
++      end else if (hold_time[3] | ~waiting) begin
          wait_restarted <= 1'b0;
        end
 -      limit_block <= limit_near | wait_restarted | expired_seen;
