@@ -5,8 +5,11 @@
 # pins and macro places of release 1.2. The grade's sources are the copy of
 # the RTL and testbench that the 1.1, 1.2 and grade patches make; its flow
 # runs the stages of flow.mk in a build folder of its own, so the release
-# databases stay as they are. Its clock-tree hook adds the later clock on
-# the SRAM read capture registers before the repair.
+# databases stay as they are. Each input port gets a buffer beside its pin,
+# as on the other parts, and the tree builder the low-power revision's slew
+# aim. Its clock-tree hook adds the later clock on the SRAM read capture
+# registers that are not already far enough behind their macros, before the
+# repair.
 
 GRADE_PERIOD := 6.25
 GRADE_DIR := build/grade160
@@ -24,14 +27,22 @@ GRADE_DIE_AREA := 0 0 2241.02 1400.64
 
 # the buffer in front of the capture registers' clock pins
 GRADE_OFFSET_CELL := sg13g2_buf_2
+# A leaf net of capture registers that comes this far behind its macros'
+# clock pins, on placement estimates after the tree, keeps its clock, in ns.
+# The read needs 0.1 ns (the plan, section "160 MHz grade"), and the margin
+# leaves 0.15 ns for routing and repair.
+GRADE_OFFSET_MARGIN := 0.25
 
 GRADE_ENV = CORE_CLK_PERIOD=$(GRADE_PERIOD) KEEP_DIE_AREA="$(GRADE_DIE_AREA)" \
-	CAPTURE_OFFSET_CELL=$(GRADE_OFFSET_CELL)
+	CAPTURE_OFFSET_CELL=$(GRADE_OFFSET_CELL) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+	CAPTURE_OFFSET_MARGIN=$(GRADE_OFFSET_MARGIN)
 GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GRADE_RTL_FILES)" \
 	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/grade_place_bands.tcl) \
 	ROUGH_PLACE_EXTRA_INPUTS="flow/grade_place_bands.tcl flow/lane_band_stage.tcl" \
-	POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
-	CTS_EXTRA_INPUTS="flow/grade_clock_finish.tcl flow/grant_branch_stage.tcl flow/capture_offset_stage.tcl" \
+	PRE_DETAIL_PLACE_TCL=$(abspath flow/port_buffers.tcl) PLACE_EXTRA_INPUTS=flow/port_buffers.tcl \
+	PRE_CTS_TCL=$(abspath flow/lp_clock_prepare.tcl) POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
+	CTS_EXTRA_INPUTS="flow/lp_clock_prepare.tcl flow/lp_settings.mk flow/grade_clock_finish.tcl \
+	flow/grant_branch_stage.tcl flow/capture_offset_stage.tcl flow/grade.mk" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \

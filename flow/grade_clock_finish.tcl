@@ -15,7 +15,8 @@ source [file join $grade_flow_dir capture_offset_stage.tcl]
 rename ::repair_timing_helper ::release_repair_timing_helper
 proc ::repair_timing_helper {args} {
     hang_grant_registers
-    insert_capture_offset $::env(CAPTURE_OFFSET_CELL)
+    estimate_parasitics -placement
+    insert_capture_offset $::env(CAPTURE_OFFSET_CELL) $::env(CAPTURE_OFFSET_MARGIN)
     estimate_parasitics -placement
     report_clock_skew -digits 3
     ::release_repair_timing_helper {*}$args
