@@ -118,7 +118,7 @@ signoff:
 	$(MAKE) -k r15-checks r15-equivalence r15-paths r15-bench-credit r15-limit-probe r15-limit-probe-bad \
 		r15-flush-probe r15-flush-probe-bad r15-port-buffers r15-picture flush-fanout flush-fanout-bad || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
-		grade-flush-probe grade-picture || status=1; \
+		grade-flush-probe grade-port-buffers grade-picture || status=1; \
 	$(MAKE) -k lp-checks lp-scan-gate-bad lp-equivalence lp-paths lp-rtl-same lp-port-buffers lp-port-buffers-bad \
 		lp-picture || status=1; \
 	wait; \

@@ -46,7 +46,7 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
-	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset \
+	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset grade-port-buffers \
 	grade-extra-rules grade-extra-rules-strips grade-tile-markers tile-markers-bad
 
 # Copy the RTL, the testbench and design.json, apply the patches of 1.1,
@@ -176,3 +176,9 @@ tile-markers-bad: scripts/tile_markers.py
 	cat $(GRADE_DIR)/tile_markers_bad.log
 	test "$$(cat $(GRADE_DIR)/tile_markers_bad.status)" != 0 && grep -q '^FAIL tile-markers: 1 of 1 markers' $(GRADE_DIR)/tile_markers_bad.log
 	@echo "tile-markers-bad: the check failed on the marker away from the borders, as it must"
+
+# Every input port but the clocks drives one buffer beside its pin, as on
+# the other parts (PORT_REACH in flow/lp.mk).
+grade-port-buffers: grade-gds scripts/port_buffers_check.tcl
+	PORT_DB=$(GRADE_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
+		> $(GRADE_DIR)/port_buffers.log 2>&1; status=$$?; grep 'port-buffers' $(GRADE_DIR)/port_buffers.log; exit $$status

@@ -154,8 +154,8 @@ lp-tile-markers: scripts/tile_markers.py
 	python3 scripts/tile_markers.py $(LP_EXTRA_RULES_DIR)/extra_rules.lyrdb $(EXTRA_RULES_BORDERS)
 
 # Every input port but the clocks drives one buffer beside its pin on the
-# revision's final layout; the 160 MHz grade's layout, whose flow has no
-# port buffer stage, must fail the same check. Within 50 um, since the first row lies about 20 um
+# revision's final layout; its placement before the port buffer stage must
+# fail the same check. Within 50 um, since the first row lies about 20 um
 # inside the die edge and legalization moves a buffer by a few rows.
 PORT_REACH := 50
 
@@ -163,10 +163,10 @@ lp-port-buffers: lp-gds scripts/port_buffers_check.tcl
 	PORT_DB=$(LP_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
 		> $(LP_DIR)/port_buffers.log 2>&1; status=$$?; grep 'port-buffers' $(LP_DIR)/port_buffers.log; exit $$status
 
-lp-port-buffers-bad: grade-gds scripts/port_buffers_check.tcl
+lp-port-buffers-bad: lp-place scripts/port_buffers_check.tcl
 	mkdir -p $(LP_DIR)
-	PORT_DB=$(GRADE_RESULTS)/6_final.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
+	PORT_DB=$(LP_RESULTS)/3_4_place_resized.odb PORT_REACH=$(PORT_REACH) $(CHECK_PNR_SHELL) scripts/port_buffers_check.tcl \
 		> $(LP_DIR)/port_buffers_bad.log 2>&1; echo $$? > $(LP_DIR)/port_buffers_bad.status
 	tail -2 $(LP_DIR)/port_buffers_bad.log
 	test "$$(cat $(LP_DIR)/port_buffers_bad.status)" != 0 && grep -q '^FAIL port-buffers' $(LP_DIR)/port_buffers_bad.log
-	@echo "lp-port-buffers-bad: the check failed on the grade's layout, as it must"
+	@echo "lp-port-buffers-bad: the check failed on the placement before the port buffer stage, as it must"
