@@ -10,8 +10,10 @@ review of the release 1.1 change (W5) showed, and rows L1 to L11 those that
 the review of the release 1.2 change (V4 and V5) and its testbench showed.
 Rows P1 to P5 are the faults that the review of the low-power revision's
 plan (release 1.4) showed, and rows Q1 onwards those of the second review of
-that plan, after its scripts were written. Rows K1 to K5 are faults of the
-delivered parts' RTL and sign-off configuration, mended in release 1.5. Test runs are named as
+that plan, after its scripts were written. Rows K1 to K6 are faults of the
+delivered parts' RTL and sign-off configuration, mended in releases 1.5 and
+1.6, and rows N1 to N14 the faults that the review of the release 1.5 change
+of the lane link (K1 to K4) showed. Test runs are named as
 the testbench names them (``+test=...``), the protocol models by their file
 names in ``model/``, and the project's checks by their make targets.
 
@@ -911,3 +913,144 @@ names in ``model/``, and the project's checks by their make targets.
        the toggle, and the next update comes one ring period later at the
        earliest.
      - sign-off's crossings check reads the entry
+   * - K6
+     - A lane held in reset across the core's release, and released a few core
+       cycles after it, got a row grant in the slot that starts at the release
+       and its segment was refused. The core reset cleared the core's copy of
+       the lane flush, which then read 0 for two cycles, so the slot start set
+       the lane's row request and the grant toggle left for the lane before
+       the copy rose. Present in release 1.5.
+     - serious
+     - The core reset no longer clears the copy: while the core is in reset
+       its second stage is loaded from the raw flush. The scheduler issues no
+       grant to a lane while the core sees its flush, and a lane in reset does
+       not count as quiet.
+     - the heldlanes cases of ``resets`` (``+test=heldlanes``), with the fault
+       ``*_k6_flush_copy_cleared``
+   * - N1
+     - A paused lane resumes 16 to 19 ticks before the block's count ends, and
+       the die's request after the ``idle`` is lost on the link. The lane is
+       quiet while the count runs, and the ``idle`` for the lost request
+       follows three cycles after the count ends, before the die's limit. The
+       die's next request is granted before its limit, so the trailer marks a
+       discard that the die does not make.
+     - serious
+     - Every ``idle`` after a count waits six ticks, not only after a count
+       that ends in a pause.
+     - the resumelost case of ``crc`` (``+test=resumelost``), with the fault
+       ``*_n1_no_hold_after_count``
+   * - N2
+     - A request lost on the link while its lane is out of ``LANE_ENABLE``,
+       or while an event grant is open whose burst header was also lost, is
+       not recovered by an ``idle`` in time, and the die's discard at its
+       limit is not marked.
+     - minor
+     - None. A lane that is not enabled receives no grant at all, and the
+       second case needs two words of one lane lost on the link in the same
+       row slot gap. The specification states the limit of the marks.
+     - no run
+   * - N3
+     - The early count's start, its ``idle`` hold and the quiet time were six
+       bits wide, so after a quiet time of 54 ticks or more the hold wrapped
+       and an ``idle`` could come before the die's limit.
+     - minor
+     - The backdate and the hold are seven bits wide.
+     - no run reaches a quiet time of 54 ticks
+   * - N4
+     - The specification said that after a core reset the die counts until
+       its next ``idle`` or event grant, where the block and the testbench's
+       die count through the ``idle``. A die built to that text would stop at
+       the ``idle`` and find marks for limits that it never reaches.
+     - minor
+     - The specification says that the count runs through the ``idle`` until
+       the next event grant or the die's limit.
+     - the corewait cases of ``resets``
+   * - N5
+     - A lane reset of 1 to 25 ns, asserted as the scheduler issues a grant to
+       the lane, lets the grant reach the die after the lane's release, while
+       the block has dropped it. The die answers with a row segment or burst
+       that the block counts as a CRC error, and an event burst's events are
+       lost.
+     - serious
+     - The specification asks for a lane reset of at least 80 ns, which holds
+       the lane in reset until such a grant arrives even where both
+       synchronizers resolve late (59 ns at 137.5 MHz). No grant is issued
+       while the core sees the flush.
+     - no run; every lane reset in the testbench lasts 100 ns or more
+   * - N6
+     - Lanes released while ``core_clk`` is stopped, with ``core_rst_n``
+       released before the clock's first edge, are taken as still in reset at
+       the core's release, while their pins read ``0011``. The block then
+       counts no wait, and a limit of the die passes unmarked.
+     - minor
+     - The specification and the integration notes ask for ``core_rst_n`` to
+       be released at least two ``core_clk`` cycles after the clock starts.
+     - ``powerup`` releases the core 900 ns after the clocks start
+   * - N7
+     - A lane clock stopped for more than a few microseconds across the
+       core's release delays the die's first grant, so the die counts its wait
+       after the core reset from later than the block, and the trailer can
+       mark a discard that the die does not make.
+     - minor
+     - The specification asks for each lane clock to run from the core's
+       release, or the lane to be held in reset until it does.
+     - the core resets of ``resets`` with lane clocks stopped for 100 ns
+   * - N8
+     - A lane reset that lies inside a core reset shows ``0000`` only while it
+       lasts, and the pins read ``0011`` again after it. The specification
+       said that a lane reset ends the ``0011``.
+     - minor
+     - The specification says so. The block and the die agree on the lane.
+     - no run
+   * - N9
+     - A row slot that starts in the four core cycles after a lane reset ends
+       gives that lane no row grant, which the specification did not say.
+     - minor
+     - The specification gives the time without grants around a lane reset.
+     - no run
+   * - N10
+     - After a core reset the die and the block count the lane's wait from
+       the first grant, also after the ``idle``. Where the lane is not paused
+       when the block's count ends, a request that the die sends in the 0.8 to
+       3.0 us before its own limit is taken by the block as a new request, and
+       its event grant can reach the die after its limit (``resetgap``: an
+       event grant 2.93 us after the block's count ended, after a row slot).
+     - serious
+     - None in this release. The die's count after a core reset has no
+       outstanding request, so no rule of the block tells a request in that
+       gap from one after the die's limit. The case needs a lane without
+       events for 898 us after a core reset, then an event in those 3 us.
+     - no run
+   * - N11
+     - A lane reset after a wait that ended in a pause, before the restarted
+       wait had counted six ticks, left the ``idle`` hold set for good, so a
+       request that the link then lost on that lane was never recovered, and
+       resumes were held until a later wait.
+     - serious
+     - The hold ends when the wait ends, a lane reset included.
+     - the stalehold case of ``resets`` (``+test=stalehold``), with the fault
+       ``*_n11_restart_hold_kept``
+   * - N12
+     - A lane reset between the end of the block's count and the die's limit
+       leaves the block's mark in the trailer, although the die discards
+       nothing.
+     - minor
+     - None. The mark goes out with the count's end, up to 3.04 us before the
+       die's limit, and the specification states the exception.
+     - no run
+   * - N13
+     - The raw flush, asserted at any phase of ``core_clk``, reaches the burst
+       decoder's word valid flop through the FIFO's valid, which can go
+       metastable at the edge where the flush is asserted.
+     - minor
+     - None. The flush forces that flop to 0 from the next edge on, and the
+       core's copy clears the decoder's state two cycles later, so no state
+       that the metastable cycle can reach outlasts the flush.
+     - ``make flush-fanout``
+   * - N14
+     - After a lane reset shorter than the write pointer's path into the
+       core, the raw flush can end while the core's copy of the write pointer
+       is still stale, and the read side then pops old entries.
+     - minor
+     - The lane reset of at least 80 ns (N5) is far longer than that path.
+     - no run

@@ -407,17 +407,20 @@ Resets
 
 Each reset port is active low, asserted asynchronously and released through a
 two-flop synchronizer in its domain. Each one resets only its domain, as the
-*graupel-seq interface* specification gives in section "Resets". Hold a reset
-low for at least four cycles of the slowest clock it reaches (40 ns for the core
-and lane resets, 160 ns for the ring reset). That is a margin over the two
-synchronizer cycles, not a figure from the specification.
+*graupel-seq interface* specification gives in section "Resets". Hold the core
+reset low for at least 40 ns and the ring reset for at least 160 ns, four cycles
+of the slowest clock each reaches, as a margin over the two synchronizer cycles.
+Hold a lane reset low for at least 80 ns, as the specification asks, so that a
+grant that the core issued as the reset began reaches the lane while it is
+still in reset.
 
 At power-up you can assert every reset while the clocks are stopped, as they
 are while the PLL has not locked. Every ``laneN_grant`` then reads ``0000``
 while its lane reset is asserted, and ``0011`` once only the core reset is, and
 ``out_valid`` is 0 before the first clock edge. Start the clocks with the
-resets still asserted, and release each reset only while its clock runs,
-because each release passes through a synchronizer. Then release them in this
+resets still asserted, and release each reset only while its clock runs, at
+least two cycles after the clock starts, because each release passes through a
+synchronizer. Then release them in this
 order:
 
 #. ``ring_rst_n``, then shift in the configuration and update the ring.

@@ -216,8 +216,9 @@ enabled in ``LANE_ENABLE`` receives no grant at all.
 
 A request can be damaged on the link or lost whole, for example when its ``H``
 flag is damaged, and its die then waits for an answer. The block therefore sends
-``idle`` to a lane that is not paused and has no request outstanding and no
-event grant unused or in progress at the block, once that has lasted 16
+``idle`` to a lane that is not in reset or paused and has no request
+outstanding and no event grant unused or in progress at the block, once that
+has lasted 16
 ``tg_us_tick`` ticks while the timebase is aligned, and again every 16 ticks
 while it lasts. After a bad burst on such a lane the ``idle`` follows within 2
 ticks. These idles are sent only while the lane has no row slot in progress,
@@ -242,7 +243,9 @@ its requests are ignored, and once the timebase is aligned and the lane has
 credit it receives one ``idle`` grant, which makes the die request again. A lane
 reset ends that pause too, so a lane that is in reset when the core leaves
 reset, or is reset before its ``idle`` grant, receives none, and its first
-request after its own reset is answered as usual.
+request after its own reset is answered as usual. A lane that is in reset when
+the core leaves reset also receives no row grant in the row slot that starts at
+the release. Its first row grant comes at the next slot start.
 
 Requests that cross a grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +449,9 @@ nanoseconds, far below the margin of 0.77 us.
 
 When the block's count ends, it drops the request and marks the lane in the next
 window trailer's discard field, unless it issued an event grant in the last
-cycle of the count. The die uses that grant, so nothing is discarded. For a
+cycle of the count. A lane reset after the count's end and before the die's
+limit leaves that mark, although the die then discards nothing. The block
+counts only on an enabled lane, and a lost request is recovered only there. The die uses that grant, so nothing is discarded. For a
 count that began at a decoded request, the die discards 0.83 to 3.04 us after
 the block's count ends, so the trailer that carries the mark can be sent up to
 3.04 us before the discard. If the lane is
@@ -456,8 +461,8 @@ discard field therefore marks each limit that passed, whether or not the die
 held events at that point.
 
 The block holds back the ``idle`` on a lane in the last four ticks of a count,
-at least 3.9 us before its end, and after a count that ends in a pause for six
-ticks, at least 5.9 us, so until after the die's limit. The die sends its new
+at least 3.9 us before its end, and after every count for six ticks, at least
+5.9 us, so until after the die's limit. The die sends its new
 request within 200 ns of the ``idle``, so a request after an ``idle`` is always
 decoded before the count ends or after the die's limit, and never belongs to a
 wait that the die discards.
@@ -477,7 +482,8 @@ events that it holds, and you, driving the reset, know that they are lost. A
 core reset does the same: when its pins read ``0011`` the die ends its count and
 drops its events, and the trailer does not mark this. From the first grant
 that it takes after a core reset, the die counts as in a pause, whether or not
-it holds events, until its next ``idle`` or event grant. The block counts the
+it holds events, until its next event grant or its limit, also after the
+``idle``. The block counts the
 same wait from the issue of that grant, so it ends its count first and marks
 each limit that passes after a core reset in the next trailer.
 
@@ -715,8 +721,10 @@ Each reset port resets only its own clock domain. The others go on.
      - Every core register returns to reset, including the status counters,
        banks' pointers and the timebase (not aligned). Every lane's grant pins
        read ``0011`` from the reset until the block's first grant to the lane
-       or a reset of that lane, which shows ``0000``, and its FIFO write side
-       is cleared, through each lane's synchronized copy of the core reset.
+       or a reset of that lane, which shows ``0000``. A lane reset that ends
+       while the core is still in reset shows ``0000`` only while it lasts.
+       Each lane's FIFO write side is cleared, through the lane's
+       synchronized copy of the core reset.
        While in reset, ``out_valid`` is 0.
        Every row and window in progress is given up. No packet of a row or
        window begun before the reset is sent after it, a packet that is being
@@ -737,7 +745,14 @@ Each reset port resets only its own clock domain. The others go on.
        reset is kept; a later one may be kept or dropped. A burst that the
        reset cuts is not counted as a CRC error. The lane's internal reset is
        released two lane cycles after the port, and no grant is sent and no
-       word accepted before then. When
+       word accepted before then. The block issues no grant to the lane from
+       the second rising edge of ``core_clk`` after the reset is asserted to
+       the fourth after it is released, and a row slot that starts in that
+       time gives the lane no row grant. Hold ``laneN_rst_n`` low for at least
+       80 ns. A grant that the block issued just before it saw the reset then
+       reaches the lane while the lane is still in reset, and is dropped.
+       After a shorter reset such a grant can reach the die after the release,
+       and the block refuses the segment or burst that answers it. When
        ``laneN_grant`` changes to ``0000`` the die must forget any outstanding
        request and unused grant, and abandon a burst in progress. The first
        grant after a reset has bit 3 set. The lane reset must also reset the
@@ -771,8 +786,13 @@ yet locked. The resets act asynchronously, so before the first clock edge
 every ``laneN_grant`` reads ``0000`` while its lane reset is asserted, and
 ``0011`` once only the core reset is, and ``out_valid`` is 0. Start the clocks
 with the resets still asserted, and release each reset while its clock runs,
-because each release passes through a two-flop synchronizer. The order of the
-releases is free. A core that leaves reset before the ring is loaded uses the
+at least two cycles of that clock after it starts, because each release passes
+through a two-flop synchronizer and the core takes each lane's reset through
+one. The order of the releases is free. Keep each lane clock running from the
+core's release on, or hold that lane in reset until its clock runs. The block
+counts the lane's wait after a core reset from the issue of its first grant,
+and the die from taking it, so a stopped lane clock puts the die's limit later
+than the block allows for. A core that leaves reset before the ring is loaded uses the
 reset values until the ring has been loaded.
 
 ``ring_clk`` may stop between ring accesses. A core reset while it is stopped

@@ -579,7 +579,10 @@ Crossings
      - reset synchronizer in the core domain, whose output, asserted at any
        phase of ``core_clk``, clears only the FIFO read side on every edge;
        the rest of the core takes it through a second two-flop synchronizer
-       (review row K3)
+       (review row K3), which the core reset does not clear. While the core
+       is in reset its second stage is loaded from the first synchronizer's
+       output, so that a lane still in reset at the core's release is flushed
+       from the core's first cycle (review row K6)
    * - core reset
      - lane k
      - core reset copy
@@ -610,7 +613,9 @@ In short:
   ``0000``. The core side drops the lane's uncommitted burst, FIFO read side and
   request, and counts the lane as closed for the windows that close meanwhile.
   No grant is sent and no word is accepted until the synchronized lane reset has
-  been released.
+  been released. The scheduler issues no grant to a lane while the core sees its
+  flush, and a lane in reset does not count as quiet, so it gets no ``idle`` for a
+  request lost on the link.
 * ``ring_rst_n`` returns the chain and the shadow register to their reset
   values. The core keeps the configuration it has applied.
 
