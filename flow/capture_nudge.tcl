@@ -22,8 +22,9 @@ proc port_of {net} {
     return ""
 }
 
-# The port that a net reaches through up to two gates, as bits 1:0 of each
-# grant do.
+# The port that a net reaches through up to four cells: bits 1:0 of each
+# grant leave through two gates, and the timing repair of global placement
+# can put inverters in front of them.
 proc port_ahead {net levels} {
     set port [port_of $net]
     if {$port ne "" || $levels == 0 || $net eq "NULL"} { return $port }
@@ -49,7 +50,7 @@ proc pin_of {inst} {
     }
     set iterm [$inst findITerm Q]
     if {$iterm eq "NULL"} { return "" }
-    return [port_ahead [$iterm getNet] 2]
+    return [port_ahead [$iterm getNet] 4]
 }
 foreach region [$block getRegions] {
     if {![string match lane*_capture [$region getName]]} continue
