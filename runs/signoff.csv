@@ -2,19 +2,19 @@ name,figure,value
 graupel_seq,bench_events_per_kcycle,505
 graupel_seq,bench_grant_turnaround_ns,102.5
 graupel_seq,bench_row_cycles,1590.8
-graupel_seq,cell_area_um2,896348
+graupel_seq,cell_area_um2,891275
 graupel_seq,core_area_um2,3.09503e+06
 graupel_seq,die_area_um2,3.13886e+06
 graupel_seq,excepted_endpoints,1116
 graupel_seq,exceptions,14
-graupel_seq,hold_slack_ns,0.114902
+graupel_seq,hold_slack_ns,0.116658
 graupel_seq,max_delays_ns,57.2727
 graupel_seq,period_ns,7.2727
-graupel_seq,power_mw,37.5507
-graupel_seq,setup_slack_ns,0.688467
+graupel_seq,power_mw,37.1056
+graupel_seq,setup_slack_ns,0.682022
 graupel_seq,synth_cells,27347
 graupel_seq,timed_endpoints,46579
-graupel_seq,wire_length_um,3.15226e+06
+graupel_seq,wire_length_um,3.15296e+06
 graupel_seq-v4,bench_events_per_kcycle,505
 graupel_seq-v4,bench_grant_turnaround_ns,102.5
 graupel_seq-v4,bench_row_cycles,1590.8
@@ -50,19 +50,19 @@ graupel_seq-w5,wire_length_um,3.19036e+06
 graupel_seq_160,bench_events_per_kcycle,505
 graupel_seq_160,bench_grant_turnaround_ns,82.5
 graupel_seq_160,bench_row_cycles,1844.3
-graupel_seq_160,cell_area_um2,896774
+graupel_seq_160,cell_area_um2,903081
 graupel_seq_160,core_area_um2,3.09503e+06
 graupel_seq_160,die_area_um2,3.13886e+06
 graupel_seq_160,excepted_endpoints,1116
 graupel_seq_160,exceptions,14
-graupel_seq_160,hold_slack_ns,0.120703
+graupel_seq_160,hold_slack_ns,0.126983
 graupel_seq_160,max_delays_ns,56.25
 graupel_seq_160,period_ns,6.25
-graupel_seq_160,power_mw,43.0035
-graupel_seq_160,setup_slack_ns,0.112342
+graupel_seq_160,power_mw,43.3533
+graupel_seq_160,setup_slack_ns,0.090537
 graupel_seq_160,synth_cells,27268
 graupel_seq_160,timed_endpoints,46579
-graupel_seq_160,wire_length_um,3.08922e+06
+graupel_seq_160,wire_length_um,3.13371e+06
 graupel_seq_lp,bench_events_per_kcycle,505
 graupel_seq_lp,bench_grant_turnaround_ns,102.5
 graupel_seq_lp,bench_row_cycles,1590.8
