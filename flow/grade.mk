@@ -6,10 +6,10 @@
 # the RTL and testbench that the 1.1, 1.2 and grade patches make; its flow
 # runs the stages of flow.mk in a build folder of its own, so the release
 # databases stay as they are. Each input port gets a buffer beside its pin,
-# as on the other parts, and the tree builder the low-power revision's slew
-# aim. Its clock-tree hook adds the later clock on the SRAM read capture
-# registers that are not already far enough behind their macros, before the
-# repair.
+# as on the other parts, held in place from the clock tree on, and the tree
+# builder the low-power revision's slew aim. Its clock-tree hook adds the
+# later clock on the SRAM read capture registers that are not already far
+# enough behind their macros, before the repair.
 
 GRADE_PERIOD := 6.25
 GRADE_DIR := build/grade160
@@ -40,8 +40,8 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/grade_place_bands.tcl) \
 	ROUGH_PLACE_EXTRA_INPUTS="flow/grade_place_bands.tcl flow/lane_band_stage.tcl" \
 	PRE_DETAIL_PLACE_TCL=$(abspath flow/port_buffers.tcl) PLACE_EXTRA_INPUTS=flow/port_buffers.tcl \
-	PRE_CTS_TCL=$(abspath flow/lp_clock_prepare.tcl) POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
-	CTS_EXTRA_INPUTS="flow/lp_clock_prepare.tcl flow/lp_settings.mk flow/grade_clock_finish.tcl \
+	PRE_CTS_TCL=$(abspath flow/port_buffers_hold.tcl) POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
+	CTS_EXTRA_INPUTS="flow/port_buffers_hold.tcl flow/lp_clock_prepare.tcl flow/lp_settings.mk flow/grade_clock_finish.tcl \
 	flow/grant_branch_stage.tcl flow/capture_offset_stage.tcl flow/sram_feed_stage.tcl flow/grade.mk" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
 

@@ -6,7 +6,9 @@
 # release 1.2, at the releases' 7.2727 ns. Its flow runs the stages of
 # flow.mk in a build folder of its own, with the 160 MHz grade's placement
 # bands, lane grant branches and per-corner ECO, and its own macro hook,
-# which puts the inferred gates' test enable on scan_en.
+# which puts the inferred gates' test enable on scan_en. From the clock
+# tree on its port buffers are held in place, and the tree cells ahead of
+# its latest register clocks are strengthened (late_clock_stage.tcl).
 
 LP_DIR := build/lp
 LP_SRC := $(LP_DIR)/src
@@ -21,7 +23,8 @@ LP_SYNTH_REPORTS := $(LP_FLOW)/synth/reports
 
 include flow/lp_settings.mk
 
-LP_ENV = KEEP_DIE_AREA="$(GRADE_DIE_AREA)" ROUTE_HOLD_ALLOWANCE=$(ROUTE_HOLD_ALLOWANCE) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW)
+LP_ENV = KEEP_DIE_AREA="$(GRADE_DIE_AREA)" ROUTE_HOLD_ALLOWANCE=$(ROUTE_HOLD_ALLOWANCE) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
+	LATE_CLOCK_WINDOW=$(LATE_CLOCK_WINDOW)
 LP_HOLD_INPUTS = tools/hold_repair.tcl flow/lp_settings.mk
 LP_VARS = FLOW_BUILD=$(LP_FLOW) STAMPS=$(LP_DIR)/stamps RTL_FILES="$(LP_RTL_FILES)" SYNTH_CLOCK_GATING=1 \
 	POST_MACRO_PLACE_TCL=$(abspath flow/lp_macro_place.tcl) \
@@ -29,8 +32,9 @@ LP_VARS = FLOW_BUILD=$(LP_FLOW) STAMPS=$(LP_DIR)/stamps RTL_FILES="$(LP_RTL_FILE
 	PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(abspath flow/grade_place_bands.tcl) \
 	ROUGH_PLACE_EXTRA_INPUTS="flow/grade_place_bands.tcl flow/lane_band_stage.tcl" \
 	PRE_DETAIL_PLACE_TCL=$(abspath flow/port_buffers.tcl) PLACE_EXTRA_INPUTS=flow/port_buffers.tcl \
-	PRE_CTS_TCL=$(abspath flow/lp_clock_prepare.tcl) POST_CTS_TCL=$(abspath flow/lp_clock_finish.tcl) \
-	SCAN_HOLD_TCL=flow/lp_scan_hold.tcl CTS_EXTRA_INPUTS="flow/lp_clock_prepare.tcl flow/lp_clock_finish.tcl \
+	PRE_CTS_TCL=$(abspath flow/port_buffers_hold.tcl) POST_CTS_TCL=$(abspath flow/lp_late_clock_finish.tcl) \
+	SCAN_HOLD_TCL=flow/lp_scan_hold.tcl CTS_EXTRA_INPUTS="flow/port_buffers_hold.tcl flow/lp_clock_prepare.tcl \
+	flow/lp_late_clock_finish.tcl flow/late_clock_stage.tcl flow/lp_clock_finish.tcl \
 	flow/grant_branch_stage.tcl flow/lp_scan_hold.tcl tools/hold_repair.tcl flow/lp_settings.mk" \
 	PRE_GLOBAL_ROUTE_TCL=$(abspath flow/lp_route_layers.tcl) GRT_EXTRA_INPUTS="flow/lp_route_layers.tcl $(LP_HOLD_INPUTS)" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/lp_eco.tcl \

@@ -13,3 +13,10 @@ ROUTE_HOLD_ALLOWANCE := 0.02
 # (flow/lp_clock_prepare.tcl). Sign-off bounds clock slew at 150 ps at the
 # typical corner.
 CLOCK_MAX_SLEW := 0.125
+
+# Registers whose clock comes within this window of the latest one, on
+# placement estimates after the tree, get drive 4 tree cells in place of
+# weaker ones on their clock path (flow/late_clock_stage.tcl), in ns. The
+# revision's first release 1.6 layout spread its register clocks over
+# 0.394 ns and missed the 3.0 ns insertion target by 16 ps at the latest.
+LATE_CLOCK_WINDOW := 0.2
