@@ -50,32 +50,32 @@ graupel_seq-w5,wire_length_um,3.19036e+06
 graupel_seq_160,bench_events_per_kcycle,505
 graupel_seq_160,bench_grant_turnaround_ns,82.5
 graupel_seq_160,bench_row_cycles,1844.3
-graupel_seq_160,cell_area_um2,903081
+graupel_seq_160,cell_area_um2,902346
 graupel_seq_160,core_area_um2,3.09503e+06
 graupel_seq_160,die_area_um2,3.13886e+06
 graupel_seq_160,excepted_endpoints,1116
 graupel_seq_160,exceptions,14
-graupel_seq_160,hold_slack_ns,0.126983
+graupel_seq_160,hold_slack_ns,0.135322
 graupel_seq_160,max_delays_ns,56.25
 graupel_seq_160,period_ns,6.25
-graupel_seq_160,power_mw,43.3533
-graupel_seq_160,setup_slack_ns,0.090537
+graupel_seq_160,power_mw,43.306
+graupel_seq_160,setup_slack_ns,0.125119
 graupel_seq_160,synth_cells,27268
 graupel_seq_160,timed_endpoints,46579
-graupel_seq_160,wire_length_um,3.13371e+06
+graupel_seq_160,wire_length_um,3.12621e+06
 graupel_seq_lp,bench_events_per_kcycle,505
 graupel_seq_lp,bench_grant_turnaround_ns,102.5
 graupel_seq_lp,bench_row_cycles,1590.8
-graupel_seq_lp,cell_area_um2,886233
+graupel_seq_lp,cell_area_um2,887347
 graupel_seq_lp,core_area_um2,3.09503e+06
 graupel_seq_lp,die_area_um2,3.13886e+06
 graupel_seq_lp,excepted_endpoints,1124
 graupel_seq_lp,exceptions,14
-graupel_seq_lp,hold_slack_ns,0.116824
+graupel_seq_lp,hold_slack_ns,0.120596
 graupel_seq_lp,max_delays_ns,57.2727
 graupel_seq_lp,period_ns,7.2727
-graupel_seq_lp,power_mw,29.6334
-graupel_seq_lp,setup_slack_ns,0.756677
+graupel_seq_lp,power_mw,30.3378
+graupel_seq_lp,setup_slack_ns,0.425432
 graupel_seq_lp,synth_cells,23708
 graupel_seq_lp,timed_endpoints,47281
-graupel_seq_lp,wire_length_um,3.35928e+06
+graupel_seq_lp,wire_length_um,3.35126e+06
