@@ -937,8 +937,9 @@ names in ``model/``, and the project's checks by their make targets.
      - serious
      - Every ``idle`` after a count waits six ticks, not only after a count
        that ends in a pause.
-     - the resumelost case of ``crc`` (``+test=resumelost``), with the fault
-       ``*_n1_no_hold_after_count``
+     - the resumelost case of ``crc`` (``+test=resumelost``), which also
+       fails when the first ``idle`` after the resume comes less than 2.86 us
+       after the die's limit, with the fault ``*_n1_no_hold_after_count``
    * - N2
      - A request lost on the link while its lane is out of ``LANE_ENABLE``,
        or while an event grant is open whose burst header was also lost, is

@@ -10,19 +10,50 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-This is release 1.5. It delivers three parts, each laid out again from
+This is release 1.6. It delivers three parts, each laid out again from
 synthesis on the die, pins, pin order, macro places and power grid of
 release 1.2, so each drops into the same place of the chip: the 137.5 MHz
 part, the 160 MHz grade (see `160 MHz grade`_) and the low-power revision of
 the 137.5 MHz part (see `Low-power revision`_). All three carry the mends of
-release 1.5 to the lane link and the resets, which change what the pixel die
-must do (see `Release 1.5`_). Earlier releases remain as records. Every
-figure below that was measured on the layout comes from the release 1.2 run
-(run record *Release 1.2*), and every clock and view figure from the release
-1.3.1 run (run record *Release 1.3.1*), unless it names another run, the
-grade or release 1.5.
+releases 1.5 and 1.6 to the lane link and the resets, which change what the
+pixel die must do (see `Release 1.6`_ and `Release 1.5`_). Earlier releases
+remain as records. Every figure below that was measured on the layout comes
+from the release 1.2 run (run record *Release 1.2*), and every clock and view
+figure from the release 1.3.1 run (run record *Release 1.3.1*), unless it
+names another run, the grade or release 1.5 or 1.6.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of release 1.5 (*graupel-seq design review*,
+rows K6, N1, N3 and N11):
+
+* A lane that is in reset when the core leaves reset gets no grant in the
+  slot that starts then, and its first row grant, in the next slot, is
+  answered and written. The core takes the lane's flush as set from its first
+  cycle, and sends no grant to a lane while it sees the lane's flush.
+* Every ``idle`` after a 900 us count waits six ticks, also after a count
+  that ended outside a pause, so an ``idle`` that answers a request lost
+  after a resume comes after the die's limit.
+* The backdate and hold of the count that starts early after a recovery
+  ``idle`` are seven bits wide, so a quiet time of 54 ticks or more no
+  longer wraps them.
+* A lane reset ends the ``idle`` hold that a wait restarted in a pause sets.
+
+What changes for you is the reset timing. Hold each lane reset low for at
+least 80 ns, release each reset at least two cycles of its clock after the
+clock starts, and keep each lane clock running from the core's release on,
+or hold that lane in reset until its clock runs (see `Resets`_). From the
+second ``core_clk`` edge after a lane reset is asserted to the fourth after
+its release the block sends that lane no grant, and no row grant for a slot
+that starts then. Ports, pins, outline, clocks, port budgets, registers and
+packets are unchanged. The three layouts of release 1.6 draw 37.11 mW (the
+137.5 MHz part) and 43.31 mW (the grade) on the sustained workload, and the
+revision 30.34 mW in its goal's window, at the typical corner, and their
+scan chains hold 182 flops on each lane chain and 2,089 on each core chain
+(see `Scan`_). Their other figures are in the run record *Release 1.6*.
 
 Release 1.5
 -----------
@@ -48,11 +79,7 @@ Release 1.5 mends four faults of the RTL that every earlier release has
   each limit that passes in the next trailer.
 
 Ports, pins, outline, clocks, port budgets, registers and packets are
-unchanged. The three layouts of release 1.5 draw 37.31 mW (the 137.5 MHz
-part) and 45.27 mW (the grade) on the sustained workload, and the revision
-29.05 mW in its goal's window, at the typical corner, and their scan chains
-hold 182 flops on each lane chain and 2,087 on each core chain (see
-`Scan`_). Their other figures are in the run record *Release 1.5*. A die built for release 1.2 treats ``0011`` as a code that is
+unchanged. A die built for release 1.2 treats ``0011`` as a code that is
 never sent and keeps counting across a core reset, so it must be changed for
 release 1.5 (see `Pixel die and timing generator`_). The die must also take a
 repeated pause grant and an ``idle`` on a lane that is not paused, both of
@@ -63,11 +90,11 @@ Low-power revision
 
 The low-power revision is the 137.5 MHz part with clock gates on the
 register enables, laid out again from synthesis (run records *Low-power
-revision, layout and power* for release 1.4 and *Release 1.5*). Its RTL is
+revision, layout and power* for release 1.4 and *Release 1.6*). Its RTL is
 the 137.5 MHz part's, so its function, registers, packets and configuration
 are the part's. The table and the power figures below are those of release
-1.4, against release 1.2; those of release 1.5 are in the run record
-*Release 1.5*. Its outline, pins,
+1.4, against release 1.2; those of release 1.6 are in the run record
+*Release 1.6*. Its outline, pins,
 pin order, macro places and power grid are those of release 1.2, so it drops
 into the same place of the chip floorplan with the same bond and supply
 connections. Its hand-off views are written by ``make lp-handoff`` into
@@ -92,8 +119,8 @@ checks, and its module is still named ``graupel_seq``.
      - the same constraints
    * - scan chains
      - 180, 180, 180, 180, 100, 2,052 x 4 flops
-     - the same lengths in release 1.4, stitched anew; 182 and 2,087 in
-       release 1.5
+     - the same lengths in release 1.4, stitched anew; 182 and 2,089 in
+       release 1.6
      - regenerate the patterns from ``3_scan_chains.tsv``
    * - clock gates
      - 127
@@ -167,8 +194,9 @@ per 1,000 cycles, ``row_cycles`` 1590.8, turnaround 102.5 ns).
 
 The grade is the 137.5 MHz part's design with ``core_clk`` at 160 MHz
 (6.25 ns), laid out again from synthesis (run records *160 MHz grade, layout
-and closure* for release 1.3 and *Release 1.5*). Its figures below are those
-of release 1.3; those of release 1.5 are in the run record *Release 1.5*. Its outline, pins, pin order, macro places and power grid are
+and closure* for release 1.3 and *Release 1.6*). Its figures below are those
+of release 1.3; those of release 1.6 are in the run record *Release 1.6*.
+Its outline, pins, pin order, macro places and power grid are
 those of release 1.2, so it drops into the same place of the chip floorplan
 with the same bond and supply connections. Its hand-off views are written by
 ``make grade-handoff`` into ``build/grade160/handoff/``, with the same files
@@ -420,8 +448,10 @@ while its lane reset is asserted, and ``0011`` once only the core reset is, and
 ``out_valid`` is 0 before the first clock edge. Start the clocks with the
 resets still asserted, and release each reset only while its clock runs, at
 least two cycles after the clock starts, because each release passes through a
-synchronizer. Then release them in this
-order:
+synchronizer. Keep each lane clock running from the core's release on, or
+hold that lane in reset until its clock runs, because the block counts a
+lane's wait after a core reset from the issue of its first grant and the die
+from taking it. Then release them in this order:
 
 #. ``ring_rst_n``, then shift in the configuration and update the ring.
 #. ``core_rst_n``. The core fetches a copy of the shadow register and waits for
@@ -492,8 +522,8 @@ rules. The full rules are in the *graupel-seq interface* specification, section
 * Take ``0011`` at the grant pins as a core reset: end your request and your
   900 us count, abandon a burst in progress and drop the events that you
   hold, as at a lane reset. From your first grant after it, count 900 us as
-  in a pause, whether or not you hold events, until your next ``idle`` or
-  event grant. These rules are new in release 1.5.
+  in a pause, whether or not you hold events, until your next event grant
+  or your limit, also after an ``idle``. These rules are new in release 1.5.
 * Send each lane's events in time order, and never an event with row 1023.
 * Discard the events still held at your limit, 899 to 900 us after you
   launched the header of the first request that was not answered by an event
@@ -613,14 +643,15 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - rising
    * - 5 to 8
      - ``core_clk``
-     - 2,087 each
+     - 2,089 each
      - rising
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
 because the last flop of each is a rising-edge flop. These are the chains of
-release 1.5, in all three parts, each stitched by place on its own layout.
-Release 1.5 adds two flops to each lane chain (the grant pins' core reset
+release 1.6, in all three parts, each stitched by place on its own layout.
+Release 1.6 adds two flops to each core chain, the seventh bits of the early
+count's backdate and hold. Release 1.5 added two flops to each lane chain (the grant pins' core reset
 and lane flags) and 35 to each core chain, mostly the timers of the pause
 repeat, the recovery ``idle`` and the count that starts early, and the
 flush synchronizers. Release 1.2 had 180 and 2,052 flops, releases 1.0 and
@@ -664,7 +695,7 @@ them flops, and 24 of the ``mux2``, the kind that both changes used most.
 Hand-off views
 --------------
 
-``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.5
+``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.6
 into ``build/r15/handoff/``, ``make grade-handoff`` those of the 160 MHz grade
 into ``build/grade160/handoff/``, and ``make lp-handoff`` those of the
 low-power revision into ``build/lp/handoff/``. ``make signoff`` and ``make
@@ -672,7 +703,7 @@ release`` write all three after a clean build. Each corner's Liberty model is
 written in a session of its own, with only that corner loaded. Each text
 view opens with a comment line that names the commit and the time of the
 flow run that wrote the routed database, and ``graupel_seq.manifest`` lists
-every view with its size and sha256. The run record *Release 1.5* quotes the
+every view with its size and sha256. The run record *Release 1.6* quotes the
 manifests. For a 137.5 MHz part use the part's set, for a 160 MHz part the
 grade's, and for the low-power 137.5 MHz part the revision's. The views of
 releases 1.0 to 1.4 are built at commit ``15c47b1``.

@@ -157,6 +157,18 @@ to 3.12 ns routed. The revision's tree hook therefore gives it an aim of
 under sign-off's 150 ps at the typical corner), with which it estimated 2.12
 to 2.27 ns from 12 more cells.
 
+A gate's own subtree can still be built of weak stages where its registers
+lie apart. On the revision's first release 1.6 layout the latest register, a
+lane 3 write buffer entry, came 3.016 ns after the port behind three
+``inv_1`` and a ``buf_1`` of its gate's subtree and weak trunk stages. The
+revision's tree hook therefore gives the clock path of every register within
+0.2 ns of the latest one, on placement estimates, drive 4 inverters and
+buffers in place of drive 1 and 2 ones (``LATE_CLOCK_WINDOW`` in
+``flow/lp_settings.mk``, ``flow/late_clock_stage.tcl``). On release 1.6's
+layout that replaced 495 of the 1,242 tree cells on those paths; insertion
+came to 2.602 ns and skew to 0.542 ns, and the power in the goal's window
+rose from 29.63 to 30.34 mW (run record *Release 1.6*).
+
 In release 1.2, 1,711 tree cells sit behind the RTL's gates, which pass 2.2%
 of the cycles in the window (the lane FIFO gates 8.2%), so trimming them
 would save almost nothing. The saving comes from the cells above the gates

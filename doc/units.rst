@@ -22,9 +22,13 @@ its lane, so that every synchronizer of a lane sits in one module.
    * - ``lane_flush``
      - level, active high: lane reset seen in the core domain through a reset
        synchronizer and a second two-flop synchronizer, so that it changes on
-       ``core_clk`` edges only. While it is high the core side of the lane is
-       held empty. The reset synchronizer's own output, asserted at once,
-       clears only the FIFO read side inside the lane receiver.
+       ``core_clk`` edges only. The core reset does not clear the second
+       synchronizer: while the core is in reset its second stage is loaded
+       from the reset synchronizer's output, so the flush shows at the
+       core's release whether the lane is in reset. While it is high the core side of the
+       lane is held empty and the scheduler issues the lane no grant. The
+       reset synchronizer's own output, asserted at once, clears only the
+       FIFO read side inside the lane receiver.
    * - ``fifo_valid``, ``fifo_pop``, ``fifo_word[17:0]``
      - the FIFO is not empty; ``fifo_pop`` in a cycle with ``fifo_valid`` takes
        ``fifo_word`` (``{H, V, data[15:0]}``) and shows the next word in the next

@@ -1,9 +1,11 @@
-# 137.5 MHz part of release 1.5
+# 137.5 MHz part of releases 1.5 and 1.6
 #
-# The release 1.2 RTL with the mends of release 1.5 (eco/r15), laid out
-# from synthesis on the die, pins and macro places of release 1.2 with the
-# low-power revision's flow, less its inferred clock gates. The 160 MHz
-# grade and the low-power revision take the same patches after their own.
+# The release 1.2 RTL with the mends of releases 1.5 and 1.6 (eco/r15),
+# laid out from synthesis on the die, pins and macro places of release 1.2
+# with the low-power revision's flow, less its inferred clock gates and its
+# late clock stage, and with its port buffers free to move after placement.
+# The 160 MHz grade and the low-power revision take the same patches after
+# their own.
 
 R15_DIR := build/r15
 R15_SRC := $(R15_DIR)/src

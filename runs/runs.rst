@@ -76,6 +76,20 @@ release, 05:50       27,211       sign-off 1.5   -         -         -         -
 release, 07:25       27,211       sign-off 1.5   +0.882    0         +0.087    -               0      888,855        release-1.5.rst
 release, 07:25       27,200       sign-off 1.5   +0.108    0         +0.134    -               0      907,090        release-1.5.rst
 release, 07:25       23,582       sign-off 1.5   +0.665    0         +0.117    -               0      873,147        release-1.5.rst
+r16 grade, 16:02     -            slack          +0.026    0         +0.129    -               -      -              release-1.6.rst
+r16 record, 17:58    27,347       record         +0.688    0         +0.115    -               0      896,350        release-1.6.rst
+r16 record, 17:58    27,268       record         +0.112    0         +0.121    -               0      896,770        release-1.6.rst
+r16 record, 17:58    23,708       record         +0.757    0         +0.117    -               0      886,230        release-1.6.rst
+r16 record, 19:30    27,347       record         +0.682    0         +0.117    -               0      891,275        release-1.6.rst
+r16 record, 19:30    27,268       record         +0.091    0         +0.127    -               0      903,081        release-1.6.rst
+release, 20:16       27,347       sign-off 1.6   +0.682    0         +0.117    -               0      891,275        release-1.6.rst
+release, 20:16       27,268       sign-off 1.6   +0.091    0         +0.127    -               0      903,081        release-1.6.rst
+release, 20:16       23,708       sign-off 1.6   +0.757    0         +0.117    -               0      886,233        release-1.6.rst
+r16 record, 21:50    27,268       record         +0.125    0         +0.135    -               0      902,346        release-1.6.rst
+r16 record, 21:50    23,708       record         +0.425    0         +0.121    -               0      887,347        release-1.6.rst
+release, 22:02       27,347       sign-off 1.6   +0.682    0         +0.117    -               0      891,275        release-1.6.rst
+release, 22:02       27,268       sign-off 1.6   +0.125    0         +0.135    -               0      902,346        release-1.6.rst
+release, 22:02       23,708       sign-off 1.6   +0.425    0         +0.121    -               0      887,347        release-1.6.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -153,3 +167,18 @@ whose part failed ``gatesim`` on a chain that ended on a flop without reset,
 and the rows of 07:25 are the part, the grade and the low-power revision of
 ``make release`` on a clean clone of commit ``aff532c``. ``r15-layout.png``
 is drawn by ``make r15-picture`` in that run.
+
+The rows marked r16 and the release rows of 23 December from 16:02 on are
+release 1.6. The grade row of 16:02 is sign-off's slack and electrical
+checks on the grade's first layout with the tree builder's slew aim, whose
+skew missed (0.621 ns). The record rows of 17:58 are ``--record`` on the
+figure checks of the first release 1.6 layouts of the part, the grade and
+the low-power revision; the part and the grade were laid out again after the
+capture nudge change and recorded at 19:30. The release rows of 20:16 are
+``make release`` on a clean clone of commit ``13dcf3d``, whose fault check
+failed for the part and the revision (the planted fault N1 in ``crc`` at
+7.2727 ns). The record rows of 21:50 are the grade and the revision laid out
+again with their port buffers held and, in the revision, the late clock
+stage. The release rows of 22:02 are ``make release`` on a clean clone of
+commit ``33397f7``, which signed off all three parts under the release bars.
+``r16-layout.png`` is drawn by ``make r15-picture`` in that run.

@@ -9,54 +9,73 @@ timestamp order at one event per cycle, and sends rows and events to the
 CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 `graupel_seq`, in IHP SG13G2 at 137.5 MHz, with ten SRAM macros.
 
-![Routed layout of the 137.5 MHz part of release 1.5](runs/r15-layout.png)
+![Routed layout of the 137.5 MHz part of release 1.6](runs/r16-layout.png)
 
-The picture shows the routed layout of the 137.5 MHz part of release 1.5.
+The picture shows the routed layout of the 137.5 MHz part of release 1.6.
 The 160 MHz grade and the low-power revision are laid out on the same die,
-pins and macro places ([runs/release-1.5.rst](runs/release-1.5.rst)).
+pins and macro places ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
 ## Status
 
-Release 1.5 mends four faults of the RTL that every earlier release carries,
-and one wrong reason in the sign-off configuration (review rows K1 to K5),
-and lays out again each part that is still delivered: the 137.5 MHz part
-(`signoff/graupel_seq.toml`), the 160 MHz grade
+Release 1.6 mends a start-up fault of release 1.5's lane flush copy (review
+row K6) and three faults that the review of the release 1.5 link change
+showed (N1, N3 and N11), restores the 160 MHz grade's clock insertion and
+view timing, and lays out again each part that is still delivered: the
+137.5 MHz part (`signoff/graupel_seq.toml`), the 160 MHz grade
 (`signoff/graupel_seq_160.toml`) and the low-power revision
 (`signoff/graupel_seq_lp.toml`), each from its own synthesis on release
-1.2's die, pins, pin order, macro places and power grid.
+1.2's die, pins, pin order, macro places and power grid
+([runs/release-1.6.rst](runs/release-1.6.rst)).
 
-`make release` on a clean clone of commit `aff532c` built the three layouts,
-their hand-off views and the patched copies from the committed files, three
-flows side by side, in 79 minutes, and the sign-off command gave SIGNOFF
-PASS under the release bars for the grade and the low-power revision, in
-both modes at the slow, typical and fast corners
-([runs/release-1.5.rst](runs/release-1.5.rst)). On the 137.5 MHz part every
-check passed but `record`: `runs/signoff.csv` held the setup slack of the
-part's layout before the scan stitch change (0.485 ns against 0.882 ns,
-with 2% of the period allowed). The record was renewed on that layout
-(`--record --only slack`, commit `e680451`), and the configuration was run
-again alone under the release bars on the same build, in the clone pulled
-to that commit: SIGNOFF PASS, 31 checks passed. So all three parts are
-signed off under the release bars. The target ended with exit 2, because three of
-the project's own checks missed in that run:
+`make release` on a clean clone of commit `33397f7` (23 December, 22:02 to
+23:00) gave SIGNOFF PASS under the release bars for all three
+configurations, and every check of the project passed beside it, each
+failing twin failing as it must ([runs/release-1.6.rst](runs/release-1.6.rst)).
+Each part meets every target in the table under "Targets and results".
+Figures in this section are of that run unless they name another. `.ci/run` passed on a clean clone of
+the same commit with an empty `HOME`. The commits after `33397f7` change
+documents and comments only. What stays open is listed under "Still open".
 
-- the grade's `core-skew`: `core_clk` insertion 3.003 ns at the slow corner
-  against the target of 3.0 ns (skew 0.532 ns, target 0.6 ns), open;
-- the grade's `views-timing` with the constraints' driving cells: the model
-  reads `scan_in[8]` 62.4 ps worse at the slow corner (limit 50 ps), as in
-  release 1.3 (26 ps then, 52.7 ps on sign-off's capacitance), open;
-- `r15-port-buffers` and `lp-port-buffers`: the hold repair had resized three
-  port buffers (`out_ready`, `scan_in[5]`, `tg_us_tick`) into delay buffers,
-  which the check did not count. The check now counts a delay buffer
-  (commit `611ac97`), and on the same layouts it passes on both parts and
-  still fails on the grade's, at 21 of 59 ports.
+### Release 1.6
 
-Every other project check passed on each layout, and every figure below
-comes from that run, its project checks or the testbench runs inside it,
-unless the table names another run. The commits after `aff532c` change the
-port buffer check, the sign-off record and documents only. `.ci/run` passed on a clean clone of
-commit `6f4ee2b`, with an empty `HOME`, in 18.8 minutes beside a sign-off
-run; the commits after it change documents only.
+- K6, lane held in reset across the core's release: the core reset no
+  longer clears the core's copy of a lane's flush. While the core is in
+  reset the copy's second stage is loaded from the raw flush, so a lane
+  that is still in reset at the core's release is flushed from the core's
+  first cycle and gets no row grant in the slot that starts then. The
+  scheduler issues no grant to a lane while the core sees its flush, and a
+  lane in reset does not count as quiet. Before, such a lane could show a
+  row grant after its own release whose segment the block refused.
+- N1: every `idle` after a count waits six ticks, so an `idle` for a request
+  lost after a resume no longer comes before the die's limit. N3: the early
+  count's backdate and hold are seven bits wide. N11: a lane reset ends the
+  hold that a wait restarted in a pause sets.
+- The interface specification asks for lane resets of at least 80 ns, for
+  each reset to be released at least two cycles after its clock starts and
+  for lane clocks to run from the core's release (N5, N6, N7), and states
+  the time without grants around a lane reset, the die's count through the
+  `idle` after a core reset and the `0011` after a lane reset inside a core
+  reset (N4, N8, N9). The review table holds rows N1 to N14 with their fixes
+  or the reason for none.
+- Tests: the heldlanes and stalehold cases end `resets`, and the resumelost
+  case ends `crc` (`+test=heldlanes`, `+test=stalehold`,
+  `+test=resumelost`). Each fails on the RTL without its mend, and the
+  planted faults K6, N1 and N11 of every configuration take each mend back.
+- Tests: the resumelost case also bounds the first `idle` after the resume
+  to at least 2.86 us after the die's limit, which the idle hold after a
+  count gives; without it the planted fault N1 went uncaught in `crc` at
+  7.2727 ns, where a slot start kept the early `idle` back until just after
+  the limit.
+- Layout: the grade takes the port buffers and the tree builder's slew aim
+  of the other two parts, and its capture offset leaves out capture
+  registers that already come 0.25 ns behind their macros. The capture
+  nudge follows a grant pin through up to four cells, since timing repair
+  can put inverters in front of the grant gates. The grade and the
+  low-power revision hold their port buffers in place from the clock tree
+  on, and the revision's clock hook gives the registers within 0.2 ns of the
+  latest clock drive 4 tree cells in place of weaker ones
+  (`flow/late_clock_stage.tcl`), which takes its insertion from 3.016 to
+  2.602 ns.
 
 ### Release 1.5
 
@@ -119,13 +138,26 @@ them.
 
 ### Still open
 
-- The grade misses two of the project's own targets, as the status above
-  gives: `core_clk` insertion 3.003 ns (target 3.0 ns) and `views-timing`
-  with driving cells at `scan_in[8]` (62.4 ps, limit 50 ps).
-- Narrow margins, all within their limits: the lane port skew reads 0.419
-  to 0.452 ns on the three parts (limit 0.5 ns), the grade's `core_clk` skew
-  0.532 ns (limit 0.6 ns), and the part's hand-off views read up to 31.4 ps
-  better than sign-off at one lane reset removal in shift mode (limit 50 ps).
+- N10, serious, no fix: after a core reset the die and the block count a
+  lane's wait from the first grant, also after the `idle`. Where the lane is
+  not paused when the block's count ends, a request that the die sends in
+  the 0.8 to 3.0 us before its own limit is taken as a new one, and its event
+  grant can reach the die after its limit, which drops the events. No rule of
+  the block tells such a request from one sent after the die's limit; the
+  case needs a lane without events for 898 us after a core reset.
+- No fix, with the reason in the review table: N2 (a lost request on a lane
+  out of `LANE_ENABLE`, or lost together with its burst header, is not
+  recovered in time), N12 (a lane reset between the block's end of a count
+  and the die's limit leaves the mark), N13 (the raw flush into the
+  decoder's word valid flop). No run covers N3, N5, N8, N9 or N14: no lane
+  reset near the 80 ns that the specification asks for, no quiet time of 54
+  ticks or more, no lane reset inside a core reset.
+- Thin margins on the release 1.6 layouts: the 137.5 MHz part's farthest
+  port buffer stands 49.3 um from its pin (reach 50 um), `core_clk` skew is
+  0.522 and 0.542 ns on the grade and the revision (target 0.6 ns), and the
+  grade's setup slack is +0.125 ns at 6.25 ns. The revision's late clock
+  stage costs 0.7 mW in the goal's window (30.34 against 29.63 mW on its
+  first release 1.6 layout; goal 32.0 mW).
 - The power check leaves out glitch power, the slow and fast corners and
   shift mode, in which every clock gate of the low-power revision is open.
 - A count that starts early after a recovery `idle` (K2) can end, and its
@@ -141,38 +173,44 @@ them.
   is sending a request at that moment abandons it, which the block counts as
   a CRC error. The recovery `idle` of K2 makes such idles more frequent on
   quiet lanes. L7 (a grant issued as a lane reset begins, covered by the
-  40 ns lane reset that the integration notes ask for) and L11 (a die that
+  80 ns lane reset that the specification asks for, N5) and L11 (a die that
   gets grants smaller than its backlog for about a millisecond can send
   events older than 1,024 us) are open as before.
 - No run checks the room before the next row slot for a repeated pause
   grant, the hold of recovery idles in the last four ticks of a count, or an
   early count after a bad burst, whose quiet count starts at 14.
+  On the mended RTL no `idle` follows the resume in the resumelost case
+  before the lane's next request, so its bound on that `idle` (at least
+  2.86 us after the die's limit) fails only on a missing hold and is not
+  approached by a hold that is merely short.
   K3 has no planted fault in the sign-off command's fault list, because a
   zero-delay testbench cannot show the race; the flush fan-out check and its
   failing case on release 1.2's RTL stand in. The check judges the RTL with
   register enables as multiplexers, not the low-power revision's netlist
   with its inferred gates.
 - The protocol models in `model/` still describe the link of release 1.2;
-  the repeated pause, the recovery `idle` and the `0011` of a core reset are
-  not modelled.
+  the repeated pause, the recovery `idle`, the `0011` of a core reset and
+  the grant rules of release 1.6 are not modelled.
 - The hand-off constraints are one file a mode, with the port budgets
   resolved at the slow corner, so at the typical and fast corners some port
   paths of the views read better than sign-off (limit 50 ps, `views-agreement`).
-- Control mutant 105, the early count's `idle` hold stuck off in lane 3's
-  scheduler, survives in every configuration: the early-count case of `crc`
-  runs on lane 0 alone, and the planted fault that takes the hold out of
-  every lane is caught. Two of the 30 mutants (`us_tick` and the output of
-  lane 3's read-pointer synchronizer never reset) and control mutant 101
-  (lane 3 bank 0's time-high value loaded in every cycle) survive as before;
-  no input that the specification allows can show them (W2).
-- The twelve runs take 62 to 65 s together in `make r15-bench` and `make
-  grade-bench` on this machine, above the 40 s that the sign-off command's
-  help advises; the link and core reset cases add about 2 s each to `crc`
-  and `resets`.
+- Two of the 30 mutants of the release 1.6 draw (`us_tick` and the output
+  of lane 3's read-pointer synchronizer never reset, 5 and 27) and control
+  mutant 101 (lane 3 bank 0's time-high value loaded in every cycle)
+  survive in every configuration; no input that the specification allows
+  can show them (W2). Control mutant 103 is proved equivalent. The draw on
+  release 1.5's RTL held a control mutant that took the early count's
+  `idle` hold out of lane 3's scheduler and survived, because the
+  early-count case of `crc` runs on lane 0 alone; the release 1.6 draw does
+  not hold it, and no case on another lane was added.
+- The twelve runs take 42.4 s together in `make r15-bench` and 40.2 s in
+  `make grade-bench` on this machine (23 December, 23:15, after the build),
+  at or above the 40 s that the sign-off command's help advises; the link
+  and core reset cases add about 2 s each to `crc` and `resets`.
 - The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
   for the testbench's turnaround check.
 - The kit's extra DRC rules, which the release bars leave out at this size,
-  were not run on release 1.5's GDS; on earlier releases they ran only in
+  were not run on release 1.6's GDS; on earlier releases they ran only in
   tiles, by hand (`make grade-extra-rules` and the like at commit `15c47b1`).
   Density and metal fill were not run, and are left to the chip. The SRAMs
   are black boxes to DRC and LVS, and SRAM timing rests on the kit's
@@ -185,35 +223,37 @@ The 137.5 MHz part and the low-power revision are held to the limits of
 `signoff/graupel_seq.limits.toml` and `signoff/graupel_seq_lp.limits.toml`,
 and the grade to `signoff/graupel_seq_160.limits.toml`, which differs in the
 period (6.25 ns), the setup uncertainty (0.1875 ns) and the row goal. All
-figures are from the release run of commit `aff532c`.
+figures are from the release run of commit `33397f7` (23 December, 22:02 to
+23:00).
 
 | Target | Limit | 137.5 MHz part | 160 MHz grade | Low-power revision | Source |
 |---|---|---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.882 ns (`func`), +6.335 ns (`scan`) | +0.108 ns (`func`), +6.478 ns (`scan`) | +0.665 ns (`func`), +6.274 ns (`scan`) | release run |
-| hold slack, every mode and corner, removal included | >= 0 | +0.087 ns (`scan`, fast corner) | +0.134 ns (`scan`, fast corner) | +0.117 ns (`func`, fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.469 ns | 0.532 ns | 0.368 ns | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.618 ns | 3.003 ns, missed | 2.766 ns | `core-skew` |
-| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.438 to 0.445 ns | 0.431 to 0.452 ns | 0.419 to 0.446 ns | release run |
-| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.127 to 0.133 ns, 0.051 to 0.055 ns | 0.125 to 0.137 ns, 0.052 to 0.055 ns | 0.123 to 0.137 ns, 0.050 to 0.056 ns | `lane-timing` |
-| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.287 to -0.084 ns, -0.114 to -0.034 ns | -0.279 to -0.085 ns, -0.112 to -0.035 ns | -0.290 to -0.084 ns, -0.115 to -0.035 ns | `lane-timing` |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.682 ns (`func`), +6.545 ns (`scan`) | +0.125 ns (`func`), +6.627 ns (`scan`) | +0.425 ns (`func`), +6.260 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.117 ns (`func`, fast corner) | +0.135 ns (`func`, fast corner) | +0.121 ns (`func`, fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.497 ns | 0.522 ns | 0.542 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.860 ns | 2.426 ns | 2.602 ns | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.424 to 0.446 ns | 0.418 to 0.452 ns | 0.436 to 0.448 ns | release run |
+| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.128 to 0.137 ns, 0.052 to 0.057 ns | 0.124 to 0.138 ns, 0.049 to 0.056 ns | 0.120 to 0.131 ns, 0.050 to 0.054 ns | `lane-timing` |
+| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.298 to -0.098 ns, -0.118 to -0.038 ns | -0.286 to -0.085 ns, -0.115 to -0.035 ns | -0.279 to -0.082 ns, -0.113 to -0.035 ns | `lane-timing` |
 | grant turnaround, every uncontended request | <= 160 ns | 102.5 ns | 82.5 ns | 102.5 ns | testbench `workload` |
 | events per 1,000 core cycles | >= 500 | 505.0 | 505.0 | 505.0 | testbench `workload` |
 | core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | 1590.8 | testbench `workload` |
-| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.31 mW | 45.27 mW | 29.05 mW in the window | release run, `goals` |
-| static IR drop per rail | <= 3% | 0.098% | 0.096% | 0.103% | release run |
+| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.11 mW | 43.31 mW | 30.34 mW in the window | release run, `goals` |
+| static IR drop per rail | <= 3% | 0.087% | 0.097% | 0.089% | release run |
 | die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 | the same die | the same die | release run |
 | ports, pins, pin order, outline of release 1.2 | unchanged | unchanged | unchanged | unchanged | release run, `frozen` |
-| utilization at the floorplan | 52% +- 1 | 52.72% | 52.70% | 52.11% | `cell-count` |
-| cells | 31,000 planned, at most 46,500 | 27,211 | 27,200 | 23,582 | `cell-count` |
-| scan chains | every flop on a chain | 182 x 4, 100, 2,087 x 4 | the same | the same | `scan-flush` |
+| utilization at the floorplan | 52% +- 1 | 52.75% | 52.74% | 52.14% | `cell-count` |
+| cells | 31,000 planned, at most 46,500 | 27,347 | 27,268 | 23,708 | `cell-count` |
+| scan chains | every flop on a chain | 182 x 4, 100, 2,089 x 4 | the same | the same | `scan-flush` |
+| input port buffers within 50 um of their pins | every input but the clocks | 49.3 um farthest | 44.0 um farthest | 39.3 um farthest | `port-buffers` |
 | DRC, LVS, antennas, router markers | none | none | none | none | release run |
 | line and branch coverage | >= 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | release run |
-| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | release run |
-| review faults caught | every one | 15 of 15 | 16 of 16 | 15 of 15 | release run |
+| mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | release run |
+| review faults caught | every one | 18 of 18 | 19 of 19 | 18 of 18 | release run |
 | raw lane flush, every endpoint | forced while held | 9 bits a lane, all forced | the same RTL | the same RTL | `flush-fanout` |
-| Liberty model against the block, every port | within 20 ps | within 4.9 ps | within 4.8 ps | within 3.3 ps | `views-timing` |
-| the same with the constraints' driving cells | within 50 ps | within 6.3 ps | 62.4 ps at `scan_in[8]`, missed | within 6.4 ps | `views-timing` |
-| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +31.4 ps | +27.8 ps | +12.6 ps | `views-agreement` |
+| Liberty model against the block, every port | within 20 ps | within 4.3 ps | within 7.4 ps | within 4.2 ps | `views-timing` |
+| the same with the constraints' driving cells | within 50 ps | within 8.8 ps | within 9.9 ps | within 6.0 ps | `views-timing` |
+| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +13.3 ps | +11.9 ps | +15.1 ps | `views-agreement` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`, `flush-fanout`, `views-timing`, `views-agreement`) are
@@ -236,14 +276,14 @@ room for about 15 GB before you start.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in four groups side by side: the 137.5 MHz part's lock, design file, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; the part's synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the part's credit, limit probe and flush probe benches and the grade's, with their failing cases, and the flush fan-out check with its failing case on release 1.2's RTL; the low-power revision's RTL against the part's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
-| `make signoff` | the three parts of release 1.5 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
+| `make signoff` | the three parts of release 1.6 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
 | `make release` | the same under the sign-off command's release bars |
-| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2 and 1.5), and its testbench runs, alone or with the credit probe |
+| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2, 1.5 and 1.6), and its testbench runs, alone or with the credit probe |
 | `make r15-gds`, `make r15-handoff` | the 137.5 MHz part from synthesis to GDS in `build/r15/flow`, on release 1.2's die and pins, and its hand-off views in `build/r15/handoff/` |
 | `make r15-checks`, `make r15-equivalence`, `make r15-paths`, `make r15-picture`, `make r15-port-buffers` | the project's checks on the part's layout, equivalence of its final netlist with its RTL, its worst paths by class, its layout picture, and one buffer beside every input pin |
 | `make r15-limit-probe`, `make r15-flush-probe` | the limit cases with the probe that reads the scheduler, and the `resets` run with the probe that reads the aligner; the `-bad` twins move the placed ticks or lane resets and must fail |
 | `make flush-fanout`, `make flush-fanout-bad` | every endpoint of each lane's raw flush forced by it, on the part's RTL (`FANOUT_SRC` names another copy), and the same on release 1.2's RTL, which must fail |
-| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and release 1.5), and its testbench runs at 6.25 ns, alone or with the credit probe |
+| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and releases 1.5 and 1.6), and its testbench runs at 6.25 ns, alone or with the credit probe |
 | `make grade-limit-probe`, `make grade-flush-probe` | the grade's limit cases and `resets` run with their probes, and their `-bad` twins, which must fail |
 | `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, and its hand-off views in `build/grade160/handoff/` |
 | `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class, and its layout picture |
@@ -271,8 +311,8 @@ apply.
   fixes and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160),
-  [eco/r15](eco/r15): the RTL and testbench patches of releases 1.1, 1.2
-  and 1.5 and the grade's RTL patch, which `make r15-sources`, `make
+  [eco/r15](eco/r15): the RTL and testbench patches of releases 1.1, 1.2,
+  and 1.5 with 1.6, and the grade's RTL patch, which `make r15-sources`, `make
   grade-sources` and `make lp-sources` apply to copies
 - [runs/](runs/): run records and the table of runs, among them
   [runs/eco-v4.rst](runs/eco-v4.rst),
@@ -292,8 +332,9 @@ apply.
   [runs/lp-power-groups.rst](runs/lp-power-groups.rst),
   [runs/lp-hold-cells.rst](runs/lp-hold-cells.rst),
   [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst),
-  [runs/release-1.4.rst](runs/release-1.4.rst) and
-  [runs/release-1.5.rst](runs/release-1.5.rst)
+  [runs/release-1.4.rst](runs/release-1.4.rst),
+  [runs/release-1.5.rst](runs/release-1.5.rst) and
+  [runs/release-1.6.rst](runs/release-1.6.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
