@@ -61,11 +61,10 @@ documents and comments only. What stays open is listed under "Still open".
   case ends `crc` (`+test=heldlanes`, `+test=stalehold`,
   `+test=resumelost`). Each fails on the RTL without its mend, and the
   planted faults K6, N1 and N11 of every configuration take each mend back.
-- Tests: the resumelost case also bounds the first `idle` after the resume
-  to at least 2.86 us after the die's limit, which the idle hold after a
-  count gives; without it the planted fault N1 went uncaught in `crc` at
-  7.2727 ns, where a slot start kept the early `idle` back until just after
-  the limit.
+  The resumelost case also bounds the first `idle` after the resume to at
+  least 2.86 us after the die's limit, which the idle hold after a count
+  gives, so that a slot start that keeps an early `idle` back past the
+  limit does not hide a missing hold.
 - Layout: the grade takes the port buffers and the tree builder's slew aim
   of the other two parts, and its capture offset leaves out capture
   registers that already come 0.25 ns behind their macros. The capture
