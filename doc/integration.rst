@@ -75,8 +75,8 @@ Release 1.5 mends four faults of the RTL that every earlier release has
   die must take ``0011`` as a core reset: end its request and its 900 us
   count, abandon a burst in progress and drop the events that it holds. From
   its first grant after that, the die counts as in a pause, whether or not it
-  holds events, until its next ``idle`` or event grant, and the block marks
-  each limit that passes in the next trailer.
+  holds events, until its next event grant or its limit, also after the
+  ``idle``, and the block marks each limit that passes in the next trailer.
 
 Ports, pins, outline, clocks, port budgets, registers and packets are
 unchanged. A die built for release 1.2 treats ``0011`` as a code that is
@@ -473,10 +473,12 @@ configuration arrives.
    * - ``core_rst_n``
      - ``out_valid`` is 0 while the reset is asserted, and all lane grant
        pins read ``0011`` until the first grant after it, ``0000`` while a
-       lane's own reset is asserted. Status counters are cleared. After release the core
-       fetches the configuration again, and issues no event grant until the
-       next two-cycle tick, which can be up to 1,024 us away. Window 0 starts
-       at that tick, so window numbers start again from 0.
+       lane's own reset is asserted and, after a lane reset that ends after
+       the core's release, until the lane's next grant. Status counters are
+       cleared. After release the core fetches the configuration again, and
+       issues no event grant until the next two-cycle tick, which can be up
+       to 1,024 us away. Window 0 starts at that tick, so window numbers
+       start again from 0.
    * - ``laneN_rst_n``
      - ``laneN_grant`` is ``0000``. The lane's unfinished burst and its request
        are dropped. Other lanes and the output stream go on. No word is accepted

@@ -235,17 +235,17 @@ that arrives while the lane is paused is ignored, because the die requests again
 after the ``idle``. A row grant during a pause leaves the pause in force: the die
 sends the row segment and resumes events only after an ``idle`` or event grant.
 
-After a core reset the grant pins read ``0011`` until the block's first grant
-to the lane or a reset of the lane, and the die takes that as a core reset
-(see `Resets`_). The block
-treats every lane as paused and acknowledged: the lane receives row grants only,
-its requests are ignored, and once the timebase is aligned and the lane has
-credit it receives one ``idle`` grant, which makes the die request again. A lane
-reset ends that pause too, so a lane that is in reset when the core leaves
-reset, or is reset before its ``idle`` grant, receives none, and its first
-request after its own reset is answered as usual. A lane that is in reset when
-the core leaves reset also receives no row grant in the row slot that starts at
-the release. Its first row grant comes at the next slot start.
+After a core reset the grant pins read ``0011`` until the block's first grant to
+the lane or a reset of the lane that ends after the core's release, and the die
+takes that as a core reset (see `Resets`_). The block treats every lane as
+paused and acknowledged: the lane receives row grants only, its requests are
+ignored, and once the timebase is aligned and the lane has credit it receives
+one ``idle`` grant, which makes the die request again. A lane reset ends that
+pause too, so a lane that is in reset when the core leaves reset, or is reset
+before its ``idle`` grant, receives none, and its first request after its own
+reset is answered as usual. A lane that is in reset when the core leaves reset
+also receives no row grant in the row slot that starts at the release. Its first
+row grant comes at the next slot start.
 
 Requests that cross a grant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,10 +405,11 @@ too, and the lane is marked in the next window trailer's discard field.
 The 900 us limit
 ~~~~~~~~~~~~~~~~
 
-*New in release 1.2.* The die and the block both count a lane's wait for an event
-grant, and the block ends its count first. Every event grant that the block
-issues therefore reaches a die that still holds its events, and every discard
-that the block marks is one that the die makes.
+*New in release 1.2.* The die and the block both count a lane's wait for an
+event grant, and the block ends its count first. Every event grant that the
+block issues therefore reaches a die that still holds its events, and every
+discard that the block marks is one that the die makes, unless the lane is reset
+first (see below).
 
 The die's limit comes between 899 and 900 us after it launched the header of its
 first request that no event grant has answered, through pauses, ``idle`` grants
@@ -449,16 +450,16 @@ nanoseconds, far below the margin of 0.77 us.
 
 When the block's count ends, it drops the request and marks the lane in the next
 window trailer's discard field, unless it issued an event grant in the last
-cycle of the count. A lane reset after the count's end and before the die's
-limit leaves that mark, although the die then discards nothing. The block
-counts only on an enabled lane, and a lost request is recovered only there. The die uses that grant, so nothing is discarded. For a
-count that began at a decoded request, the die discards 0.83 to 3.04 us after
-the block's count ends, so the trailer that carries the mark can be sent up to
-3.04 us before the discard. If the lane is
-paused when the count ends, the block starts a new count a core cycle later, as
-the die does, which ends at the next event grant or at its own end. The
-discard field therefore marks each limit that passed, whether or not the die
-held events at that point.
+cycle of the count. The die uses that grant, so nothing is discarded. A lane
+reset after the count's end and before the die's limit leaves that mark,
+although the die then discards nothing. The block counts only on an enabled
+lane, and a lost request is recovered only there. For a count that began at a
+decoded request, the die discards 0.83 to 3.04 us after the block's count ends,
+so the trailer that carries the mark can be sent up to 3.04 us before the
+discard. If the lane is paused when the count ends, the block starts a new count
+a core cycle later, as the die does, which ends at the next event grant or at
+its own end. The discard field therefore marks each limit that passed, whether
+or not the die held events at that point.
 
 The block holds back the ``idle`` on a lane in the last four ticks of a count,
 at least 3.9 us before its end, and after every count for six ticks, at least

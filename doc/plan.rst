@@ -364,11 +364,12 @@ the crossing rules below.
 
 After a core reset the lane grant pins read ``0011``, a code that no grant uses,
 until the first grant, and the die takes that as a reset: it ends its request
-and its 900 us count and drops its events (review rows V11 and L8). The die
-then counts from its first grant, as in a pause, and the hold timer runs from
-the issue of that grant, so the block's count again ends first. A flag per
-lane domain, set by the core reset and cleared by the first grant, drives bits
-1:0 of the grant pins high, masked while the lane's own reset is asserted.
+and its 900 us count and drops its events (review rows V11 and L8). The die then
+counts from its first grant, as in a pause, and the hold timer runs from the
+issue of that grant, so the block's count again ends first. A flag per lane
+domain, set by the core reset and cleared by the first grant or by a lane reset
+that ends after the core's release, drives bits 1:0 of the grant pins high,
+masked while the lane's own reset is asserted.
 
 A request and a grant can pass each other on the lane (weakness W5 of the
 review table). Since release 1.1 each lane counts the lane words that its
@@ -401,16 +402,15 @@ the next event grant. The timer is loaded with 2 while the lane is not waiting,
 so the wait ends at the 898th tick, before the die's own limit (see `Hold
 limit`_). A request that answers an ``idle`` sent to a lane with nothing
 outstanding may follow one that the link lost, so it loads the timer with the
-quiet ticks before that ``idle`` plus 4. The cycle after the
-end the scheduler drops the request and pulses ``lane_discard``, unless it
-issued an event grant in the end cycle, and the lane is marked in the next
-window trailer. A wait that ends while the lane is paused starts again, as the
-die's count does, and runs until the next event grant or its own end. The
-scheduler holds back the ``idle`` in the last four ticks
-of a wait and for six ticks after one that ends in a pause, so that no request
-sent after an ``idle`` belongs to a wait that the die discards. After a wait
-that began early in this way, it holds back every ``idle`` for the quiet ticks
-plus 10.
+quiet ticks before that ``idle`` plus 4. The cycle after the end the scheduler
+drops the request and pulses ``lane_discard``, unless it issued an event grant
+in the end cycle, and the lane is marked in the next window trailer. A wait that
+ends while the lane is paused starts again, as the die's count does, and runs
+until the next event grant or its own end. The scheduler holds back the ``idle``
+in the last four ticks of a wait and for six ticks after every wait, so that no
+request sent after an ``idle`` belongs to a wait that the die discards. After a
+wait that began early in this way, it holds back every ``idle`` for the quiet
+ticks plus 10.
 
 Windows, banks and merge
 ------------------------
@@ -1302,10 +1302,10 @@ The ``idle`` hold follows from the same figures. A die sends its new request
 within 200 ns of taking an ``idle``, and the request is decoded at most 0.34 us
 after the ``idle``'s issue. The last four ticks of a wait begin at least 3.9 us
 before its end, so a request after an ``idle`` issued before them is decoded
-within the wait. After a wait that ends in a pause, six ticks (at least 5.9 us)
-pass before the next ``idle``, more than the die's 3.04 us, so the die's
-request then starts a new wait. The hold is registered off the grant path,
-which shifts both edges by one core cycle.
+within the wait. After every wait, six ticks (at least 5.9 us) pass before the
+next ``idle``, more than the die's 3.04 us, so the die's request then starts a
+new wait. The hold is registered off the grant path, which shifts both edges by
+one core cycle.
 
 A request that answers an ``idle`` sent to a quiet lane may repeat one that the
 link lost, which the die sent no earlier than about 0.1 us before the lane went
