@@ -113,3 +113,13 @@ fails = "bench:run/test=crc"
 # N11: a lane reset leaves the restart hold set, so a request lost on that lane is never recovered
 patch = "tests/cases/faults/lp_n11_restart_hold_kept.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+# N10: a request decoded in the hold after a count that ended with no request is taken, so its event grant can follow the die's limit
+patch = "tests/cases/faults/lp_n10_request_taken_in_hold.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+# N10: the hold after a count does not grow with the restarts in a pause, so after three restarts a request before the die's limit is taken
+patch = "tests/cases/faults/lp_n10_hold_not_grown.patch"
+fails = "bench:run/test=stall"

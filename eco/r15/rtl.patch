@@ -126,17 +126,18 @@
    input  logic       burst_granted_start,
  
    output logic       grant_wanted,
-@@ -34,6 +35,9 @@
+@@ -34,6 +35,10 @@
  );
  
    localparam logic [9:0] HOLD_LIMIT_US = 10'd900;
 +  localparam logic [4:0] ASK_AGAIN_US = 5'd16;
 +  localparam logic [5:0] QUIET_US = 6'd16;
 +  localparam logic [5:0] BAD_BURST_US = 6'd14;
++  localparam logic [3:0] RESTARTS_MAX = 4'd15;
  
    // lane state
    logic       lane_enabled;
-@@ -53,6 +57,14 @@
+@@ -53,6 +58,16 @@
    logic       expired_seen;
    logic       wait_restarted;
    logic       limit_block;
@@ -148,10 +149,25 @@
 +  logic [5:0] recovery_backdate;
 +  logic [6:0] count_backdate;
 +  logic [6:0] end_hold;
++  logic [3:0] restarts;
++  logic       request_hold;
  
    // Count the lane words decoded since an event grant, up to three. The die
    // sends the granted burst before any new request, so a request that is
-@@ -101,6 +113,9 @@
+@@ -74,8 +89,11 @@
+     end
+   end
+ 
++  // A request decoded in the hold after a count that ended with no request
++  // outstanding at the block may have left the die before its limit, which
++  // ends it there, so it is ignored (see the hold below).
+   assign grant_crossed = event_outstanding & (words_since_grant != 2'd3);
+-  assign request_taken = request_valid & ~grant_crossed;
++  assign request_taken = request_valid & ~grant_crossed & ~request_hold;
+ 
+   // size the request, taken straight from the decoder for a short turnaround
+   logic [3:0] count_fit;
+@@ -101,6 +119,9 @@
    logic       events_wanted;
    logic       pause_wanted;
    logic       resume_wanted;
@@ -161,7 +177,7 @@
    logic [2:0] next_code;
  
    assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
-@@ -110,12 +125,25 @@
+@@ -110,12 +131,25 @@
    // grant spacing never delays a row grant.
    assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
    assign resume_wanted = lane_free & paused & pause_acked & ~limit_block & time_aligned & time_fit[0] & credit_fit[0];
@@ -188,7 +204,7 @@
        next_code = GRANT_IDLE;
      end else if (credit_fit[0]) begin
        next_code = GRANT_EVENTS | {1'b0, size_class};
-@@ -134,9 +162,9 @@
+@@ -134,13 +168,19 @@
    logic wait_restart;
  
    assign issue_row = grant_issue & row_pending;
@@ -201,7 +217,26 @@
    assign hold_expired = waiting & us_tick & (hold_time == HOLD_LIMIT_US - 10'd1);
    assign limit_near = waiting & (hold_time >= 10'd896);
    assign wait_restart = expired_seen & paused;
-@@ -271,6 +299,82 @@
+ 
++  // A request decoded in the cycle in which a count ends outside a pause,
++  // and not answered in that cycle, is dropped with the count.
++  logic request_kept;
++
++  assign request_kept = request_taken & ~(hold_expired & ~paused);
++
+   // register the credit bounds
+   always_ff @(posedge clk or negedge reset_n) begin
+     if (!reset_n) begin
+@@ -236,7 +276,7 @@
+         request_pending <= 1'b0;
+       end else if (issue_events | issue_pause | issue_idle) begin
+         request_pending <= 1'b0;
+-      end else if (request_taken & ~paused) begin
++      end else if (request_kept & ~paused) begin
+         request_pending <= 1'b1;
+       end else if (hold_expired) begin
+         request_pending <= 1'b0;
+@@ -271,6 +311,117 @@
      end
    end
  
@@ -231,7 +266,10 @@
 +  // therefore starts the block's count that much earlier, with two ticks to
 +  // spare. The die's limit comes up to 3.1 us after the end of the block's
 +  // count, so every idle after a count waits six ticks, and after an early
-+  // count as many ticks more.
++  // count as many ticks more. A count that starts again in a pause runs 898
++  // ticks from the block's end, and the die's 900 us from its own limit, so
++  // each restart puts the die's limit up to 2.2 us further behind: the hold
++  // grows by three ticks for each restart, up to fifteen.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      recovering <= 1'b0;
@@ -263,10 +301,42 @@
 +      if (lane_flush) begin
 +        end_hold <= '0;
 +      end else if (hold_expired) begin
-+        end_hold <= (count_backdate != '0) ? count_backdate + 7'd8 : 7'd6;
++        end_hold <= ((count_backdate != '0) ? count_backdate + 7'd8 : 7'd6) + 7'(restarts) * 7'd3;
 +      end else if (us_tick & (end_hold != '0)) begin
 +        end_hold <= end_hold - 7'd1;
 +      end
++    end
++  end
++
++  // Count the restarts of a count in a pause, until the count ends outside a
++  // pause or at an event grant.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      restarts <= '0;
++    end else if (lane_flush | issue_events | (hold_expired & ~paused)) begin
++      restarts <= '0;
++    end else if (wait_restart & (restarts != RESTARTS_MAX)) begin
++      restarts <= restarts + 4'd1;
++    end
++  end
++
++  // After a count in which the die may hold no request, after a core reset
++  // or restarted in a pause that has since ended, the die can send a request
++  // between the end of the block's count and its own limit, which ends that
++  // request. The block cannot tell it from one sent after the limit, so when
++  // a count ends outside a pause with no request outstanding at the block, it
++  // ignores every request decoded in the hold that follows. The lane's next
++  // idle, which the hold keeps back, ends a request that the die still holds,
++  // and a die that holds events then requests again.
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      request_hold <= 1'b0;
++    end else if (lane_flush) begin
++      request_hold <= 1'b0;
++    end else if (hold_expired) begin
++      request_hold <= ~paused & ~request_pending & ~issue_events;
++    end else if (end_hold == '0) begin
++      request_hold <= 1'b0;
 +    end
 +  end
 +
@@ -284,12 +354,12 @@
    // time the wait for an event grant
    // The wait runs from the first request through any pause until an event
    // grant, because the die holds its events for all of that time. The timer
-@@ -288,13 +392,13 @@
+@@ -288,13 +439,13 @@
          waiting <= 1'b1;
        end else if (lane_flush | issue_events) begin
          waiting <= 1'b0;
 -      end else if (request_taken) begin
-+      end else if (request_taken | (grant_issue & reset_wait)) begin
++      end else if (request_kept | (grant_issue & reset_wait)) begin
          waiting <= 1'b1;
        end else if (hold_expired) begin
          waiting <= 1'b0;
@@ -300,7 +370,7 @@
        end else if (hold_expired) begin
          hold_time <= '0;
        end else if (us_tick) begin
-@@ -313,7 +417,8 @@
+@@ -313,7 +464,8 @@
    // that ends in a pause until its timer has counted six ticks again. The
    // die's own limit comes up to 3.1 us after the block's, and a request that
    // the die sent after an idle before then would still belong to the wait
@@ -310,7 +380,7 @@
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        wait_restarted <= 1'b0;
-@@ -321,10 +426,10 @@
+@@ -321,10 +473,10 @@
      end else begin
        if (wait_restart) begin
          wait_restarted <= 1'b1;
