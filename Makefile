@@ -34,7 +34,7 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# Checks on every landing, on the delivered parts of release 1.6: the
+# Checks on every landing, on the delivered parts of release 1.7: the
 # testbench, coverage and mutants of the 137.5 MHz part under the sign-off
 # command, and the lock, design file and testbench of the 160 MHz grade and
 # the low-power revision; the part's flow through placement, the floorplan
@@ -82,7 +82,7 @@ signoff-ci-lp: lp-sources
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing clock-paths
 
-# Full sign-off of the three delivered parts of release 1.6: the 137.5 MHz
+# Full sign-off of the three delivered parts of release 1.7: the 137.5 MHz
 # part, the 160 MHz grade and the low-power revision, each laid out from
 # its own synthesis, three flows side by side, each a serial make at its own
 # fixed thread count, with their hand-off views, and release 1.0's floorplan,

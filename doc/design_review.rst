@@ -1010,18 +1010,24 @@ names in ``model/``, and the project's checks by their make targets.
      - The specification gives the time without grants around a lane reset.
      - no run
    * - N10
-     - After a core reset the die and the block count the lane's wait from
-       the first grant, also after the ``idle``. Where the lane is not paused
-       when the block's count ends, a request that the die sends in the 0.8 to
-       3.0 us before its own limit is taken by the block as a new request, and
-       its event grant can reach the die after its limit (``resetgap``: an
-       event grant 2.93 us after the block's count ended, after a row slot).
+     - After a core reset, and in a count restarted in a pause that has since
+       ended, the die counts with no request. Where the lane is not paused
+       when the block's count ends, a request that the die sends between that
+       end and its own limit, 0.83 to 3.04 us later and 2.2 us more for each
+       restart, was taken as a new one, and its event grant could reach the
+       die after its limit behind a row slot. The six-tick hold after a count
+       also fell short of the die's limit after three or more restarts.
      - serious
-     - None in this release. The die's count after a core reset has no
-       outstanding request, so no rule of the block tells a request in that
-       gap from one after the die's limit. The case needs a lane without
-       events for 898 us after a core reset, then an event in those 3 us.
-     - no run
+     - When a count ends outside a pause with no request held at the block,
+       the block ignores every request decoded in the hold after it, and
+       drops a request decoded in the end cycle unless it grants it there.
+       The hold after a count grows by three ticks for each restart in a
+       pause, up to 15 restarts, which covers the die's limit through 21
+       restarts. A request that the die sent after its limit is ended by the
+       lane's next ``idle`` and sent again, with an early count.
+     - the resetlimit case of ``resets`` (``+test=resetlimit``) and the
+       pauselimit cases of ``stall`` (``+test=pauselimit``), with the faults
+       ``*_n10_request_taken_in_hold`` and ``*_n10_hold_not_grown``
    * - N11
      - A lane reset after a wait that ended in a pause, before the restarted
        wait had counted six ticks, left the ``idle`` hold set for good, so a
@@ -1037,7 +1043,8 @@ names in ``model/``, and the project's checks by their make targets.
        nothing.
      - minor
      - None. The mark goes out with the count's end, up to 3.04 us before the
-       die's limit, and the specification states the exception.
+       die's limit and 2.2 us more for each restart in a pause, and the
+       specification states the exception.
      - no run
    * - N13
      - The raw flush, asserted at any phase of ``core_clk``, reaches the burst

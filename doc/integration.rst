@@ -10,19 +10,50 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-This is release 1.6. It delivers three parts, each laid out again from
+This is release 1.7. It delivers three parts, each laid out again from
 synthesis on the die, pins, pin order, macro places and power grid of
 release 1.2, so each drops into the same place of the chip: the 137.5 MHz
 part, the 160 MHz grade (see `160 MHz grade`_) and the low-power revision of
 the 137.5 MHz part (see `Low-power revision`_). All three carry the mends of
-releases 1.5 and 1.6 to the lane link and the resets, which change what the
-pixel die must do (see `Release 1.6`_ and `Release 1.5`_). Earlier releases
+releases 1.5, 1.6 and 1.7 to the lane link and the resets, which change what
+the pixel die must do (see `Release 1.7`_, `Release 1.6`_ and `Release
+1.5`_). Earlier releases
 remain as records. Every figure below that was measured on the layout comes
 from the release 1.2 run (run record *Release 1.2*), and every clock and view
 figure from the release 1.3.1 run (run record *Release 1.3.1*), unless it
-names another run, the grade or release 1.5 or 1.6.
+names another run, the grade or release 1.5, 1.6 or 1.7.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+Release 1.7
+-----------
+
+Release 1.7 mends one fault of release 1.6 (*graupel-seq design review*, row
+N10). After a core reset, and in a count restarted in a pause that has since
+ended, the die counts its wait with no request, so it can request between the
+end of the block's count and its own limit. The block took such a request as
+a new one, and its event grant could reach the die after its limit.
+
+* When a 900 us count ends while the lane is not paused and the block holds
+  no request of the lane, the block ignores every request that it decodes in
+  the hold after the count. A request that the die sent before its limit has
+  ended there; one sent after it is ended by the lane's next ``idle``, and
+  the die sends it again, as after any ``idle``.
+* The hold after a count, which keeps back the ``idle`` too, grows by three
+  ticks for each restart of the count in a pause, up to 15 restarts, since
+  each restart puts the die's limit up to 2.2 us further behind the block's
+  end.
+
+Nothing changes for the pixel die: it already ends its request at its limit
+and requests again after an ``idle``. A request in the hold waits for the
+lane's next ``idle``, up to 16 us after the hold, so an event that reaches the
+die just after such a limit leaves up to about 25 us later than before.
+Ports, pins, outline, clocks, port budgets, registers and packets are
+unchanged. The three layouts of release 1.7 draw 37.30 mW (the 137.5 MHz
+part) and 43.61 mW (the grade) on the sustained workload, and the revision
+29.74 mW in its goal's window, at the typical corner, and their scan chains
+hold 182 flops on each lane chain and 2,094 on each core chain (see
+`Scan`_). Their other figures are in the run record *Release 1.7*.
 
 Release 1.6
 -----------
@@ -90,11 +121,11 @@ Low-power revision
 
 The low-power revision is the 137.5 MHz part with clock gates on the
 register enables, laid out again from synthesis (run records *Low-power
-revision, layout and power* for release 1.4 and *Release 1.6*). Its RTL is
+revision, layout and power* for release 1.4 and *Release 1.7*). Its RTL is
 the 137.5 MHz part's, so its function, registers, packets and configuration
 are the part's. The table and the power figures below are those of release
-1.4, against release 1.2; those of release 1.6 are in the run record
-*Release 1.6*. Its outline, pins,
+1.4, against release 1.2; those of release 1.7 are in the run record
+*Release 1.7*. Its outline, pins,
 pin order, macro places and power grid are those of release 1.2, so it drops
 into the same place of the chip floorplan with the same bond and supply
 connections. Its hand-off views are written by ``make lp-handoff`` into
@@ -119,8 +150,8 @@ checks, and its module is still named ``graupel_seq``.
      - the same constraints
    * - scan chains
      - 180, 180, 180, 180, 100, 2,052 x 4 flops
-     - the same lengths in release 1.4, stitched anew; 182 and 2,089 in
-       release 1.6
+     - the same lengths in release 1.4, stitched anew; 182 and 2,094 in
+       release 1.7
      - regenerate the patterns from ``3_scan_chains.tsv``
    * - clock gates
      - 127
@@ -194,8 +225,8 @@ per 1,000 cycles, ``row_cycles`` 1590.8, turnaround 102.5 ns).
 
 The grade is the 137.5 MHz part's design with ``core_clk`` at 160 MHz
 (6.25 ns), laid out again from synthesis (run records *160 MHz grade, layout
-and closure* for release 1.3 and *Release 1.6*). Its figures below are those
-of release 1.3; those of release 1.6 are in the run record *Release 1.6*.
+and closure* for release 1.3 and *Release 1.7*). Its figures below are those
+of release 1.3; those of release 1.7 are in the run record *Release 1.7*.
 Its outline, pins, pin order, macro places and power grid are
 those of release 1.2, so it drops into the same place of the chip floorplan
 with the same bond and supply connections. Its hand-off views are written by
@@ -645,15 +676,16 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - rising
    * - 5 to 8
      - ``core_clk``
-     - 2,089 each
+     - 2,094 each
      - rising
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
 because the last flop of each is a rising-edge flop. These are the chains of
-release 1.6, in all three parts, each stitched by place on its own layout.
-Release 1.6 adds two flops to each core chain, the seventh bits of the early
-count's backdate and hold. Release 1.5 added two flops to each lane chain (the grant pins' core reset
+release 1.7, in all three parts, each stitched by place on its own layout.
+Release 1.7 adds 20 flops, the restart count and the request hold flag of
+each lane's scheduler, five on each core chain, and release 1.6 two on each
+core chain, the seventh bits of the early count's backdate and hold. Release 1.5 added two flops to each lane chain (the grant pins' core reset
 and lane flags) and 35 to each core chain, mostly the timers of the pause
 repeat, the recovery ``idle`` and the count that starts early, and the
 flush synchronizers. Release 1.2 had 180 and 2,052 flops, releases 1.0 and
@@ -697,7 +729,7 @@ them flops, and 24 of the ``mux2``, the kind that both changes used most.
 Hand-off views
 --------------
 
-``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.6
+``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.7
 into ``build/r15/handoff/``, ``make grade-handoff`` those of the 160 MHz grade
 into ``build/grade160/handoff/``, and ``make lp-handoff`` those of the
 low-power revision into ``build/lp/handoff/``. ``make signoff`` and ``make
@@ -705,7 +737,7 @@ release`` write all three after a clean build. Each corner's Liberty model is
 written in a session of its own, with only that corner loaded. Each text
 view opens with a comment line that names the commit and the time of the
 flow run that wrote the routed database, and ``graupel_seq.manifest`` lists
-every view with its size and sha256. The run record *Release 1.6* quotes the
+every view with its size and sha256. The run record *Release 1.7* quotes the
 manifests. For a 137.5 MHz part use the part's set, for a 160 MHz part the
 grade's, and for the low-power 137.5 MHz part the revision's. The views of
 releases 1.0 to 1.4 are built at commit ``15c47b1``.

@@ -368,13 +368,14 @@ A request is uncontended when it is decoded while its lane has no row slot in
 progress, the next row slot leaves time for an 8-event burst, the lane's credit
 is at least 8 events, and the timebase has been aligned since the last core
 reset. A request that is decoded while the lane is paused or has an event grant
-unused or in progress, or that crosses an ``idle`` (see `Requests that cross a
-grant`_), is not uncontended: the block ignores it, or, after a damaged burst
-that leaves the grant open, answers it only after the next row grant. For every
-uncontended request the block issues an event grant
-at the lane's pins at most 160 ns after the request's CRC word left the die's
-pins. Requests from several lanes in one cycle are served in lane order, lane 0
-first, one grant per core cycle.
+unused or in progress, that crosses an ``idle`` (see `Requests that cross a
+grant`_), or that is decoded in the hold after a count that ended with no
+request outstanding (see `The 900 us limit`_), is not uncontended: the block
+ignores it, or, after a damaged burst that leaves the grant open, answers it
+only after the next row grant. For every uncontended request the block issues an
+event grant at the lane's pins at most 160 ns after the request's CRC word left
+the die's pins. Requests from several lanes in one cycle are served in lane
+order, lane 0 first, one grant per core cycle.
 
 Credit and pause
 ~~~~~~~~~~~~~~~~
@@ -459,14 +460,33 @@ so the trailer that carries the mark can be sent up to 3.04 us before the
 discard. If the lane is paused when the count ends, the block starts a new count
 a core cycle later, as the die does, which ends at the next event grant or at
 its own end. The discard field therefore marks each limit that passed, whether
-or not the die held events at that point.
+or not the die held events at that point. The block counts 898 ticks from its
+own end and the die 900 us from its limit, so each such restart puts the die's
+limit up to 2.2 us further behind the end of the block's count.
 
 The block holds back the ``idle`` on a lane in the last four ticks of a count,
 at least 3.9 us before its end, and after every count for six ticks, at least
-5.9 us, so until after the die's limit. The die sends its new
+5.9 us, and three ticks more for each restart in a pause before that count's
+end, up to 15 restarts, so until after the die's limit. The die sends its new
 request within 200 ns of the ``idle``, so a request after an ``idle`` is always
 decoded before the count ends or after the die's limit, and never belongs to a
-wait that the die discards.
+wait that the die discards. The hold covers the die's limit through 21
+restarts in one pause, about 19 ms; after more, the die's limit can come after
+the hold.
+
+*New in release 1.7.* From its first grant after a core reset, and in a count
+that started again in a pause that has since ended, the die counts with no
+request outstanding. It may send a request at any time of such a count, also
+between the end of the block's count and its own limit, and at its limit it
+ends that request and discards its events. The block cannot tell such a
+request from one sent after the limit. So when a count ends while the lane is
+not paused and the block holds no request of the lane, the block ignores every
+request that it decodes in the hold that follows, and issues no grant for it.
+A request that the die sent before its limit has then ended there. One sent
+after the limit stays outstanding at the die until the lane's next ``idle``,
+which the block sends after the hold as to any quiet lane (see `Grants`_); the
+die then requests again, and the block starts its count for that request early,
+as for a lost request (below), so it still ends first.
 
 A request that the link lost began the die's count before the block knew of it.
 When a request is decoded within two ticks of an ``idle`` that the block sent to
@@ -474,9 +494,10 @@ a lane that was not paused (see `Grants`_), and no count is running, the block
 starts its count q + 2 ticks early, where q is the number of ticks for which the
 lane had no request outstanding when the ``idle`` was sent, counted on from 14
 after a bad burst. The count then ends before the die's limit however early in
-that time the lost request was sent, and up to q + 5 us before it. After such a count ends, and after each
-count that follows it in the same pause, the block holds back every ``idle`` on
-the lane for q + 10 ticks, so until after the die's limit.
+that time the lost request was sent, and up to q + 5 us before it. After such a
+count ends, and after each count that follows it in the same pause, the block
+holds back every ``idle`` on the lane for q + 10 ticks, and three more for each
+restart as above, so until after the die's limit.
 
 A lane reset ends the count at both ends without a mark. The die drops the
 events that it holds, and you, driving the reset, know that they are lost. A

@@ -407,10 +407,16 @@ drops the request and pulses ``lane_discard``, unless it issued an event grant
 in the end cycle, and the lane is marked in the next window trailer. A wait that
 ends while the lane is paused starts again, as the die's count does, and runs
 until the next event grant or its own end. The scheduler holds back the ``idle``
-in the last four ticks of a wait and for six ticks after every wait, so that no
-request sent after an ``idle`` belongs to a wait that the die discards. After a
-wait that began early in this way, it holds back every ``idle`` for the quiet
-ticks plus 10.
+in the last four ticks of a wait and for six ticks after every wait, three more
+for each restart of the wait in a pause up to 15, so that no request sent after
+an ``idle`` belongs to a wait that the die discards. After a wait that began
+early in this way, it holds back every ``idle`` for the quiet ticks plus 10, and
+the same three for each restart. A wait that ends outside a pause with no
+request held at the scheduler may be one in which the die holds no request
+(after a core reset, or restarted in a pause that has since ended), so the
+scheduler ignores every request that it decodes in the hold after it (review row
+N10), and drops a request decoded in the end cycle itself unless it is granted
+in that cycle.
 
 Windows, banks and merge
 ------------------------
@@ -1307,6 +1313,27 @@ next ``idle``, more than the die's 3.04 us, so the die's request then starts a
 new wait. The hold is registered off the grant path, which shifts both edges by
 one core cycle.
 
+A wait that ends in a pause starts again a cycle after the block's end, and
+the die's at its own limit, and the block counts 898 ticks where the die counts
+900 us, so each restart puts the die's limit up to 2.2 us (two ticks and their
+tolerances) further behind the block's end: up to 3.04 + 2.2 r us after r
+restarts. Three ticks more of hold for each restart keep ahead of that; the
+count of restarts stops at 15, where the hold of 51 ticks still covers the
+die's limit through 21 restarts (49.2 us of offset, about 19 ms of pause).
+
+After a core reset, and in a wait restarted in a pause that has since ended,
+the die holds no request, so it may send one between the block's end and its
+own limit, which ends it. The scheduler cannot tell that request from one sent
+after the limit, so after a wait that ends outside a pause with no request held
+it ignores every request decoded in the hold, which lasts past the die's limit
+as above. A die that requested after its limit keeps its request until the
+lane's next ``idle``, sent after the hold once the lane has been quiet for 16
+ticks, and the request that answers it starts an early wait (below), whose
+backdate, the quiet ticks counted when that ``idle`` is issued, covers the time
+since the die's request, because no ``idle`` comes between them. The quiet time stops at 63 ticks, so after an
+early wait with six or more restarts, whose hold exceeds that, a request that
+the die sent just after its limit can be backdated by less than its age.
+
 A request that answers an ``idle`` sent to a quiet lane may repeat one that the
 link lost, which the die sent no earlier than about 0.1 us before the lane went
 quiet, when the block decoded the CRC word that ended its last grant or burst.
@@ -1315,9 +1342,9 @@ counted when the ``idle`` was issued, one tick before the lane went quiet and
 one between the ``idle`` and the decode. Loaded with q + 4, the timer ends its
 wait 895 - q ticks after the decode, so at most 897 ticks after the lost
 request, and within the margin above. A die that sent its request late in the
-quiet time reaches its limit up to q + 5 us after the block's end, and the
-restarts in a pause keep that offset, so the ``idle`` hold after such a wait is
-q + 10 ticks.
+quiet time reaches its limit up to q + 5 us after the block's end, so the
+``idle`` hold after such a wait is q + 10 ticks, with three more for each
+restart in a pause as above.
 
 After a core reset the timer starts at the issue of the lane's first grant,
 and the die's count at its first rising edge after that grant reaches the pins,

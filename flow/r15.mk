@@ -1,6 +1,6 @@
-# 137.5 MHz part of releases 1.5 and 1.6
+# 137.5 MHz part of releases 1.5 to 1.7
 #
-# The release 1.2 RTL with the mends of releases 1.5 and 1.6 (eco/r15),
+# The release 1.2 RTL with the mends of releases 1.5 to 1.7 (eco/r15),
 # laid out from synthesis on the die, pins and macro places of release 1.2
 # with the low-power revision's flow, less its inferred clock gates and its
 # late clock stage, and with its port buffers free to move after placement.

@@ -90,6 +90,15 @@ r16 record, 21:50    23,708       record         +0.425    0         +0.121    -
 release, 22:02       27,347       sign-off 1.6   +0.682    0         +0.117    -               0      891,275        release-1.6.rst
 release, 22:02       27,268       sign-off 1.6   +0.125    0         +0.135    -               0      902,346        release-1.6.rst
 release, 22:02       23,708       sign-off 1.6   +0.425    0         +0.121    -               0      887,347        release-1.6.rst
+r17 record, 01:49    27,553       record         +0.835    0         +0.113    -               0      897,941        release-1.7.rst
+r17 record, 01:49    27,513       record         +0.160    0         +0.132    -               0      909,709        release-1.7.rst
+r17 record, 01:49    23,918       record         +0.948    0         +0.090    -               0      888,136        release-1.7.rst
+release, 02:01       27,553       sign-off 1.7   +0.835    0         +0.113    -               0      897,941        release-1.7.rst
+release, 02:01       27,513       sign-off 1.7   +0.160    0         +0.132    -               0      909,709        release-1.7.rst
+release, 02:01       23,918       sign-off 1.7   +0.948    0         +0.090    -               0      888,136        release-1.7.rst
+release, 02:52       27,553       sign-off 1.7   +0.835    0         +0.113    -               0      897,941        release-1.7.rst
+release, 02:52       27,513       sign-off 1.7   +0.160    0         +0.132    -               0      909,709        release-1.7.rst
+release, 02:52       23,918       sign-off 1.7   +0.948    0         +0.090    -               0      888,136        release-1.7.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -182,3 +191,12 @@ again with their port buffers held and, in the revision, the late clock
 stage. The release rows of 22:02 are ``make release`` on a clean clone of
 commit ``33397f7``, which signed off all three parts under the release bars.
 ``r16-layout.png`` is drawn by ``make r15-picture`` in that run.
+
+The rows marked r17 and the release rows of 24 December are release 1.7.
+The record rows of 01:49 are ``--record`` on the figure checks of the three
+parts laid out with the N10 mend (the part, the grade and the low-power
+revision). The release rows of 02:01 are ``make release`` on a clean clone of
+commit ``901eba8``, which signed off all three parts but left control mutant
+96 alive, and the rows of 02:52 are ``make release`` on a clean clone of
+commit ``9b0043e``, whose bench runs the N10 cases on every lane.
+``r17-layout.png`` is drawn by ``make r15-picture`` in that run.

@@ -1,10 +1,10 @@
 include = ["signoff/graupel_seq.limits.toml", "signoff/graupel_seq.common.toml"]
 name = "graupel_seq"
 
-# Release 1.6, the 137.5 MHz part: the release 1.2 RTL with the mends of
-# releases 1.5 and 1.6, laid out again from synthesis. The RTL and the
+# Release 1.7, the 137.5 MHz part: the release 1.2 RTL with the mends of
+# releases 1.5 to 1.7, laid out again from synthesis. The RTL and the
 # testbench are the copy that make patches with the 1.1 and 1.2 patches and
-# those of releases 1.5 and 1.6 (eco/r15).
+# those of releases 1.5 to 1.7 (eco/r15).
 design = "build/r15/src/design.json"
 
 [vars]
@@ -20,7 +20,7 @@ gds = "build/r15/flow/results/ihp-sg13g2/graupel_seq/base/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/graupel_seq/base/2_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2, which kept release 1.0's floorplan; cells, placement and wiring are laid out afresh"
+reason = "release 1.7 is a drop-in part for the chip that holds release 1.2, so its ports, pin shapes and places, pin order and outline are those of release 1.2, which kept release 1.0's floorplan; cells, placement and wiring are laid out afresh"
 
 # The review faults that the releases plant, each caught by the testbench
 [[fault]]

@@ -1,10 +1,10 @@
 include = ["signoff/graupel_seq_160.limits.toml", "signoff/graupel_seq.common.toml"]
 name = "graupel_seq_160"
 
-# Release 1.6, the 160 MHz grade: the release 1.2 RTL with the slot timer's
-# burst guards counted in 6.25 ns cycles and the mends of releases 1.5 and
-# 1.6, laid out again from synthesis. The RTL and the testbench are the copy
-# that make patches with the 1.1, 1.2, grade, 1.5 and 1.6 patches, and its
+# Release 1.7, the 160 MHz grade: the release 1.2 RTL with the slot timer's
+# burst guards counted in 6.25 ns cycles and the mends of releases 1.5 to
+# 1.7, laid out again from synthesis. The RTL and the testbench are the copy
+# that make patches with the 1.1, 1.2, grade and 1.5 to 1.7 patches, and its
 # design file gives core_clk at 6.25 ns.
 design = "build/grade160/src/design.json"
 

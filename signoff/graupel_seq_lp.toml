@@ -1,10 +1,10 @@
 include = ["signoff/graupel_seq_lp.limits.toml", "signoff/graupel_seq.common.toml"]
 name = "graupel_seq_lp"
 
-# Release 1.6, the low-power revision: the 137.5 MHz part's RTL with clock
+# Release 1.7, the low-power revision: the 137.5 MHz part's RTL with clock
 # gates on the register enables, laid out again from synthesis. The RTL and
-# the testbench are the copy that make patches with the 1.1, 1.2, 1.5 and
-# 1.6 patches; its design file is release 1.2's.
+# the testbench are the copy that make patches with the 1.1, 1.2 and 1.5 to
+# 1.7 patches; its design file is release 1.2's.
 design = "build/lp/src/design.json"
 
 [vars]

@@ -9,32 +9,60 @@ timestamp order at one event per cycle, and sends rows and events to the
 CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 `graupel_seq`, in IHP SG13G2 at 137.5 MHz, with ten SRAM macros.
 
-![Routed layout of the 137.5 MHz part of release 1.6](runs/r16-layout.png)
+![Routed layout of the 137.5 MHz part of release 1.7](runs/r17-layout.png)
 
-The picture shows the routed layout of the 137.5 MHz part of release 1.6.
+The picture shows the routed layout of the 137.5 MHz part of release 1.7.
 The 160 MHz grade and the low-power revision are laid out on the same die,
-pins and macro places ([runs/release-1.6.rst](runs/release-1.6.rst)).
+pins and macro places ([runs/release-1.7.rst](runs/release-1.7.rst)).
 
 ## Status
 
-Release 1.6 mends a start-up fault of release 1.5's lane flush copy (review
-row K6) and three faults that the review of the release 1.5 link change
-showed (N1, N3 and N11), restores the 160 MHz grade's clock insertion and
-view timing, and lays out again each part that is still delivered: the
-137.5 MHz part (`signoff/graupel_seq.toml`), the 160 MHz grade
+Release 1.7 mends review row N10, a request that a die with no request
+outstanding sends between the end of the block's 900 us count and its own
+limit, and lays out again each part that is still delivered: the 137.5 MHz
+part (`signoff/graupel_seq.toml`), the 160 MHz grade
 (`signoff/graupel_seq_160.toml`) and the low-power revision
 (`signoff/graupel_seq_lp.toml`), each from its own synthesis on release
-1.2's die, pins, pin order, macro places and power grid
-([runs/release-1.6.rst](runs/release-1.6.rst)).
+1.2's die, pins, pin order, macro places and power grid, with the flow of
+release 1.6 unchanged ([runs/release-1.7.rst](runs/release-1.7.rst)).
 
-`make release` on a clean clone of commit `33397f7` (23 December, 22:02 to
-23:00) gave SIGNOFF PASS under the release bars for all three
+`make release` on a clean clone of commit `9b0043e` (24 December, 02:52 to
+03:48) gave SIGNOFF PASS under the release bars for all three
 configurations, and every check of the project passed beside it, each
-failing twin failing as it must ([runs/release-1.6.rst](runs/release-1.6.rst)).
-Each part meets every target in the table under "Targets and results".
-Figures in this section are of that run unless they name another. `.ci/run` passed on a clean clone of
-the same commit with an empty `HOME`. The commits after `33397f7` change
-documents and comments only. What stays open is listed under "Still open".
+failing twin failing as it must
+([runs/release-1.7.rst](runs/release-1.7.rst)). Each part meets every target
+in the table under "Targets and results", as the release 1.6 layouts did.
+Figures in this section are of that run unless they name another. `.ci/run`
+passed on a clean clone of the same commit with an empty `HOME`. The commits
+after `9b0043e` change documents and comments only. What stays open is listed
+under "Still open".
+
+### Release 1.7
+
+- N10, a request between the end of the block's count and the die's limit:
+  after a core reset, and in a count restarted in a pause that has since
+  ended, the die counts with no request, so it may request after the
+  block's count has ended and before its own limit, which ends that
+  request. The block took such a request as a new one, and a row slot could
+  put its event grant after the die's limit. When a count now ends outside
+  a pause with no request held, the scheduler ignores every request that it
+  decodes in the hold after it, and drops a request decoded in the count's
+  last cycle unless it grants it there; a die that requested after its
+  limit gets the lane's next `idle` and requests again. Each restart in a
+  pause puts the die's limit up to 2.2 us further behind the block's end,
+  so the hold after a count grows by three ticks per restart, up to 15.
+- Tests: the resetlimit case ends `resets` and the pauselimit cases end
+  `stall` (`+test=resetlimit`, `+test=pauselimit`). Each places the die's
+  limit 0.15 us before a row slot and gives the die one event 0.48 us
+  before it: on all four lanes at once after a core reset, and in a pause
+  that has ended, on lane 3 with one limit in the pause and on each lane in
+  turn with three. On the release 1.6 RTL each stops at an event grant
+  without a request about 2.3 us after the limit, and without the hold's
+  growth the three-limit case does; the planted faults
+  `*_n10_request_taken_in_hold` and `*_n10_hold_not_grown` of every
+  configuration take each part back. The turnaround check sets aside
+  requests decoded in such a hold, as the interface specification now
+  asks.
 
 ### Release 1.6
 
@@ -137,13 +165,6 @@ them.
 
 ### Still open
 
-- N10, serious, no fix: after a core reset the die and the block count a
-  lane's wait from the first grant, also after the `idle`. Where the lane is
-  not paused when the block's count ends, a request that the die sends in
-  the 0.8 to 3.0 us before its own limit is taken as a new one, and its event
-  grant can reach the die after its limit, which drops the events. No rule of
-  the block tells such a request from one sent after the die's limit; the
-  case needs a lane without events for 898 us after a core reset.
 - No fix, with the reason in the review table: N2 (a lost request on a lane
   out of `LANE_ENABLE`, or lost together with its burst header, is not
   recovered in time), N12 (a lane reset between the block's end of a count
@@ -151,12 +172,24 @@ them.
   decoder's word valid flop). No run covers N3, N5, N8, N9 or N14: no lane
   reset near the 80 ns that the specification asks for, no quiet time of 54
   ticks or more, no lane reset inside a core reset.
-- Thin margins on the release 1.6 layouts: the 137.5 MHz part's farthest
-  port buffer stands 49.3 um from its pin (reach 50 um), `core_clk` skew is
-  0.522 and 0.542 ns on the grade and the revision (target 0.6 ns), and the
-  grade's setup slack is +0.125 ns at 6.25 ns. The revision's late clock
-  stage costs 0.7 mW in the goal's window (30.34 against 29.63 mW on its
-  first release 1.6 layout; goal 32.0 mW).
+- Thin margins on the release 1.7 layouts: `core_clk` skew is 0.576 and
+  0.574 ns on the grade and the revision (target 0.6 ns), the grade's setup
+  slack is +0.160 ns at 6.25 ns, and the revision's hold slack is +0.090 ns
+  (scan mode, fast corner).
+- The hold after a count grows for up to 15 restarts in a pause, which
+  covers the die's limit through 21 restarts (about 19 ms of pause); after
+  more, a request just before the die's limit can again be granted after
+  it. The quiet time that backdates a recovered request stops at 63 ticks,
+  so after an early count (K2) with six or more restarts, whose hold is
+  longer than that, a request that the die sent just after its limit can be
+  backdated by less than its age. No run reaches either.
+- A request that the block ignores in the hold after a count waits for the
+  lane's next `idle`, so a die that gets an event just after such a limit
+  sends its events up to about 25 us later than before. The testbench sets
+  such requests aside from the turnaround check by a window that it derives
+  from the die's limits (0.7 to 3.2 us before each, 2.2 us more per
+  restart), not from the block's own count. The N10 cases run with dies
+  that count microsecond boundaries only.
 - The power check leaves out glitch power, the slow and fast corners and
   shift mode, in which every clock gate of the low-power revision is open.
 - A count that starts early after a recovery `idle` (K2) can end, and its
@@ -178,34 +211,37 @@ them.
 - No run checks the room before the next row slot for a repeated pause
   grant, the hold of recovery idles in the last four ticks of a count, or an
   early count after a bad burst, whose quiet count starts at 14.
-  On the mended RTL no `idle` follows the resume in the resumelost case
-  before the lane's next request, so its bound on that `idle` (at least
-  2.86 us after the die's limit) fails only on a missing hold and is not
-  approached by a hold that is merely short.
+  In the resumelost case the first `idle` after the resume now comes
+  3.38 us after the die's limit at 7.2727 ns (bound 2.86 us): the die's
+  next request falls in the hold after the count and is ended by that
+  `idle` (run of `+test=crc` on the release's copy, 24 December).
   K3 has no planted fault in the sign-off command's fault list, because a
   zero-delay testbench cannot show the race; the flush fan-out check and its
   failing case on release 1.2's RTL stand in. The check judges the RTL with
   register enables as multiplexers, not the low-power revision's netlist
   with its inferred gates.
 - The protocol models in `model/` still describe the link of release 1.2;
-  the repeated pause, the recovery `idle`, the `0011` of a core reset and
-  the grant rules of release 1.6 are not modelled.
+  the repeated pause, the recovery `idle`, the `0011` of a core reset, the
+  grant rules of release 1.6 and the request hold of release 1.7 are not
+  modelled.
 - The hand-off constraints are one file a mode, with the port budgets
   resolved at the slow corner, so at the typical and fast corners some port
   paths of the views read better than sign-off (limit 50 ps, `views-agreement`).
-- Two of the 30 mutants of the release 1.6 draw (`us_tick` and the output
+- Two of the 30 mutants of the release 1.7 draw (`us_tick` and the output
   of lane 3's read-pointer synchronizer never reset, 5 and 27) and control
-  mutant 101 (lane 3 bank 0's time-high value loaded in every cycle)
+  mutant 102 (lane 3 bank 0's time-high value loaded in every cycle)
   survive in every configuration; no input that the specification allows
-  can show them (W2). Control mutant 103 is proved equivalent. The draw on
-  release 1.5's RTL held a control mutant that took the early count's
-  `idle` hold out of lane 3's scheduler and survived, because the
-  early-count case of `crc` runs on lane 0 alone; the release 1.6 draw does
-  not hold it, and no case on another lane was added.
-- The twelve runs take 42.4 s together in `make r15-bench` and 40.2 s in
-  `make grade-bench` on this machine (23 December, 23:15, after the build),
-  at or above the 40 s that the sign-off command's help advises; the link
-  and core reset cases add about 2 s each to `crc` and `resets`.
+  can show them (W2). Control mutant 104 is proved equivalent. The draw's
+  control mutant 96, which keeps lane 0's restart count at zero, survived
+  the release run of `901eba8`, when the N10 pause cases ran on lane 3
+  alone; they now run on every lane and catch it. The draw on release
+  1.5's RTL held a control mutant that took the early count's `idle` hold
+  out of lane 3's scheduler and survived, because the early-count case of
+  `crc` runs on lane 0 alone; later draws do not hold it, and no case on
+  another lane was added.
+- The twelve runs take 34.1 s of simulation together under the sign-off
+  command's bench check in the release run, under the 40 s that its help
+  advises; the N10 cases add about 1 s to `resets` and 5 s to `stall`.
 - The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
   for the testbench's turnaround check.
 - The kit's extra DRC rules, which the release bars leave out at this size,
@@ -222,37 +258,36 @@ The 137.5 MHz part and the low-power revision are held to the limits of
 `signoff/graupel_seq.limits.toml` and `signoff/graupel_seq_lp.limits.toml`,
 and the grade to `signoff/graupel_seq_160.limits.toml`, which differs in the
 period (6.25 ns), the setup uncertainty (0.1875 ns) and the row goal. All
-figures are from the release run of commit `33397f7` (23 December, 22:02 to
-23:00).
+figures are from the release run of commit `9b0043e` (24 December, 02:52 to 03:48).
 
 | Target | Limit | 137.5 MHz part | 160 MHz grade | Low-power revision | Source |
 |---|---|---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.682 ns (`func`), +6.545 ns (`scan`) | +0.125 ns (`func`), +6.627 ns (`scan`) | +0.425 ns (`func`), +6.260 ns (`scan`) | release run |
-| hold slack, every mode and corner, removal included | >= 0 | +0.117 ns (`func`, fast corner) | +0.135 ns (`func`, fast corner) | +0.121 ns (`func`, fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.497 ns | 0.522 ns | 0.542 ns | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.860 ns | 2.426 ns | 2.602 ns | `core-skew` |
-| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.424 to 0.446 ns | 0.418 to 0.452 ns | 0.436 to 0.448 ns | release run |
-| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.128 to 0.137 ns, 0.052 to 0.057 ns | 0.124 to 0.138 ns, 0.049 to 0.056 ns | 0.120 to 0.131 ns, 0.050 to 0.054 ns | `lane-timing` |
-| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.298 to -0.098 ns, -0.118 to -0.038 ns | -0.286 to -0.085 ns, -0.115 to -0.035 ns | -0.279 to -0.082 ns, -0.113 to -0.035 ns | `lane-timing` |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.835 ns (`func`), +6.378 ns (`scan`) | +0.160 ns (`func`), +6.559 ns (`scan`) | +0.948 ns (`func`), +6.054 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.113 ns (`func`, fast corner) | +0.132 ns (`func`, fast corner) | +0.090 ns (`scan`, fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.482 ns | 0.576 ns | 0.574 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.673 ns | 2.644 ns | 2.840 ns | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.415 to 0.447 ns | 0.420 to 0.453 ns | 0.437 to 0.472 ns | release run |
+| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.126 to 0.135 ns, 0.052 to 0.055 ns | 0.121 to 0.143 ns, 0.052 to 0.058 ns | 0.124 to 0.138 ns, 0.051 to 0.057 ns | `lane-timing` |
+| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.302 to -0.088 ns, -0.119 to -0.035 ns | -0.304 to -0.080 ns, -0.120 to -0.033 ns | -0.314 to -0.082 ns, -0.123 to -0.036 ns | `lane-timing` |
 | grant turnaround, every uncontended request | <= 160 ns | 102.5 ns | 82.5 ns | 102.5 ns | testbench `workload` |
 | events per 1,000 core cycles | >= 500 | 505.0 | 505.0 | 505.0 | testbench `workload` |
 | core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | 1590.8 | testbench `workload` |
-| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.11 mW | 43.31 mW | 30.34 mW in the window | release run, `goals` |
-| static IR drop per rail | <= 3% | 0.087% | 0.097% | 0.089% | release run |
+| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.30 mW | 43.61 mW | 29.74 mW in the window | release run, `goals` |
+| static IR drop per rail | <= 3% | 0.110% | 0.130% | 0.077% | release run |
 | die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 | the same die | the same die | release run |
 | ports, pins, pin order, outline of release 1.2 | unchanged | unchanged | unchanged | unchanged | release run, `frozen` |
-| utilization at the floorplan | 52% +- 1 | 52.75% | 52.74% | 52.14% | `cell-count` |
-| cells | 31,000 planned, at most 46,500 | 27,347 | 27,268 | 23,708 | `cell-count` |
-| scan chains | every flop on a chain | 182 x 4, 100, 2,089 x 4 | the same | the same | `scan-flush` |
-| input port buffers within 50 um of their pins | every input but the clocks | 49.3 um farthest | 44.0 um farthest | 39.3 um farthest | `port-buffers` |
+| utilization at the floorplan | 52% +- 1 | 52.85% | 52.83% | 52.24% | `cell-count` |
+| cells | 31,000 planned, at most 46,500 | 27,553 | 27,513 | 23,918 | `cell-count` |
+| scan chains | every flop on a chain | 182 x 4, 100, 2,094 x 4 | the same | the same | `scan-flush` |
+| input port buffers within 50 um of their pins | every input but the clocks | 45.5 um farthest | 41.7 um farthest | 43.1 um farthest | `port-buffers` |
 | DRC, LVS, antennas, router markers | none | none | none | none | release run |
 | line and branch coverage | >= 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | release run |
 | mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | release run |
-| review faults caught | every one | 18 of 18 | 19 of 19 | 18 of 18 | release run |
+| review faults caught | every one | 20 of 20 | 21 of 21 | 20 of 20 | release run |
 | raw lane flush, every endpoint | forced while held | 9 bits a lane, all forced | the same RTL | the same RTL | `flush-fanout` |
-| Liberty model against the block, every port | within 20 ps | within 4.3 ps | within 7.4 ps | within 4.2 ps | `views-timing` |
-| the same with the constraints' driving cells | within 50 ps | within 8.8 ps | within 9.9 ps | within 6.0 ps | `views-timing` |
-| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +13.3 ps | +11.9 ps | +15.1 ps | `views-agreement` |
+| Liberty model against the block, every port | within 20 ps | within 5.3 ps | within 3.8 ps | within 5.4 ps | `views-timing` |
+| the same with the constraints' driving cells | within 50 ps | within 7.6 ps | within 8.4 ps | within 6.3 ps | `views-timing` |
+| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +10.5 ps | +7.3 ps | +25.1 ps | `views-agreement` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`, `flush-fanout`, `views-timing`, `views-agreement`) are
@@ -275,14 +310,14 @@ room for about 15 GB before you start.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, in four groups side by side: the 137.5 MHz part's lock, design file, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; the part's synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the part's credit, limit probe and flush probe benches and the grade's, with their failing cases, and the flush fan-out check with its failing case on release 1.2's RTL; the low-power revision's RTL against the part's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
-| `make signoff` | the three parts of release 1.6 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
+| `make signoff` | the three parts of release 1.7 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
 | `make release` | the same under the sign-off command's release bars |
-| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2, 1.5 and 1.6), and its testbench runs, alone or with the credit probe |
+| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2, 1.5, 1.6 and 1.7), and its testbench runs, alone or with the credit probe |
 | `make r15-gds`, `make r15-handoff` | the 137.5 MHz part from synthesis to GDS in `build/r15/flow`, on release 1.2's die and pins, and its hand-off views in `build/r15/handoff/` |
 | `make r15-checks`, `make r15-equivalence`, `make r15-paths`, `make r15-picture`, `make r15-port-buffers` | the project's checks on the part's layout, equivalence of its final netlist with its RTL, its worst paths by class, its layout picture, and one buffer beside every input pin |
 | `make r15-limit-probe`, `make r15-flush-probe` | the limit cases with the probe that reads the scheduler, and the `resets` run with the probe that reads the aligner; the `-bad` twins move the placed ticks or lane resets and must fail |
 | `make flush-fanout`, `make flush-fanout-bad` | every endpoint of each lane's raw flush forced by it, on the part's RTL (`FANOUT_SRC` names another copy), and the same on release 1.2's RTL, which must fail |
-| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and releases 1.5 and 1.6), and its testbench runs at 6.25 ns, alone or with the credit probe |
+| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and releases 1.5, 1.6 and 1.7), and its testbench runs at 6.25 ns, alone or with the credit probe |
 | `make grade-limit-probe`, `make grade-flush-probe` | the grade's limit cases and `resets` run with their probes, and their `-bad` twins, which must fail |
 | `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, and its hand-off views in `build/grade160/handoff/` |
 | `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class, and its layout picture |
@@ -311,7 +346,7 @@ apply.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160),
   [eco/r15](eco/r15): the RTL and testbench patches of releases 1.1, 1.2,
-  and 1.5 with 1.6, and the grade's RTL patch, which `make r15-sources`, `make
+  and 1.5 with 1.6 and 1.7, and the grade's RTL patch, which `make r15-sources`, `make
   grade-sources` and `make lp-sources` apply to copies
 - [runs/](runs/): run records and the table of runs, among them
   [runs/eco-v4.rst](runs/eco-v4.rst),
@@ -332,8 +367,9 @@ apply.
   [runs/lp-hold-cells.rst](runs/lp-hold-cells.rst),
   [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst),
   [runs/release-1.4.rst](runs/release-1.4.rst),
-  [runs/release-1.5.rst](runs/release-1.5.rst) and
-  [runs/release-1.6.rst](runs/release-1.6.rst)
+  [runs/release-1.5.rst](runs/release-1.5.rst),
+  [runs/release-1.6.rst](runs/release-1.6.rst) and
+  [runs/release-1.7.rst](runs/release-1.7.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
