@@ -22,6 +22,7 @@ include flow/lp.mk
 include flow/r15.mk
 include scripts/flush_fanout.mk
 include tb/bench.mk
+include flow/hold_probe.mk
 include scripts/power.mk
 include scripts/clock_levels.mk
 -include model/model.mk
@@ -34,14 +35,15 @@ lint:
 		--top-module graupel_seq 2>&1 | grep -v 'libs.ref' | grep -E '^%(Warning|Error)' \
 		| tee build/lint.log; test ! -s build/lint.log || ! grep -q '^%Error' build/lint.log
 
-# Checks on every landing, on the delivered parts of release 1.7: the
+# Checks on every landing, on the delivered parts of release 1.8: the
 # testbench, coverage and mutants of the 137.5 MHz part under the sign-off
 # command, and the lock, design file and testbench of the 160 MHz grade and
 # the low-power revision; the part's flow through placement, the floorplan
 # and scan rule check and its failing case, the early sign-off on the
-# placed layout and equivalence of the placed netlist; the credit, limit and
-# flush probe benches of the part and the grade with their failing cases,
-# and the flush fan-out check with its failing case on release 1.2's RTL;
+# placed layout and equivalence of the placed netlist; the credit, limit,
+# flush and hold probe benches of the part and the grade with their failing
+# cases, and the flush fan-out check with its failing case on release 1.2's
+# RTL;
 # the revision's RTL against the part's, and its flow through placement
 # and equivalence of its placed netlist. The patched sources are made
 # first. The four groups below then run side by side, since they share no
@@ -64,8 +66,9 @@ ci-layout:
 
 ci-benches:
 	$(MAKE) --no-print-directory -j 1 r15-bench-credit r15-limit-probe r15-limit-probe-bad r15-flush-probe \
-		r15-flush-probe-bad flush-fanout flush-fanout-bad grade-bench-credit grade-limit-probe \
-		grade-limit-probe-bad grade-flush-probe grade-flush-probe-bad
+		r15-flush-probe-bad r15-hold-probe r15-hold-probe-bad flush-fanout flush-fanout-bad grade-bench-credit \
+		grade-limit-probe grade-limit-probe-bad grade-flush-probe grade-flush-probe-bad grade-hold-probe \
+		grade-hold-probe-bad
 
 signoff-ci: r15-sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
@@ -82,7 +85,7 @@ signoff-ci-lp: lp-sources
 # target of its own under scripts/.
 SIGNOFF_SCRIPTS ?= lane-timing core-skew scan-flush reset-check cell-count check-views views-timing clock-paths
 
-# Full sign-off of the three delivered parts of release 1.7: the 137.5 MHz
+# Full sign-off of the three delivered parts of release 1.8: the 137.5 MHz
 # part, the 160 MHz grade and the low-power revision, each laid out from
 # its own synthesis, three flows side by side, each a serial make at its own
 # fixed thread count, with their hand-off views, and release 1.0's floorplan,
@@ -116,11 +119,12 @@ signoff:
 	done; wait ) & \
 	status=0; \
 	$(MAKE) -k r15-checks r15-equivalence r15-paths r15-bench-credit r15-limit-probe r15-limit-probe-bad \
-		r15-flush-probe r15-flush-probe-bad r15-port-buffers r15-picture flush-fanout flush-fanout-bad || status=1; \
+		r15-flush-probe r15-flush-probe-bad r15-hold-probe r15-hold-probe-bad r15-port-buffers r15-picture \
+		flush-fanout flush-fanout-bad || status=1; \
 	$(MAKE) -k grade-checks grade-equivalence grade-paths grade-bench-credit grade-limit-probe grade-limit-probe-bad \
-		grade-flush-probe grade-port-buffers grade-picture || status=1; \
-	$(MAKE) -k lp-checks lp-scan-gate-bad lp-equivalence lp-paths lp-rtl-same lp-port-buffers lp-port-buffers-bad \
-		lp-picture || status=1; \
+		grade-flush-probe grade-hold-probe grade-hold-probe-bad grade-port-buffers grade-picture || status=1; \
+	$(MAKE) -k lp-checks lp-scan-gate-bad lp-equivalence lp-paths lp-rtl-same lp-hold-probe lp-port-buffers \
+		lp-port-buffers-bad lp-picture || status=1; \
 	wait; \
 	$(MAKE) -k views-agreement views-agreement-bad $(R15_CHECK_VARS) SIGNOFF_TIMING=build/signoff/graupel_seq/timing \
 		|| status=1; \

@@ -122,3 +122,15 @@ fails = "bench:run/test=resets"
 # N10: the hold after a count does not grow with the restarts in a pause, so after three restarts a request before the die's limit is taken
 patch = "tests/cases/faults/r15_n10_hold_not_grown.patch"
 fails = "bench:run/test=stall"
+
+[[fault]]
+# N10: the count of restarts stops at 15, so after 26 restarts a request before the die's limit is taken
+patch = "tests/cases/faults/r15_n10_restarts_stop_at_15.patch"
+fails = "bench:run/test=stall"
+
+[[fault]]
+# N10: the quiet time stops at 63 ticks, so the early count after a hold of 306 ticks ends after the die's limit
+name = "r15_n10_quiet_stops_at_63"
+patch = "tests/cases/faults/r15_n10_quiet_stops_at_63.patch"
+command = "make --no-print-directory r15-hold-probe-again"
+says = "FAIL hold-probe"

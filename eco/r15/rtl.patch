@@ -126,35 +126,46 @@
    input  logic       burst_granted_start,
  
    output logic       grant_wanted,
-@@ -34,6 +35,10 @@
+@@ -34,6 +35,17 @@
  );
  
    localparam logic [9:0] HOLD_LIMIT_US = 10'd900;
 +  localparam logic [4:0] ASK_AGAIN_US = 5'd16;
-+  localparam logic [5:0] QUIET_US = 6'd16;
-+  localparam logic [5:0] BAD_BURST_US = 6'd14;
-+  localparam logic [3:0] RESTARTS_MAX = 4'd15;
++  localparam logic [9:0] QUIET_US = 10'd16;
++  localparam logic [9:0] BAD_BURST_US = 10'd14;
++  localparam logic [8:0] RESTARTS_MAX = 9'd300;
++  // The longest hold after a count that starts again in a pause, which still
++  // leaves time for the idle before the next restart, and the hold after a
++  // count that ends outside a pause, which outlasts any count of the die.
++  localparam logic [10:0] PAUSE_HOLD_MAX = 11'd876;
++  localparam logic [10:0] HOLD_FULL = 11'd903;
++  // the longest quiet time whose idle can still start an early count
++  localparam logic [9:0] QUIET_MAX = 10'd893;
  
    // lane state
    logic       lane_enabled;
-@@ -53,6 +58,16 @@
+@@ -53,6 +65,20 @@
    logic       expired_seen;
    logic       wait_restarted;
    logic       limit_block;
 +  logic       reset_wait;
 +  logic [4:0] ack_time;
-+  logic [5:0] quiet_time;
++  logic [9:0] quiet_time;
 +  logic       recovering;
 +  logic [1:0] recovery_age;
-+  logic [5:0] recovery_backdate;
-+  logic [6:0] count_backdate;
-+  logic [6:0] end_hold;
-+  logic [3:0] restarts;
++  logic [9:0] recovery_backdate;
++  logic [10:0] count_backdate;
++  logic [10:0] end_hold;
++  logic [10:0] hold_wanted;
++  logic [8:0] restarts;
 +  logic       request_hold;
++  logic       count_lost;
++  logic       resume_lost;
++  logic       lost_seen;
  
    // Count the lane words decoded since an event grant, up to three. The die
    // sends the granted burst before any new request, so a request that is
-@@ -74,8 +89,11 @@
+@@ -74,8 +100,11 @@
      end
    end
  
@@ -167,7 +178,7 @@
  
    // size the request, taken straight from the decoder for a short turnaround
    logic [3:0] count_fit;
-@@ -101,6 +119,9 @@
+@@ -101,6 +130,9 @@
    logic       events_wanted;
    logic       pause_wanted;
    logic       resume_wanted;
@@ -177,7 +188,7 @@
    logic [2:0] next_code;
  
    assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
-@@ -110,12 +131,25 @@
+@@ -110,12 +142,26 @@
    // grant spacing never delays a row grant.
    assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
    assign resume_wanted = lane_free & paused & pause_acked & ~limit_block & time_aligned & time_fit[0] & credit_fit[0];
@@ -189,7 +200,8 @@
 +  // an idle, which ends any request that the die still holds.
 +  assign quiet = ~lane_flush & lane_enabled & time_aligned & ~paused & ~request_open & ~event_outstanding;
 +  assign repause_wanted = lane_free & paused & ~pause_acked & (ack_time == ASK_AGAIN_US) & time_fit[0];
-+  assign recover_wanted = lane_free & ~row_pending & quiet & (quiet_time >= QUIET_US) & ~limit_block & time_fit[0];
++  assign recover_wanted = lane_free & ~row_pending & quiet & (quiet_time >= QUIET_US) & (quiet_time <= QUIET_MAX) &
++                          ~limit_block & time_fit[0];
 +  // No grant goes to a lane while the core sees it in reset: the lane drops
 +  // a grant that arrives in its reset, and the core has dropped the grant.
 +  assign grant_wanted = ~lane_flush &
@@ -204,7 +216,7 @@
        next_code = GRANT_IDLE;
      end else if (credit_fit[0]) begin
        next_code = GRANT_EVENTS | {1'b0, size_class};
-@@ -134,13 +168,19 @@
+@@ -134,12 +180,19 @@
    logic wait_restart;
  
    assign issue_row = grant_issue & row_pending;
@@ -217,17 +229,17 @@
    assign hold_expired = waiting & us_tick & (hold_time == HOLD_LIMIT_US - 10'd1);
    assign limit_near = waiting & (hold_time >= 10'd896);
    assign wait_restart = expired_seen & paused;
- 
++  assign resume_lost = issue_idle & paused & count_lost;
++
 +  // A request decoded in the cycle in which a count ends outside a pause,
 +  // and not answered in that cycle, is dropped with the count.
 +  logic request_kept;
 +
 +  assign request_kept = request_taken & ~(hold_expired & ~paused);
-+
+ 
    // register the credit bounds
    always_ff @(posedge clk or negedge reset_n) begin
-     if (!reset_n) begin
-@@ -236,7 +276,7 @@
+@@ -236,7 +289,7 @@
          request_pending <= 1'b0;
        end else if (issue_events | issue_pause | issue_idle) begin
          request_pending <= 1'b0;
@@ -236,7 +248,7 @@
          request_pending <= 1'b1;
        end else if (hold_expired) begin
          request_pending <= 1'b0;
-@@ -271,6 +311,117 @@
+@@ -271,6 +324,169 @@
      end
    end
  
@@ -255,8 +267,10 @@
 +        quiet_time <= '0;
 +      end else if (burst_bad & (quiet_time < BAD_BURST_US)) begin
 +        quiet_time <= BAD_BURST_US;
++      end else if (hold_expired & ~paused & (quiet_time > QUIET_US)) begin
++        quiet_time <= QUIET_US;
 +      end else if (us_tick & (quiet_time != '1)) begin
-+        quiet_time <= quiet_time + 6'd1;
++        quiet_time <= quiet_time + 10'd1;
 +      end
 +    end
 +  end
@@ -269,7 +283,11 @@
 +  // count as many ticks more. A count that starts again in a pause runs 898
 +  // ticks from the block's end, and the die's 900 us from its own limit, so
 +  // each restart puts the die's limit up to 2.2 us further behind: the hold
-+  // grows by three ticks for each restart, up to fifteen.
++  // grows by three ticks for each restart. A request that the die sends
++  // after its limit in the hold is at most as old as the time since the
++  // count's end, so the quiet time starts again there, from at most 16, and
++  // the backdate of the early count that follows is never less than that
++  // age.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      recovering <= 1'b0;
@@ -288,22 +306,34 @@
 +    end
 +  end
 +
++  // The hold that the count's end asks for. After a count that ends outside
++  // a pause it lasts at most 903 ticks, longer than any count of the die, so
++  // that it covers the die's limit however often the count started again.
++  // In a pause the hold keeps back the idle that ends the pause, and it must
++  // end before the next restart, so a count whose hold would last more than
++  // 876 ticks there is marked lost (below) and holds nothing in the pause.
++  assign hold_wanted = ((count_backdate != '0) ? count_backdate + 11'd8 : 11'd6) + 11'(restarts) * 11'd3;
++
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      count_backdate <= '0;
 +      end_hold <= '0;
 +    end else begin
-+      if (lane_flush | issue_events | (hold_expired & ~paused)) begin
++      if (lane_flush | issue_events | (hold_expired & ~paused) | resume_lost) begin
 +        count_backdate <= '0;
 +      end else if (request_taken & recovering & ~waiting) begin
-+        count_backdate <= 7'(recovery_backdate) + 7'd2;
++        count_backdate <= 11'(recovery_backdate) + 11'd2;
 +      end
 +      if (lane_flush) begin
 +        end_hold <= '0;
++      end else if (resume_lost) begin
++        end_hold <= HOLD_FULL;
++      end else if (hold_expired & paused) begin
++        end_hold <= (count_lost | (hold_wanted > PAUSE_HOLD_MAX)) ? 11'd0 : hold_wanted;
 +      end else if (hold_expired) begin
-+        end_hold <= ((count_backdate != '0) ? count_backdate + 7'd8 : 7'd6) + 7'(restarts) * 7'd3;
++        end_hold <= (hold_wanted > HOLD_FULL) ? HOLD_FULL : hold_wanted;
 +      end else if (us_tick & (end_hold != '0)) begin
-+        end_hold <= end_hold - 7'd1;
++        end_hold <= end_hold - 11'd1;
 +      end
 +    end
 +  end
@@ -313,10 +343,39 @@
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      restarts <= '0;
-+    end else if (lane_flush | issue_events | (hold_expired & ~paused)) begin
++    end else if (lane_flush | issue_events | (hold_expired & ~paused) | resume_lost) begin
 +      restarts <= '0;
 +    end else if (wait_restart & (restarts != RESTARTS_MAX)) begin
-+      restarts <= restarts + 4'd1;
++      restarts <= restarts + 9'd1;
++    end
++  end
++
++  // A count whose hold in a pause would outlast the time to its next restart
++  // has lost the die's limit: it may come at any time of the next 900 us. The
++  // idle that ends the pause then also ends the block's count, and the hold
++  // of 903 ticks after a count follows it. The die's limit has passed when
++  // that hold ends, and the trailer marks it then.
++  logic lost_hold;
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      count_lost <= 1'b0;
++      lost_hold <= 1'b0;
++      lost_seen <= 1'b0;
++    end else begin
++      if (lane_flush | issue_events | issue_idle | (hold_expired & ~paused)) begin
++        count_lost <= 1'b0;
++      end else if (hold_expired & paused & (hold_wanted > PAUSE_HOLD_MAX)) begin
++        count_lost <= 1'b1;
++      end
++      if (lane_flush) begin
++        lost_hold <= 1'b0;
++      end else if (resume_lost) begin
++        lost_hold <= 1'b1;
++      end else if (us_tick & (end_hold == 11'd1)) begin
++        lost_hold <= 1'b0;
++      end
++      lost_seen <= ~lane_flush & lost_hold & us_tick & (end_hold == 11'd1);
 +    end
 +  end
 +
@@ -327,12 +386,17 @@
 +  // a count ends outside a pause with no request outstanding at the block, it
 +  // ignores every request decoded in the hold that follows. The lane's next
 +  // idle, which the hold keeps back, ends a request that the die still holds,
-+  // and a die that holds events then requests again.
++  // and a die that holds events then requests again. Once the quiet time
++  // has passed 893 ticks no count could start early enough, so the lane gets
++  // no idle then; a request that the die still holds ends at its limit, and
++  // the block answers the die's next one.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      request_hold <= 1'b0;
 +    end else if (lane_flush) begin
 +      request_hold <= 1'b0;
++    end else if (resume_lost) begin
++      request_hold <= 1'b1;
 +    end else if (hold_expired) begin
 +      request_hold <= ~paused & ~request_pending & ~issue_events;
 +    end else if (end_hold == '0) begin
@@ -354,9 +418,12 @@
    // time the wait for an event grant
    // The wait runs from the first request through any pause until an event
    // grant, because the die holds its events for all of that time. The timer
-@@ -288,13 +439,13 @@
+@@ -286,15 +502,15 @@
+     end else begin
+       if (wait_restart) begin
          waiting <= 1'b1;
-       end else if (lane_flush | issue_events) begin
+-      end else if (lane_flush | issue_events) begin
++      end else if (lane_flush | issue_events | resume_lost) begin
          waiting <= 1'b0;
 -      end else if (request_taken) begin
 +      end else if (request_kept | (grant_issue & reset_wait)) begin
@@ -370,7 +437,14 @@
        end else if (hold_expired) begin
          hold_time <= '0;
        end else if (us_tick) begin
-@@ -313,7 +464,8 @@
+@@ -307,13 +523,14 @@
+   // The cycle after the wait ends, an event grant issued in its last cycle
+   // shows as a grant toggle that allows events. The die uses that grant, so
+   // no discard is marked for it.
+-  assign lane_discard = expired_seen & ~(toggle_pending & grant_allows_events);
++  assign lane_discard = (expired_seen & ~(toggle_pending & grant_allows_events)) | lost_seen;
+ 
+   // Hold back the idle in the last four ticks of a wait, and after a wait
    // that ends in a pause until its timer has counted six ticks again. The
    // die's own limit comes up to 3.1 us after the block's, and a request that
    // the die sent after an idle before then would still belong to the wait
@@ -380,7 +454,7 @@
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        wait_restarted <= 1'b0;
-@@ -321,10 +473,10 @@
+@@ -321,10 +538,10 @@
      end else begin
        if (wait_restart) begin
          wait_restarted <= 1'b1;
