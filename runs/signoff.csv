@@ -2,19 +2,19 @@ name,figure,value
 graupel_seq,bench_events_per_kcycle,505
 graupel_seq,bench_grant_turnaround_ns,102.5
 graupel_seq,bench_row_cycles,1590.8
-graupel_seq,cell_area_um2,897941
+graupel_seq,cell_area_um2,907623
 graupel_seq,core_area_um2,3.09503e+06
 graupel_seq,die_area_um2,3.13886e+06
 graupel_seq,excepted_endpoints,1116
 graupel_seq,exceptions,14
-graupel_seq,hold_slack_ns,0.112958
+graupel_seq,hold_slack_ns,0.107095
 graupel_seq,max_delays_ns,57.2727
 graupel_seq,period_ns,7.2727
-graupel_seq,power_mw,37.2958
-graupel_seq,setup_slack_ns,0.835199
-graupel_seq,synth_cells,27553
-graupel_seq,timed_endpoints,46699
-graupel_seq,wire_length_um,3.18392e+06
+graupel_seq,power_mw,38.1046
+graupel_seq,setup_slack_ns,0.433074
+graupel_seq,synth_cells,27839
+graupel_seq,timed_endpoints,46747
+graupel_seq,wire_length_um,3.19004e+06
 graupel_seq-v4,bench_events_per_kcycle,505
 graupel_seq-v4,bench_grant_turnaround_ns,102.5
 graupel_seq-v4,bench_row_cycles,1590.8
@@ -50,32 +50,32 @@ graupel_seq-w5,wire_length_um,3.19036e+06
 graupel_seq_160,bench_events_per_kcycle,505
 graupel_seq_160,bench_grant_turnaround_ns,82.5
 graupel_seq_160,bench_row_cycles,1844.3
-graupel_seq_160,cell_area_um2,909709
+graupel_seq_160,cell_area_um2,912995
 graupel_seq_160,core_area_um2,3.09503e+06
 graupel_seq_160,die_area_um2,3.13886e+06
 graupel_seq_160,excepted_endpoints,1116
 graupel_seq_160,exceptions,14
-graupel_seq_160,hold_slack_ns,0.131997
+graupel_seq_160,hold_slack_ns,0.141974
 graupel_seq_160,max_delays_ns,56.25
 graupel_seq_160,period_ns,6.25
-graupel_seq_160,power_mw,43.6063
-graupel_seq_160,setup_slack_ns,0.160271
-graupel_seq_160,synth_cells,27513
-graupel_seq_160,timed_endpoints,46699
-graupel_seq_160,wire_length_um,3.19152e+06
+graupel_seq_160,power_mw,43.5094
+graupel_seq_160,setup_slack_ns,0.178028
+graupel_seq_160,synth_cells,27783
+graupel_seq_160,timed_endpoints,46747
+graupel_seq_160,wire_length_um,3.21699e+06
 graupel_seq_lp,bench_events_per_kcycle,505
 graupel_seq_lp,bench_grant_turnaround_ns,102.5
 graupel_seq_lp,bench_row_cycles,1590.8
-graupel_seq_lp,cell_area_um2,888136
+graupel_seq_lp,cell_area_um2,884671
 graupel_seq_lp,core_area_um2,3.09503e+06
 graupel_seq_lp,die_area_um2,3.13886e+06
 graupel_seq_lp,excepted_endpoints,1124
 graupel_seq_lp,exceptions,14
-graupel_seq_lp,hold_slack_ns,0.090391
+graupel_seq_lp,hold_slack_ns,0.117969
 graupel_seq_lp,max_delays_ns,57.2727
 graupel_seq_lp,period_ns,7.2727
-graupel_seq_lp,power_mw,29.7372
-graupel_seq_lp,setup_slack_ns,0.948158
-graupel_seq_lp,synth_cells,23918
-graupel_seq_lp,timed_endpoints,47405
-graupel_seq_lp,wire_length_um,3.30051e+06
+graupel_seq_lp,power_mw,29.1834
+graupel_seq_lp,setup_slack_ns,0.544591
+graupel_seq_lp,synth_cells,24167
+graupel_seq_lp,timed_endpoints,47449
+graupel_seq_lp,wire_length_um,3.2246e+06

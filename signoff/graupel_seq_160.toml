@@ -129,8 +129,8 @@ patch = "tests/cases/faults/g160_n10_hold_not_grown.patch"
 fails = "bench:run/test=stall"
 
 [[fault]]
-# N10: the count of restarts stops at 15, so after 26 restarts a request before the die's limit is taken
-patch = "tests/cases/faults/g160_n10_restarts_stop_at_15.patch"
+# N10: the hold after a count stops growing at 51 ticks, so after 26 restarts a request before the die's limit is taken
+patch = "tests/cases/faults/g160_n10_hold_stops_at_51.patch"
 fails = "bench:run/test=stall"
 
 [[fault]]

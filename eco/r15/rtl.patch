@@ -126,25 +126,24 @@
    input  logic       burst_granted_start,
  
    output logic       grant_wanted,
-@@ -34,6 +35,17 @@
+@@ -34,6 +35,16 @@
  );
  
    localparam logic [9:0] HOLD_LIMIT_US = 10'd900;
 +  localparam logic [4:0] ASK_AGAIN_US = 5'd16;
 +  localparam logic [9:0] QUIET_US = 10'd16;
 +  localparam logic [9:0] BAD_BURST_US = 10'd14;
-+  localparam logic [8:0] RESTARTS_MAX = 9'd300;
 +  // The longest hold after a count that starts again in a pause, which still
 +  // leaves time for the idle before the next restart, and the hold after a
 +  // count that ends outside a pause, which outlasts any count of the die.
-+  localparam logic [10:0] PAUSE_HOLD_MAX = 11'd876;
-+  localparam logic [10:0] HOLD_FULL = 11'd903;
++  localparam logic [9:0] PAUSE_HOLD_MAX = 10'd876;
++  localparam logic [9:0] HOLD_FULL = 10'd903;
 +  // the longest quiet time whose idle can still start an early count
 +  localparam logic [9:0] QUIET_MAX = 10'd893;
  
    // lane state
    logic       lane_enabled;
-@@ -53,6 +65,20 @@
+@@ -53,6 +64,17 @@
    logic       expired_seen;
    logic       wait_restarted;
    logic       limit_block;
@@ -153,19 +152,16 @@
 +  logic [9:0] quiet_time;
 +  logic       recovering;
 +  logic [1:0] recovery_age;
-+  logic [9:0] recovery_backdate;
-+  logic [10:0] count_backdate;
-+  logic [10:0] end_hold;
-+  logic [10:0] hold_wanted;
-+  logic [8:0] restarts;
++  logic [9:0] hold_next;
++  logic [9:0] end_hold;
 +  logic       request_hold;
 +  logic       count_lost;
 +  logic       resume_lost;
-+  logic       lost_seen;
++  logic       lost_mark;
  
    // Count the lane words decoded since an event grant, up to three. The die
    // sends the granted burst before any new request, so a request that is
-@@ -74,8 +100,11 @@
+@@ -74,8 +96,11 @@
      end
    end
  
@@ -178,7 +174,7 @@
  
    // size the request, taken straight from the decoder for a short turnaround
    logic [3:0] count_fit;
-@@ -101,6 +130,9 @@
+@@ -101,6 +126,9 @@
    logic       events_wanted;
    logic       pause_wanted;
    logic       resume_wanted;
@@ -188,7 +184,7 @@
    logic [2:0] next_code;
  
    assign lane_free = lane_enabled & (spacing == '0) & ~row_busy & ~event_outstanding;
-@@ -110,12 +142,26 @@
+@@ -110,12 +138,26 @@
    // grant spacing never delays a row grant.
    assign pause_wanted = lane_free & ~paused & request_open & time_aligned & time_fit[0] & ~credit_fit[0];
    assign resume_wanted = lane_free & paused & pause_acked & ~limit_block & time_aligned & time_fit[0] & credit_fit[0];
@@ -216,7 +212,7 @@
        next_code = GRANT_IDLE;
      end else if (credit_fit[0]) begin
        next_code = GRANT_EVENTS | {1'b0, size_class};
-@@ -134,12 +180,19 @@
+@@ -134,12 +176,19 @@
    logic wait_restart;
  
    assign issue_row = grant_issue & row_pending;
@@ -239,7 +235,7 @@
  
    // register the credit bounds
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -236,7 +289,7 @@
+@@ -236,7 +285,7 @@
          request_pending <= 1'b0;
        end else if (issue_events | issue_pause | issue_idle) begin
          request_pending <= 1'b0;
@@ -248,7 +244,7 @@
          request_pending <= 1'b1;
        end else if (hold_expired) begin
          request_pending <= 1'b0;
-@@ -271,6 +324,169 @@
+@@ -271,6 +320,158 @@
      end
    end
  
@@ -278,26 +274,20 @@
 +  // The die's count began with the request that the link lost, up to the
 +  // whole quiet time before the idle. A request that answers the idle
 +  // therefore starts the block's count that much earlier, with two ticks to
-+  // spare. The die's limit comes up to 3.1 us after the end of the block's
-+  // count, so every idle after a count waits six ticks, and after an early
-+  // count as many ticks more. A count that starts again in a pause runs 898
-+  // ticks from the block's end, and the die's 900 us from its own limit, so
-+  // each restart puts the die's limit up to 2.2 us further behind: the hold
-+  // grows by three ticks for each restart. A request that the die sends
-+  // after its limit in the hold is at most as old as the time since the
-+  // count's end, so the quiet time starts again there, from at most 16, and
-+  // the backdate of the early count that follows is never less than that
-+  // age.
++  // spare: the timer, idle while no count runs, is loaded with the quiet
++  // ticks plus 4 when the idle issues, and keeps that value while the answer
++  // is due. A request that the die sends after its limit in the hold after a
++  // count is at most as old as the time since the count's end, so the quiet
++  // time starts again there, from at most 16, and the early count's backdate
++  // is never less than that age.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      recovering <= 1'b0;
 +      recovery_age <= '0;
-+      recovery_backdate <= '0;
 +    end else begin
 +      if (issue_idle & ~paused) begin
 +        recovering <= 1'b1;
 +        recovery_age <= '0;
-+        recovery_backdate <= quiet_time;
 +      end else if (lane_flush | request_taken | (recovery_age == 2'd2)) begin
 +        recovering <= 1'b0;
 +      end else if (us_tick) begin
@@ -306,47 +296,42 @@
 +    end
 +  end
 +
-+  // The hold that the count's end asks for. After a count that ends outside
-+  // a pause it lasts at most 903 ticks, longer than any count of the die, so
-+  // that it covers the die's limit however often the count started again.
-+  // In a pause the hold keeps back the idle that ends the pause, and it must
-+  // end before the next restart, so a count whose hold would last more than
-+  // 876 ticks there is marked lost (below) and holds nothing in the pause.
-+  assign hold_wanted = ((count_backdate != '0) ? count_backdate + 11'd8 : 11'd6) + 11'(restarts) * 11'd3;
-+
++  // The hold that the end of the running count asks for. The die's limit
++  // comes up to 3.1 us after the end of the block's count, so every idle
++  // after a count waits six ticks, and after an early count the quiet ticks
++  // plus 10. A count that starts again in a pause runs 898 ticks from the
++  // block's end, and the die's 900 us from its own limit, so each restart
++  // puts the die's limit up to 2.2 us further behind, and the hold grows by
++  // three ticks for each restart, until it has passed 903 ticks. After a
++  // count that ends outside a pause the hold lasts at most 903 ticks, longer
++  // than any count of the die, so that it covers the die's limit however
++  // often the count started again. In a pause the hold keeps back the idle
++  // that ends the pause and must end before the next restart, so a count
++  // whose hold would last more than 876 ticks there is marked lost (below)
++  // and holds nothing in the pause.
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
-+      count_backdate <= '0;
++      hold_next <= 10'd6;
 +      end_hold <= '0;
 +    end else begin
 +      if (lane_flush | issue_events | (hold_expired & ~paused) | resume_lost) begin
-+        count_backdate <= '0;
++        hold_next <= 10'd6;
 +      end else if (request_taken & recovering & ~waiting) begin
-+        count_backdate <= 11'(recovery_backdate) + 11'd2;
++        hold_next <= hold_time + 10'd6;
++      end else if (wait_restart & (hold_next <= HOLD_FULL)) begin
++        hold_next <= hold_next + 10'd3;
 +      end
 +      if (lane_flush) begin
 +        end_hold <= '0;
 +      end else if (resume_lost) begin
 +        end_hold <= HOLD_FULL;
 +      end else if (hold_expired & paused) begin
-+        end_hold <= (count_lost | (hold_wanted > PAUSE_HOLD_MAX)) ? 11'd0 : hold_wanted;
++        end_hold <= (count_lost | (hold_next > PAUSE_HOLD_MAX)) ? 10'd0 : hold_next;
 +      end else if (hold_expired) begin
-+        end_hold <= (hold_wanted > HOLD_FULL) ? HOLD_FULL : hold_wanted;
++        end_hold <= (hold_next > HOLD_FULL) ? HOLD_FULL : hold_next;
 +      end else if (us_tick & (end_hold != '0)) begin
-+        end_hold <= end_hold - 11'd1;
++        end_hold <= end_hold - 10'd1;
 +      end
-+    end
-+  end
-+
-+  // Count the restarts of a count in a pause, until the count ends outside a
-+  // pause or at an event grant.
-+  always_ff @(posedge clk or negedge reset_n) begin
-+    if (!reset_n) begin
-+      restarts <= '0;
-+    end else if (lane_flush | issue_events | (hold_expired & ~paused) | resume_lost) begin
-+      restarts <= '0;
-+    end else if (wait_restart & (restarts != RESTARTS_MAX)) begin
-+      restarts <= restarts + 9'd1;
 +    end
 +  end
 +
@@ -361,23 +346,23 @@
 +    if (!reset_n) begin
 +      count_lost <= 1'b0;
 +      lost_hold <= 1'b0;
-+      lost_seen <= 1'b0;
 +    end else begin
 +      if (lane_flush | issue_events | issue_idle | (hold_expired & ~paused)) begin
 +        count_lost <= 1'b0;
-+      end else if (hold_expired & paused & (hold_wanted > PAUSE_HOLD_MAX)) begin
++      end else if (hold_expired & paused & (hold_next > PAUSE_HOLD_MAX)) begin
 +        count_lost <= 1'b1;
 +      end
 +      if (lane_flush) begin
 +        lost_hold <= 1'b0;
 +      end else if (resume_lost) begin
 +        lost_hold <= 1'b1;
-+      end else if (us_tick & (end_hold == 11'd1)) begin
++      end else if (us_tick & (end_hold == 10'd1)) begin
 +        lost_hold <= 1'b0;
 +      end
-+      lost_seen <= ~lane_flush & lost_hold & us_tick & (end_hold == 11'd1);
 +    end
 +  end
++
++  assign lost_mark = ~lane_flush & lost_hold & us_tick & (end_hold == 10'd1);
 +
 +  // After a count in which the die may hold no request, after a core reset
 +  // or restarted in a pause that has since ended, the die can send a request
@@ -418,7 +403,7 @@
    // time the wait for an event grant
    // The wait runs from the first request through any pause until an event
    // grant, because the die holds its events for all of that time. The timer
-@@ -286,15 +502,15 @@
+@@ -286,15 +487,19 @@
      end else begin
        if (wait_restart) begin
          waiting <= 1'b1;
@@ -433,16 +418,20 @@
        end
        if (~waiting) begin
 -        hold_time <= 10'd2;
-+        hold_time <= (request_taken & recovering) ? 10'd4 + 10'(recovery_backdate) : 10'd2;
++        if (issue_idle & ~paused) begin
++          hold_time <= 10'd4 + quiet_time;
++        end else if (~recovering) begin
++          hold_time <= 10'd2;
++        end
        end else if (hold_expired) begin
          hold_time <= '0;
        end else if (us_tick) begin
-@@ -307,13 +523,14 @@
+@@ -307,13 +512,14 @@
    // The cycle after the wait ends, an event grant issued in its last cycle
    // shows as a grant toggle that allows events. The die uses that grant, so
    // no discard is marked for it.
 -  assign lane_discard = expired_seen & ~(toggle_pending & grant_allows_events);
-+  assign lane_discard = (expired_seen & ~(toggle_pending & grant_allows_events)) | lost_seen;
++  assign lane_discard = (expired_seen & ~(toggle_pending & grant_allows_events)) | lost_mark;
  
    // Hold back the idle in the last four ticks of a wait, and after a wait
    // that ends in a pause until its timer has counted six ticks again. The
@@ -454,7 +443,7 @@
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        wait_restarted <= 1'b0;
-@@ -321,10 +538,10 @@
+@@ -321,10 +527,10 @@
      end else begin
        if (wait_restart) begin
          wait_restarted <= 1'b1;
