@@ -81,6 +81,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 0.11
 export SCAN_HOLD_SLACK_MARGIN = 0.13
 export SETUP_SLACK_MARGIN = 0.05
+# The ECO puts an SRAM clock pin a cell later when it comes more than
+# this before the latest register clock pin (tools/sram_clock_eco.tcl),
+# 30 ps inside the core_clk skew target of 0.6 ns.
+export SRAM_CLOCK_AIM = 0.57
+# A read clock pin is delayed so only while its data paths keep this setup
+# slack, of which a cell of delay (about 0.09 ns at the slow corner) leaves
+# some.
+export SRAM_READ_CLOCK_ROOM = 0.15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

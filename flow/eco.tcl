@@ -28,10 +28,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup and hold in functional mode, then hold in shift mode. The
-# fillers go first, so hold buffers find room next to their pins.
+# Delay SRAM clock pins that come too early (tools/sram_clock_eco.tcl),
+# then repair setup and hold in functional mode, then hold in shift mode.
+# The fillers go first, so the new cells find room next to their pins.
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] .. tools sram_clock_eco.tcl]
+sram_clock_delay
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint

@@ -43,7 +43,7 @@ GRADE_VARS = FLOW_BUILD=$(GRADE_FLOW) STAMPS=$(GRADE_DIR)/stamps RTL_FILES="$(GR
 	PRE_CTS_TCL=$(abspath flow/port_buffers_hold.tcl) POST_CTS_TCL=$(abspath flow/grade_clock_finish.tcl) \
 	CTS_EXTRA_INPUTS="flow/port_buffers_hold.tcl flow/lp_clock_prepare.tcl flow/lp_settings.mk flow/grade_clock_finish.tcl \
 	flow/grant_branch_stage.tcl flow/capture_offset_stage.tcl flow/sram_feed_stage.tcl flow/grade.mk" \
-	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS=flow/eco.tcl
+	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/grade_eco.tcl ECO_EXTRA_INPUTS="flow/eco.tcl tools/sram_clock_eco.tcl"
 
 .PHONY: grade-sources grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-eco \
 	grade-final grade-gds grade-handoff grade-checks grade-equivalence grade-picture grade-paths grade-timing grade-offset grade-port-buffers \

@@ -38,7 +38,7 @@ LP_VARS = FLOW_BUILD=$(LP_FLOW) STAMPS=$(LP_DIR)/stamps RTL_FILES="$(LP_RTL_FILE
 	flow/grant_branch_stage.tcl flow/lp_scan_hold.tcl tools/hold_repair.tcl flow/lp_settings.mk" \
 	PRE_GLOBAL_ROUTE_TCL=$(abspath flow/lp_route_layers.tcl) GRT_EXTRA_INPUTS="flow/lp_route_layers.tcl $(LP_HOLD_INPUTS)" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/lp_eco.tcl \
-	ECO_EXTRA_INPUTS="flow/grade_eco.tcl flow/eco.tcl $(LP_HOLD_INPUTS)"
+	ECO_EXTRA_INPUTS="flow/grade_eco.tcl flow/eco.tcl tools/sram_clock_eco.tcl $(LP_HOLD_INPUTS)"
 
 .PHONY: lp-sources lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds lp-handoff \
 	lp-checks lp-equivalence lp-equivalence-place lp-picture lp-paths lp-scan-gate-bad lp-scan-gate-twin lp-rtl-same \

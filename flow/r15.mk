@@ -28,7 +28,7 @@ R15_VARS = FLOW_BUILD=$(R15_FLOW) STAMPS=$(R15_DIR)/stamps RTL_FILES="$(R15_RTL_
 	flow/grant_branch_stage.tcl flow/lp_scan_hold.tcl tools/hold_repair.tcl flow/lp_settings.mk" \
 	PRE_GLOBAL_ROUTE_TCL=$(abspath flow/lp_route_layers.tcl) GRT_EXTRA_INPUTS="flow/lp_route_layers.tcl $(LP_HOLD_INPUTS)" \
 	EXTRACT_TCL=flow/extract_signoff_rc.tcl ECO_TCL=flow/lp_eco.tcl \
-	ECO_EXTRA_INPUTS="flow/grade_eco.tcl flow/eco.tcl $(LP_HOLD_INPUTS)"
+	ECO_EXTRA_INPUTS="flow/grade_eco.tcl flow/eco.tcl tools/sram_clock_eco.tcl $(LP_HOLD_INPUTS)"
 
 .PHONY: r15-sources r15-synth r15-floorplan r15-place r15-cts r15-grt r15-route r15-eco r15-final r15-gds \
 	r15-handoff r15-checks r15-equivalence r15-equivalence-place r15-picture r15-paths r15-bench r15-bench-credit \
