@@ -1016,18 +1016,29 @@ names in ``model/``, and the project's checks by their make targets.
        end and its own limit, 0.83 to 3.04 us later and 2.2 us more for each
        restart, was taken as a new one, and its event grant could reach the
        die after its limit behind a row slot. The six-tick hold after a count
-       also fell short of the die's limit after three or more restarts.
+       also fell short of the die's limit after three or more restarts, and
+       a hold that grew with the restarts up to a fixed count fell short
+       again after more restarts; the quiet time that backdates the early
+       count after such a hold stopped at 63 ticks, less than the age of a
+       request sent after the die's limit in a longer hold.
      - serious
      - When a count ends outside a pause with no request held at the block,
        the block ignores every request decoded in the hold after it, and
        drops a request decoded in the end cycle unless it grants it there.
        The hold after a count grows by three ticks for each restart in a
-       pause, up to 15 restarts, which covers the die's limit through 21
-       restarts. A request that the die sent after its limit is ended by the
-       lane's next ``idle`` and sent again, with an early count.
-     - the resetlimit case of ``resets`` (``+test=resetlimit``) and the
-       pauselimit cases of ``stall`` (``+test=pauselimit``), with the faults
-       ``*_n10_request_taken_in_hold`` and ``*_n10_hold_not_grown``
+       pause, up to 903 ticks outside a pause, longer than any count of the
+       die. In a pause a hold of more than 876 ticks marks the count lost,
+       and the ``idle`` that ends the pause ends it with that 903-tick hold.
+       A request that the die sent after its limit is ended by the lane's
+       next ``idle`` and sent again, with an early count backdated by the
+       quiet time since the count's end; past 893 quiet ticks the lane gets
+       no ``idle``.
+     - the resetlimit case of ``resets`` (``+test=resetlimit``), the
+       pauselimit cases of ``stall`` (``+test=pauselimit``, 26 restarts on
+       lane 1 among them), and the longhold run of the hold probe bench
+       (``make r15-hold-probe``, ``make grade-hold-probe``), with the faults
+       ``*_n10_request_taken_in_hold``, ``*_n10_hold_not_grown``,
+       ``*_n10_hold_stops_at_51`` and ``*_n10_quiet_stops_at_63``
    * - N11
      - A lane reset after a wait that ended in a pause, before the restarted
        wait had counted six ticks, left the ``idle`` hold set for good, so a

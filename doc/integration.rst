@@ -10,20 +10,58 @@ reset it, configure it and test it, and what is left to the chip. The ports,
 registers and packet formats are specified in the *graupel-seq interface*
 specification, and the floorplan and clocking in the *graupel-seq plan*.
 
-This is release 1.7. It delivers three parts, each laid out again from
+This is release 1.8. It delivers three parts, each laid out again from
 synthesis on the die, pins, pin order, macro places and power grid of
 release 1.2, so each drops into the same place of the chip: the 137.5 MHz
 part, the 160 MHz grade (see `160 MHz grade`_) and the low-power revision of
 the 137.5 MHz part (see `Low-power revision`_). All three carry the mends of
-releases 1.5, 1.6 and 1.7 to the lane link and the resets, which change what
-the pixel die must do (see `Release 1.7`_, `Release 1.6`_ and `Release
-1.5`_). Earlier releases
-remain as records. Every figure below that was measured on the layout comes
-from the release 1.2 run (run record *Release 1.2*), and every clock and view
-figure from the release 1.3.1 run (run record *Release 1.3.1*), unless it
-names another run, the grade or release 1.5, 1.6 or 1.7.
+releases 1.5 to 1.8 to the lane link and the resets, which change what the
+pixel die must do (see `Release 1.8`_, `Release 1.7`_, `Release 1.6`_ and
+`Release 1.5`_). Earlier releases remain as records. Every figure below that
+was measured on the layout comes from the release 1.2 run (run record
+*Release 1.2*), and every clock and view figure from the release 1.3.1 run
+(run record *Release 1.3.1*), unless it names another run, the grade or
+release 1.5 to 1.8.
 Figures that rest on the SRAMs' Liberty models and abstract views are
 estimates and are marked so.
+
+Release 1.8
+-----------
+
+Release 1.8 mends the rest of review row N10 (*graupel-seq design review*).
+Each restart of a 900 us count in a pause puts the die's limit up to 2.2 us
+further behind the end of the block's count, and the hold after the count,
+which keeps back the ``idle`` and in which the block ignores requests, grew by
+three ticks for each restart only up to 15 restarts. The lane stays paused for
+as long as ``out_ready`` stays low, so after more than 21 restarts the die's
+limit could come after the hold again, and an event grant could reach the die
+after its limit.
+
+* The hold grows by three ticks for each restart without a fixed count. After
+  a count that ends outside a pause it lasts at most 903 ticks, longer than any
+  count of the die, so it covers the die's limit however often the count
+  started again.
+* In a pause the hold keeps back the ``idle`` that ends the pause, and may last
+  at most 876 ticks there. A count whose hold would be longer is marked lost
+  (after 291 restarts, about 262 ms of pause): the ``idle`` that ends the pause
+  then ends the count too, with the 903-tick hold after it, and the trailer
+  marks the lane when that hold ends.
+* The quiet time that backdates the early count after a hold starts again,
+  from at most 16 ticks, where a count ends outside a pause, and no longer
+  stops at 63, so the early count still ends before the die's limit after a
+  long hold. A lane whose quiet time passes 893 ticks, which only a hold of
+  more than 877 ticks brings about, gets no ``idle``.
+
+Nothing changes for the pixel die. After ``out_ready`` returns, the ``idle``
+that ends a pause waits for the hold after the count's last restart, which
+grows by 3 us for each restart in that pause, up to 876 us. After a pause of
+more than about 262 ms, a die that sends a request in the 903-tick hold after
+the pause, or in the hold after a count whose hold passed 877 ticks, gets no
+``idle`` for it: its events are discarded at its limit without a mark in the
+trailer, and its next request is answered as usual. Ports, pins, outline,
+clocks, port budgets, registers and packets are unchanged. The layouts' figures
+are in the run record *Release 1.8*; their scan chains hold 182 flops on each
+lane chain and 2,096 on each core chain (see `Scan`_).
 
 Release 1.7
 -----------
@@ -40,20 +78,16 @@ a new one, and its event grant could reach the die after its limit.
   ended there; one sent after it is ended by the lane's next ``idle``, and
   the die sends it again, as after any ``idle``.
 * The hold after a count, which keeps back the ``idle`` too, grows by three
-  ticks for each restart of the count in a pause, up to 15 restarts, since
-  each restart puts the die's limit up to 2.2 us further behind the block's
-  end.
+  ticks for each restart of the count in a pause, since each restart puts the
+  die's limit up to 2.2 us further behind the block's end; release 1.8 bounds
+  it as above.
 
 Nothing changes for the pixel die: it already ends its request at its limit
 and requests again after an ``idle``. A request in the hold waits for the
 lane's next ``idle``, up to 16 us after the hold, so an event that reaches the
 die just after such a limit leaves up to about 25 us later than before.
 Ports, pins, outline, clocks, port budgets, registers and packets are
-unchanged. The three layouts of release 1.7 draw 37.30 mW (the 137.5 MHz
-part) and 43.61 mW (the grade) on the sustained workload, and the revision
-29.74 mW in its goal's window, at the typical corner, and their scan chains
-hold 182 flops on each lane chain and 2,094 on each core chain (see
-`Scan`_). Their other figures are in the run record *Release 1.7*.
+unchanged.
 
 Release 1.6
 -----------
@@ -121,11 +155,11 @@ Low-power revision
 
 The low-power revision is the 137.5 MHz part with clock gates on the
 register enables, laid out again from synthesis (run records *Low-power
-revision, layout and power* for release 1.4 and *Release 1.7*). Its RTL is
+revision, layout and power* for release 1.4 and *Release 1.8*). Its RTL is
 the 137.5 MHz part's, so its function, registers, packets and configuration
 are the part's. The table and the power figures below are those of release
-1.4, against release 1.2; those of release 1.7 are in the run record
-*Release 1.7*. Its outline, pins,
+1.4, against release 1.2; those of release 1.8 are in the run record
+*Release 1.8*. Its outline, pins,
 pin order, macro places and power grid are those of release 1.2, so it drops
 into the same place of the chip floorplan with the same bond and supply
 connections. Its hand-off views are written by ``make lp-handoff`` into
@@ -150,8 +184,8 @@ checks, and its module is still named ``graupel_seq``.
      - the same constraints
    * - scan chains
      - 180, 180, 180, 180, 100, 2,052 x 4 flops
-     - the same lengths in release 1.4, stitched anew; 182 and 2,094 in
-       release 1.7
+     - the same lengths in release 1.4, stitched anew; 182 and 2,096 in
+       release 1.8
      - regenerate the patterns from ``3_scan_chains.tsv``
    * - clock gates
      - 127
@@ -225,8 +259,8 @@ per 1,000 cycles, ``row_cycles`` 1590.8, turnaround 102.5 ns).
 
 The grade is the 137.5 MHz part's design with ``core_clk`` at 160 MHz
 (6.25 ns), laid out again from synthesis (run records *160 MHz grade, layout
-and closure* for release 1.3 and *Release 1.7*). Its figures below are those
-of release 1.3; those of release 1.7 are in the run record *Release 1.7*.
+and closure* for release 1.3 and *Release 1.8*). Its figures below are those
+of release 1.3; those of release 1.8 are in the run record *Release 1.8*.
 Its outline, pins, pin order, macro places and power grid are
 those of release 1.2, so it drops into the same place of the chip floorplan
 with the same bond and supply connections. Its hand-off views are written by
@@ -676,24 +710,29 @@ functional operation tie ``test_mode`` and ``scan_en`` to 0.
      - rising
    * - 5 to 8
      - ``core_clk``
-     - 2,094 each
+     - 2,096 each
      - rising
 
 ``scan_in[k]`` and ``scan_out[k]`` belong to chain k. The scan outputs change
 after the rising edge of the chain's clock, and the lane chains' outputs too,
 because the last flop of each is a rising-edge flop. These are the chains of
-release 1.7, in all three parts, each stitched by place on its own layout.
-Release 1.7 adds 20 flops, the restart count and the request hold flag of
-each lane's scheduler, five on each core chain, and release 1.6 two on each
-core chain, the seventh bits of the early count's backdate and hold. Release 1.5 added two flops to each lane chain (the grant pins' core reset
-and lane flags) and 35 to each core chain, mostly the timers of the pause
-repeat, the recovery ``idle`` and the count that starts early, and the
-flush synchronizers. Release 1.2 had 180 and 2,052 flops, releases 1.0 and
-1.1 180 and 2,048. The SRAMs and the spare flops are not on the chains.
-``make scan-flush`` shifts a pattern through every chain of the final
-netlist with its chain record, as ``make r15-checks``, ``make
-grade-checks`` and ``make lp-checks`` run it, and ``scan-flush-bad`` fails
-with one chain cut.
+release 1.8, in all three parts, each stitched by place on its own layout.
+Release 1.8 adds 8 flops, two in each lane's scheduler, two on each core chain:
+the quiet time and the hold after a count are four and three bits wider, one
+10-bit register for the hold that a count's end asks for takes the place of the
+restart count and the early count's backdate (11 bits), the early start is kept
+in the idle timer in place of a 6-bit copy of the quiet time, and two flags mark
+a count that has lost the die's limit. Release 1.7 added 20 flops, the restart
+count and the request hold flag of each lane's scheduler, five on each core
+chain, and release 1.6 two on each core chain, the seventh bits of the early
+count's backdate and hold. Release 1.5 added two flops to each lane chain (the
+grant pins' core reset and lane flags) and 35 to each core chain, mostly the
+timers of the pause repeat, the recovery ``idle`` and the count that starts
+early, and the flush synchronizers. Release 1.2 had 180 and 2,052 flops,
+releases 1.0 and 1.1 180 and 2,048. The SRAMs and the spare flops are not on the
+chains. ``make scan-flush`` shifts a pattern through every chain of the final
+netlist with its chain record, as ``make r15-checks``, ``make grade-checks`` and
+``make lp-checks`` run it, and ``scan-flush-bad`` fails with one chain cut.
 
 Spare cells
 -----------
@@ -729,7 +768,7 @@ them flops, and 24 of the ``mux2``, the kind that both changes used most.
 Hand-off views
 --------------
 
-``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.7
+``make r15-handoff`` writes the views of the 137.5 MHz part of release 1.8
 into ``build/r15/handoff/``, ``make grade-handoff`` those of the 160 MHz grade
 into ``build/grade160/handoff/``, and ``make lp-handoff`` those of the
 low-power revision into ``build/lp/handoff/``. ``make signoff`` and ``make
@@ -737,7 +776,7 @@ release`` write all three after a clean build. Each corner's Liberty model is
 written in a session of its own, with only that corner loaded. Each text
 view opens with a comment line that names the commit and the time of the
 flow run that wrote the routed database, and ``graupel_seq.manifest`` lists
-every view with its size and sha256. The run record *Release 1.7* quotes the
+every view with its size and sha256. The run record *Release 1.8* quotes the
 manifests. For a 137.5 MHz part use the part's set, for a 160 MHz part the
 grade's, and for the low-power 137.5 MHz part the revision's. The views of
 releases 1.0 to 1.4 are built at commit ``15c47b1``.

@@ -223,8 +223,12 @@ has lasted 16
 while it lasts. After a bad burst on such a lane the ``idle`` follows within 2
 ticks. These idles are sent only while the lane has no row slot in progress,
 with the room before the next row slot that a pause grant needs, and outside
-the holds around the 900 us limit (see `The 900 us limit`_). The ``idle`` ends
-the die's outstanding request, and a die that still holds events requests again.
+the holds around the 900 us limit (see `The 900 us limit`_). They stop once more
+than 893 ticks have passed since the lane's last ``idle``, or since the end of a
+900 us count, counted from at most 16 there, which only those holds can bring
+about, because a request that answers the ``idle`` could then not be counted in
+time. The ``idle`` ends the die's outstanding request, and a die that still
+holds events requests again.
 
 After a pause, the block sends ``idle`` once the lane has acknowledged the pause
 and its credit has returned, outside the hold around the 900 us limit (see `The
@@ -467,12 +471,20 @@ limit up to 2.2 us further behind the end of the block's count.
 The block holds back the ``idle`` on a lane in the last four ticks of a count,
 at least 3.9 us before its end, and after every count for six ticks, at least
 5.9 us, and three ticks more for each restart in a pause before that count's
-end, up to 15 restarts, so until after the die's limit. The die sends its new
-request within 200 ns of the ``idle``, so a request after an ``idle`` is always
-decoded before the count ends or after the die's limit, and never belongs to a
-wait that the die discards. The hold covers the die's limit through 21
-restarts in one pause, about 19 ms; after more, the die's limit can come after
-the hold.
+end, so until after the die's limit, however often the count started again.
+After a count that ends outside a pause the hold lasts at most 903 ticks,
+longer than any count of the die, so that it still covers the die's limit when
+the restarts have put that limit anywhere in the next 900 us. In a pause, the
+hold must end before the count's next restart, so that the ``idle`` that ends
+the pause can come. When it would last more than 876 ticks there, which a
+count with no early start reaches at its 292nd end in one pause (after about
+262 ms), the block no longer knows where the die's limit falls: it holds back
+nothing more in that pause, and the ``idle`` that ends the pause also ends its
+count, as a count ends outside a pause with no request outstanding, with a
+hold of 903 ticks. The trailer marks that count at the end of the hold, after
+the die's limit. The die sends its new request within 200 ns of the ``idle``,
+so a request after an ``idle`` is always decoded before the count ends or
+after the die's limit, and never belongs to a wait that the die discards.
 
 *New in release 1.7.* From its first grant after a core reset, and in a count
 that started again in a pause that has since ended, the die counts with no
@@ -486,18 +498,27 @@ A request that the die sent before its limit has then ended there. One sent
 after the limit stays outstanding at the die until the lane's next ``idle``,
 which the block sends after the hold as to any quiet lane (see `Grants`_); the
 die then requests again, and the block starts its count for that request early,
-as for a lost request (below), so it still ends first.
+as for a lost request (below), so it still ends first. The request is at most
+as old as the time since the block's count ended, and the quiet time that
+dates the early count starts again there, from 16 ticks or less. After a hold
+of more than 877 ticks the quiet time can pass 893 ticks, and no count could
+then start early enough: the lane gets no ``idle`` (see `Grants`_), a request
+that the die still holds ends at its limit, where the die discards its events
+without a mark in the trailer, since the block ran no count for them, and the
+block answers the die's next request.
 
 A request that the link lost began the die's count before the block knew of it.
 When a request is decoded within two ticks of an ``idle`` that the block sent to
 a lane that was not paused (see `Grants`_), and no count is running, the block
 starts its count q + 2 ticks early, where q is the number of ticks for which the
 lane had no request outstanding when the ``idle`` was sent, counted on from 14
-after a bad burst. The count then ends before the die's limit however early in
-that time the lost request was sent, and up to q + 5 us before it. After such a
+after a bad burst and from at most 16 after the end of a count. The count then
+ends before the die's limit however early in that time the lost request was
+sent, and up to q + 5 us before it. After such a
 count ends, and after each count that follows it in the same pause, the block
 holds back every ``idle`` on the lane for q + 10 ticks, and three more for each
-restart as above, so until after the die's limit.
+restart as above, so until after the die's limit, with the same bounds of 903
+ticks outside a pause and 876 in it.
 
 A lane reset ends the count at both ends without a mark. The die drops the
 events that it holds, and you, driving the reset, know that they are lost. A

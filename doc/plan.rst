@@ -408,15 +408,17 @@ in the end cycle, and the lane is marked in the next window trailer. A wait that
 ends while the lane is paused starts again, as the die's count does, and runs
 until the next event grant or its own end. The scheduler holds back the ``idle``
 in the last four ticks of a wait and for six ticks after every wait, three more
-for each restart of the wait in a pause up to 15, so that no request sent after
-an ``idle`` belongs to a wait that the die discards. After a wait that began
-early in this way, it holds back every ``idle`` for the quiet ticks plus 10, and
-the same three for each restart. A wait that ends outside a pause with no
-request held at the scheduler may be one in which the die holds no request
-(after a core reset, or restarted in a pause that has since ended), so the
-scheduler ignores every request that it decodes in the hold after it (review row
-N10), and drops a request decoded in the end cycle itself unless it is granted
-in that cycle.
+for each restart of the wait in a pause, so that no request sent after an
+``idle`` belongs to a wait that the die discards. After a wait that began early
+in this way, it holds back every ``idle`` for the quiet ticks plus 10, and the
+same three for each restart. The hold lasts at most 903 ticks after a wait that
+ends outside a pause; in a pause, a hold of more than 876 ticks marks the wait
+lost, and the ``idle`` that ends the pause then ends the wait too. A wait that
+ends outside a pause with no request held at the scheduler may be one in which
+the die holds no request (after a core reset, or restarted in a pause that has
+since ended), so the scheduler ignores every request that it decodes in the hold
+after it (review row N10), and drops a request decoded in the end cycle itself
+unless it is granted in that cycle.
 
 Windows, banks and merge
 ------------------------
@@ -1317,22 +1319,48 @@ A wait that ends in a pause starts again a cycle after the block's end, and
 the die's at its own limit, and the block counts 898 ticks where the die counts
 900 us, so each restart puts the die's limit up to 2.2 us (two ticks and their
 tolerances) further behind the block's end: up to 3.04 + 2.2 r us after r
-restarts. Three ticks more of hold for each restart keep ahead of that; the
-count of restarts stops at 15, where the hold of 51 ticks still covers the
-die's limit through 21 restarts (49.2 us of offset, about 19 ms of pause).
+restarts. Three ticks more of hold for each restart keep ahead of that. No
+bound on r holds, since ``out_ready`` may stay low for any time, but the die's
+limit in a pause comes every 900 us at most, so its next limit is never more
+than 900 us away. A hold of 903 ticks after a wait that ends outside a pause
+therefore covers it whatever r is, and the hold stops there. The scheduler keeps
+the hold that the wait's end asks for in a 10-bit register: six ticks, or the
+early wait's quiet ticks plus 10, when the wait starts, and three more at each
+restart, until it has passed 903.
 
-After a core reset, and in a wait restarted in a pause that has since ended,
-the die holds no request, so it may send one between the block's end and its
-own limit, which ends it. The scheduler cannot tell that request from one sent
-after the limit, so after a wait that ends outside a pause with no request held
-it ignores every request decoded in the hold, which lasts past the die's limit
-as above. A die that requested after its limit keeps its request until the
-lane's next ``idle``, sent after the hold once the lane has been quiet for 16
-ticks, and the request that answers it starts an early wait (below), whose
-backdate, the quiet ticks counted when that ``idle`` is issued, covers the time
-since the die's request, because no ``idle`` comes between them. The quiet time stops at 63 ticks, so after an
-early wait with six or more restarts, whose hold exceeds that, a request that
-the die sent just after its limit can be backdated by less than its age.
+In a pause the hold keeps back the ``idle`` that ends the pause, and a hold that
+lasts as long as the restarted wait itself (898 ticks) would keep it back for
+good, since each restart sets it again. So in a pause the hold may last at most
+876 ticks, which leaves some 18 ticks for the ``idle`` before the last four
+ticks of the restarted wait. A wait whose hold would be longer there is marked
+lost: its restarts have put the die's limit anywhere in the next 900 us, and no
+``idle`` time is known to come after it. The scheduler then holds back nothing
+in the pause, and the ``idle`` that ends the pause ends the wait as a wait ends
+outside a pause with no request held: the 903-tick hold and the ignored requests
+follow, and ``lane_discard`` pulses at the end of that hold, when the die's
+limit has surely passed. A wait with no early start is marked lost at its 292nd
+end in one pause (6 + 3 x 291 = 879 ticks), after about 262 ms.
+
+After a core reset, and in a wait restarted in a pause that has since ended, the
+die holds no request, so it may send one between the block's end and its own
+limit, which ends it. The scheduler cannot tell that request from one sent after
+the limit, so after a wait that ends outside a pause with no request held it
+ignores every request decoded in the hold, which lasts past the die's limit as
+above. A die that requested after its limit keeps its request until the lane's
+next ``idle``, sent after the hold once the lane has been quiet for 16 ticks,
+and the request that answers it starts an early wait (below), whose backdate,
+the quiet ticks counted when that ``idle`` is issued, covers the time since the
+die's request, because no ``idle`` comes between them. The die's request came
+after its limit, so after the wait's end; the quiet time (10 bits) therefore
+starts again at the end of a wait that ends outside a pause, from the 16 ticks
+or fewer that it had reached, so that the ``idle`` after the hold keeps its time
+and the backdate is at most 16 ticks more than the request's age, whatever the
+hold. An ``idle`` sent after a quiet time of q ticks loads the idle timer with q
++ 4, from which the request that answers it starts its wait, and that must stay
+below 899; the scheduler therefore sends no ``idle`` to a lane whose quiet time
+has passed 893 ticks, which only a hold of more than 877 ticks brings about. A
+request that the die still holds then ends at its limit, and the scheduler
+answers the die's next one, which starts a wait of its own.
 
 A request that answers an ``idle`` sent to a quiet lane may repeat one that the
 link lost, which the die sent no earlier than about 0.1 us before the lane went

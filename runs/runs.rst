@@ -99,6 +99,9 @@ release, 02:01       23,918       sign-off 1.7   +0.948    0         +0.090    -
 release, 02:52       27,553       sign-off 1.7   +0.835    0         +0.113    -               0      897,941        release-1.7.rst
 release, 02:52       27,513       sign-off 1.7   +0.160    0         +0.132    -               0      909,709        release-1.7.rst
 release, 02:52       23,918       sign-off 1.7   +0.948    0         +0.090    -               0      888,136        release-1.7.rst
+r18 record, 01:18    27,839       record         +0.433    0         +0.107    -               0      907,623        release-1.8.rst
+r18 record, 01:18    27,783       record         +0.178    0         +0.142    -               0      912,995        release-1.8.rst
+r18 record, 01:18    24,167       record         +0.545    0         +0.118    -               0      884,671        release-1.8.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -200,3 +203,10 @@ commit ``901eba8``, which signed off all three parts but left control mutant
 96 alive, and the rows of 02:52 are ``make release`` on a clean clone of
 commit ``9b0043e``, whose bench runs the N10 cases on every lane.
 ``r17-layout.png`` is drawn by ``make r15-picture`` in that run.
+
+The rows marked r18 and the release rows of 26 December are release 1.8.
+The record rows of 01:18 are ``--record`` on the figure checks of the three
+parts laid out with the second form of the N10 mend (commit ``959f857``),
+before the routed ECO's SRAM clock step. The release run on a clean clone of commit
+``9a513fa``, which adds that step, had not finished when this table was
+written.

@@ -9,33 +9,87 @@ timestamp order at one event per cycle, and sends rows and events to the
 CSI-2 transmitter on a 64-bit valid/ready stream. It is one flat level,
 `graupel_seq`, in IHP SG13G2 at 137.5 MHz, with ten SRAM macros.
 
-![Routed layout of the 137.5 MHz part of release 1.7](runs/r17-layout.png)
+![Routed layout of the 137.5 MHz part of release 1.8](runs/r18-layout.png)
 
-The picture shows the routed layout of the 137.5 MHz part of release 1.7.
+The picture shows the routed layout of the 137.5 MHz part of release 1.8.
 The 160 MHz grade and the low-power revision are laid out on the same die,
-pins and macro places ([runs/release-1.7.rst](runs/release-1.7.rst)).
+pins and macro places ([runs/release-1.8.rst](runs/release-1.8.rst)).
 
 ## Status
 
-Release 1.7 mends review row N10, a request that a die with no request
-outstanding sends between the end of the block's 900 us count and its own
-limit, and lays out again each part that is still delivered: the 137.5 MHz
+Release 1.8 mends the rest of review row N10: the hold after a 900 us count
+now covers the die's limit however often the count started again in one
+pause, and the early count after that hold still ends before the die's
+limit. It lays out again each part that is still delivered: the 137.5 MHz
 part (`signoff/graupel_seq.toml`), the 160 MHz grade
 (`signoff/graupel_seq_160.toml`) and the low-power revision
 (`signoff/graupel_seq_lp.toml`), each from its own synthesis on release
 1.2's die, pins, pin order, macro places and power grid, with the flow of
-release 1.6 unchanged ([runs/release-1.7.rst](runs/release-1.7.rst)).
+release 1.7 and one new step of the routed ECO for early SRAM clock pins
+([runs/release-1.8.rst](runs/release-1.8.rst)).
 
-`make release` on a clean clone of commit `9b0043e` (24 December, 02:52 to
-03:48) gave SIGNOFF PASS under the release bars for all three
-configurations, and every check of the project passed beside it, each
-failing twin failing as it must
-([runs/release-1.7.rst](runs/release-1.7.rst)). Each part meets every target
-in the table under "Targets and results", as the release 1.6 layouts did.
-Figures in this section are of that run unless they name another. `.ci/run`
-passed on a clean clone of the same commit with an empty `HOME`. The commits
-after `9b0043e` change documents and comments only. What stays open is listed
+`make release` on a clean clone of commit `9a513fa` started at 04:08 on
+26 December and had not finished when this was written: the three layouts
+are built, the project's checks on them passed (all but the hand-off views'
+agreement with sign-off, which waits for its timing), and the sign-off
+command is still running under the release bars. Until its verdicts are in, the
+parts of release 1.8 are not signed off, and the last signed-off layouts are
+those of release 1.7 (release run of commit `9b0043e`), whose figures the
+table under "Targets and results" still gives. The same RTL and flow, laid
+out in the working tree, passed the project's skew check (0.561 and
+0.564 ns for the part and the grade) and the sign-off command's slack
+check ([runs/release-1.8.rst](runs/release-1.8.rst)). `.ci/run` passed on a
+clean clone of commit `afb0932`, whose code differs from `9a513fa` only in
+the routed ECO's new step, which CI does not run. What stays open is listed
 under "Still open".
+
+### Release 1.8
+
+- N10, the rest: each restart of a count in a pause puts the die's limit up
+  to 2.2 us further behind the block's end, and release 1.7 grew the hold
+  after a count by three ticks a restart only up to 15 restarts, which
+  covered the die's limit through 21. The lane stays paused for as long as
+  `out_ready` stays low, so the hold now grows without a fixed count: after
+  a count that ends outside a pause it lasts at most 903 ticks, longer than
+  any count of the die, so it covers the die's limit for any number of
+  restarts. In a pause the hold may last at most 876 ticks, so that the
+  `idle` that ends the pause can come; a count whose hold would be longer
+  (after 291 restarts, about 262 ms) is marked lost, and the `idle` that
+  ends the pause ends it, with the 903-tick hold after it and the trailer's
+  mark at that hold's end.
+- The early count after such a hold: a request that the die sent after its
+  limit in the hold answers the lane's next `idle` and starts a count
+  backdated by the quiet time, which stopped at 63 ticks. The quiet time is
+  now 10 bits and starts again, from at most 16 ticks, at the end of a count
+  outside a pause, so the backdate is never less than the request's age; a
+  lane whose quiet time passes 893 ticks gets no `idle`, since no count could
+  then start early enough.
+- Tests: the pauselimit cases of `stall` add 26 limits in one pause on
+  lane 2: on the release 1.7 RTL that case stops at an event grant without a
+  request after the die's limit. Each pause case now also fails when the
+  `idle` that ends the pause comes more than k + 8 us after the die's last
+  of k limits, a hold longer than the restarts ask for; with the 26-limit
+  case after lane 2's three-limit case, this catches a hold that starts from
+  the previous count's (control mutant 99 of the draw). A hold probe bench
+  (`make r15-hold-probe`, `grade-hold-probe`, `lp-hold-probe`) runs two long
+  cases that the sign-off runs cannot hold: holdbackdate, 100 restarts and a
+  request ignored in the 306-tick hold, whose early count must end before
+  the die's limit (219 ticks before it at 7.2727 ns, 223 at
+  6.25 ns; 36 ticks after it with the quiet time stopping at 63; the release
+  1.7 RTL takes the request at once), and lostlimit, 300 limits in one
+  pause. The planted faults `*_n10_hold_stops_at_51` (caught by `stall`) and
+  `*_n10_quiet_stops_at_63` (caught by the hold probe) take each part of the
+  mend back in every configuration.
+- Layout: the three parts are laid out again from synthesis with the flow
+  of release 1.7 and one new step in the routed ECO
+  (`tools/sram_clock_eco.tcl`): an SRAM clock pin that comes more than
+  0.57 ns before the latest register clock pin gets a buffer of its own, a
+  read pin only while its read paths keep 0.15 ns of setup slack. The tree
+  hangs SRAM pins one cell ahead of the registers, and on the new layouts
+  without the step the part's and the grade's `core_clk` skew came to
+  0.609 and 0.647 ns (target 0.6). The step delays 8 pins of the part and
+  8 of the grade, none of the revision's. Utilization at the floorplan is
+  52.93%, 52.90% and 52.32% (52% +- 1).
 
 ### Release 1.7
 
@@ -50,7 +104,8 @@ under "Still open".
   last cycle unless it grants it there; a die that requested after its
   limit gets the lane's next `idle` and requests again. Each restart in a
   pause puts the die's limit up to 2.2 us further behind the block's end,
-  so the hold after a count grows by three ticks per restart, up to 15.
+  so the hold after a count grows by three ticks per restart (up to 15
+  restarts in release 1.7; release 1.8 lifts that bound).
 - Tests: the resetlimit case ends `resets` and the pauselimit cases end
   `stall` (`+test=resetlimit`, `+test=pauselimit`). Each places the die's
   limit 0.15 us before a row slot and gives the die one event 0.48 us
@@ -176,20 +231,31 @@ them.
   0.574 ns on the grade and the revision (target 0.6 ns), the grade's setup
   slack is +0.160 ns at 6.25 ns, and the revision's hold slack is +0.090 ns
   (scan mode, fast corner).
-- The hold after a count grows for up to 15 restarts in a pause, which
-  covers the die's limit through 21 restarts (about 19 ms of pause); after
-  more, a request just before the die's limit can again be granted after
-  it. The quiet time that backdates a recovered request stops at 63 ticks,
-  so after an early count (K2) with six or more restarts, whose hold is
-  longer than that, a request that the die sent just after its limit can be
-  backdated by less than its age. No run reaches either.
+- After a pause of more than about 262 ms (a count marked lost), or a hold
+  after a count of more than 877 ticks, a lane gets no `idle` for a request
+  that its die sent in that hold: the die discards those events at its
+  limit, and no trailer marks that discard, since the block ran no count for
+  it. The interface specification states this; it breaks the rule that
+  every discard is marked for such pauses only. After `out_ready` returns,
+  the `idle` that ends a pause waits for the hold after the count's last
+  restart, 3 us more for each restart in that pause, up to 876 us.
+- The long-hold cases (holdbackdate, lostlimit) run in the hold probe bench
+  only, a project target, because they take 3 to 8 ms of simulated time;
+  the sign-off command's coverage and mutant checks do not run them, so the
+  lost count, the 903-tick bound and the 893-tick quiet bound are reached by
+  no run that those checks make. The holdbackdate case holds `out_ready` low
+  over the end of the block's count, so that the trailer that marks it
+  follows the die's limit: the testbench's model takes a mark that comes
+  more than 50 us before the die's discard as false, and after 100 restarts
+  the block's end comes about 200 us before it, as the specification allows.
 - A request that the block ignores in the hold after a count waits for the
   lane's next `idle`, so a die that gets an event just after such a limit
   sends its events up to about 25 us later than before. The testbench sets
   such requests aside from the turnaround check by a window that it derives
   from the die's limits (0.7 to 3.2 us before each, 2.2 us more per
-  restart), not from the block's own count. The N10 cases run with dies
-  that count microsecond boundaries only.
+  restart, up to 900 us after a count marked lost), not from the block's
+  own count. The N10 cases run with dies that count microsecond boundaries
+  only.
 - The power check leaves out glitch power, the slow and fast corners and
   shift mode, in which every clock gate of the low-power revision is open.
 - A count that starts early after a recovery `idle` (K2) can end, and its
@@ -222,8 +288,8 @@ them.
   with its inferred gates.
 - The protocol models in `model/` still describe the link of release 1.2;
   the repeated pause, the recovery `idle`, the `0011` of a core reset, the
-  grant rules of release 1.6 and the request hold of release 1.7 are not
-  modelled.
+  grant rules of release 1.6, the request hold of release 1.7 and the hold
+  bounds and lost count of release 1.8 are not modelled.
 - The hand-off constraints are one file a mode, with the port budgets
   resolved at the slow corner, so at the typical and fast corners some port
   paths of the views read better than sign-off (limit 50 ps, `views-agreement`).
@@ -309,15 +375,16 @@ room for about 15 GB before you start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in four groups side by side: the 137.5 MHz part's lock, design file, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; the part's synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the part's credit, limit probe and flush probe benches and the grade's, with their failing cases, and the flush fan-out check with its failing case on release 1.2's RTL; the low-power revision's RTL against the part's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
-| `make signoff` | the three parts of release 1.7 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
+| `make ci` | the test command, in four groups side by side: the 137.5 MHz part's lock, design file, testbench, coverage and mutants under the sign-off command, then the grade's and the low-power revision's lock, design file and testbench; the part's synthesis and placement, the floorplan and scan rule check and its failing case, the early sign-off on the placed layout and equivalence of the placed netlist with the RTL; the part's credit, limit probe, flush probe and hold probe benches and the grade's, with their failing cases, and the flush fan-out check with its failing case on release 1.2's RTL; the low-power revision's RTL against the part's, and its synthesis, placement and equivalence of its placed netlist with its RTL |
+| `make signoff` | the three parts of release 1.8 from a clean build with release 1.0's floorplan, their hand-off views, the sign-off command on the three configurations side by side, and the project's own checks on each layout |
 | `make release` | the same under the sign-off command's release bars |
-| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2, 1.5, 1.6 and 1.7), and its testbench runs, alone or with the credit probe |
+| `make r15-sources`, `make r15-bench`, `make r15-bench-credit` | the 137.5 MHz part's copy of the RTL and testbench in `build/r15/src` (the patches of releases 1.1, 1.2 and 1.5 to 1.8), and its testbench runs, alone or with the credit probe |
 | `make r15-gds`, `make r15-handoff` | the 137.5 MHz part from synthesis to GDS in `build/r15/flow`, on release 1.2's die and pins, and its hand-off views in `build/r15/handoff/` |
 | `make r15-checks`, `make r15-equivalence`, `make r15-paths`, `make r15-picture`, `make r15-port-buffers` | the project's checks on the part's layout, equivalence of its final netlist with its RTL, its worst paths by class, its layout picture, and one buffer beside every input pin |
 | `make r15-limit-probe`, `make r15-flush-probe` | the limit cases with the probe that reads the scheduler, and the `resets` run with the probe that reads the aligner; the `-bad` twins move the placed ticks or lane resets and must fail |
+| `make r15-hold-probe`, `make grade-hold-probe`, `make lp-hold-probe` | the longhold run (holdbackdate and lostlimit) with the probe that reads each count's ticks when a request starts it; the `-bad` twins take the die's limit 300 ticks early and must fail, and the `-again` targets rebuild the probe bench for the planted faults |
 | `make flush-fanout`, `make flush-fanout-bad` | every endpoint of each lane's raw flush forced by it, on the part's RTL (`FANOUT_SRC` names another copy), and the same on release 1.2's RTL, which must fail |
-| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and releases 1.5, 1.6 and 1.7), and its testbench runs at 6.25 ns, alone or with the credit probe |
+| `make grade-sources`, `make grade-bench`, `make grade-bench-credit` | the 160 MHz grade's copy of the RTL and testbench in `build/grade160/src` (the patches of releases 1.1 and 1.2, [eco/g160](eco/g160) and releases 1.5 to 1.8), and its testbench runs at 6.25 ns, alone or with the credit probe |
 | `make grade-limit-probe`, `make grade-flush-probe` | the grade's limit cases and `resets` run with their probes, and their `-bad` twins, which must fail |
 | `make grade-gds`, `make grade-handoff` | the grade from synthesis to GDS in `build/grade160/flow`, and its hand-off views in `build/grade160/handoff/` |
 | `make grade-checks`, `make grade-equivalence`, `make grade-paths`, `make grade-picture` | the project's checks on the grade's layout, equivalence of its final netlist with its RTL, its worst paths by class, and its layout picture |
@@ -346,7 +413,7 @@ apply.
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
 - [eco/w5](eco/w5), [eco/v4](eco/v4), [eco/g160](eco/g160),
   [eco/r15](eco/r15): the RTL and testbench patches of releases 1.1, 1.2,
-  and 1.5 with 1.6 and 1.7, and the grade's RTL patch, which `make r15-sources`, `make
+  and 1.5 with 1.6 to 1.8, and the grade's RTL patch, which `make r15-sources`, `make
   grade-sources` and `make lp-sources` apply to copies
 - [runs/](runs/): run records and the table of runs, among them
   [runs/eco-v4.rst](runs/eco-v4.rst),
@@ -368,8 +435,9 @@ apply.
   [runs/lp-clock-levels.rst](runs/lp-clock-levels.rst),
   [runs/release-1.4.rst](runs/release-1.4.rst),
   [runs/release-1.5.rst](runs/release-1.5.rst),
-  [runs/release-1.6.rst](runs/release-1.6.rst) and
-  [runs/release-1.7.rst](runs/release-1.7.rst)
+  [runs/release-1.6.rst](runs/release-1.6.rst),
+  [runs/release-1.7.rst](runs/release-1.7.rst) and
+  [runs/release-1.8.rst](runs/release-1.8.rst)
 - [tb/README.rst](tb/README.rst), [scripts/README.rst](scripts/README.rst),
   [model/README.rst](model/README.rst): the testbench, the project's own
   checks and the protocol models
