@@ -167,9 +167,10 @@ buffers in place of drive 1 and 2 ones (``LATE_CLOCK_WINDOW`` in
 ``flow/lp_settings.mk``, ``flow/late_clock_stage.tcl``). On release 1.6's
 layout that replaced 495 of the 1,242 tree cells on those paths; insertion
 came to 2.602 ns and skew to 0.542 ns, and the power in the goal's window
-rose from 29.63 to 30.34 mW (run record *Release 1.6*). On release 1.7's
-layout, from the RTL with the request hold, insertion is 2.840 ns, skew
-0.574 ns and the power in the window 29.74 mW (run record *Release 1.7*).
+rose from 29.63 to 30.34 mW (run record *Release 1.6*). On release 1.8's
+layout, from the RTL with the hold bounds of review row N10, insertion is
+2.738 ns, skew 0.417 ns and the power in the window 29.18 mW (run record
+*Release 1.8*).
 
 In release 1.2, 1,711 tree cells sit behind the RTL's gates, which pass 2.2%
 of the cycles in the window (the lane FIFO gates 8.2%), so trimming them

@@ -199,15 +199,110 @@ command's slack check passed on the part and the grade.
 Release run
 -----------
 
-``make release`` started on a clean clone of commit ``9a513fa`` at 04:08,
-with ``build`` a link to an empty folder, and had not finished when this
-record was written. By 05:20 the three layouts were built, the project's
-checks on them had passed, each failing twin failing as it must, the
-``core_clk`` skew at 0.561, 0.564 and 0.417 ns (part, grade, revision), and
-the sign-off command had passed 29 of its checks on the part and the grade
-and 27 on the revision under the release bars, with its fault check still
-running. ``runs/r18-layout.png`` is the part's layout picture from ``make
-r15-picture`` in that run.
+``make release`` ran on a clean clone of commit ``9a513fa`` from 04:08 to
+06:04, with ``build`` a link to an empty folder. The three layouts were built
+side by side at six threads each, the sign-off command ran under the release
+bars on the three configurations side by side, and the project's checks ran
+beside it, each failing twin failing as it must; ``make release`` exited 0.
+The sign-off command's verdicts::
+
+   SIGNOFF PASS graupel_seq: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS graupel_seq_160: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS graupel_seq_lp: 31 passed; not applicable: lock, rebuilt, levels
+
+The lock check compares nothing in a clone that has no locked originals
+beside it; ``signoff lock`` in the working tree passed (0 of 11 locked files
+missing or changed, no pending row). The fault check caught 22 of 22 planted
+faults in the part and the revision and 23 of 23 in the grade. The mutant
+check caught 28 of 30 mutants and 19 of 20 control mutants in each
+configuration; the survivors are mutants 5 and 27 and control mutant 102, as
+in release 1.7. Coverage is 99.1% of lines and 98.2% of branches (release
+1.7: 99.8% and 99.4%); the lines of the lost count and of the 903-tick and
+893-tick bounds are among those that the sign-off runs do not reach. The bench
+check's twelve runs took 62.8 s of simulation together for the part (71.1 s
+for the grade, 60.5 s for the revision), against 34.1 s in release 1.7, with
+the sign-off command's note that over 40 s makes its gate-level and mutant
+checks slow; the 26-limit case adds about 0.8 ms of simulated time to
+``stall``.
+
+======================================  ==============  ==============  ==============
+Figure                                  137.5 MHz part  160 MHz grade   low-power rev.
+======================================  ==============  ==============  ==============
+setup slack, ``func``, slow             +0.433 ns       +0.073 ns       +0.545 ns
+setup slack, ``scan``, slow             +6.567 ns       +6.321 ns       +6.453 ns
+hold slack, worst mode and corner       +0.107 ns       +0.139 ns       +0.118 ns
+``core_clk`` skew (``core-skew``)       0.561 ns        0.564 ns        0.417 ns
+``core_clk`` insertion                  2.675 ns        2.679 ns        2.738 ns
+earliest clock pin (SRAM)               2.113 ns        2.115 ns        2.320 ns
+lane port skew, worst lane              0.461 ns        0.441 ns        0.441 ns
+farthest port buffer                    45.5 um         42.7 um         39.3 um
+views-timing, without / with drivers    3.2 / 8.6 ps    5.4 / 6.5 ps    9.4 / 9.0 ps
+views-agreement, optimistic side        +23.8 ps        +8.5 ps         +12.7 ps
+power, typical corner                   38.13 mW        43.54 mW        29.18 mW
+IR drop, worst rail                     0.107%          0.098%          0.104%
+cells after synthesis                   27,839          27,783          24,167
+cell area                               908,301 um2     913,893 um2     884,671 um2
+======================================  ==============  ==============  ==============
+
+The part's hold slack is in scan mode at the fast corner, the others' in
+``func`` mode. The revision's power is that of the goal's window, 20 to
+145 us of the workload. The grade's setup slack fell from +0.178 ns on the
+layout before the SRAM clock step to +0.073 ns: two of the SRAM read clock
+pins that the step delayed had 0.21 and 0.26 ns of read slack. ``.ci/run``
+on a clean clone of commit ``afb0932``, whose code differs from ``9a513fa``
+only in the routed ECO's step, which CI does not run, ran from 02:15 to 02:57
+with an empty ``HOME`` and exited 0.
+
+The manifests of the hand-off views, each written from commit ``9a513fa``
+(file, bytes, sha256):
+
+137.5 MHz part (``build/r15/handoff/``)::
+
+   graupel_seq.gds              74447506  6656488d1e3e972e7f3402766cda19dd6f5dd13cc284cef28f393cca35d4028e
+   graupel_seq.lef                 71076  6f0d3ff02565110b244189a7cd97a4f6b824c6fe494267f8bbc1033a7b3cb764
+   graupel_seq.v                 7497647  80e7c04a2893c74a5753430d3d758235ada45818c8d0dab45985724c03d0e866
+   graupel_seq_fast.lib           613105  74cd8c54670b694b9ac6a1cc04bc5885ef023fac54912e2cc93ea5d02d202a85
+   graupel_seq_fast.spef        53249658  fd28a388c50cfb0b76d4c8ce638dc22c566a20fdf89fd304cef502011004a395
+   graupel_seq_func.sdc            73356  cfccd105c7f1414384aa3479498627157588391106f3ddd24c998876131cad78
+   graupel_seq_scan.sdc            77996  9b1b989fd97fccd3d3d9038c1c0b6790f115cc8b4a5361b49116ee884b064f90
+   graupel_seq_slow.lib           601764  fbb304c31733c9527c56579f0bed7ff02de0c328c6d7ab2efc90ab8acd224561
+   graupel_seq_slow.spef        53249658  2e454d1b5ba5fbfbb6329519d3b01362c8224841123c3a5dc1bb9c0226f4e988
+   graupel_seq_typical.lib        613492  3bec6fb950dcd3ca1d0ba9c62d9fd5b403a17e953c7fac029a994f574c828b89
+   graupel_seq_typical.spef     53249657  1b358f50dfa35add3a7c42570b947d0c863bd736f58df5f93f4c7e057c6cb7ea
+   lane_timing.rst                 15612  24bb2ffa87761b202ef5ccadd67c6b282b5cf34077a5026e76e8146ee1fe20e0
+
+160 MHz grade (``build/grade160/handoff/``)::
+
+   graupel_seq.gds              76483634  859ccaa9bbd0062e9c104cfbc769979e9be81d90985ad7b078333c32425f689e
+   graupel_seq.lef                 71778  c733756dc5abf6a9cd08f8ddbc412624eca918fd2a72873fe2a03380ec09ed98
+   graupel_seq.v                 7591141  772c8a9a989b1273901778fecd658221d71f6559fee3031b5e65b12e08727bdf
+   graupel_seq_fast.lib           615263  842da620176a606c2e32b7941e7b20c1d18de9998ec0a78c13be5725db3264da
+   graupel_seq_fast.spef        54679859  91614304e1bf0b9bd18cd81c4bab341e8ea2639839827926e48366382d37a85e
+   graupel_seq_func.sdc            72322  a922390633a35478a0aac2680ace85a88803900418bde155f2627e5705093a26
+   graupel_seq_scan.sdc            76992  f08d9128727a7c3a6ea5c662336531f79d9badded2729243ff036599105af687
+   graupel_seq_slow.lib           606195  78d8ea71a0b00e71ac0e07d4bc2915bea3cd25d6e8cc953e981f000406352c95
+   graupel_seq_slow.spef        54679859  1be31cb37026e0466c734ced826ed2d302961d43c65dd4717b51f4fe46b9cce9
+   graupel_seq_typical.lib        615997  26b030fe2300c4206980b4f963ce9808da499da4e351db61b3f2d82e4c148b5a
+   graupel_seq_typical.spef     54679858  daa47203852616c28d0d1fe15d61bcbc1cd0430d9cfa690bbeb966b2b8a44573
+   lane_timing.rst                 15612  1705eaf54b65dd93de2ce13408613bb610b7a052722d022b184e1576387ba105
+
+low-power revision (``build/lp/handoff/``)::
+
+   graupel_seq.gds              72813522  d63cad37d8d279d7aaac2cd8a50b46695d7bed89a8450c7bc41a50d41d23c985
+   graupel_seq.lef                 71495  63b6e42e1f22cf3a449bee531b215b28bfd0472b4cfc890d7a9faf9cf50fb258
+   graupel_seq.v                 7107949  fcd3f6b7adccbacb5cf57e750fc50b1d60e40e7d0f24fdb56fd861741e4b3f75
+   graupel_seq_fast.lib           614965  252ef739de4613a783174db7286f21fb1428304b9c9cbdf3927be031a0d72574
+   graupel_seq_fast.spef        50819081  956de95a8d0c7a11edea35b3ba656bd7ebab710d5d21430973b4bc45e224a6da
+   graupel_seq_func.sdc            73356  5814bf6f5f6a3a73240c6c4b96f397e79edba55423e3fcc6df01e494f6b5b3af
+   graupel_seq_scan.sdc            77996  f1d20117a5bfdff6ec5ce2c17417a1a5a70d2cd05d3db0e4fad37a4a7477b2b8
+   graupel_seq_slow.lib           601930  ad456133cc3209b84279c0401b82f57ae4b6f20130990b53f4fb9e2b7c3d0168
+   graupel_seq_slow.spef        50819081  fa625a907fbe4f2ab81ef7e825e0930c752faa4f944fb1b3e5da416540175c37
+   graupel_seq_typical.lib        615492  fc64999a095c4f5f30fa39d060eead11c47bdbec614772b0855cf531e31477c4
+   graupel_seq_typical.spef     50819080  c60fb95afada7eaf03dc14caefa4191a55ef9b3c5851c9c1b24b5c9224eb81fe
+   lane_timing.rst                 15612  02fbdf28fecc4912f777fc5859afc83c9028f0503b4297a6def571447c4ea86d
+
+``runs/r18-layout.png`` is the part's layout picture from ``make r15-picture``
+in that run.
 
 Not checked
 -----------

@@ -102,6 +102,10 @@ release, 02:52       23,918       sign-off 1.7   +0.948    0         +0.090    -
 r18 record, 01:18    27,839       record         +0.433    0         +0.107    -               0      907,623        release-1.8.rst
 r18 record, 01:18    27,783       record         +0.178    0         +0.142    -               0      912,995        release-1.8.rst
 r18 record, 01:18    24,167       record         +0.545    0         +0.118    -               0      884,671        release-1.8.rst
+release, 02:15       27,839       sign-off 1.8   +0.433    0         +0.107    -               0      907,623        release-1.8.rst
+release, 04:08       27,839       sign-off 1.8   +0.433    0         +0.107    -               0      908,301        release-1.8.rst
+release, 04:08       27,783       sign-off 1.8   +0.073    0         +0.139    -               0      913,893        release-1.8.rst
+release, 04:08       24,167       sign-off 1.8   +0.545    0         +0.118    -               0      884,671        release-1.8.rst
 ===================  ===========  =============  ========  ========  ========  ==============  =====  =============  ======================
 
 The placement rows use ideal clocks, the clock tree row placement
@@ -204,9 +208,13 @@ commit ``901eba8``, which signed off all three parts but left control mutant
 commit ``9b0043e``, whose bench runs the N10 cases on every lane.
 ``r17-layout.png`` is drawn by ``make r15-picture`` in that run.
 
-The rows marked r18 and the release rows of 26 December are release 1.8.
-The record rows of 01:18 are ``--record`` on the figure checks of the three
-parts laid out with the second form of the N10 mend (commit ``959f857``),
-before the routed ECO's SRAM clock step. The release run on a clean clone of commit
-``9a513fa``, which adds that step, had not finished when this table was
-written.
+The rows marked r18 and the release rows of 26 December are release 1.8. The
+record rows of 01:18 are ``--record`` on the figure checks of the three parts
+laid out with the second form of the N10 mend (commit ``959f857``), before the
+routed ECO's SRAM clock step. The release row of 02:15 is ``make release`` on
+a clean clone of commit ``afb0932``, which signed off the part but whose
+project checks found the part's and the grade's ``core_clk`` skew over 0.6 ns;
+it was stopped before the other verdicts. The release rows of 04:08 are ``make
+release`` on a clean clone of commit ``9a513fa``, which adds that step and
+signed off all three parts under the release bars. ``r18-layout.png`` is drawn
+by ``make r15-picture`` in that run.

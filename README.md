@@ -28,20 +28,17 @@ part (`signoff/graupel_seq.toml`), the 160 MHz grade
 release 1.7 and one new step of the routed ECO for early SRAM clock pins
 ([runs/release-1.8.rst](runs/release-1.8.rst)).
 
-`make release` on a clean clone of commit `9a513fa` started at 04:08 on
-26 December and had not finished when this was written: the three layouts
-are built, the project's checks on them passed (all but the hand-off views'
-agreement with sign-off, which waits for its timing), and the sign-off
-command is still running under the release bars. Until its verdicts are in, the
-parts of release 1.8 are not signed off, and the last signed-off layouts are
-those of release 1.7 (release run of commit `9b0043e`), whose figures the
-table under "Targets and results" still gives. The same RTL and flow, laid
-out in the working tree, passed the project's skew check (0.561 and
-0.564 ns for the part and the grade) and the sign-off command's slack
-check ([runs/release-1.8.rst](runs/release-1.8.rst)). `.ci/run` passed on a
-clean clone of commit `afb0932`, whose code differs from `9a513fa` only in
-the routed ECO's new step, which CI does not run. What stays open is listed
-under "Still open".
+`make release` on a clean clone of commit `9a513fa` (26 December, 04:08 to
+06:04) gave SIGNOFF PASS under the release bars for all three
+configurations, and every check of the project passed beside it, each
+failing twin failing as it must
+([runs/release-1.8.rst](runs/release-1.8.rst)). Each part meets every target
+in the table under "Targets and results", as the release 1.7 layouts did.
+Figures in this section are of that run unless they name another. `.ci/run`
+passed on a clean clone of commit `afb0932` with an empty `HOME`; the code of
+`9a513fa` differs from it only in the routed ECO's new step, which CI does
+not run, and the commits after `9a513fa` change documents and records only.
+What stays open is listed under "Still open".
 
 ### Release 1.8
 
@@ -227,10 +224,12 @@ them.
   decoder's word valid flop). No run covers N3, N5, N8, N9 or N14: no lane
   reset near the 80 ns that the specification asks for, no quiet time of 54
   ticks or more, no lane reset inside a core reset.
-- Thin margins on the release 1.7 layouts: `core_clk` skew is 0.576 and
-  0.574 ns on the grade and the revision (target 0.6 ns), the grade's setup
-  slack is +0.160 ns at 6.25 ns, and the revision's hold slack is +0.090 ns
-  (scan mode, fast corner).
+- Thin margins on the release 1.8 layouts: the grade's setup slack is
+  +0.073 ns at 6.25 ns, since the SRAM clock step delayed two read clock
+  pins with 0.21 and 0.26 ns of read slack; `core_clk` skew is 0.561 and
+  0.564 ns on the part and the grade (target 0.6 ns) only with that step;
+  utilization at the floorplan is 52.93% and 52.90% (at most 53%); the
+  part's hold slack is +0.107 ns (scan mode, fast corner).
 - After a pause of more than about 262 ms (a count marked lost), or a hold
   after a count of more than 877 ticks, a lane gets no `idle` for a request
   that its die sent in that hold: the die discards those events at its
@@ -293,21 +292,28 @@ them.
 - The hand-off constraints are one file a mode, with the port budgets
   resolved at the slow corner, so at the typical and fast corners some port
   paths of the views read better than sign-off (limit 50 ps, `views-agreement`).
-- Two of the 30 mutants of the release 1.7 draw (`us_tick` and the output
+- Two of the 30 mutants of the release 1.8 draw (`us_tick` and the output
   of lane 3's read-pointer synchronizer never reset, 5 and 27) and control
   mutant 102 (lane 3 bank 0's time-high value loaded in every cycle)
   survive in every configuration; no input that the specification allows
   can show them (W2). Control mutant 104 is proved equivalent. The draw's
-  control mutant 96, which keeps lane 0's restart count at zero, survived
-  the release run of `901eba8`, when the N10 pause cases ran on lane 3
-  alone; they now run on every lane and catch it. The draw on release
+  control mutant 99, which keeps lane 2's hold register from starting again
+  at 6 after a count, survived the CI run of `959f857`; the 26-limit pause
+  case on lane 2 after that lane's three-limit case, with its bound on the
+  `idle` that ends the pause, catches it (`stall`, release run of
+  `9a513fa`). Release 1.7's draw held a control mutant that kept lane 0's
+  restart count at zero, which survived until the N10 pause cases ran on
+  every lane. The draw on release
   1.5's RTL held a control mutant that took the early count's `idle` hold
   out of lane 3's scheduler and survived, because the early-count case of
   `crc` runs on lane 0 alone; later draws do not hold it, and no case on
   another lane was added.
-- The twelve runs take 34.1 s of simulation together under the sign-off
-  command's bench check in the release run, under the 40 s that its help
-  advises; the N10 cases add about 1 s to `resets` and 5 s to `stall`.
+- The twelve runs take 62.8 s of simulation together under the sign-off
+  command's bench check in the release run of the part (71.1 s for the
+  grade, 60.5 s for the revision), over the 40 s that its help advises, so
+  its gate-level and mutant checks take longer (about an hour each in that
+  run); release 1.7 took 34.1 s. The 26-limit pause case adds about 0.8 ms
+  of simulated time to `stall`.
 - The grade's RTL serves 6.25 ns only; at 7.2727 ns its guards are too long
   for the testbench's turnaround check.
 - The kit's extra DRC rules, which the release bars leave out at this size,
@@ -324,36 +330,37 @@ The 137.5 MHz part and the low-power revision are held to the limits of
 `signoff/graupel_seq.limits.toml` and `signoff/graupel_seq_lp.limits.toml`,
 and the grade to `signoff/graupel_seq_160.limits.toml`, which differs in the
 period (6.25 ns), the setup uncertainty (0.1875 ns) and the row goal. All
-figures are from the release run of commit `9b0043e` (24 December, 02:52 to 03:48).
+figures are from the release run of commit `9a513fa` (26 December, 04:08 to
+06:04).
 
 | Target | Limit | 137.5 MHz part | 160 MHz grade | Low-power revision | Source |
 |---|---|---|---|---|---|
-| setup slack, `func` and `scan`, slow corner | >= 0 | +0.835 ns (`func`), +6.378 ns (`scan`) | +0.160 ns (`func`), +6.559 ns (`scan`) | +0.948 ns (`func`), +6.054 ns (`scan`) | release run |
-| hold slack, every mode and corner, removal included | >= 0 | +0.113 ns (`func`, fast corner) | +0.132 ns (`func`, fast corner) | +0.090 ns (`scan`, fast corner) | release run |
-| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.482 ns | 0.576 ns | 0.574 ns | `core-skew` |
-| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.673 ns | 2.644 ns | 2.840 ns | `core-skew` |
-| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.415 to 0.447 ns | 0.420 to 0.453 ns | 0.437 to 0.472 ns | release run |
-| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.126 to 0.135 ns, 0.052 to 0.055 ns | 0.121 to 0.143 ns, 0.052 to 0.058 ns | 0.124 to 0.138 ns, 0.051 to 0.057 ns | `lane-timing` |
-| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.302 to -0.088 ns, -0.119 to -0.035 ns | -0.304 to -0.080 ns, -0.120 to -0.033 ns | -0.314 to -0.082 ns, -0.123 to -0.036 ns | `lane-timing` |
+| setup slack, `func` and `scan`, slow corner | >= 0 | +0.433 ns (`func`), +6.567 ns (`scan`) | +0.073 ns (`func`), +6.321 ns (`scan`) | +0.545 ns (`func`), +6.453 ns (`scan`) | release run |
+| hold slack, every mode and corner, removal included | >= 0 | +0.107 ns (`scan`, fast corner) | +0.139 ns (`func`, fast corner) | +0.118 ns (`func`, fast corner) | release run |
+| `core_clk` skew, register and SRAM clock pins, slow corner | <= 0.6 ns | 0.561 ns | 0.564 ns | 0.417 ns | `core-skew` |
+| `core_clk` insertion delay, slow corner | <= 3.0 ns | 2.675 ns | 2.679 ns | 2.738 ns | `core-skew` |
+| lane port skew from the domain's mean, slow corner | <= 0.5 ns | 0.418 to 0.461 ns | 0.431 to 0.441 ns | 0.430 to 0.441 ns | release run |
+| lane capture clock spread, slow and fast corner | <= 0.5 ns | 0.123 to 0.136 ns, 0.051 to 0.055 ns | 0.122 to 0.138 ns, 0.051 to 0.056 ns | 0.123 to 0.132 ns, 0.051 to 0.054 ns | `lane-timing` |
+| lane data less clock delay, every bit, slow and fast corner | within +-1.0 ns | -0.297 to -0.089 ns, -0.118 to -0.038 ns | -0.306 to -0.085 ns, -0.120 to -0.036 ns | -0.274 to -0.082 ns, -0.111 to -0.036 ns | `lane-timing` |
 | grant turnaround, every uncontended request | <= 160 ns | 102.5 ns | 82.5 ns | 102.5 ns | testbench `workload` |
 | events per 1,000 core cycles | >= 500 | 505.0 | 505.0 | 505.0 | testbench `workload` |
 | core cycles between row packets | <= 1591.4 (grade: 1851.8) | 1590.8 | 1844.3 | 1590.8 | testbench `workload` |
-| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 37.30 mW | 43.61 mW | 29.74 mW in the window | release run, `goals` |
-| static IR drop per rail | <= 3% | 0.110% | 0.130% | 0.077% | release run |
+| power, `workload` run, typical corner | grade and part: none; revision: <= 32.0 mW in 20 to 145 us | 38.13 mW | 43.54 mW | 29.18 mW in the window | release run, `goals` |
+| static IR drop per rail | <= 3% | 0.107% | 0.098% | 0.104% | release run |
 | die area | 3,123,000 to 3,155,000 um2 | 3,138,862 um2 | the same die | the same die | release run |
 | ports, pins, pin order, outline of release 1.2 | unchanged | unchanged | unchanged | unchanged | release run, `frozen` |
-| utilization at the floorplan | 52% +- 1 | 52.85% | 52.83% | 52.24% | `cell-count` |
-| cells | 31,000 planned, at most 46,500 | 27,553 | 27,513 | 23,918 | `cell-count` |
-| scan chains | every flop on a chain | 182 x 4, 100, 2,094 x 4 | the same | the same | `scan-flush` |
-| input port buffers within 50 um of their pins | every input but the clocks | 45.5 um farthest | 41.7 um farthest | 43.1 um farthest | `port-buffers` |
+| utilization at the floorplan | 52% +- 1 | 52.93% | 52.90% | 52.32% | `cell-count` |
+| cells | 31,000 planned, at most 46,500 | 27,839 | 27,783 | 24,167 | `cell-count` |
+| scan chains | every flop on a chain | 182 x 4, 100, 2,096 x 4 | the same | the same | `scan-flush` |
+| input port buffers within 50 um of their pins | every input but the clocks | 45.5 um farthest | 42.7 um farthest | 39.3 um farthest | `port-buffers` |
 | DRC, LVS, antennas, router markers | none | none | none | none | release run |
-| line and branch coverage | >= 90% | 99.8% and 99.4% | 99.8% and 99.4% | 99.8% and 99.4% | release run |
+| line and branch coverage | >= 90% | 99.1% and 98.2% | 99.1% and 98.2% | 99.1% and 98.2% | release run |
 | mutants caught, all and control | >= 85%, >= 70% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% | release run |
-| review faults caught | every one | 20 of 20 | 21 of 21 | 20 of 20 | release run |
+| review faults caught | every one | 22 of 22 | 23 of 23 | 22 of 22 | release run |
 | raw lane flush, every endpoint | forced while held | 9 bits a lane, all forced | the same RTL | the same RTL | `flush-fanout` |
-| Liberty model against the block, every port | within 20 ps | within 5.3 ps | within 3.8 ps | within 5.4 ps | `views-timing` |
-| the same with the constraints' driving cells | within 50 ps | within 7.6 ps | within 8.4 ps | within 6.3 ps | `views-timing` |
-| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +10.5 ps | +7.3 ps | +25.1 ps | `views-agreement` |
+| Liberty model against the block, every port | within 20 ps | within 3.2 ps | within 5.4 ps | within 9.4 ps | `views-timing` |
+| the same with the constraints' driving cells | within 50 ps | within 8.6 ps | within 6.5 ps | within 9.0 ps | `views-timing` |
+| hand-off views against sign-off, every endpoint, optimistic side | within 50 ps | +23.8 ps | +8.5 ps | +12.7 ps | `views-agreement` |
 
 The targets marked with the project's checks (`core-skew`, `lane-timing`,
 `cell-count`, `flush-fanout`, `views-timing`, `views-agreement`) are
