@@ -249,9 +249,11 @@ The part's hold slack is in scan mode at the fast corner, the others' in
 145 us of the workload. The grade's setup slack fell from +0.178 ns on the
 layout before the SRAM clock step to +0.073 ns: two of the SRAM read clock
 pins that the step delayed had 0.21 and 0.26 ns of read slack. ``.ci/run``
-on a clean clone of commit ``afb0932``, whose code differs from ``9a513fa``
-only in the routed ECO's step, which CI does not run, ran from 02:15 to 02:57
-with an empty ``HOME`` and exited 0.
+with an empty ``HOME`` exited 0 on a clean clone of commit ``afb0932`` (02:15
+to 02:57) and of commit ``69bd650``, which holds this run's code and
+documents (06:08 to 07:00). ``runs/signoff.csv`` holds ``--record`` on the
+working tree's layouts of ``9a513fa``, whose final netlists equal the release
+run's.
 
 The manifests of the hand-off views, each written from commit ``9a513fa``
 (file, bytes, sha256):

@@ -35,9 +35,8 @@ failing twin failing as it must
 ([runs/release-1.8.rst](runs/release-1.8.rst)). Each part meets every target
 in the table under "Targets and results", as the release 1.7 layouts did.
 Figures in this section are of that run unless they name another. `.ci/run`
-passed on a clean clone of commit `afb0932` with an empty `HOME`; the code of
-`9a513fa` differs from it only in the routed ECO's new step, which CI does
-not run, and the commits after `9a513fa` change documents and records only.
+passed on a clean clone of commit `69bd650` with an empty `HOME` (06:08 to
+07:00); the commits after `9a513fa` change documents and records only.
 What stays open is listed under "Still open".
 
 ### Release 1.8
